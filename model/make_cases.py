@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+"""Write the testbench vectors in tests/cases from the reference model and a synthetic channel."""
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import purslane_model as model  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+LATENCIES = (4, 5, 6, 7, 8)
+
+# synthetic channel, in ADC LSB
+FAR_END_GAIN = 22
+LEVEL_INNER = FAR_END_GAIN
+LEVEL_OUTER = 3 * FAR_END_GAIN
+NOISE_SIGMA = 1.0
+ECHO_RESPONSE = [0.0, 1.0, 3.0, 4.0, 2.0, -1.0, -2.0, -1.0, 0.5, 1.0, 0.5, -0.5]
+
+# burst timing
+GUARD_AFTER_TX = 8
+GUARD_AFTER_RX = 6
+MIN_LOAD_LEAD = 32
+
+# A restore request leaves the save a few clk_qtr cycles for its grant.
+SAVE_SPACING = model.SAVE_DELAY + 8
+
+
+class Scenario:
+    def __init__(self, name, title, seed, taps):
+        self.name = name
+        self.title = title
+        self.seed = seed
+        self.taps = taps
+        self.layout = model.SnapshotLayout(taps)
+        self.random = random.Random(seed)
+        self.setup = []
+        self.cycles = []
+        self.links = {}
+        self.idle_dc = 0.0
+        self.last_burst = []
+        self.cleared = False
+        self.notes = []
+
+    # setup through the ring
+
+    def write(self, address, data):
+        self.setup.append((address, data))
+
+    def configure(self, step, threshold, adapt_en=1, dc_track_en=1):
+        self.write(model.CONTROL, adapt_en | (dc_track_en << 1) | (step << 4))
+        self.write(model.SLICER, LEVEL_INNER | (LEVEL_OUTER << 8))
+        self.write(model.QUALITY, threshold)
+
+    def clear(self):
+        self.write(model.SNAP_COMMAND, model.COMMAND_CLEAR)
+        self.cleared = True
+
+    def write_snapshot(self, link, copy_code, snapshot):
+        # Only words that differ from the cleared content are written, to keep the ring traffic short.
+        assert self.cleared
+        cleared = model.Snapshot.cleared(self.layout).words(self.layout)
+        for word, data in enumerate(snapshot.words(self.layout)):
+            if data == cleared[word]:
+                continue
+            self.write(model.SNAP_SELECT, link | (copy_code << 8) | (word << 16))
+            self.write(model.SNAP_DATA_LO, data & 0xFFFFFFFF)
+            self.write(model.SNAP_DATA_HI, data >> 32)
+            self.write(model.SNAP_COMMAND, model.COMMAND_WRITE)
+
+    def add_link(self, link, echo, dc, echo_scale=1.0):
+        self.links[link] = {"echo": echo, "dc": dc, "scale": echo_scale}
+
+    def trained_taps(self, link):
+        scale = self.links[link]["scale"]
+        taps = [round(64 * scale * value) for value in ECHO_RESPONSE]
+        return (taps + [0] * self.taps)[: self.taps]
+
+    # channel
+
+    def noise(self):
+        return self.random.gauss(0.0, NOISE_SIGMA)
+
+    @staticmethod
+    def quantize(value):
+        return min(max(int(math.floor(value + 0.5)), -128), 127)
+
+    def idle_samples(self):
+        return [self.quantize(self.idle_dc + self.noise()) for _ in range(model.SLICES)]
+
+    def tail_symbol(self, index):
+        position = len(self.last_burst) - model.TAIL_SYMBOLS + index
+        if index >= model.TAIL_SYMBOLS or position < 0 or position >= len(self.last_burst):
+            return 0
+        return self.last_burst[position]
+
+    # timeline
+
+    def idle(self, count):
+        for _ in range(count):
+            self.cycles.append(model.Cycle(adc=self.idle_samples()))
+
+    def transmit(self, words):
+        self.last_burst = []
+        for _ in range(words):
+            levels = [self.random.choice((-3, -1, 1, 3)) for _ in range(model.SLICES)]
+            self.last_burst.extend(levels)
+            self.cycles.append(model.Cycle(tx_valid=1, tx_data=model.pack_symbols(levels), adc=self.idle_samples()))
+        self.idle(GUARD_AFTER_TX)
+
+    def receive(self, link, train_words, payload_words):
+        # The restore request is placed exactly MIN_LOAD_LEAD cycles ahead of the burst.
+        request = self.cycles[len(self.cycles) - MIN_LOAD_LEAD]
+        assert not request.rx
+        request.load = 1
+        request.link = link
+
+        channel = self.links[link]
+        offset = max(channel["echo"], self.taps - 1)
+        response = [channel["scale"] * value for value in ECHO_RESPONSE]
+        for c in range(train_words + payload_words):
+            samples = []
+            for k in range(model.SLICES):
+                n = model.SLICES * c + k
+                echo = sum(value * self.tail_symbol(offset + n - j) for j, value in enumerate(response))
+                far_end = FAR_END_GAIN * self.random.choice((-3, -1, 1, 3))
+                samples.append(self.quantize(far_end + echo + channel["dc"] + self.noise()))
+            self.cycles.append(model.Cycle(rx=1, train=int(c < train_words), adc=samples))
+        self.idle(GUARD_AFTER_RX)
+
+    def check_contract(self):
+        last_load = None
+        train_fall = None
+        for index, cycle in enumerate(self.cycles):
+            previous = self.cycles[index - 1] if index else model.Cycle()
+            if cycle.load:
+                assert not cycle.rx
+                assert train_fall is None or index >= train_fall + SAVE_SPACING
+                last_load = index
+            if cycle.rx and not previous.rx and last_load is not None:
+                assert index - last_load >= MIN_LOAD_LEAD, (self.name, index)
+                last_load = None
+            if previous.train and not cycle.train:
+                train_fall = index
+            assert not (cycle.rx and cycle.tx_valid)
+
+
+def header(scenario, what):
+    lines = [
+        "# generated by model/make_cases.py",
+        f"# scenario {scenario.name}: {scenario.title}",
+        f"# {what}",
+        f"# TAPS {scenario.taps}, channel seed {scenario.seed}",
+    ]
+    lines += [f"# {note}" for note in scenario.notes]
+    return "\n".join(lines) + "\n"
+
+
+def write_case(scenario, directory):
+    scenario.check_contract()
+    directory.mkdir(parents=True, exist_ok=True)
+
+    setup_lines = [f"W {address:02X} {data:08X}" for address, data in scenario.setup]
+    (directory / "setup.txt").write_text(
+        header(scenario, "register writes through the ring after the lane reset: W ADDRESS DATA")
+        + "\n".join(setup_lines) + "\n"
+    )
+
+    (directory / "stimulus.txt").write_text(
+        header(scenario, "one clk_lane cycle a line, line 0 in a phase-0 cycle: "
+               "burst_load burst_link burst_rx burst_train tx_valid tx_data adc_data")
+        + "\n".join(cycle.line() for cycle in scenario.cycles) + "\n"
+    )
+
+    unchecked = model.unchecked_words(scenario.cycles)
+    streams = {}
+    lanes = {}
+    for latency in LATENCIES:
+        lane, decisions, errors = model.run(scenario.cycles, scenario.setup, scenario.taps, latency)
+        streams[latency] = decisions
+        lanes[latency] = (lane, errors)
+        lines = [f"{0 if skip else 1} {word:08X}" for skip, word in zip(unchecked, decisions)]
+        (directory / f"decisions_L{latency}.txt").write_text(
+            header(scenario, f"expected dec_data of each receive word, adaptation latency {latency}: CHECK DATA "
+                   "(CHECK 0 where the decision depends on when the restore lands)")
+            + "\n".join(lines) + "\n"
+        )
+
+    lane, errors = lanes[model.DESIGN_LATENCY]
+    links = set(scenario.links)
+    links |= {link for _, link, _ in lane.restores}
+    links |= {link for _, link, _ in lane.saves}
+    untouched = next(link for link in range(model.LINKS - 1, -1, -1) if link not in links)
+    links.add(untouched)
+    snapshot_lines = []
+    for link in sorted(links):
+        for copy in (model.ACTIVE, model.LAST_GOOD):
+            for word in range(scenario.layout.words):
+                data = lane.memory.copies[copy][link][word]
+                if data is not None:
+                    snapshot_lines.append(f"{link:02X} {copy} {word} {data:016X}")
+    (directory / "snapshots.txt").write_text(
+        header(scenario, "snapshot words after the stimulus, adaptation latency 6: LINK COPY WORD DATA "
+               f"(copy 0 active, 1 last-good; link {untouched:02X} only cleared)")
+        + "\n".join(snapshot_lines) + "\n"
+    )
+
+    return streams, unchecked, lane, errors
+
+
+def burst_report(scenario, errors):
+    """Mean error magnitude over every training word of each receive burst, in quarter LSB."""
+    bursts = []
+    current = None
+    for index, cycle in enumerate(scenario.cycles):
+        if cycle.rx and cycle.train:
+            if current is None:
+                current = [index, 0, 0]
+                bursts.append(current)
+            current[1] += sum(abs(e) for e in errors[index])
+            current[2] += model.SLICES
+        elif not cycle.rx:
+            current = None
+    return [(start, total / count) for start, total, count in bursts]
+
+
+# scenarios
+
+def workload(taps):
+    scenario = Scenario("workload", "sustained traffic on four links, 16 bursts each way", 11, taps)
+    scenario.configure(step=9, threshold=64)
+    scenario.clear()
+    scenario.idle_dc = 3.2
+    for link, echo, dc, scale in ((5, 40, 3.4, 1.0), (33, 160, -2.6, 0.8), (70, 300, 5.3, 1.2), (121, 470, 1.7, 0.9)):
+        scenario.add_link(link, echo, dc, scale)
+        snapshot = model.Snapshot.cleared(scenario.layout)
+        snapshot.echo = echo
+        scenario.write_snapshot(link, model.BOTH, snapshot)
+    scenario.idle(8)
+    for _ in range(4):
+        for link in scenario.links:
+            scenario.transmit(40)
+            scenario.receive(link, 16, 48)
+    scenario.idle(32)
+    return scenario
+
+
+def adapt(taps):
+    scenario = Scenario("adapt", "one cleared link trained over eight bursts at echo offset 256", 12, taps)
+    scenario.configure(step=9, threshold=16)
+    scenario.clear()
+    scenario.idle_dc = 3.2
+    link = 9
+    scenario.add_link(link, 256, 4.4)
+    snapshot = model.Snapshot.cleared(scenario.layout)
+    snapshot.echo = 256
+    snapshot.err_mean = 255
+    scenario.write_snapshot(link, model.BOTH, snapshot)
+    scenario.notes.append("link 9 starts from the cleared snapshot with echo offset 256 and err_mean 255 in both copies")
+    scenario.idle(8)
+    for _ in range(8):
+        scenario.transmit(34)
+        scenario.receive(link, 18, 14)
+    scenario.idle(32)
+    return scenario
+
+
+def diverge(taps):
+    scenario = Scenario("diverge", "training with step 1 saturates a tap, later restores use the last-good copy",
+                        13, taps)
+    scenario.configure(step=1, threshold=64)
+    scenario.clear()
+    scenario.idle_dc = 3.2
+    link = 40
+    scenario.add_link(link, 120, 2.3)
+    good = model.Snapshot(scenario.trained_taps(link), dc=2, echo=120, err_mean=20, train_count=5, good=1)
+    active = model.Snapshot(scenario.trained_taps(link), dc=2, echo=120, err_mean=20, train_count=9, good=1)
+    scenario.write_snapshot(link, model.LAST_GOOD, good)
+    scenario.write_snapshot(link, model.ACTIVE, active)
+    scenario.notes.append("link 40 (28 hex) starts trained, train_count 9 in the active copy and 5 in the last-good copy")
+    scenario.notes.append("the second receive burst has no training preamble, so it neither adapts nor saves")
+    scenario.idle(8)
+    scenario.transmit(34)
+    scenario.receive(link, 16, 16)
+    scenario.transmit(34)
+    scenario.receive(link, 0, 24)
+    scenario.transmit(34)
+    scenario.receive(link, 16, 16)
+    scenario.idle(32)
+    return scenario
+
+
+def tail(taps):
+    scenario = Scenario("tail", "empty tail after reset, short transmit burst, echo offsets TAPS-1 and 511", 14, taps)
+    scenario.configure(step=9, threshold=64)
+    scenario.clear()
+    scenario.idle_dc = 3.2
+    near = 12
+    far = 13
+    scenario.add_link(near, 5, -1.8)
+    scenario.add_link(far, 511, 2.6, 1.1)
+    for link, echo in ((near, 5), (far, 511)):
+        snapshot = model.Snapshot(scenario.trained_taps(link), echo=echo, err_mean=16, train_count=1, good=1)
+        scenario.write_snapshot(link, model.BOTH, snapshot)
+    scenario.notes.append(f"link 12 (0C hex) holds echo offset 5, raised to {taps - 1}, and link 13 (0D hex) holds 511")
+    scenario.notes.append("the first receive burst follows the lane reset with no transmit burst before it")
+    scenario.idle(MIN_LOAD_LEAD + 2)
+    scenario.receive(near, 8, 24)
+    scenario.transmit(40)
+    scenario.receive(near, 8, 40)
+    scenario.transmit(6)
+    scenario.idle(MIN_LOAD_LEAD)
+    scenario.receive(near, 8, 40)
+    scenario.transmit(36)
+    scenario.receive(far, 8, 8)
+    scenario.idle(32)
+    return scenario
+
+
+SCENARIOS = (workload, adapt, diverge, tail)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--taps", type=int, default=None, help="tap count, default from the package")
+    arguments = parser.parse_args()
+    taps = arguments.taps or model.package_taps()
+
+    for build in SCENARIOS:
+        scenario = build(taps)
+        streams, unchecked, lane, errors = write_case(scenario, arguments.out / scenario.name)
+        checked = sum(1 for skip in unchecked if not skip)
+        print(f"{scenario.name}: {len(scenario.cycles)} cycles, {len(scenario.setup)} setup writes, "
+              f"{checked} checked words")
+        reference = streams[model.DESIGN_LATENCY]
+        for latency in LATENCIES:
+            if latency == model.DESIGN_LATENCY:
+                continue
+            first = next((n for n, (a, b, skip) in enumerate(zip(streams[latency], reference, unchecked))
+                          if a != b and not skip), None)
+            print(f"  L{latency}: first checked word differing from L6: {first}")
+        for start, mean in burst_report(scenario, errors):
+            print(f"  burst at word {start}: mean |e| over training {mean:.1f}")
+        for index, link, diverged in lane.restores:
+            print(f"  restore at word {index}: link {link}{' from last-good' if diverged else ''}")
+        for index, link, snapshot in lane.saves:
+            print(f"  save at word {index}: link {link} err_mean {snapshot.err_mean} count {snapshot.train_count} "
+                  f"good {snapshot.good} saturated {snapshot.saturated} diverged {snapshot.diverged}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+"""Self-checks of the lane reference model."""
+
+import random
+import sys
+import traceback
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import purslane_model as model  # noqa: E402
+
+TESTS = []
+
+
+def test(function):
+    TESTS.append(function)
+    return function
+
+
+def burst(lane, words, level_of=lambda w, k: 1):
+    for w in range(words):
+        levels = [level_of(w, k) for k in range(model.SLICES)]
+        lane.tail.push(1, levels)
+    lane.tail.push(0, [0] * model.SLICES)
+
+
+@test
+def zero_taps_pass_samples():
+    lane = model.Lane(taps=24)
+    burst(lane, 32, lambda w, k: 3)
+    rng = random.Random(1)
+    x = [rng.randint(-255, 255) for _ in range(model.SLICES)]
+    lane.rx_count = 3
+    y_full = lane.cancel(x, lane.window(1))
+    assert y_full == [value << 6 for value in x]
+
+
+@test
+def canceller_sums_taps_over_window():
+    lane = model.Lane(taps=16)
+    lane.tap_copies = [0] * 16
+    lane.tap_copies[2] = 100
+    lane.tap_copies[5] = -7
+    window = [model.LEVEL_OF_GRAY[m % 4] for m in range(lane.window_size)]
+    y_full = lane.cancel([0] * model.SLICES, window)
+    for k in range(model.SLICES):
+        expected = -(100 * window[15 + k - 2] - 7 * window[15 + k - 5])
+        assert y_full[k] == expected, (k, y_full[k], expected)
+
+
+@test
+def slicer_thresholds_and_errors():
+    lane = model.Lane(taps=24)
+    # levels 32 and 96 give the threshold 256 in quarter LSB
+    cases = {256: (3, 256 - 384), 255: (1, 255 - 128), 0: (1, -128), -1: (-1, 127),
+             -256: (-1, -128), -257: (-3, -257 + 384), 4000: (3, 511), -4000: (-3, -512)}
+    for yq, (decision, error) in cases.items():
+        decisions, errors = lane.slice([yq << model.Y_SHIFT])
+        assert (decisions[0], errors[0]) == (decision, error), (yq, decisions, errors)
+    decisions, _ = lane.slice([(1 << 20) - 1, -(1 << 20)])
+    assert decisions == [3, -3]
+
+
+@test
+def tail_keeps_last_burst_only():
+    tail = model.TailBuffer()
+    burst_of = lambda tag: (lambda w, k: (1, 3)[(w + k + tag) % 2])
+    for w in range(40):
+        tail.push(1, [burst_of(0)(w, k) for k in range(16)])
+    tail.push(0, [0] * 16)
+    for index in range(512):
+        w = 8 + (index >> 4)
+        assert tail.value(index) == burst_of(0)(w, index & 15)
+
+    for w in range(6):
+        tail.push(1, [burst_of(1)(w, k) for k in range(16)])
+    tail.push(0, [0] * 16)
+    for index in range(512):
+        expected = 0 if index < 512 - 96 else burst_of(1)((index - 416) >> 4, index & 15)
+        assert tail.value(index) == expected, index
+    assert tail.value(512) == 0 and tail.value(-1) == 0
+
+
+@test
+def tail_empty_after_reset():
+    lane = model.Lane(taps=24)
+    burst(lane, 32, lambda w, k: -3)
+    lane.reset()
+    assert all(lane.tail.value(index) == 0 for index in range(512))
+
+
+@test
+def window_follows_echo_offset():
+    lane = model.Lane(taps=20)
+    burst(lane, 32, lambda w, k: (-3, -1, 1, 3)[(w * 16 + k) % 4])
+    value = lambda index: (-3, -1, 1, 3)[index % 4] if index <= 511 else 0
+    for offset in (19, 200, 511):
+        lane.echo_offset = offset
+        for count in (0, 1, 20):
+            lane.rx_count = count
+            window = lane.window(1)
+            assert len(window) == 35
+            for k in range(16):
+                for j in range(20):
+                    assert window[19 + k - j] == value(offset + 16 * count + k - j)
+    assert lane.window(0) == [0] * 35
+
+
+@test
+def snapshot_packing_round_trip():
+    rng = random.Random(2)
+    for taps, words in ((16, 5), (19, 5), (20, 6), (24, 6), (25, 7), (28, 7)):
+        layout = model.SnapshotLayout(taps)
+        assert layout.words == words
+        snapshot = model.Snapshot([rng.randint(-8192, 8191) for _ in range(taps)], dc=rng.randint(-128, 127),
+                                  echo=rng.randint(0, 511), err_mean=rng.randint(0, 4095),
+                                  train_count=rng.randint(0, 65535), good=1, saturated=0, diverged=1)
+        assert snapshot.pack(layout) >> layout.bits == 0
+        assert (snapshot.pack(layout) >> layout.diverged) == 1
+        value = 0
+        for w, word in enumerate(snapshot.words(layout)):
+            value |= word << (64 * w)
+        assert model.Snapshot.unpack(layout, value) == snapshot
+
+
+@test
+def save_then_restore_round_trip():
+    rng = random.Random(3)
+    lane = model.Lane(taps=24)
+    lane.memory.clear()
+    lane.restore(7)
+    lane.accumulators = [rng.randint(-(1 << 23), (1 << 23) - 1) for _ in range(24)]
+    lane.dc_acc = -1234
+    lane.echo_offset = 300
+    lane.err_mean = 40
+    lane.trained = True
+    lane.save()
+    saved = lane.memory.read_snapshot(7, model.ACTIVE)
+    assert saved.taps == [value >> 10 for value in lane.accumulators]
+    assert (saved.dc, saved.echo, saved.err_mean, saved.train_count) == (-1234 >> 8, 300, 40, 1)
+    assert (saved.good, saved.saturated, saved.diverged) == (1, 0, 0)
+    assert lane.memory.read_snapshot(7, model.LAST_GOOD) == saved
+
+    other = model.Lane(taps=24, memory=lane.memory)
+    other.restore(7)
+    assert other.tap_copies == saved.taps
+    assert other.accumulators == [tap << 10 for tap in saved.taps]
+    assert (other.dc_offset, other.echo_offset, other.err_mean, other.train_count) == (saved.dc, 300, 40, 1)
+
+
+@test
+def save_marks_poor_training_active_only():
+    lane = model.Lane(taps=24)
+    lane.memory.clear()
+    lane.restore(3)
+    lane.err_start = 100
+    lane.err_mean = 80
+    lane.accumulators[4] = 5 << 10
+    lane.trained = True
+    lane.save()
+    active = lane.memory.read_snapshot(3, model.ACTIVE)
+    assert (active.good, active.diverged, active.taps[4]) == (0, 0, 5)
+    assert lane.memory.read_snapshot(3, model.LAST_GOOD) == model.Snapshot.cleared(lane.layout)
+
+
+@test
+def restore_falls_back_when_diverged():
+    layout = model.SnapshotLayout(24)
+    memory = model.SnapshotMemory(layout)
+    good = model.Snapshot([11] * 24, dc=-5, echo=100, err_mean=30, train_count=4, good=1)
+    bad = model.Snapshot([8191] * 24, dc=9, echo=5, err_mean=90, train_count=6, diverged=1)
+    memory.write_snapshot(20, (model.LAST_GOOD,), good)
+    memory.write_snapshot(20, (model.ACTIVE,), bad)
+    lane = model.Lane(taps=24, memory=memory)
+    lane.restore(20)
+    assert lane.tap_copies == [11] * 24
+    assert (lane.err_mean, lane.train_count) == (30, 4)
+    assert (lane.dc_offset, lane.echo_offset) == (9, 23)
+
+
+@test
+def host_word_writes_and_clear():
+    lane = model.Lane(taps=24)
+    lane.write_register(model.SNAP_COMMAND, model.COMMAND_CLEAR)
+    assert lane.memory.read_snapshot(127, model.LAST_GOOD) == model.Snapshot.cleared(lane.layout)
+    lane.write_register(model.SNAP_SELECT, 45 | (2 << 8) | (5 << 16))
+    lane.write_register(model.SNAP_DATA_LO, 0x89ABCDEF)
+    lane.write_register(model.SNAP_DATA_HI, 0x01234567)
+    lane.write_register(model.SNAP_COMMAND, model.COMMAND_WRITE)
+    assert lane.memory.read_word(45, model.ACTIVE, 5) == 0x0123456789ABCDEF
+    assert lane.memory.read_word(45, model.LAST_GOOD, 5) == 0x0123456789ABCDEF
+    lane.write_register(model.SNAP_SELECT, 45 | (1 << 8) | (6 << 16))
+    lane.write_register(model.SNAP_COMMAND, model.COMMAND_WRITE)
+    lane.write_register(model.SNAP_SELECT, 45 | (1 << 8) | (4 << 16))
+    lane.write_register(model.SNAP_COMMAND, model.COMMAND_READ)
+    assert lane.registers.snap_data == 0
+
+
+def training_run(latency, rise):
+    """Idle words, then a receive burst whose training stops after its first pair."""
+    lane = model.Lane(taps=24, latency=latency)
+    cycles = [model.Cycle(tx_valid=1, tx_data=model.pack_symbols([1] * 16)) for _ in range(32)]
+    cycles += [model.Cycle() for _ in range(rise - 32)]
+    cycles += [model.Cycle(rx=1, train=int(c < 2), adc=[50] * 16) for c in range(30)]
+    changed = None
+    for index, cycle in enumerate(cycles):
+        before = list(lane.tap_copies)
+        lane.step(cycle)
+        if changed is None and lane.tap_copies != before:
+            changed = index
+    return changed, lane
+
+
+@test
+def update_lands_after_adaptation_latency():
+    for latency in (4, 5, 6, 7, 8):
+        changed, lane = training_run(latency, 40)
+        # the copies change before the word that first uses them is processed
+        assert changed == 40 + 3 + latency, (latency, changed)
+        assert len(lane.updates) == 1
+
+
+@test
+def error_positions_rotate_with_phase():
+    for rise in (40, 42):
+        lane = model.Lane(taps=24)
+        lane.registers.adapt_en = 0
+        for _ in range(rise):
+            lane.step(model.Cycle())
+        for c in range(4):
+            samples = [position for position in range(16)]
+            _, errors = lane.step(model.Cycle(rx=1, train=1, adc=samples))
+            index = rise + c
+            phase = (index + 2) % 4
+            landing, delta = lane.dc_landings[-1]
+            assert landing == index + 6
+            assert delta == sum(errors[phase + 4 * i] for i in range(4))
+
+
+@test
+def dc_update_reaches_word_six_later():
+    lane = model.Lane(taps=24)
+    lane.registers.adapt_en = 0
+    for _ in range(40):
+        lane.step(model.Cycle())
+    lane.step(model.Cycle(rx=1, train=1, adc=[60] * 16))
+    for c in range(5):
+        lane.step(model.Cycle(rx=1, adc=[60] * 16))
+        assert lane.dc_acc == 0
+    lane.step(model.Cycle(rx=1, adc=[60] * 16))
+    assert lane.dc_acc == 4 * (4 * 60 - 4 * 32)
+
+
+@test
+def first_pair_scales_with_step():
+    _, lane = training_run(6, 40)
+    _, errors = model.Lane(taps=24).slice([50 << 6] * 16)
+    assert lane.accumulators[0] == (8 * errors[0] << 14) >> 12
+
+
+def main():
+    passed = 0
+    failed = 0
+    for function in TESTS:
+        try:
+            function()
+        except Exception:
+            failed += 1
+            print(f"FAIL {function.__name__}")
+            traceback.print_exc()
+        else:
+            passed += 1
+            print(f"ok   {function.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
