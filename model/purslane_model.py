@@ -404,6 +404,7 @@ class Lane:
         copies = (ACTIVE, LAST_GOOD) if good else (ACTIVE,)
         self.memory.write_snapshot(self.link, copies, snapshot)
         self.train_count = count
+        self.err_start = self.err_mean
         self.saturated = False
         self.trained = False
         self.saves.append((self.cycle, self.link, snapshot))

@@ -1,0 +1,170 @@
+=============
+Design review
+=============
+
+The plan of ``purslane_lane`` was reviewed against the requirements before
+design work began, and every fault below was shown with a concrete case. R1
+to R8 are the review's findings. R9 to R13 came up while the specification
+was written, and each changed it. The runs named in the last column are the
+testbench runs and flow runs that cover each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Writes stream to the node and ``rst_lane_n`` falls. The lane side is in
+       reset within about 3 ns, but the ring node sees it only after its
+       clk_ring synchronizer, 20 to 30 ns later. Requests taken meanwhile,
+       those in both FIFOs and the one executing are dropped without a
+       response, so the host waits forever.
+     - High
+     - Every request taken gets exactly one response. On the synchronized lane
+       reset the node sends the responses it holds, nacks the other
+       outstanding requests in arrival order and nacks new ones until the lane
+       side is out of reset. The FIFO halves are realigned by a handshake, and
+       the minimum reset lengths are derived from it.
+     - Bench run ring_reset: lane reset in mid ring traffic at every clk_ring
+       phase, counting one response per request.
+   * - R2
+     - With the lane side taking about 12 ns per request, a nacked request is
+       followed by one that is taken, so a command runs with stale data and a
+       read issued after a write can return the old value.
+     - High
+     - The host keeps at most four requests outstanding and the node counts
+       them in clk_ring. A fifth is nacked and sets the sticky overrun bit,
+       and after any nack the node nacks every later request until all older
+       responses have left.
+     - Bench run ring_order: more than four outstanding, order of the results
+       after resending.
+   * - R3
+     - From zero taps a link with echo offset 256 gets at most nine clk_half
+       updates in one preamble, fails the quality test and is restored from
+       the cleared last-good copy on every later burst, so it never
+       converges. A host-written echo offset in the active copy is lost the
+       same way.
+     - High
+     - The active copy is restored unless it is marked diverged, and
+       last-good is written only when the quality test passes. Changed from
+       the plan, which wrote a host's offset to both copies: the macros have
+       no write mask and each pair shares its write data, so this is served
+       by copy code 2 (both) and by taking the offsets only from the active
+       copy at every restore.
+     - Bench runs adapt (one link converges over several bursts from a
+       cleared snapshot) and diverge (forced divergence falls back to
+       last-good).
+   * - R4
+     - Adaptation, DC tracking and the error statistics follow
+       ``burst_train`` at the port, so they use five guard words and miss the
+       last five training words. The save is written before the last updates
+       reach the accumulators, and a ``burst_load`` just after a training-only
+       burst restores the next link first, so the save writes the wrong taps
+       into the old link.
+     - Medium
+     - The burst flags travel with the samples and gate adaptation at the
+       error register. The save is requested 11 cycles after ``burst_train``
+       falls, and a restore waits for an owed save. A burst whose restore has
+       not reached the tap copies is late: sticky bit, no adaptation, no save.
+       The specification derives the lead and the spacing.
+     - Bench run load_lead: leads of 0 to 24 cycles, and a training-only
+       burst followed at once by a load for another link.
+   * - R5
+     - After a 6-word transmit burst the tail words of the burst before are
+       replayed. After a lane reset the tail flops replay 00 (level -3). An
+       echo offset below 23 needs tail symbols that are no longer kept.
+     - Medium
+     - A valid bit per tail word, cleared by the lane reset and by the first
+       word of each transmit burst. The echo offset runs from TAPS - 1 to 511,
+       and smaller values are raised.
+     - Bench run tail: short transmit burst, first burst after a lane reset,
+       offsets TAPS - 1 and 511.
+   * - R6
+     - With 38 um and 34 um columns the band (134 x 60 um) starts at 64% and
+       reaches 69 to 79% after scan and repair, with about 1,300 east-west
+       wires through its middle, while the columns sit near 22%.
+     - High
+     - The columns are sized to their contents at the starting density and
+       the band takes the rest, with the macro rows centred on it. The cell
+       estimate is raised to 7,200 to 9,000 um2 and the outline follows the
+       measured area.
+     - Trial placement run, with the local density and congestion per
+       region recorded in runs/.
+   * - R7
+     - From TAPS = 25 the snapshot needs seven words, so seven pairs, and at
+       TAPS = 28 four pairs (173.8 um) don't fit between the planned columns.
+     - Medium
+     - The floorplan script derives the pairs per row (four north and three
+       south for seven), the die and the columns from TAPS and the measured
+       area.
+     - Floorplan stage at TAPS = 16 and TAPS = 28 with legal macro
+       placement, recorded in runs/.
+   * - R8
+     - At FF a scan flop and five BUFx2 give 107 ps, so the macro clock may
+       trail its input registers by only 47 ps while clk_qtr allows 80 ps of
+       skew. clk_half and clk_qtr may differ by 160 ps at the save registers,
+       which would need about nine buffers per bit on 384 bits.
+     - Medium
+     - Both divider gates share a root, and clk_half and clk_qtr are built
+       within 30 ps at the save and restore registers. Each macro clock pin
+       hangs on the leaf of its input registers, within 40 ps.
+     - First clock-tree run with the skew script: clk_half to clk_qtr at
+       those registers, macro pin to input register, hold-buffer count.
+   * - R9
+     - A cleared snapshot holds err_mean 0. Its first training burst ends with
+       err_mean above that start, so the save marks it diverged and every
+       later restore takes the cleared last-good copy, which is the case of R3
+       again for every link that the clear command started. The average also
+       ramps up from 0 over a short preamble, reads low and can pass the
+       quality test.
+     - High
+     - The clear writes err_mean 4095, the largest value, which stands for no
+       measurement yet. A cleared link's first saves are then marked diverged
+       only for a saturated tap, and its average comes down burst by burst.
+     - Bench runs adapt (from a cleared snapshot) and diverge.
+   * - R10
+     - A lane reset zeroes the lane half's pointers at once, while the ring
+       half sees the reset 20 to 30 ns later. Meanwhile its synchronized
+       write pointer of the response FIFO goes backwards, which reads as up to
+       four new entries, and stale responses leave. A ring reset does the same
+       to the request FIFO, and the lane side can run a stale request again,
+       a clear command for example.
+     - High
+     - Either reset starts a four-phase handshake led by the lane half. Both
+       halves hold their pointers first, the ring half zeroes its own on the
+       lane half's request and answers, and the lane half zeroes its own on
+       the answer, so neither moves while the other is running. The ring
+       node nacks until its half is back in traffic.
+     - Bench runs ring_reset (lane reset at every clk_ring phase) and resets
+       (ring reset alone in mid traffic, counting the requests executed).
+   * - R11
+     - The MAC breaks the spacing and the next ``burst_rx`` rises before the
+       last burst's save is granted. The new burst sets the owed flag that is
+       already set, so the first grant clears it and the new burst adapts but
+       never saves, and the first save can take some of its updates.
+     - Low
+     - A burst whose rx flag reaches S1 while an earlier burst's save is owed
+       is late, like one whose restore is not in place: sticky bit, no
+       adaptation, no save.
+     - Bench run load_lead, with a burst inside the spacing.
+   * - R12
+     - The node ORs the overrun bit into a read of STATUS as the response
+       leaves. A read taken while the bit is set, followed by a write that
+       clears it, returns 0, so the host clears an overrun that it never saw.
+     - Low
+     - The node samples the bit when it takes the read and carries the sample
+       with the outstanding request.
+     - Bench run ring_order.
+   * - R13
+     - Two trained bursts of one link without a ``burst_load`` between them
+       both save train_count + 1 of the one restore, and the second compares
+       its err_mean with the value restored before the first burst.
+     - Medium
+     - At every save grant the lane takes the saved train_count and err_mean
+       as its own, as if it had restored the snapshot just written.
+     - Bench run adapt, with bursts that have no load, reading train_count
+       back.

@@ -1,0 +1,323 @@
+===========================
+Purslane-EC lane interface
+===========================
+
+``purslane_lane`` has 379 pins. The converters abut the west edge, the
+framer and MAC drive the east edge, the register ring enters at the north and
+the tester at the south. Every edge port is registered at its pin, and every
+budget counts from the mean clock arrival at those port registers. The design
+behind the ports is given in the document "Purslane-EC lane specification".
+
+Ports
+=====
+
+=====  ===============================================  ===  ==========  ===================  ===============
+Edge   Port                                             Dir  Width       Clock                External delay
+=====  ===============================================  ===  ==========  ===================  ===============
+West   ``clk_lane``                                     in   1
+West   ``rst_lane_n``                                   in   1           asynchronous
+West   ``adc_data``                                     in   128         clk_lane             350 ps
+West   ``dac_data``, ``dac_valid``                      out  32 + 1      clk_lane             350 ps
+East   ``tx_data``, ``tx_valid``                        in   32 + 1      clk_lane             450 ps
+East   ``dec_data``, ``dec_valid``                      out  32 + 1      clk_lane             450 ps
+East   ``burst_load``, ``burst_link``, ``burst_rx``,    in   1 + 7 +     clk_lane             450 ps
+       ``burst_train``                                       1 + 1
+North  ``clk_ring``                                     in   1
+North  ``rst_ring_n``                                   in   1           asynchronous
+North  ``ring_id``                                      in   6           clk_ring, strap      5.0 ns
+North  ``ring_in_flit``, ``ring_in_valid``              in   48 + 1      clk_ring             5.0 ns
+North  ``ring_out_flit``, ``ring_out_valid``            out  48 + 1      clk_ring             5.0 ns
+South  ``scan_mode``, ``scan_en``                       in   1 + 1       static in each mode
+South  ``scan_in``                                      in   16          clk_scan             5.0 ns, scan
+South  ``scan_out``                                     out  16          clk_scan             5.0 ns, scan
+=====  ===============================================  ===  ==========  ===================  ===============
+
+That is 163 pins on the west edge, 76 on the east, 106 on the north and 34 on
+the south. The external delay is the part of the period used outside the
+block, so with the setup uncertainty a west path keeps 620 ps inside the
+block, an east path 520 ps and a ring path 4.7 ns. In mode scan every pin is
+timed on clk_scan, the ``clk_lane`` pin at 100 MHz. ``scan_out`` is
+meaningful only in mode scan.
+
+Data formats
+============
+
+============================================  ========================================================
+Port                                          Format
+============================================  ========================================================
+``adc_data``                                  Sample k in bits 8k + 7 : 8k, signed, k = 0 earliest
+``tx_data``, ``dac_data``, ``dec_data``       Symbol k in bits 2k + 1 : 2k, k = 0 earliest, Gray-coded
+                                              PAM4: 00 = -3, 01 = -1, 11 = +1, 10 = +3
+``dac_data``, ``dac_valid``                   ``tx_data`` and ``tx_valid`` after the transmit latency
+``dec_data``                                  Decisions for the ``adc_data`` word taken the receive
+                                              latency earlier, driven in every cycle
+``dec_valid``                                 ``burst_rx`` of that word
+============================================  ========================================================
+
+Both latencies are given in the specification, section "Pipelines". The data
+outputs follow their inputs whatever the valid bits say, so after power-up
+``dac_data`` and ``dec_data`` are defined once their pipelines have filled.
+
+Burst ports
+===========
+
+The MAC drives the burst ports on clk_lane. A receive burst is a run of cycles
+with ``burst_rx`` high, and the ``adc_data`` words of those cycles are the
+burst. ``burst_train`` is high over the burst's training preamble, which
+starts with the first cycle of ``burst_rx``. A transmit burst is a run of
+``tx_valid``. ``burst_load``, high for one cycle with ``burst_link``, asks for
+the restore of that link's snapshot before the next receive burst. A burst
+without ``burst_load`` carries on with the link and taps of the last one.
+
+The MAC keeps these rules, counted in clk_lane cycles:
+
+- ``burst_rx`` rises at least 24 cycles after the last ``burst_load``.
+- After ``burst_train`` falls, ``burst_load`` and a rise of ``burst_rx`` wait
+  at least 24 cycles.
+- ``burst_train`` is high only while ``burst_rx`` is high, and rises only with
+  it.
+- A transmit burst does not overlap a receive burst.
+
+For example, with ``burst_load`` in cycle 100, ``burst_rx`` may rise in cycle
+124. If ``burst_train`` was last high in cycle 99, the next ``burst_load`` may
+come in cycle 124, and so may the next receive burst if it needs no load.
+With these rules kept, every snapshot is restored before its burst, no burst
+is late, and each trained burst saves its link after it ends. What happens
+when they are broken is listed under `Requests that meet`_.
+
+Register ring
+=============
+
+The ring runs on clk_ring. A flit is 48 bits, valid while ``ring_in_valid``
+(or ``ring_out_valid``) is high:
+
+=====  =====  =============================================================
+Bits   Field  Use
+=====  =====  =============================================================
+47:45  kind   1 read, 2 write, 3 read data, 4 write acknowledge, 5 nack.
+              Kinds 0, 6 and 7 are passed on untouched.
+44:39  node   Node addressed, or the responding node's ``ring_id``
+38:32  addr   Register address
+31:0   data   Write data, read data, or 0 in acknowledges and nacks
+=====  =====  =============================================================
+
+Each clk_ring cycle the node registers ``ring_in_flit`` and ``ring_in_valid``
+into ``ring_out_flit`` and ``ring_out_valid``, so a flit passes one cycle
+late and unchanged unless the node takes it or answers it.
+``ring_out_flit`` is meaningful only while ``ring_out_valid`` is high.
+
+A read or write whose node field equals ``ring_id`` is taken off the ring into
+the request FIFO, unless it is nacked for one of the reasons below. Its slot
+then leaves empty, or carries a waiting response. The lane side executes the
+requests one at a time in arrival order. Every request taken gets exactly one
+response, with the request's address and this node's ``ring_id``: read data,
+a write acknowledge, or a nack after a lane reset. Responses leave in arrival
+order, each in the first empty slot, which is a cycle with ``ring_in_valid``
+low or a slot freed by taking a request.
+
+A request is outstanding from its taking until its response leaves, and the
+node counts these in clk_ring. Nacks go out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Nack leaves
+     - Overrun bit
+   * - Four requests outstanding when it arrives
+     - In its own slot
+     - Set
+   * - A nack was sent and older responses have not all left
+     - In its own slot
+     - Unchanged
+   * - FIFO handshake in progress after a reset
+     - In its own slot
+     - Unchanged
+   * - Taken, and still outstanding when the node sees a lane reset
+     - In the first empty slots, in arrival order
+     - Unchanged
+
+A request that arrives with four outstanding is nacked even if a response
+could have left in its slot. A request nacked in its own slot was never taken
+and has no effect. One nacked after the node saw a lane reset was taken and
+may have been executed.
+
+A host that keeps at most four requests outstanding per node is never nacked
+for space. After a nack, a host that waits until each of its requests to the
+node has been answered, and then resends from its earliest nacked request in
+issue order, sees its results in issue order. Note that a nack in its own
+slot can reach the host before the responses to older requests.
+
+The overrun bit (STATUS[2]) lives in the ring node. The node samples it when
+it takes a read of STATUS and ORs the sample into that read's data, and it
+clears the bit when it takes a write of STATUS with data[2] set. The
+hardware sets it only on a nack for four outstanding.
+
+Registers
+=========
+
+The registers live in clk_qtr behind a 7-bit address and hold 32-bit data.
+Bits not listed read 0 and ignore writes. Addresses not listed read 0, and
+writes to them, or to read-only registers, are acknowledged and ignored.
+
+=====  ==============  ======  ============================================  ===========
+Addr   Name            Access  Fields                                        Reset
+=====  ==============  ======  ============================================  ===========
+0x00   CONTROL         rw      [0] adapt_en, [1] dc_track_en, [7:4] step     0x000000C3
+0x01   SLICER          rw      [7:0] level_inner, [15:8] level_outer         0x00006020
+0x02   QUALITY         rw      [11:0] threshold                              0x00000040
+0x03   SNAP_SELECT     rw      [6:0] link, [9:8] copy, [18:16] word          0x00000000
+0x04   SNAP_DATA_LO    rw      Bits 31:0 of the snapshot word                0x00000000
+0x05   SNAP_DATA_HI    rw      Bits 63:32 of the snapshot word               0x00000000
+0x06   SNAP_COMMAND    w, r    Write [1:0] = 1 read word, 2 write word,      0x00000000
+                               3 clear. Read [0] busy, [1] clearing.
+0x07   STATUS          r, w1c  Sticky, cleared by writing 1:                 0x00000000
+                               [0] load_during_rx, [1] late, [2] overrun,
+                               [3] command_while_busy. Live, read only:
+                               [8] restore pending, [9] save owed,
+                               [10] clearing.
+0x08   LAST_SAVE       r       [11:0] err_mean, [16] good, [17] saturated,   0x00000000
+                               [18] diverged, [30:24] link, [31] a save has
+                               happened since the lane reset
+0x09   LANE_INFO       r       [7:0] TAPS, [15:8] SNAP_WORDS,                0x50450618
+                               [31:16] 0x5045
+=====  ==============  ======  ============================================  ===========
+
+The lane reset sets every register to its reset value, except the overrun
+bit, which only the ring reset clears. The level fields are in ADC LSB, the
+threshold is in quarter ADC LSB like err_mean, and step is the right shift of
+the LMS update. LANE_INFO is shown for TAPS = 24. A copy code of 3 reads back
+as 2. A write to SNAP_COMMAND with [1:0] = 0 starts nothing. LAST_SAVE changes
+at every save grant.
+
+Snapshot host access
+====================
+
+The host reaches the snapshot macros through SNAP_SELECT, SNAP_DATA_LO,
+SNAP_DATA_HI and SNAP_COMMAND. The snapshot layout is given in the
+specification, section "Snapshots".
+
+- Read word (1) reads word ``word`` of link ``link`` from the last-good copy
+  for copy code 1, and from the active copy for codes 0, 2 and 3. The word
+  lands in SNAP_DATA_HI and SNAP_DATA_LO.
+- Write word (2) writes SNAP_DATA_HI and SNAP_DATA_LO as that word into the
+  active copy (code 0), the last-good copy (1) or both (2 and 3).
+- Clear (3) writes the cleared snapshot into both copies of every link, link 0
+  first. It takes at least 128 clk_qtr cycles.
+
+A command takes the link, copy, word and data as they are when it is written.
+busy is set from then until its macro access is done, or until the last link
+of a clear. The write to SNAP_COMMAND is acknowledged when the command starts,
+so the host polls SNAP_COMMAND until busy is 0. A word number of SNAP_WORDS
+or more makes a read or write complete without an access, and SNAP_DATA then
+keeps its value.
+
+The macros power up undefined, so before the first burst the host either
+writes every word of both copies of every link or runs the clear. A restore
+takes the DC and echo offsets only from the active copy. To change an offset,
+the host reads the active copy's word that holds it, changes the field and
+writes the word back to the active copy (code 0). Writing it to both copies
+would also copy that word's tap and status bits into the last-good copy. For
+example, with TAPS = 24 the echo offset of link 5 is in word 5, so the host
+writes SNAP_SELECT = 0x00050005, runs a read, replaces SNAP_DATA_LO[31:24]
+and SNAP_DATA_HI[0] (snapshot bits 352:344) and runs a write.
+
+Resets at the ports
+===================
+
+The minimum reset lengths are given in the specification, section "Resets".
+E1 is the first clk_lane edge after ``rst_lane_n`` rises and E2 the next one.
+
+===============  ==============================================================================
+Reset            At the ports
+===============  ==============================================================================
+``rst_lane_n``   The registers take their reset values at the third or fourth clk_lane edge
+                 after ``rst_lane_n`` falls. From that edge ``dac_valid`` and ``dec_valid``
+                 are 0 and words still in a pipeline are lost. A word presented in the cycle
+                 in which ``rst_lane_n`` falls may still come out, and later ``adc_``, ``tx_``
+                 and ``burst_`` inputs are ignored up to and including the cycle that starts
+                 at E1. The cycle that starts at E2 is the first one taken. The ring node
+                 nacks every request from the moment it sees the reset until the FIFO
+                 handshake ends, a few clk_ring cycles after ``rst_lane_n`` rises.
+``rst_ring_n``   From the third or fourth clk_ring edge after ``rst_ring_n`` falls until the
+                 second edge after it rises, ``ring_out_valid`` is 0 and every arriving flit
+                 is dropped, passing flits included. The node then nacks its requests until
+                 the FIFO handshake ends. Requests in flight get no response, and one that
+                 the lane side has already taken may still take effect. The lane runs on.
+===============  ==============================================================================
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Save, restore, host access and clear in one clk_qtr cycle
+     - One grant per edge, in the order save, restore, host access, clear. A
+       loser waits, and each macro word ends with the last write granted to
+       it.
+   * - Restore while a save is owed
+     - The restore waits for the save's grant.
+   * - Host access and a save or restore of the same link
+     - Grant order. A host read-modify-write of a link that the MAC is
+       training can undo a save, so the host changes a link only between its
+       bursts.
+   * - Host write to the last-good copy and a save of the same link
+     - Grant order, word by word. When the save writes last-good, the copy
+       can end with some words from each.
+   * - Clear and saves or restores
+     - Grant order. A link not yet cleared is restored as it was, and a save
+       to it is overwritten when the clear gets there. The host runs the
+       clear between bursts.
+   * - Command written while busy, clear included
+     - Dropped, STATUS[3] set. The running command goes on.
+   * - Write of SNAP_SELECT or SNAP_DATA while busy
+     - Taken, but the running command keeps the values it started with. A
+       read command's result replaces SNAP_DATA when it lands.
+   * - Host write of 1 to a sticky bit and a hardware set in the same clk_qtr
+       cycle
+     - The set wins and the bit stays 1.
+   * - Host read and a hardware update of STATUS or LAST_SAVE
+     - The read returns the register wholly before or wholly after the
+       update. The order is free.
+   * - Host write of CONTROL, SLICER or QUALITY during a burst
+     - Takes effect from a word that the host can't choose, so the order is
+       free. QUALITY is read at the save grant.
+   * - Read of STATUS while the overrun bit is set or cleared
+     - Bit 2 is as it was when the read was taken.
+   * - Request after a nack
+     - Nacked until every older response has left.
+   * - ``burst_load`` while ``burst_rx`` is high
+     - Ignored, STATUS[0] set.
+   * - Second ``burst_load`` before the restore is granted
+     - The later link replaces the earlier one, and the lead counts from the
+       later ``burst_load``.
+   * - ``burst_load`` after the grant of an earlier one
+     - A second restore follows the first.
+   * - ``burst_load`` within the spacing after ``burst_train`` falls (early)
+     - The restore waits for the save and then runs. The burst is on time
+       when ``burst_rx`` rises at least 24 cycles after the spacing has
+       ended, and may be late before that.
+   * - ``burst_rx`` rising before the lead has passed (late), or within the
+       spacing
+     - STATUS[1] is set if, when the first word reaches S1, the restore's
+       taps are not yet in place or the previous save is still owed. A late
+       burst neither adapts, tracks DC, updates err_mean nor saves, and its
+       restore completes during the burst, so its decisions are not
+       predicted.
+   * - Lane reset during a burst
+     - The burst is lost and not saved. The macros keep their contents.
+   * - Lane reset during a snapshot command
+     - The command stops and busy reads 0. An access already granted
+       completes, and no other is made. A clear leaves the links that it had
+       not reached as they were. The host runs the command again.
+   * - Lane reset with ring requests outstanding
+     - Responses already held leave, the other outstanding requests are
+       nacked in arrival order, and new ones are nacked until the FIFO
+       handshake ends.
+   * - Ring reset with requests outstanding
+     - No response. A request already taken by the lane side may still take
+       effect.

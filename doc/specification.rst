@@ -1,0 +1,668 @@
+==============================
+Purslane-EC lane specification
+==============================
+
+``purslane_lane`` is one lane of our single-fiber TDD transceiver. Every
+clk_lane cycle (1.0 GHz) it takes sixteen 8-bit ADC samples and sixteen PAM4
+transmit symbols, so it runs at 16 GBd each way. Transmit and receive bursts
+alternate across a guard time, and the near-end reflection of the last
+transmit burst still overlaps the start of the next receive burst at an offset
+that differs per link. The lane keeps the tail of every transmit burst,
+replays it at the link's echo offset and subtracts a TAPS-tap echo estimate
+from every receive sample before the PAM4 decision. The taps are retrained by
+LMS over each burst's training preamble, starting from a per-link snapshot
+that is kept in fakeram7_128x64 macros for 128 links.
+
+The block is built flat in ASAP7 as one level, at about 50,000 cells and
+twelve macros for TAPS = 24. Ports, data formats and registers are given in
+the document "Purslane-EC lane interface".
+
+Units
+=====
+
+==================  ===============================  =========  ======  ==========================================
+Unit                Modules                          Clock      Cells   Function
+==================  ===============================  =========  ======  ==========================================
+Receive front end   ``rx_frontend``                  clk_lane   1,500   Registers ``adc_data``, removes the DC
+                                                                        offset and tracks it in training
+Tail buffer         ``tail_buffer``                  clk_lane   4,500   Passes ``tx_data`` to ``dac_data``, keeps
+                                                                        and replays each transmit burst's tail
+Canceller           ``echo_canceller``,              clk_lane   26,000  Subtracts the echo estimate
+                    16 x ``canceller_slice``
+Slicer              ``pam4_slicer``                  clk_lane   1,800   PAM4 decisions and error terms
+Adaptation          ``lms_adapter``                  clk_half   7,000   Tap accumulators, mean error magnitude
+Snapshot store      ``snapshot_store``,              clk_qtr    2,500   Restore, save, host access, clear
+                    12 x ``sram_128x64``
+Ring interface      ``ring_node``,                   clk_ring,  2,500   Ring node, FIFOs, registers, burst control
+                    2 x ``async_fifo``,              clk_qtr
+                    ``lane_registers``,
+                    ``burst_control``
+Clocks and resets   ``lane_clocks``, ``reset_sync``  clk_lane   50      Divider gates, ring clock mux, reset
+                                                                        synchronizers
+==================  ===============================  =========  ======  ==========================================
+
+The cell counts are estimates until the first synthesis. SRAMs, clock gates,
+clock muxes and synchronizers sit behind the wrappers ``sram_128x64``,
+``clock_gate``, ``clock_mux`` and ``sync_2ff``.
+
+Parameters
+==========
+
+The sizes live in the package ``purslane_pkg``, and every module is written
+for any TAPS from 16 to 28.
+
+===========================  =====================  ===========================================
+Name                         Value                  Meaning
+===========================  =====================  ===========================================
+TAPS                         24 (16 to 28)          Taps per slice
+SLICES                       16                     Symbols per clk_lane cycle
+WIN                          SLICES + TAPS - 1      Replay window in symbols (39)
+TAP_W, TAP3_W                14, 16                 Tap h and its multiple 3h, signed
+ACC_W, ACC_FRAC              24, 10                 Accumulator and its extra fraction bits
+SAMPLE_W, X_W                8, 9                   Sample, sample after DC removal, signed
+Y_W, Y_SHIFT, YQ_W, ERR_W    21, 4, 12, 10          Canceller output, shift, slicer input, error
+DC_ACC_W, MEAN_W, COUNT_W    16, 12, 16             DC accumulator, mean error, training count
+SNAP_W, SNAP_WORDS           14 TAPS + 48, 6        Snapshot bits (384) and 64-bit words
+LINKS, TAIL_WORDS            128, 32                Links (macro depth), tail words of 16 symbols
+===========================  =====================  ===========================================
+
+Pipelines
+=========
+
+Receive word n is the set of sixteen samples on ``adc_data`` in port cycle n. After
+k rising edges of clk_lane it is in stage Sk, so it sits in Sk during cycle
+n + k. The burst flags are registered at the east edge by the same edge that
+registers the samples at the west edge, and from there on they travel with
+the word.
+
+=====  ===================  ==================================  ============================================
+Stage  Register             Module                              Holds
+=====  ===================  ==================================  ============================================
+S1     Input registers      ``rx_frontend``                     ADC word, rx and train flags
+S2     Offset removal       ``rx_frontend``                     x[k] = adc[k] - dc_offset (9 bits, cannot
+                                                                overflow)
+S3     Transport, replay    ``rx_frontend``, ``tail_buffer``    x, flags and the word's replay window
+S4     Canceller A          ``echo_canceller``                  Terms selected as 0, h or 3h with a sign,
+                                                                25 terms reduced to at most 6
+S5     Canceller B          ``echo_canceller``                  y_full[k], 21 bits
+S6     Error register       ``pam4_slicer``                     Decision d[k], error e[k], flags, window
+S7     Output register      ``pam4_slicer``                     ``dec_data``, ``dec_valid``
+=====  ===================  ==================================  ============================================
+
+The sample x[k] enters the compressor as its 25th term, so the subtraction
+costs no adder of its own. ``dec_valid`` is the rx flag that travelled with
+the word, and ``dec_data`` carries the decisions in every cycle. The transmit
+path is three registers: ``tx_data`` and ``tx_valid`` at the east edge (S1),
+a mid-block register (S2) and the ``dac_data`` and ``dac_valid`` register at
+the west edge (S3).
+
+=============================  ===========================  ======  =====  ==========================
+Path                           Stages                       Design  Limit  Bench figure
+=============================  ===========================  ======  =====  ==========================
+``adc_data`` to ``dec_data``   S1 to S7                     7       10     ``rx_latency_cycles``
+``tx_data`` to ``dac_data``    S1 to S3                     3       4      ``tx_latency_cycles``
+Error register to tap copies   Pairing, update, broadcast   6       8      ``adapt_latency_cycles``
+=============================  ===========================  ======  =====  ==========================
+
+All three are counted in clk_lane cycles. The three spare receive cycles are
+kept for transport registers, should placement need them, or for a third
+canceller stage if stage A does not close at LVT. Such a stage moves the
+receive latency and the adaptation timing below, and the reference model with
+them.
+
+Arithmetic
+==========
+
+The taps h[j] (j = 0 to TAPS - 1) are 14-bit signed in units of 2^-6 ADC LSB.
+3h[j] is formed once per tap ahead of the broadcast, so a canceller term is a
+select of 0, h or 3h with a sign. A replay symbol has the value of its PAM4
+level (-3, -1, +1, +3), or 0 when it is not valid. For slice k of the word in
+S3, with replay window w[0] to w[WIN - 1]::
+
+    y_full[k] = (x[k] << 6) - sum over j of h[j] * w[TAPS-1+k-j]
+
+This is exact in 21 bits, because abs(x << 6) <= 16,384 and the sum is at most
+28 * 3 * 8,192 in size. The taps used are those in the tap copies during the
+cycle in which the word moves from S3 to S4.
+
+The slicer works in quarter ADC LSB. The level fields are 8-bit unsigned
+register fields in ADC LSB, and satN saturates to N bits signed::
+
+    yq       = sat12(y_full >>> 4)
+    T        = (level_inner + level_outer) << 1
+    d        = +3 if yq >= T, +1 if 0 <= yq < T, -1 if -T <= yq < 0, else -3
+    level(d) = 4 level_outer, 4 level_inner, -4 level_inner, -4 level_outer
+               for d = +3, +1, -1, -3
+    e        = sat10(yq - level(d))
+
+The shift is arithmetic and rounds toward minus infinity. With the reset
+levels (32 and 96) T is 256, that is 64 ADC LSB, halfway between the inner
+and outer levels.
+
+Tail buffer and replay
+======================
+
+The tail buffer holds 32 words of 16 symbols in flops, each word with a valid
+bit, and a 5-bit write pointer. A transmit burst is a run of ``tx_valid``
+words. On its first word every valid bit is cleared and the pointer is reset
+to 0 in the same step, then the word is written at the pointer and marked
+valid. Each later word goes to the next position, wrapping after 32 words.
+The lane reset clears every valid bit and the pointer.
+
+Tail index i (0 to 511) counts the last 512 symbols of the last burst, with
+511 the last symbol sent. Logical word i >> 4 is physical word
+(next + (i >> 4)) mod 32, where next is the position that the burst's next
+word would have taken. After a burst of six words, for example, logical words
+0 to 25 point at cleared words and replay as zero.
+
+Replay starts with the receive burst. Counting receive words c = 0, 1, 2 from
+the first word with the rx flag set at S1, word c gets the window::
+
+    w[m] = tail(O - (TAPS-1) + 16c + m),   m = 0 .. WIN-1
+
+A symbol above index 511 or in a word that is not valid has value 0, and a
+word with the rx flag low gets an all-zero window. Receive symbol n = 16c + k
+therefore meets tail symbol O + n - j through tap j. The echo offset O is
+loaded by each restore as the larger of the snapshot's value and TAPS - 1,
+and resets to TAPS - 1, so the first symbol's window always lies inside the
+stored 512. A transmit burst that overlaps a receive burst is outside the MAC
+contract, and the replay then reads the words as they are.
+
+Adaptation and DC tracking
+==========================
+
+The counter ``phase`` in clk_lane runs 0, 1, 2, 3 (see `Clocks`_). The word in
+S6 during a cycle of phase p offers the four error terms at positions p,
+p + 4, p + 8 and p + 12, so four consecutive words use each of the sixteen
+positions once. A word in S6 in a phase-0 or phase-2 cycle is copied into a
+clk_lane pair register at the end of that cycle. At the clk_half edge that
+ends the following cycle, the adapter takes that word and the word then in S6
+together, eight error terms in all, each with its own replay window. A pair
+taken across phases 0 and 1, for example, uses positions 0, 4, 8, 12 of the
+first word and 1, 5, 9, 13 of the second.
+
+A term counts only if its word has both flags set, its burst is not late and
+``adapt_en`` is set. Otherwise its error counts as 0 and it keeps its slot.
+Once per clk_half cycle every tap is updated, with s_t the term's own window
+and m_t its position::
+
+    g[j]   = sum over the 8 terms t of e_t * s_t[TAPS-1 + m_t - j]
+    delta  = (g[j] <<< 14) >>> step
+    acc[j] = sat24(acc[j] + delta)
+    h[j]   = acc[j][23:10]
+
+The sum and shifts are taken at full width before the saturation. A clamp of
+any accumulator sets the burst's saturated flag. With the reset step of 12,
+delta is 4g, so one unit of g moves a tap by 1/256 of its LSB.
+
+The canceller keeps two copies of h and 3h in clk_lane, one per row of eight
+slices. They load only in a clk_lane cycle that ends on a clk_half edge
+(``copy_en``, phase 1 or 3), which makes the broadcast a two-cycle path.
+
+===========================  ==========================================================
+Edge after word n enters S6  Event
+===========================  ==========================================================
+0                            Word n enters S6 in a phase-0 or phase-2 cycle
+1                            Word n moves to the pair register, word n + 1 enters S6
+2                            The adapter takes both words (clk_half)
+4                            The accumulators hold the update (clk_half)
+6                            The tap copies hold the new taps
+===========================  ==========================================================
+
+The second word of a pair takes five edges. Counted at the port, the updates
+from the pair (n, n + 1) are used by receive word n' exactly when
+n' >= n + 9.
+
+DC tracking runs in clk_lane. At the end of each cycle whose S6 word is
+training (the gating of the LMS terms, with ``dc_track_en`` in place of
+``adapt_en``), the four errors selected in that cycle are added::
+
+    dc_acc    = sat16(dc_acc + e[m0] + e[m1] + e[m2] + e[m3])
+    dc_offset = dc_acc[15:8]
+
+Offset removal uses ``dc_offset`` as it is in the cycle in which the word
+moves from S1 to S2. A residual offset of one ADC LSB (4 in every error)
+moves ``dc_offset`` by one LSB in 16 cycles. The four-term sum is formed at
+the slicer in the east column, and only the sum crosses to ``dc_acc`` in the
+west column, within the cycle.
+
+The adapter also keeps the mean error magnitude. At every clk_half update with
+at least one training term (both flags set and the burst not late, whatever
+the enables), with the other terms counting as 0::
+
+    avg      = (sum over the 8 terms of abs(e_t)) >> 3
+    err_mean = err_mean + ((avg - err_mean) >>> 4)
+
+A cleared snapshot holds err_mean 4095, the largest value, which stands for
+no measurement yet. Its first saves then come down from there and are never
+marked diverged by their mean, only by a saturated tap.
+
+Snapshots
+=========
+
+A snapshot is SNAP_W = 14 TAPS + 48 bits. With B = 14 TAPS:
+
+=================  =========  ===================================
+Bits               TAPS = 24  Field
+=================  =========  ===================================
+14j + 13 : 14j     335 : 0    Tap j, signed
+B + 7 : B          343 : 336  DC offset, signed
+B + 16 : B + 8     352 : 344  Echo offset O
+B + 28 : B + 17    364 : 353  err_mean
+B + 44 : B + 29    380 : 365  train_count, saturating
+B + 45             381        good
+B + 46             382        saturated
+B + 47             383        diverged
+=================  =========  ===================================
+
+Word w holds bits 64w + 63 : 64w. Bits beyond SNAP_W - 1 in the last word are
+written as 0 and ignored. Word w of the active copy and word w of the
+last-good copy form macro pair w, which shares the address (the link number)
+and the write data. Each macro has its own chip enable and write enable.
+fakeram7_128x64 has no write mask. At a rising clock with ``ce_in`` high it
+writes ``wd_in`` when ``we_in`` is high, or else reads and shows the word on
+``rd_out`` after the edge, and ``rd_out`` holds otherwise. Its Liberty view is
+typical-only, so every figure below that involves the macro is an estimate.
+
+A restore reads all macros at the link in one clk_qtr grant. Taps and status
+come from the active copy unless its diverged bit is set, in which case they
+come from the last-good copy. The DC and echo offsets always come from the
+active copy. The restore loads acc[j] = {tap j, 10'b0}, dc_acc = {DC offset,
+8'h00}, O, err_mean, err_start = err_mean and train_count, and makes the link
+the current link. The taps reach the tap copies through the normal broadcast.
+
+A save writes the current link in one clk_qtr grant, after a burst that
+trained and was not late, and only if a restore has happened since the lane
+reset. It writes the taps acc[j][23:10], dc_offset, O, err_mean,
+train_count + 1 (saturating), the burst's saturated flag, and:
+
+- good = (err_mean < threshold) and not saturated,
+- diverged = saturated, or err_mean > err_start.
+
+The active copy is always written. When good is 1 the last-good copy is
+written too, with the same data through both write enables. After the grant
+the lane takes the saved train_count and err_mean as its own train_count and
+err_start, as if it had restored the snapshot just written, so a following
+burst without ``burst_load`` starts from it. A link that needs several bursts
+to converge keeps its progress, because its active copy moves on after every
+burst and last-good changes only when a burst passes the quality test.
+
+The clear command writes links 0 to 127 in order, one clk_qtr grant each,
+into both copies: zero taps, DC offset 0, O = TAPS - 1, err_mean 4095,
+train_count 0, good 1, saturated 0 and diverged 0. It needs 128 grants when
+nothing competes. The macros power up undefined and a lane reset leaves them
+untouched, so the host writes every link or runs the clear before the first
+burst. The host can also read one word of one copy, or write one word to the
+active copy, the last-good copy or both. A single write can't put different
+data into the two copies, which is why the offsets are only ever taken from
+the active copy.
+
+The macros are single-port and take one access per clk_qtr cycle. Each
+clk_qtr edge grants one request, in the order save, restore, host access,
+clear. A request that loses waits for the next edge, and the contents follow
+the order of the grants. A restore is not granted while a save is owed. At
+the grant edge the macro input registers take the address, enables and write
+data, and the macros act at the next clk_qtr edge.
+
+Burst control
+=============
+
+Burst control runs on clk_qtr. The port events are caught in clk_lane
+registers that hold them until the next clk_qtr edge.
+
+- ``burst_load`` with ``burst_link`` requests a restore of that link while
+  ``burst_rx`` is low. A second request before the grant replaces the link.
+  While ``burst_rx`` is high, ``burst_load`` is ignored and sets the sticky
+  bit load_during_rx.
+- A restore is pending from the port register of ``burst_load`` until its taps
+  are in the tap copies.
+- A save is owed from the rise of the train flag at S1 until its grant, for a
+  burst that is not late and follows a restore since the lane reset. It is
+  requested 11 clk_lane cycles after ``burst_train`` falls at the port.
+- A burst is late when its rx flag reaches S1 while a restore is pending or
+  an earlier burst's save is still owed. It sets the sticky bit late and
+  neither adapts, tracks DC, updates err_mean nor saves. Its pending restore
+  still completes, during the burst.
+
+Burst contract
+--------------
+
+Below, a port signal in cycle k is taken by its port register at edge k + 1,
+and clk_qtr edges fall on every fourth clk_lane edge. The worst case is the
+phase in which each hand-over to clk_qtr waits four edges. With
+``burst_load`` in cycle L:
+
+================================================  =========  ===========
+Step                                              Clock      Latest edge
+================================================  =========  ===========
+Port register takes ``burst_load``                clk_lane   L + 1
+Burst control registers the request               clk_qtr    L + 5
+Grant, macro input registers take the link        clk_qtr    L + 9
+Macros read                                       clk_qtr    L + 13
+dc_acc and O load                                 clk_lane   L + 14
+Accumulators load over the restore bus            clk_half   L + 15
+Tap copies load                                   clk_lane   L + 17
+================================================  =========  ===========
+
+If ``burst_rx`` rises in cycle R, the rx flag reaches S1 at edge R + 1, and
+the burst is on time when R + 1 >= L + 17. At the best phase the request is
+registered at L + 2 and the copies load at L + 14, which gives the lead that
+is late at every phase. With ``burst_train`` falling in cycle F (its last
+training cycle is F - 1):
+
+================================================  =========  ===========
+Step                                              Clock      Latest edge
+================================================  =========  ===========
+Last training word in S6                          clk_lane   F + 5
+Its update in the accumulators                    clk_half   F + 9
+Save request raised                               clk_lane   F + 11
+Burst control registers it                        clk_qtr    F + 15
+Grant, macro input registers take the save data   clk_qtr    F + 19
+Macros written                                    clk_qtr    F + 23
+================================================  =========  ===========
+
+The request at F + 11 leaves two edges over the last update. The next burst's
+rx flag must reach S1 after the grant at F + 19, and its first DC step (edge
+R + 7) and tap update (R + 9) come later still. A ``burst_load`` that its port
+register takes at edge F + 15 or later is registered in clk_qtr after the
+save request, so the save is granted first and the restore follows at the
+next edge, as in the first table. The derived figures are these:
+
+========================================================  ====================  ===============
+Figure, clk_lane cycles                                   Derived, worst phase  Kept by the MAC
+========================================================  ====================  ===============
+Lead, ``burst_load`` to the rise of ``burst_rx``          16                    24
+Spacing, fall of ``burst_train`` to ``burst_load``        14                    24
+Spacing, fall of ``burst_train`` to rise of ``burst_rx``  19                    24
+Lead that is late at every phase                          12 or less
+========================================================  ====================  ===============
+
+The figures kept by the MAC are those of the interface document, section
+"Burst ports". They leave 8 cycles on the lead and at least 5 on the spacing
+for stages that the RTL may add.
+
+Clocks
+======
+
+==========  ======================================  ====================  ================================================
+Clock       Source                                  Period                Logic
+==========  ======================================  ====================  ================================================
+clk_lane    Pin ``clk_lane``, west edge (PLL)       1.0 ns                Front end, tail buffer, canceller, slicer, tap
+                                                                          copies, every edge port but the ring
+clk_half    Gate on clk_lane, every second edge     2.0 ns                Adaptation
+clk_qtr     Gate on clk_lane, every fourth edge     4.0 ns                Snapshot store and macros, burst control,
+                                                                          registers, lane halves of the FIFOs
+clk_ring    Pin ``clk_ring``, north edge            10 ns, asynchronous   Ring node, ring halves of the FIFOs
+clk_scan    Pin ``clk_lane`` in mode scan           10 ns                 Every flop and macro
+==========  ======================================  ====================  ================================================
+
+The divided clocks come from two ``clock_gate`` cells at the ``clk_lane`` pin
+that share its root. Their enables are decoded from ``phase``, so every
+divided edge is a clk_lane edge and the three domains are synchronous with
+aligned edges. The SDC declares them as generated clocks on the gate outputs
+with ``-edges {1 2 5}`` and ``{1 2 9}``, high for half a clk_lane period. No
+port is timed on a divided clock. The phase rule is exact, and the testbench
+and the model rely on it:
+
+- ``phase`` is held at 0 while the internal lane reset is asserted, and both
+  gates then pass every edge.
+- The clk_half gate passes the edges that end cycles of phase 1 and 3. The
+  clk_qtr gate passes the edge that ends a cycle of phase 3.
+- If ``rst_lane_n`` rises more than a setup time before clk_lane edge E1, the
+  internal reset is low from the next edge E2 on, and the cycle that starts at
+  E2 has phase 0.
+- clk_half first rises after the reset at E2 + 2, and clk_qtr at E2 + 4.
+
+The testbench releases ``rst_lane_n`` between edges, so it knows E1 and E2.
+In mode scan ``scan_mode`` opens both gates through their test enables and
+switches the ring clock mux to ``clk_lane``.
+
+Resets
+======
+
+Both resets are asynchronous active-low inputs, each taken through a
+two-stage synchronizer in its own clock. Every flop has a synchronous reset
+or none, because no ASAP7 scan flop has an asynchronous one. Every control
+register (flags, valid bits, counters, state) has a reset. Registers without
+one hold data only, and are written before they are read. Both resets are
+applied at power-up, and after that either can be applied alone.
+
+===============  ====================================================  ==========================================
+Reset            Clears                                                Keeps
+===============  ====================================================  ==========================================
+``rst_lane_n``   Pipelines and flags, taps (0), dc_acc (0),            Macro contents (an access already granted
+                 O (TAPS - 1), tail valid bits and pointer,            completes), ring node and overrun bit
+                 ``phase``, burst control, snapshot store state,
+                 registers (reset values), lane halves of the FIFOs
+                 through the handshake below
+``rst_ring_n``   Ring node, its outstanding count and overrun bit,     Everything in the lane, registers included
+                 ring halves of the FIFOs through the handshake
+===============  ====================================================  ==========================================
+
+The lane reset drives clk_lane, clk_half and clk_qtr logic. While it is
+asserted both divider gates pass every edge, so the divided registers see
+clk_lane edges and load their reset values. Paths inside those domains are
+then short of their period, which does no harm because only constants and
+unused data are captured. What each reset does at the ports is given in the
+interface document.
+
+A lane reset cuts the registers off from the ring node, and a ring reset does
+the same from the other side. The two halves of both FIFOs are therefore
+reset together by a four-phase handshake through the synchronizers, led by
+the lane half:
+
+1. A ring reset makes the ring half hold its pointers and signal that it is
+   busy. A lane reset, or that busy signal, makes the lane half freeze. It
+   stops pushing and popping, holds its pointers and raises its request.
+2. The ring half sees the request, zeroes its pointers, stays out of traffic
+   and answers a cycle later.
+3. The lane half sees the answer and zeroes its pointers. Once neither reset
+   is asserted it withdraws the request.
+4. The ring half sees the request withdrawn, returns to traffic a cycle later
+   and withdraws its answer.
+5. The lane half sees the answer withdrawn and returns to traffic last.
+
+A half zeroes its pointers only while the other is frozen, so neither
+synchronizer ever sees a Gray pointer move backwards, which would read as up
+to four entries that were never written. The ring node takes no request while
+its half is out of traffic.
+
+The minimum lengths come from the synchronizers. The first stage may go
+metastable at the edges nearest the fall and the rise of the reset, so a low
+level of three cycles gives at least two clean samples and asserts the
+internal reset at two consecutive edges. Every register takes its reset value
+at the first of them, the divided ones included, since the gates open in the
+cycle in which the internal reset rises. The second edge is margin on the
+half-cycle path from the synchronizer into the gate latches. The handshake
+adds nothing, because the lane half holds its request until it is answered
+and the ring half holds its busy signal until it sees the request, so a reset
+of any legal length is seen across the crossing.
+
+===============  ======================
+Reset            Minimum low time
+===============  ======================
+``rst_lane_n``   3 clk_lane cycles
+``rst_ring_n``   3 clk_ring cycles
+===============  ======================
+
+Scan
+====
+
+In mode scan every flop is shifted from the ``clk_lane`` pin at 100 MHz
+(clk_scan) with the divider gates open and the ring clock mux on
+``clk_lane``. ``scan_en`` opens every functional clock gate and selects the
+scan inputs. Every flop is a scan flop. In the RTL ``scan_in`` is unread and
+``scan_out`` is tied to 0, and the flow stitches 16 chains by these rules:
+
+- A chain stays inside one functional clock domain. A synchronizer belongs to
+  the domain that it feeds.
+- The chains are shared out among clk_lane, clk_half, clk_qtr and clk_ring in
+  proportion to their flop counts, at least one each, and are balanced in
+  length within a domain.
+- No chain ends on the first stage of a synchronizer.
+- ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
+
+``scan_mode`` and ``scan_en`` are static in each mode, low in func and high in
+scan.
+
+Crossings
+=========
+
+No path among the three synchronous clocks is false. Every multicycle path
+names its enable in a comment and is covered by a testbench assertion on that
+enable's phase.
+
+==========  ==========  ==============================================  ==============================================
+From        To          Signals                                         Timing
+==========  ==========  ==============================================  ==============================================
+clk_lane    clk_half    Error words, windows, flags from S6 and the     Single cycle (1 ns)
+                        pair register
+clk_half    clk_lane    Taps and 3h into the tap copies                 Multicycle 2 (setup) and 1 (hold), tied to
+                                                                        ``copy_en``, high only in a cycle that ends on
+                                                                        a clk_half edge
+clk_qtr     clk_half    Restore bus from the macros                     2 ns by the edge relation
+clk_qtr     clk_lane    Restored offsets into dc_acc and O              Single cycle, loaded at the clk_lane edge
+                                                                        after the macro read
+clk_half    clk_qtr     Save data into the macro input registers        2 ns by the edge relation, clk_half and clk_qtr
+                                                                        built within 30 ps there
+clk_lane    clk_qtr     Burst and status events, saved offsets,         Single cycle
+            and back    register fields
+clk_ring    clk_qtr     FIFO words, Gray pointers, handshake            Two-stage synchronizers, each path bounded by
+            and back    requests and answers                            ``set_max_delay`` 4.0 ns with
+                                                                        ``set_false_path -hold``
+Pins        clk_lane,   ``rst_lane_n``, ``rst_ring_n``                  Two-stage synchronizers
+            clk_ring
+==========  ==========  ==============================================  ==============================================
+
+Floorplan
+=========
+
+Data flows west to east. The converters abut the west edge, the framer and
+MAC sit east, the register ring enters from the north and the tester from the
+south. The die is a 2:1 rectangle with its long axis east-west, sized for 54%
+starting utilization, counting standard cells (scan flops in, taps out) plus
+macros over the core area.
+
+The outline is set from the measured area at the first synthesis, and the
+floorplan script derives it and everything below from that area and TAPS.
+With the first estimates (7,200 to 9,000 um2 of cells, and twelve macros of
+16.72 x 21.6 um, 4,334 um2) the sizes are these. The core margin for the pins
+is small and left to the script, so the table treats the core as 2:1.
+
+============================================  =================  =================
+Quantity                                      Low estimate       High estimate
+============================================  =================  =================
+Core area, cells plus macros at 54%           21,360 um2         24,690 um2
+Core, 2:1                                     206.7 x 103.3 um   222.2 x 111.1 um
+West column, 13.2% share of cells at 54%      17.0 um            19.8 um
+East column, 9.4% share of cells at 54%       12.1 um            14.1 um
+Centre band                                   177.6 um           188.4 um
+Cell density in the band's free area          43.8%              45.5%
+Cell rows beside a macro row, each end        23.6 um            29.0 um
+Channel mouth to the tap spine                30.1 um            34.0 um
+============================================  =================  =================
+
+The shares come from the unit estimates. The west column holds the clock gates
+and reset synchronizers at the ``clk_lane`` pin, the front end behind
+``adc_data`` and the tail buffer and DAC registers behind ``dac_data``. The
+east column holds the slicer, the ``dec_data``, ``tx_data`` and burst port
+registers, burst control and, in its north-east corner below the ring pins,
+the ring node, FIFOs and registers. Every port register sits at its pin. The
+centre band holds the canceller as two rows of eight slices, with the
+adaptation unit and the tap spine along its centre line, so the tap bus
+reaches all sixteen slices over the shortest wires. We size the columns at
+the starting density and give the band the rest, so the band, with three
+quarters of the logic and about 1,300 east-west wires through its middle,
+runs eight to ten points below the columns.
+
+The macros stand in two rows, flush with the north and south core edges and
+centred on the band, with cell rows beside them at both ends. Words 0 to
+ceil(P/2) - 1 of the P pairs are in the north row, west to east, and the rest
+in the south row. A fakeram7_128x64 has all pins on its west edge on M4, and
+M1 to M4 are obstructed over it, so it is never rotated. In each pair the
+active macro is mirrored (MY) and the last-good macro is R0, so both pin edges
+face a shared 10 um channel and a pair is 43.44 um wide. Pairs abut back to
+back.
+
+Each channel is a hard placement blockage and carries routing only. It takes
+about 205 nets to its mouth (64 write data and 7 address bits shared, 128 read
+data bits, four enables and the clock), against about 640 vertical tracks on
+M3, M5 and M7 in 10 um, which leaves room for the straps. Strips narrower than
+14 um beside a macro row are blocked as well, since rows that short get no
+taps. The copy select and the macro input registers sit at the channel mouth,
+with room for about five hold buffers on each of the 75 input nets of a pair.
+
+=======  ===========================================================  =====  =====
+Edge     Pins                                                         Count  Layer
+=======  ===========================================================  =====  =====
+West     ``clk_lane``, ``rst_lane_n``, ``adc_data``, ``dac_*``        163    M4
+East     ``tx_*``, ``dec_*``, ``burst_*``                             76     M4
+North    ``clk_ring``, ``rst_ring_n``, ``ring_*``, north-east corner  106    M5
+South    ``scan_*``, clear of the macro row                           34     M5
+=======  ===========================================================  =====  =====
+
+Signals route on M1 to M7. The grid has the stock M1 and M2 rails and M5 and
+M6 straps, and adds M7, M8 and M9 straps. M8 and M9 carry the chip grid, so
+the supply pins are on the M9 straps. The macros take their supply from their
+M4 rails through the M5 straps that cross them. Static IR drop must stay
+within 3% per rail, counting 2.5 mW for every macro at all times (30 mW for
+twelve, 15 mW in each row). The block is signed off flat as one level, so
+that limit is not shared out.
+
+Hold at the macros sets the clock placement. At FF an input register and five
+BUFx2 give about 107 ps. The macro needs 50 ps of hold and the uncertainty is
+10 ps, so its clock may trail the register's by at most 47 ps, and we build it
+within 40 ps on the same leaf. The save data cross from clk_half to clk_qtr,
+and two clocks each within 80 ps of clk_lane could differ by 160 ps, which
+would take about nine buffers per bit on 384 bits. Both gates share one root,
+so clk_half and clk_qtr are built within 30 ps at the save and restore
+registers.
+
+Sizing
+======
+
+TAPS is the one sizing parameter, and it sets the echo span covered, not the
+rate. The snapshot holds 14 TAPS + 48 bits in P = ceil((14 TAPS + 48) / 64)
+words, and there are P macro pairs. The core figures for 16 and 28 take the
+canceller and adaptation unit in proportion to TAPS and the other units as
+they are.
+
+========  ==============  ======  ==========================  ==========  =========  ======================
+TAPS      Pairs (N, S)    Macros  Core (estimates)            Band (um)   North row  End strips
+========  ==============  ======  ==========================  ==========  =========  ======================
+16 - 19   5 (3, 2)        10      183 x 92 to 197 x 98 um     151 - 159   130.3 um   10 to 14 um, blocked
+                                                                                     below 14 um
+20 - 24   6 (3, 3)        12      207 x 103 to 222 x 111 um   178 - 188   130.3 um   24 to 29 um
+25 - 28   7 (4, 3)        14      220 x 110 to 237 x 118 um   193 - 205   173.8 um   10 to 16 um, blocked
+                                                                                     below 14 um
+========  ==============  ======  ==========================  ==========  =========  ======================
+
+The echo offset range (TAPS - 1 to 511) and the window (TAPS + 15 symbols)
+follow TAPS as well.
+
+Targets
+=======
+
+These are the specification's limits. Timing holds at SS, 0.63 V, 100 C with
+5% OCV and extracted parasitics, and hold is also met at FF, in modes func and
+scan.
+
+============================  ================================================================
+Target                        Value
+============================  ================================================================
+Setup uncertainty             3% of each period: 30 ps clk_lane, 60 ps clk_half, 120 ps clk_qtr,
+                              300 ps clk_ring and clk_scan
+Hold uncertainty              10 ps
+External delay at the ports   350 ps west, 450 ps east, 5.0 ns north, 5.0 ns in mode scan
+Insertion delay               350 ps clk_lane, 420 ps clk_half and clk_qtr
+Skew                          80 ps within each domain, 80 ps between clk_lane and each divided
+                              clock at crossing flops
+SLVT cells                    At most 35%
+Outline                       2:1, long axis east-west, 54% starting utilization
+Routing                       Signals on M1 to M7, M8 and M9 for the chip grid, supply pins on M9
+Static IR drop                3% per rail, 2.5 mW per macro
+Throughput                    16 symbols per cycle each way (``rx_symbols_per_cycle``,
+                              ``tx_symbols_per_cycle``)
+Latency                       As in `Pipelines`_
+Cells                         About 50,000 planned, 100,000 at most
+============================  ================================================================
