@@ -2,7 +2,7 @@
 package purslane_pkg;
 
   // sizing
-  localparam int TAPS = 24;
+  localparam int TAPS = 16;
   localparam int SLICES = 16;
   localparam int WIN = SLICES + TAPS - 1;
 
