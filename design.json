@@ -23,25 +23,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_lane", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_lane",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_lane_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_lane_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "purslane_lane_tb",
-    "files": ["tb/purslane_lane_tb.sv"],
+    "files": [
+      "tb/purslane_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=adapt",
+      "+test=diverge",
+      "+test=tail",
+      "+test=ring_reset",
+      "+test=ring_order",
+      "+test=bursts",
+      "+test=replay",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +ring_phase_ps=6200",
+      "+test=transfers",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/purslane_model.py",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Asynchronous FIFO"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Asynchronous FIFO"
+    ]
+  }
 }
