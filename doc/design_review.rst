@@ -5,8 +5,8 @@ Design review
 The plan of ``purslane_lane`` was reviewed against the requirements before
 design work began, and every fault below was shown with a concrete case. R1
 to R8 are the review's findings. R9 to R13 came up while the specification
-was written, and each changed it. The runs named in the last column are the
-testbench runs and flow runs that cover each fix.
+was written, and each changed it. The last column names the testbench runs
+and flow runs that cover each fix, and says where a case is not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,9 @@ testbench runs and flow runs that cover each fix.
        outstanding requests in arrival order and nacks new ones until the lane
        side is out of reset. The FIFO halves are realigned by a handshake, and
        the minimum reset lengths are derived from it.
-     - Bench run ring_reset: lane reset in mid ring traffic at every clk_ring
-       phase, counting one response per request.
+     - Bench run ring_reset: lane resets of 3, 8 and 45 cycles in mid ring
+       traffic at stepped clk_ring phases, counting one response per
+       request.
    * - R2
      - With the lane side taking about 12 ns per request, a nacked request is
        followed by one that is taken, so a command runs with stale data and a
@@ -71,29 +72,31 @@ testbench runs and flow runs that cover each fix.
        falls, and a restore waits for an owed save. A burst whose restore has
        not reached the tap copies is late: sticky bit, no adaptation, no save.
        The specification derives the lead and the spacing.
-     - Bench run load_lead: leads of 0 to 24 cycles, and a training-only
-       burst followed at once by a load for another link.
+     - Bench run bursts: leads of 0 to 24 cycles, and a training-only burst
+       followed at once by a load for another link.
    * - R5
      - After a 6-word transmit burst the tail words of the burst before are
        replayed. After a lane reset the tail flops replay 00 (level -3). An
-       echo offset below 23 needs tail symbols that are no longer kept.
+       echo offset below TAPS - 1 (23 at the planned 24 taps) needs tail
+       symbols that are no longer kept.
      - Medium
      - A valid bit per tail word, cleared by the lane reset and by the first
        word of each transmit burst. The echo offset runs from TAPS - 1 to 511,
        and smaller values are raised.
-     - Bench run tail: short transmit burst, first burst after a lane reset,
-       offsets TAPS - 1 and 511.
+     - Bench runs tail and replay: short transmit burst, first burst after a
+       lane reset, offsets TAPS - 1 and 511 and one raised to TAPS - 1.
    * - R6
      - With 38 um and 34 um columns the band (134 x 60 um) starts at 64% and
        reaches 69 to 79% after scan and repair, with about 1,300 east-west
        wires through its middle, while the columns sit near 22%.
      - High
-     - The columns are sized to their contents at the starting density and
-       the band takes the rest, with the macro rows centred on it. The cell
+     - The columns are sized to their contents at the density of the band's
+       free area and the band takes the rest, with the macro rows centred on
+       it. The cell
        estimate is raised to 7,200 to 9,000 um2 and the outline follows the
        measured area.
      - Trial placement run, with the local density and congestion per
-       region recorded in runs/.
+       region. Not recorded in runs/ yet.
    * - R7
      - From TAPS = 25 the snapshot needs seven words, so seven pairs, and at
        TAPS = 28 four pairs (173.8 um) don't fit between the planned columns.
@@ -102,7 +105,7 @@ testbench runs and flow runs that cover each fix.
        south for seven), the die and the columns from TAPS and the measured
        area.
      - Floorplan stage at TAPS = 16 and TAPS = 28 with legal macro
-       placement, recorded in runs/.
+       placement. Not recorded in runs/ yet.
    * - R8
      - At FF a scan flop and five BUFx2 give 107 ps, so the macro clock may
        trail its input registers by only 47 ps while clk_qtr allows 80 ps of
@@ -113,7 +116,8 @@ testbench runs and flow runs that cover each fix.
        within 30 ps at the save and restore registers. Each macro clock pin
        hangs on the leaf of its input registers, within 40 ps.
      - First clock-tree run with the skew script: clk_half to clk_qtr at
-       those registers, macro pin to input register, hold-buffer count.
+       those registers, macro pin to input register, hold-buffer count. Not
+       run yet.
    * - R9
      - A cleared snapshot holds err_mean 0. Its first training burst ends with
        err_mean above that start, so the save marks it diverged and every
@@ -125,7 +129,8 @@ testbench runs and flow runs that cover each fix.
      - The clear writes err_mean 4095, the largest value, which stands for no
        measurement yet. A cleared link's first saves are then marked diverged
        only for a saturated tap, and its average comes down burst by burst.
-     - Bench runs adapt (from a cleared snapshot) and diverge.
+     - Bench run registers: a link trained from a cleared snapshot, with
+       good, diverged and its last-good copy checked against err_mean 4095.
    * - R10
      - A lane reset zeroes the lane half's pointers at once, while the ring
        half sees the reset 20 to 30 ns later. Meanwhile its synchronized
@@ -139,8 +144,9 @@ testbench runs and flow runs that cover each fix.
        lane half's request and answers, and the lane half zeroes its own on
        the answer, so neither moves while the other is running. The ring
        node nacks until its half is back in traffic.
-     - Bench runs ring_reset (lane reset at every clk_ring phase) and resets
-       (ring reset alone in mid traffic, counting the requests executed).
+     - Bench runs ring_reset (lane resets in mid ring traffic) and resets,
+       both seeds (ring reset alone in mid traffic, counting the requests
+       executed).
    * - R11
      - The MAC breaks the spacing and the next ``burst_rx`` rises before the
        last burst's save is granted. The new burst sets the owed flag that is
@@ -150,7 +156,8 @@ testbench runs and flow runs that cover each fix.
      - A burst whose rx flag reaches S1 while an earlier burst's save is owed
        is late, like one whose restore is not in place: sticky bit, no
        adaptation, no save.
-     - Bench run load_lead, with a burst inside the spacing.
+     - Bench run bursts checks the late flag for leads of 0 to 24 cycles. No
+       run yet raises ``burst_rx`` inside the save spacing.
    * - R12
      - The node ORs the overrun bit into a read of STATUS as the response
        leaves. A read taken while the bit is set, followed by a write that
@@ -158,7 +165,9 @@ testbench runs and flow runs that cover each fix.
      - Low
      - The node samples the bit when it takes the read and carries the sample
        with the outstanding request.
-     - Bench run ring_order.
+     - Bench run ring_order: every STATUS read is checked against the overrun
+       bit at its taking, in rounds with more than four requests in flight
+       and clearing writes among them.
    * - R13
      - Two trained bursts of one link without a ``burst_load`` between them
        both save train_count + 1 of the one restore, and the second compares
@@ -166,5 +175,6 @@ testbench runs and flow runs that cover each fix.
      - Medium
      - At every save grant the lane takes the saved train_count and err_mean
        as its own, as if it had restored the snapshot just written.
-     - Bench run adapt, with bursts that have no load, reading train_count
-       back.
+     - Not run yet. The bench runs adapt and bursts restore before every
+       trained burst, so no run has two trained bursts of one link without
+       a ``burst_load`` between them.

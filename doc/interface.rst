@@ -55,8 +55,11 @@ Port                                          Format
 ============================================  ========================================================
 
 Both latencies are given in the specification, section "Pipelines". The data
-outputs follow their inputs whatever the valid bits say, so after power-up
-``dac_data`` and ``dec_data`` are defined once their pipelines have filled.
+outputs follow their inputs whatever the valid bits say, because the data
+registers have no reset. After power-up ``dac_data`` and ``dec_data`` are
+defined once their pipelines have filled, and for up to 7 cycles after a lane
+reset they can show words from before it while ``dac_valid`` and ``dec_valid``
+are 0.
 
 Burst ports
 ===========
@@ -82,8 +85,10 @@ For example, with ``burst_load`` in cycle 100, ``burst_rx`` may rise in cycle
 124. If ``burst_train`` was last high in cycle 99, the next ``burst_load`` may
 come in cycle 124, and so may the next receive burst if it needs no load.
 With these rules kept, every snapshot is restored before its burst, no burst
-is late, and each trained burst saves its link after it ends. What happens
-when they are broken is listed under `Requests that meet`_.
+is late, and each trained burst saves its link after it ends. The
+specification, section "Burst contract", derives the least lead and spacings
+that the RTL needs, and what happens when the rules are broken is listed under
+`Requests that meet`_.
 
 Register ring
 =============
@@ -179,16 +184,26 @@ Addr   Name            Access  Fields                                        Res
 0x08   LAST_SAVE       r       [11:0] err_mean, [16] good, [17] saturated,   0x00000000
                                [18] diverged, [30:24] link, [31] a save has
                                happened since the lane reset
-0x09   LANE_INFO       r       [7:0] TAPS, [15:8] SNAP_WORDS,                0x50450618
+0x09   LANE_INFO       r       [7:0] TAPS, [15:8] SNAP_WORDS,                0x50450510
                                [31:16] 0x5045
 =====  ==============  ======  ============================================  ===========
 
-The lane reset sets every register to its reset value, except the overrun
-bit, which only the ring reset clears. The level fields are in ADC LSB, the
-threshold is in quarter ADC LSB like err_mean, and step is the right shift of
-the LMS update. LANE_INFO is shown for TAPS = 24. A copy code of 3 reads back
-as 2. A write to SNAP_COMMAND with [1:0] = 0 starts nothing. LAST_SAVE changes
-at every save grant.
+The lane reset sets every register to its reset value. The overrun bit
+(STATUS[2]) is the exception and is never cleared by a lane reset, only by the
+ring reset or a write of 1. The level fields are in ADC LSB, the threshold is
+in quarter ADC LSB like err_mean, and step is the right shift of the LMS
+update. LANE_INFO is shown for TAPS = 16.
+
+Some fields have timing of their own:
+
+- The SLICER fields act one clk_lane cycle after the register changes, on the
+  words then moving into the error register.
+- STATUS[9] is a clk_qtr copy of the save-owed state and may lag the rise of
+  the train flag by up to 3 clk_lane cycles.
+- LAST_SAVE is captured at the save grant edge, with the values that the save
+  writes.
+- A copy code of 3 is stored as 2 and reads back as 2.
+- The command code is SNAP_COMMAND data[1:0], and code 0 starts nothing.
 
 Snapshot host access
 ====================
@@ -208,9 +223,10 @@ specification, section "Snapshots".
 A command takes the link, copy, word and data as they are when it is written.
 busy is set from then until its macro access is done, or until the last link
 of a clear. The write to SNAP_COMMAND is acknowledged when the command starts,
-so the host polls SNAP_COMMAND until busy is 0. A word number of SNAP_WORDS
-or more makes a read or write complete without an access, and SNAP_DATA then
-keeps its value.
+so the host polls SNAP_COMMAND until busy is 0. A read or write with a word
+number of SNAP_WORDS or more (5 to 7 at TAPS = 16) is ignored: busy stays 0,
+STATUS[3] is not set and SNAP_DATA keeps its value. A command written while
+busy is dropped and sets STATUS[3], whatever its word number.
 
 The macros power up undefined, so before the first burst the host either
 writes every word of both copies of every link or runs the clear. A restore
@@ -218,9 +234,9 @@ takes the DC and echo offsets only from the active copy. To change an offset,
 the host reads the active copy's word that holds it, changes the field and
 writes the word back to the active copy (code 0). Writing it to both copies
 would also copy that word's tap and status bits into the last-good copy. For
-example, with TAPS = 24 the echo offset of link 5 is in word 5, so the host
-writes SNAP_SELECT = 0x00050005, runs a read, replaces SNAP_DATA_LO[31:24]
-and SNAP_DATA_HI[0] (snapshot bits 352:344) and runs a write.
+example, with TAPS = 16 the echo offset (snapshot bits 240:232) is bits 48:40
+of word 3. To change it for link 5 the host writes SNAP_SELECT = 0x00030005,
+runs a read, replaces SNAP_DATA_HI[16:8] and runs a write.
 
 Resets at the ports
 ===================
@@ -237,14 +253,38 @@ Reset            At the ports
                  in which ``rst_lane_n`` falls may still come out, and later ``adc_``, ``tx_``
                  and ``burst_`` inputs are ignored up to and including the cycle that starts
                  at E1. The cycle that starts at E2 is the first one taken. The ring node
-                 nacks every request from the moment it sees the reset until the FIFO
-                 handshake ends, a few clk_ring cycles after ``rst_lane_n`` rises.
+                 answers as listed below.
 ``rst_ring_n``   From the third or fourth clk_ring edge after ``rst_ring_n`` falls until the
                  second edge after it rises, ``ring_out_valid`` is 0 and every arriving flit
                  is dropped, passing flits included. The node then nacks its requests until
                  the FIFO handshake ends. Requests in flight get no response, and one that
                  the lane side has already taken may still take effect. The lane runs on.
 ===============  ==============================================================================
+
+During a lane reset the ring node keeps its rule that every request taken
+gets exactly one response. It goes through these steps:
+
+1. About 3 clk_lane cycles after ``rst_lane_n`` falls, the lane side is in
+   reset. The registers stop taking requests, and the lane halves of both
+   FIFOs freeze their pointers without clearing them.
+2. For at most 3 clk_ring cycles after that the node has not yet seen the
+   reset. It still takes requests, up to four outstanding, which wait in the
+   request FIFO, and it sends the responses already in the response FIFO.
+3. Then the ring halves of the FIFOs go into reset. From here on every new
+   request is nacked in its own slot, and the responses left in the response
+   FIFO are dropped.
+4. The node nacks every request still outstanding, oldest first, in free
+   slots.
+5. The ring halves clear their pointers and acknowledge. The lane halves then
+   clear theirs and wait for ``rst_lane_n`` to rise.
+6. Once the pin has risen, the handshake ends, and the node takes requests
+   again when both FIFOs are out of reset and nothing is outstanding. After a
+   reset of the minimum length this is about 80 to 120 ns after the pin
+   rises, if the nacks find free slots. A longer reset has done part of the
+   handshake already and recovers sooner.
+
+A request nacked in step 4 was taken, and may have been executed before the
+reset.
 
 Requests that meet
 ==================
@@ -277,6 +317,9 @@ Requests that meet
    * - Write of SNAP_SELECT or SNAP_DATA while busy
      - Taken, but the running command keeps the values it started with. A
        read command's result replaces SNAP_DATA when it lands.
+   * - A read command's result and a host write of SNAP_DATA_LO or
+       SNAP_DATA_HI in the same clk_qtr cycle
+     - The result is written and the host write is lost.
    * - Host write of 1 to a sticky bit and a hardware set in the same clk_qtr
        cycle
      - The set wins and the bit stays 1.
@@ -297,10 +340,12 @@ Requests that meet
        later ``burst_load``.
    * - ``burst_load`` after the grant of an earlier one
      - A second restore follows the first.
-   * - ``burst_load`` within the spacing after ``burst_train`` falls (early)
-     - The restore waits for the save and then runs. The burst is on time
-       when ``burst_rx`` rises at least 24 cycles after the spacing has
-       ended, and may be late before that.
+   * - ``burst_load`` sooner after the fall of ``burst_train`` than the
+       least spacing of the specification (early)
+     - The restore waits for the save's grant and then runs. The burst is on
+       time when ``burst_rx`` rises no sooner after the fall than the
+       specification, section "Burst contract", gives for this case, and
+       late before that.
    * - ``burst_rx`` rising before the lead has passed (late), or within the
        spacing
      - STATUS[1] is set if, when the first word reaches S1, the restore's
@@ -315,9 +360,8 @@ Requests that meet
        completes, and no other is made. A clear leaves the links that it had
        not reached as they were. The host runs the command again.
    * - Lane reset with ring requests outstanding
-     - Responses already held leave, the other outstanding requests are
-       nacked in arrival order, and new ones are nacked until the FIFO
-       handshake ends.
+     - Each gets its response or a nack, in arrival order, as in `Resets at
+       the ports`_. New requests are nacked until the FIFO handshake ends.
    * - Ring reset with requests outstanding
      - No response. A request already taken by the lane side may still take
        effect.

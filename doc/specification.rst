@@ -13,35 +13,37 @@ from every receive sample before the PAM4 decision. The taps are retrained by
 LMS over each burst's training preamble, starting from a per-link snapshot
 that is kept in fakeram7_128x64 macros for 128 links.
 
-The block is built flat in ASAP7 as one level, at about 50,000 cells and
-twelve macros for TAPS = 24. Ports, data formats and registers are given in
-the document "Purslane-EC lane interface".
+The block is built flat in ASAP7 as one level. It is built with TAPS = 16,
+which needs ten macros, because the first synthesis came out at about twice
+the estimated cell count (see `Sizing`_). Ports, data formats and registers are
+given in the document "Purslane-EC lane interface".
 
 Units
 =====
 
-==================  ===============================  =========  ======  ==========================================
-Unit                Modules                          Clock      Cells   Function
-==================  ===============================  =========  ======  ==========================================
-Receive front end   ``rx_frontend``                  clk_lane   1,500   Registers ``adc_data``, removes the DC
-                                                                        offset and tracks it in training
-Tail buffer         ``tail_buffer``                  clk_lane   4,500   Passes ``tx_data`` to ``dac_data``, keeps
-                                                                        and replays each transmit burst's tail
-Canceller           ``echo_canceller``,              clk_lane   26,000  Subtracts the echo estimate
+==================  ===============================  =========  ========  ==========================================
+Unit                Modules                          Clock      Estimate  Function
+==================  ===============================  =========  ========  ==========================================
+Receive front end   ``rx_frontend``                  clk_lane   1,500     Registers ``adc_data``, removes the DC
+                                                                          offset and tracks it in training
+Tail buffer         ``tail_buffer``                  clk_lane   4,500     Passes ``tx_data`` to ``dac_data``, keeps
+                                                                          and replays each transmit burst's tail
+Canceller           ``echo_canceller``,              clk_lane   26,000    Subtracts the echo estimate
                     16 x ``canceller_slice``
-Slicer              ``pam4_slicer``                  clk_lane   1,800   PAM4 decisions and error terms
-Adaptation          ``lms_adapter``                  clk_half   7,000   Tap accumulators, mean error magnitude
-Snapshot store      ``snapshot_store``,              clk_qtr    2,500   Restore, save, host access, clear
-                    12 x ``sram_128x64``
-Ring interface      ``ring_node``,                   clk_ring,  2,500   Ring node, FIFOs, registers, burst control
+Slicer              ``pam4_slicer``                  clk_lane   1,800     PAM4 decisions and error terms
+Adaptation          ``lms_adapter``                  clk_half   7,000     Tap accumulators, mean error magnitude
+Snapshot store      ``snapshot_store``,              clk_qtr    2,500     Restore, save, host access, clear
+                    2 SNAP_WORDS x ``sram_128x64``
+Ring interface      ``ring_node``,                   clk_ring,  2,500     Ring node, FIFOs, registers, burst control
                     2 x ``async_fifo``,              clk_qtr
                     ``lane_registers``,
                     ``burst_control``
-Clocks and resets   ``lane_clocks``, ``reset_sync``  clk_lane   50      Divider gates, ring clock mux, reset
-                                                                        synchronizers
-==================  ===============================  =========  ======  ==========================================
+Clocks and resets   ``lane_clocks``, ``reset_sync``  clk_lane   50        Divider gates, ring clock mux, reset
+                                                                          synchronizers
+==================  ===============================  =========  ========  ==========================================
 
-The cell counts are estimates until the first synthesis. SRAMs, clock gates,
+The cell counts in the table were estimated for TAPS = 24 before the first
+synthesis. The measured counts are given under `Sizing`_. SRAMs, clock gates,
 clock muxes and synchronizers sit behind the wrappers ``sram_128x64``,
 ``clock_gate``, ``clock_mux`` and ``sync_2ff``.
 
@@ -54,26 +56,27 @@ for any TAPS from 16 to 28.
 ===========================  =====================  ===========================================
 Name                         Value                  Meaning
 ===========================  =====================  ===========================================
-TAPS                         24 (16 to 28)          Taps per slice
+TAPS                         16 (16 to 28)          Taps per slice
 SLICES                       16                     Symbols per clk_lane cycle
-WIN                          SLICES + TAPS - 1      Replay window in symbols (39)
+WIN                          SLICES + TAPS - 1      Replay window in symbols (31)
 TAP_W, TAP3_W                14, 16                 Tap h and its multiple 3h, signed
 ACC_W, ACC_FRAC              24, 10                 Accumulator and its extra fraction bits
 SAMPLE_W, X_W                8, 9                   Sample, sample after DC removal, signed
 Y_W, Y_SHIFT, YQ_W, ERR_W    21, 4, 12, 10          Canceller output, shift, slicer input, error
 DC_ACC_W, MEAN_W, COUNT_W    16, 12, 16             DC accumulator, mean error, training count
-SNAP_W, SNAP_WORDS           14 TAPS + 48, 6        Snapshot bits (384) and 64-bit words
-LINKS, TAIL_WORDS            128, 32                Links (macro depth), tail words of 16 symbols
+SNAP_W, SNAP_WORDS           14 TAPS + 48, 5        Snapshot bits (272) and 64-bit words
+LINKS, TAIL_WORDS, ECHO_W    128, 32, 9             Links (macro depth), tail words of 16 symbols,
+                                                    echo offset bits
 ===========================  =====================  ===========================================
 
 Pipelines
 =========
 
-Receive word n is the set of sixteen samples on ``adc_data`` in port cycle n. After
-k rising edges of clk_lane it is in stage Sk, so it sits in Sk during cycle
-n + k. The burst flags are registered at the east edge by the same edge that
-registers the samples at the west edge, and from there on they travel with
-the word.
+Receive word n is the set of sixteen samples on ``adc_data`` in port cycle n.
+After k rising edges of clk_lane it is in stage Sk, so it sits in Sk during
+cycle n + k. The burst flags are registered at the east edge by the same edge
+that registers the samples at the west edge, and from there on they travel
+with the word.
 
 =====  ===================  ==================================  ============================================
 Stage  Register             Module                              Holds
@@ -83,18 +86,19 @@ S2     Offset removal       ``rx_frontend``                     x[k] = adc[k] - 
                                                                 overflow)
 S3     Transport, replay    ``rx_frontend``, ``tail_buffer``    x, flags and the word's replay window
 S4     Canceller A          ``echo_canceller``                  Terms selected as 0, h or 3h with a sign,
-                                                                25 terms reduced to at most 6
+                                                                reduced to at most 6 rows
 S5     Canceller B          ``echo_canceller``                  y_full[k], 21 bits
 S6     Error register       ``pam4_slicer``                     Decision d[k], error e[k], flags, window
 S7     Output register      ``pam4_slicer``                     ``dec_data``, ``dec_valid``
 =====  ===================  ==================================  ============================================
 
-The sample x[k] enters the compressor as its 25th term, so the subtraction
-costs no adder of its own. ``dec_valid`` is the rx flag that travelled with
-the word, and ``dec_data`` carries the decisions in every cycle. The transmit
-path is three registers: ``tx_data`` and ``tx_valid`` at the east edge (S1),
-a mid-block register (S2) and the ``dac_data`` and ``dac_valid`` register at
-the west edge (S3).
+Stage A compresses the TAPS terms, a constant row that undoes the sign
+offsets, and x[k] as one more row, so the subtraction costs no adder of its
+own. ``dec_valid`` is the rx flag that travelled with the word, and
+``dec_data`` carries the decisions in every cycle. The transmit path is three
+registers: ``tx_data`` and ``tx_valid`` at the east edge (S1), a mid-block
+register (S2) and the ``dac_data`` and ``dac_valid`` register at the west edge
+(S3).
 
 =============================  ===========================  ======  =====  ==========================
 Path                           Stages                       Design  Limit  Bench figure
@@ -137,7 +141,8 @@ register fields in ADC LSB, and satN saturates to N bits signed::
 
 The shift is arithmetic and rounds toward minus infinity. With the reset
 levels (32 and 96) T is 256, that is 64 ADC LSB, halfway between the inner
-and outer levels.
+and outer levels. The slicer keeps its own clk_lane copies of T, the levels
+and their negatives, loaded every cycle from the register fields.
 
 Tail buffer and replay
 ======================
@@ -165,8 +170,19 @@ word with the rx flag low gets an all-zero window. Receive symbol n = 16c + k
 therefore meets tail symbol O + n - j through tap j. The echo offset O is
 loaded by each restore as the larger of the snapshot's value and TAPS - 1,
 and resets to TAPS - 1, so the first symbol's window always lies inside the
-stored 512. A transmit burst that overlaps a receive burst is outside the MAC
-contract, and the replay then reads the words as they are.
+stored 512. At TAPS = 16 the range of O is 15 to 511.
+
+While a receive word is in S1, the buffer reads the four consecutive tail
+words from the one that holds the window's first symbol, and in S2 it shifts
+them by that symbol's position in its word. Four words hold any window of up
+to 49 symbols, so they cover the 43 symbols of TAPS = 28. At TAPS = 16 the
+31-symbol window touches at most three words. At TAPS = 24 it touches four
+when it starts at symbol 10 or later of a word.
+
+A transmit burst that overlaps a receive burst is outside the MAC contract,
+and the replay then reads the words as they are. Because the read is made
+with the word in S1, the window of receive word n sees transmit words
+presented up to cycle n - 1.
 
 Adaptation and DC tracking
 ==========================
@@ -192,8 +208,9 @@ and m_t its position::
     h[j]   = acc[j][23:10]
 
 The sum and shifts are taken at full width before the saturation. A clamp of
-any accumulator sets the burst's saturated flag. With the reset step of 12,
-delta is 4g, so one unit of g moves a tap by 1/256 of its LSB.
+any accumulator sets the burst's saturated flag. The step is registered with
+the pair, so one update never mixes two step values. With the reset step of
+12, delta is 4g, so one unit of g moves a tap by 1/256 of its LSB.
 
 The canceller keeps two copies of h and 3h in clk_lane, one per row of eight
 slices. They load only in a clk_lane cycle that ends on a clk_half edge
@@ -222,9 +239,10 @@ training (the gating of the LMS terms, with ``dc_track_en`` in place of
 
 Offset removal uses ``dc_offset`` as it is in the cycle in which the word
 moves from S1 to S2. A residual offset of one ADC LSB (4 in every error)
-moves ``dc_offset`` by one LSB in 16 cycles. The four-term sum is formed at
-the slicer in the east column, and only the sum crosses to ``dc_acc`` in the
-west column, within the cycle.
+moves ``dc_offset`` by one LSB in 16 cycles. The front end selects the four
+errors from the error register and adds them to ``dc_acc`` through a five-row
+compressor and one adder, all within the cycle, so forty error bits cross from
+the band to the west column in 1 ns.
 
 The adapter also keeps the mean error magnitude. At every clk_half update with
 at least one training term (both flags set and the burst not late, whatever
@@ -243,33 +261,37 @@ Snapshots
 A snapshot is SNAP_W = 14 TAPS + 48 bits. With B = 14 TAPS:
 
 =================  =========  ===================================
-Bits               TAPS = 24  Field
+Bits               TAPS = 16  Field
 =================  =========  ===================================
-14j + 13 : 14j     335 : 0    Tap j, signed
-B + 7 : B          343 : 336  DC offset, signed
-B + 16 : B + 8     352 : 344  Echo offset O
-B + 28 : B + 17    364 : 353  err_mean
-B + 44 : B + 29    380 : 365  train_count, saturating
-B + 45             381        good
-B + 46             382        saturated
-B + 47             383        diverged
+14j + 13 : 14j     223 : 0    Tap j, signed
+B + 7 : B          231 : 224  DC offset, signed
+B + 16 : B + 8     240 : 232  Echo offset O
+B + 28 : B + 17    252 : 241  err_mean
+B + 44 : B + 29    268 : 253  train_count, saturating
+B + 45             269        good
+B + 46             270        saturated
+B + 47             271        diverged
 =================  =========  ===================================
 
-Word w holds bits 64w + 63 : 64w. Bits beyond SNAP_W - 1 in the last word are
-written as 0 and ignored. Word w of the active copy and word w of the
-last-good copy form macro pair w, which shares the address (the link number)
-and the write data. Each macro has its own chip enable and write enable.
-fakeram7_128x64 has no write mask. At a rising clock with ``ce_in`` high it
-writes ``wd_in`` when ``we_in`` is high, or else reads and shows the word on
-``rd_out`` after the edge, and ``rd_out`` holds otherwise. Its Liberty view is
-typical-only, so every figure below that involves the macro is an estimate.
+Word w holds bits 64w + 63 : 64w. Saves and the clear write the bits above
+SNAP_W - 1 in the last word (272 to 319 at TAPS = 16) as 0, and every reader
+ignores them. Word w of the active copy and word w of the last-good copy form
+macro pair w, which shares the address (the link
+number) and the write data. Each macro has its own chip enable and write
+enable. fakeram7_128x64 has no write mask. At a rising clock with ``ce_in``
+high it writes ``wd_in`` when ``we_in`` is high, or else reads and shows the
+word on ``rd_out`` after the edge, and ``rd_out`` holds otherwise. Its Liberty
+view is typical-only, so every figure below that involves the macro is an
+estimate.
 
 A restore reads all macros at the link in one clk_qtr grant. Taps and status
 come from the active copy unless its diverged bit is set, in which case they
 come from the last-good copy. The DC and echo offsets always come from the
-active copy. The restore loads acc[j] = {tap j, 10'b0}, dc_acc = {DC offset,
-8'h00}, O, err_mean, err_start = err_mean and train_count, and makes the link
-the current link. The taps reach the tap copies through the normal broadcast.
+active copy. The restore loads dc_acc = {DC offset, 8'h00} and O in clk_lane,
+and acc[j] = {tap j, 10'b0}, err_mean, err_start = err_mean and train_count in
+clk_half. It clears the saturated flag and makes the link the current link.
+The taps reach the tap copies through the normal broadcast. The edges are
+given under `Burst contract`_.
 
 A save writes the current link in one clk_qtr grant, after a burst that
 trained and was not late, and only if a restore has happened since the lane
@@ -280,12 +302,13 @@ train_count + 1 (saturating), the burst's saturated flag, and:
 - diverged = saturated, or err_mean > err_start.
 
 The active copy is always written. When good is 1 the last-good copy is
-written too, with the same data through both write enables. After the grant
-the lane takes the saved train_count and err_mean as its own train_count and
-err_start, as if it had restored the snapshot just written, so a following
-burst without ``burst_load`` starts from it. A link that needs several bursts
-to converge keeps its progress, because its active copy moves on after every
-burst and last-good changes only when a burst passes the quality test.
+written too, with the same data through both write enables. At the grant the
+lane takes the saved train_count and err_mean as its own train_count and
+err_start and clears its saturated flag, as if it had restored the snapshot
+just written, so a following burst without ``burst_load`` starts from it. A
+link that needs several bursts to converge keeps its progress, because its
+active copy moves on after every burst and last-good changes only when a
+burst passes the quality test.
 
 The clear command writes links 0 to 127 in order, one clk_qtr grant each,
 into both copies: zero taps, DC offset 0, O = TAPS - 1, err_mean 4095,
@@ -300,7 +323,7 @@ the active copy.
 The macros are single-port and take one access per clk_qtr cycle. Each
 clk_qtr edge grants one request, in the order save, restore, host access,
 clear. A request that loses waits for the next edge, and the contents follow
-the order of the grants. A restore is not granted while a save is owed. At
+the order of the grants. A restore is not requested while a save is owed. At
 the grant edge the macro input registers take the address, enables and write
 data, and the macros act at the next clk_qtr edge.
 
@@ -317,68 +340,85 @@ registers that hold them until the next clk_qtr edge.
 - A restore is pending from the port register of ``burst_load`` until its taps
   are in the tap copies.
 - A save is owed from the rise of the train flag at S1 until its grant, for a
-  burst that is not late and follows a restore since the lane reset. It is
-  requested 11 clk_lane cycles after ``burst_train`` falls at the port.
-- A burst is late when its rx flag reaches S1 while a restore is pending or
-  an earlier burst's save is still owed. It sets the sticky bit late and
-  neither adapts, tracks DC, updates err_mean nor saves. Its pending restore
-  still completes, during the burst.
+  burst that is not late and follows a restore since the lane reset.
+- A burst is late when, in the cycle in which its rx flag has just reached S1,
+  a restore is pending or an earlier burst's save is still owed. It sets the
+  sticky bit late and neither adapts, tracks DC, updates err_mean nor saves.
+  Its pending restore still completes, during the burst.
 
 Burst contract
 --------------
 
-Below, a port signal in cycle k is taken by its port register at edge k + 1,
-and clk_qtr edges fall on every fourth clk_lane edge. The worst case is the
-phase in which each hand-over to clk_qtr waits four edges. With
-``burst_load`` in cycle L:
+Below, e(k) is the clk_lane edge that ends port cycle k, so a port signal in
+cycle k is taken by its port register at e(k). clk_qtr passes e(k) when cycle
+k has phase 3, and clk_half when it has phase 1 or 3. With ``burst_load`` in
+cycle L and no save owed, the restore runs as follows, at the worst phase:
 
-================================================  =========  ===========
-Step                                              Clock      Latest edge
-================================================  =========  ===========
-Port register takes ``burst_load``                clk_lane   L + 1
-Burst control registers the request               clk_qtr    L + 5
-Grant, macro input registers take the link        clk_qtr    L + 9
-Macros read                                       clk_qtr    L + 13
-dc_acc and O load                                 clk_lane   L + 14
-Accumulators load over the restore bus            clk_half   L + 15
-Tap copies load                                   clk_lane   L + 17
-================================================  =========  ===========
+================================================  =========  ======================
+Step                                              Clock      Edge
+================================================  =========  ======================
+Port register takes ``burst_load``                clk_lane   e(L)
+Burst control registers the request               clk_qtr    e(L + 4) at the latest
+Grant, macro input registers take the link        clk_qtr    e(L + 8)
+Macros read                                       clk_qtr    e(L + 12)
+dc_acc and O load                                 clk_lane   e(L + 13)
+Accumulators load over the restore bus            clk_half   e(L + 14)
+Tap copies load                                   clk_lane   e(L + 16)
+================================================  =========  ======================
 
-If ``burst_rx`` rises in cycle R, the rx flag reaches S1 at edge R + 1, and
-the burst is on time when R + 1 >= L + 17. At the best phase the request is
-registered at L + 2 and the copies load at L + 14, which gives the lead that
-is late at every phase. With ``burst_train`` falling in cycle F (its last
-training cycle is F - 1):
+The request is registered at the first clk_qtr edge after the port register,
+which is e(L + 4) when cycle L has phase 3. From there the restore takes a
+fixed 12 cycles to the tap copies, and it stays pending until they are
+loaded. If ``burst_rx`` rises in cycle R, the rx flag is in S1 during cycle
+R + 1, so the burst is on time when R >= L + 16 at this phase. The least
+lead that is on time depends on the phase of cycle L:
 
-================================================  =========  ===========
-Step                                              Clock      Latest edge
-================================================  =========  ===========
-Last training word in S6                          clk_lane   F + 5
-Its update in the accumulators                    clk_half   F + 9
-Save request raised                               clk_lane   F + 11
-Burst control registers it                        clk_qtr    F + 15
-Grant, macro input registers take the save data   clk_qtr    F + 19
-Macros written                                    clk_qtr    F + 23
-================================================  =========  ===========
+=====================  ===  ===  ===  ===
+Phase of cycle L       0    1    2    3
+=====================  ===  ===  ===  ===
+Least lead, R - L      15   14   13   16
+=====================  ===  ===  ===  ===
 
-The request at F + 11 leaves two edges over the last update. The next burst's
-rx flag must reach S1 after the grant at F + 19, and its first DC step (edge
-R + 7) and tap update (R + 9) come later still. A ``burst_load`` that its port
-register takes at edge F + 15 or later is registered in clk_qtr after the
-save request, so the save is granted first and the restore follows at the
-next edge, as in the first table. The derived figures are these:
+A lead of 12 or less is late at every phase. When a save is owed, the request
+is held until the save's grant at edge e(G), and the tap copies then load at
+e(G + 12), so ``burst_rx`` may rise in cycle G + 12 at the earliest.
 
-========================================================  ====================  ===============
-Figure, clk_lane cycles                                   Derived, worst phase  Kept by the MAC
-========================================================  ====================  ===============
-Lead, ``burst_load`` to the rise of ``burst_rx``          16                    24
-Spacing, fall of ``burst_train`` to ``burst_load``        14                    24
-Spacing, fall of ``burst_train`` to rise of ``burst_rx``  19                    24
-Lead that is late at every phase                          12 or less
-========================================================  ====================  ===============
+With F the first port cycle in which ``burst_train`` is low after a training
+burst:
+
+================================================  =========  ==========================
+Step                                              Clock      Edge
+================================================  =========  ==========================
+Last training word enters S6                      clk_lane   e(F + 4)
+Its update reaches the accumulators               clk_half   e(F + 7) or e(F + 8)
+Save falls due                                    clk_lane   In cycle F + 10
+Burst control registers the request               clk_qtr    e(F + 10) to e(F + 13)
+Grant, macro input registers take the save data   clk_qtr    e(F + 14) to e(F + 17)
+Macros written                                    clk_qtr    e(F + 18) to e(F + 21)
+================================================  =========  ==========================
+
+A counter started by the fall makes the save due in the eleventh cycle with
+``burst_train`` low, two edges after the last update. The save stays owed
+until its grant. The next rise of ``burst_rx`` (or of ``burst_train``, which
+rises with it) must come in cycle F + 17 or later, so that the late check of
+its first word comes after the latest grant. A burst whose rx flag reaches S1
+while the save is owed is late (review finding R11). A ``burst_load`` in cycle F + 13 or
+later is registered at or after the grant edge, so the save does not delay
+it and the lead above applies. An earlier one waits for the save, and its
+``burst_rx`` may then rise only in cycle F + 29, 12 cycles after the latest
+grant. The derived figures are these:
+
+==========================================================  ====================  ===============
+Figure, clk_lane cycles                                     Derived, worst phase  Kept by the MAC
+==========================================================  ====================  ===============
+Lead, ``burst_load`` to the rise of ``burst_rx``            16                    24
+Spacing, fall of ``burst_train`` to ``burst_load``          13                    24
+Spacing, fall of ``burst_train`` to the next rise of        17                    24
+``burst_rx`` or ``burst_train``
+==========================================================  ====================  ===============
 
 The figures kept by the MAC are those of the interface document, section
-"Burst ports". They leave 8 cycles on the lead and at least 5 on the spacing
+"Burst ports". They leave 8 cycles on the lead and 11 and 7 on the spacings
 for stages that the RTL may add.
 
 Clocks
@@ -423,14 +463,17 @@ Resets
 Both resets are asynchronous active-low inputs, each taken through a
 two-stage synchronizer in its own clock. Every flop has a synchronous reset
 or none, because no ASAP7 scan flop has an asynchronous one. Every control
-register (flags, valid bits, counters, state) has a reset. Registers without
-one hold data only, and are written before they are read. Both resets are
+register (flags, valid bits, counters, state) has a reset, except the FIFO
+handshake states and the synchronizers, which settle from their inputs while
+a reset is held. Registers without a reset hold data only (samples, windows,
+canceller rows, errors, decisions, transmit words, and the macro address and
+data registers), and are written before they are read. Both resets are
 applied at power-up, and after that either can be applied alone.
 
 ===============  ====================================================  ==========================================
 Reset            Clears                                                Keeps
 ===============  ====================================================  ==========================================
-``rst_lane_n``   Pipelines and flags, taps (0), dc_acc (0),            Macro contents (an access already granted
+``rst_lane_n``   Pipeline flags, taps (0), dc_acc (0),                 Macro contents (an access already granted
                  O (TAPS - 1), tail valid bits and pointer,            completes), ring node and overrun bit
                  ``phase``, burst control, snapshot store state,
                  registers (reset values), lane halves of the FIFOs
@@ -443,40 +486,46 @@ The lane reset drives clk_lane, clk_half and clk_qtr logic. While it is
 asserted both divider gates pass every edge, so the divided registers see
 clk_lane edges and load their reset values. Paths inside those domains are
 then short of their period, which does no harm because only constants and
-unused data are captured. What each reset does at the ports is given in the
-interface document.
+unused data are captured. What each reset does at the ports, the ring node's
+answers during a lane reset included, is given in the interface document,
+section "Resets at the ports".
 
 A lane reset cuts the registers off from the ring node, and a ring reset does
 the same from the other side. The two halves of both FIFOs are therefore
 reset together by a four-phase handshake through the synchronizers, led by
 the lane half:
 
-1. A ring reset makes the ring half hold its pointers and signal that it is
-   busy. A lane reset, or that busy signal, makes the lane half freeze. It
-   stops pushing and popping, holds its pointers and raises its request.
-2. The ring half sees the request, zeroes its pointers, stays out of traffic
-   and answers a cycle later.
+1. A ring reset makes the ring half hold its pointers and set a sticky flag
+   (ring reset seen), which it sends to the lane half as busy. A lane reset,
+   or that busy signal, makes the lane half freeze. It stops pushing and
+   popping, holds its pointers (it does not clear them) and raises its
+   request.
+2. The ring half sees the request, zeroes its pointers, clears its sticky
+   flag, stays out of traffic and answers a cycle later.
 3. The lane half sees the answer and zeroes its pointers. Once neither reset
    is asserted it withdraws the request.
 4. The ring half sees the request withdrawn, returns to traffic a cycle later
    and withdraws its answer.
-5. The lane half sees the answer withdrawn and returns to traffic last.
+5. The lane half sees the answer withdrawn and returns to traffic last. A new
+   reset at this point waits for the old answer to fall before it asks again,
+   so an old answer is never taken for a new one.
 
 A half zeroes its pointers only while the other is frozen, so neither
 synchronizer ever sees a Gray pointer move backwards, which would read as up
-to four entries that were never written. The ring node takes no request while
-its half is out of traffic.
+to four entries that were never written. A half that is out of traffic
+accepts writes and drops them, so the registers never stall on a response.
+The ring node takes no request while its halves are out of traffic.
 
-The minimum lengths come from the synchronizers. The first stage may go
-metastable at the edges nearest the fall and the rise of the reset, so a low
-level of three cycles gives at least two clean samples and asserts the
-internal reset at two consecutive edges. Every register takes its reset value
-at the first of them, the divided ones included, since the gates open in the
-cycle in which the internal reset rises. The second edge is margin on the
-half-cycle path from the synchronizer into the gate latches. The handshake
-adds nothing, because the lane half holds its request until it is answered
-and the ring half holds its busy signal until it sees the request, so a reset
-of any legal length is seen across the crossing.
+The minimum lengths come from the synchronizers. ``rst_lane_n`` passes two
+clk_lane flops. A low pulse longer than one clk_lane period plus the first
+flop's setup and hold time is sampled low at least once, which rounds up to 2
+cycles. One cycle of the internal reset is enough for all three synchronous
+domains, because both divider gates pass the edge that ends it. At that edge
+the lane halves of the FIFOs freeze their pointers and raise their requests,
+and the handshake then completes on its own. ``rst_ring_n`` gives 2 clk_ring
+cycles by the same argument, and the sticky flag in each FIFO's ring half
+keeps the handshake going after the pin has risen. We specify one cycle of
+margin on each:
 
 ===============  ======================
 Reset            Minimum low time
@@ -491,8 +540,10 @@ Scan
 In mode scan every flop is shifted from the ``clk_lane`` pin at 100 MHz
 (clk_scan) with the divider gates open and the ring clock mux on
 ``clk_lane``. ``scan_en`` opens every functional clock gate and selects the
-scan inputs. Every flop is a scan flop. In the RTL ``scan_in`` is unread and
-``scan_out`` is tied to 0, and the flow stitches 16 chains by these rules:
+scan inputs. Every flop is a scan flop. The macros take no chip enable while
+``scan_en`` is high (the wrapper input ``shift``), so a scan shift never
+writes them. In the RTL ``scan_in`` is unread and ``scan_out`` is tied to 0,
+and the flow stitches 16 chains by these rules:
 
 - A chain stays inside one functional clock domain. A synchronizer belongs to
   the domain that it feeds.
@@ -508,137 +559,177 @@ scan.
 Crossings
 =========
 
-No path among the three synchronous clocks is false. Every multicycle path
-names its enable in a comment and is covered by a testbench assertion on that
-enable's phase.
+No path among the three synchronous clocks is false, and only the tap
+broadcast is a multicycle path. Every other path among them is single cycle by
+the edge relation, that is, it has the time from its launching edge to the
+next edge of the capturing clock.
 
-==========  ==========  ==============================================  ==============================================
-From        To          Signals                                         Timing
-==========  ==========  ==============================================  ==============================================
-clk_lane    clk_half    Error words, windows, flags from S6 and the     Single cycle (1 ns)
-                        pair register
-clk_half    clk_lane    Taps and 3h into the tap copies                 Multicycle 2 (setup) and 1 (hold), tied to
-                                                                        ``copy_en``, high only in a cycle that ends on
-                                                                        a clk_half edge
-clk_qtr     clk_half    Restore bus from the macros                     2 ns by the edge relation
-clk_qtr     clk_lane    Restored offsets into dc_acc and O              Single cycle, loaded at the clk_lane edge
-                                                                        after the macro read
-clk_half    clk_qtr     Save data into the macro input registers        2 ns by the edge relation, clk_half and clk_qtr
-                                                                        built within 30 ps there
-clk_lane    clk_qtr     Burst and status events, saved offsets,         Single cycle
-            and back    register fields
-clk_ring    clk_qtr     FIFO words, Gray pointers, handshake            Two-stage synchronizers, each path bounded by
-            and back    requests and answers                            ``set_max_delay`` 4.0 ns with
-                                                                        ``set_false_path -hold``
-Pins        clk_lane,   ``rst_lane_n``, ``rst_ring_n``                  Two-stage synchronizers
-            clk_ring
-==========  ==========  ==============================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 44 32
+
+   * - From
+     - To
+     - Signals
+     - Timing
+   * - clk_half
+     - clk_lane
+     - Taps and 3h into the canceller's tap copies
+     - Multicycle, setup 2 and hold 1, tied to ``copy_en``, which is high in
+       cycles of phase 1 and 3 (those that end on a clk_half edge). Assertions
+       in ``echo_canceller`` check that phase.
+   * - clk_lane
+     - clk_half
+     - Error words, windows and flags from S6 and the pair register,
+       ``phase``
+     - 1 ns
+   * - clk_qtr
+     - clk_half
+     - Restore bus into the accumulators, restore strobe, save grant,
+       ``step``
+     - 2 ns
+   * - clk_half
+     - clk_qtr
+     - Save data into the macro input registers, err_mean and flags into
+       LAST_SAVE
+     - 2 ns, with clk_half and clk_qtr built within 30 ps there
+   * - clk_qtr
+     - clk_lane
+     - Restore bus into dc_acc and O, restore strobe, restore and save state
+       into the late check, register fields
+     - 1 ns
+   * - clk_lane
+     - clk_qtr
+     - Event capture (burst events, save due), offsets in the save data
+     - 1 ns
+   * - clk_ring
+     - clk_qtr and back
+     - FIFO words, Gray pointers, handshake requests, answers and busy
+     - Two-stage synchronizers, each path bounded by ``set_max_delay`` 4.0 ns
+       with ``set_false_path -hold``
+   * - Pins
+     - clk_lane, clk_ring
+     - ``rst_lane_n``, ``rst_ring_n``
+     - Two-stage synchronizers, ``set_max_delay`` 1.0 ns from the pin with
+       ``set_false_path -hold``
 
 Floorplan
 =========
 
 Data flows west to east. The converters abut the west edge, the framer and
 MAC sit east, the register ring enters from the north and the tester from the
-south. The die is a 2:1 rectangle with its long axis east-west, sized for 54%
-starting utilization, counting standard cells (scan flops in, taps out) plus
-macros over the core area.
+south. The die is a 2:1 rectangle with its long axis east-west.
 
-The outline is set from the measured area at the first synthesis, and the
-floorplan script derives it and everything below from that area and TAPS.
-With the first estimates (7,200 to 9,000 um2 of cells, and twelve macros of
-16.72 x 21.6 um, 4,334 um2) the sizes are these. The core margin for the pins
-is small and left to the script, so the table treats the core as 2:1.
+The floorplan script sizes everything from the synthesized netlist and TAPS,
+so no dimension needs to be kept in step with the RTL by hand. It works in
+four steps:
 
-============================================  =================  =================
-Quantity                                      Low estimate       High estimate
-============================================  =================  =================
-Core area, cells plus macros at 54%           21,360 um2         24,690 um2
-Core, 2:1                                     206.7 x 103.3 um   222.2 x 111.1 um
-West column, 13.2% share of cells at 54%      17.0 um            19.8 um
-East column, 9.4% share of cells at 54%       12.1 um            14.1 um
-Centre band                                   177.6 um           188.4 um
-Cell density in the band's free area          43.8%              45.5%
-Cell rows beside a macro row, each end        23.6 um            29.0 um
-Channel mouth to the tap spine                30.1 um            34.0 um
-============================================  =================  =================
+1. It sums the standard-cell area, counting every flop at the area of its
+   scan twin and leaving out taps, and adds the macros (16.72 x 21.6 um each,
+   3,611.5 um2 for ten).
+2. It divides the sum by the 54% starting utilization to get the core area,
+   and solves for a 2:1 die with a 2.16 um margin around the core. The core
+   height is rounded to a multiple of 2.16 um (eight rows), because the macros
+   sit on the M4 track grid and the north row must still end flush with the
+   core edge.
+3. It assigns every register to the west column, the east column or the band
+   by its instance path, and every gate to the first register whose input
+   cone reaches it. Each column gets the width that holds its cells at the
+   density of the band's free area (cell area over core area less macros).
+4. If the band is then narrower than the north macro row plus two channel
+   widths, the core grows by eight rows and the columns are sized again.
 
-The shares come from the unit estimates. The west column holds the clock gates
-and reset synchronizers at the ``clk_lane`` pin, the front end behind
-``adc_data`` and the tail buffer and DAC registers behind ``dac_data``. The
-east column holds the slicer, the ``dec_data``, ``tx_data`` and burst port
-registers, burst control and, in its north-east corner below the ring pins,
-the ring node, FIFOs and registers. Every port register sits at its pin. The
-centre band holds the canceller as two rows of eight slices, with the
-adaptation unit and the tap spine along its centre line, so the tap bus
-reaches all sixteen slices over the shortest wires. We size the columns at
-the starting density and give the band the rest, so the band, with three
-quarters of the logic and about 1,300 east-west wires through its middle,
-runs eight to ten points below the columns.
+The west column holds the clock gates and reset synchronizers at the
+``clk_lane`` pin, the front end behind ``adc_data`` and the tail buffer and
+DAC registers behind ``dac_data``. The east column holds the ``dec_data``,
+``tx_data`` and burst port registers, burst control and, in its north-east
+corner below the ring pins, the ring node, FIFOs and registers. The band is
+meant for the canceller as two rows of eight slices and the slicer, with the
+adaptation unit and the tap spine between the rows along the centre line, so
+the tap bus reaches all sixteen slices over the shortest wires. No region is
+fenced. The columns fix where the macro rows and the ring pins go, and the
+placer draws each unit toward its pins and macros.
 
 The macros stand in two rows, flush with the north and south core edges and
-centred on the band, with cell rows beside them at both ends. Words 0 to
-ceil(P/2) - 1 of the P pairs are in the north row, west to east, and the rest
-in the south row. A fakeram7_128x64 has all pins on its west edge on M4, and
-M1 to M4 are obstructed over it, so it is never rotated. In each pair the
-active macro is mirrored (MY) and the last-good macro is R0, so both pin edges
-face a shared 10 um channel and a pair is 43.44 um wide. Pairs abut back to
-back.
+centred on the band. Words 0 to ceil(P/2) - 1 of the P pairs are in the north
+row, west to east, and the rest in the south row, so at TAPS = 16 the north
+row holds words 0 to 2 and the south row words 3 and 4. A fakeram7_128x64 has
+all pins on its west edge on M4, and M1 to M4 are obstructed over it, so it is
+never rotated. In each pair the active macro is mirrored (MY) and the
+last-good macro is R0, so both pin edges face a shared 10.044 um channel and a
+pair is 43.48 um wide. Pairs abut back to back, and the north row of three
+pairs is 130.45 um long.
 
 Each channel is a hard placement blockage and carries routing only. It takes
 about 205 nets to its mouth (64 write data and 7 address bits shared, 128 read
 data bits, four enables and the clock), against about 640 vertical tracks on
-M3, M5 and M7 in 10 um, which leaves room for the straps. Strips narrower than
-14 um beside a macro row are blocked as well, since rows that short get no
-taps. The copy select and the macro input registers sit at the channel mouth,
-with room for about five hold buffers on each of the 75 input nets of a pair.
+M3, M5 and M7 in 10 um, which leaves room for the straps. The copy select and
+the macro input registers sit at the channel mouth, with room for about five
+hold buffers on each of the 75 input nets of a pair.
 
 =======  ===========================================================  =====  =====
 Edge     Pins                                                         Count  Layer
 =======  ===========================================================  =====  =====
-West     ``clk_lane``, ``rst_lane_n``, ``adc_data``, ``dac_*``        163    M4
+West     ``clk_lane`` and ``rst_lane_n`` at the middle,               163    M4
+         ``adc_data``, ``dac_*``
 East     ``tx_*``, ``dec_*``, ``burst_*``                             76     M4
-North    ``clk_ring``, ``rst_ring_n``, ``ring_*``, north-east corner  106    M5
-South    ``scan_*``, clear of the macro row                           34     M5
+North    ``clk_ring``, ``rst_ring_n``, ``ring_*``, east of the        106    M5
+         north macro row
+South    ``scan_*``                                                   34     M5
 =======  ===========================================================  =====  =====
 
 Signals route on M1 to M7. The grid has the stock M1 and M2 rails and M5 and
 M6 straps, and adds M7, M8 and M9 straps. M8 and M9 carry the chip grid, so
 the supply pins are on the M9 straps. The macros take their supply from their
-M4 rails through the M5 straps that cross them. Static IR drop must stay
-within 3% per rail, counting 2.5 mW for every macro at all times (30 mW for
-twelve, 15 mW in each row). The block is signed off flat as one level, so
-that limit is not shared out.
+M4 rails through M5 straps of their own that meet the core's M6 straps.
+Static IR drop must stay within 3% per rail, counting 2.5 mW for every macro
+at all times (25 mW for ten, 15 mW in the north row and 10 mW in the south
+row). The block is signed off flat as one level, so that limit is not shared
+out.
 
 Hold at the macros sets the clock placement. At FF an input register and five
 BUFx2 give about 107 ps. The macro needs 50 ps of hold and the uncertainty is
 10 ps, so its clock may trail the register's by at most 47 ps, and we build it
 within 40 ps on the same leaf. The save data cross from clk_half to clk_qtr,
 and two clocks each within 80 ps of clk_lane could differ by 160 ps, which
-would take about nine buffers per bit on 384 bits. Both gates share one root,
-so clk_half and clk_qtr are built within 30 ps at the save and restore
-registers.
+would take about nine buffers per bit on the whole snapshot. Both gates share
+one root, so clk_half and clk_qtr are built within 30 ps at the save and
+restore registers.
 
 Sizing
 ======
 
 TAPS is the one sizing parameter, and it sets the echo span covered, not the
-rate. The snapshot holds 14 TAPS + 48 bits in P = ceil((14 TAPS + 48) / 64)
-words, and there are P macro pairs. The core figures for 16 and 28 take the
-canceller and adaptation unit in proportion to TAPS and the other units as
-they are.
+rate. The architects accept 16 to 28. The snapshot holds 14 TAPS + 48 bits in
+P = ceil((14 TAPS + 48) / 64) words, and there are P macro pairs,
+ceil(P / 2) of them in the north row. The echo offset range (TAPS - 1 to 511)
+and the window (TAPS + 15 symbols) follow TAPS as well.
 
-========  ==============  ======  ==========================  ==========  =========  ======================
-TAPS      Pairs (N, S)    Macros  Core (estimates)            Band (um)   North row  End strips
-========  ==============  ======  ==========================  ==========  =========  ======================
-16 - 19   5 (3, 2)        10      183 x 92 to 197 x 98 um     151 - 159   130.3 um   10 to 14 um, blocked
-                                                                                     below 14 um
-20 - 24   6 (3, 3)        12      207 x 103 to 222 x 111 um   178 - 188   130.3 um   24 to 29 um
-25 - 28   7 (4, 3)        14      220 x 110 to 237 x 118 um   193 - 205   173.8 um   10 to 16 um, blocked
-                                                                                     below 14 um
-========  ==============  ======  ==========================  ==========  =========  ======================
+========  ==============  ======  =========  ==============================
+TAPS      Pairs (N, S)    Macros  North row  Least band (row + 2 channels)
+========  ==============  ======  =========  ==============================
+16 - 19   5 (3, 2)        10      130.45 um  150.54 um
+20 - 24   6 (3, 3)        12      130.45 um  150.54 um
+25 - 28   7 (4, 3)        14      173.94 um  194.02 um
+========  ==============  ======  =========  ==============================
 
-The echo offset range (TAPS - 1 to 511) and the window (TAPS + 15 symbols)
-follow TAPS as well.
+The first synthesis of the whole lane (run first_synthesis, flow synthesis in
+ASAP7) gave these counts:
+
+========  =======
+TAPS      Cells
+========  =======
+24        135,952
+16        98,411
+========  =======
+
+At TAPS = 16 the lane is about twice the 50,000 cells first estimated. Two
+units make up the difference. A canceller slice maps to about 2,500 cells at
+24 taps, which puts the sixteen slices near 40,000 against the 26,000
+estimated. The adaptation unit's 8 x TAPS products map to about 22,700 cells
+at 16 taps against the 7,000 estimated. TAPS = 16 is the nearest that the
+legal range comes to the estimated size, so the lane is built with 16 taps,
+five macro pairs and an echo offset range of 15 to 511.
 
 Targets
 =======
@@ -664,5 +755,5 @@ Static IR drop                3% per rail, 2.5 mW per macro
 Throughput                    16 symbols per cycle each way (``rx_symbols_per_cycle``,
                               ``tx_symbols_per_cycle``)
 Latency                       As in `Pipelines`_
-Cells                         About 50,000 planned, 100,000 at most
+Cells                         At most 100,000, twice the 50,000 first estimated
 ============================  ================================================================
