@@ -4,6 +4,7 @@ module pam4_slicer
 (
   input  logic                    clk_lane,
   input  logic                    rst,
+  input  logic [1:0]              phase,
   input  logic [7:0]              level_inner,
   input  logic [7:0]              level_outer,
   input  logic [SLICES*Y_W-1:0]   y_s5,
@@ -11,6 +12,7 @@ module pam4_slicer
   input  logic                    train_s5,
   input  logic [3*WIN-1:0]        window_s5,
   output logic [SLICES*ERR_W-1:0] error_s6,
+  output logic [4*ERR_W-1:0]      dc_error_s6,
   output logic                    rx_s6,
   output logic                    train_s6,
   output logic [3*WIN-1:0]        window_s6,
@@ -21,6 +23,8 @@ module pam4_slicer
   localparam int SUM_W = YQ_W + 1;
 
   logic [2*SLICES-1:0] decision_s6;
+  logic [SLICES*ERR_W-1:0] error;
+  logic [1:0] phase_s6;
 
   logic [SUM_W-1:0] threshold;
   logic [SUM_W-1:0] threshold_negative;
@@ -58,7 +62,6 @@ module pam4_slicer
     logic             outside;
     logic [SUM_W-1:0] inner_error;
     logic [SUM_W-1:0] outer_error;
-    logic [ERR_W-1:0] error;
 
     assign y = y_s5[k*Y_W +: Y_W];
     assign negative = y[Y_W-1];
@@ -77,18 +80,31 @@ module pam4_slicer
 
     always_comb begin
       if (overflow) begin
-        error = {negative, {(ERR_W - 1){~negative}}};
+        error[k*ERR_W +: ERR_W] = {negative, {(ERR_W - 1){~negative}}};
       end else if (outside) begin
-        error = saturate_error(outer_error);
+        error[k*ERR_W +: ERR_W] = saturate_error(outer_error);
       end else begin
-        error = saturate_error(inner_error);
+        error[k*ERR_W +: ERR_W] = saturate_error(inner_error);
       end
     end
 
     // S6 error register
     always_ff @(posedge clk_lane) begin
       decision_s6[2*k +: 2] <= {~negative, ~outside};
-      error_s6[k*ERR_W +: ERR_W] <= error;
+      error_s6[k*ERR_W +: ERR_W] <= error[k*ERR_W +: ERR_W];
+    end
+  end
+
+  // DC tracking terms
+  // The four positions that DC tracking takes from this word are picked here,
+  // by the phase that the word will see in S6, and registered beside the
+  // error register. The select and the long wire to the west column then
+  // leave the DC accumulator's cycle.
+  assign phase_s6 = rst ? 2'd0 : phase + 2'd1;
+
+  for (genvar i = 0; i < 4; i++) begin : dc_pick
+    always_ff @(posedge clk_lane) begin
+      dc_error_s6[i*ERR_W +: ERR_W] <= error[(4*i + int'(phase_s6))*ERR_W +: ERR_W];
     end
   end
 

@@ -60,6 +60,7 @@ module purslane_lane
   logic train_s5;
   logic [3*WIN-1:0] window_s5;
   logic [SLICES*ERR_W-1:0] error_s6;
+  logic [4*ERR_W-1:0] dc_error_s6;
   logic rx_s6;
   logic train_s6;
   logic [3*WIN-1:0] window_s6;
@@ -153,10 +154,9 @@ module purslane_lane
     .adc_data(adc_data),
     .burst_rx(burst_rx),
     .burst_train(burst_train),
-    .error_s6(error_s6),
+    .dc_error_s6(dc_error_s6),
     .rx_s6(rx_s6),
     .train_s6(train_s6),
-    .phase(phase),
     .dc_track_en(dc_track_en),
     .burst_on_time(gate_s6),
     .dc_load(restore_lane_load),
@@ -204,6 +204,7 @@ module purslane_lane
   pam4_slicer slicer (
     .clk_lane(clk_lane),
     .rst(lane_reset),
+    .phase(phase),
     .level_inner(level_inner),
     .level_outer(level_outer),
     .y_s5(y_s5),
@@ -211,6 +212,7 @@ module purslane_lane
     .train_s5(train_s5),
     .window_s5(window_s5),
     .error_s6(error_s6),
+    .dc_error_s6(dc_error_s6),
     .rx_s6(rx_s6),
     .train_s6(train_s6),
     .window_s6(window_s6),

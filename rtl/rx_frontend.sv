@@ -7,10 +7,9 @@ module rx_frontend
   input  logic [SLICES*SAMPLE_W-1:0] adc_data,
   input  logic                       burst_rx,
   input  logic                       burst_train,
-  input  logic [SLICES*ERR_W-1:0]    error_s6,
+  input  logic [4*ERR_W-1:0]         dc_error_s6,
   input  logic                       rx_s6,
   input  logic                       train_s6,
-  input  logic [1:0]                 phase,
   input  logic                       dc_track_en,
   input  logic                       burst_on_time,
   input  logic                       dc_load,
@@ -85,7 +84,7 @@ module rx_frontend
   assign term[0] = (DC_ACC_W + 1)'($signed(dc_acc));
 
   for (genvar i = 0; i < 4; i++) begin : pick
-    assign term[i + 1] = (DC_ACC_W + 1)'($signed(error_s6[(4*i + int'(phase))*ERR_W +: ERR_W]));
+    assign term[i + 1] = (DC_ACC_W + 1)'($signed(dc_error_s6[i*ERR_W +: ERR_W]));
   end
 
   // five rows to two
