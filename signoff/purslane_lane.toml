@@ -17,3 +17,21 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "scan"
 sdc = ["constraints/scan.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low and leaves scan_in unread; the flow swaps in scan flops and stitches the chains after the floorplan"
+
+# drivers and loads, as the SDC sets them
+[[timing.port]]
+name = ["dac_*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

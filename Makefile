@@ -1,0 +1,98 @@
+# Purslane-EC lane
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK := $(CURDIR)/build/flow
+
+# DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so
+# the whole list goes on ORFS's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# A trial tap count runs as its own flow variant on a copy of the package.
+ifneq ($(TAPS),)
+VARIANT := taps$(TAPS)
+PACKAGE := $(WORK)/$(VARIANT)/purslane_pkg.sv
+else
+VARIANT := base
+PACKAGE :=
+endif
+
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' PURSLANE_PACKAGE=$(PACKAGE)
+RESULTS = $(WORK)/results/asap7/purslane_lane/$(VARIANT)
+
+.PHONY: synth floorplan place flow-ci clean-flow
+
+synth: $(PACKAGE)
+	$(ORFS) synth
+
+floorplan: $(PACKAGE)
+	$(ORFS) floorplan
+
+# Timing is repaired once more after detailed placement. The report script
+# then times the design at both corners and records density and trial-route
+# congestion by region.
+place: $(PACKAGE)
+	$(ORFS) place place_repair_timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# CI stops after global placement, where the hooks have checked the macros,
+# the supplies and the constraints. It runs as a variant of its own and
+# leaves out the timing- and routability-driven placement passes, which only
+# move cells, to stay within its time.
+flow-ci: VARIANT = ci
+flow-ci:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb SKIP_REPORT_METRICS=1 \
+	  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+$(WORK)/taps%/purslane_pkg.sv: rtl/purslane_pkg.sv
+	mkdir -p $(dir $@)
+	sed 's/localparam int TAPS = [0-9]*;/localparam int TAPS = $*;/' $< > $@
+
+clean-flow:
+	rm -rf $(WORK)/*/asap7/purslane_lane/$(VARIANT)
+
+# ---------------------------------------------------------------------------
+# Tests and sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/purslane_lane.toml
+CI_RESULTS := $(WORK)/results/asap7/purslane_lane/ci
+PLACED := $(WORK)/results/asap7/purslane_lane/base
+
+.PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-scan model signoff
+
+# The README's test command. Mutants run with the bench from the first passing bench on.
+test: test-model test-bench flow-ci test-early test-floorplan test-fourstate
+
+test-model:
+	python3 model/test_model.py
+
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Constraints and taps on the CI placement, in both modes.
+test-early: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_RESULTS)/3_3_place_gp.odb
+
+# Floorplan and scan targets on a legalized copy of the CI placement.
+test-floorplan: flow-ci
+	CI_GP_ODB=$(CI_RESULTS)/3_3_place_gp.odb CI_LEGAL_ODB=$(CI_RESULTS)/ci_legal.odb \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ci_legalize.tcl
+	CHECK_ODB=$(CI_RESULTS)/ci_legal.odb CHECK_FLOORPLAN_ODB=$(CI_RESULTS)/2_1_floorplan.odb \
+	  CHECK_CHAINS=$(CI_RESULTS)/scan_chains.json \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_placement.tcl
+
+test-fourstate:
+	python3 tests/fourstate/run_fourstate.py
+
+# Scan shift through every chain of the detail-placed netlist.
+test-scan:
+	python3 tests/scan/run_shift.py --odb $(PLACED)/3_place.odb --chains $(PLACED)/scan_chains.json
+
+model:
+	python3 model/make_cases.py
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,62 @@
+# Purslane-EC lane on ORFS, ASAP7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME = purslane_lane
+export DESIGN_NICKNAME = purslane_lane
+export PLATFORM = asap7
+
+# sources
+# The file list is design.json's. A trial with another tap count passes its
+# own copy of the package as PURSLANE_PACKAGE and leaves rtl/ untouched.
+RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+ifneq ($(PURSLANE_PACKAGE),)
+RTL_FILES := $(patsubst $(PROJECT_DIR)/rtl/purslane_pkg.sv,$(PURSLANE_PACKAGE),$(RTL_FILES))
+endif
+export VERILOG_FILES ?= $(RTL_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export PURSLANE_TAPS := $(shell sed -n 's/.*localparam int TAPS = \([0-9]*\);.*/\1/p' $(firstword $(filter %purslane_pkg.sv,$(VERILOG_FILES))))
+
+# libraries
+# LVT comes first, so flops and clock buffers are LVT. SLVT serves the
+# slowest paths and must stay under 35% of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# The stock full-adder map and ABC inside synth leave the carry chains slow
+# at 1 GHz, so both are off and ORFS's own ABC run maps for delay.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/after_floorplan.tcl
+export PURSLANE_SDC = $(SDC_FILE)
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export PURSLANE_UTILIZATION = 0.54
+export PURSLANE_CHANNEL = 10.044
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 5.022
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/check_floorplan.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_constraints.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+place-taps16-first,2026-12-23,2b602d9,global place (check failed),,,,,,,88153
+place-taps16,2026-12-23,2b602d9,detailed place,-0.158,-10.609,-0.012,,,11696.9,89057
+place-taps16-repair,2026-12-23,2b602d9,detailed place + repair,-0.098,-1.286,0.000,0,,11708.9,89136
+floorplan-taps24,2026-12-23,2b602d9,floorplan,,,,,,15676.9,122424
+floorplan-taps28,2026-12-23,2b602d9,floorplan,,,,,,17287.1,135803
+flow-ci,2026-12-23,2a43af7,global place (CI target),,,,,,,88433
