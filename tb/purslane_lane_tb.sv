@@ -208,9 +208,7 @@ module purslane_lane_tb;
     return ring_reset_low || ($realtime - ring_release_time <= RECOVERY_RING_CYCLES * RING_PERIOD_NS);
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Lane model for the bench's own checks
-  // ---------------------------------------------------------------------------
 
   int model_tap [TAPS];
   int model_dc = 0;
@@ -330,9 +328,7 @@ module purslane_lane_tb;
     model_outer = int'(slicer[15:8]);
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Lane port log and checks
-  // ---------------------------------------------------------------------------
 
   logic [31:0] log_tx_data [LOG_DEPTH];
   bit log_tx_valid [LOG_DEPTH];
@@ -545,9 +541,7 @@ module purslane_lane_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Lane port drive
-  // ---------------------------------------------------------------------------
 
   bit quiet_idle = 1'b0;
 
@@ -641,9 +635,7 @@ module purslane_lane_tb;
     repeat (cycles) @(negedge clk_ring);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Ring host and scoreboard
-  // ---------------------------------------------------------------------------
 
   typedef struct {
     int tag;
@@ -1082,9 +1074,7 @@ module purslane_lane_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Snapshot access through the registers
-  // ---------------------------------------------------------------------------
 
   function automatic logic [31:0] select_word(logic [6:0] link, int copy, int word);
     return {13'd0, 3'(word), 6'd0, 2'(copy), 1'b0, link};
@@ -1206,9 +1196,7 @@ module purslane_lane_tb;
       fail("save or restore still pending");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Vector runs from the reference model
-  // ---------------------------------------------------------------------------
 
   typedef struct {
     bit load;
@@ -1447,9 +1435,7 @@ module purslane_lane_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Traffic generators
-  // ---------------------------------------------------------------------------
 
   bit stop_lane_traffic = 1'b0;
   bit stop_ring_traffic = 1'b0;
@@ -1570,9 +1556,7 @@ module purslane_lane_tb;
     track_set(addr, value);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Lane reset in mid ring traffic, swept over the clk_ring phase
-  // ---------------------------------------------------------------------------
 
   task automatic unused_traffic(int count, ref int tags [$]);
     int tag;
@@ -1625,9 +1609,7 @@ module purslane_lane_tb;
       fail("no request was nacked across the lane resets");
   endtask
 
-  // ---------------------------------------------------------------------------
   // More than four outstanding, nack until drained, resend in order
-  // ---------------------------------------------------------------------------
 
   task automatic host_window(ref request_t list [$], input int window);
     int attempt [];
@@ -1772,9 +1754,7 @@ module purslane_lane_tb;
       fail($sformatf("only %0d nacks in the resend rounds", nack_count));
   endtask
 
-  // ---------------------------------------------------------------------------
   // Burst control
-  // ---------------------------------------------------------------------------
 
   task automatic test_bursts();
     logic [31:0] status;
@@ -1898,9 +1878,7 @@ module purslane_lane_tb;
     reg_expect(REG_STATUS, 32'd0, 32'h0000_0003);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Replay: offsets, short bursts, the first burst after a lane reset
-  // ---------------------------------------------------------------------------
 
   task automatic test_replay();
     snapshot_t at_bottom;
@@ -1980,9 +1958,7 @@ module purslane_lane_tb;
     ring_drain();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Resets alone, together, at their minimum length, and the first access after
-  // ---------------------------------------------------------------------------
 
   task automatic test_resets();
     snapshot_t known_a;
@@ -2177,9 +2153,7 @@ module purslane_lane_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // A reset in each cycle of a transfer between clocks
-  // ---------------------------------------------------------------------------
 
   task automatic check_both_copies(logic [6:0] link, int word, logic [63:0] previous, logic [63:0] written,
                                    output logic [63:0] seen, output bit took);
@@ -2356,9 +2330,7 @@ module purslane_lane_tb;
     note($sformatf("%0d of %0d saves done before the lane reset", took_count, SAVE_DELAY_CYCLES + 13));
   endtask
 
-  // ---------------------------------------------------------------------------
   // Registers, host snapshot access, clear and collisions on the macros
-  // ---------------------------------------------------------------------------
 
   task automatic test_clear_timing();
     int tag;
@@ -2712,9 +2684,7 @@ module purslane_lane_tb;
     test_collisions();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Dispatch
-  // ---------------------------------------------------------------------------
 
   // About three times each run's simulated time at 1 ns.
   function automatic real test_watchdog_ns(string name);
@@ -2742,9 +2712,7 @@ module purslane_lane_tb;
     endcase
   endtask
 
-  // ---------------------------------------------------------------------------
   // Run
-  // ---------------------------------------------------------------------------
 
   initial begin : main
     int ring_phase_ps;
