@@ -2663,6 +2663,20 @@ module purslane_lane_tb;
     snap_read(7'd12, COPY_LAST_GOOD, seen);
     compare_snapshot("link 12 last-good copy read back wrong", seen, third);
 
+    // last-good reads after active reads of another link
+    // A macro that is not enabled keeps its last output, so each last-good read
+    // follows an active read of a link whose last-good word differs.
+    for (int w = 0; w < SNAP_WORDS; w++) begin
+      snap_read_word(7'd11, COPY_ACTIVE, w, word);
+      snap_read_word(7'd12, COPY_LAST_GOOD, w, word);
+      if (word !== third[64 * w +: 64])
+        fail($sformatf("link 12 last-good word %0d after a read of link 11 reads %016h", w, word));
+      snap_read_word(7'd12, COPY_ACTIVE, w, word);
+      snap_read_word(7'd11, COPY_LAST_GOOD, w, word);
+      if (word !== second[64 * w +: 64])
+        fail($sformatf("link 11 last-good word %0d after a read of link 12 reads %016h", w, word));
+    end
+
     // word numbers past the snapshot are ignored
     if (SNAP_WORDS < 8) begin
       reg_write(REG_SNAP_DATA_LO, 32'h1234_5678);
