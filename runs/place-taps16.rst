@@ -98,3 +98,47 @@ Clocks are ideal, so skew, latency and port budgets against the built tree
 are not judged here, and hold will change after the tree. The trial route is
 global only. The SRAM timing rests on its typical-only model and is an
 estimate.
+
+Re-run after the DC tracking change
+-----------------------------------
+
+Commit 61422e9 registers the four DC terms in the slicer (``dc_error_s6``).
+The re-run synthesized to 88,433 cells and placed on the same die (55.0%
+utilization), and its checks passed. Before repair, clk_lane is worse::
+
+    slicer.dc_error_s6   38 endpoints   -169.1 ps   from canceller.slice[4].output_slice.y_full[20]
+    canceller y_full     59 endpoints   -137.3 ps
+    slicer.error_s6      56 endpoints   -118.2 ps
+    frontend.dc_acc      16 endpoints    -73.9 ps   from slicer.dc_error_s6[10]
+
+========  =============  =============
+Run       WNS (ps)       TNS (ps)
+========  =============  =============
+2b602d9   -158.4         -10,608.6
+61422e9   -169.1         -10,459.8
+========  =============  =============
+
+The phase select now sits behind the slicer's whole error computation, and the
+accumulator still adds and saturates in one cycle. The repair round finished afterwards (23 min 40 s on 8 threads).
+Timed again at SS in OpenSTA on ``3_6_place_repair_timing.odb`` with the
+functional SDC and placement parasitics (``REPORT_ODB=... openroad -exit
+flow/report_wns.tcl``)::
+
+    WNS clk_lane -47.4   clk_half +115.9   clk_qtr +124.8   clk_ring +3966.5
+    tns max -480.40
+    canceller.slice[4].output_slice.y_full[20]   -47.43 (VIOLATED)
+    frontend.dc_acc[13]                          -27.31 (VIOLATED)
+
+========  =============  =============  ==============  ==============
+Run       WNS (ps)       TNS (ps)       WNS after (ps)  TNS after (ps)
+========  =============  =============  ==============  ==============
+2b602d9   -158.4         -10,608.6      -98.1           -1,285.9
+61422e9   -169.1         -10,459.8      -47.4           -480.4
+========  =============  =============  ==============  ==============
+
+So after the split the lane is within 50 ps of the period at SS after
+placement, with canceller stage B and the DC accumulator as the last misses.
+Taking the DC sum one cycle later, and a transport register on stage B's
+tap fan-in, are the next RTL changes. The report step of this run was stopped
+before it wrote its density table, so the density and congestion figures
+above are those of 2b602d9.

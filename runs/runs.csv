@@ -5,3 +5,5 @@ place-taps16-repair,2026-12-23,2b602d9,detailed place + repair,-0.098,-1.286,0.0
 floorplan-taps24,2026-12-23,2b602d9,floorplan,,,,,,15676.9,122424
 floorplan-taps28,2026-12-23,2b602d9,floorplan,,,,,,17287.1,135803
 flow-ci,2026-12-23,2a43af7,global place (CI target),,,,,,,88433
+place-taps16-dcfix,2026-12-23,61422e9,detailed place,-0.169,-10.460,,,,,88433
+place-taps16-dcfix-repair,2026-12-23,61422e9,detailed place + repair,-0.047,-0.480,,,,15441,
