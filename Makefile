@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DONT_USE_CELLS='$(DONT_USE)' PURSLANE_PACKAGE=$(PACKAGE)
 RESULTS = $(WORK)/results/asap7/purslane_lane/$(VARIANT)
 
-.PHONY: synth floorplan place flow-ci clean-flow
+.PHONY: synth floorplan place place-report cts route final flow flow-ci clean-flow
 
 synth: $(PACKAGE)
 	$(ORFS) synth
@@ -34,8 +34,28 @@ floorplan: $(PACKAGE)
 # then times the design at both corners and records density and trial-route
 # congestion by region.
 place: $(PACKAGE)
-	$(ORFS) place place_repair_timing
+	$(ORFS) place
+
+# A repair round on the placement with ideal clocks and the region report,
+# for judging placement changes. The clock tree starts from 3_place.odb and
+# does not use it.
+place-report: place
+	$(ORFS) place_repair_timing
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# The later stages follow ORFS's own order: tree with our hooks and the
+# timing repair, global and detailed routing with filler cells, then the
+# final report and GDS.
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+flow: final
 
 # CI stops after global placement, where the hooks have checked the macros,
 # the supplies and the constraints. It runs as a variant of its own and

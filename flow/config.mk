@@ -6,6 +6,10 @@ export DESIGN_NAME = purslane_lane
 export DESIGN_NICKNAME = purslane_lane
 export PLATFORM = asap7
 
+# The stock metrics reports take several minutes a stage at this size, and
+# sign-off makes its own, so they are left out.
+export SKIP_REPORT_METRICS = 1
+
 # sources
 # The file list is design.json's. A trial with another tap count passes its
 # own copy of the package as PURSLANE_PACKAGE and leaves rtl/ untouched.
@@ -57,6 +61,21 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_constraints.tcl
 
+# clock tree
+# The tree is built from our own hooks: the divider gates are placed at the
+# clk_lane pin first and the macro clock pins join their input registers'
+# leaf afterwards. Timing is repaired in the POST hook, once the SDC has been
+# read again with the tree in place, so the stock repair is skipped.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/after_clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
