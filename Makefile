@@ -79,9 +79,9 @@ clean-flow:
 
 SIGNOFF_CONFIG := signoff/purslane_lane.toml
 CI_RESULTS := $(WORK)/results/asap7/purslane_lane/ci
-PLACED := $(WORK)/results/asap7/purslane_lane/base
+BASE := $(WORK)/results/asap7/purslane_lane/base
 
-.PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-scan model signoff
+.PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-scan model power-sources signoff
 
 # The README's test command. Mutants run with the bench from the first passing bench on.
 test: test-model test-bench flow-ci test-early test-floorplan test-fourstate
@@ -108,11 +108,19 @@ test-fourstate:
 	python3 tests/fourstate/run_fourstate.py
 
 # Scan shift through every chain of the detail-placed netlist.
+# Scan shift through every chain of the final netlist.
 test-scan:
-	python3 tests/scan/run_shift.py --odb $(PLACED)/3_place.odb --chains $(PLACED)/scan_chains.json
+	python3 tests/scan/run_shift.py --odb $(BASE)/6_final.odb --chains $(BASE)/scan_chains.json
 
 model:
 	python3 model/make_cases.py
 
-signoff:
+# Supply feed points under the chip's bumps, read off the M9 straps.
+power-sources:
+	POWER_ODB=$(BASE)/6_final.odb POWER_TOML=signoff/purslane_lane.power.toml \
+	  openroad -no_init -no_splash -exit flow/power_sources.tcl
+
+# The whole sign-off, from a clean checkout: the flow to GDS, the project's
+# own checks on the final database, then the command.
+signoff: final test-scan
 	signoff run $(SIGNOFF_CONFIG)
