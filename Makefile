@@ -83,14 +83,14 @@ BASE := $(WORK)/results/asap7/purslane_lane/base
 
 .PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-scan model power-sources signoff
 
-# The README's test command. Mutants run with the bench from the first passing bench on.
+# The README's test command. Mutants and coverage run with the bench.
 test: test-model test-bench flow-ci test-early test-floorplan test-fourstate
 
 test-model:
 	python3 model/test_model.py
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Constraints and taps on the CI placement, in both modes.
 test-early: flow-ci
@@ -114,6 +114,46 @@ test-scan:
 
 model:
 	python3 model/make_cases.py
+
+# Clock-tree, cell and synchronous-path targets that the sign-off command
+# does not measure. They read the final database and its parasitics;
+# CHECK_ODB and CHECK_SPEF point them at another stage.
+CHECK_ODB ?= $(BASE)/6_final.odb
+CHECK_FLOORPLAN_ODB ?= $(BASE)/2_1_floorplan.odb
+CHECK_SPEF ?= $(BASE)/6_final.spef
+CHECKS := $(CURDIR)/build/checks
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: check-clocks check-cells report-sync-paths report-sync-paths-ss report-sync-paths-ff test-checks
+
+# Latency and skew at SS, the hold-side skew at the macros again at FF.
+check-clocks:
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=SS $(OPENROAD) scripts/check_clocks.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=FF $(OPENROAD) scripts/check_clocks.tcl
+
+check-cells:
+	CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) $(OPENROAD) scripts/check_cells.tcl
+
+report-sync-paths: report-sync-paths-ss report-sync-paths-ff
+
+report-sync-paths-ss report-sync-paths-ff: report-sync-paths-%:
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* \
+	  CHECK_REPORT=$(CURDIR)/runs/sync-paths-$*.rst $(OPENROAD) scripts/report_sync_paths.tcl
+
+# Each script must reject its own bad input, on the same database.
+test-checks:
+	mkdir -p $(CHECKS)
+	BAD_SOURCE=$(CHECK_ODB) BAD_ODB=$(CHECKS)/delayed_macro_clock.odb $(OPENROAD) tests/cases/check_clocks/delay_macro_clock.tcl
+	CHECK_ODB=$(CHECKS)/delayed_macro_clock.odb $(OPENROAD) scripts/check_clocks.tcl > $(CHECKS)/delayed_macro_clock.log; \
+	  test $$? -eq 1 && grep '^FAIL macros' $(CHECKS)/delayed_macro_clock.log
+	BAD_SOURCE=$(CHECK_ODB) BAD_ODB=$(CHECKS)/slvt_swapped.odb $(OPENROAD) tests/cases/check_cells/swap_to_slvt.tcl
+	CHECK_ODB=$(CHECKS)/slvt_swapped.odb CHECK_FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) $(OPENROAD) scripts/check_cells.tcl \
+	  > $(CHECKS)/slvt_swapped.log; test $$? -eq 1 && grep '^FAIL slvt' $(CHECKS)/slvt_swapped.log
+	for case in false_path_half_to_lane multicycle_without_enable; do \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=tests/cases/sync_paths/$$case.sdc CHECK_REPORT=$(CHECKS)/$$case.rst \
+	    $(OPENROAD) scripts/report_sync_paths.tcl > $(CHECKS)/$$case.log; \
+	  test $$? -eq 1 && grep "of $$case.sdc, set_" $(CHECKS)/$$case.log || exit 1; \
+	done
 
 # Supply feed points under the chip's bumps, read off the M9 straps.
 power-sources:

@@ -156,8 +156,11 @@ and flow runs that cover each fix, and says where a case is not run yet.
      - A burst whose rx flag reaches S1 while an earlier burst's save is owed
        is late, like one whose restore is not in place: sticky bit, no
        adaptation, no save.
-     - Bench run bursts checks the late flag for leads of 0 to 24 cycles. No
-       run yet raises ``burst_rx`` inside the save spacing.
+     - Bench run bursts: late flag for leads of 0 to 24 cycles, and case
+       spacing of the model, in which one burst rises six cycles after the
+       training before it and one in the last cycle before that training's
+       save is granted. Both set the late bit, adapt nothing and save
+       nothing, and a burst in the first cycle after the grant is on time.
    * - R12
      - The node ORs the overrun bit into a read of STATUS as the response
        leaves. A read taken while the bit is set, followed by a write that
@@ -175,6 +178,7 @@ and flow runs that cover each fix, and says where a case is not run yet.
      - Medium
      - At every save grant the lane takes the saved train_count and err_mean
        as its own, as if it had restored the snapshot just written.
-     - Not run yet. The bench runs adapt and bursts restore before every
-       trained burst, so no run has two trained bursts of one link without
-       a ``burst_load`` between them.
+     - Bench run bursts, case spacing of the model: after one restore,
+       three trained bursts of link 21 save train_count 1, 2 and 3. The third
+       ends with err_mean 45, above the 37 that the second saved, so it is
+       marked diverged and the next restore takes last-good.

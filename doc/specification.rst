@@ -577,7 +577,8 @@ next edge of the capturing clock.
      - Taps and 3h into the canceller's tap copies
      - Multicycle, setup 2 and hold 1, tied to ``copy_en``, which is high in
        cycles of phase 1 and 3 (those that end on a clk_half edge). Assertions
-       in ``echo_canceller`` check that phase.
+       in ``echo_canceller``, and a testbench checker bound there on RTL,
+       check that phase and that the copies load only then.
    * - clk_lane
      - clk_half
      - Error words, windows and flags from S6 and the pair register,

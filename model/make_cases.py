@@ -111,12 +111,13 @@ class Scenario:
             self.cycles.append(model.Cycle(tx_valid=1, tx_data=model.pack_symbols(levels), adc=self.idle_samples()))
         self.idle(GUARD_AFTER_TX)
 
-    def receive(self, link, train_words, payload_words):
+    def receive(self, link, train_words, payload_words, load=True):
         # The restore request is placed exactly MIN_LOAD_LEAD cycles ahead of the burst.
-        request = self.cycles[len(self.cycles) - MIN_LOAD_LEAD]
-        assert not request.rx
-        request.load = 1
-        request.link = link
+        if load:
+            request = self.cycles[len(self.cycles) - MIN_LOAD_LEAD]
+            assert not request.rx
+            request.load = 1
+            request.link = link
 
         channel = self.links[link]
         offset = max(channel["echo"], self.taps - 1)
@@ -130,6 +131,16 @@ class Scenario:
                 samples.append(self.quantize(far_end + echo + channel["dc"] + self.noise()))
             self.cycles.append(model.Cycle(rx=1, train=int(c < train_words), adc=samples))
         self.idle(GUARD_AFTER_RX)
+
+    def idle_until(self, index):
+        assert index >= len(self.cycles)
+        self.idle(index - len(self.cycles))
+
+    def rises(self):
+        return [n for n in range(1, len(self.cycles)) if self.cycles[n].rx and not self.cycles[n - 1].rx]
+
+    def last_train_fall(self):
+        return max(n for n in range(1, len(self.cycles)) if self.cycles[n - 1].train and not self.cycles[n].train)
 
     def check_contract(self):
         last_load = None
@@ -208,7 +219,26 @@ def write_case(scenario, directory):
         + "\n".join(snapshot_lines) + "\n"
     )
 
+    (directory / "registers.txt").write_text(
+        header(scenario, "register reads after the stimulus, adaptation latency 6: R ADDRESS DATA MASK")
+        + "\n".join(f"R {address:02X} {data:08X} {mask:08X}" for address, data, mask in register_reads(lane)) + "\n"
+    )
+
     return streams, unchecked, lane, errors
+
+
+def register_reads(lane):
+    """Sticky status bits and LAST_SAVE as the stimulus leaves them."""
+    status = (int(lane.late_seen) << 1) | int(lane.load_during_rx)
+    reads = [(model.STATUS, status, 0x0000000B)]
+    if lane.saves:
+        _, link, snapshot = lane.saves[-1]
+        last_save = (1 << 31) | (link << 24) | (snapshot.diverged << 18) | (snapshot.saturated << 17)
+        last_save |= (snapshot.good << 16) | snapshot.err_mean
+        reads.append((model.LAST_SAVE, last_save, 0xFFFFFFFF))
+    else:
+        reads.append((model.LAST_SAVE, 0, 0x80000000))
+    return reads
 
 
 def burst_report(scenario, errors):
@@ -320,7 +350,53 @@ def tail(taps):
     return scenario
 
 
-SCENARIOS = (workload, adapt, diverge, tail)
+def spacing(taps):
+    scenario = Scenario("spacing", "bursts of one link without burst_load, two of them inside the save spacing",
+                        15, taps)
+    scenario.configure(step=9, threshold=40)
+    scenario.clear()
+    scenario.idle_dc = 3.2
+    link = 21
+    scenario.add_link(link, 200, 2.6)
+    snapshot = model.Snapshot.cleared(scenario.layout)
+    snapshot.echo = 200
+    snapshot.err_mean = 60
+    scenario.write_snapshot(link, model.BOTH, snapshot)
+    scenario.notes.append("link 21 (15 hex) starts from the cleared snapshot with echo offset 200 and err_mean 60")
+    scenario.idle(8)
+
+    # A training-only burst, then a burst that rises six cycles after its training (late).
+    scenario.transmit(34)
+    scenario.receive(link, 18, 0)
+    scenario.receive(link, 12, 8, load=False)
+
+    # Two trained bursts without burst_load. The second rises in the first cycle that is on
+    # time after the first one's save, and the channel offset has moved by then, so it ends
+    # with a higher err_mean than the first one saved.
+    scenario.transmit(34)
+    scenario.receive(link, 18, 4, load=False)
+    first_grant = model.save_grant_cycle(scenario.last_train_fall())
+    scenario.idle_until(first_grant)
+    scenario.links[link]["dc"] = 26.0
+    scenario.receive(link, 18, 4, load=False)
+
+    # A burst in the last cycle that is still late for that save.
+    second_grant = model.save_grant_cycle(scenario.last_train_fall())
+    scenario.idle_until(second_grant - 1)
+    scenario.receive(link, 8, 8, load=False)
+
+    # A restore, which takes the taps from last-good, and a burst that only decides.
+    scenario.transmit(34)
+    scenario.idle(MIN_LOAD_LEAD)
+    scenario.receive(link, 0, 16)
+    scenario.idle(32)
+    rises = ", ".join(str(n) for n in scenario.rises())
+    scenario.notes.append(f"bursts rise at words {rises}, the saves of the two trained bursts without "
+                          f"burst_load are granted at the end of words {first_grant} and {second_grant}")
+    return scenario
+
+
+SCENARIOS = (workload, adapt, diverge, tail, spacing)
 
 
 def main():

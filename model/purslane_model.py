@@ -25,6 +25,10 @@ DC_DELAY = 6
 # the save request follows the fall of burst_train at the port by this many cycles
 SAVE_DELAY = 11
 
+# the save falls due in cycle F + 10 and is granted at the second clk_qtr edge after that
+SAVE_DUE = 10
+QTR_CYCLES = 4
+
 DESIGN_LATENCY = 6
 
 LEVEL_OF_GRAY = {0b00: -3, 0b01: -1, 0b11: 1, 0b10: 3}
@@ -43,6 +47,8 @@ SNAP_SELECT = 0x03
 SNAP_DATA_LO = 0x04
 SNAP_DATA_HI = 0x05
 SNAP_COMMAND = 0x06
+STATUS = 0x07
+LAST_SAVE = 0x08
 
 COMMAND_READ = 1
 COMMAND_WRITE = 2
@@ -51,6 +57,14 @@ COMMAND_CLEAR = 3
 
 class ContractError(Exception):
     pass
+
+
+def save_grant_cycle(fall):
+    """Port cycle that ends on the grant edge of the save after a training whose first low cycle is fall."""
+    registered = fall + SAVE_DUE
+    while registered % QTR_CYCLES != QTR_CYCLES - 1:
+        registered += 1
+    return registered + QTR_CYCLES
 
 
 def saturate(value, width):
@@ -349,6 +363,9 @@ class Lane:
         self.link = 0
         self.pending_restore = None
         self.save_due = None
+        self.owed_until = None
+        self.burst_late = False
+        self.late_seen = False
         self.previous_rx = 0
         self.previous_train = 0
         self.rx_count = 0
@@ -498,12 +515,20 @@ class Lane:
             else:
                 self.pending_restore = cycle.link
         if cycle.rx and not self.previous_rx:
+            # The late check is made with the first word in S1, one cycle after the rise.
+            self.burst_late = self.owed_until is not None and index + 1 <= self.owed_until
+            if self.burst_late:
+                self.late_seen = True
+                if self.pending_restore is not None:
+                    raise ContractError(f"late burst at word {index} with a restore pending")
             if self.pending_restore is not None:
                 self.restore(self.pending_restore)
                 self.pending_restore = None
             self.rx_count = 0
-        if self.previous_train and not cycle.train:
+        if self.previous_train and not cycle.train and self.trained:
             self.save_due = index + SAVE_DELAY
+            if self.restored:
+                self.owed_until = save_grant_cycle(index)
         self.previous_rx = cycle.rx
         self.previous_train = cycle.train
 
@@ -516,7 +541,7 @@ class Lane:
             self.rx_count += 1
         decisions, errors = self.slice(self.cancel(x, window))
 
-        training = bool(cycle.rx and cycle.train)
+        training = bool(cycle.rx and cycle.train) and not self.burst_late
         if training:
             self.trained = True
         word = {

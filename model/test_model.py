@@ -258,6 +258,64 @@ def first_pair_scales_with_step():
     assert lane.accumulators[0] == (8 * errors[0] << 14) >> 12
 
 
+def two_bursts(gap, load_second):
+    """A restored training burst, then a second training burst whose rise follows its fall by gap cycles."""
+    lane = model.Lane(taps=16)
+    lane.memory.clear()
+    cycles = [model.Cycle(tx_valid=1, tx_data=model.pack_symbols([3, -1] * 8)) for _ in range(32)]
+    cycles += [model.Cycle() for _ in range(8)]
+    cycles[8].load = 1
+    cycles[8].link = 4
+    cycles += [model.Cycle(rx=1, train=1, adc=[40] * 16) for _ in range(12)]
+    fall = len(cycles)
+    cycles += [model.Cycle() for _ in range(gap)]
+    cycles[-1].load = load_second
+    cycles[-1].link = 4
+    cycles += [model.Cycle(rx=1, train=1, adc=[-40] * 16) for _ in range(12)]
+    cycles += [model.Cycle() for _ in range(40)]
+    updates = []
+    for index, cycle in enumerate(cycles):
+        lane.step(cycle)
+        updates.append(len(lane.updates))
+    lane.finish()
+    return lane, fall, updates
+
+
+@test
+def save_grant_follows_qtr_phase():
+    for fall, grant in ((100, 115), (101, 115), (102, 119), (103, 119), (104, 119)):
+        assert model.save_grant_cycle(fall) == grant, (fall, model.save_grant_cycle(fall))
+    for fall in range(100, 104):
+        assert 14 <= model.save_grant_cycle(fall) - fall <= 17
+
+
+@test
+def burst_inside_save_spacing_is_late():
+    for gap in (1, 6):
+        lane, fall, updates = two_bursts(gap, 0)
+        assert lane.late_seen
+        assert len(lane.saves) == 1 and lane.saves[0][2].train_count == 1
+        assert updates[-1] == updates[fall + gap - 1], (gap, updates[fall + gap - 1], updates[-1])
+
+
+@test
+def burst_after_save_grant_is_on_time():
+    lane, fall, _ = two_bursts(17, 0)
+    grant = model.save_grant_cycle(fall)
+    assert grant - fall <= 17
+    assert not lane.late_seen
+    first, second = lane.saves[0][2], lane.saves[1][2]
+    assert (first.train_count, second.train_count) == (1, 2)
+    assert second.diverged == int(second.err_mean > first.err_mean)
+
+
+@test
+def rise_before_save_grant_is_late():
+    for gap in range(10, 18):
+        lane, fall, _ = two_bursts(gap, 0)
+        assert lane.late_seen == (fall + gap + 1 <= model.save_grant_cycle(fall)), gap
+
+
 def main():
     passed = 0
     failed = 0

@@ -1,4 +1,4 @@
-include = "signoff/purslane_lane.limits.toml"
+include = ["signoff/purslane_lane.limits.toml", "signoff/purslane_lane.power.toml"]
 design = "design.json"
 
 [files]
@@ -35,3 +35,16 @@ load_ff = 4
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Tap copy enable phase. The checker binds into echo_canceller, which only the
+# RTL has, so the netlist runs leave it out.
+[[extra_bench]]
+top = "purslane_lane_tb"
+files = ["tb/purslane_lane_tb.sv", "tb/tap_copy_checker.sv"]
+plusargs = ["+test=adapt", "+test=resets +seed=3"]
+timescale = "1ns/1ps"
+
+[[coverage.exclude]]
+module = "async_fifo"
+text = ["default: begin"]
+reason = "lane_state has no reset and every next state of its six codes is one of them; the default arm only returns codes 6 and 7, which a power-up value alone can hold, to FREEZE, and no bench can set a power-up value"

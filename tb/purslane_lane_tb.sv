@@ -23,6 +23,7 @@ module purslane_lane_tb;
   // Bench allowances
   localparam int RECOVERY_RING_CYCLES = 16;
   localparam int RESPONSE_TIMEOUT_RING_CYCLES = 400;
+  localparam int HANDSHAKE_SWEEP_CYCLES = 160;
   localparam int POLL_LIMIT = 300;
   localparam int SAFE_LEAD_CYCLES = 32;
   localparam int LOG_DEPTH = 4096;
@@ -1361,6 +1362,24 @@ module purslane_lane_tb;
                        seen, expected));
     end
 
+    // sticky status and last save
+    read_lines({directory, "/registers.txt"}, found, lines);
+    if (!found)
+      fatal({"missing ", directory, "/registers.txt"});
+    foreach (lines[i]) begin
+      string operation;
+      logic [31:0] addr;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      logic [31:0] seen;
+      if ($sscanf(lines[i], "%s %h %h %h", operation, addr, expected, mask) != 4 || operation != "R")
+        fatal($sformatf("registers line %0d unreadable: %s", i, lines[i]));
+      reg_read(addr[6:0], seen);
+      if (((seen ^ expected) & mask) != 0)
+        fail($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h", name, addr, seen, expected,
+                       mask));
+    end
+
     if (workload)
       report_figures(stimulus, matching);
   endtask
@@ -2208,6 +2227,17 @@ module purslane_lane_tb;
       check_tracked_one(REG_QUALITY);
     end
 
+    // a second lane reset in each lane cycle of the FIFO handshake after the first
+    for (int offset = 0; offset <= HANDSHAKE_SWEEP_CYCLES; offset++) begin
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      repeat (offset) @(negedge clk_lane);
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      reg_expect(REG_LANE_INFO, LANE_INFO_VALUE, '1);
+      reg_write(REG_QUALITY, 32'h0000_0400 + 32'(offset));
+      reg_expect(REG_QUALITY, 32'h0000_0400 + 32'(offset), '1);
+    end
+
     // ring reset in each clk_ring cycle of a ring request
     for (int offset = 0; offset <= trip / 10 + 2; offset++) begin
       ring_issue(KIND_WRITE, REG_QUALITY, 32'h0000_0300 + 32'(offset), 1'b0, 32'd0, 32'd0, tag);
@@ -2384,7 +2414,12 @@ module purslane_lane_tb;
     logic [31:0] last_save;
     int mean;
     bit saturated;
+    int count;
+    int dc_ends [2];
+    int dc_samples [2];
 
+    dc_ends = '{127, -128};
+    dc_samples = '{111, -112};
     lane_transmit(40);
     lane_idle(4);
 
@@ -2453,6 +2488,40 @@ module purslane_lane_tb;
       fail($sformatf("link 23 saved with echo offset %0d", echo_field(active)));
     if (active[SNAP_GOOD] ? last_good !== active : last_good !== cleared_snapshot())
       fail("last-good copy of link 23 does not follow the quality test");
+
+    // train_count saturates
+    active = cleared_snapshot();
+    active[SNAP_COUNT +: COUNT_W] = '1;
+    snap_write(7'd24, COPY_BOTH, active);
+    lane_load(7'd24);
+    lane_idle(SAFE_LEAD_CYCLES - 1);
+    lane_receive(24, 24);
+    lane_idle(40);
+    wait_lane_quiet();
+    reg_expect(REG_LAST_SAVE, {1'b1, 7'd24, 24'd0}, 32'hFF00_0000);
+    snap_read_count(7'd24, count);
+    if (count != (1 << COUNT_W) - 1)
+      fail($sformatf("train_count %0d after a save from %0d", count, (1 << COUNT_W) - 1));
+
+    // DC tracking saturates at both ends
+    // Samples 16 LSB inside an offset at the end of its range sit between the inner levels, so every error
+    // pushes the offset further out.
+    foreach (dc_ends[i]) begin
+      logic [6:0] link;
+      link = 7'(25 + i);
+      active = cleared_snapshot();
+      active[SNAP_DC +: 8] = 8'(dc_ends[i]);
+      snap_write(link, COPY_BOTH, active);
+      lane_load(link);
+      lane_idle(SAFE_LEAD_CYCLES - 1);
+      for (int n = 0; n < 24; n++)
+        lane_drive(1'b0, 7'(random_word()), 1'b1, 1'b1, 1'b0, random_word(), {SLICES{8'(dc_samples[i])}});
+      lane_idle(40);
+      wait_lane_quiet();
+      snap_read(link, COPY_ACTIVE, active);
+      if (dc_field(active) != dc_ends[i])
+        fail($sformatf("DC offset %0d saved after tracking from %0d", dc_field(active), dc_ends[i]));
+    end
   endtask
 
   task automatic test_collisions();
@@ -2540,6 +2609,100 @@ module purslane_lane_tb;
       fail("a host write well after the save was overwritten");
     if (latest_save - earliest_host > 2 * QTR_CYCLES)
       fail($sformatf("host write against save: host last from %0d but save last up to %0d", earliest_host, latest_save));
+
+    // Commands held back by a stream of restores keep the selection and data they started with.
+    held_read_command();
+    held_write_command();
+  endtask
+
+  bit restores_running = 1'b0;
+
+  // A burst_load in every cycle asks for a restore at every clk_qtr edge, and restores go ahead of host access.
+  task automatic restore_stream();
+    while (restores_running)
+      lane_load(7'(96 + random_range(0, 7)));
+    lane_idle(SAFE_LEAD_CYCLES);
+  endtask
+
+  task automatic held_read_command();
+    logic [63:0] expected;
+    logic [63:0] other;
+    logic [31:0] low;
+    logic [31:0] high;
+    int tags [3];
+
+    expected = {random_word(), random_word()};
+    other = ~expected;
+    snap_write_word(7'd44, COPY_LAST_GOOD, 3, expected);
+    snap_write_word(7'd44, COPY_ACTIVE, 3, other);
+    snap_write_word(7'd45, COPY_ACTIVE, 1, other);
+    snap_write_word(7'd45, COPY_LAST_GOOD, 1, other);
+    reg_write(REG_SNAP_SELECT, select_word(7'd44, COPY_LAST_GOOD, 3));
+    model_known = 1'b0;
+    restores_running = 1'b1;
+    fork
+      restore_stream();
+      begin
+        lane_idle(8);
+        ring_issue(KIND_WRITE, REG_SNAP_COMMAND, COMMAND_READ, 1'b0, 32'd0, 32'd0, tags[0]);
+        ring_issue(KIND_WRITE, REG_SNAP_SELECT, select_word(7'd45, COPY_ACTIVE, 1), 1'b0, 32'd0, 32'd0, tags[1]);
+        ring_issue(KIND_READ, REG_SNAP_COMMAND, 32'd0, 1'b1, 32'd1, 32'd1, tags[2]);
+        foreach (tags[i])
+          ring_wait(tags[i]);
+        restores_running = 1'b0;
+      end
+    join
+    snap_wait_idle();
+    reg_read(REG_SNAP_DATA_LO, low);
+    reg_read(REG_SNAP_DATA_HI, high);
+    track_set(REG_SNAP_DATA_LO, low);
+    track_set(REG_SNAP_DATA_HI, high);
+    if ({high, low} !== expected)
+      fail($sformatf("read command held back by restores returned %016h, expected %016h from link 44 last-good word 3",
+                     {high, low}, expected));
+    reg_expect(REG_SNAP_SELECT, select_word(7'd45, COPY_ACTIVE, 1), '1);
+  endtask
+
+  task automatic held_write_command();
+    logic [63:0] written;
+    logic [63:0] later;
+    logic [63:0] untouched;
+    logic [63:0] word;
+    int tags [5];
+
+    written = {random_word(), random_word()};
+    later = ~written;
+    snap_read_word(7'd47, COPY_LAST_GOOD, 0, untouched);
+    reg_write(REG_SNAP_DATA_LO, written[31:0]);
+    reg_write(REG_SNAP_DATA_HI, written[63:32]);
+    reg_write(REG_SNAP_SELECT, select_word(7'd46, COPY_BOTH, 2));
+    restores_running = 1'b1;
+    fork
+      restore_stream();
+      begin
+        lane_idle(8);
+        ring_issue(KIND_WRITE, REG_SNAP_COMMAND, COMMAND_WRITE, 1'b0, 32'd0, 32'd0, tags[0]);
+        ring_issue(KIND_WRITE, REG_SNAP_SELECT, select_word(7'd47, COPY_LAST_GOOD, 0), 1'b0, 32'd0, 32'd0, tags[1]);
+        ring_issue(KIND_WRITE, REG_SNAP_DATA_LO, later[31:0], 1'b0, 32'd0, 32'd0, tags[2]);
+        ring_issue(KIND_WRITE, REG_SNAP_DATA_HI, later[63:32], 1'b0, 32'd0, 32'd0, tags[3]);
+        ring_issue(KIND_READ, REG_SNAP_COMMAND, 32'd0, 1'b1, 32'd1, 32'd1, tags[4]);
+        foreach (tags[i])
+          ring_wait(tags[i]);
+        restores_running = 1'b0;
+      end
+    join
+    snap_wait_idle();
+    snap_read_word(7'd46, COPY_ACTIVE, 2, word);
+    if (word !== written)
+      fail($sformatf("write command held back by restores left %016h in link 46 active word 2, expected %016h", word,
+                     written));
+    snap_read_word(7'd46, COPY_LAST_GOOD, 2, word);
+    if (word !== written)
+      fail($sformatf("write command held back by restores left %016h in link 46 last-good word 2, expected %016h", word,
+                     written));
+    snap_read_word(7'd47, COPY_LAST_GOOD, 0, word);
+    if (word !== untouched)
+      fail($sformatf("a selection written while a command was held back took the write (link 47 reads %016h)", word));
   endtask
 
   task automatic test_registers();
@@ -2717,7 +2880,13 @@ module purslane_lane_tb;
       "tail": run_vectors("tail", 1'b0);
       "ring_reset": test_ring_reset();
       "ring_order": test_ring_order();
-      "bursts": test_bursts();
+      "bursts": begin
+        test_bursts();
+        // The model starts from a lane reset, so the spacing case gets one of its own.
+        lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+        wait_ring_cycles(RECOVERY_RING_CYCLES);
+        run_vectors("spacing", 1'b0);
+      end
       "replay": test_replay();
       "resets": test_resets();
       "transfers": test_transfers();
