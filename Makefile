@@ -81,7 +81,7 @@ SIGNOFF_CONFIG := signoff/purslane_lane.toml
 CI_RESULTS := $(WORK)/results/asap7/purslane_lane/ci
 BASE := $(WORK)/results/asap7/purslane_lane/base
 
-.PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-scan model power-sources signoff
+.PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-scan model picture power-sources signoff
 
 # The README's test command. Mutants and coverage run with the bench.
 test: test-model test-bench flow-ci test-early test-floorplan test-fourstate
@@ -154,6 +154,13 @@ test-checks:
 	    $(OPENROAD) scripts/report_sync_paths.tcl > $(CHECKS)/$$case.log; \
 	  test $$? -eq 1 && grep "of $$case.sdc, set_" $(CHECKS)/$$case.log || exit 1; \
 	done
+
+# Layout picture of the final database for the run records and the README.
+# It needs Debian's xvfb for the GUI's offscreen drawing.
+PICTURE ?= runs/route-taps16.png
+picture:
+	PICTURE_ODB=$(BASE)/6_final.odb PICTURE_PNG=$(PICTURE) PICTURE_SUPPLIES=0 \
+	  xvfb-run -a openroad -gui -no_splash -exit flow/picture.tcl
 
 # Supply feed points under the chip's bumps, read off the M9 straps.
 power-sources:

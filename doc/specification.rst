@@ -457,6 +457,31 @@ The testbench releases ``rst_lane_n`` between edges, so it knows E1 and E2.
 In mode scan ``scan_mode`` opens both gates through their test enables and
 switches the ring clock mux to ``clk_lane``.
 
+Clock tree
+----------
+
+The tree is built by the flow's own hooks around OpenROAD's tree builder, in
+four steps:
+
+1. Before the tree, both divider gates are placed in the first rows east of
+   the ``clk_lane`` pin, and the macro clock pins are taken off their net.
+2. The builder makes an H-tree of BUFx12 for every clock net, with M5 wire
+   resistance assumed for the estimate, because clock nets route on M4 and
+   above.
+3. The builder's latency balancing finds no clock path at the divided
+   registers (CTS-0179) and puts a chain of delay buffers, about 450 ps at
+   SS, ahead of the divider gates. We remove its delay buffers, hang both
+   gates straight on the ``clk_lane`` port net, delete buffers left without
+   loads, and add BUFx12 ahead of the other root loads until the mean
+   register latency of clk_lane is within 12 ps of the divided clocks' at SS.
+4. Each macro clock pin gets a BUFx12 of its own, driven from the net above
+   the leaf that clocks most of the macro's input registers.
+
+After the tree the SDC is read again, so the port budgets count from the
+built tree, and ``scan_en`` is left free, so the shift paths get hold repair
+along with the functional paths. Timing is then repaired at SS and FF
+together with a hold margin of 15 ps.
+
 Resets
 ======
 

@@ -1,6 +1,9 @@
 include = ["signoff/purslane_lane.limits.toml", "signoff/purslane_lane.power.toml"]
 design = "design.json"
 
+# About 100,000 cells flat: every tool gets four times its usual time.
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/purslane_lane/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/purslane_lane/base/6_final.odb"
