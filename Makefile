@@ -52,8 +52,13 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# A last stage renames nets that share a name with an instance, which the
+# Verilog writer cannot express, and writes the netlist, DEF and SPEF again.
 final: route
 	$(ORFS) finish
+	FINAL_ODB=$(RESULTS)/6_final.odb FINAL_DEF=$(RESULTS)/6_final.def \
+	  FINAL_VERILOG=$(RESULTS)/6_final.v FINAL_SPEF=$(RESULTS)/6_final.spef \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/final_names.tcl
 
 flow: final
 

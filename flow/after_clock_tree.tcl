@@ -156,7 +156,7 @@ foreach {macro_name clock_net_name} $::purslane_macro_clocks {
 
   set name macro_clock_[llength $macro_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $output
