@@ -7,3 +7,6 @@ floorplan-taps28,2026-12-23,2b602d9,floorplan,,,,,,17287.1,135803
 flow-ci,2026-12-23,2a43af7,global place (CI target),,,,,,,88433
 place-taps16-dcfix,2026-12-23,61422e9,detailed place,-0.169,-10.460,,,,,88433
 place-taps16-dcfix-repair,2026-12-23,61422e9,detailed place + repair,-0.047,-0.480,,,,15441,
+cts-taps16,2026-12-23,df2d1cc,clock tree + repair,-0.084,-1.536,0.012,,,,96827
+grt-taps16,2026-12-24,df2d1cc,global route + repair,-0.116,-2.329,0.015,0,,,97572
+route-taps16,2026-12-24,df2d1cc,routed + sign-off,-0.096,-1.659,-0.066,0,0,12593.2,97574

@@ -4,10 +4,14 @@ design = "design.json"
 # About 100,000 cells flat: every tool gets four times its usual time.
 patience = 4
 
+# The flow variant whose results are judged; make builds base.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/purslane_lane/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/purslane_lane/base/6_final.odb"
-gds = "build/flow/results/asap7/purslane_lane/base/6_final.gds"
+synth = "build/flow/results/asap7/purslane_lane/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/purslane_lane/$variant/6_final.odb"
+gds = "build/flow/results/asap7/purslane_lane/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -51,3 +55,26 @@ timescale = "1ns/1ps"
 module = "async_fifo"
 text = ["default: begin"]
 reason = "lane_state has no reset and every next state of its six codes is one of them; the default arm only returns codes 6 and 7, which a power-up value alone can hold, to FREEZE, and no bench can set a power-up value"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_fifo.read_binary[2]", "request_fifo.read_gray", "request_fifo.ring_acknowledge", "request_fifo.ring_busy", "request_fifo.write_binary[2]", "request_fifo.write_gray", "response_fifo.read_binary[2]", "response_fifo.read_gray", "response_fifo.ring_acknowledge", "response_fifo.ring_busy", "response_fifo.write_binary[2]", "response_fifo.write_gray"]
+reason = "Gray pointers and the ring half's handshake levels, each from one register into a two-flop synchronizer; synthesis merges the top bit of each binary pointer with its Gray twin"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["clocks.ring_reset_sync.stages.first_stage"]
+reason = "asynchronous ring reset, asserted at once and released through its synchronizer in clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_lane_n"]
+to = ["clocks.lane_reset_sync.stages.first_stage"]
+reason = "asynchronous lane reset, asserted at once and released through its synchronizer in clk_lane"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_fifo.storage", "response_fifo.storage"]
+reason = "FIFO words, written a full write cycle before the pointer step and read only after that step has passed the read side's synchronizer"
