@@ -115,9 +115,10 @@ and flow runs that cover each fix, and says where a case is not run yet.
      - Both divider gates share a root, and clk_half and clk_qtr are built
        within 30 ps at the save and restore registers. Each macro clock pin
        hangs on the leaf of its input registers, within 40 ps.
-     - First clock-tree run with the skew script: clk_half to clk_qtr at
-       those registers, macro pin to input register, hold-buffer count. Not
-       run yet.
+     - First routed run (route-taps16) with the skew script: clk_half to
+       clk_qtr 88.1 ps at those registers and macro pin to input register
+       99.1 ps at SS, both missed; 1,246 hold buffers on the 406 macro
+       input nets, at most 10 on one net. Still open.
    * - R9
      - A cleared snapshot holds err_mean 0. Its first training burst ends with
        err_mean above that start, so the save marks it diverged and every

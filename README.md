@@ -7,33 +7,36 @@ canceller slices, slices the result into PAM4 decisions, and retrains the taps b
 preamble. Per-link snapshots for 128 links sit in ten fakeram7_128x64 macros. Registers are reached over the chip's
 register ring through Gray-pointer asynchronous FIFOs. The block is implemented flat.
 
-<img src="runs/place-taps16.png" width="480" alt="purslane_lane after detailed placement">
+<img src="runs/route-taps16.png" width="480" alt="purslane_lane after detailed routing">
 
-Placement at TAPS = 16 (run place-taps16): the band of canceller logic between the two macro rows, five macro pairs
-with blocked channels, columns at the west and east edges.
+The routed lane at TAPS = 16 (run route-taps16): five macro pairs in rows on the north and south edges, the
+canceller band between them, and columns at the west and east edges.
 
-**Status: not signed off.** The design is placed, not yet routed. The figures below come from commit 61422e9 (RTL)
-and the runs named. RTL freeze is not declared.
+**Status: not signed off.** The block is routed to GDS, and its first whole sign-off run gave SIGNOFF FAIL. The
+figures below come from that run (commit df2d1cc) unless another run is named. RTL freeze is not declared, because
+setup at SS needs a change to the canceller pipeline.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Receive throughput | 16 symbols per cycle or more | 16 | bench `workload` (signoff `--only design,bench`) |
+| Receive throughput | 16 symbols per cycle or more | 16 | bench `workload` |
 | Transmit throughput | 16 symbols per cycle or more | 16 | bench `workload` |
 | ADC sample to decision | 10 clk_lane cycles or fewer | 7 | bench `workload` |
 | Transmit-in to DAC | 4 cycles or fewer | 3 | bench `workload` |
-| Error register to canceller tap | 8 cycles or fewer | 6 | bench `workload` (model latency whose decisions match exactly) |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | clk_lane -47.4 ps, clk_half +115.9, clk_qtr +124.8 (placed, ideal clocks) | place-taps16-dcfix-repair |
-| Hold at FF, 10 ps uncertainty | slack 0 or more | +0.1 ps with ideal clocks (before the DC change) | place-taps16-repair |
-| Insertion delay, skew | 350 / 420 ps, 80 ps | not measured (no clock tree yet) | |
-| SLVT share | 35% of cells at most | 13.6% | place-taps16-repair |
-| Outline | 2:1, long axis east-west, 54% starting utilization | 241.92 x 120.96 um, 55.0% | CI check on flow-ci |
-| Routing layers | signals on M1 to M7, M8 and M9 for the grid | MAX_ROUTING_LAYER M7, supply pins on M9 | CI check on flow-ci |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | not measured (no routed database) | |
-| Cells | about 50,000 planned, 100,000 at most | 98,411 at synthesis, 89,136 placed | first_synthesis, place-taps16-repair |
+| Error register to canceller tap | 8 cycles or fewer | 6 | bench `workload` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | -96.1 ps in mode func (52 endpoints, canceller stage B) | route-taps16 |
+| Hold at FF, 10 ps uncertainty | slack 0 or more | met in mode func; -64.1 ps in mode scan (asynchronous crossings) | route-taps16 |
+| Insertion delay | 350 ps clk_lane, 420 ps divided | 339.3 ps; 296.9 and 367.7 ps | route-taps16 |
+| Skew within a domain | 80 ps | 65.6, 21.8 ps; clk_qtr 101.3 ps (macro pins) | route-taps16 |
+| Skew clk_lane to divided clocks at crossing flops | 80 ps | 58.2 and 75.0 ps | route-taps16 |
+| SLVT share | 35% of cells at most | 16.6% | route-taps16 |
+| Outline | 2:1, long axis east-west, 54% starting utilization | 241.92 x 120.96 um, 55.0% | route-taps16 |
+| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,824 um on M7), supply pins on M9 | route-taps16 |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | not judged (the workload failed on the final netlist) | route-taps16 |
+| Cells | about 50,000 planned, 100,000 at most | 88,423 at synthesis, 97,574 routed | route-taps16 |
 
-The cell count is about twice the plan's estimate even at the smallest legal tap count; runs/first_synthesis.rst gives
+The cell count is about twice the plan's estimate even at the smallest legal tap count. runs/first_synthesis.rst gives
 the cause. Every open item stands in signoff/pending with its figure.
 
 ## Test command
@@ -42,35 +45,59 @@ the cause. Every open item stands in signoff/pending with its figure.
 make test
 ```
 
-It runs the reference model's self-checks, `signoff run signoff/purslane_lane.toml --only lock,design,bench,mutants`,
-the flow through global placement (`make flow-ci`), `signoff run --early` on that placement, the floorplan and scan
-target check on a legalized copy, and the four-state reset simulation in Icarus. CI (`.ci/run`) calls it; it takes
-about 15 minutes on 8 cores.
+It runs the reference model's self-checks and `signoff run signoff/purslane_lane.toml --only
+lock,design,bench,mutants,coverage`. It then runs the flow through global placement (`make flow-ci`), `signoff run
+--early` on that placement, the floorplan and scan target check on a legalized copy, and the four-state reset
+simulation in Icarus. CI (`.ci/run`) calls it. A clean clone with an empty HOME took 13.5 minutes on 4 cores.
 
-Other targets: `make synth`, `make floorplan`, `make place` (with the region report), `make test-scan` (shift through
-all 16 chains on the placed netlist), `make model` (regenerates tests/cases from the model), `make signoff` (the whole
-sign-off run; it needs a routed database, which the flow does not build yet).
+Other targets:
+
+- `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make final` build the flow's stages.
+  `make final` ends with the GDS, and `make place-report` times and maps the placement.
+- `make check-cells`, `make check-clocks` and `make report-sync-paths` run the project's own target checks on the
+  final database. `make test-checks` shows each of them failing on its bad input.
+- `make test-scan` shifts through all 16 chains of the final netlist, and `make picture` draws the layout.
+- `make power-sources` writes the supply feed points, and `make model` regenerates tests/cases from the model.
+- `make signoff` builds everything and runs the whole sign-off, which takes about three hours on 8 cores.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and
-Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout and Python 3. The layout pictures were drawn with OpenROAD's
-GUI under Xvfb, which no project file installs.
+The project needs:
+
+- the machine's `signoff` command, which is the project's sign-off;
+- OpenROAD-flow-scripts, with OpenROAD and Yosys (`read_slang`);
+- Verilator, Icarus Verilog, KLayout and Python 3;
+- Debian's `xvfb`, for `make picture`.
 
 ## What is closed and what is open
 
-Closed: specification, interface and design review (doc/), the bit-exact reference model and its vectors, the full
-RTL, the bench (twelve runs, all passing; mutants pass their bars), constraints for modes func and scan, synthesis with
-clock gating, the floorplan derived from TAPS and the measured area, the grid to M9, scan swap and 16 chains, global
-and detailed placement, and the CI checks.
+Closed:
+
+- the specification, interface and design review (doc/);
+- the bit-exact reference model and its vectors;
+- the full RTL and the bench: 16 bench items pass, mutants are caught at 29 of 30 and 20 of 20, and lines and branches
+  are 100% covered;
+- constraints for modes func and scan;
+- synthesis with clock gating, the floorplan derived from TAPS and the measured area, and the grid to M9;
+- scan swap and 16 chains, with shift passing on the final netlist;
+- placement, our own clock-tree hooks, routing with 0 router violations, fill and GDS;
+- the CI checks.
 
 Open:
 
-- clk_lane misses setup by 47.4 ps after placement (canceller stage B and the DC accumulator).
-- No clock tree, routing, GDS or whole sign-off run yet; no insertion delay, skew, IR drop, DRC or LVS figure.
-- Three mutants survive: the response FIFO's full flag (cannot fill with four outstanding requests), the host link
-  register's load condition and one state of the FIFO reset handshake. The last two need targeted tests.
-- The reference model lets a receive window see the transmit word of the same cycle and the RTL does not; no MAC
+- Setup at SS misses by 96.1 ps in the canceller's stage B. The plan's spare receive cycle (a third canceller stage)
+  is the fix, and it needs the model's latency and the vectors to follow.
+- In route-taps16, eight macro clock pins hung behind a functional clock gate, so the final netlist fails equivalence
+  and the bench. The clock-tree hook is fixed, and the database must be rebuilt from the placement.
+- Mode scan misses hold on the paths that mode func treats as asynchronous (ring ports, FIFO pointers), because the
+  flow repairs hold in mode func only.
+- 38 pins exceed the 320 ps slew limit (`tail.tx_data_s1`, the divider gates' SE).
+- The FIFO request level into its synchronizer is decoded from three state bits and can glitch. It needs a state
+  encoding with the request as a bit of its own.
+- The macro clock pins trail their input registers by up to 99 ps (limit 40), and clk_half and clk_qtr differ by 88 ps
+  at the save and restore registers (limit 30).
+- The ring FIFO exceptions also cover clk_qtr-to-clk_qtr scan paths, and should name the other side's clock only.
+- Static IR drop has not been judged. The hand-off views (LEF, Liberty) are not written yet.
+- One mutant survives: the response FIFO's full flag, which four outstanding requests cannot reach.
+- The reference model lets a receive window see the transmit word of the same cycle, and the RTL does not. No MAC
   sequence within the contract shows the difference, and it is not tested.
-- Review findings R11 and R13 have no bench run yet (see doc/design_review.rst).
-- Hold repair of the scan shift paths is not set up in the flow.
