@@ -29,13 +29,15 @@ module async_fifo #(
   localparam int DEPTH = 4;
   localparam int ADDR_W = 2;
 
+  // Bit 2 is set exactly in the three states that ask the ring half, so the
+  // request leaves a flop and can't glitch into its synchronizer.
   typedef enum logic [2:0] {
-    RUN = 3'd0,
-    FREEZE = 3'd1,
-    ZERO = 3'd2,
-    SETTLE = 3'd3,
-    RELEASE = 3'd4,
-    RESTART = 3'd5
+    RUN = 3'b000,
+    RELEASE = 3'b001,
+    RESTART = 3'b010,
+    FREEZE = 3'b100,
+    ZERO = 3'b101,
+    SETTLE = 3'b110
   } lane_state_t;
 
   logic lane_clk;
@@ -43,6 +45,8 @@ module async_fifo #(
   logic ring_clk;
   logic ring_reset;
 
+  // Synthesis must keep this encoding, since bit 2 is the request.
+  (* fsm_encoding = "none" *)
   lane_state_t lane_state;
   lane_state_t lane_state_next;
   logic lane_request;
@@ -155,7 +159,7 @@ module async_fifo #(
     lane_state <= lane_state_next;
   end
 
-  assign lane_request = (lane_state == FREEZE) | (lane_state == ZERO) | (lane_state == SETTLE);
+  assign lane_request = lane_state[2];
   assign lane_active = (lane_state == RUN) & ~lane_reset;
 
   // Clear the lane pointers from the acknowledge on, at least two cycles

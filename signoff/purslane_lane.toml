@@ -54,13 +54,13 @@ timescale = "1ns/1ps"
 [[coverage.exclude]]
 module = "async_fifo"
 text = ["default: begin"]
-reason = "lane_state has no reset and every next state of its six codes is one of them; the default arm only returns codes 6 and 7, which a power-up value alone can hold, to FREEZE, and no bench can set a power-up value"
+reason = "lane_state has no reset and every next state of its six codes is one of them; the default arm only returns codes 3 and 7, which a power-up value alone can hold, to FREEZE, and no bench can set a power-up value"
 
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_fifo.read_binary[2]", "request_fifo.read_gray", "request_fifo.ring_acknowledge", "request_fifo.ring_busy", "request_fifo.write_binary[2]", "request_fifo.write_gray", "response_fifo.read_binary[2]", "response_fifo.read_gray", "response_fifo.ring_acknowledge", "response_fifo.ring_busy", "response_fifo.write_binary[2]", "response_fifo.write_gray"]
-reason = "Gray pointers and the ring half's handshake levels, each from one register into a two-flop synchronizer; synthesis merges the top bit of each binary pointer with its Gray twin"
+from = ["request_fifo.lane_state[2]", "request_fifo.read_binary[2]", "request_fifo.read_gray", "request_fifo.ring_acknowledge", "request_fifo.ring_busy", "request_fifo.write_binary[2]", "request_fifo.write_gray", "response_fifo.lane_state[2]", "response_fifo.read_binary[2]", "response_fifo.read_gray", "response_fifo.ring_acknowledge", "response_fifo.ring_busy", "response_fifo.write_binary[2]", "response_fifo.write_gray"]
+reason = "Gray pointers and the handshake levels of both halves, each from one register into a two-flop synchronizer; synthesis merges the top bit of each binary pointer with its Gray twin"
 
 [[crossing]]
 scheme = "reset"

@@ -92,8 +92,8 @@ Open:
 - Mode scan misses hold on the paths that mode func treats as asynchronous (ring ports, FIFO pointers), because the
   flow repairs hold in mode func only.
 - 38 pins exceed the 320 ps slew limit (`tail.tx_data_s1`, the divider gates' SE).
-- The FIFO request level into its synchronizer is decoded from three state bits and can glitch. It needs a state
-  encoding with the request as a bit of its own.
+- The FIFO request level into its synchronizer now leaves a state bit of its own (`lane_state[2]`) instead of a
+  decode of three bits. The crossing check judges it again on the next netlist.
 - The macro clock pins trail their input registers by up to 99 ps (limit 40), and clk_half and clk_qtr differ by 88 ps
   at the save and restore registers (limit 30).
 - The ring FIFO exceptions also cover clk_qtr-to-clk_qtr scan paths, and should name the other side's clock only.
