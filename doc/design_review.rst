@@ -68,7 +68,7 @@ and flow runs that cover each fix, and says where a case is not run yet.
        into the old link.
      - Medium
      - The burst flags travel with the samples and gate adaptation at the
-       error register. The save is requested 11 cycles after ``burst_train``
+       error register. The save is requested 12 cycles after ``burst_train``
        falls, and a restore waits for an owed save. A burst whose restore has
        not reached the tap copies is late: sticky bit, no adaptation, no save.
        The specification derives the lead and the spacing.

@@ -57,7 +57,7 @@ Port                                          Format
 Both latencies are given in the specification, section "Pipelines". The data
 outputs follow their inputs whatever the valid bits say, because the data
 registers have no reset. After power-up ``dac_data`` and ``dec_data`` are
-defined once their pipelines have filled, and for up to 7 cycles after a lane
+defined once their pipelines have filled, and for up to 8 cycles after a lane
 reset they can show words from before it while ``dac_valid`` and ``dec_valid``
 are 0.
 

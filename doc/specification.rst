@@ -87,14 +87,16 @@ S2     Offset removal       ``rx_frontend``                     x[k] = adc[k] - 
 S3     Transport, replay    ``rx_frontend``, ``tail_buffer``    x, flags and the word's replay window
 S4     Canceller A          ``echo_canceller``                  Terms selected as 0, h or 3h with a sign,
                                                                 reduced to at most 6 rows
-S5     Canceller B          ``echo_canceller``                  y_full[k], 21 bits
-S6     Error register       ``pam4_slicer``                     Decision d[k], error e[k], flags, window
-S7     Output register      ``pam4_slicer``                     ``dec_data``, ``dec_valid``
+S5     Canceller B          ``echo_canceller``                  Rows reduced to a sum and a carry row
+S6     Canceller C          ``echo_canceller``                  y_full[k], 21 bits
+S7     Error register       ``pam4_slicer``                     Decision d[k], error e[k], flags, window
+S8     Output register      ``pam4_slicer``                     ``dec_data``, ``dec_valid``
 =====  ===================  ==================================  ============================================
 
 Stage A compresses the TAPS terms, a constant row that undoes the sign
 offsets, and x[k] as one more row, so the subtraction costs no adder of its
-own. ``dec_valid`` is the rx flag that travelled with the word, and
+own. Stage C is the carry-propagate add of the last two rows and nothing
+else. ``dec_valid`` is the rx flag that travelled with the word, and
 ``dec_data`` carries the decisions in every cycle. The transmit path is three
 registers: ``tx_data`` and ``tx_valid`` at the east edge (S1), a mid-block
 register (S2) and the ``dac_data`` and ``dac_valid`` register at the west edge
@@ -103,16 +105,18 @@ register (S2) and the ``dac_data`` and ``dac_valid`` register at the west edge
 =============================  ===========================  ======  =====  ==========================
 Path                           Stages                       Design  Limit  Bench figure
 =============================  ===========================  ======  =====  ==========================
-``adc_data`` to ``dec_data``   S1 to S7                     7       10     ``rx_latency_cycles``
+``adc_data`` to ``dec_data``   S1 to S8                     8       10     ``rx_latency_cycles``
 ``tx_data`` to ``dac_data``    S1 to S3                     3       4      ``tx_latency_cycles``
 Error register to tap copies   Pairing, update, broadcast   6       8      ``adapt_latency_cycles``
 =============================  ===========================  ======  =====  ==========================
 
-All three are counted in clk_lane cycles. The three spare receive cycles are
-kept for transport registers, should placement need them, or for a third
-canceller stage if stage A does not close at LVT. Such a stage moves the
-receive latency and the adaptation timing below, and the reference model with
-them.
+All three are counted in clk_lane cycles. Stage B first also held the final
+add, and missed setup at SS by 96 ps (run route-taps16), so we spent one of
+the three spare receive cycles on stage C. The other two are kept for
+transport registers, should placement need them. Each added stage moves the
+error register, and with it the adaptation and DC timing and the save delay
+below, by one cycle. The path from the error register to the tap copies does
+not change.
 
 Arithmetic
 ==========
@@ -188,11 +192,11 @@ Adaptation and DC tracking
 ==========================
 
 The counter ``phase`` in clk_lane runs 0, 1, 2, 3 (see `Clocks`_). The word in
-S6 during a cycle of phase p offers the four error terms at positions p,
+S7 during a cycle of phase p offers the four error terms at positions p,
 p + 4, p + 8 and p + 12, so four consecutive words use each of the sixteen
-positions once. A word in S6 in a phase-0 or phase-2 cycle is copied into a
+positions once. A word in S7 in a phase-0 or phase-2 cycle is copied into a
 clk_lane pair register at the end of that cycle. At the clk_half edge that
-ends the following cycle, the adapter takes that word and the word then in S6
+ends the following cycle, the adapter takes that word and the word then in S7
 together, eight error terms in all, each with its own replay window. A pair
 taken across phases 0 and 1, for example, uses positions 0, 4, 8, 12 of the
 first word and 1, 5, 9, 13 of the second.
@@ -217,10 +221,10 @@ slices. They load only in a clk_lane cycle that ends on a clk_half edge
 (``copy_en``, phase 1 or 3), which makes the broadcast a two-cycle path.
 
 ===========================  ==========================================================
-Edge after word n enters S6  Event
+Edge after word n enters S7  Event
 ===========================  ==========================================================
-0                            Word n enters S6 in a phase-0 or phase-2 cycle
-1                            Word n moves to the pair register, word n + 1 enters S6
+0                            Word n enters S7 in a phase-0 or phase-2 cycle
+1                            Word n moves to the pair register, word n + 1 enters S7
 2                            The adapter takes both words (clk_half)
 4                            The accumulators hold the update (clk_half)
 6                            The tap copies hold the new taps
@@ -228,9 +232,10 @@ Edge after word n enters S6  Event
 
 The second word of a pair takes five edges. Counted at the port, the updates
 from the pair (n, n + 1) are used by receive word n' exactly when
-n' >= n + 9.
+n' >= n + 10. Word n is in S7 during cycle n + 7, so with port cycle 0 in
+phase 0 the words held in the pair register are the odd ones.
 
-DC tracking runs in clk_lane. At the end of each cycle whose S6 word is
+DC tracking runs in clk_lane. At the end of each cycle whose S7 word is
 training (the gating of the LMS terms, with ``dc_track_en`` in place of
 ``adapt_en``), the four errors selected in that cycle are added::
 
@@ -389,36 +394,36 @@ burst:
 ================================================  =========  ==========================
 Step                                              Clock      Edge
 ================================================  =========  ==========================
-Last training word enters S6                      clk_lane   e(F + 4)
-Its update reaches the accumulators               clk_half   e(F + 7) or e(F + 8)
-Save falls due                                    clk_lane   In cycle F + 10
-Burst control registers the request               clk_qtr    e(F + 10) to e(F + 13)
-Grant, macro input registers take the save data   clk_qtr    e(F + 14) to e(F + 17)
-Macros written                                    clk_qtr    e(F + 18) to e(F + 21)
+Last training word enters S7                      clk_lane   e(F + 5)
+Its update reaches the accumulators               clk_half   e(F + 8) or e(F + 9)
+Save falls due                                    clk_lane   In cycle F + 11
+Burst control registers the request               clk_qtr    e(F + 11) to e(F + 14)
+Grant, macro input registers take the save data   clk_qtr    e(F + 15) to e(F + 18)
+Macros written                                    clk_qtr    e(F + 19) to e(F + 22)
 ================================================  =========  ==========================
 
-A counter started by the fall makes the save due in the eleventh cycle with
+A counter started by the fall makes the save due in the twelfth cycle with
 ``burst_train`` low, two edges after the last update. The save stays owed
 until its grant. The next rise of ``burst_rx`` (or of ``burst_train``, which
-rises with it) must come in cycle F + 17 or later, so that the late check of
+rises with it) must come in cycle F + 18 or later, so that the late check of
 its first word comes after the latest grant. A burst whose rx flag reaches S1
-while the save is owed is late (review finding R11). A ``burst_load`` in cycle F + 13 or
+while the save is owed is late (review finding R11). A ``burst_load`` in cycle F + 14 or
 later is registered at or after the grant edge, so the save does not delay
 it and the lead above applies. An earlier one waits for the save, and its
-``burst_rx`` may then rise only in cycle F + 29, 12 cycles after the latest
+``burst_rx`` may then rise only in cycle F + 30, 12 cycles after the latest
 grant. The derived figures are these:
 
 ==========================================================  ====================  ===============
 Figure, clk_lane cycles                                     Derived, worst phase  Kept by the MAC
 ==========================================================  ====================  ===============
 Lead, ``burst_load`` to the rise of ``burst_rx``            16                    24
-Spacing, fall of ``burst_train`` to ``burst_load``          13                    24
-Spacing, fall of ``burst_train`` to the next rise of        17                    24
+Spacing, fall of ``burst_train`` to ``burst_load``          14                    24
+Spacing, fall of ``burst_train`` to the next rise of        18                    24
 ``burst_rx`` or ``burst_train``
 ==========================================================  ====================  ===============
 
 The figures kept by the MAC are those of the interface document, section
-"Burst ports". They leave 8 cycles on the lead and 11 and 7 on the spacings
+"Burst ports". They leave 8 cycles on the lead and 10 and 6 on the spacings
 for stages that the RTL may add.
 
 Clocks
@@ -606,7 +611,7 @@ next edge of the capturing clock.
        check that phase and that the copies load only then.
    * - clk_lane
      - clk_half
-     - Error words, windows and flags from S6 and the pair register,
+     - Error words, windows and flags from S7 and the pair register,
        ``phase``
      - 1 ns
    * - clk_qtr

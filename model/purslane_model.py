@@ -19,14 +19,17 @@ LINKS = 128
 TAIL_WORDS = 32
 TAIL_SYMBOLS = TAIL_WORDS * SLICES
 
-# receive word n is offset with the DC estimate that includes training words up to n - 6
-DC_DELAY = 6
+# receive word n is in the error register during cycle n + ERROR_STAGE
+ERROR_STAGE = 7
+
+# receive word n is offset with the DC estimate that includes training words up to n - 7
+DC_DELAY = ERROR_STAGE
 
 # the save request follows the fall of burst_train at the port by this many cycles
-SAVE_DELAY = 11
+SAVE_DELAY = 12
 
-# the save falls due in cycle F + 10 and is granted at the second clk_qtr edge after that
-SAVE_DUE = 10
+# the save falls due in cycle F + 11 and is granted at the second clk_qtr edge after that
+SAVE_DUE = 11
 QTR_CYCLES = 4
 
 DESIGN_LATENCY = 6
@@ -465,9 +468,13 @@ class Lane:
         return decisions, errors
 
     def adapt(self, first, second):
+        # The pair register holds no word in the first pair after the lane reset.
+        index = second["index"] - 1
         terms = []
         for word in (first, second):
-            phase = (word["index"] + 2) % 4
+            if word is None:
+                continue
+            phase = (word["index"] + ERROR_STAGE) % 4
             for i in range(4):
                 position = phase + 4 * i
                 terms.append((word["errors"][position], word["window"], position, word["lms"], word["stat"]))
@@ -487,8 +494,10 @@ class Lane:
                     total = min(max(total, low), high)
                 self.accumulators[j] = total
             taps = [value >> ACC_FRAC for value in self.accumulators]
-            self.tap_landings.append((first["index"] + 3 + self.latency, taps))
-            self.updates.append((first["index"], taps))
+            # The copies take the update at the end of cycle n + ERROR_STAGE - 1 + latency, and
+            # the canceller reads them with the word in S3.
+            self.tap_landings.append((index + ERROR_STAGE - 3 + self.latency, taps))
+            self.updates.append((index, taps))
 
         if any(term[4] for term in terms):
             average = sum(abs(term[0]) for term in terms if term[4]) >> 3
@@ -554,12 +563,12 @@ class Lane:
 
         # DC tracking
         if training and registers.dc_track_en:
-            phase = (index + 2) % 4
+            phase = (index + ERROR_STAGE) % 4
             delta = sum(errors[phase + 4 * i] for i in range(4))
             self.dc_landings.append((index + DC_DELAY, delta))
 
-        # pairing into the adaptation unit
-        if index % 2 == 0:
+        # pairing into the adaptation unit, held in phase 0 and 2 at the error register
+        if (index + ERROR_STAGE) % 2 == 0:
             self.held = word
         else:
             self.adapt(self.held, word)

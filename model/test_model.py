@@ -214,9 +214,9 @@ def training_run(latency, rise):
 @test
 def update_lands_after_adaptation_latency():
     for latency in (4, 5, 6, 7, 8):
-        changed, lane = training_run(latency, 40)
+        changed, lane = training_run(latency, 41)
         # the copies change before the word that first uses them is processed
-        assert changed == 40 + 3 + latency, (latency, changed)
+        assert changed == 41 + model.ERROR_STAGE - 3 + latency, (latency, changed)
         assert len(lane.updates) == 1
 
 
@@ -231,20 +231,20 @@ def error_positions_rotate_with_phase():
             samples = [position for position in range(16)]
             _, errors = lane.step(model.Cycle(rx=1, train=1, adc=samples))
             index = rise + c
-            phase = (index + 2) % 4
+            phase = (index + model.ERROR_STAGE) % 4
             landing, delta = lane.dc_landings[-1]
-            assert landing == index + 6
+            assert landing == index + 7
             assert delta == sum(errors[phase + 4 * i] for i in range(4))
 
 
 @test
-def dc_update_reaches_word_six_later():
+def dc_update_reaches_word_seven_later():
     lane = model.Lane(taps=24)
     lane.registers.adapt_en = 0
     for _ in range(40):
         lane.step(model.Cycle())
     lane.step(model.Cycle(rx=1, train=1, adc=[60] * 16))
-    for c in range(5):
+    for c in range(6):
         lane.step(model.Cycle(rx=1, adc=[60] * 16))
         assert lane.dc_acc == 0
     lane.step(model.Cycle(rx=1, adc=[60] * 16))
@@ -253,7 +253,7 @@ def dc_update_reaches_word_six_later():
 
 @test
 def first_pair_scales_with_step():
-    _, lane = training_run(6, 40)
+    _, lane = training_run(6, 41)
     _, errors = model.Lane(taps=24).slice([50 << 6] * 16)
     assert lane.accumulators[0] == (8 * errors[0] << 14) >> 12
 
@@ -283,10 +283,10 @@ def two_bursts(gap, load_second):
 
 @test
 def save_grant_follows_qtr_phase():
-    for fall, grant in ((100, 115), (101, 115), (102, 119), (103, 119), (104, 119)):
+    for fall, grant in ((100, 115), (101, 119), (102, 119), (103, 119), (104, 119)):
         assert model.save_grant_cycle(fall) == grant, (fall, model.save_grant_cycle(fall))
     for fall in range(100, 104):
-        assert 14 <= model.save_grant_cycle(fall) - fall <= 17
+        assert 15 <= model.save_grant_cycle(fall) - fall <= 18
 
 
 @test
@@ -300,9 +300,9 @@ def burst_inside_save_spacing_is_late():
 
 @test
 def burst_after_save_grant_is_on_time():
-    lane, fall, _ = two_bursts(17, 0)
+    lane, fall, _ = two_bursts(18, 0)
     grant = model.save_grant_cycle(fall)
-    assert grant - fall <= 17
+    assert grant - fall <= 18
     assert not lane.late_seen
     first, second = lane.saves[0][2], lane.saves[1][2]
     assert (first.train_count, second.train_count) == (1, 2)
@@ -311,7 +311,7 @@ def burst_after_save_grant_is_on_time():
 
 @test
 def rise_before_save_grant_is_late():
-    for gap in range(10, 18):
+    for gap in range(10, 19):
         lane, fall, _ = two_bursts(gap, 0)
         assert lane.late_seen == (fall + gap + 1 <= model.save_grant_cycle(fall)), gap
 

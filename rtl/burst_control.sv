@@ -5,7 +5,7 @@
 // restore, which waits while the last training burst still owes its save. A
 // receive burst that starts before the restored taps reach the canceller, or
 // while that save is still owed, is late and neither adapts nor saves. A burst
-// that trained requests its save 11 cycles after burst_train falls at the port,
+// that trained requests its save 12 cycles after burst_train falls at the port,
 // once its last update is in the accumulators.
 module burst_control
   import purslane_pkg::*;
@@ -28,7 +28,7 @@ module burst_control
   output logic              save_request,
   output logic [LINK_W-1:0] current_link,
 
-  output logic              gate_s6,
+  output logic              gate_s7,
   output logic              restore_lane_load,
   output logic              restore_half_load,
 
@@ -38,7 +38,7 @@ module burst_control
   output logic              load_during_rx_event
 );
 
-  localparam logic [3:0] SAVE_DELAY = 4'd8;
+  localparam logic [3:0] SAVE_DELAY = 4'd9;
 
   // Port registers
   logic              load_s1;
@@ -95,12 +95,12 @@ module burst_control
   logic       burst_late;
   logic       late_now;
   logic       gate_s1;
-  logic [4:0] gate_pipe;
+  logic [5:0] gate_pipe;
   logic       save_outstanding;
 
   assign late_now = rx_rise && (restore_pending || save_outstanding);
   assign gate_s1 = rx_rise ? !late_now : !burst_late;
-  assign gate_s6 = gate_pipe[4];
+  assign gate_s7 = gate_pipe[5];
 
   always_ff @(posedge clk_lane) begin
     if (rst) begin
@@ -110,13 +110,13 @@ module burst_control
       if (rx_rise) begin
         burst_late <= late_now;
       end
-      gate_pipe <= {gate_pipe[3:0], gate_s1};
+      gate_pipe <= {gate_pipe[4:0], gate_s1};
     end
   end
 
   // Training and save delay
-  // The last training word reaches the accumulators at most 9 cycles after the
-  // fall at the port. The request is raised from cycle 11 on, so the save grant
+  // The last training word reaches the accumulators at most 10 cycles after the
+  // fall at the port. The request is raised from cycle 12 on, so the save grant
   // always sees the final taps.
   logic       restored;
   logic       save_start;

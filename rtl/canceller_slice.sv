@@ -3,8 +3,8 @@
 // term of 0, h or 3h that is inverted for a positive symbol. The +1 that
 // completes each inversion goes into the empty low bit of a carry row, and the
 // few left over are counted into the free low bits of the x << 6 row. Stage A
-// reduces the rows with 3:2 compressors to at most six (S4), and stage B
-// reduces the rest and adds (S5).
+// reduces the rows with 3:2 compressors to at most six (S4), stage B reduces
+// them to two (S5), and stage C adds the two (S6).
 module canceller_slice
   import purslane_pkg::*;
 (
@@ -90,6 +90,8 @@ module canceller_slice
   logic [Y_W-1:0]      first_rows [TAPS + 1];
   logic [Y_W-1:0]      x_row;
   logic [Y_W-1:0]      partial [A_ROWS];
+  logic [Y_W-1:0]      sum_row;
+  logic [Y_W-1:0]      carry_row;
 
   // term select
   for (genvar tap = 0; tap < TAPS; tap++) begin : select
@@ -211,7 +213,13 @@ module canceller_slice
 
   // S5
   always_ff @(posedge clk_lane) begin
-    y_full <= level_b[B_LEVELS - 1].outputs[0] + level_b[B_LEVELS - 1].outputs[1];
+    sum_row <= level_b[B_LEVELS - 1].outputs[0];
+    carry_row <= level_b[B_LEVELS - 1].outputs[1];
+  end
+
+  // S6 stage C
+  always_ff @(posedge clk_lane) begin
+    y_full <= sum_row + carry_row;
   end
 
 endmodule

@@ -12,10 +12,10 @@ module echo_canceller
   input  logic                      rx_s3,
   input  logic                      train_s3,
   input  logic [3*WIN-1:0]          window_s3,
-  output logic [SLICES*Y_W-1:0]     y_s5,
-  output logic                      rx_s5,
-  output logic                      train_s5,
-  output logic [3*WIN-1:0]          window_s5
+  output logic [SLICES*Y_W-1:0]     y_s6,
+  output logic                      rx_s6,
+  output logic                      train_s6,
+  output logic [3*WIN-1:0]          window_s6
 );
 
   localparam int ROWS = 2;
@@ -27,6 +27,9 @@ module echo_canceller
   logic                             rx_s4;
   logic                             train_s4;
   logic [3*WIN-1:0]                 window_s4;
+  logic                             rx_s5;
+  logic                             train_s5;
+  logic [3*WIN-1:0]                 window_s5;
 
   // Tap copies, one for each row of eight slices. They load only when copy_en
   // is high, in the clk_lane cycle that ends on a clk_half edge, so the path
@@ -63,28 +66,33 @@ module echo_canceller
       .selects(selects[3*k +: 3*TAPS]),
       .taps(tap_copy[k / ROW_SLICES]),
       .taps3(tap3_copy[k / ROW_SLICES]),
-      .y_full(y_s5[k*Y_W +: Y_W])
+      .y_full(y_s6[k*Y_W +: Y_W])
     );
   end
 
-  // flags and window to S5
+  // flags and window to S6
   always_ff @(posedge clk_lane) begin
     if (rst) begin
       rx_s4 <= 1'b0;
       train_s4 <= 1'b0;
       rx_s5 <= 1'b0;
       train_s5 <= 1'b0;
+      rx_s6 <= 1'b0;
+      train_s6 <= 1'b0;
     end else begin
       rx_s4 <= rx_s3;
       train_s4 <= train_s3;
       rx_s5 <= rx_s4;
       train_s5 <= train_s4;
+      rx_s6 <= rx_s5;
+      train_s6 <= train_s5;
     end
   end
 
   always_ff @(posedge clk_lane) begin
     window_s4 <= window_s3;
     window_s5 <= window_s4;
+    window_s6 <= window_s5;
   end
 
   // copy_en phase

@@ -13,11 +13,11 @@ module lms_adapter
   input  logic                         rst,
   input  logic [1:0]                   phase,
 
-  input  logic [SLICES-1:0][ERR_W-1:0] error_s6,
-  input  logic [WIN-1:0][2:0]          window_s6,
-  input  logic                         rx_s6,
-  input  logic                         train_s6,
-  input  logic                         gate_s6,
+  input  logic [SLICES-1:0][ERR_W-1:0] error_s7,
+  input  logic [WIN-1:0][2:0]          window_s7,
+  input  logic                         rx_s7,
+  input  logic                         train_s7,
+  input  logic                         gate_s7,
 
   input  logic                         adapt_en,
   input  logic [3:0]                   step,
@@ -58,11 +58,11 @@ module lms_adapter
   endfunction
 
   // Word flags at the error register
-  logic s6_training;
-  logic s6_adapt;
+  logic s7_training;
+  logic s7_adapt;
 
-  assign s6_training = rx_s6 && train_s6 && gate_s6;
-  assign s6_adapt = s6_training && adapt_en;
+  assign s7_training = rx_s7 && train_s7 && gate_s7;
+  assign s7_adapt = s7_training && adapt_en;
 
   // Positions by phase
   // Phase 0 and 2 words are held, phase 1 and 3 words go straight into clk_half.
@@ -81,10 +81,10 @@ module lms_adapter
     logic [ERR_W-1:0] even_raw;
     logic [ERR_W-1:0] odd_raw;
 
-    assign even_raw = phase[1] ? error_s6[4 * i + 2] : error_s6[4 * i];
-    assign odd_raw = phase[1] ? error_s6[4 * i + 3] : error_s6[4 * i + 1];
-    assign even_error[i] = s6_training ? even_raw : '0;
-    assign odd_error[i] = s6_training ? odd_raw : '0;
+    assign even_raw = phase[1] ? error_s7[4 * i + 2] : error_s7[4 * i];
+    assign odd_raw = phase[1] ? error_s7[4 * i + 3] : error_s7[4 * i + 1];
+    assign even_error[i] = s7_training ? even_raw : '0;
+    assign odd_error[i] = s7_training ? odd_raw : '0;
     assign even_error3[i] = triple(even_raw);
     assign odd_error3[i] = triple(odd_raw);
   end
@@ -93,12 +93,12 @@ module lms_adapter
     logic [2:0] even_raw;
     logic [2:0] odd_raw;
 
-    assign even_raw = phase[1] ? window_s6[q + 2] : window_s6[q];
-    assign odd_raw = phase[1] ? window_s6[q + 3] : window_s6[q + 1];
+    assign even_raw = phase[1] ? window_s7[q + 2] : window_s7[q];
+    assign odd_raw = phase[1] ? window_s7[q + 3] : window_s7[q + 1];
     assign even_symbol[q] = even_raw[1:0];
     assign odd_symbol[q] = odd_raw[1:0];
-    assign even_valid[q] = even_raw[2] && s6_adapt;
-    assign odd_valid[q] = odd_raw[2] && s6_adapt;
+    assign even_valid[q] = even_raw[2] && s7_adapt;
+    assign odd_valid[q] = odd_raw[2] && s7_adapt;
   end
 
   // Pairing hold register
@@ -124,8 +124,8 @@ module lms_adapter
       hold_adapt <= 1'b0;
     end else if (!phase[0]) begin
       hold_valid <= even_valid;
-      hold_training <= s6_training;
-      hold_adapt <= s6_adapt;
+      hold_training <= s7_training;
+      hold_adapt <= s7_adapt;
     end
   end
 
@@ -154,8 +154,8 @@ module lms_adapter
       pair_adapt <= '0;
     end else begin
       pair_valid <= {odd_valid, hold_valid};
-      pair_training <= {s6_training, hold_training};
-      pair_adapt <= {s6_adapt, hold_adapt};
+      pair_training <= {s7_training, hold_training};
+      pair_adapt <= {s7_adapt, hold_adapt};
     end
   end
 

@@ -1,4 +1,4 @@
-// PAM4 slicer with the error register (S6) and the decision output register (S7)
+// PAM4 slicer with the error register (S7) and the decision output register (S8)
 module pam4_slicer
   import purslane_pkg::*;
 (
@@ -7,24 +7,24 @@ module pam4_slicer
   input  logic [1:0]              phase,
   input  logic [7:0]              level_inner,
   input  logic [7:0]              level_outer,
-  input  logic [SLICES*Y_W-1:0]   y_s5,
-  input  logic                    rx_s5,
-  input  logic                    train_s5,
-  input  logic [3*WIN-1:0]        window_s5,
-  output logic [SLICES*ERR_W-1:0] error_s6,
-  output logic [4*ERR_W-1:0]      dc_error_s6,
-  output logic                    rx_s6,
-  output logic                    train_s6,
-  output logic [3*WIN-1:0]        window_s6,
+  input  logic [SLICES*Y_W-1:0]   y_s6,
+  input  logic                    rx_s6,
+  input  logic                    train_s6,
+  input  logic [3*WIN-1:0]        window_s6,
+  output logic [SLICES*ERR_W-1:0] error_s7,
+  output logic [4*ERR_W-1:0]      dc_error_s7,
+  output logic                    rx_s7,
+  output logic                    train_s7,
+  output logic [3*WIN-1:0]        window_s7,
   output logic [2*SLICES-1:0]     dec_data,
   output logic                    dec_valid
 );
 
   localparam int SUM_W = YQ_W + 1;
 
-  logic [2*SLICES-1:0] decision_s6;
+  logic [2*SLICES-1:0] decision_s7;
   logic [SLICES*ERR_W-1:0] error;
-  logic [1:0] phase_s6;
+  logic [1:0] phase_s7;
 
   logic [SUM_W-1:0] threshold;
   logic [SUM_W-1:0] threshold_negative;
@@ -63,7 +63,7 @@ module pam4_slicer
     logic [SUM_W-1:0] inner_error;
     logic [SUM_W-1:0] outer_error;
 
-    assign y = y_s5[k*Y_W +: Y_W];
+    assign y = y_s6[k*Y_W +: Y_W];
     assign negative = y[Y_W-1];
 
     // A y >>> Y_SHIFT beyond YQ_W bits saturates yq, which always gives an
@@ -88,50 +88,50 @@ module pam4_slicer
       end
     end
 
-    // S6 error register
+    // S7 error register
     always_ff @(posedge clk_lane) begin
-      decision_s6[2*k +: 2] <= {~negative, ~outside};
-      error_s6[k*ERR_W +: ERR_W] <= error[k*ERR_W +: ERR_W];
+      decision_s7[2*k +: 2] <= {~negative, ~outside};
+      error_s7[k*ERR_W +: ERR_W] <= error[k*ERR_W +: ERR_W];
     end
   end
 
   // DC tracking terms
   // The four positions that DC tracking takes from this word are picked here,
-  // by the phase that the word will see in S6, and registered beside the
+  // by the phase that the word will see in S7, and registered beside the
   // error register. The select and the long wire to the west column then
   // leave the DC accumulator's cycle.
-  assign phase_s6 = rst ? 2'd0 : phase + 2'd1;
+  assign phase_s7 = rst ? 2'd0 : phase + 2'd1;
 
   for (genvar i = 0; i < 4; i++) begin : dc_pick
     always_ff @(posedge clk_lane) begin
-      dc_error_s6[i*ERR_W +: ERR_W] <= error[(4*i + int'(phase_s6))*ERR_W +: ERR_W];
+      dc_error_s7[i*ERR_W +: ERR_W] <= error[(4*i + int'(phase_s7))*ERR_W +: ERR_W];
     end
   end
 
   always_ff @(posedge clk_lane) begin
-    window_s6 <= window_s5;
+    window_s7 <= window_s6;
   end
 
   always_ff @(posedge clk_lane) begin
     if (rst) begin
-      rx_s6 <= 1'b0;
-      train_s6 <= 1'b0;
+      rx_s7 <= 1'b0;
+      train_s7 <= 1'b0;
     end else begin
-      rx_s6 <= rx_s5;
-      train_s6 <= train_s5;
+      rx_s7 <= rx_s6;
+      train_s7 <= train_s6;
     end
   end
 
-  // S7 output register
+  // S8 output register
   always_ff @(posedge clk_lane) begin
-    dec_data <= decision_s6;
+    dec_data <= decision_s7;
   end
 
   always_ff @(posedge clk_lane) begin
     if (rst) begin
       dec_valid <= 1'b0;
     end else begin
-      dec_valid <= rx_s6;
+      dec_valid <= rx_s7;
     end
   end
 

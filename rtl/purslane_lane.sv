@@ -55,15 +55,15 @@ module purslane_lane
   logic train_s3;
   logic [3*WIN-1:0] window_s3;
   logic [ECHO_W-1:0] echo_offset;
-  logic [SLICES*Y_W-1:0] y_s5;
-  logic rx_s5;
-  logic train_s5;
-  logic [3*WIN-1:0] window_s5;
-  logic [SLICES*ERR_W-1:0] error_s6;
-  logic [4*ERR_W-1:0] dc_error_s6;
+  logic [SLICES*Y_W-1:0] y_s6;
   logic rx_s6;
   logic train_s6;
   logic [3*WIN-1:0] window_s6;
+  logic [SLICES*ERR_W-1:0] error_s7;
+  logic [4*ERR_W-1:0] dc_error_s7;
+  logic rx_s7;
+  logic train_s7;
+  logic [3*WIN-1:0] window_s7;
 
   // adaptation
   logic [TAPS-1:0][TAP_W-1:0] tap;
@@ -75,7 +75,7 @@ module purslane_lane
   logic save_diverged;
 
   // burst control and snapshots
-  logic gate_s6;
+  logic gate_s7;
   logic restore_request;
   logic [LINK_W-1:0] restore_link;
   logic restore_grant;
@@ -154,11 +154,11 @@ module purslane_lane
     .adc_data(adc_data),
     .burst_rx(burst_rx),
     .burst_train(burst_train),
-    .dc_error_s6(dc_error_s6),
-    .rx_s6(rx_s6),
-    .train_s6(train_s6),
+    .dc_error_s7(dc_error_s7),
+    .rx_s7(rx_s7),
+    .train_s7(train_s7),
     .dc_track_en(dc_track_en),
-    .burst_on_time(gate_s6),
+    .burst_on_time(gate_s7),
     .dc_load(restore_lane_load),
     .dc_restore(restore_dc),
     .dc_offset(dc_offset),
@@ -195,10 +195,10 @@ module purslane_lane
     .rx_s3(rx_s3),
     .train_s3(train_s3),
     .window_s3(window_s3),
-    .y_s5(y_s5),
-    .rx_s5(rx_s5),
-    .train_s5(train_s5),
-    .window_s5(window_s5)
+    .y_s6(y_s6),
+    .rx_s6(rx_s6),
+    .train_s6(train_s6),
+    .window_s6(window_s6)
   );
 
   pam4_slicer slicer (
@@ -207,15 +207,15 @@ module purslane_lane
     .phase(phase),
     .level_inner(level_inner),
     .level_outer(level_outer),
-    .y_s5(y_s5),
-    .rx_s5(rx_s5),
-    .train_s5(train_s5),
-    .window_s5(window_s5),
-    .error_s6(error_s6),
-    .dc_error_s6(dc_error_s6),
+    .y_s6(y_s6),
     .rx_s6(rx_s6),
     .train_s6(train_s6),
     .window_s6(window_s6),
+    .error_s7(error_s7),
+    .dc_error_s7(dc_error_s7),
+    .rx_s7(rx_s7),
+    .train_s7(train_s7),
+    .window_s7(window_s7),
     .dec_data(dec_data),
     .dec_valid(dec_valid)
   );
@@ -226,11 +226,11 @@ module purslane_lane
     .clk_half(clk_half),
     .rst(lane_reset),
     .phase(phase),
-    .error_s6(error_s6),
-    .window_s6(window_s6),
-    .rx_s6(rx_s6),
-    .train_s6(train_s6),
-    .gate_s6(gate_s6),
+    .error_s7(error_s7),
+    .window_s7(window_s7),
+    .rx_s7(rx_s7),
+    .train_s7(train_s7),
+    .gate_s7(gate_s7),
     .adapt_en(adapt_en),
     .step(step),
     .threshold(threshold),
@@ -265,7 +265,7 @@ module purslane_lane
     .restore_link(restore_link),
     .save_request(save_request),
     .current_link(current_link),
-    .gate_s6(gate_s6),
+    .gate_s7(gate_s7),
     .restore_lane_load(restore_lane_load),
     .restore_half_load(restore_half_load),
     .restore_pending(restore_pending),

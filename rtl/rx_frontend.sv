@@ -7,9 +7,9 @@ module rx_frontend
   input  logic [SLICES*SAMPLE_W-1:0] adc_data,
   input  logic                       burst_rx,
   input  logic                       burst_train,
-  input  logic [4*ERR_W-1:0]         dc_error_s6,
-  input  logic                       rx_s6,
-  input  logic                       train_s6,
+  input  logic [4*ERR_W-1:0]         dc_error_s7,
+  input  logic                       rx_s7,
+  input  logic                       train_s7,
   input  logic                       dc_track_en,
   input  logic                       burst_on_time,
   input  logic                       dc_load,
@@ -79,12 +79,12 @@ module rx_frontend
   end
 
   // DC tracking from the four error positions of this phase
-  assign track = rx_s6 & train_s6 & burst_on_time & dc_track_en;
+  assign track = rx_s7 & train_s7 & burst_on_time & dc_track_en;
 
   assign term[0] = (DC_ACC_W + 1)'($signed(dc_acc));
 
   for (genvar i = 0; i < 4; i++) begin : pick
-    assign term[i + 1] = (DC_ACC_W + 1)'($signed(dc_error_s6[i*ERR_W +: ERR_W]));
+    assign term[i + 1] = (DC_ACC_W + 1)'($signed(dc_error_s7[i*ERR_W +: ERR_W]));
   end
 
   // five rows to two

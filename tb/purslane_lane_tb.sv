@@ -12,7 +12,7 @@ module purslane_lane_tb;
   localparam int ADAPT_LATENCY_LIMIT = 8;
   localparam int ADAPT_LATENCY_DESIGN = 6;
   localparam int LOAD_LEAD_CYCLES = 24;
-  localparam int SAVE_DELAY_CYCLES = 11;
+  localparam int SAVE_DELAY_CYCLES = 12;
   localparam int MAX_OUTSTANDING = 4;
   localparam int CLEAR_GRANTS = 128;
   localparam int CLEARED_MEAN = 4095;
@@ -407,13 +407,13 @@ module purslane_lane_tb;
         model_rx_count = model_previous_rx ? model_rx_count + 1 : 0;
       model_previous_rx = burst_rx;
 
-      // Training moves the DC offset from the sixth word on and the taps from the ninth.
+      // Training moves the DC offset from the seventh word on and the taps from the tenth.
       if (model_known && model_expire >= 0 && cycle >= model_expire) begin
         model_known = 1'b0;
         model_expire = -1;
       end
       if (model_known && burst_rx && burst_train && model_expire < 0)
-        model_expire = cycle + 6;
+        model_expire = cycle + 7;
       known = model_known;
       log_expect_known[index] = known;
       if (known)

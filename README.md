@@ -14,7 +14,7 @@ canceller band between them, and columns at the west and east edges.
 
 **Status: not signed off.** The block is routed to GDS, and its first whole sign-off run gave SIGNOFF FAIL. The
 figures below come from that run (commit df2d1cc) unless another run is named. RTL freeze is not declared, because
-setup at SS needs a change to the canceller pipeline.
+the canceller's new third stage, added for setup at SS, has not been through the flow yet.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ setup at SS needs a change to the canceller pipeline.
 |---|---|---|---|
 | Receive throughput | 16 symbols per cycle or more | 16 | bench `workload` |
 | Transmit throughput | 16 symbols per cycle or more | 16 | bench `workload` |
-| ADC sample to decision | 10 clk_lane cycles or fewer | 7 | bench `workload` |
+| ADC sample to decision | 10 clk_lane cycles or fewer | 8 | bench `workload` |
 | Transmit-in to DAC | 4 cycles or fewer | 3 | bench `workload` |
 | Error register to canceller tap | 8 cycles or fewer | 6 | bench `workload` |
 | Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | -96.1 ps in mode func (52 endpoints, canceller stage B) | route-taps16 |
@@ -85,8 +85,9 @@ Closed:
 
 Open:
 
-- Setup at SS misses by 96.1 ps in the canceller's stage B. The plan's spare receive cycle (a third canceller stage)
-  is the fix, and it needs the model's latency and the vectors to follow.
+- Setup at SS missed by 96.1 ps in the canceller's stage B. Stage C now takes the final add from stage B, on one of
+  the plan's spare receive cycles (receive latency 8, with the model and vectors following), and the flow has to be
+  run again to judge it.
 - In route-taps16, eight macro clock pins hung behind a functional clock gate, so the final netlist fails equivalence
   and the bench. The clock-tree hook is fixed, and the database must be rebuilt from the placement.
 - Mode scan misses hold on the paths that mode func treats as asynchronous (ring ports, FIFO pointers), because the
