@@ -396,7 +396,25 @@ def spacing(taps):
     return scenario
 
 
-SCENARIOS = (workload, adapt, diverge, tail, spacing)
+def stale_dc(taps):
+    scenario = Scenario("stale_dc", "a trained link restored with DC offset -128 against a channel at +20", 16, taps)
+    scenario.configure(step=6, threshold=64, dc_track_en=0)
+    scenario.clear()
+    scenario.idle_dc = 3.2
+    link = 50
+    scenario.add_link(link, 100, 20.0)
+    snapshot = model.Snapshot(scenario.trained_taps(link), dc=-128, echo=100, err_mean=16, train_count=1, good=1)
+    scenario.write_snapshot(link, model.BOTH, snapshot)
+    scenario.notes.append("link 50 (32 hex) starts trained with DC offset -128, and DC tracking is off, so the outer "
+                          "errors stay saturated through the training and step 6 carries each one into the taps")
+    scenario.idle(8)
+    scenario.transmit(34)
+    scenario.receive(link, 16, 16)
+    scenario.idle(32)
+    return scenario
+
+
+SCENARIOS = (workload, adapt, diverge, tail, spacing, stale_dc)
 
 
 def main():

@@ -2877,7 +2877,12 @@ module purslane_lane_tb;
       "workload": run_vectors("workload", 1'b1);
       "adapt": run_vectors("adapt", 1'b0);
       "diverge": run_vectors("diverge", 1'b0);
-      "tail": run_vectors("tail", 1'b0);
+      "tail": begin
+        run_vectors("tail", 1'b0);
+        lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+        wait_ring_cycles(RECOVERY_RING_CYCLES);
+        run_vectors("stale_dc", 1'b0);
+      end
       "ring_reset": test_ring_reset();
       "ring_order": test_ring_order();
       "bursts": begin

@@ -75,7 +75,7 @@ Closed:
 
 - the specification, interface and design review (doc/);
 - the bit-exact reference model and its vectors;
-- the full RTL and the bench: 16 bench items pass, mutants are caught at 29 of 30 and 20 of 20, and lines and branches
+- the full RTL and the bench: 16 bench items pass, mutants are caught at 28 of 30 and 20 of 20, and lines and branches
   are 100% covered;
 - constraints for modes func and scan;
 - synthesis with clock gating, the floorplan derived from TAPS and the measured area, and the grid to M9;
