@@ -19,8 +19,8 @@ clk_qtr    +124.8 placed        +104.5               0
 The stage B paths (``partial`` to ``y_full``) no longer fail. The worst
 path is now the DC accumulator, from ``slicer.dc_error_s7`` through the sum
 of the four DC terms into ``frontend.dc_acc``. It is a chain of five XNOR2
-and about eighteen AND-OR levels. The design has 89,475 cells, against
-88,153 before stage C, with 14.3% SLVT. No region overflows in the trial
+and about eighteen AND-OR levels. The design has 89,475 cells after the
+repair round, with 14.3% SLVT. No region overflows in the trial
 route, and the band's middle reaches 81% on M2.
 
 This placement has not been through the clock tree or routing.
