@@ -121,12 +121,34 @@ for {set count 0} {$count < 16} {incr count} {
     -location $location -buffer_name clk_lane_balance_$count -net_name clk_lane_balance_$count
 }
 
+# Whether a clock net hangs from the named root through buffers alone, with
+# no clock gate between them.
+proc clock_tree_ungated {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # macro clock pins
 # Each macro gets a clock buffer of its own at its clock pin, driven from
-# the net above the leaf that clocks most of the registers behind its
-# address, data and enable pins. The macro then sees about the leaf's
-# arrival without loading the leaf with its 25 fF pin and the wire up the
-# channel.
+# the net above the leaf that clocks most of its ungated input registers
+# (enables and those loaded every cycle). The macro then sees about the
+# leaf's arrival without loading the leaf with its 25 fF pin and the wire up
+# the channel. Registers behind a functional clock gate are left out, since
+# the macro must see every clk_qtr edge.
 set macro_buffers {}
 foreach {macro_name clock_net_name} $::purslane_macro_clocks {
   set macro [$block findInst $macro_name]
@@ -144,10 +166,12 @@ foreach {macro_name clock_net_name} $::purslane_macro_clocks {
       continue
     }
     set leaf [[$register findITerm CLK] getNet]
-    dict incr leaves [$leaf getName]
+    if {[clock_tree_ungated $leaf $clock_net_name]} {
+      dict incr leaves [$leaf getName]
+    }
   }
   if {[dict size $leaves] == 0} {
-    error "after_clock_tree.tcl: no input register found for $macro_name"
+    error "after_clock_tree.tcl: no ungated input register found for $macro_name"
   }
   set ranked [lsort -integer -decreasing -stride 2 -index 1 $leaves]
   set leaf [$block findNet [lindex $ranked 0]]
