@@ -86,8 +86,9 @@ Closed:
 Open:
 
 - Setup at SS missed by 96.1 ps in the canceller's stage B. Stage C now takes the final add from stage B, on one of
-  the plan's spare receive cycles (receive latency 8, with the model and vectors following), and the flow has to be
-  run again to judge it.
+  the plan's spare receive cycles (receive latency 8, with the model and vectors following). After placement with
+  ideal clocks clk_lane is at -4.0 ps, against -47.4 ps before, and the DC accumulator is the worst path (run
+  place-taps16-stagec). The clock tree and routing have not been run on it.
 - In route-taps16, eight macro clock pins hung behind a functional clock gate, so the final netlist fails equivalence
   and the bench. The clock-tree hook is fixed, and the database must be rebuilt from the placement.
 - Mode scan misses hold on the paths that mode func treats as asynchronous (ring ports, FIFO pointers), because the
