@@ -123,7 +123,9 @@ set_multicycle_path 1 -hold -from [get_clocks clk_half] -to $tap_copies
 # The Gray pointers enter two-flop synchronizers in the other clock, and only
 # one bit changes per step. The bound keeps their skew under one clk_qtr
 # period, so the synchronized pointer is never more than one step stale.
-set gray_stages [matching cells {*write_pointer_sync.first_stage* *read_pointer_sync.first_stage*}]
+# Only the D pins are named, so the scan path into each first stage stays
+# timed in its own clock.
+set gray_stages [matching pins {*write_pointer_sync.first_stage*/D *read_pointer_sync.first_stage*/D}]
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks {clk_ring clk_qtr}] -to $gray_stages
 # Gray pointers, see above
 set_false_path -hold -from [get_clocks {clk_ring clk_qtr}] -to $gray_stages
@@ -131,15 +133,21 @@ set_false_path -hold -from [get_clocks {clk_ring clk_qtr}] -to $gray_stages
 # The reset handshake levels (request, acknowledge, busy) each change once
 # per phase and are held until the other side answers through its
 # synchronizer. The bound keeps their arrival within one clk_qtr period.
-set handshake_stages [matching cells {*request_sync.first_stage* *acknowledge_sync.first_stage* *busy_sync.first_stage*}]
+set handshake_stages [matching pins {*request_sync.first_stage*/D *acknowledge_sync.first_stage*/D *busy_sync.first_stage*/D}]
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks {clk_ring clk_qtr}] -to $handshake_stages
 # Reset handshake, see above
 set_false_path -hold -from [get_clocks {clk_ring clk_qtr}] -to $handshake_stages
 
 # A FIFO word is written a full write cycle before its pointer step leaves
 # for the synchronizer, and is read only after the step has passed both
-# stages. The bound keeps the word's path within the pointer's own.
-set fifo_words [matching cells *fifo.storage*]
-set_max_delay 4000 -ignore_clock_latency -from $fifo_words -to [get_clocks {clk_ring clk_qtr}]
-# FIFO words, see above
-set_false_path -hold -from $fifo_words -to [get_clocks {clk_ring clk_qtr}]
+# stages. The bound keeps the word's path within the pointer's own. Each
+# FIFO's words are bounded only into the reading clock, so the scan path
+# between words stays timed in the writing clock.
+set request_words [matching cells *request_fifo.storage*]
+set_max_delay 4000 -ignore_clock_latency -from $request_words -to [get_clocks clk_qtr]
+# Request FIFO words, see above
+set_false_path -hold -from $request_words -to [get_clocks clk_qtr]
+set response_words [matching cells *response_fifo.storage*]
+set_max_delay 4000 -ignore_clock_latency -from $response_words -to [get_clocks clk_ring]
+# Response FIFO words, see above
+set_false_path -hold -from $response_words -to [get_clocks clk_ring]

@@ -98,7 +98,6 @@ Open:
   decode of three bits. The crossing check judges it again on the next netlist.
 - The macro clock pins trail their input registers by up to 99 ps (limit 40), and clk_half and clk_qtr differ by 88 ps
   at the save and restore registers (limit 30).
-- The ring FIFO exceptions also cover clk_qtr-to-clk_qtr scan paths, and should name the other side's clock only.
 - Static IR drop has not been judged. The hand-off views (LEF, Liberty) are not written yet.
 - One mutant survives: the response FIFO's full flag, which four outstanding requests cannot reach.
 - The reference model lets a receive window see the transmit word of the same cycle, and the RTL does not. No MAC
