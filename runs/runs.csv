@@ -11,3 +11,4 @@ cts-taps16,2026-12-23,df2d1cc,clock tree + repair,-0.084,-1.536,0.012,,,,96827
 grt-taps16,2026-12-24,df2d1cc,global route + repair,-0.116,-2.329,0.015,0,,,97572
 route-taps16,2026-12-24,df2d1cc,routed + sign-off,-0.096,-1.659,-0.066,0,0,12593.2,97574
 place-taps16-stagec,2026-12-24,b05d6ca,detailed place + repair,-0.004,-0.018,0.000,0,,11979.0,89475
+route-taps16-fix,2026-12-24,d6d00bf,routed + sign-off,-0.101,-1.931,-0.063,0,0,,97841

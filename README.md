@@ -7,14 +7,15 @@ canceller slices, slices the result into PAM4 decisions, and retrains the taps b
 preamble. Per-link snapshots for 128 links sit in ten fakeram7_128x64 macros. Registers are reached over the chip's
 register ring through Gray-pointer asynchronous FIFOs. The block is implemented flat.
 
-<img src="runs/route-taps16.png" width="480" alt="purslane_lane after detailed routing">
+<img src="runs/route-taps16-fix.png" width="480" alt="purslane_lane after detailed routing">
 
-The routed lane at TAPS = 16 (run route-taps16): five macro pairs in rows on the north and south edges, the
+The routed lane at TAPS = 16 (run route-taps16-fix): five macro pairs in rows on the north and south edges, the
 canceller band between them, and columns at the west and east edges.
 
-**Status: not signed off.** The block is routed to GDS, and its first whole sign-off run gave SIGNOFF FAIL. The
-figures below come from that run (commit df2d1cc) unless another run is named. RTL freeze is not declared, because
-the canceller's new third stage, added for setup at SS, has not been through the flow yet.
+**Status: not signed off.** The block is routed to GDS, and its whole sign-off runs have not passed. The figures below
+come from run route-taps16-fix (RTL of commit df2d1cc, clock-tree hook of d6d00bf) unless another run is named. RTL
+freeze is not declared, because the canceller's new third stage, added for setup at SS, has not been through the flow
+yet.
 
 ## Targets and results
 
@@ -25,16 +26,16 @@ the canceller's new third stage, added for setup at SS, has not been through the
 | ADC sample to decision | 10 clk_lane cycles or fewer | 8 | bench `workload` |
 | Transmit-in to DAC | 4 cycles or fewer | 3 | bench `workload` |
 | Error register to canceller tap | 8 cycles or fewer | 6 | bench `workload` |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | -96.1 ps in mode func (52 endpoints, canceller stage B) | route-taps16 |
-| Hold at FF, 10 ps uncertainty | slack 0 or more | met in mode func; -64.1 ps in mode scan (asynchronous crossings) | route-taps16 |
-| Insertion delay | 350 ps clk_lane, 420 ps divided | 339.3 ps; 296.9 and 367.7 ps | route-taps16 |
-| Skew within a domain | 80 ps | 65.6, 21.8 ps; clk_qtr 101.3 ps (macro pins) | route-taps16 |
-| Skew clk_lane to divided clocks at crossing flops | 80 ps | 58.2 and 75.0 ps | route-taps16 |
-| SLVT share | 35% of cells at most | 16.6% | route-taps16 |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | -101.1 ps in mode func (69 endpoints, canceller stage B); -4.0 ps placed with stage C | route-taps16-fix, place-taps16-stagec |
+| Hold at FF, 10 ps uncertainty | slack 0 or more | met in mode func; -59.5 ps in mode scan (asynchronous crossings) | route-taps16-fix |
+| Insertion delay | 350 ps clk_lane, 420 ps divided | 343.3 ps; 300.5 and 383.6 ps | route-taps16-fix |
+| Skew within a domain | 80 ps | 67.6, 23.5 ps; clk_qtr 108.8 ps (macro pins) | route-taps16-fix |
+| Skew clk_lane to divided clocks at crossing flops | 80 ps | 52.4 and 60.5 ps | route-taps16-fix |
+| SLVT share | 35% of cells at most | 16.5% | route-taps16-fix |
 | Outline | 2:1, long axis east-west, 54% starting utilization | 241.92 x 120.96 um, 55.0% | route-taps16 |
 | Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,824 um on M7), supply pins on M9 | route-taps16 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | not judged (the workload failed on the final netlist) | route-taps16 |
-| Cells | about 50,000 planned, 100,000 at most | 88,423 at synthesis, 97,574 routed | route-taps16 |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 13.9%, VSS 8.1% with five feed points per rail | route-taps16-fix |
+| Cells | about 50,000 planned, 100,000 at most | 88,423 at synthesis, 97,841 routed | route-taps16-fix |
 
 The cell count is about twice the plan's estimate even at the smallest legal tap count. runs/first_synthesis.rst gives
 the cause. Every open item stands in signoff/pending with its figure.
@@ -89,16 +90,17 @@ Open:
   the plan's spare receive cycles (receive latency 8, with the model and vectors following). After placement with
   ideal clocks clk_lane is at -4.0 ps, against -47.4 ps before, and the DC accumulator is the worst path (run
   place-taps16-stagec). The clock tree and routing have not been run on it.
-- In route-taps16, eight macro clock pins hung behind a functional clock gate, so the final netlist fails equivalence
-  and the bench. The clock-tree hook is fixed, and the database must be rebuilt from the placement.
+- Static IR drop is 13.9% on VDD and 8.1% on VSS at a south-row macro, against 3%. The grid needs more feed points
+  or wider straps over the macro rows.
 - Mode scan misses hold on the paths that mode func treats as asynchronous (ring ports, FIFO pointers), because the
   flow repairs hold in mode func only.
-- 38 pins exceed the 320 ps slew limit (`tail.tx_data_s1`, the divider gates' SE).
+- 55 pins exceed the 320 ps slew limit at SS (`tail.tx_data_s1`, the divider gates' SE).
 - The FIFO request level into its synchronizer now leaves a state bit of its own (`lane_state[2]`) instead of a
   decode of three bits. The crossing check judges it again on the next netlist.
-- The macro clock pins trail their input registers by up to 99 ps (limit 40), and clk_half and clk_qtr differ by 88 ps
-  at the save and restore registers (limit 30).
-- Static IR drop has not been judged. The hand-off views (LEF, Liberty) are not written yet.
+- The macro clock pins trail their input registers by up to 97.5 ps (limit 40), and clk_half and clk_qtr differ by
+  101.7 ps at the save and restore registers (limit 30).
+- One scan chain ends on a request FIFO word that drives `scan_out[6]`, which the crossing check flags in mode func.
+- The hand-off views (LEF, Liberty) are not written yet.
 - One mutant survives: the response FIFO's full flag, which four outstanding requests cannot reach.
 - The reference model lets a receive window see the transmit word of the same cycle, and the RTL does not. No MAC
   sequence within the contract shows the difference, and it is not tested.
