@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DONT_USE_CELLS='$(DONT_USE)' PURSLANE_PACKAGE=$(PACKAGE)
 RESULTS = $(WORK)/results/asap7/purslane_lane/$(VARIANT)
 
-.PHONY: synth floorplan place place-report cts route final flow flow-ci clean-flow
+.PHONY: synth floorplan place place-report cts route final flow handoff flow-ci clean-flow
 
 synth: $(PACKAGE)
 	$(ORFS) synth
@@ -45,9 +45,12 @@ place-report: place
 
 # The later stages follow ORFS's own order: tree with our hooks and the
 # timing repair, global and detailed routing with filler cells, then the
-# final report and GDS.
+# final report and GDS. A step of our own after the tree repairs hold in
+# mode scan and writes 4_cts.odb again.
 cts: place
 	$(ORFS) cts
+	cp constraints/scan.sdc $(RESULTS)/4_scan.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold
 
 route: cts
 	$(ORFS) route
@@ -61,6 +64,21 @@ final: route
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/final_names.tcl
 
 flow: final
+
+# Hand-off views: GDS, netlist, SPEF, both modes' SDC, the abstract LEF and a
+# Liberty timing view at SS and at FF, each corner in an OpenROAD session of
+# its own.
+HANDOFF := $(CURDIR)/build/handoff
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(RESULTS)/handoff_func.sdc
+	$(ORFS) run CORNERS=slow HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF) \
+	  RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow
+	$(ORFS) run CORNERS=fast HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF) \
+	  RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/scan.sdc $(HANDOFF)/
 
 # CI stops after global placement, where the hooks have checked the macros,
 # the supplies and the constraints. It runs as a variant of its own and

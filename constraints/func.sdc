@@ -100,8 +100,14 @@ set_false_path -hold -from [get_ports {rst_lane_n rst_ring_n}]
 # With scan_en low the chains carry no data, and the tester leaves scan_in
 # still. Their ports are bounded like asynchronous pins, which keeps the chain
 # heads and tails constrained without tying them to a functional clock.
-set_input_delay 0 -clock clk_lane [get_ports scan_in*]
-set_output_delay 0 -clock clk_lane [get_ports scan_out*]
+# The chain of the ring domain always uses index 15, and its ports refer to
+# clk_ring so that its tail is no crossing into clk_lane.
+set_input_delay 0 -clock clk_lane [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay 0 -clock clk_lane [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] \
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay 0 -clock clk_ring [get_ports {scan_in[15]}]
+set_output_delay 0 -clock clk_ring [get_ports {scan_out[15]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 # Scan input, see above
 set_false_path -hold -from [get_ports scan_in*]

@@ -479,13 +479,28 @@ four steps:
    gates straight on the ``clk_lane`` port net, delete buffers left without
    loads, and add BUFx12 ahead of the other root loads until the mean
    register latency of clk_lane is within 12 ps of the divided clocks' at SS.
-4. Each macro clock pin gets a BUFx12 of its own, driven from the net above
-   the leaf that clocks most of the macro's input registers.
+4. Each macro clock pin is fed from the ungated net that most of its input
+   registers hang from. Those registers load only on a grant, so most sit
+   behind a functional clock gate and its own small tree, while the macro
+   must see every clk_qtr edge. The macro therefore takes the clock gate's
+   input net through two BUFx12, one beside the gate and one at the macro
+   pin, which stand in for the gate and its tree. For ungated registers it
+   takes the net above their leaf through one BUFx12 beside the leaf buffer.
+   A single buffer at the macro pin, fed from the net above an ungated leaf,
+   made the macro trail its registers by up to 97 ps (run route-taps16-fix).
 
 After the tree the SDC is read again, so the port budgets count from the
 built tree, and ``scan_en`` is left free, so the shift paths get hold repair
 along with the functional paths. Timing is then repaired at SS and FF
-together with a hold margin of 15 ps.
+together with a hold margin of 15 ps. A last step reads the mode scan
+constraints in a session of its own and repairs hold once more. In that mode
+the ring clock mux passes ``clk_lane``, so the crossings that mode func
+bounds as asynchronous become paths of one clock between the ring tree and
+the lane trees.
+
+``scan_mode`` is constant in both modes, so the flow's electrical repair
+never looks at its net, which runs from the south edge to the divider gates
+and the ring clock mux. The tree hook puts a BUFx4f on it every 40 um.
 
 Resets
 ======
@@ -581,7 +596,10 @@ and the flow stitches 16 chains by these rules:
   proportion to their flop counts, at least one each, and are balanced in
   length within a domain.
 - No chain ends on the first stage of a synchronizer.
-- ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
+- ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. The clk_ring
+  chain is always chain 15, and mode func times ``scan_in[15]`` and
+  ``scan_out[15]`` against clk_ring, so the chain's tail is not a crossing
+  into clk_lane. The other chains pair with their ports from west to east.
 
 ``scan_mode`` and ``scan_en`` are static in each mode, low in func and high in
 scan.
@@ -717,6 +735,16 @@ Static IR drop must stay within 3% per rail, counting 2.5 mW for every macro
 at all times (25 mW for ten, 15 mW in the north row and 10 mW in the south
 row). The block is signed off flat as one level, so that limit is not shared
 out.
+
+The drop is judged with the chip's bumps as the supply. We assume flip-chip
+bumps on a 43.2 um square grid (twice the M9 strap pitch), VDD and VSS
+alternating like a checkerboard, each on a 16 um pad. The bump columns lie
+midway between a VDD and a VSS strap on M9, so every pad covers one strap of
+its own net over 16 um. At TAPS = 16 that gives 15 bumps over the die (8 on
+VDD and 7 on VSS), and each feeds its strap at nine points 2 um apart. M9 is
+thin (about 0.4 ohm a square), so a single point under each bump, as in run
+route-taps16-fix, read a drop more than four times the limit. Chip
+integration must keep the bump map aligned with the block's M9 straps.
 
 Hold at the macros sets the clock placement. At FF an input register and five
 BUFx2 give about 107 ps. The macro needs 50 ps of hold and the uncertainty is

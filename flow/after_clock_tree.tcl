@@ -27,15 +27,6 @@ proc clock_tree_driver {net} {
   return ""
 }
 
-proc clock_tree_driver_buffer {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [$pin getInst]
-    }
-  }
-  error "after_clock_tree.tcl: [$net getName] has no driver"
-}
-
 # divider gates on the root
 # The builder's latency balancing reads no clock path at the divided
 # registers (CTS-0179) and delays both divider gates by about 450 ps at SS.
@@ -143,16 +134,58 @@ proc clock_tree_ungated {net root} {
 }
 
 # macro clock pins
-# Each macro gets a clock buffer of its own at its clock pin, driven from
-# the net above the leaf that clocks most of its ungated input registers
-# (enables and those loaded every cycle). The macro then sees about the
-# leaf's arrival without loading the leaf with its 25 fF pin and the wire up
-# the channel. Registers behind a functional clock gate are left out, since
-# the macro must see every clk_qtr edge.
+# Most of a macro's input registers load only on a grant, so they sit
+# behind a functional clock gate and a small tree of its own, while the
+# macro must see every clk_qtr edge. Each macro is therefore fed from the
+# ungated net that its input registers hang from: the clock gate's input
+# for gated registers, or the net above the leaf for ungated ones. A BUFx12
+# beside that gate or leaf, and for gated registers a second one at the
+# macro's clock pin, stand in for the stages that the registers see below
+# that net, so the macro pin arrives with its registers. The most common
+# source among the 75 input registers is taken.
+proc clock_tree_source {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq $root} {
+      return ""
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set above [[$driver findITerm CLK] getNet]
+      if {![clock_tree_ungated $above $root]} {
+        return ""
+      }
+      return [list [$above getName] 2 $driver]
+    }
+    if {![regexp {^BUF} $master]} {
+      return ""
+    }
+    set above [[$driver findITerm A] getNet]
+    if {[clock_tree_ungated $above $root]} {
+      return [list [$above getName] 1 $driver]
+    }
+    set net $above
+  }
+  return ""
+}
+
+# Every macro is on clk_qtr, whose ungated nets all hang through buffers
+# from the divider gate's output.
 set macro_buffers {}
-foreach {macro_name clock_net_name} $::purslane_macro_clocks {
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set quarter_root [[[sta::sta_to_db_inst [get_cells *qtr_gate.gate]] findITerm GCLK] getNet]
+foreach macro_name $::purslane_macro_clocks {
   set macro [$block findInst $macro_name]
-  set leaves {}
+  set sources [dict create]
+  set votes [dict create]
   foreach pin [$macro getITerms] {
     if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "clk"} {
       continue
@@ -165,31 +198,37 @@ foreach {macro_name clock_net_name} $::purslane_macro_clocks {
     if {$register eq "" || ![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} {
       continue
     }
-    set leaf [[$register findITerm CLK] getNet]
-    if {[clock_tree_ungated $leaf $clock_net_name]} {
-      dict incr leaves [$leaf getName]
+    set source [clock_tree_source [[$register findITerm CLK] getNet] [$quarter_root getName]]
+    if {$source eq ""} {
+      continue
     }
+    dict set sources [lindex $source 0] $source
+    dict incr votes [lindex $source 0]
   }
-  if {[dict size $leaves] == 0} {
-    error "after_clock_tree.tcl: no ungated input register found for $macro_name"
+  if {[dict size $votes] == 0} {
+    error "after_clock_tree.tcl: no input register of $macro_name hangs from [$quarter_root getName]"
   }
-  set ranked [lsort -integer -decreasing -stride 2 -index 1 $leaves]
-  set leaf [$block findNet [lindex $ranked 0]]
-  set leaf_driver [clock_tree_driver_buffer $leaf]
-  set parent [[$leaf_driver findITerm A] getNet]
-
-  set name macro_clock_[llength $macro_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $output
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+  lassign [dict get $sources [lindex $ranked 0]] source_name stages anchor
+  set net [$block findNet $source_name]
   set box [[$macro findITerm clk] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  lappend macro_buffers $name
-  [$macro findITerm clk] connect $output
-  puts "clock_tree: $macro_name on [$output getName] beside [$leaf getName] ([lindex $ranked 1] of [tcl::mathop::+ {*}[dict values $leaves]] input registers)"
+  lassign [$anchor getLocation] anchor_x anchor_y
+  set locations [list [list $anchor_x $anchor_y] [list [$box xMin] [$box yMin]]]
+
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name macro_clock_[llength $macro_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[lindex $locations $stage]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers $name
+    set net $output
+  }
+  [$macro findITerm clk] connect $net
+  puts "clock_tree: $macro_name on [$net getName], $stages stages from $source_name by [$anchor getName] ([lindex $ranked 1] of [tcl::mathop::+ {*}[dict values $votes]] input registers)"
 }
 global_connect
 detailed_placement

@@ -58,6 +58,13 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/check_floorplan.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+
+# electrical repair
+# Sign-off reads slew from the extracted wires, which came out up to a third
+# above the flow's estimate on the long port nets, so every repair_design
+# keeps a margin under the Liberty limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_constraints.tcl
 

@@ -240,12 +240,21 @@ proc scan_pin_center {block name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The ring chain always takes the last pair of ports, because mode func
+# times that scan_out on clk_ring and the others on clk_lane.
+set ring_index [expr {$chain_count - 1}]
 set indices {}
-for {set index 0} {$index < $chain_count} {incr index} {
+for {set index 0} {$index < $ring_index} {incr index} {
   lappend indices [list $index [lindex [scan_pin_center $block "scan_in\[$index\]"] 0]]
 }
 set indices [lsort -integer -index 1 $indices]
-set chains [lsort -real -index 1 $chains]
+set ring_chains [lsearch -all -inline -index 0 $chains clk_ring]
+if {[llength $ring_chains] != 1} {
+  error "scan stitch: [llength $ring_chains] chains in clk_ring, one expected"
+}
+set chains [lsort -real -index 1 [lsearch -all -inline -not -index 0 $chains clk_ring]]
+lappend chains [lindex $ring_chains 0]
+lappend indices [list $ring_index 0]
 
 set records {}
 foreach chain $chains entry $indices {
