@@ -237,17 +237,21 @@ phase 0 the words held in the pair register are the odd ones.
 
 DC tracking runs in clk_lane. At the end of each cycle whose S7 word is
 training (the gating of the LMS terms, with ``dc_track_en`` in place of
-``adapt_en``), the four errors selected in that cycle are added::
+``adapt_en``), the four errors selected in that cycle are summed into the DC
+step register, and at the end of the next cycle the step is added::
 
-    dc_acc    = sat16(dc_acc + e[m0] + e[m1] + e[m2] + e[m3])
+    step      = e[m0] + e[m1] + e[m2] + e[m3]
+    dc_acc    = sat16(dc_acc + step)
     dc_offset = dc_acc[15:8]
 
 Offset removal uses ``dc_offset`` as it is in the cycle in which the word
-moves from S1 to S2. A residual offset of one ADC LSB (4 in every error)
-moves ``dc_offset`` by one LSB in 16 cycles. The front end selects the four
-errors from the error register and adds them to ``dc_acc`` through a five-row
-compressor and one adder, all within the cycle, so forty error bits cross from
-the band to the west column in 1 ns.
+moves from S1 to S2, so receive word n is offset with an estimate that
+includes the training words up to n - 8. A residual offset of one ADC LSB (4
+in every error) moves ``dc_offset`` by one LSB in 16 cycles. The step
+register splits the loop because the sum of four errors and the saturating
+add, with the forty error bits crossing from the band towards the west column,
+missed 1 ns at SS by about 70 ps in one cycle (run route-taps16-stagec, after
+the clock tree).
 
 The adapter also keeps the mean error magnitude. At every clk_half update with
 at least one training term (both flags set and the burst not late, whatever

@@ -22,8 +22,9 @@ TAIL_SYMBOLS = TAIL_WORDS * SLICES
 # receive word n is in the error register during cycle n + ERROR_STAGE
 ERROR_STAGE = 7
 
-# receive word n is offset with the DC estimate that includes training words up to n - 7
-DC_DELAY = ERROR_STAGE
+# receive word n is offset with the DC estimate that includes training words up to n - 8,
+# because the four errors pass the DC step register before they reach dc_acc
+DC_DELAY = ERROR_STAGE + 1
 
 # the save request follows the fall of burst_train at the port by this many cycles
 SAVE_DELAY = 12

@@ -233,18 +233,18 @@ def error_positions_rotate_with_phase():
             index = rise + c
             phase = (index + model.ERROR_STAGE) % 4
             landing, delta = lane.dc_landings[-1]
-            assert landing == index + 7
+            assert landing == index + 8
             assert delta == sum(errors[phase + 4 * i] for i in range(4))
 
 
 @test
-def dc_update_reaches_word_seven_later():
+def dc_update_reaches_word_eight_later():
     lane = model.Lane(taps=24)
     lane.registers.adapt_en = 0
     for _ in range(40):
         lane.step(model.Cycle())
     lane.step(model.Cycle(rx=1, train=1, adc=[60] * 16))
-    for c in range(6):
+    for c in range(7):
         lane.step(model.Cycle(rx=1, adc=[60] * 16))
         assert lane.dc_acc == 0
     lane.step(model.Cycle(rx=1, adc=[60] * 16))

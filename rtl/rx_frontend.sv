@@ -28,13 +28,13 @@ module rx_frontend
   logic                       train_s2;
   logic [DC_ACC_W-1:0]        dc_acc;
   logic                       track;
-  logic [DC_ACC_W:0]          term [5];
-  logic [DC_ACC_W:0]          sum_1;
-  logic [DC_ACC_W:0]          carry_1;
-  logic [DC_ACC_W:0]          sum_2;
-  logic [DC_ACC_W:0]          carry_2;
-  logic [DC_ACC_W:0]          sum_3;
-  logic [DC_ACC_W:0]          carry_3;
+  logic                       track_s8;
+  logic [ERR_W+1:0]           term [4];
+  logic [ERR_W+1:0]           sum_1;
+  logic [ERR_W+1:0]           carry_1;
+  logic [ERR_W+1:0]           sum_2;
+  logic [ERR_W+1:0]           carry_2;
+  logic [ERR_W+1:0]           dc_step_s8;
   logic [DC_ACC_W:0]          dc_next;
 
   // S1 input register
@@ -79,22 +79,35 @@ module rx_frontend
   end
 
   // DC tracking from the four error positions of this phase
+  // The four errors are summed into a register first and added to dc_acc a
+  // cycle later. In one cycle the sum and the saturating add missed 1 ns at
+  // SS by about 70 ps, and DC tracking tolerates the extra cycle.
   assign track = rx_s7 & train_s7 & burst_on_time & dc_track_en;
 
-  assign term[0] = (DC_ACC_W + 1)'($signed(dc_acc));
-
   for (genvar i = 0; i < 4; i++) begin : pick
-    assign term[i + 1] = (DC_ACC_W + 1)'($signed(dc_error_s7[i*ERR_W +: ERR_W]));
+    assign term[i] = (ERR_W + 2)'($signed(dc_error_s7[i*ERR_W +: ERR_W]));
   end
 
-  // five rows to two
+  // four rows to two
   assign sum_1 = term[0] ^ term[1] ^ term[2];
   assign carry_1 = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
   assign sum_2 = sum_1 ^ carry_1 ^ term[3];
   assign carry_2 = ((sum_1 & carry_1) | (sum_1 & term[3]) | (carry_1 & term[3])) << 1;
-  assign sum_3 = sum_2 ^ carry_2 ^ term[4];
-  assign carry_3 = ((sum_2 & carry_2) | (sum_2 & term[4]) | (carry_2 & term[4])) << 1;
-  assign dc_next = sum_3 + carry_3;
+
+  // S8 DC step register
+  always_ff @(posedge clk_lane) begin
+    dc_step_s8 <= sum_2 + carry_2;
+  end
+
+  always_ff @(posedge clk_lane) begin
+    if (rst) begin
+      track_s8 <= 1'b0;
+    end else begin
+      track_s8 <= track;
+    end
+  end
+
+  assign dc_next = (DC_ACC_W + 1)'($signed(dc_acc)) + (DC_ACC_W + 1)'($signed(dc_step_s8));
 
   // The restore wins over tracking. The two never meet in a legal burst
   // sequence, since a restore waits for the save after the last tracked word.
@@ -103,7 +116,7 @@ module rx_frontend
       dc_acc <= '0;
     end else if (dc_load) begin
       dc_acc <= {dc_restore, {(DC_ACC_W - SAMPLE_W){1'b0}}};
-    end else if (track) begin
+    end else if (track_s8) begin
       if (dc_next[DC_ACC_W] != dc_next[DC_ACC_W-1]) begin
         dc_acc <= {dc_next[DC_ACC_W], {(DC_ACC_W - 1){~dc_next[DC_ACC_W]}}};
       end else begin
