@@ -3,10 +3,10 @@
 // The MAC's burst flags are registered at the port and their events are caught
 // in clk_lane until the next clk_qtr edge takes them. A burst_load asks for a
 // restore, which waits while the last training burst still owes its save. A
-// receive burst that starts before the restored taps reach the canceller, or
-// while that save is still owed, is late and neither adapts nor saves. A burst
-// that trained requests its save 12 cycles after burst_train falls at the port,
-// once its last update is in the accumulators.
+// receive burst is late, and neither adapts nor saves, unless a restore of its
+// own has reached the canceller since the last burst ended and no earlier save
+// is still owed. A burst that trained requests its save 12 cycles after
+// burst_train falls at the port, once its last update is in the accumulators.
 module burst_control
   import purslane_pkg::*;
 (
@@ -31,6 +31,7 @@ module burst_control
   output logic              gate_s7,
   output logic              restore_lane_load,
   output logic              restore_half_load,
+  output logic              restore_ready,
 
   output logic              restore_pending,
   output logic              save_owed,
@@ -72,12 +73,14 @@ module burst_control
   logic load_accept;
   logic load_ignored;
   logic rx_rise;
+  logic rx_fall;
   logic train_rise;
   logic train_fall;
 
   assign load_accept = load_s1 && !rx_s1;
   assign load_ignored = load_s1 && rx_s1;
   assign rx_rise = rx_s1 && !rx_s2;
+  assign rx_fall = !rx_s1 && rx_s2;
   assign train_rise = train_s1 && rx_s1 && !(train_s2 && rx_s2);
   assign train_fall = !(train_s1 && rx_s1) && train_s2 && rx_s2;
 
@@ -85,20 +88,33 @@ module burst_control
   logic load_seen;
   logic restore_wanted;
   logic restore_issued;
-  logic restore_ready;
 
   assign restore_pending = load_accept || load_seen || restore_wanted || restore_issued || restore_ready;
 
+  // Restore in place
+  // Set as the restored taps reach the tap copies and spent by the burst that
+  // follows. A restore that lands during a burst is spent by that burst too.
+  logic loaded;
+
+  always_ff @(posedge clk_lane) begin
+    if (rst || rx_fall) begin
+      loaded <= 1'b0;
+    end else if (restore_ready && phase == 2'd3) begin
+      loaded <= 1'b1;
+    end
+  end
+
   // Late decision and adaptation gate
-  // A burst is late while its restore is pending or the last burst's save is
-  // still owed. The gate travels with the word from S1 to the error register.
+  // A burst is late while its restore is pending, without a restore of its own,
+  // or while the last burst's save is still owed. The gate travels with the word
+  // from S1 to the error register.
   logic       burst_late;
   logic       late_now;
   logic       gate_s1;
   logic [5:0] gate_pipe;
   logic       save_outstanding;
 
-  assign late_now = rx_rise && (restore_pending || save_outstanding);
+  assign late_now = rx_rise && (restore_pending || !loaded || save_outstanding);
   assign gate_s1 = rx_rise ? !late_now : !burst_late;
   assign gate_s7 = gate_pipe[5];
 
@@ -118,7 +134,6 @@ module burst_control
   // The last training word reaches the accumulators at most 10 cycles after the
   // fall at the port. The request is raised from cycle 12 on, so the save grant
   // always sees the final taps.
-  logic       restored;
   logic       save_start;
   logic       training;
   logic       delay_running;
@@ -126,7 +141,7 @@ module burst_control
   logic       save_due;
   logic       due_seen;
 
-  assign save_start = train_rise && gate_s1 && restored;
+  assign save_start = train_rise && gate_s1;
   assign save_due = delay_running && (delay_count == '0);
   assign save_outstanding = training || delay_running || due_seen || save_request;
 
@@ -193,7 +208,6 @@ module burst_control
       restore_link <= '0;
       restore_issued <= 1'b0;
       restore_ready <= 1'b0;
-      restored <= 1'b0;
       current_link <= '0;
     end else begin
       if (load_arrived) begin
@@ -205,7 +219,6 @@ module burst_control
       restore_issued <= restore_grant;
       restore_ready <= restore_issued;
       if (restore_grant) begin
-        restored <= 1'b1;
         current_link <= restore_link;
       end
     end

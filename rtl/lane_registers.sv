@@ -28,6 +28,7 @@ module lane_registers
   output logic               host_read,
   output logic               host_write,
   output logic               host_clear,
+  output logic               host_offset,
   output logic [LINK_W-1:0]  host_link,
   output logic [1:0]         host_copy,
   output logic [2:0]         host_word,
@@ -61,9 +62,10 @@ module lane_registers
   localparam logic [6:0] ADDR_LAST_SAVE = 7'h08;
   localparam logic [6:0] ADDR_LANE_INFO = 7'h09;
 
-  localparam logic [1:0] COMMAND_READ = 2'd1;
-  localparam logic [1:0] COMMAND_WRITE = 2'd2;
-  localparam logic [1:0] COMMAND_CLEAR = 2'd3;
+  localparam logic [2:0] COMMAND_READ = 3'd1;
+  localparam logic [2:0] COMMAND_WRITE = 3'd2;
+  localparam logic [2:0] COMMAND_CLEAR = 3'd3;
+  localparam logic [2:0] COMMAND_OFFSET = 3'd4;
 
   // Request decode
   logic        accept;
@@ -81,17 +83,20 @@ module lane_registers
 
   // Snapshot commands
   // A command while the snapshot unit is busy is dropped and flagged. A word
-  // beyond the snapshot is ignored.
-  logic command_write;
-  logic command_dropped;
-  logic word_valid;
+  // beyond the snapshot is ignored, and codes above 4 start nothing.
+  logic [2:0] command;
+  logic       command_write;
+  logic       command_dropped;
+  logic       word_valid;
 
-  assign command_write = write_strobe && (address == ADDR_SNAP_COMMAND) && (data[1:0] != 2'd0);
+  assign command = data[2:0];
+  assign command_write = write_strobe && (address == ADDR_SNAP_COMMAND) && (command != 3'd0) && (command <= COMMAND_OFFSET);
   assign command_dropped = command_write && busy;
   assign word_valid = host_word < 3'(SNAP_WORDS);
-  assign host_read = command_write && !busy && (data[1:0] == COMMAND_READ) && word_valid;
-  assign host_write = command_write && !busy && (data[1:0] == COMMAND_WRITE) && word_valid;
-  assign host_clear = command_write && !busy && (data[1:0] == COMMAND_CLEAR);
+  assign host_read = command_write && !busy && (command == COMMAND_READ) && word_valid;
+  assign host_write = command_write && !busy && (command == COMMAND_WRITE) && word_valid;
+  assign host_clear = command_write && !busy && (command == COMMAND_CLEAR);
+  assign host_offset = command_write && !busy && (command == COMMAND_OFFSET);
 
   // Control registers
   always_ff @(posedge clk_qtr) begin

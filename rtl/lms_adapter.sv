@@ -27,7 +27,6 @@ module lms_adapter
   input  logic [TAPS-1:0][TAP_W-1:0]   restore_taps,
   input  logic [MEAN_W-1:0]            restore_mean,
   input  logic [COUNT_W-1:0]           restore_count,
-  input  logic                         save_grant,
 
   output logic [TAPS-1:0][TAP_W-1:0]   tap,
   output logic [TAPS-1:0][TAP3_W-1:0]  tap3,
@@ -231,42 +230,48 @@ module lms_adapter
   assign mean_next = MEAN_W'(signed'({1'b0, err_mean}) + mean_step);
 
   // Burst statistics
-  // Each restore and each save clear the saturated flag and rebase the start
-  // value and count, so a link that trains over several bursts without a restore
-  // keeps counting.
-  logic                save_taken;
-  logic [MEAN_W-1:0]   err_start;
-  logic [COUNT_W-1:0]  train_count;
+  // Divergence is judged within one training. The first training update after a
+  // restore starts err_mean afresh from its own average, and the first four
+  // averages give the start value that the final err_mean is compared with.
+  localparam int START_UPDATES = 4;
+  localparam int START_SUM_W = ERR_W + 2;
 
-  assign save_taken = save_grant && (phase == 2'd3);
+  logic [2:0]             start_updates;
+  logic [START_SUM_W-1:0] start_sum;
+  logic [ERR_W-1:0]       err_start;
+  logic [COUNT_W-1:0]     train_count;
 
   always_ff @(posedge clk_half) begin
     if (rst) begin
       err_mean <= '0;
-      err_start <= '0;
+      start_updates <= '0;
+      start_sum <= '0;
       train_count <= '0;
       saturated <= 1'b0;
     end else if (restore_load) begin
       err_mean <= restore_mean;
-      err_start <= restore_mean;
+      start_updates <= '0;
+      start_sum <= '0;
       train_count <= restore_count;
       saturated <= 1'b0;
     end else begin
       if (|pair_training) begin
-        err_mean <= mean_next;
+        err_mean <= (start_updates == '0) ? MEAN_W'(average) : mean_next;
       end
-      if (save_taken) begin
-        err_start <= err_mean;
-        train_count <= save_count;
+      if (|pair_training && start_updates != 3'(START_UPDATES)) begin
+        start_updates <= start_updates + 1'b1;
+        start_sum <= start_sum + START_SUM_W'(average);
       end
-      saturated <= (saturated && !save_taken) || (|pair_adapt && |clamp);
+      saturated <= saturated || (|pair_adapt && |clamp);
     end
   end
+
+  assign err_start = start_sum[START_SUM_W-1:2];
 
   // Save fields
   assign save_count = (train_count == '1) ? train_count : train_count + 1'b1;
   assign save_good = (err_mean < threshold) && !saturated;
-  assign save_diverged = saturated || (err_mean > err_start);
+  assign save_diverged = saturated || (start_updates == 3'(START_UPDATES) && err_mean > MEAN_W'(err_start));
 
   // Phase checks
   // clk_half only passes edges that end phase 1 and 3, which the pairing relies on.

@@ -54,7 +54,6 @@ module purslane_lane
   logic rx_s3;
   logic train_s3;
   logic [3*WIN-1:0] window_s3;
-  logic [ECHO_W-1:0] echo_offset;
   logic [SLICES*Y_W-1:0] y_s6;
   logic rx_s6;
   logic train_s6;
@@ -81,6 +80,7 @@ module purslane_lane
   logic restore_grant;
   logic restore_lane_load;
   logic restore_half_load;
+  logic restore_ready;
   logic [TAPS-1:0][TAP_W-1:0] restore_taps;
   logic [7:0] restore_dc;
   logic [ECHO_W-1:0] restore_echo;
@@ -104,6 +104,7 @@ module purslane_lane
   logic host_read;
   logic host_write;
   logic host_clear;
+  logic host_offset;
   logic [LINK_W-1:0] host_link;
   logic [1:0] host_copy;
   logic [2:0] host_word;
@@ -180,7 +181,6 @@ module purslane_lane
     .rx_s2(rx_s2),
     .echo_load(restore_lane_load),
     .echo_restore(restore_echo),
-    .echo_offset(echo_offset),
     .window_s3(window_s3)
   );
 
@@ -238,7 +238,6 @@ module purslane_lane
     .restore_taps(restore_taps),
     .restore_mean(restore_mean),
     .restore_count(restore_count),
-    .save_grant(save_grant),
     .tap(tap),
     .tap3(tap3),
     .err_mean(err_mean),
@@ -268,6 +267,7 @@ module purslane_lane
     .gate_s7(gate_s7),
     .restore_lane_load(restore_lane_load),
     .restore_half_load(restore_half_load),
+    .restore_ready(restore_ready),
     .restore_pending(restore_pending),
     .save_owed(save_owed),
     .late_event(late_event),
@@ -282,7 +282,6 @@ module purslane_lane
     .save_link(current_link),
     .save_taps(tap),
     .save_dc(dc_offset),
-    .save_echo(echo_offset),
     .save_mean(err_mean),
     .save_count(save_count),
     .save_good(save_good),
@@ -291,6 +290,7 @@ module purslane_lane
     .save_grant(save_grant),
     .restore_request(restore_request),
     .restore_link(restore_link),
+    .restore_ready(restore_ready),
     .restore_grant(restore_grant),
     .restore_taps(restore_taps),
     .restore_dc(restore_dc),
@@ -300,6 +300,7 @@ module purslane_lane
     .host_read(host_read),
     .host_write(host_write),
     .host_clear(host_clear),
+    .host_offset(host_offset),
     .host_link(host_link),
     .host_copy(host_copy),
     .host_word(host_word),
@@ -329,6 +330,7 @@ module purslane_lane
     .host_read(host_read),
     .host_write(host_write),
     .host_clear(host_clear),
+    .host_offset(host_offset),
     .host_link(host_link),
     .host_copy(host_copy),
     .host_word(host_word),

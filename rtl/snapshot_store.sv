@@ -4,7 +4,9 @@
 // access, clear, and loaded into the input registers at each macro pair. A
 // restore reads all macros at once and takes taps and status from the last-good
 // copy when the active copy is marked diverged. The clear sequencer writes a
-// cleared snapshot into both copies of every link, one link per free cycle.
+// cleared snapshot into both copies of every link, one link per free cycle. The
+// echo offset command is a read-modify-write of the active copy that no other
+// grant may split, and a save or restore in its way makes it start again.
 module snapshot_store
   import purslane_pkg::*;
 (
@@ -16,7 +18,6 @@ module snapshot_store
   input  logic [LINK_W-1:0]          save_link,
   input  logic [TAPS-1:0][TAP_W-1:0] save_taps,
   input  logic [7:0]                 save_dc,
-  input  logic [ECHO_W-1:0]          save_echo,
   input  logic [MEAN_W-1:0]          save_mean,
   input  logic [COUNT_W-1:0]         save_count,
   input  logic                       save_good,
@@ -26,6 +27,7 @@ module snapshot_store
 
   input  logic                       restore_request,
   input  logic [LINK_W-1:0]          restore_link,
+  input  logic                       restore_ready,
   output logic                       restore_grant,
   output logic [TAPS-1:0][TAP_W-1:0] restore_taps,
   output logic [7:0]                 restore_dc,
@@ -36,6 +38,7 @@ module snapshot_store
   input  logic                       host_read,
   input  logic                       host_write,
   input  logic                       host_clear,
+  input  logic                       host_offset,
   input  logic [LINK_W-1:0]          host_link,
   input  logic [1:0]                 host_copy,
   input  logic [2:0]                 host_word,
@@ -47,6 +50,13 @@ module snapshot_store
 );
 
   localparam int STORE_W = 64 * SNAP_WORDS;
+  localparam int ECHO_FIRST_WORD = SNAP_ECHO / 64;
+  localparam int ECHO_LAST_WORD = (SNAP_ECHO + ECHO_W - 1) / 64;
+  localparam logic [ECHO_W-1:0] ECHO_MIN = ECHO_W'(TAPS - 1);
+
+  function automatic logic [ECHO_W-1:0] raised(input logic [ECHO_W-1:0] offset);
+    return (offset < ECHO_MIN) ? ECHO_MIN : offset;
+  endfunction
 
   function automatic logic [STORE_W-1:0] cleared_snapshot();
     logic [STORE_W-1:0] snapshot;
@@ -62,30 +72,56 @@ module snapshot_store
   // Host command
   logic              host_pending;
   logic              pending_write;
+  logic              pending_offset;
   logic [LINK_W-1:0] pending_link;
   logic [1:0]        pending_copy;
   logic [2:0]        pending_word;
   logic [63:0]       pending_data;
   logic              host_grant;
+  logic              offset_write_grant;
   logic              read_issued;
 
   always_ff @(posedge clk_qtr) begin
     if (rst) begin
       host_pending <= 1'b0;
-    end else if (host_read || host_write) begin
+    end else if (host_read || host_write || host_offset) begin
       host_pending <= 1'b1;
-    end else if (host_grant) begin
+    end else if ((host_grant && !pending_offset) || offset_write_grant) begin
       host_pending <= 1'b0;
     end
   end
 
+  // The offset command reads the active copy, so its copy code is stored as 0.
   always_ff @(posedge clk_qtr) begin
-    if (host_read || host_write) begin
+    if (host_read || host_write || host_offset) begin
       pending_write <= host_write;
+      pending_offset <= host_offset;
       pending_link <= host_link;
-      pending_copy <= host_copy;
+      pending_copy <= host_offset ? 2'd0 : host_copy;
       pending_word <= host_word;
       pending_data <= host_data;
+    end
+  end
+
+  // Echo offset read-modify-write
+  // The read is granted like any host access, the macros read at the next edge,
+  // and the write is granted at the edge after that with the read word on the
+  // macro outputs. A save or restore at either of those edges is granted instead
+  // and the command goes back to its read, so nothing can come between.
+  logic              offset_reading;
+  logic              offset_merging;
+  logic [ECHO_W-1:0] offset_value;
+
+  assign offset_value = raised(pending_data[ECHO_W-1:0]);
+  assign offset_write_grant = offset_merging && !save_request && !restore_request;
+
+  always_ff @(posedge clk_qtr) begin
+    if (rst) begin
+      offset_reading <= 1'b0;
+      offset_merging <= 1'b0;
+    end else begin
+      offset_reading <= host_grant && pending_offset;
+      offset_merging <= offset_reading && !save_request && !restore_request;
     end
   end
 
@@ -94,7 +130,7 @@ module snapshot_store
       read_issued <= 1'b0;
       host_read_valid <= 1'b0;
     end else begin
-      read_issued <= host_grant && !pending_write;
+      read_issued <= host_grant && !pending_write && !pending_offset;
       host_read_valid <= read_issued;
     end
   end
@@ -123,8 +159,27 @@ module snapshot_store
   // Arbitration
   assign save_grant = save_request;
   assign restore_grant = restore_request && !save_request;
-  assign host_grant = host_pending && !save_request && !restore_request;
+  assign host_grant = host_pending && !save_request && !restore_request && !offset_reading && !offset_merging;
   assign clear_grant = clearing && !save_request && !restore_request && !host_pending;
+
+  // Macro read data
+  logic [STORE_W-1:0] active_data;
+  logic [STORE_W-1:0] last_good_data;
+
+  // Save offset
+  // The save writes the offset of the last restore, or the one that the host
+  // wrote since for the same link, never the one that the replay is using.
+  logic [ECHO_W-1:0] save_offset;
+
+  always_ff @(posedge clk_qtr) begin
+    if (rst) begin
+      save_offset <= ECHO_MIN;
+    end else if (restore_ready) begin
+      save_offset <= raised(active_data[SNAP_ECHO +: ECHO_W]);
+    end else if (offset_write_grant && pending_link == save_link) begin
+      save_offset <= offset_value;
+    end
+  end
 
   // Save snapshot
   logic [STORE_W-1:0] save_snapshot;
@@ -133,7 +188,7 @@ module snapshot_store
     save_snapshot = '0;
     save_snapshot[SNAP_DC-1:0] = save_taps;
     save_snapshot[SNAP_DC +: 8] = save_dc;
-    save_snapshot[SNAP_ECHO +: ECHO_W] = save_echo;
+    save_snapshot[SNAP_ECHO +: ECHO_W] = save_offset;
     save_snapshot[SNAP_MEAN +: MEAN_W] = save_mean;
     save_snapshot[SNAP_COUNT +: COUNT_W] = save_count;
     save_snapshot[SNAP_GOOD] = save_good;
@@ -143,12 +198,21 @@ module snapshot_store
 
   // Macro pairs and their input registers
   // Each pair has its own copy of address and data so that the registers can sit
-  // at the mouth of the pair's channel. The host touches only its own word.
-  logic [STORE_W-1:0] active_data;
-  logic [STORE_W-1:0] last_good_data;
+  // at the mouth of the pair's channel. The host touches only its own word, and
+  // the offset command only the one or two words that hold O.
+  logic [STORE_W-1:0] offset_snapshot;
+
+
+  always_comb begin
+    offset_snapshot = active_data;
+    offset_snapshot[SNAP_ECHO +: ECHO_W] = offset_value;
+  end
 
   for (genvar w = 0; w < SNAP_WORDS; w++) begin : g_pair
+    localparam bit HOLDS_ECHO = (w == ECHO_FIRST_WORD) || (w == ECHO_LAST_WORD);
+
     logic              host_here;
+    logic              offset_here;
     logic [LINK_W-1:0] address;
     logic [63:0]       write_data;
     logic              active_ce;
@@ -156,14 +220,15 @@ module snapshot_store
     logic              last_good_ce;
     logic              last_good_we;
 
-    assign host_here = host_grant && (pending_word == 3'(w));
+    assign host_here = host_grant && (pending_offset ? HOLDS_ECHO : (pending_word == 3'(w)));
+    assign offset_here = offset_write_grant && HOLDS_ECHO;
 
     always_ff @(posedge clk_qtr) begin
       if (save_grant) begin
         address <= save_link;
       end else if (restore_grant) begin
         address <= restore_link;
-      end else if (host_here) begin
+      end else if (host_here || offset_here) begin
         address <= pending_link;
       end else if (clear_grant) begin
         address <= clear_link;
@@ -175,6 +240,8 @@ module snapshot_store
         write_data <= save_snapshot[64 * w +: 64];
       end else if (host_here && pending_write) begin
         write_data <= pending_data;
+      end else if (offset_here) begin
+        write_data <= offset_snapshot[64 * w +: 64];
       end else if (clear_grant) begin
         write_data <= CLEARED[64 * w +: 64];
       end
@@ -201,6 +268,11 @@ module snapshot_store
         active_we <= pending_write && (pending_copy != 2'd1);
         last_good_ce <= pending_write ? (pending_copy != 2'd0) : (pending_copy == 2'd1);
         last_good_we <= pending_write && (pending_copy != 2'd0);
+      end else if (offset_here) begin
+        active_ce <= 1'b1;
+        active_we <= 1'b1;
+        last_good_ce <= 1'b0;
+        last_good_we <= 1'b0;
       end else begin
         active_ce <= clear_grant;
         active_we <= clear_grant;
@@ -254,7 +326,7 @@ module snapshot_store
   end
 
   // Command checks
-  command_when_idle: assert property (@(posedge clk_qtr) rst || !(host_read || host_write || host_clear) || !busy);
+  command_when_idle: assert property (@(posedge clk_qtr) rst || !(host_read || host_write || host_clear || host_offset) || !busy);
   word_in_range: assert property (@(posedge clk_qtr) rst || !(host_read || host_write) || host_word < 3'(SNAP_WORDS));
 
 endmodule

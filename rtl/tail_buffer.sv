@@ -17,7 +17,6 @@ module tail_buffer
   input  logic                  rx_s2,
   input  logic                  echo_load,
   input  logic [ECHO_W-1:0]     echo_restore,
-  output logic [ECHO_W-1:0]     echo_offset,
   output logic [3*WIN-1:0]      window_s3
 );
 
@@ -116,10 +115,8 @@ module tail_buffer
 
   always_ff @(posedge clk_lane) begin
     if (rst) begin
-      echo_offset <= ECHO_MIN;
       replay_base <= '0;
     end else if (echo_load) begin
-      echo_offset <= echo_raised;
       replay_base <= echo_raised - ECHO_MIN;
     end
   end
