@@ -105,16 +105,16 @@ module burst_control
   end
 
   // Late decision and adaptation gate
-  // A burst is late while its restore is pending, without a restore of its own,
-  // or while the last burst's save is still owed. The gate travels with the word
-  // from S1 to the error register.
+  // A burst is late while its restore is pending or without a restore of its
+  // own. A save still owed by the last burst needs no term here, because the
+  // restore that sets loaded waits for that save's grant. The gate travels with
+  // the word from S1 to the error register.
   logic       burst_late;
   logic       late_now;
   logic       gate_s1;
   logic [5:0] gate_pipe;
-  logic       save_outstanding;
 
-  assign late_now = rx_rise && (restore_pending || !loaded || save_outstanding);
+  assign late_now = rx_rise && (restore_pending || !loaded);
   assign gate_s1 = rx_rise ? !late_now : !burst_late;
   assign gate_s7 = gate_pipe[5];
 
@@ -143,7 +143,6 @@ module burst_control
 
   assign save_start = train_rise && gate_s1;
   assign save_due = delay_running && (delay_count == '0);
-  assign save_outstanding = training || delay_running || due_seen || save_request;
 
   always_ff @(posedge clk_lane) begin
     if (rst) begin
