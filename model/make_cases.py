@@ -71,6 +71,11 @@ class Scenario:
             self.write(model.SNAP_DATA_HI, data >> 32)
             self.write(model.SNAP_COMMAND, model.COMMAND_WRITE)
 
+    def write_offset(self, link, echo):
+        self.write(model.SNAP_SELECT, link)
+        self.write(model.SNAP_DATA_LO, echo)
+        self.write(model.SNAP_COMMAND, model.COMMAND_OFFSET)
+
     def add_link(self, link, echo, dc, echo_scale=1.0):
         self.links[link] = {"echo": echo, "dc": dc, "scale": echo_scale}
 
@@ -111,8 +116,9 @@ class Scenario:
             self.cycles.append(model.Cycle(tx_valid=1, tx_data=model.pack_symbols(levels), adc=self.idle_samples()))
         self.idle(GUARD_AFTER_TX)
 
-    def receive(self, link, train_words, payload_words, load=True):
-        # The restore request is placed exactly MIN_LOAD_LEAD cycles ahead of the burst.
+    def receive(self, link, train_words, payload_words, load=True, dc_step=None):
+        # The restore request is placed exactly MIN_LOAD_LEAD cycles ahead of the burst. The
+        # channel's DC moves to dc_step[1] from word dc_step[0] of the burst on.
         if load:
             request = self.cycles[len(self.cycles) - MIN_LOAD_LEAD]
             assert not request.rx
@@ -123,12 +129,13 @@ class Scenario:
         offset = max(channel["echo"], self.taps - 1)
         response = [channel["scale"] * value for value in ECHO_RESPONSE]
         for c in range(train_words + payload_words):
+            dc = dc_step[1] if dc_step is not None and c >= dc_step[0] else channel["dc"]
             samples = []
             for k in range(model.SLICES):
                 n = model.SLICES * c + k
                 echo = sum(value * self.tail_symbol(offset + n - j) for j, value in enumerate(response))
                 far_end = FAR_END_GAIN * self.random.choice((-3, -1, 1, 3))
-                samples.append(self.quantize(far_end + echo + channel["dc"] + self.noise()))
+                samples.append(self.quantize(far_end + echo + dc + self.noise()))
             self.cycles.append(model.Cycle(rx=1, train=int(c < train_words), adc=samples))
         self.idle(GUARD_AFTER_RX)
 
@@ -351,18 +358,16 @@ def tail(taps):
 
 
 def spacing(taps):
-    scenario = Scenario("spacing", "bursts of one link without burst_load, two of them inside the save spacing",
-                        15, taps)
-    scenario.configure(step=9, threshold=40)
+    scenario = Scenario("spacing", "bursts inside the save spacing or without a restore of their own, "
+                        "and trainings whose mean error grows", 15, taps)
+    scenario.configure(step=9, threshold=30)
     scenario.clear()
     scenario.idle_dc = 3.2
     link = 21
     scenario.add_link(link, 200, 2.6)
-    snapshot = model.Snapshot.cleared(scenario.layout)
-    snapshot.echo = 200
-    snapshot.err_mean = 60
-    scenario.write_snapshot(link, model.BOTH, snapshot)
-    scenario.notes.append("link 21 (15 hex) starts from the cleared snapshot with echo offset 200 and err_mean 60")
+    scenario.write_offset(link, 200)
+    scenario.notes.append("link 21 (15 hex) starts from the cleared snapshot, with echo offset 200 written to its "
+                          "active copy by the echo offset command")
     scenario.idle(8)
 
     # A training-only burst, then a burst that rises six cycles after its training (late).
@@ -370,29 +375,32 @@ def spacing(taps):
     scenario.receive(link, 18, 0)
     scenario.receive(link, 12, 8, load=False)
 
-    # Two trained bursts without burst_load. The second rises in the first cycle that is on
-    # time after the first one's save, and the channel offset has moved by then, so it ends
-    # with a higher err_mean than the first one saved.
+    # A trained burst with its own restore, then one without burst_load that rises in the
+    # first cycle after the first one's save grant. It is late because it has no restore.
     scenario.transmit(34)
-    scenario.receive(link, 18, 4, load=False)
+    scenario.receive(link, 18, 4)
     first_grant = model.save_grant_cycle(scenario.last_train_fall())
     scenario.idle_until(first_grant)
-    scenario.links[link]["dc"] = 26.0
     scenario.receive(link, 18, 4, load=False)
 
-    # A burst in the last cycle that is still late for that save.
-    second_grant = model.save_grant_cycle(scenario.last_train_fall())
-    scenario.idle_until(second_grant - 1)
-    scenario.receive(link, 8, 8, load=False)
+    # The DC offset steps up halfway through the training, so the mean error ends above
+    # the mean of the first four updates and the save is marked diverged.
+    scenario.transmit(34)
+    scenario.receive(link, 18, 4, dc_step=(9, 30.0))
 
-    # A restore, which takes the taps from last-good, and a burst that only decides.
+    # The restore takes the last-good copy. A training of four words gives fewer than four
+    # updates, so its save is not marked diverged whatever its mean.
+    scenario.transmit(34)
+    scenario.receive(link, 4, 12, dc_step=(2, 30.0))
+
+    # A restore of the active copy and a burst that only decides.
     scenario.transmit(34)
     scenario.idle(MIN_LOAD_LEAD)
     scenario.receive(link, 0, 16)
     scenario.idle(32)
     rises = ", ".join(str(n) for n in scenario.rises())
-    scenario.notes.append(f"bursts rise at words {rises}, the saves of the two trained bursts without "
-                          f"burst_load are granted at the end of words {first_grant} and {second_grant}")
+    scenario.notes.append(f"bursts rise at words {rises}, the save of the first trained burst with a restore of "
+                          f"its own is granted at the end of word {first_grant}")
     return scenario
 
 

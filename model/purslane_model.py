@@ -56,6 +56,10 @@ LAST_SAVE = 0x08
 COMMAND_READ = 1
 COMMAND_WRITE = 2
 COMMAND_CLEAR = 3
+COMMAND_OFFSET = 4
+
+# divergence compares the final err_mean with the mean of this many first training updates
+START_UPDATES = 4
 
 
 class ContractError(Exception):
@@ -215,6 +219,22 @@ class SnapshotMemory:
         copy = LAST_GOOD if copy_code == 1 else ACTIVE
         return self.copies[copy][link][word]
 
+    def write_offset(self, link, offset):
+        """Replace the echo offset bits of the active copy, leaving every other bit of its words."""
+        layout = self.layout
+        words = self.copies[ACTIVE][link]
+        first = layout.echo // 64
+        last = (layout.echo + ECHO_W - 1) // 64
+        if any(words[w] is None for w in range(first, last + 1)):
+            raise ContractError(f"echo offset written into an undefined word of link {link}")
+        value = 0
+        for w in range(first, last + 1):
+            value |= words[w] << (64 * w)
+        mask = ((1 << ECHO_W) - 1) << layout.echo
+        value = (value & ~mask) | (offset << layout.echo)
+        for w in range(first, last + 1):
+            words[w] = (value >> (64 * w)) & ((1 << 64) - 1)
+
     def read_snapshot(self, link, copy):
         words = self.copies[copy][link]
         if any(word is None for word in words):
@@ -269,7 +289,8 @@ class Registers:
         elif address == SNAP_DATA_HI:
             self.snap_data = (self.snap_data & 0xFFFFFFFF) | ((data & 0xFFFFFFFF) << 32)
         elif address == SNAP_COMMAND:
-            command = data & 3
+            # code 4 needs the lane's loaded link and is run by Lane.write_register
+            command = data & 7
             if command == COMMAND_READ and self.snap_word < memory.layout.words:
                 word = memory.read_word(self.snap_link, self.snap_copy, self.snap_word)
                 self.snap_data = 0 if word is None else word
@@ -357,12 +378,14 @@ class Lane:
         self.dc_acc = 0
         self.dc_landings = deque()
         self.echo_offset = self.taps - 1
+        self.save_offset = self.taps - 1
         self.err_mean = 0
-        self.err_start = 0
+        self.start_updates = 0
+        self.start_sum = 0
         self.train_count = 0
         self.saturated = False
         self.trained = False
-        self.restored = False
+        self.loaded = False
         self.link = 0
         self.pending_restore = None
         self.save_due = None
@@ -379,7 +402,21 @@ class Lane:
         self.updates = []
 
     def write_register(self, address, data):
-        self.registers.write(address, data, self.memory)
+        if address == SNAP_COMMAND and data & 7 == COMMAND_OFFSET:
+            self.write_echo_offset(self.registers.snap_link, self.registers.snap_data & ((1 << ECHO_W) - 1))
+        else:
+            self.registers.write(address, data, self.memory)
+
+    def write_echo_offset(self, link, offset):
+        offset = max(offset, self.taps - 1)
+        self.memory.write_offset(link, offset)
+        # The loaded link is the last one restored, link 0 before any restore.
+        if link == self.link:
+            self.save_offset = offset
+
+    @property
+    def err_start(self):
+        return self.start_sum >> 2
 
     @property
     def dc_offset(self):
@@ -396,25 +433,27 @@ class Lane:
         self.tap_copies = list(source.taps)
         self.dc_acc = active.dc << 8
         self.echo_offset = max(active.echo, self.taps - 1)
+        self.save_offset = self.echo_offset
         self.err_mean = source.err_mean
-        self.err_start = source.err_mean
+        self.start_updates = 0
+        self.start_sum = 0
         self.train_count = source.train_count
         self.saturated = False
         self.link = link
-        self.restored = True
+        self.loaded = True
         self.restores.append((self.cycle, link, bool(active.diverged)))
 
     def save(self):
-        if not (self.trained and self.restored):
-            self.trained = False
+        if not self.trained:
             return
         count = min(self.train_count + 1, (1 << COUNT_W) - 1)
         good = self.err_mean < self.registers.threshold and not self.saturated
-        diverged = self.saturated or self.err_mean > self.err_start
+        judged = self.start_updates == START_UPDATES
+        diverged = self.saturated or (judged and self.err_mean > self.err_start)
         snapshot = Snapshot(
             [value >> ACC_FRAC for value in self.accumulators],
             dc=self.dc_offset,
-            echo=self.echo_offset,
+            echo=self.save_offset,
             err_mean=self.err_mean,
             train_count=count,
             good=good,
@@ -423,9 +462,6 @@ class Lane:
         )
         copies = (ACTIVE, LAST_GOOD) if good else (ACTIVE,)
         self.memory.write_snapshot(self.link, copies, snapshot)
-        self.train_count = count
-        self.err_start = self.err_mean
-        self.saturated = False
         self.trained = False
         self.saves.append((self.cycle, self.link, snapshot))
 
@@ -501,7 +537,14 @@ class Lane:
 
         if any(term[4] for term in terms):
             average = sum(abs(term[0]) for term in terms if term[4]) >> 3
-            self.err_mean = self.err_mean + ((average - self.err_mean) >> 4)
+            # The first training update after a restore starts the mean afresh.
+            if self.start_updates == 0:
+                self.err_mean = average
+            else:
+                self.err_mean = self.err_mean + ((average - self.err_mean) >> 4)
+            if self.start_updates < START_UPDATES:
+                self.start_sum += average
+                self.start_updates += 1
 
     def step(self, cycle):
         index = self.cycle
@@ -524,20 +567,23 @@ class Lane:
             else:
                 self.pending_restore = cycle.link
         if cycle.rx and not self.previous_rx:
-            # The late check is made with the first word in S1, one cycle after the rise.
-            self.burst_late = self.owed_until is not None and index + 1 <= self.owed_until
-            if self.burst_late:
-                self.late_seen = True
-                if self.pending_restore is not None:
-                    raise ContractError(f"late burst at word {index} with a restore pending")
+            # The late check is made with the first word in S1, one cycle after the rise. A burst
+            # needs a restore of its own since the last burst ended.
+            owed = self.owed_until is not None and index + 1 <= self.owed_until
+            if owed and self.pending_restore is not None:
+                raise ContractError(f"late burst at word {index} with a restore pending")
             if self.pending_restore is not None:
                 self.restore(self.pending_restore)
                 self.pending_restore = None
+            self.burst_late = owed or not self.loaded
+            if self.burst_late:
+                self.late_seen = True
             self.rx_count = 0
+        if self.previous_rx and not cycle.rx:
+            self.loaded = False
         if self.previous_train and not cycle.train and self.trained:
             self.save_due = index + SAVE_DELAY
-            if self.restored:
-                self.owed_until = save_grant_cycle(index)
+            self.owed_until = save_grant_cycle(index)
         self.previous_rx = cycle.rx
         self.previous_train = cycle.train
 

@@ -131,7 +131,7 @@ def save_then_restore_round_trip():
     lane.restore(7)
     lane.accumulators = [rng.randint(-(1 << 23), (1 << 23) - 1) for _ in range(24)]
     lane.dc_acc = -1234
-    lane.echo_offset = 300
+    lane.save_offset = 300
     lane.err_mean = 40
     lane.trained = True
     lane.save()
@@ -153,7 +153,8 @@ def save_marks_poor_training_active_only():
     lane = model.Lane(taps=24)
     lane.memory.clear()
     lane.restore(3)
-    lane.err_start = 100
+    lane.start_updates = 4
+    lane.start_sum = 400
     lane.err_mean = 80
     lane.accumulators[4] = 5 << 10
     lane.trained = True
@@ -196,10 +197,20 @@ def host_word_writes_and_clear():
     assert lane.registers.snap_data == 0
 
 
+def restored_lane(taps=24, latency=model.DESIGN_LATENCY, link=1):
+    """A lane with cleared snapshots and a restore of link waiting for the next burst."""
+    lane = model.Lane(taps=taps, latency=latency)
+    lane.memory.clear()
+    lane.step(model.Cycle(load=1, link=link))
+    return lane
+
+
 def training_run(latency, rise):
     """Idle words, then a receive burst whose training stops after its first pair."""
     lane = model.Lane(taps=24, latency=latency)
+    lane.memory.clear()
     cycles = [model.Cycle(tx_valid=1, tx_data=model.pack_symbols([1] * 16)) for _ in range(32)]
+    cycles[0].load = 1
     cycles += [model.Cycle() for _ in range(rise - 32)]
     cycles += [model.Cycle(rx=1, train=int(c < 2), adc=[50] * 16) for c in range(30)]
     changed = None
@@ -223,9 +234,9 @@ def update_lands_after_adaptation_latency():
 @test
 def error_positions_rotate_with_phase():
     for rise in (40, 42):
-        lane = model.Lane(taps=24)
+        lane = restored_lane()
         lane.registers.adapt_en = 0
-        for _ in range(rise):
+        for _ in range(rise - 1):
             lane.step(model.Cycle())
         for c in range(4):
             samples = [position for position in range(16)]
@@ -239,9 +250,9 @@ def error_positions_rotate_with_phase():
 
 @test
 def dc_update_reaches_word_seven_later():
-    lane = model.Lane(taps=24)
+    lane = restored_lane()
     lane.registers.adapt_en = 0
-    for _ in range(40):
+    for _ in range(39):
         lane.step(model.Cycle())
     lane.step(model.Cycle(rx=1, train=1, adc=[60] * 16))
     for c in range(6):
@@ -258,8 +269,8 @@ def first_pair_scales_with_step():
     assert lane.accumulators[0] == (8 * errors[0] << 14) >> 12
 
 
-def two_bursts(gap, load_second):
-    """A restored training burst, then a second training burst whose rise follows its fall by gap cycles."""
+def two_bursts(gap, load_second, train_second=12):
+    """A restored training burst, then a second burst of link 4 whose rise follows the first one's fall by gap cycles."""
     lane = model.Lane(taps=16)
     lane.memory.clear()
     cycles = [model.Cycle(tx_valid=1, tx_data=model.pack_symbols([3, -1] * 8)) for _ in range(32)]
@@ -269,9 +280,10 @@ def two_bursts(gap, load_second):
     cycles += [model.Cycle(rx=1, train=1, adc=[40] * 16) for _ in range(12)]
     fall = len(cycles)
     cycles += [model.Cycle() for _ in range(gap)]
-    cycles[-1].load = load_second
-    cycles[-1].link = 4
-    cycles += [model.Cycle(rx=1, train=1, adc=[-40] * 16) for _ in range(12)]
+    if load_second:
+        cycles[-24].load = 1
+        cycles[-24].link = 4
+    cycles += [model.Cycle(rx=1, train=int(c < train_second), adc=[-40] * 16) for c in range(12)]
     cycles += [model.Cycle() for _ in range(40)]
     updates = []
     for index, cycle in enumerate(cycles):
@@ -299,21 +311,148 @@ def burst_inside_save_spacing_is_late():
 
 
 @test
-def burst_after_save_grant_is_on_time():
-    lane, fall, _ = two_bursts(18, 0)
-    grant = model.save_grant_cycle(fall)
-    assert grant - fall <= 18
-    assert not lane.late_seen
-    first, second = lane.saves[0][2], lane.saves[1][2]
-    assert (first.train_count, second.train_count) == (1, 2)
-    assert second.diverged == int(second.err_mean > first.err_mean)
+def burst_without_own_restore_is_late():
+    # However long after the save, a burst that follows another without burst_load neither adapts nor saves.
+    for gap in (18, 40, 200):
+        lane, fall, updates = two_bursts(gap, 0)
+        assert model.save_grant_cycle(fall) < fall + gap
+        assert lane.late_seen
+        assert len(lane.saves) == 1
+        assert updates[-1] == updates[fall + gap - 1]
 
 
 @test
-def rise_before_save_grant_is_late():
-    for gap in range(10, 19):
-        lane, fall, _ = two_bursts(gap, 0)
-        assert lane.late_seen == (fall + gap + 1 <= model.save_grant_cycle(fall)), gap
+def burst_after_untrained_burst_needs_restore():
+    lane = model.Lane(taps=16)
+    lane.memory.clear()
+    cycles = [model.Cycle() for _ in range(40)]
+    cycles[8].load = 1
+    cycles[8].link = 6
+    cycles += [model.Cycle(rx=1, adc=[40] * 16) for _ in range(8)]
+    cycles += [model.Cycle() for _ in range(40)]
+    cycles += [model.Cycle(rx=1, train=1, adc=[40] * 16) for _ in range(8)]
+    cycles += [model.Cycle() for _ in range(40)]
+    for cycle in cycles:
+        lane.step(cycle)
+    lane.finish()
+    assert lane.late_seen and not lane.saves and not lane.updates
+
+
+@test
+def burst_with_own_restore_after_save_is_on_time():
+    lane, fall, _ = two_bursts(40, 1)
+    assert not lane.late_seen
+    first, second = lane.saves[0][2], lane.saves[1][2]
+    assert (first.train_count, second.train_count) == (1, 2)
+    assert [index for index, _, _ in lane.restores] == [40, fall + 40]
+
+
+@test
+def err_mean_restarts_with_each_training():
+    lane, _, _ = two_bursts(40, 1)
+    for _, _, snapshot in lane.saves:
+        # each training starts from its own first average, not from the restored 4095
+        assert snapshot.err_mean < 512, snapshot
+    lane = model.Lane(taps=16)
+    lane.memory.clear()
+    lane.restore(2)
+    assert lane.err_mean == 4095
+    word = {"index": 1, "errors": [-40] * 16, "window": [0] * 31, "lms": False, "stat": True}
+    lane.adapt(None, word)
+    assert (lane.err_mean, lane.start_updates, lane.start_sum) == (20, 1, 20)
+    word = dict(word, errors=[72] * 16)
+    lane.adapt(dict(word, index=2), dict(word, index=3))
+    assert (lane.err_mean, lane.start_updates, lane.start_sum) == (20 + ((72 - 20) >> 4), 2, 92)
+
+
+@test
+def divergence_needs_four_training_updates():
+    def judged(averages, threshold=64):
+        lane = model.Lane(taps=16)
+        lane.memory.clear()
+        lane.restore(3)
+        lane.registers.threshold = threshold
+        for n, average in enumerate(averages):
+            word = {"index": 2 * n + 1, "errors": [average] * 16, "window": [0] * 31, "lms": False, "stat": True}
+            lane.adapt(dict(word, index=2 * n), word)
+        lane.trained = True
+        lane.save()
+        return lane.saves[-1][2], lane
+
+    # three updates can't be judged, though the mean stays far above a quarter of their sum
+    snapshot, lane = judged([100, 0, 0])
+    assert snapshot.diverged == 0 and snapshot.err_mean > lane.err_start
+    # start value 20 from 10, 20, 20, 30, final mean above it
+    snapshot, lane = judged([10, 20, 20, 30, 200])
+    assert lane.err_start == 20 and snapshot.err_mean > 20 and snapshot.diverged == 1
+    # the same start with a level end
+    snapshot, lane = judged([20, 20, 20, 20, 20, 20])
+    assert lane.err_start == 20 and snapshot.err_mean == 20 and snapshot.diverged == 0
+    assert snapshot.good == 1
+
+
+@test
+def echo_offset_command_replaces_only_o():
+    for taps in (16, 22, 24, 28):
+        lane = model.Lane(taps=taps)
+        lane.write_register(model.SNAP_COMMAND, model.COMMAND_CLEAR)
+        layout = lane.layout
+        rng = random.Random(taps)
+        before = model.Snapshot([rng.randint(-8192, 8191) for _ in range(taps)], dc=-7, echo=300, err_mean=99,
+                                train_count=3, good=1, diverged=1)
+        lane.memory.write_snapshot(9, (model.ACTIVE,), before)
+        lane.write_register(model.SNAP_SELECT, 9 | (1 << 8) | (7 << 16))
+        lane.write_register(model.SNAP_DATA_LO, 0xFFFFFE00 | 400)
+        lane.write_register(model.SNAP_COMMAND, model.COMMAND_OFFSET)
+        after = lane.memory.read_snapshot(9, model.ACTIVE)
+        assert after == model.Snapshot(before.taps, dc=-7, echo=400, err_mean=99, train_count=3, good=1, diverged=1)
+        assert lane.memory.read_snapshot(9, model.LAST_GOOD) == model.Snapshot.cleared(layout)
+        lane.write_register(model.SNAP_DATA_LO, 3)
+        lane.write_register(model.SNAP_COMMAND, model.COMMAND_OFFSET)
+        assert lane.memory.read_snapshot(9, model.ACTIVE).echo == taps - 1
+    assert model.SnapshotLayout(22).echo // 64 == 4 and (model.SnapshotLayout(22).echo + 8) // 64 == 5
+
+
+@test
+def save_keeps_host_offset_of_loaded_link():
+    lane = model.Lane(taps=16)
+    lane.write_register(model.SNAP_COMMAND, model.COMMAND_CLEAR)
+    lane.restore(11)
+    lane.write_register(model.SNAP_SELECT, 12)
+    lane.write_register(model.SNAP_DATA_LO, 100)
+    lane.write_register(model.SNAP_COMMAND, model.COMMAND_OFFSET)
+    assert lane.save_offset == 15
+    lane.write_register(model.SNAP_SELECT, 11)
+    lane.write_register(model.SNAP_DATA_LO, 200)
+    lane.write_register(model.SNAP_COMMAND, model.COMMAND_OFFSET)
+    # the replay keeps the restored offset, the save takes the host's
+    assert (lane.echo_offset, lane.save_offset) == (15, 200)
+    lane.trained = True
+    lane.save()
+    assert lane.memory.read_snapshot(11, model.ACTIVE).echo == 200
+    assert lane.memory.read_snapshot(12, model.ACTIVE).echo == 100
+    # a plain word write to the loaded link is overwritten by its save
+    words = lane.memory.read_snapshot(11, model.ACTIVE).words(lane.layout)
+    lane.write_register(model.SNAP_SELECT, 11 | (3 << 16))
+    lane.write_register(model.SNAP_DATA_LO, words[3] & 0xFFFFFFFF)
+    lane.write_register(model.SNAP_DATA_HI, (words[3] >> 32) & ~(0x1FF << 8))
+    lane.write_register(model.SNAP_COMMAND, model.COMMAND_WRITE)
+    assert lane.memory.read_snapshot(11, model.ACTIVE).echo == 0
+    lane.trained = True
+    lane.save()
+    assert lane.memory.read_snapshot(11, model.ACTIVE).echo == 200
+
+
+@test
+def undefined_command_codes_start_nothing():
+    lane = model.Lane(taps=16)
+    lane.write_register(model.SNAP_COMMAND, model.COMMAND_CLEAR)
+    lane.write_register(model.SNAP_SELECT, 5 | (3 << 16))
+    lane.write_register(model.SNAP_DATA_LO, 0x12345678)
+    for code in (0, 5, 6, 7):
+        lane.write_register(model.SNAP_COMMAND, code)
+    assert lane.registers.snap_data == 0x12345678
+    assert lane.memory.read_snapshot(5, model.ACTIVE) == model.Snapshot.cleared(lane.layout)
 
 
 def main():
