@@ -3,8 +3,9 @@
 // Every clk_ring cycle the incoming flit is registered onto ring_out. A read
 // or write for this node is taken into the request FIFO, and responses from
 // the response FIFO leave in free slots in arrival order. A record of the
-// outstanding requests lets the node refuse a fifth one, keep nacked requests
-// in order, and answer with nacks what a lane reset has swallowed.
+// outstanding requests lets the node refuse a fifth one and answer with nacks
+// what a lane reset has swallowed. After any nack the node refuses everything
+// until the host's resend, marked by kind 6 or 7, finds nothing outstanding.
 module ring_node (
   input  logic        clk,
   input  logic        reset,
@@ -30,12 +31,16 @@ module ring_node (
 
   localparam int OUTSTANDING = 4;
   localparam logic [6:0] STATUS_ADDR = 7'h07;
+  localparam logic [2:0] KIND_RESEND_READ = 3'd6;
+  localparam logic [2:0] KIND_RESEND_WRITE = 3'd7;
 
   logic [2:0] in_kind;
   logic [5:0] in_node;
   logic [6:0] in_addr;
   logic [31:0] in_data;
+  logic in_read;
   logic in_write;
+  logic in_resend;
   logic is_request;
 
   logic response_write;
@@ -56,6 +61,7 @@ module ring_node (
   logic refusing;
   logic overrun;
 
+  logic resend_ready;
   logic refuse;
   logic take;
   logic nack_own;
@@ -70,12 +76,15 @@ module ring_node (
   assign in_node = ring_in_flit[44:39];
   assign in_addr = ring_in_flit[38:32];
   assign in_data = ring_in_flit[31:0];
-  assign in_write = in_kind == KIND_WRITE;
-  assign is_request = ring_in_valid & ((in_kind == KIND_READ) | in_write) & (in_node == ring_id);
+  assign in_read = (in_kind == KIND_READ) | (in_kind == KIND_RESEND_READ);
+  assign in_write = (in_kind == KIND_WRITE) | (in_kind == KIND_RESEND_WRITE);
+  assign in_resend = (in_kind == KIND_RESEND_READ) | (in_kind == KIND_RESEND_WRITE);
+  assign is_request = ring_in_valid & (in_read | in_write) & (in_node == ring_id);
 
   // take or refuse
   assign lane_ready = request_active & response_active;
-  assign refuse = (count == 3'(OUTSTANDING)) | refusing | lane_down | ~lane_ready | ~request_ready;
+  assign resend_ready = in_resend & (count == 3'd0);
+  assign refuse = (count == 3'(OUTSTANDING)) | (refusing & ~resend_ready) | lane_down | ~lane_ready | ~request_ready;
   assign take = is_request & ~refuse;
   assign nack_own = is_request & refuse;
   assign slot_free = ~ring_in_valid | take;
@@ -158,13 +167,16 @@ module ring_node (
     end
   end
 
-  // Nack every request while older responses are owed after a nack, so a
-  // host that resends from its first nacked request keeps its order.
+  // Every nack starts the refusal, and only a taken resend ends it. Ending
+  // it when the count drains would let requests that the host sent behind a
+  // nacked one run without it.
   always_ff @(posedge clk) begin
     if (reset) begin
       refusing <= 1'b0;
-    end else begin
-      refusing <= (refusing | nack_own | send_lost) & (count_next != 3'd0);
+    end else if (nack_own || send_lost) begin
+      refusing <= 1'b1;
+    end else if (take) begin
+      refusing <= 1'b0;
     end
   end
 
