@@ -99,8 +99,9 @@ The ring runs on clk_ring. A flit is 48 bits, valid while ``ring_in_valid``
 =====  =====  =============================================================
 Bits   Field  Use
 =====  =====  =============================================================
-47:45  kind   1 read, 2 write, 3 read data, 4 write acknowledge, 5 nack.
-              Kinds 0, 6 and 7 are passed on untouched.
+47:45  kind   1 read, 2 write, 3 read data, 4 write acknowledge, 5 nack,
+              6 read that starts a resend, 7 write that starts a resend.
+              Kind 0 is passed on untouched.
 44:39  node   Node addressed, or the responding node's ``ring_id``
 38:32  addr   Register address
 31:0   data   Write data, read data, or 0 in acknowledges and nacks
@@ -111,17 +112,23 @@ into ``ring_out_flit`` and ``ring_out_valid``, so a flit passes one cycle
 late and unchanged unless the node takes it or answers it.
 ``ring_out_flit`` is meaningful only while ``ring_out_valid`` is high.
 
-A read or write whose node field equals ``ring_id`` is taken off the ring into
-the request FIFO, unless it is nacked for one of the reasons below. Its slot
-then leaves empty, or carries a waiting response. The lane side executes the
-requests one at a time in arrival order. Every request taken gets exactly one
-response, with the request's address and this node's ``ring_id``: read data,
-a write acknowledge, or a nack after a lane reset. Responses leave in arrival
-order, each in the first empty slot, which is a cycle with ``ring_in_valid``
-low or a slot freed by taking a request.
+A request (kind 1, 2, 6 or 7) whose node field equals ``ring_id`` is taken off
+the ring into the request FIFO, unless it is nacked for one of the reasons
+below. Kinds 6 and 7 are taken as a read and a write. The slot of a request
+taken then leaves empty, or carries a waiting response. The lane side executes
+the requests one at a time in arrival order. Every request taken gets exactly
+one response, with the request's address and this node's ``ring_id``: read
+data, a write acknowledge, or a nack after a lane reset. Responses leave in
+arrival order, each in the first empty slot, which is a cycle with
+``ring_in_valid`` low or a slot freed by taking a request.
 
 A request is outstanding from its taking until its response leaves, and the
-node counts these in clk_ring. Nacks go out as follows:
+node counts these in clk_ring. Every nack the node sends, for any of the
+reasons below, puts it in the nack state. In that state it nacks every
+request addressed to it until one arrives with kind 6 or 7 while nothing is
+outstanding. That request is taken, unless a reason other than the nack state
+holds, and taking it ends the nack state. Outside the nack state kinds 6 and 7
+are taken like kinds 1 and 2. Nacks go out as follows:
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +139,8 @@ node counts these in clk_ring. Nacks go out as follows:
    * - Four requests outstanding when it arrives
      - In its own slot
      - Set
-   * - A nack was sent and older responses have not all left
+   * - Nack state, unless the request is of kind 6 or 7 and nothing is
+       outstanding
      - In its own slot
      - Unchanged
    * - FIFO handshake in progress after a reset
@@ -148,10 +156,30 @@ and has no effect. One nacked after the node saw a lane reset was taken and
 may have been executed.
 
 A host that keeps at most four requests outstanding per node is never nacked
-for space. After a nack, a host that waits until each of its requests to the
-node has been answered, and then resends from its earliest nacked request in
-issue order, sees its results in issue order. Note that a nack in its own
-slot can reach the host before the responses to older requests.
+for space. After a nack, a host waits until each of its requests to the node
+has been answered. It then resends from its earliest nacked request in issue
+order, with that request's kind changed to 6 or 7 and the kinds of the
+requests after it left at 1 and 2. The host then sees its results in issue
+order. A resend that is nacked again is repeated the same way. Note that a
+nack in its own slot can reach the host before the responses to older
+requests, and that requests the host sent after the nacked one are nacked too,
+even if they arrive after every older response has left.
+
+The resend kinds are needed because a nack can come from a condition that has
+ended by the time the next request arrives. For example, a host writes a
+snapshot word with four writes in consecutive slots: SNAP_SELECT (the link
+register), SNAP_DATA_LO, SNAP_DATA_HI and SNAP_COMMAND = 2. The SNAP_SELECT
+write arrives in the last cycle in which the node nacks for a lane reset's
+FIFO handshake, and the handshake ends at that edge. Without the nack state
+the other three writes would be taken, and the command would write the data
+into the link left in SNAP_SELECT, which is link 0 after the lane reset. The
+node instead nacks all four. The host resends the SNAP_SELECT write as kind 7
+and the other three as kind 2, and all four are taken.
+
+A resend restores the order of the nacked requests only. After a lane reset
+the registers hold their reset values, including writes that were acknowledged
+before the nacked request, so a host that was nacked in a sequence of snapshot
+accesses repeats the whole sequence, with its first request as kind 6 or 7.
 
 The overrun bit (STATUS[2]) lives in the ring node. The node samples it when
 it takes a read of STATUS and ORs the sample into that read's data, and it
@@ -256,9 +284,10 @@ Reset            At the ports
                  answers as listed below.
 ``rst_ring_n``   From the third or fourth clk_ring edge after ``rst_ring_n`` falls until the
                  second edge after it rises, ``ring_out_valid`` is 0 and every arriving flit
-                 is dropped, passing flits included. The node then nacks its requests until
-                 the FIFO handshake ends. Requests in flight get no response, and one that
-                 the lane side has already taken may still take effect. The lane runs on.
+                 is dropped, passing flits included. The ring reset ends the nack state. The
+                 node then nacks its requests until the FIFO handshake ends, and such a nack
+                 starts the nack state again. Requests in flight get no response, and one
+                 that the lane side has already taken may still take effect. The lane runs on.
 ===============  ==============================================================================
 
 During a lane reset the ring node keeps its rule that every request taken
@@ -284,7 +313,10 @@ gets exactly one response. It goes through these steps:
    handshake already and recovers sooner.
 
 A request nacked in step 4 was taken, and may have been executed before the
-reset.
+reset. Any nack in steps 3 and 4 leaves the node in the nack state, so the
+first request it takes after the reset must be of kind 6 or 7. The lane reset
+does not end the nack state by itself. If the node sent no nack during the
+reset, plain requests are taken again after step 6.
 
 Requests that meet
 ==================
@@ -332,7 +364,8 @@ Requests that meet
    * - Read of STATUS while the overrun bit is set or cleared
      - Bit 2 is as it was when the read was taken.
    * - Request after a nack
-     - Nacked until every older response has left.
+     - Nacked until a request of kind 6 or 7 arrives with nothing
+       outstanding.
    * - ``burst_load`` while ``burst_rx`` is high
      - Ignored, STATUS[0] set.
    * - Second ``burst_load`` before the restore is granted
