@@ -483,15 +483,15 @@ four steps:
    gates straight on the ``clk_lane`` port net, delete buffers left without
    loads, and add BUFx12 ahead of the other root loads until the mean
    register latency of clk_lane is within 12 ps of the divided clocks' at SS.
-4. Each macro clock pin is fed from the ungated net that most of its input
-   registers hang from. Those registers load only on a grant, so most sit
-   behind a functional clock gate and its own small tree, while the macro
-   must see every clk_qtr edge. The macro therefore takes the clock gate's
-   input net through two BUFx12, one beside the gate and one at the macro
-   pin, which stand in for the gate and its tree. For ungated registers it
-   takes the net above their leaf through one BUFx12 beside the leaf buffer.
-   A single buffer at the macro pin, fed from the net above an ungated leaf,
-   made the macro trail its registers by up to 97 ps (run route-taps16-fix).
+4. Each macro clock pin is fed from the net above the leaf that clocks its
+   input registers, through a BUFx12 placed beside that leaf's buffer, so
+   the macro sees about its registers' arrival. The address and write data
+   registers load on every clk_qtr edge for this reason: with an enable they
+   got a functional clock gate and a small tree of their own, about 100 ps
+   behind the ungated enable registers of the same macro (run
+   route-taps16-stagec, after the tree). Where input registers do sit behind
+   a clock gate, the hook takes the gate's input net through two BUFx12, one
+   beside the gate and one at the macro pin.
 
 After the tree the SDC is read again, so the port budgets count from the
 built tree, and ``scan_en`` is left free, so the shift paths get hold repair

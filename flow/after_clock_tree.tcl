@@ -134,15 +134,13 @@ proc clock_tree_ungated {net root} {
 }
 
 # macro clock pins
-# Most of a macro's input registers load only on a grant, so they sit
-# behind a functional clock gate and a small tree of its own, while the
-# macro must see every clk_qtr edge. Each macro is therefore fed from the
-# ungated net that its input registers hang from: the clock gate's input
-# for gated registers, or the net above the leaf for ungated ones. A BUFx12
-# beside that gate or leaf, and for gated registers a second one at the
-# macro's clock pin, stand in for the stages that the registers see below
-# that net, so the macro pin arrives with its registers. The most common
-# source among the 75 input registers is taken.
+# The macro must see every clk_qtr edge, so it hangs from the ungated net
+# that its input registers hang from: the net above their leaf, through a
+# BUFx12 beside the leaf buffer, or for registers behind a functional clock
+# gate the gate's input net, through one BUFx12 beside the gate and one at
+# the macro pin. The buffers stand in for the stages that the registers see
+# below that net, so the macro pin arrives with its registers. The most
+# common source among the macro's input registers is taken.
 proc clock_tree_source {net root} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[$net getName] eq $root} {

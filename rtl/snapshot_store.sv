@@ -223,6 +223,10 @@ module snapshot_store
     assign host_here = host_grant && (pending_offset ? HOLDS_ECHO : (pending_word == 3'(w)));
     assign offset_here = offset_write_grant && HOLDS_ECHO;
 
+    // Address and data load on every clk_qtr edge, and take the clear
+    // values when nothing is granted. With no enable they get no clock gate,
+    // so they share an ungated leaf with the macro clock pin, which keeps the
+    // macro's hold within reach of a few buffers.
     always_ff @(posedge clk_qtr) begin
       if (save_grant) begin
         address <= save_link;
@@ -230,7 +234,7 @@ module snapshot_store
         address <= restore_link;
       end else if (host_here || offset_here) begin
         address <= pending_link;
-      end else if (clear_grant) begin
+      end else begin
         address <= clear_link;
       end
     end
@@ -242,7 +246,7 @@ module snapshot_store
         write_data <= pending_data;
       end else if (offset_here) begin
         write_data <= offset_snapshot[64 * w +: 64];
-      end else if (clear_grant) begin
+      end else begin
         write_data <= CLEARED[64 * w +: 64];
       end
     end
