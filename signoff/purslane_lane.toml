@@ -51,6 +51,14 @@ files = ["tb/purslane_lane_tb.sv", "tb/tap_copy_checker.sv"]
 plusargs = ["+test=adapt", "+test=resets +seed=3"]
 timescale = "1ns/1ps"
 
+# FIFO pointers return to zero only while the other half is out of traffic.
+# The checker binds into async_fifo, which only the RTL has.
+[[extra_bench]]
+top = "purslane_lane_tb"
+files = ["tb/purslane_lane_tb.sv", "tb/fifo_pointer_checker.sv"]
+plusargs = ["+test=ring_reset", "+test=resets +seed=4"]
+timescale = "1ns/1ps"
+
 [[coverage.exclude]]
 module = "async_fifo"
 text = ["default: begin"]

@@ -1628,6 +1628,62 @@ module purslane_lane_tb;
       fail("no request was nacked across the lane resets");
   endtask
 
+  // Lane reset with the response FIFO part-way round and one write outstanding
+
+  task automatic test_reset_pointer();
+    int tag;
+    int trip;
+    int answered;
+    int nacked;
+    int taken;
+
+    background_percent = 0;
+    ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
+    ring_wait(tag);
+    trip = int'(done_cycle[tag] - sent_cycle[tag]);
+    answered = 0;
+    nacked = 0;
+    for (int offset = 0; offset <= trip; offset += 2) begin
+      int ahead;
+      ahead = 1 + (offset / 2) % 7;
+
+      // Pointers start from zero after a lane reset, and each answered read moves both FIFOs on by one.
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      ring_drain();
+      taken = 0;
+      while (taken < ahead) begin
+        ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
+        ring_wait(tag);
+        if (result_state[tag] == ANSWERED)
+          taken++;
+      end
+
+      // the write, with the lane reset at a stepped lane cycle after it left the host
+      ring_issue(KIND_WRITE, REG_QUALITY, 32'h0000_0500 + 32'(offset), 1'b0, 32'd0, 32'd0, tag);
+      wait_sent(tag);
+      while (cycle + 1 < sent_cycle[tag] + offset)
+        @(negedge clk_lane);
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      ring_wait(tag);
+      if (result_state[tag] == NACKED)
+        nacked++;
+      else if (result_state[tag] == ANSWERED)
+        answered++;
+      else
+        fail($sformatf("write outstanding at a lane reset with %0d responses sent before it has outcome %0d",
+                       ahead, result_state[tag]));
+      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      ring_drain();
+      reg_expect(REG_LANE_INFO, LANE_INFO_VALUE, '1);
+      check_tracked_one(REG_QUALITY);
+    end
+    note($sformatf("write at a lane reset with the response pointer off zero: %0d acknowledged, %0d nacked",
+                   answered, nacked));
+    if (nacked == 0)
+      fail("no write was outstanding in the lane at its lane reset");
+  endtask
+
   // More than four outstanding, nack until drained, resend in order
 
   task automatic host_window(ref request_t list [$], input int window);
@@ -2883,7 +2939,10 @@ module purslane_lane_tb;
         wait_ring_cycles(RECOVERY_RING_CYCLES);
         run_vectors("stale_dc", 1'b0);
       end
-      "ring_reset": test_ring_reset();
+      "ring_reset": begin
+        test_ring_reset();
+        test_reset_pointer();
+      end
       "ring_order": test_ring_order();
       "bursts": begin
         test_bursts();
