@@ -29,6 +29,7 @@ module purslane_lane_tb;
   localparam int LOG_DEPTH = 4096;
   localparam int CHECK_LAG = 32;
   localparam int ERROR_LIMIT = 30;
+  localparam int DECISION_ERROR_LIMIT = 8;
   localparam real RING_DRIVE_DELAY_NS = 2.0;
 
   // Register map
@@ -137,13 +138,16 @@ module purslane_lane_tb;
 
   // Results
   int error_count = 0;
+  int decision_errors = 0;
+  int shown_errors = 0;
   bit run_finished = 1'b0;
 
   longint cycle = 0;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= ERROR_LIMIT)
+    shown_errors++;
+    if (shown_errors <= ERROR_LIMIT)
       $display("BENCH FAIL %s (lane cycle %0d, %0.3f ns)", message, cycle, $realtime);
   endfunction
 
@@ -218,6 +222,7 @@ module purslane_lane_tb;
   int model_outer = 96;
   bit model_track = 1'b0;
   bit model_known = 1'b0;
+  bit model_frozen = 1'b0;
   longint model_expire = -1;
   bit model_previous_rx = 1'b0;
   int model_rx_count = 0;
@@ -407,12 +412,13 @@ module purslane_lane_tb;
         model_rx_count = model_previous_rx ? model_rx_count + 1 : 0;
       model_previous_rx = burst_rx;
 
-      // Training moves the DC offset from the seventh word on and the taps from the tenth.
+      // Training moves the DC offset from the seventh word on and the taps from the tenth, unless the bench
+      // knows that the burst is late or that both enables are off.
       if (model_known && model_expire >= 0 && cycle >= model_expire) begin
         model_known = 1'b0;
         model_expire = -1;
       end
-      if (model_known && burst_rx && burst_train && model_expire < 0)
+      if (model_known && burst_rx && burst_train && !model_frozen && model_expire < 0)
         model_expire = cycle + 7;
       known = model_known;
       log_expect_known[index] = known;
@@ -522,10 +528,16 @@ module purslane_lane_tb;
         source = cycle - rx_latency;
         source_index = int'(source % LOG_DEPTH);
         flushed = log_last_reset[index] >= source + 2;
+        // Only the first few decision errors are shown, so that the errors of later checks are seen too.
         if (log_accept[source_index] && !flushed && log_expect_known[source_index]
-            && dec_data !== log_expect[source_index])
-          fail($sformatf("dec_data %08h, expected %08h for the word of cycle %0d", dec_data,
-                         log_expect[source_index], source));
+            && dec_data !== log_expect[source_index]) begin
+          decision_errors++;
+          if (decision_errors <= DECISION_ERROR_LIMIT)
+            fail($sformatf("dec_data %08h, expected %08h for the word of cycle %0d", dec_data,
+                           log_expect[source_index], source));
+          else
+            error_count++;
+        end
       end else if (!rx_latency_failed && dec_valid === 1'b1 && rx_rise_source < 0) begin
         fail("dec_valid high with no receive word");
       end
@@ -1459,7 +1471,8 @@ module purslane_lane_tb;
   bit stop_lane_traffic = 1'b0;
   bit stop_ring_traffic = 1'b0;
 
-  // Bursts that keep the canceller state as the model has it: no loads, no training.
+  // Bursts that keep the canceller state as the model has it: no loads, no training. Each burst after the first
+  // has no restore of its own and is late, which changes nothing here.
   task automatic lane_echo_traffic(int cycles);
     longint stop_cycle;
     stop_cycle = cycle + cycles;
@@ -1866,8 +1879,8 @@ module purslane_lane_tb;
       if (lead == 0) begin
         if (!status[STATUS_LOAD_DURING_RX])
           fail("burst_load in the first receive cycle did not set load_during_rx");
-        if (status[STATUS_LATE])
-          fail("an ignored burst_load marked the burst late");
+        if (!status[STATUS_LATE])
+          fail("a burst whose only burst_load was ignored was not late");
         reg_expect(REG_LAST_SAVE, 32'd0, 32'h8000_0000);
       end else begin
         if (status[STATUS_LOAD_DURING_RX])
@@ -1953,6 +1966,90 @@ module purslane_lane_tb;
     reg_expect(REG_STATUS, 32'd0, 32'h0000_0003);
   endtask
 
+  // Bursts without a restore of their own are late
+
+  task automatic test_own_restore();
+    snapshot_t first;
+    snapshot_t other;
+    snapshot_t saved;
+    snapshot_t link_zero;
+    snapshot_t seen;
+    logic [31:0] last_save;
+    int positions [3];
+
+    model_track = 1'b1;
+    model_known = 1'b0;
+    first = echo_snapshot(2, 90, 1'b0);
+    other = echo_snapshot(-3, 140, 1'b0);
+    snap_write(7'd60, COPY_BOTH, first);
+    snap_write(7'd61, COPY_BOTH, other);
+    wait_lane_quiet();
+    reg_write(REG_STATUS, STATUS_STICKY);
+
+    // burst_load for link 61 in the last cycle of a trained burst of link 60
+    lane_transmit(40);
+    lane_idle(4);
+    lane_load(7'd60);
+    lane_idle(SAFE_LEAD_CYCLES - 1);
+    for (int n = 0; n < 24; n++)
+      lane_drive(n == 23, 7'd61, 1'b1, n < 16, 1'b0, random_word(), random_samples());
+    lane_idle(40);
+    wait_lane_quiet();
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0003);
+    reg_read(REG_LAST_SAVE, last_save);
+    if (last_save[31:24] != {1'b1, 7'd60})
+      fail($sformatf("LAST_SAVE %08h after the trained burst of link 60", last_save));
+    snap_read(7'd60, COPY_ACTIVE, saved);
+    reg_write(REG_STATUS, STATUS_STICKY);
+
+    // The next burst has no restore: late, its taps and DC offset stay as saved, and nothing is saved.
+    model_frozen = 1'b1;
+    model_load(saved, saved);
+    lane_transmit(40);
+    lane_idle(SAFE_LEAD_CYCLES);
+    lane_receive(24, 16);
+    lane_idle(40);
+    wait_lane_quiet();
+    model_known = 1'b0;
+    model_frozen = 1'b0;
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0003);
+    reg_expect(REG_LAST_SAVE, last_save, '1);
+    snap_read(7'd60, COPY_ACTIVE, seen);
+    compare_snapshot("link 60 changed by a burst after an ignored burst_load", seen, saved);
+    snap_read(7'd61, COPY_ACTIVE, seen);
+    compare_snapshot("link 61 changed by a burst after its ignored burst_load", seen, other);
+    reg_write(REG_STATUS, STATUS_STICKY);
+
+    // A lane reset between burst_load and burst_rx, before, around and after the restore's grant.
+    positions = '{2, 10, 20};
+    snap_read(7'd0, COPY_ACTIVE, link_zero);
+    foreach (positions[i]) begin
+      wait_lane_quiet();
+      lane_transmit(40);
+      lane_idle(4);
+      lane_load(7'd61);
+      lane_idle(positions[i] - 1);
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      model_frozen = 1'b1;
+      lane_idle(SAFE_LEAD_CYCLES - positions[i]);
+      lane_receive(24, 16);
+      lane_idle(40);
+      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_lane_quiet();
+      model_frozen = 1'b0;
+      reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0003);
+      reg_expect(REG_LAST_SAVE, 32'd0, 32'h8000_0000);
+      snap_read(7'd0, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 0 changed by a burst after a lane reset %0d cycles after burst_load",
+                                 positions[i]), seen, link_zero);
+      snap_read(7'd61, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 61 changed by a burst after a lane reset %0d cycles after its burst_load",
+                                 positions[i]), seen, other);
+      reg_write(REG_STATUS, STATUS_STICKY);
+    end
+    model_known = 1'b0;
+  endtask
+
   // Replay: offsets, short bursts, the first burst after a lane reset
 
   task automatic test_replay();
@@ -2014,6 +2111,7 @@ module purslane_lane_tb;
     lane_idle(6);
     lane_transmit(1);
     lane_idle(5);
+    restore_known(7'd2, at_top, at_top, SAFE_LEAD_CYCLES);
     lane_receive(33, 0);
     lane_idle(6);
 
@@ -2025,6 +2123,7 @@ module purslane_lane_tb;
     lane_idle(6);
     lane_transmit(32);
     lane_idle(3);
+    restore_known(7'd1, at_bottom, at_bottom, SAFE_LEAD_CYCLES);
     lane_receive(40, 0);
     lane_idle(6);
 
@@ -2072,7 +2171,8 @@ module purslane_lane_tb;
     ring_drain();
     wait_ring_cycles(RECOVERY_RING_CYCLES);
     check_tracked();
-    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
+    reg_expect(REG_STATUS, 32'h0000_0002, STATUS_STICKY);
+    reg_write(REG_STATUS, STATUS_STICKY);
     snap_read(7'd3, COPY_ACTIVE, seen);
     compare_snapshot("link 3 changed across a lane reset", seen, known_a);
     restore_known(7'd4, known_b, known_b, SAFE_LEAD_CYCLES);
@@ -2946,6 +3046,7 @@ module purslane_lane_tb;
       "ring_order": test_ring_order();
       "bursts": begin
         test_bursts();
+        test_own_restore();
         // The model starts from a lane reset, so the spacing case gets one of its own.
         lane_reset_pulse(LANE_RESET_MIN_CYCLES);
         wait_ring_cycles(RECOVERY_RING_CYCLES);
@@ -2955,6 +3056,9 @@ module purslane_lane_tb;
       "resets": test_resets();
       "transfers": test_transfers();
       "registers": test_registers();
+      // directed cases alone, for runs by hand
+      "reset_pointer": test_reset_pointer();
+      "own_restore": test_own_restore();
       default: fatal({"unknown test '", name, "'"});
     endcase
   endtask
