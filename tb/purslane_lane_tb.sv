@@ -1209,6 +1209,13 @@ module purslane_lane_tb;
       fail("save or restore still pending");
   endtask
 
+  // The next lane_drive falls in a phase-0 cycle.
+  task automatic align_phase0();
+    lane_idle(1);
+    while ((cycle + 1 - lane_phase0_cycle) % 4 != 0)
+      lane_idle(1);
+  endtask
+
   // Vector runs from the reference model
 
   typedef struct {
@@ -1299,10 +1306,7 @@ module purslane_lane_tb;
         snap_wait_idle();
     end
 
-    // line 0 in a phase-0 cycle
-    lane_idle(1);
-    while ((cycle + 1 - lane_phase0_cycle) % 4 != 0)
-      lane_idle(1);
+    align_phase0();
     start = cycle + 1;
     capture_length = length + RX_LATENCY_LIMIT + TX_LATENCY_LIMIT + 8;
     capture_dec = new[capture_length];
@@ -1964,6 +1968,218 @@ module purslane_lane_tb;
     if (count != 0)
       fail("the replaced load of link 54 was saved");
     reg_expect(REG_STATUS, 32'd0, 32'h0000_0003);
+  endtask
+
+  // Divergence judged within one training
+
+  typedef struct {
+    int updates;
+    int mean;
+    int start;
+    bit diverged;
+  } statistics_t;
+
+  // Error size of one sample with nothing replayed, at the model's DC offset and levels.
+  function automatic int error_size(logic [7:0] sample);
+    logic signed [7:0] value;
+    int yq;
+    int threshold;
+    int level;
+    int error;
+    value = sample;
+    yq = ((int'(value) - model_dc) * 64) >>> Y_SHIFT;
+    threshold = (model_inner + model_outer) * 2;
+    if (yq >= threshold)
+      level = 4 * model_outer;
+    else if (yq >= 0)
+      level = 4 * model_inner;
+    else if (yq >= -threshold)
+      level = -4 * model_inner;
+    else
+      level = -4 * model_outer;
+    error = yq - level;
+    if (error > 511)
+      error = 511;
+    if (error < -512)
+      error = -512;
+    return error < 0 ? -error : error;
+  endfunction
+
+  // Word 0 is in a phase-0 port cycle, so the adapter pairs words 2k - 1 and 2k, and word n offers positions
+  // (n + 3) mod 4 + 4i.
+  function automatic statistics_t training_statistics(ref logic [127:0] words [$], ref bit train [$]);
+    statistics_t result;
+    int start_sum;
+    result.updates = 0;
+    result.mean = 0;
+    result.start = 0;
+    start_sum = 0;
+    for (int k = 0; 2 * k - 1 < words.size(); k++) begin
+      int sum;
+      bit any;
+      int average;
+      sum = 0;
+      any = 1'b0;
+      for (int n = 2 * k - 1; n <= 2 * k; n++) begin
+        if (n < 0 || n >= words.size() || !train[n])
+          continue;
+        any = 1'b1;
+        for (int i = 0; i < 4; i++)
+          sum += error_size(words[n][8 * ((n + 3) % 4 + 4 * i) +: 8]);
+      end
+      if (!any)
+        continue;
+      average = sum >> 3;
+      if (result.updates == 0)
+        result.mean = average;
+      else
+        result.mean = result.mean + ((average - result.mean) >>> 4);
+      if (result.updates < 4)
+        start_sum += average;
+      result.updates++;
+    end
+    result.start = start_sum >> 2;
+    result.diverged = result.updates >= 4 && result.mean > result.start;
+    return result;
+  endfunction
+
+  function automatic logic [127:0] level_samples();
+    logic [127:0] samples;
+    int levels [4];
+    levels = '{-96, -32, 32, 96};
+    for (int k = 0; k < SLICES; k++)
+      samples[8 * k +: 8] = 8'(levels[random_range(0, 3)]);
+    return samples;
+  endfunction
+
+  function automatic snapshot_t with_status(snapshot_t snapshot, int mean, int count, bit good, bit diverged);
+    snapshot[SNAP_MEAN +: MEAN_W] = MEAN_W'(mean);
+    snapshot[SNAP_COUNT +: COUNT_W] = COUNT_W'(count);
+    snapshot[SNAP_GOOD] = good;
+    snapshot[SNAP_SATURATED] = 1'b0;
+    snapshot[SNAP_DIVERGED] = diverged;
+    return snapshot;
+  endfunction
+
+  // One trained burst of a link with no tail to replay and DC tracking off, so every error is known. Words run
+  // from a phase-0 cycle, the first skip of them idle, then noisy words and level words in the order given.
+  task automatic known_error_burst(logic [6:0] link, snapshot_t active, snapshot_t last_good, int skip,
+                                   int first_words, bit noisy_first, int second_words, output snapshot_t saved);
+    logic [127:0] words [$];
+    bit train [$];
+    statistics_t expected;
+    bit good;
+    logic [31:0] threshold;
+    snapshot_t seen;
+
+    snap_write(link, COPY_ACTIVE, active);
+    snap_write(link, COPY_LAST_GOOD, last_good);
+    reg_read(REG_QUALITY, threshold);
+    wait_lane_quiet();
+    restore_known(link, active, active, SAFE_LEAD_CYCLES);
+    model_frozen = 1'b1;
+    for (int n = 0; n < skip; n++) begin
+      words.push_back(idle_samples());
+      train.push_back(1'b0);
+    end
+    for (int n = 0; n < first_words + second_words; n++) begin
+      words.push_back((n < first_words) == noisy_first ? random_samples() : level_samples());
+      train.push_back(1'b1);
+    end
+    align_phase0();
+    foreach (words[n])
+      lane_drive(1'b0, 7'(random_word()), n >= skip, train[n], 1'b0, random_word(), words[n]);
+    lane_idle(40);
+    wait_lane_quiet();
+    model_frozen = 1'b0;
+
+    expected = training_statistics(words, train);
+    good = expected.mean < int'(threshold[11:0]);
+    note($sformatf("link %0d: %0d updates, err_mean %0d, start %0d, diverged %0b", link, expected.updates,
+                   expected.mean, expected.start, expected.diverged));
+    saved = with_status(active, expected.mean, count_field(active) + 1, good, expected.diverged);
+    reg_expect(REG_LAST_SAVE, {1'b1, link, 5'd0, expected.diverged, 1'b0, good, 4'd0, 12'(expected.mean)}, '1);
+    snap_read(link, COPY_ACTIVE, seen);
+    compare_snapshot($sformatf("link %0d active copy after a training of known errors", link), seen, saved);
+    snap_read(link, COPY_LAST_GOOD, seen);
+    compare_snapshot($sformatf("link %0d last-good copy after a training of known errors", link), seen,
+                     good ? saved : last_good);
+  endtask
+
+  task automatic test_training_divergence();
+    snapshot_t falling_active;
+    snapshot_t falling_good;
+    snapshot_t rising_active;
+    snapshot_t rising_good;
+    snapshot_t short_active;
+    snapshot_t short_good;
+    snapshot_t four_active;
+    snapshot_t four_good;
+    snapshot_t saved;
+    snapshot_t falling_saved;
+    snapshot_t rising_saved;
+    int count;
+
+    // No tail after the lane reset, so the taps stay as restored and errors follow the samples alone.
+    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    model_track = 1'b1;
+    model_known = 1'b0;
+    reg_write(REG_CONTROL, 32'h0000_00C1);
+
+    // With threshold 0 no save is good, so last-good keeps what was written and every restore shows its source.
+    reg_write(REG_QUALITY, 32'd0);
+
+    // Stored err_mean 0, error falling within the burst: not diverged.
+    falling_active = with_status(echo_snapshot(0, 100, 1'b0), 0, 5, 1'b1, 1'b0);
+    falling_good = with_status(echo_snapshot(0, 100, 1'b0), 0, 9, 1'b1, 1'b0);
+    known_error_burst(7'd70, falling_active, falling_good, 0, 10, 1'b1, 20, falling_saved);
+    if (falling_saved[SNAP_DIVERGED])
+      fail("a training whose error fell was marked diverged");
+
+    // Stored err_mean 4095, error rising within the burst: diverged.
+    rising_active = with_status(echo_snapshot(0, 180, 1'b0), CLEARED_MEAN, 3, 1'b1, 1'b0);
+    rising_good = with_status(echo_snapshot(0, 180, 1'b0), 40, 7, 1'b1, 1'b0);
+    known_error_burst(7'd71, rising_active, rising_good, 0, 10, 1'b0, 30, rising_saved);
+    if (!rising_saved[SNAP_DIVERGED])
+      fail("a training whose error rose was not marked diverged");
+
+    // Five training words from a phase-0 cycle give three updates, too few to judge. Eight from a phase-1 cycle
+    // give exactly four. Both fall after a noisy start, which the lagging mean still holds above err_start, so
+    // the second is marked diverged.
+    short_active = with_status(echo_snapshot(0, 60, 1'b0), 0, 1, 1'b1, 1'b0);
+    short_good = with_status(echo_snapshot(0, 60, 1'b0), 0, 2, 1'b1, 1'b0);
+    known_error_burst(7'd72, short_active, short_good, 0, 1, 1'b1, 4, saved);
+    if (saved[SNAP_DIVERGED])
+      fail("a training of three updates was marked diverged by its error");
+    four_active = with_status(echo_snapshot(0, 60, 1'b0), 0, 1, 1'b1, 1'b0);
+    four_good = with_status(echo_snapshot(0, 60, 1'b0), 0, 2, 1'b1, 1'b0);
+    known_error_burst(7'd73, four_active, four_good, 1, 2, 1'b1, 6, saved);
+    if (!saved[SNAP_DIVERGED])
+      fail("a training of four updates was not judged by its error");
+
+    // The next bursts start from the active copy, or from last-good where the save marked it diverged.
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    reg_write(REG_QUALITY, QUALITY_RESET);
+    lane_transmit(40);
+    lane_idle(4);
+    restore_known(7'd70, falling_saved, falling_saved, SAFE_LEAD_CYCLES);
+    lane_receive(24, 16);
+    lane_idle(40);
+    restore_known(7'd71, rising_good, rising_saved, SAFE_LEAD_CYCLES);
+    lane_receive(24, 16);
+    lane_idle(40);
+    wait_lane_quiet();
+    model_known = 1'b0;
+    snap_read_count(7'd70, count);
+    if (count != count_field(falling_saved) + 1)
+      fail($sformatf("link 70 saved train_count %0d after a restore, expected %0d from its active copy", count,
+                     count_field(falling_saved) + 1));
+    snap_read_count(7'd71, count);
+    if (count != count_field(rising_good) + 1)
+      fail($sformatf("link 71 saved train_count %0d after a restore, expected %0d from its last-good copy", count,
+                     count_field(rising_good) + 1));
+    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
   endtask
 
   // Bursts without a restore of their own are late
@@ -2638,8 +2854,9 @@ module purslane_lane_tb;
       fail($sformatf("link 23 saved with count %0d", count_field(active)));
     if (active[SNAP_GOOD] !== (mean < int'(QUALITY_RESET) && !saturated))
       fail($sformatf("good %0b for mean %0d and saturated %0b", active[SNAP_GOOD], mean, saturated));
-    if (active[SNAP_DIVERGED] !== (saturated || mean > CLEARED_MEAN))
-      fail($sformatf("diverged %0b for mean %0d from a cleared start", active[SNAP_DIVERGED], mean));
+    // The diverged rule itself is checked with known errors in the diverge run.
+    if (saturated && !active[SNAP_DIVERGED])
+      fail("link 23 saved with a saturated tap but not diverged");
     if (echo_field(active) != TAPS - 1)
       fail($sformatf("link 23 saved with echo offset %0d", echo_field(active)));
     if (active[SNAP_GOOD] ? last_good !== active : last_good !== cleared_snapshot())
@@ -3032,7 +3249,12 @@ module purslane_lane_tb;
     case (name)
       "workload": run_vectors("workload", 1'b1);
       "adapt": run_vectors("adapt", 1'b0);
-      "diverge": run_vectors("diverge", 1'b0);
+      "diverge": begin
+        run_vectors("diverge", 1'b0);
+        // The case must end on a real divergence, a saturated tap.
+        reg_expect(REG_LAST_SAVE, 32'h0006_0000, 32'h0006_0000);
+        test_training_divergence();
+      end
       "tail": begin
         run_vectors("tail", 1'b0);
         lane_reset_pulse(LANE_RESET_MIN_CYCLES);
@@ -3059,6 +3281,7 @@ module purslane_lane_tb;
       // directed cases alone, for runs by hand
       "reset_pointer": test_reset_pointer();
       "own_restore": test_own_restore();
+      "training_divergence": test_training_divergence();
       default: fatal({"unknown test '", name, "'"});
     endcase
   endtask
