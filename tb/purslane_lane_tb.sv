@@ -58,6 +58,7 @@ module purslane_lane_tb;
   localparam logic [31:0] COMMAND_READ = 32'd1;
   localparam logic [31:0] COMMAND_WRITE = 32'd2;
   localparam logic [31:0] COMMAND_CLEAR = 32'd3;
+  localparam logic [31:0] COMMAND_OFFSET = 32'd4;
 
   localparam int STATUS_LOAD_DURING_RX = 0;
   localparam int STATUS_LATE = 1;
@@ -2988,6 +2989,208 @@ module purslane_lane_tb;
     held_write_command();
   endtask
 
+  // Echo offset command
+
+  function automatic snapshot_t with_echo(snapshot_t snapshot, int echo);
+    snapshot[SNAP_ECHO +: ECHO_W] = ECHO_W'(echo < TAPS - 1 ? TAPS - 1 : echo);
+    return snapshot;
+  endfunction
+
+  // O rides in SNAP_DATA_LO[8:0] with other bits set, and SNAP_SELECT's copy and word fields point elsewhere.
+  task automatic offset_command(logic [6:0] link, int echo, int copy, int word);
+    reg_write(REG_SNAP_DATA_LO, 32'hA5A5_A000 | 32'(echo));
+    reg_write(REG_SNAP_DATA_HI, random_word());
+    reg_write(REG_SNAP_SELECT, select_word(link, copy, word));
+    reg_write(REG_SNAP_COMMAND, COMMAND_OFFSET);
+    snap_wait_idle();
+  endtask
+
+  // One trained burst of link 82 with the same tail, samples and clk_qtr phase every time, so that its save is
+  // the same every time too. The command, if any, leaves the host offset cycles after the fall of burst_train.
+  logic [31:0] repeat_tail [40];
+  logic [127:0] repeat_samples [32];
+  int repeat_sent;
+
+  task automatic repeated_burst(snapshot_t start, bit command, logic [6:0] command_link, int echo, int offset);
+    longint fall;
+    int tag;
+
+    snap_write(7'd82, COPY_BOTH, start);
+    wait_lane_quiet();
+    if (command) begin
+      reg_write(REG_SNAP_DATA_LO, 32'(echo));
+      reg_write(REG_SNAP_SELECT, select_word(command_link, COPY_ACTIVE, 0));
+    end
+    align_phase0();
+    fall = cycle + 1 + 40 + 4 + SAFE_LEAD_CYCLES + 24;
+    capture_start = fall - 24;
+    capture_length = 32 + RX_LATENCY_LIMIT + 2;
+    capture_dec = new[capture_length];
+    capture_dec_valid = new[capture_length];
+    capture_dac_valid = new[capture_length];
+    fork
+      begin
+        foreach (repeat_tail[n])
+          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b1, repeat_tail[n], 128'd0);
+        repeat (4)
+          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
+        lane_drive(1'b1, 7'd82, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
+        repeat (SAFE_LEAD_CYCLES - 1)
+          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
+        foreach (repeat_samples[n])
+          lane_drive(1'b0, 7'd0, 1'b1, n < 24, 1'b0, 32'd0, repeat_samples[n]);
+        repeat (SAVE_DELAY_CYCLES + 80)
+          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
+      end
+      if (command) begin
+        while (cycle < fall + offset - 1)
+          @(negedge clk_lane);
+        ring_issue(KIND_WRITE, REG_SNAP_COMMAND, COMMAND_OFFSET, 1'b0, 32'd0, 32'd0, tag);
+        ring_wait(tag);
+        repeat_sent = int'(sent_cycle[tag] - fall);
+      end
+    join
+    capture_start = -1;
+    snap_wait_idle();
+    wait_lane_quiet();
+  endtask
+
+  task automatic test_offset_command();
+    snapshot_t active;
+    snapshot_t last_good;
+    snapshot_t start;
+    snapshot_t reference;
+    snapshot_t expected;
+    snapshot_t seen;
+    logic [31:0] reference_save;
+    logic [31:0] decisions [];
+    logic [31:0] status;
+    int trip;
+    int tag;
+
+    model_track = 1'b1;
+    model_known = 1'b0;
+    model_levels(SLICER_RESET);
+    wait_lane_quiet();
+    reg_write(REG_STATUS, STATUS_STICKY);
+
+    // A diverged active copy and a sound last-good copy: only the active O moves, raised to TAPS - 1 from below.
+    active = echo_snapshot(5, 200, 1'b1);
+    last_good = echo_snapshot(-7, 300, 1'b0);
+    snap_write(7'd80, COPY_ACTIVE, active);
+    snap_write(7'd80, COPY_LAST_GOOD, last_good);
+    offset_command(7'd80, 52, COPY_LAST_GOOD, SNAP_WORDS);
+    snap_read(7'd80, COPY_ACTIVE, seen);
+    compare_snapshot("link 80 active copy after the offset command", seen, with_echo(active, 52));
+    snap_read(7'd80, COPY_LAST_GOOD, seen);
+    compare_snapshot("link 80 last-good copy after the offset command", seen, last_good);
+    offset_command(7'd80, 3, COPY_BOTH, 0);
+    active = with_echo(active, 3);
+    snap_read(7'd80, COPY_ACTIVE, seen);
+    compare_snapshot("link 80 active copy after the offset command below TAPS - 1", seen, active);
+    snap_read(7'd80, COPY_LAST_GOOD, seen);
+    compare_snapshot("link 80 last-good copy after the offset command below TAPS - 1", seen, last_good);
+    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
+
+    // The restore takes taps from last-good and the new O from the active copy.
+    lane_transmit(40);
+    lane_idle(4);
+    restore_known(7'd80, last_good, active, SAFE_LEAD_CYCLES);
+    lane_receive(24, 0);
+    lane_idle(8);
+    model_known = 1'b0;
+
+    // A command while a clear runs is dropped.
+    reg_write(REG_SNAP_COMMAND, COMMAND_CLEAR);
+    reg_write(REG_SNAP_DATA_LO, 32'd300);
+    reg_write(REG_SNAP_SELECT, select_word(7'd127, COPY_ACTIVE, 0));
+    reg_write(REG_SNAP_COMMAND, COMMAND_OFFSET);
+    reg_expect(REG_STATUS, 32'h0000_0008, STATUS_STICKY);
+    snap_wait_idle();
+    reg_write(REG_STATUS, STATUS_STICKY);
+    snap_read(7'd127, COPY_ACTIVE, seen);
+    compare_snapshot("link 127 took an offset command written during the clear", seen, cleared_snapshot());
+
+    // The same trained burst again and again, with the command stepped across it and its save.
+    reg_write(REG_QUALITY, 32'd0);
+    start = echo_snapshot(0, 150, 1'b0);
+    foreach (repeat_tail[n])
+      repeat_tail[n] = random_word();
+    foreach (repeat_samples[n])
+      repeat_samples[n] = random_samples();
+    repeated_burst(start, 1'b0, 7'd0, 0, 0);
+    snap_read(7'd82, COPY_ACTIVE, reference);
+    reg_read(REG_LAST_SAVE, reference_save);
+    decisions = capture_dec;
+    if (count_field(reference) != count_field(start) + 1)
+      fail("link 82 did not save its trained burst");
+    repeated_burst(start, 1'b0, 7'd0, 0, 0);
+    snap_read(7'd82, COPY_ACTIVE, seen);
+    compare_snapshot("link 82 saved differently from the same burst", seen, reference);
+
+    for (int offset = -60; offset <= 30; offset += 3) begin
+      int echo;
+      echo = 200 + offset + 60;
+      repeated_burst(start, 1'b1, 7'd82, echo, offset);
+      expected = with_echo(reference, echo);
+      snap_read(7'd82, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 82 with the offset command sent %0d cycles from the fall of burst_train",
+                                 repeat_sent), seen, expected);
+      snap_read(7'd82, COPY_LAST_GOOD, seen);
+      compare_snapshot($sformatf("link 82 last-good with the offset command sent %0d cycles from the fall",
+                                 repeat_sent), seen, start);
+      reg_expect(REG_LAST_SAVE, reference_save, '1);
+      foreach (decisions[n])
+        if (capture_dec[n] !== decisions[n]) begin
+          fail($sformatf("decisions of link 82 changed with the offset command sent %0d cycles from the fall",
+                         repeat_sent));
+          break;
+        end
+    end
+
+    // A command for another link leaves the save's O alone.
+    snap_write(7'd83, COPY_BOTH, echo_snapshot(0, 40, 1'b0));
+    repeated_burst(start, 1'b1, 7'd83, 411, -30);
+    snap_read(7'd82, COPY_ACTIVE, seen);
+    compare_snapshot("link 82 took the O of an offset command for link 83", seen, reference);
+    snap_read_word(7'd83, COPY_ACTIVE, SNAP_ECHO / 64, seen[63:0]);
+    if (seen[SNAP_ECHO % 64 +: ECHO_W] != ECHO_W'(411))
+      fail($sformatf("link 83 holds O %0d after its offset command", seen[SNAP_ECHO % 64 +: ECHO_W]));
+    reg_write(REG_QUALITY, QUALITY_RESET);
+
+    // A lane reset in each third lane cycle of an offset command
+    ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
+    ring_wait(tag);
+    trip = int'(done_cycle[tag] - sent_cycle[tag]);
+    active = echo_snapshot(1, 90, 1'b0);
+    last_good = echo_snapshot(2, 190, 1'b0);
+    snap_write(7'd84, COPY_ACTIVE, active);
+    snap_write(7'd84, COPY_LAST_GOOD, last_good);
+    for (int offset = 0; offset <= trip + 16; offset += 3) begin
+      int echo;
+      echo = 100 + offset;
+      reg_write(REG_SNAP_DATA_LO, 32'(echo));
+      reg_write(REG_SNAP_SELECT, select_word(7'd84, COPY_ACTIVE, 0));
+      ring_issue(KIND_WRITE, REG_SNAP_COMMAND, COMMAND_OFFSET, 1'b0, 32'd0, 32'd0, tag);
+      wait_sent(tag);
+      while (cycle + 1 < sent_cycle[tag] + offset)
+        @(negedge clk_lane);
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      ring_wait(tag);
+      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      reg_expect(REG_SNAP_COMMAND, 32'd0, 32'h0000_0001);
+      snap_read(7'd84, COPY_ACTIVE, seen);
+      if (seen !== active)
+        compare_snapshot($sformatf("link 84 after a lane reset %0d cycles into its offset command", offset), seen,
+                         with_echo(active, echo));
+      active = seen;
+      snap_read(7'd84, COPY_LAST_GOOD, seen);
+      compare_snapshot($sformatf("link 84 last-good after a lane reset %0d cycles into an offset command", offset),
+                       seen, last_good);
+    end
+    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
+  endtask
+
   bit restores_running = 1'b0;
 
   // A burst_load in every cycle asks for a restore at every clk_qtr edge, and restores go ahead of host access.
@@ -3232,6 +3435,7 @@ module purslane_lane_tb;
 
     test_sticky_bits();
     test_collisions();
+    test_offset_command();
   endtask
 
   // Dispatch
@@ -3240,7 +3444,7 @@ module purslane_lane_tb;
   function automatic real test_watchdog_ns(string name);
     case (name)
       "transfers": return 700_000.0 * period_ns;
-      "registers": return 400_000.0 * period_ns;
+      "registers": return 900_000.0 * period_ns;
       default: return 150_000.0 * period_ns;
     endcase
   endfunction
@@ -3282,6 +3486,7 @@ module purslane_lane_tb;
       "reset_pointer": test_reset_pointer();
       "own_restore": test_own_restore();
       "training_divergence": test_training_divergence();
+      "offset_command": test_offset_command();
       default: fatal({"unknown test '", name, "'"});
     endcase
   endtask
