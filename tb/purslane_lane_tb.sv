@@ -55,6 +55,9 @@ module purslane_lane_tb;
   localparam logic [31:0] QUALITY_MASK = 32'h0000_0FFF;
   localparam logic [31:0] SNAP_SELECT_MASK = 32'h0007_037F;
 
+  localparam logic [2:0] KIND_READ_RESEND = 3'd6;
+  localparam logic [2:0] KIND_WRITE_RESEND = 3'd7;
+
   localparam logic [31:0] COMMAND_READ = 32'd1;
   localparam logic [31:0] COMMAND_WRITE = 32'd2;
   localparam logic [31:0] COMMAND_CLEAR = 32'd3;
@@ -662,6 +665,7 @@ module purslane_lane_tb;
     int resets_at_take;
     bit window_at_take;
     bit overrun_at_take;
+    bit resend;
   } request_t;
 
   localparam int PENDING = 0;
@@ -680,6 +684,12 @@ module purslane_lane_tb;
   int host_unresolved = 0;
   bit ring_drive_enable = 1'b0;
   bit ring_conforming = 1'b1;
+
+  // After a nack the host waits for every answer and sends its next request as a resend (kind 6 or 7). Without
+  // resend_wait it resends at once, and with back_to_back it sends as if nothing had been nacked.
+  bit resend_due = 1'b0;
+  bit resend_wait = 1'b1;
+  bit back_to_back = 1'b0;
   int background_percent = 0;
   bit nack_mode = 1'b0;
   bit expected_overrun = 1'b0;
@@ -758,8 +768,10 @@ module purslane_lane_tb;
     result_data[entry.tag] = data;
     done_cycle[entry.tag] = cycle;
     host_unresolved--;
-    if (state == NACKED)
+    if (state == NACKED) begin
+      resend_due = 1'b1;
       nack_count++;
+    end
 
     // A write acknowledged after a later lane reset ran before it and was cleared.
     if (entry.kind == KIND_WRITE && is_tracked(entry.addr) && entry.resets_at_take == lane_reset_count) begin
@@ -854,7 +866,8 @@ module purslane_lane_tb;
 
     own_nack = 1'b0;
     if (sampled_request) begin
-      required = outstanding.size() >= MAX_OUTSTANDING || nack_mode;
+      required = outstanding.size() >= MAX_OUTSTANDING
+          || (nack_mode && !(sampled_entry.resend && outstanding.size() == 0));
       allowed = required || lane_window() || ring_window();
       if (ring_out_valid === 1'b1 && kind == KIND_NACK && addr == sampled_entry.addr
           && (required || outstanding.size() == 0 || outstanding[0].addr != sampled_entry.addr))
@@ -892,9 +905,9 @@ module purslane_lane_tb;
       outstanding.push_back(entry);
       if (entry.kind == KIND_WRITE && entry.addr == REG_STATUS && entry.data[STATUS_OVERRUN])
         expected_overrun = 1'b0;
+      if (entry.resend)
+        nack_mode = 1'b0;
     end
-    if (outstanding.size() == 0)
-      nack_mode = 1'b0;
   endfunction
 
   function automatic logic [47:0] background_flit();
@@ -910,6 +923,8 @@ module purslane_lane_tb;
       1: begin
         kind = 3'(random_range(0, 2) == 0 ? 0 : random_range(6, 7));
         node = 6'(random_word());
+        if (kind != 3'd0 && node == RING_ID)
+          node = node ^ 6'h01;
       end
       default: begin
         kind = 3'(random_range(3, 5));
@@ -917,6 +932,10 @@ module purslane_lane_tb;
       end
     endcase
     return {kind, node, 7'(random_word()), random_word()};
+  endfunction
+
+  function automatic logic [2:0] resend_kind(logic [2:0] kind);
+    return kind == KIND_READ ? KIND_READ_RESEND : KIND_WRITE_RESEND;
   endfunction
 
   initial begin : ring_driver
@@ -927,11 +946,17 @@ module purslane_lane_tb;
       slot_request = 1'b0;
       slot_flit = {random_word(), random_word()} >> 16;
       if (ring_drive_enable) begin
-        if (send_queue.size() > 0 && (!ring_conforming || host_unresolved < MAX_OUTSTANDING)) begin
+        if (send_queue.size() > 0 && (!ring_conforming || host_unresolved < MAX_OUTSTANDING)
+            && (back_to_back || !resend_due || !resend_wait || host_unresolved == 0)) begin
           slot_entry = send_queue.pop_front();
+          if (resend_due && !back_to_back) begin
+            slot_entry.resend = 1'b1;
+            resend_due = 1'b0;
+          end
           slot_valid = 1'b1;
           slot_request = 1'b1;
-          slot_flit = {slot_entry.kind, RING_ID, slot_entry.addr, slot_entry.data};
+          slot_flit = {slot_entry.resend ? resend_kind(slot_entry.kind) : slot_entry.kind, RING_ID, slot_entry.addr,
+                       slot_entry.data};
           host_unresolved++;
           sent_cycle[slot_entry.tag] = cycle;
         end else if (background_percent > 0 && random_range(0, 99) < background_percent) begin
@@ -978,6 +1003,7 @@ module purslane_lane_tb;
     entry.resets_at_take = 0;
     entry.window_at_take = 1'b0;
     entry.overrun_at_take = 1'b0;
+    entry.resend = 1'b0;
     tag = next_tag;
     next_tag++;
     result_state[tag] = PENDING;
@@ -1781,6 +1807,7 @@ module purslane_lane_tb;
 
     // eight requests in consecutive slots
     ring_conforming = 1'b0;
+    back_to_back = 1'b1;
     list.delete();
     for (int n = 0; n < 8; n++) begin
       entry.addr = n < 6 ? REG_QUALITY : REG_SLICER;
@@ -1804,8 +1831,10 @@ module purslane_lane_tb;
     for (int n = 4; n < 8; n++)
       if (result_state[tags[n]] == NACKED)
         nacked++;
-    note($sformatf("%0d of the last four nacked", nacked));
+    if (nacked != 4)
+      fail($sformatf("%0d of the last four nacked, expected all after the first nack", nacked));
     ring_conforming = 1'b1;
+    back_to_back = 1'b0;
 
     // the host resends from its first nacked request
     for (int n = 0; n < 4; n++)
@@ -1827,11 +1856,13 @@ module purslane_lane_tb;
     reg_write(REG_STATUS, 32'h0000_0004);
     reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0004);
 
-    // rounds with more than four in flight and a host that resends at once
+    // Rounds with more than four in flight. In every other round the host resends at once, and resends that
+    // find older requests outstanding must be nacked in turn.
     for (int round = 0; round < 12; round++) begin
       int window;
       window = round % 3 == 0 ? MAX_OUTSTANDING : MAX_OUTSTANDING + 1 + round % 4;
       ring_conforming = window <= MAX_OUTSTANDING;
+      resend_wait = round % 2 == 0;
       background_percent = (round % 2) * 20;
       check_tracked();
       build_sequence(list, 24);
@@ -1839,12 +1870,85 @@ module purslane_lane_tb;
       ring_drain();
     end
     ring_conforming = 1'b1;
+    resend_wait = 1'b1;
     background_percent = 0;
     check_tracked();
     reg_write(REG_STATUS, 32'h0000_0004);
     reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0004);
     if (nack_count < 20)
       fail($sformatf("only %0d nacks in the resend rounds", nack_count));
+  endtask
+
+  // Four writes of a snapshot word in consecutive slots, the first in the last cycles that the node nacks after
+  // a lane reset. The sweep steps one clk_ring cycle at a time, from a first write nacked for the handshake to one
+  // that is taken.
+
+  task automatic test_resend();
+    snapshot_t link_zero;
+    snapshot_t seen;
+    logic [63:0] pattern;
+    logic [63:0] word;
+    logic [31:0] values [4];
+    logic [6:0] addresses [4];
+    int tags [4];
+    int first_nacked;
+    int first_taken;
+
+    background_percent = 0;
+    snap_read(7'd0, COPY_ACTIVE, link_zero);
+    addresses = '{REG_SNAP_SELECT, REG_SNAP_DATA_LO, REG_SNAP_DATA_HI, REG_SNAP_COMMAND};
+    first_nacked = 0;
+    first_taken = 0;
+    for (int delay = 0; delay <= 24; delay++) begin
+      pattern = {random_word(), random_word()};
+      values = '{select_word(7'd90, COPY_ACTIVE, 1), pattern[31:0], pattern[63:32], COMMAND_WRITE};
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      repeat (delay) @(posedge clk_ring);
+      back_to_back = 1'b1;
+      foreach (tags[i])
+        ring_issue(KIND_WRITE, addresses[i], values[i], 1'b0, 32'd0, 32'd0, tags[i]);
+      foreach (tags[i])
+        ring_wait(tags[i]);
+      back_to_back = 1'b0;
+      for (int i = 1; i < 4; i++)
+        if (sent_cycle[tags[i]] - sent_cycle[tags[i - 1]] > 12)
+          fail("bench: the four writes did not leave in consecutive slots");
+
+      // Once one is nacked every later one must be, and the host repeats all four, the first as kind 7.
+      if (result_state[tags[0]] == NACKED) begin
+        first_nacked++;
+        for (int i = 1; i < 4; i++)
+          if (result_state[tags[i]] != NACKED)
+            fail($sformatf("write %0d of four taken after the first was nacked, %0d clk_ring cycles after the lane reset",
+                           i + 1, delay));
+        foreach (tags[i])
+          ring_issue(KIND_WRITE, addresses[i], values[i], 1'b0, 32'd0, 32'd0, tags[i]);
+        foreach (tags[i]) begin
+          ring_wait(tags[i]);
+          if (result_state[tags[i]] != ANSWERED)
+            fail($sformatf("resent write %0d of four not acknowledged", i + 1));
+        end
+      end else begin
+        first_taken++;
+        foreach (tags[i])
+          if (result_state[tags[i]] != ANSWERED)
+            fail($sformatf("write %0d of four nacked after the first was taken", i + 1));
+      end
+      snap_wait_idle();
+      snap_read_word(7'd90, COPY_ACTIVE, 1, word);
+      if (word !== pattern)
+        fail($sformatf("link 90 word 1 reads %016h after four writes %0d clk_ring cycles after the lane reset, expected %016h",
+                       word, delay, pattern));
+      snap_read(7'd0, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 0 after four writes to link 90 %0d clk_ring cycles after the lane reset", delay),
+                       seen, link_zero);
+      if (first_taken > 0)
+        break;
+    end
+    note($sformatf("first write nacked at %0d delays, then taken", first_nacked));
+    if (first_nacked == 0 || first_taken == 0)
+      fail("the delays did not reach from a nacked first write to a taken one");
+    ring_drain();
   endtask
 
   // Burst control
@@ -3469,7 +3573,10 @@ module purslane_lane_tb;
         test_ring_reset();
         test_reset_pointer();
       end
-      "ring_order": test_ring_order();
+      "ring_order": begin
+        test_ring_order();
+        test_resend();
+      end
       "bursts": begin
         test_bursts();
         test_own_restore();
@@ -3487,6 +3594,7 @@ module purslane_lane_tb;
       "own_restore": test_own_restore();
       "training_divergence": test_training_divergence();
       "offset_command": test_offset_command();
+      "resend": test_resend();
       default: fatal({"unknown test '", name, "'"});
     endcase
   endtask
