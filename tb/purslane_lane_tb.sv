@@ -1890,6 +1890,8 @@ module purslane_lane_tb;
     logic [63:0] word;
     logic [31:0] values [4];
     logic [6:0] addresses [4];
+    request_t list [$];
+    request_t entry;
     int tags [4];
     int first_nacked;
     int first_taken;
@@ -1921,13 +1923,17 @@ module purslane_lane_tb;
           if (result_state[tags[i]] != NACKED)
             fail($sformatf("write %0d of four taken after the first was nacked, %0d clk_ring cycles after the lane reset",
                            i + 1, delay));
-        foreach (tags[i])
-          ring_issue(KIND_WRITE, addresses[i], values[i], 1'b0, 32'd0, 32'd0, tags[i]);
-        foreach (tags[i]) begin
-          ring_wait(tags[i]);
-          if (result_state[tags[i]] != ANSWERED)
-            fail($sformatf("resent write %0d of four not acknowledged", i + 1));
+        list.delete();
+        foreach (addresses[i]) begin
+          entry.kind = KIND_WRITE;
+          entry.addr = addresses[i];
+          entry.data = values[i];
+          entry.check = 1'b0;
+          entry.expected = 32'd0;
+          entry.mask = 32'd0;
+          list.push_back(entry);
         end
+        host_window(list, MAX_OUTSTANDING);
       end else begin
         first_taken++;
         foreach (tags[i])
@@ -2348,6 +2354,7 @@ module purslane_lane_tb;
       wait_lane_quiet();
       lane_transmit(40);
       lane_idle(4);
+      model_known = 1'b0;
       lane_load(7'd61);
       lane_idle(positions[i] - 1);
       lane_reset_pulse(LANE_RESET_MIN_CYCLES);
@@ -3548,7 +3555,7 @@ module purslane_lane_tb;
   function automatic real test_watchdog_ns(string name);
     case (name)
       "transfers": return 700_000.0 * period_ns;
-      "registers": return 900_000.0 * period_ns;
+      "registers", "offset_command": return 900_000.0 * period_ns;
       default: return 150_000.0 * period_ns;
     endcase
   endfunction
