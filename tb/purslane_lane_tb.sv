@@ -2813,11 +2813,18 @@ module purslane_lane_tb;
     wait_ring_cycles(RECOVERY_RING_CYCLES);
     check_tracked();
 
-    // lane reset in each lane cycle of a save
+    // Lane reset in each lane cycle of a save. A random training can end diverged, and the next restore then
+    // counts on from last-good.
     took_count = 0;
     for (int offset = 0; offset <= SAVE_DELAY_CYCLES + 12; offset++) begin
+      int source_count;
       wait_lane_quiet();
       snap_read(7'd6, COPY_ACTIVE, stored);
+      source_count = count_field(stored);
+      if (stored[SNAP_DIVERGED]) begin
+        snap_read(7'd6, COPY_LAST_GOOD, updated);
+        source_count = count_field(updated);
+      end
       lane_transmit(40);
       lane_idle(2);
       model_known = 1'b0;
@@ -2834,8 +2841,8 @@ module purslane_lane_tb;
           fail($sformatf("no save with the lane reset %0d cycles after training", offset));
       end else begin
         took_count++;
-        if (count_field(updated) != count_field(stored) + 1)
-          fail($sformatf("link 6 changed without a whole save (count %0d to %0d)", count_field(stored),
+        if (count_field(updated) != source_count + 1)
+          fail($sformatf("link 6 changed without a whole save (count %0d restored, %0d saved)", source_count,
                          count_field(updated)));
         if (offset <= SAVE_DELAY_CYCLES - 5)
           fail($sformatf("a save with the lane reset %0d cycles after training", offset));
