@@ -5,8 +5,11 @@ Design review
 The plan of ``purslane_lane`` was reviewed against the requirements before
 design work began, and every fault below was shown with a concrete case. R1
 to R8 are the review's findings. R9 to R13 came up while the specification
-was written, and each changed it. The last column names the testbench runs
-and flow runs that cover each fix, and says where a case is not run yet.
+was written, and each changed it. R14 to R19 came from a second reading of the
+plan against the requirements, and each changed the design or, for R17,
+confirmed it. The last column names the testbench
+runs and flow runs that cover each fix, and says where a case is not run
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +186,98 @@ and flow runs that cover each fix, and says where a case is not run yet.
        three trained bursts of link 21 save train_count 1, 2 and 3. The third
        ends with err_mean 45, above the 37 that the second saved, so it is
        marked diverged and the next restore takes last-good.
+   * - R14
+     - The host changes a link's echo offset by reading the active word that
+       holds it, changing the field and writing the word back. A save of the
+       same link granted between the read and the write is partly undone.
+       At TAPS = 16 that word also holds taps 13 to 15, the DC offset and
+       err_mean, so the active copy ends with new taps in four words and old
+       ones in the fifth.
+     - Medium
+     - Snapshot command 4 writes the echo offset of the link in SNAP_SELECT
+       from SNAP_DATA_LO[8:0], raised to TAPS - 1 from below. The store reads
+       the active copy and writes back only the bits of O at the next grant,
+       with no other grant between the two. The last-good copy is never
+       touched. The command field widens to [2:0].
+     - Bench run registers: a diverged active copy beside a sound last-good
+       copy, an offset raised from 3, copy and word fields that point
+       elsewhere, the next restore, and a command during a clear. A trained
+       burst is repeated with the command sent at steps from its training to
+       after its save, and the active copy must end as the reference save
+       with the new O. A lane reset is stepped across the command.
+   * - R15
+     - A link restored with a low err_mean, such as a host-written snapshot
+       with err_mean 0 or a converged link whose echo has changed, ends its
+       next training above that value even when the error fell through the
+       burst. The save is marked diverged and every later restore falls back
+       to last-good, so the link never keeps its progress.
+     - High
+     - Divergence is judged within one training. err_mean restarts from the
+       first update with a training term, err_start is the mean of the first
+       four updates, and a save is marked diverged for a saturated tap or,
+       after at least four updates, for err_mean above err_start.
+     - Bench run diverge: trainings whose errors the bench computes (no tail,
+       DC tracking off), falling from a stored err_mean of 0, rising from
+       4095, and of three and four updates, followed by restores that must
+       take the right copy. The diverge case still ends on a saturated tap.
+       Note that err_mean lags its updates, so a short training whose error
+       falls early ends diverged, as the four-update case shows.
+   * - R16
+     - A burst without a restore of its own, because its ``burst_load`` came
+       while ``burst_rx`` was high or a lane reset fell between
+       ``burst_load`` and ``burst_rx``, trains the taps left by the previous
+       link on the new link's echo and saves them into the previous link.
+     - High
+     - A flag loaded is set when a restore's taps reach the tap copies and
+       cleared by the lane reset and at the end of each burst. A burst whose
+       rx flag reaches S1 with loaded clear, a restore pending or an earlier
+       save owed is late: sticky bit, no adaptation, DC tracking, err_mean
+       update or save. Every burst that trains needs its own
+       ``burst_load``.
+     - Bench run bursts: a ``burst_load`` for another link in the last cycle
+       of a trained burst, and a lane reset 2, 10 and 20 cycles after
+       ``burst_load``. The next burst is late, decides with the taps and DC
+       offset it started with and saves nothing, into its link or link 0.
+   * - R17
+     - A lane reset clears the lane half's FIFO pointers before the ring half
+       has seen it, so the ring half's copy of the response FIFO's write
+       pointer steps back and it sends a stale response.
+     - High
+     - None needed. The lane half already freezes its pointers on a lane
+       reset and zeroes them only after the ring half has answered the
+       handshake (R10).
+     - A checker bound into both FIFOs on RTL runs (ring_reset, resets seed
+       4): a pointer of either half returns to zero, other than by stepping,
+       only while the other half is out of traffic. It fails on a copy of the
+       FIFO that zeroes the lane half at once on a lane reset. Bench run
+       ring_reset: a lane reset stepped across a write with one to seven
+       responses sent since the last reset, one response each.
+   * - R18
+     - The node nacks a request in the last cycle of a lane reset's FIFO
+       handshake and takes the next three, as nothing older is outstanding.
+       When the nacked one is the SNAP_SELECT write of a snapshot word, the
+       data and command writes run with SNAP_SELECT at its reset value and the
+       word lands in link 0.
+     - High
+     - Kinds 6 and 7 start a resend. After any nack the node nacks every
+       request until one of kind 6 or 7 arrives with nothing outstanding, and
+       outside that state takes them as a read and a write. The host resends
+       from its earliest nacked request with that kind.
+     - Bench run ring_order: four snapshot writes stepped one clk_ring cycle
+       at a time across the end of a lane reset's nacks, all four nacked once
+       the first is, and the resend landing in its own link with link 0
+       untouched. Rounds in which the host resends at once must see its
+       early resends nacked. Every run's host resends with kind 6 or 7.
+   * - R19
+     - The host writes a new echo offset for a link while the MAC trains it.
+       The save then writes back the O that the restore loaded, so the
+       acknowledged write is lost.
+     - Medium
+     - The save takes O from its own register, loaded by the restore and by
+       an echo offset command for the loaded link. The running burst keeps
+       its restored O. The trained DC offset is still saved, and a plain word
+       write to the loaded link is overwritten by its save.
+     - Bench run registers: the command sent while the repeated burst trains
+       leaves the new O after the save, with the reference burst's decisions
+       and taps, so the replay did not change. A command for another link
+       leaves the save's O alone.
