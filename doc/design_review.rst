@@ -7,9 +7,8 @@ design work began, and every fault below was shown with a concrete case. R1
 to R8 are the review's findings. R9 to R13 came up while the specification
 was written, and each changed it. R14 to R19 came from a second reading of the
 plan against the requirements, and each changed the design or, for R17,
-confirmed it. The last column names the testbench
-runs and flow runs that cover each fix, and says where a case is not run
-yet.
+confirmed it. The last column names the testbench runs and flow runs that
+cover each fix, and says where a case is not run yet.
 
 .. list-table::
    :header-rows: 1
