@@ -3129,7 +3129,8 @@ module purslane_lane_tb;
   logic [127:0] repeat_samples [32];
   int repeat_sent;
 
-  task automatic repeated_burst(snapshot_t start, bit command, logic [6:0] command_link, int echo, int offset);
+  task automatic repeated_burst(snapshot_t start, bit command, logic [6:0] command_link, int echo, int offset,
+                                bit with_tail = 1'b1);
     longint fall;
     int tag;
 
@@ -3149,7 +3150,7 @@ module purslane_lane_tb;
     fork
       begin
         foreach (repeat_tail[n])
-          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b1, repeat_tail[n], 128'd0);
+          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, with_tail, repeat_tail[n], 128'd0);
         repeat (4)
           lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
         lane_drive(1'b1, 7'd82, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
@@ -3178,6 +3179,7 @@ module purslane_lane_tb;
     snapshot_t last_good;
     snapshot_t start;
     snapshot_t reference;
+    snapshot_t quiet_reference;
     snapshot_t expected;
     snapshot_t seen;
     logic [31:0] reference_save;
@@ -3264,6 +3266,22 @@ module purslane_lane_tb;
                          repeat_sent));
           break;
         end
+    end
+
+    // Without a tail the replay is zero and O can't change the training, so the command may also land before
+    // and around the restore's grant. Wherever it lands, the save must write the new O.
+    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    reg_write(REG_QUALITY, 32'd0);
+    repeated_burst(start, 1'b0, 7'd0, 0, 0, 1'b0);
+    snap_read(7'd82, COPY_ACTIVE, quiet_reference);
+    for (int offset = -100; offset <= -64; offset++) begin
+      int echo;
+      echo = 300 + offset;
+      repeated_burst(start, 1'b1, 7'd82, echo, offset, 1'b0);
+      snap_read(7'd82, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 82 without a tail, offset command sent %0d cycles from the fall of burst_train",
+                                 repeat_sent), seen, with_echo(quiet_reference, echo));
     end
 
     // A command for another link leaves the save's O alone.
