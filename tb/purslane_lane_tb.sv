@@ -1879,6 +1879,39 @@ module purslane_lane_tb;
       fail($sformatf("only %0d nacks in the resend rounds", nack_count));
   endtask
 
+  // Four responses held up by a ring with no free slot must leave in the first four free slots. Two rounds one
+  // request apart start the response FIFO at both pointer parities.
+  task automatic test_blocked_responses();
+    int tags [4];
+    int tag;
+    longint freed;
+    for (int round = 0; round < 2; round++) begin
+      ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
+      ring_wait(tag);
+      for (int i = 0; i < round; i++) begin
+        ring_issue(KIND_READ, REG_QUALITY, 32'd0, 1'b0, 32'd0, 32'd0, tag);
+        ring_wait(tag);
+      end
+      foreach (tags[i])
+        ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tags[i]);
+      wait_sent(tags[3]);
+      background_percent = 100;
+      wait_ring_cycles(40);
+      foreach (tags[i])
+        if (result_state[tags[i]] != PENDING)
+          fail("a response left while every slot was taken");
+      background_percent = 0;
+      @(posedge clk_ring);
+      freed = cycle;
+      foreach (tags[i]) begin
+        ring_wait(tags[i]);
+        if (done_cycle[tags[i]] > freed + 10 * (i + 2))
+          fail($sformatf("response %0d of four held up by a full ring left %0d lane cycles after the slots freed",
+                         i + 1, done_cycle[tags[i]] - freed));
+      end
+    end
+  endtask
+
   // Four writes of a snapshot word in consecutive slots, the first in the last cycles that the node nacks after
   // a lane reset. The sweep steps one clk_ring cycle at a time, from a first write nacked for the handshake to one
   // that is taken.
@@ -3607,6 +3640,7 @@ module purslane_lane_tb;
       end
       "ring_order": begin
         test_ring_order();
+        test_blocked_responses();
         test_resend();
       end
       "bursts": begin
@@ -3627,6 +3661,7 @@ module purslane_lane_tb;
       "training_divergence": test_training_divergence();
       "offset_command": test_offset_command();
       "resend": test_resend();
+      "blocked_responses": test_blocked_responses();
       default: fatal({"unknown test '", name, "'"});
     endcase
   endtask
