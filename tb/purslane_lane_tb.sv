@@ -29,6 +29,7 @@ module purslane_lane_tb;
   localparam int LOG_DEPTH = 4096;
   localparam int CHECK_LAG = 32;
   localparam int ERROR_LIMIT = 30;
+  localparam int DECISION_ERROR_LIMIT = 8;
   localparam real RING_DRIVE_DELAY_NS = 2.0;
 
   // Register map
@@ -54,9 +55,13 @@ module purslane_lane_tb;
   localparam logic [31:0] QUALITY_MASK = 32'h0000_0FFF;
   localparam logic [31:0] SNAP_SELECT_MASK = 32'h0007_037F;
 
+  localparam logic [2:0] KIND_READ_RESEND = 3'd6;
+  localparam logic [2:0] KIND_WRITE_RESEND = 3'd7;
+
   localparam logic [31:0] COMMAND_READ = 32'd1;
   localparam logic [31:0] COMMAND_WRITE = 32'd2;
   localparam logic [31:0] COMMAND_CLEAR = 32'd3;
+  localparam logic [31:0] COMMAND_OFFSET = 32'd4;
 
   localparam int STATUS_LOAD_DURING_RX = 0;
   localparam int STATUS_LATE = 1;
@@ -137,13 +142,16 @@ module purslane_lane_tb;
 
   // Results
   int error_count = 0;
+  int decision_errors = 0;
+  int shown_errors = 0;
   bit run_finished = 1'b0;
 
   longint cycle = 0;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= ERROR_LIMIT)
+    shown_errors++;
+    if (shown_errors <= ERROR_LIMIT)
       $display("BENCH FAIL %s (lane cycle %0d, %0.3f ns)", message, cycle, $realtime);
   endfunction
 
@@ -218,6 +226,7 @@ module purslane_lane_tb;
   int model_outer = 96;
   bit model_track = 1'b0;
   bit model_known = 1'b0;
+  bit model_frozen = 1'b0;
   longint model_expire = -1;
   bit model_previous_rx = 1'b0;
   int model_rx_count = 0;
@@ -407,12 +416,13 @@ module purslane_lane_tb;
         model_rx_count = model_previous_rx ? model_rx_count + 1 : 0;
       model_previous_rx = burst_rx;
 
-      // Training moves the DC offset from the seventh word on and the taps from the tenth.
+      // Training moves the DC offset from the seventh word on and the taps from the tenth, unless the bench
+      // knows that the burst is late or that both enables are off.
       if (model_known && model_expire >= 0 && cycle >= model_expire) begin
         model_known = 1'b0;
         model_expire = -1;
       end
-      if (model_known && burst_rx && burst_train && model_expire < 0)
+      if (model_known && burst_rx && burst_train && !model_frozen && model_expire < 0)
         model_expire = cycle + 7;
       known = model_known;
       log_expect_known[index] = known;
@@ -522,10 +532,16 @@ module purslane_lane_tb;
         source = cycle - rx_latency;
         source_index = int'(source % LOG_DEPTH);
         flushed = log_last_reset[index] >= source + 2;
+        // Only the first few decision errors are shown, so that the errors of later checks are seen too.
         if (log_accept[source_index] && !flushed && log_expect_known[source_index]
-            && dec_data !== log_expect[source_index])
-          fail($sformatf("dec_data %08h, expected %08h for the word of cycle %0d", dec_data,
-                         log_expect[source_index], source));
+            && dec_data !== log_expect[source_index]) begin
+          decision_errors++;
+          if (decision_errors <= DECISION_ERROR_LIMIT)
+            fail($sformatf("dec_data %08h, expected %08h for the word of cycle %0d", dec_data,
+                           log_expect[source_index], source));
+          else
+            error_count++;
+        end
       end else if (!rx_latency_failed && dec_valid === 1'b1 && rx_rise_source < 0) begin
         fail("dec_valid high with no receive word");
       end
@@ -649,6 +665,7 @@ module purslane_lane_tb;
     int resets_at_take;
     bit window_at_take;
     bit overrun_at_take;
+    bit resend;
   } request_t;
 
   localparam int PENDING = 0;
@@ -667,6 +684,12 @@ module purslane_lane_tb;
   int host_unresolved = 0;
   bit ring_drive_enable = 1'b0;
   bit ring_conforming = 1'b1;
+
+  // After a nack the host waits for every answer and sends its next request as a resend (kind 6 or 7). Without
+  // resend_wait it resends at once, and with back_to_back it sends as if nothing had been nacked.
+  bit resend_due = 1'b0;
+  bit resend_wait = 1'b1;
+  bit back_to_back = 1'b0;
   int background_percent = 0;
   bit nack_mode = 1'b0;
   bit expected_overrun = 1'b0;
@@ -745,8 +768,10 @@ module purslane_lane_tb;
     result_data[entry.tag] = data;
     done_cycle[entry.tag] = cycle;
     host_unresolved--;
-    if (state == NACKED)
+    if (state == NACKED) begin
+      resend_due = 1'b1;
       nack_count++;
+    end
 
     // A write acknowledged after a later lane reset ran before it and was cleared.
     if (entry.kind == KIND_WRITE && is_tracked(entry.addr) && entry.resets_at_take == lane_reset_count) begin
@@ -841,7 +866,8 @@ module purslane_lane_tb;
 
     own_nack = 1'b0;
     if (sampled_request) begin
-      required = outstanding.size() >= MAX_OUTSTANDING || nack_mode;
+      required = outstanding.size() >= MAX_OUTSTANDING
+          || (nack_mode && !(sampled_entry.resend && outstanding.size() == 0));
       allowed = required || lane_window() || ring_window();
       if (ring_out_valid === 1'b1 && kind == KIND_NACK && addr == sampled_entry.addr
           && (required || outstanding.size() == 0 || outstanding[0].addr != sampled_entry.addr))
@@ -879,9 +905,9 @@ module purslane_lane_tb;
       outstanding.push_back(entry);
       if (entry.kind == KIND_WRITE && entry.addr == REG_STATUS && entry.data[STATUS_OVERRUN])
         expected_overrun = 1'b0;
+      if (entry.resend)
+        nack_mode = 1'b0;
     end
-    if (outstanding.size() == 0)
-      nack_mode = 1'b0;
   endfunction
 
   function automatic logic [47:0] background_flit();
@@ -897,6 +923,8 @@ module purslane_lane_tb;
       1: begin
         kind = 3'(random_range(0, 2) == 0 ? 0 : random_range(6, 7));
         node = 6'(random_word());
+        if (kind != 3'd0 && node == RING_ID)
+          node = node ^ 6'h01;
       end
       default: begin
         kind = 3'(random_range(3, 5));
@@ -904,6 +932,10 @@ module purslane_lane_tb;
       end
     endcase
     return {kind, node, 7'(random_word()), random_word()};
+  endfunction
+
+  function automatic logic [2:0] resend_kind(logic [2:0] kind);
+    return kind == KIND_READ ? KIND_READ_RESEND : KIND_WRITE_RESEND;
   endfunction
 
   initial begin : ring_driver
@@ -914,11 +946,17 @@ module purslane_lane_tb;
       slot_request = 1'b0;
       slot_flit = {random_word(), random_word()} >> 16;
       if (ring_drive_enable) begin
-        if (send_queue.size() > 0 && (!ring_conforming || host_unresolved < MAX_OUTSTANDING)) begin
+        if (send_queue.size() > 0 && (!ring_conforming || host_unresolved < MAX_OUTSTANDING)
+            && (back_to_back || !resend_due || !resend_wait || host_unresolved == 0)) begin
           slot_entry = send_queue.pop_front();
+          if (resend_due && !back_to_back) begin
+            slot_entry.resend = 1'b1;
+            resend_due = 1'b0;
+          end
           slot_valid = 1'b1;
           slot_request = 1'b1;
-          slot_flit = {slot_entry.kind, RING_ID, slot_entry.addr, slot_entry.data};
+          slot_flit = {slot_entry.resend ? resend_kind(slot_entry.kind) : slot_entry.kind, RING_ID, slot_entry.addr,
+                       slot_entry.data};
           host_unresolved++;
           sent_cycle[slot_entry.tag] = cycle;
         end else if (background_percent > 0 && random_range(0, 99) < background_percent) begin
@@ -965,6 +1003,7 @@ module purslane_lane_tb;
     entry.resets_at_take = 0;
     entry.window_at_take = 1'b0;
     entry.overrun_at_take = 1'b0;
+    entry.resend = 1'b0;
     tag = next_tag;
     next_tag++;
     result_state[tag] = PENDING;
@@ -1197,6 +1236,13 @@ module purslane_lane_tb;
       fail("save or restore still pending");
   endtask
 
+  // The next lane_drive falls in a phase-0 cycle.
+  task automatic align_phase0();
+    lane_idle(1);
+    while ((cycle + 1 - lane_phase0_cycle) % 4 != 0)
+      lane_idle(1);
+  endtask
+
   // Vector runs from the reference model
 
   typedef struct {
@@ -1287,10 +1333,7 @@ module purslane_lane_tb;
         snap_wait_idle();
     end
 
-    // line 0 in a phase-0 cycle
-    lane_idle(1);
-    while ((cycle + 1 - lane_phase0_cycle) % 4 != 0)
-      lane_idle(1);
+    align_phase0();
     start = cycle + 1;
     capture_length = length + RX_LATENCY_LIMIT + TX_LATENCY_LIMIT + 8;
     capture_dec = new[capture_length];
@@ -1459,7 +1502,8 @@ module purslane_lane_tb;
   bit stop_lane_traffic = 1'b0;
   bit stop_ring_traffic = 1'b0;
 
-  // Bursts that keep the canceller state as the model has it: no loads, no training.
+  // Bursts that keep the canceller state as the model has it: no loads, no training. Each burst after the first
+  // has no restore of its own and is late, which changes nothing here.
   task automatic lane_echo_traffic(int cycles);
     longint stop_cycle;
     stop_cycle = cycle + cycles;
@@ -1628,6 +1672,62 @@ module purslane_lane_tb;
       fail("no request was nacked across the lane resets");
   endtask
 
+  // Lane reset with the response FIFO part-way round and one write outstanding
+
+  task automatic test_reset_pointer();
+    int tag;
+    int trip;
+    int answered;
+    int nacked;
+    int taken;
+
+    background_percent = 0;
+    ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
+    ring_wait(tag);
+    trip = int'(done_cycle[tag] - sent_cycle[tag]);
+    answered = 0;
+    nacked = 0;
+    for (int offset = 0; offset <= trip; offset += 2) begin
+      int ahead;
+      ahead = 1 + (offset / 2) % 7;
+
+      // Pointers start from zero after a lane reset, and each answered read moves both FIFOs on by one.
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      ring_drain();
+      taken = 0;
+      while (taken < ahead) begin
+        ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
+        ring_wait(tag);
+        if (result_state[tag] == ANSWERED)
+          taken++;
+      end
+
+      // the write, with the lane reset at a stepped lane cycle after it left the host
+      ring_issue(KIND_WRITE, REG_QUALITY, 32'h0000_0500 + 32'(offset), 1'b0, 32'd0, 32'd0, tag);
+      wait_sent(tag);
+      while (cycle + 1 < sent_cycle[tag] + offset)
+        @(negedge clk_lane);
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      ring_wait(tag);
+      if (result_state[tag] == NACKED)
+        nacked++;
+      else if (result_state[tag] == ANSWERED)
+        answered++;
+      else
+        fail($sformatf("write outstanding at a lane reset with %0d responses sent before it has outcome %0d",
+                       ahead, result_state[tag]));
+      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      ring_drain();
+      reg_expect(REG_LANE_INFO, LANE_INFO_VALUE, '1);
+      check_tracked_one(REG_QUALITY);
+    end
+    note($sformatf("write at a lane reset with the response pointer off zero: %0d acknowledged, %0d nacked",
+                   answered, nacked));
+    if (nacked == 0)
+      fail("no write was outstanding in the lane at its lane reset");
+  endtask
+
   // More than four outstanding, nack until drained, resend in order
 
   task automatic host_window(ref request_t list [$], input int window);
@@ -1707,6 +1807,7 @@ module purslane_lane_tb;
 
     // eight requests in consecutive slots
     ring_conforming = 1'b0;
+    back_to_back = 1'b1;
     list.delete();
     for (int n = 0; n < 8; n++) begin
       entry.addr = n < 6 ? REG_QUALITY : REG_SLICER;
@@ -1730,8 +1831,10 @@ module purslane_lane_tb;
     for (int n = 4; n < 8; n++)
       if (result_state[tags[n]] == NACKED)
         nacked++;
-    note($sformatf("%0d of the last four nacked", nacked));
+    if (nacked != 4)
+      fail($sformatf("%0d of the last four nacked, expected all after the first nack", nacked));
     ring_conforming = 1'b1;
+    back_to_back = 1'b0;
 
     // the host resends from its first nacked request
     for (int n = 0; n < 4; n++)
@@ -1753,11 +1856,13 @@ module purslane_lane_tb;
     reg_write(REG_STATUS, 32'h0000_0004);
     reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0004);
 
-    // rounds with more than four in flight and a host that resends at once
+    // Rounds with more than four in flight. In every other round the host resends at once, and resends that
+    // find older requests outstanding must be nacked in turn.
     for (int round = 0; round < 12; round++) begin
       int window;
       window = round % 3 == 0 ? MAX_OUTSTANDING : MAX_OUTSTANDING + 1 + round % 4;
       ring_conforming = window <= MAX_OUTSTANDING;
+      resend_wait = round % 2 == 0;
       background_percent = (round % 2) * 20;
       check_tracked();
       build_sequence(list, 24);
@@ -1765,12 +1870,124 @@ module purslane_lane_tb;
       ring_drain();
     end
     ring_conforming = 1'b1;
+    resend_wait = 1'b1;
     background_percent = 0;
     check_tracked();
     reg_write(REG_STATUS, 32'h0000_0004);
     reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0004);
     if (nack_count < 20)
       fail($sformatf("only %0d nacks in the resend rounds", nack_count));
+  endtask
+
+  // Four responses held up by a ring with no free slot must leave in the first four free slots. Two rounds one
+  // request apart start the response FIFO at both pointer parities.
+  task automatic test_blocked_responses();
+    int tags [4];
+    int tag;
+    longint freed;
+    for (int round = 0; round < 2; round++) begin
+      ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
+      ring_wait(tag);
+      for (int i = 0; i < round; i++) begin
+        ring_issue(KIND_READ, REG_QUALITY, 32'd0, 1'b0, 32'd0, 32'd0, tag);
+        ring_wait(tag);
+      end
+      foreach (tags[i])
+        ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tags[i]);
+      wait_sent(tags[3]);
+      background_percent = 100;
+      wait_ring_cycles(40);
+      foreach (tags[i])
+        if (result_state[tags[i]] != PENDING)
+          fail("a response left while every slot was taken");
+      background_percent = 0;
+      @(posedge clk_ring);
+      freed = cycle;
+      foreach (tags[i]) begin
+        ring_wait(tags[i]);
+        if (done_cycle[tags[i]] > freed + 10 * (i + 2))
+          fail($sformatf("response %0d of four held up by a full ring left %0d lane cycles after the slots freed",
+                         i + 1, done_cycle[tags[i]] - freed));
+      end
+    end
+  endtask
+
+  // Four writes of a snapshot word in consecutive slots, the first in the last cycles that the node nacks after
+  // a lane reset. The sweep steps one clk_ring cycle at a time, from a first write nacked for the handshake to one
+  // that is taken.
+
+  task automatic test_resend();
+    snapshot_t link_zero;
+    snapshot_t seen;
+    logic [63:0] pattern;
+    logic [63:0] word;
+    logic [31:0] values [4];
+    logic [6:0] addresses [4];
+    request_t list [$];
+    request_t entry;
+    int tags [4];
+    int first_nacked;
+    int first_taken;
+
+    background_percent = 0;
+    snap_read(7'd0, COPY_ACTIVE, link_zero);
+    addresses = '{REG_SNAP_SELECT, REG_SNAP_DATA_LO, REG_SNAP_DATA_HI, REG_SNAP_COMMAND};
+    first_nacked = 0;
+    first_taken = 0;
+    for (int delay = 0; delay <= 24; delay++) begin
+      pattern = {random_word(), random_word()};
+      values = '{select_word(7'd90, COPY_ACTIVE, 1), pattern[31:0], pattern[63:32], COMMAND_WRITE};
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      repeat (delay) @(posedge clk_ring);
+      back_to_back = 1'b1;
+      foreach (tags[i])
+        ring_issue(KIND_WRITE, addresses[i], values[i], 1'b0, 32'd0, 32'd0, tags[i]);
+      foreach (tags[i])
+        ring_wait(tags[i]);
+      back_to_back = 1'b0;
+      for (int i = 1; i < 4; i++)
+        if (sent_cycle[tags[i]] - sent_cycle[tags[i - 1]] > 12)
+          fail("bench: the four writes did not leave in consecutive slots");
+
+      // Once one is nacked every later one must be, and the host repeats all four, the first as kind 7.
+      if (result_state[tags[0]] == NACKED) begin
+        first_nacked++;
+        for (int i = 1; i < 4; i++)
+          if (result_state[tags[i]] != NACKED)
+            fail($sformatf("write %0d of four taken after the first was nacked, %0d clk_ring cycles after the lane reset",
+                           i + 1, delay));
+        list.delete();
+        foreach (addresses[i]) begin
+          entry.kind = KIND_WRITE;
+          entry.addr = addresses[i];
+          entry.data = values[i];
+          entry.check = 1'b0;
+          entry.expected = 32'd0;
+          entry.mask = 32'd0;
+          list.push_back(entry);
+        end
+        host_window(list, MAX_OUTSTANDING);
+      end else begin
+        first_taken++;
+        foreach (tags[i])
+          if (result_state[tags[i]] != ANSWERED)
+            fail($sformatf("write %0d of four nacked after the first was taken", i + 1));
+      end
+      snap_wait_idle();
+      snap_read_word(7'd90, COPY_ACTIVE, 1, word);
+      if (word !== pattern)
+        fail($sformatf("link 90 word 1 reads %016h after four writes %0d clk_ring cycles after the lane reset, expected %016h",
+                       word, delay, pattern));
+      snap_read(7'd0, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 0 after four writes to link 90 %0d clk_ring cycles after the lane reset", delay),
+                       seen, link_zero);
+      if (first_taken > 0)
+        break;
+    end
+    note($sformatf("first write nacked at %0d delays, then taken", first_nacked));
+    if (first_nacked == 0 || first_taken == 0)
+      fail("the delays did not reach from a nacked first write to a taken one");
+    ring_drain();
   endtask
 
   // Burst control
@@ -1810,8 +2027,8 @@ module purslane_lane_tb;
       if (lead == 0) begin
         if (!status[STATUS_LOAD_DURING_RX])
           fail("burst_load in the first receive cycle did not set load_during_rx");
-        if (status[STATUS_LATE])
-          fail("an ignored burst_load marked the burst late");
+        if (!status[STATUS_LATE])
+          fail("a burst whose only burst_load was ignored was not late");
         reg_expect(REG_LAST_SAVE, 32'd0, 32'h8000_0000);
       end else begin
         if (status[STATUS_LOAD_DURING_RX])
@@ -1897,6 +2114,303 @@ module purslane_lane_tb;
     reg_expect(REG_STATUS, 32'd0, 32'h0000_0003);
   endtask
 
+  // Divergence judged within one training
+
+  typedef struct {
+    int updates;
+    int mean;
+    int start;
+    bit diverged;
+  } statistics_t;
+
+  // Error size of one sample with nothing replayed, at the model's DC offset and levels.
+  function automatic int error_size(logic [7:0] sample);
+    logic signed [7:0] value;
+    int yq;
+    int threshold;
+    int level;
+    int error;
+    value = sample;
+    yq = ((int'(value) - model_dc) * 64) >>> Y_SHIFT;
+    threshold = (model_inner + model_outer) * 2;
+    if (yq >= threshold)
+      level = 4 * model_outer;
+    else if (yq >= 0)
+      level = 4 * model_inner;
+    else if (yq >= -threshold)
+      level = -4 * model_inner;
+    else
+      level = -4 * model_outer;
+    error = yq - level;
+    if (error > 511)
+      error = 511;
+    if (error < -512)
+      error = -512;
+    return error < 0 ? -error : error;
+  endfunction
+
+  // Word 0 is in a phase-0 port cycle, so the adapter pairs words 2k - 1 and 2k, and word n offers positions
+  // (n + 3) mod 4 + 4i.
+  function automatic statistics_t training_statistics(ref logic [127:0] words [$], ref bit train [$]);
+    statistics_t result;
+    int start_sum;
+    result.updates = 0;
+    result.mean = 0;
+    result.start = 0;
+    start_sum = 0;
+    for (int k = 0; 2 * k - 1 < words.size(); k++) begin
+      int sum;
+      bit any;
+      int average;
+      sum = 0;
+      any = 1'b0;
+      for (int n = 2 * k - 1; n <= 2 * k; n++) begin
+        if (n < 0 || n >= words.size() || !train[n])
+          continue;
+        any = 1'b1;
+        for (int i = 0; i < 4; i++)
+          sum += error_size(words[n][8 * ((n + 3) % 4 + 4 * i) +: 8]);
+      end
+      if (!any)
+        continue;
+      average = sum >> 3;
+      if (result.updates == 0)
+        result.mean = average;
+      else
+        result.mean = result.mean + ((average - result.mean) >>> 4);
+      if (result.updates < 4)
+        start_sum += average;
+      result.updates++;
+    end
+    result.start = start_sum >> 2;
+    result.diverged = result.updates >= 4 && result.mean > result.start;
+    return result;
+  endfunction
+
+  function automatic logic [127:0] level_samples();
+    logic [127:0] samples;
+    int levels [4];
+    levels = '{-96, -32, 32, 96};
+    for (int k = 0; k < SLICES; k++)
+      samples[8 * k +: 8] = 8'(levels[random_range(0, 3)]);
+    return samples;
+  endfunction
+
+  function automatic snapshot_t with_status(snapshot_t snapshot, int mean, int count, bit good, bit diverged);
+    snapshot[SNAP_MEAN +: MEAN_W] = MEAN_W'(mean);
+    snapshot[SNAP_COUNT +: COUNT_W] = COUNT_W'(count);
+    snapshot[SNAP_GOOD] = good;
+    snapshot[SNAP_SATURATED] = 1'b0;
+    snapshot[SNAP_DIVERGED] = diverged;
+    return snapshot;
+  endfunction
+
+  // One trained burst of a link with no tail to replay and DC tracking off, so every error is known. Words run
+  // from a phase-0 cycle, the first skip of them idle, then noisy words and level words in the order given.
+  task automatic known_error_burst(logic [6:0] link, snapshot_t active, snapshot_t last_good, int skip,
+                                   int first_words, bit noisy_first, int second_words, output snapshot_t saved);
+    logic [127:0] words [$];
+    bit train [$];
+    statistics_t expected;
+    bit good;
+    logic [31:0] threshold;
+    snapshot_t seen;
+
+    snap_write(link, COPY_ACTIVE, active);
+    snap_write(link, COPY_LAST_GOOD, last_good);
+    reg_read(REG_QUALITY, threshold);
+    wait_lane_quiet();
+    restore_known(link, active, active, SAFE_LEAD_CYCLES);
+    model_frozen = 1'b1;
+    for (int n = 0; n < skip; n++) begin
+      words.push_back(idle_samples());
+      train.push_back(1'b0);
+    end
+    for (int n = 0; n < first_words + second_words; n++) begin
+      words.push_back((n < first_words) == noisy_first ? random_samples() : level_samples());
+      train.push_back(1'b1);
+    end
+    align_phase0();
+    foreach (words[n])
+      lane_drive(1'b0, 7'(random_word()), n >= skip, train[n], 1'b0, random_word(), words[n]);
+    lane_idle(40);
+    wait_lane_quiet();
+    model_frozen = 1'b0;
+
+    expected = training_statistics(words, train);
+    good = expected.mean < int'(threshold[11:0]);
+    note($sformatf("link %0d: %0d updates, err_mean %0d, start %0d, diverged %0b", link, expected.updates,
+                   expected.mean, expected.start, expected.diverged));
+    saved = with_status(active, expected.mean, count_field(active) + 1, good, expected.diverged);
+    reg_expect(REG_LAST_SAVE, {1'b1, link, 5'd0, expected.diverged, 1'b0, good, 4'd0, 12'(expected.mean)}, '1);
+    snap_read(link, COPY_ACTIVE, seen);
+    compare_snapshot($sformatf("link %0d active copy after a training of known errors", link), seen, saved);
+    snap_read(link, COPY_LAST_GOOD, seen);
+    compare_snapshot($sformatf("link %0d last-good copy after a training of known errors", link), seen,
+                     good ? saved : last_good);
+  endtask
+
+  task automatic test_training_divergence();
+    snapshot_t falling_active;
+    snapshot_t falling_good;
+    snapshot_t rising_active;
+    snapshot_t rising_good;
+    snapshot_t short_active;
+    snapshot_t short_good;
+    snapshot_t four_active;
+    snapshot_t four_good;
+    snapshot_t saved;
+    snapshot_t falling_saved;
+    snapshot_t rising_saved;
+    int count;
+
+    // No tail after the lane reset, so the taps stay as restored and errors follow the samples alone.
+    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    model_track = 1'b1;
+    model_known = 1'b0;
+    reg_write(REG_CONTROL, 32'h0000_00C1);
+
+    // With threshold 0 no save is good, so last-good keeps what was written and every restore shows its source.
+    reg_write(REG_QUALITY, 32'd0);
+
+    // Stored err_mean 0, error falling within the burst: not diverged.
+    falling_active = with_status(echo_snapshot(0, 100, 1'b0), 0, 5, 1'b1, 1'b0);
+    falling_good = with_status(echo_snapshot(0, 100, 1'b0), 0, 9, 1'b1, 1'b0);
+    known_error_burst(7'd70, falling_active, falling_good, 0, 10, 1'b1, 20, falling_saved);
+    if (falling_saved[SNAP_DIVERGED])
+      fail("a training whose error fell was marked diverged");
+
+    // Stored err_mean 4095, error rising within the burst: diverged.
+    rising_active = with_status(echo_snapshot(0, 180, 1'b0), CLEARED_MEAN, 3, 1'b1, 1'b0);
+    rising_good = with_status(echo_snapshot(0, 180, 1'b0), 40, 7, 1'b1, 1'b0);
+    known_error_burst(7'd71, rising_active, rising_good, 0, 10, 1'b0, 30, rising_saved);
+    if (!rising_saved[SNAP_DIVERGED])
+      fail("a training whose error rose was not marked diverged");
+
+    // Five training words from a phase-0 cycle give three updates, too few to judge. Eight from a phase-1 cycle
+    // give exactly four. Both fall after a noisy start, which the lagging mean still holds above err_start, so
+    // the second is marked diverged.
+    short_active = with_status(echo_snapshot(0, 60, 1'b0), 0, 1, 1'b1, 1'b0);
+    short_good = with_status(echo_snapshot(0, 60, 1'b0), 0, 2, 1'b1, 1'b0);
+    known_error_burst(7'd72, short_active, short_good, 0, 1, 1'b1, 4, saved);
+    if (saved[SNAP_DIVERGED])
+      fail("a training of three updates was marked diverged by its error");
+    four_active = with_status(echo_snapshot(0, 60, 1'b0), 0, 1, 1'b1, 1'b0);
+    four_good = with_status(echo_snapshot(0, 60, 1'b0), 0, 2, 1'b1, 1'b0);
+    known_error_burst(7'd73, four_active, four_good, 1, 2, 1'b1, 6, saved);
+    if (!saved[SNAP_DIVERGED])
+      fail("a training of four updates was not judged by its error");
+
+    // The next bursts start from the active copy, or from last-good where the save marked it diverged.
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    reg_write(REG_QUALITY, QUALITY_RESET);
+    lane_transmit(40);
+    lane_idle(4);
+    restore_known(7'd70, falling_saved, falling_saved, SAFE_LEAD_CYCLES);
+    lane_receive(24, 16);
+    lane_idle(40);
+    restore_known(7'd71, rising_good, rising_saved, SAFE_LEAD_CYCLES);
+    lane_receive(24, 16);
+    lane_idle(40);
+    wait_lane_quiet();
+    model_known = 1'b0;
+    snap_read_count(7'd70, count);
+    if (count != count_field(falling_saved) + 1)
+      fail($sformatf("link 70 saved train_count %0d after a restore, expected %0d from its active copy", count,
+                     count_field(falling_saved) + 1));
+    snap_read_count(7'd71, count);
+    if (count != count_field(rising_good) + 1)
+      fail($sformatf("link 71 saved train_count %0d after a restore, expected %0d from its last-good copy", count,
+                     count_field(rising_good) + 1));
+    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
+  endtask
+
+  // Bursts without a restore of their own are late
+
+  task automatic test_own_restore();
+    snapshot_t first;
+    snapshot_t other;
+    snapshot_t saved;
+    snapshot_t link_zero;
+    snapshot_t seen;
+    logic [31:0] last_save;
+    int positions [3];
+
+    model_track = 1'b1;
+    model_known = 1'b0;
+    first = echo_snapshot(2, 90, 1'b0);
+    other = echo_snapshot(-3, 140, 1'b0);
+    snap_write(7'd60, COPY_BOTH, first);
+    snap_write(7'd61, COPY_BOTH, other);
+    wait_lane_quiet();
+    reg_write(REG_STATUS, STATUS_STICKY);
+
+    // burst_load for link 61 in the last cycle of a trained burst of link 60
+    lane_transmit(40);
+    lane_idle(4);
+    lane_load(7'd60);
+    lane_idle(SAFE_LEAD_CYCLES - 1);
+    for (int n = 0; n < 24; n++)
+      lane_drive(n == 23, 7'd61, 1'b1, n < 16, 1'b0, random_word(), random_samples());
+    lane_idle(40);
+    wait_lane_quiet();
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0003);
+    reg_read(REG_LAST_SAVE, last_save);
+    if (last_save[31:24] != {1'b1, 7'd60})
+      fail($sformatf("LAST_SAVE %08h after the trained burst of link 60", last_save));
+    snap_read(7'd60, COPY_ACTIVE, saved);
+    reg_write(REG_STATUS, STATUS_STICKY);
+
+    // The next burst has no restore: late, its taps and DC offset stay as saved, and nothing is saved.
+    model_frozen = 1'b1;
+    model_load(saved, saved);
+    lane_transmit(40);
+    lane_idle(SAFE_LEAD_CYCLES);
+    lane_receive(24, 16);
+    lane_idle(40);
+    wait_lane_quiet();
+    model_known = 1'b0;
+    model_frozen = 1'b0;
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0003);
+    reg_expect(REG_LAST_SAVE, last_save, '1);
+    snap_read(7'd60, COPY_ACTIVE, seen);
+    compare_snapshot("link 60 changed by a burst after an ignored burst_load", seen, saved);
+    snap_read(7'd61, COPY_ACTIVE, seen);
+    compare_snapshot("link 61 changed by a burst after its ignored burst_load", seen, other);
+    reg_write(REG_STATUS, STATUS_STICKY);
+
+    // A lane reset between burst_load and burst_rx, before, around and after the restore's grant.
+    positions = '{2, 10, 20};
+    snap_read(7'd0, COPY_ACTIVE, link_zero);
+    foreach (positions[i]) begin
+      wait_lane_quiet();
+      lane_transmit(40);
+      lane_idle(4);
+      model_known = 1'b0;
+      lane_load(7'd61);
+      lane_idle(positions[i] - 1);
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      model_frozen = 1'b1;
+      lane_idle(SAFE_LEAD_CYCLES - positions[i]);
+      lane_receive(24, 16);
+      lane_idle(40);
+      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_lane_quiet();
+      model_frozen = 1'b0;
+      reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0003);
+      reg_expect(REG_LAST_SAVE, 32'd0, 32'h8000_0000);
+      snap_read(7'd0, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 0 changed by a burst after a lane reset %0d cycles after burst_load",
+                                 positions[i]), seen, link_zero);
+      snap_read(7'd61, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 61 changed by a burst after a lane reset %0d cycles after its burst_load",
+                                 positions[i]), seen, other);
+      reg_write(REG_STATUS, STATUS_STICKY);
+    end
+    model_known = 1'b0;
+  endtask
+
   // Replay: offsets, short bursts, the first burst after a lane reset
 
   task automatic test_replay();
@@ -1958,6 +2472,7 @@ module purslane_lane_tb;
     lane_idle(6);
     lane_transmit(1);
     lane_idle(5);
+    restore_known(7'd2, at_top, at_top, SAFE_LEAD_CYCLES);
     lane_receive(33, 0);
     lane_idle(6);
 
@@ -1969,6 +2484,7 @@ module purslane_lane_tb;
     lane_idle(6);
     lane_transmit(32);
     lane_idle(3);
+    restore_known(7'd1, at_bottom, at_bottom, SAFE_LEAD_CYCLES);
     lane_receive(40, 0);
     lane_idle(6);
 
@@ -2016,7 +2532,8 @@ module purslane_lane_tb;
     ring_drain();
     wait_ring_cycles(RECOVERY_RING_CYCLES);
     check_tracked();
-    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
+    reg_expect(REG_STATUS, 32'h0000_0002, STATUS_STICKY);
+    reg_write(REG_STATUS, STATUS_STICKY);
     snap_read(7'd3, COPY_ACTIVE, seen);
     compare_snapshot("link 3 changed across a lane reset", seen, known_a);
     restore_known(7'd4, known_b, known_b, SAFE_LEAD_CYCLES);
@@ -2329,11 +2846,18 @@ module purslane_lane_tb;
     wait_ring_cycles(RECOVERY_RING_CYCLES);
     check_tracked();
 
-    // lane reset in each lane cycle of a save
+    // Lane reset in each lane cycle of a save. A random training can end diverged, and the next restore then
+    // counts on from last-good.
     took_count = 0;
     for (int offset = 0; offset <= SAVE_DELAY_CYCLES + 12; offset++) begin
+      int source_count;
       wait_lane_quiet();
       snap_read(7'd6, COPY_ACTIVE, stored);
+      source_count = count_field(stored);
+      if (stored[SNAP_DIVERGED]) begin
+        snap_read(7'd6, COPY_LAST_GOOD, updated);
+        source_count = count_field(updated);
+      end
       lane_transmit(40);
       lane_idle(2);
       model_known = 1'b0;
@@ -2350,8 +2874,8 @@ module purslane_lane_tb;
           fail($sformatf("no save with the lane reset %0d cycles after training", offset));
       end else begin
         took_count++;
-        if (count_field(updated) != count_field(stored) + 1)
-          fail($sformatf("link 6 changed without a whole save (count %0d to %0d)", count_field(stored),
+        if (count_field(updated) != source_count + 1)
+          fail($sformatf("link 6 changed without a whole save (count %0d restored, %0d saved)", source_count,
                          count_field(updated)));
         if (offset <= SAVE_DELAY_CYCLES - 5)
           fail($sformatf("a save with the lane reset %0d cycles after training", offset));
@@ -2482,8 +3006,9 @@ module purslane_lane_tb;
       fail($sformatf("link 23 saved with count %0d", count_field(active)));
     if (active[SNAP_GOOD] !== (mean < int'(QUALITY_RESET) && !saturated))
       fail($sformatf("good %0b for mean %0d and saturated %0b", active[SNAP_GOOD], mean, saturated));
-    if (active[SNAP_DIVERGED] !== (saturated || mean > CLEARED_MEAN))
-      fail($sformatf("diverged %0b for mean %0d from a cleared start", active[SNAP_DIVERGED], mean));
+    // The diverged rule itself is checked with known errors in the diverge run.
+    if (saturated && !active[SNAP_DIVERGED])
+      fail("link 23 saved with a saturated tap but not diverged");
     if (echo_field(active) != TAPS - 1)
       fail($sformatf("link 23 saved with echo offset %0d", echo_field(active)));
     if (active[SNAP_GOOD] ? last_good !== active : last_good !== cleared_snapshot())
@@ -2613,6 +3138,226 @@ module purslane_lane_tb;
     // Commands held back by a stream of restores keep the selection and data they started with.
     held_read_command();
     held_write_command();
+  endtask
+
+  // Echo offset command
+
+  function automatic snapshot_t with_echo(snapshot_t snapshot, int echo);
+    snapshot[SNAP_ECHO +: ECHO_W] = ECHO_W'(echo < TAPS - 1 ? TAPS - 1 : echo);
+    return snapshot;
+  endfunction
+
+  // O rides in SNAP_DATA_LO[8:0] with other bits set, and SNAP_SELECT's copy and word fields point elsewhere.
+  task automatic offset_command(logic [6:0] link, int echo, int copy, int word);
+    reg_write(REG_SNAP_DATA_LO, 32'hA5A5_A000 | 32'(echo));
+    reg_write(REG_SNAP_DATA_HI, random_word());
+    reg_write(REG_SNAP_SELECT, select_word(link, copy, word));
+    reg_write(REG_SNAP_COMMAND, COMMAND_OFFSET);
+    snap_wait_idle();
+  endtask
+
+  // One trained burst of link 82 with the same tail, samples and clk_qtr phase every time, so that its save is
+  // the same every time too. The command, if any, leaves the host offset cycles after the fall of burst_train.
+  logic [31:0] repeat_tail [40];
+  logic [127:0] repeat_samples [32];
+  int repeat_sent;
+
+  task automatic repeated_burst(snapshot_t start, bit command, logic [6:0] command_link, int echo, int offset,
+                                bit with_tail = 1'b1);
+    longint fall;
+    int tag;
+
+    snap_write(7'd82, COPY_BOTH, start);
+    wait_lane_quiet();
+    if (command) begin
+      reg_write(REG_SNAP_DATA_LO, 32'(echo));
+      reg_write(REG_SNAP_SELECT, select_word(command_link, COPY_ACTIVE, 0));
+    end
+    align_phase0();
+    fall = cycle + 1 + 40 + 4 + SAFE_LEAD_CYCLES + 24;
+    capture_start = fall - 24;
+    capture_length = 32 + RX_LATENCY_LIMIT + 2;
+    capture_dec = new[capture_length];
+    capture_dec_valid = new[capture_length];
+    capture_dac_valid = new[capture_length];
+    fork
+      begin
+        foreach (repeat_tail[n])
+          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, with_tail, repeat_tail[n], 128'd0);
+        repeat (4)
+          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
+        lane_drive(1'b1, 7'd82, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
+        repeat (SAFE_LEAD_CYCLES - 1)
+          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
+        foreach (repeat_samples[n])
+          lane_drive(1'b0, 7'd0, 1'b1, n < 24, 1'b0, 32'd0, repeat_samples[n]);
+        repeat (SAVE_DELAY_CYCLES + 80)
+          lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b0, 32'd0, 128'd0);
+      end
+      if (command) begin
+        while (cycle < fall + offset - 1)
+          @(negedge clk_lane);
+        ring_issue(KIND_WRITE, REG_SNAP_COMMAND, COMMAND_OFFSET, 1'b0, 32'd0, 32'd0, tag);
+        ring_wait(tag);
+        repeat_sent = int'(sent_cycle[tag] - fall);
+      end
+    join
+    capture_start = -1;
+    snap_wait_idle();
+    wait_lane_quiet();
+  endtask
+
+  task automatic test_offset_command();
+    snapshot_t active;
+    snapshot_t last_good;
+    snapshot_t start;
+    snapshot_t reference;
+    snapshot_t quiet_reference;
+    snapshot_t expected;
+    snapshot_t seen;
+    logic [31:0] reference_save;
+    logic [31:0] decisions [];
+    logic [31:0] status;
+    int trip;
+    int tag;
+
+    model_track = 1'b1;
+    model_known = 1'b0;
+    model_levels(SLICER_RESET);
+    wait_lane_quiet();
+    reg_write(REG_STATUS, STATUS_STICKY);
+
+    // A diverged active copy and a sound last-good copy: only the active O moves, raised to TAPS - 1 from below.
+    active = echo_snapshot(5, 200, 1'b1);
+    last_good = echo_snapshot(-7, 300, 1'b0);
+    snap_write(7'd80, COPY_ACTIVE, active);
+    snap_write(7'd80, COPY_LAST_GOOD, last_good);
+    offset_command(7'd80, 52, COPY_LAST_GOOD, SNAP_WORDS);
+    snap_read(7'd80, COPY_ACTIVE, seen);
+    compare_snapshot("link 80 active copy after the offset command", seen, with_echo(active, 52));
+    snap_read(7'd80, COPY_LAST_GOOD, seen);
+    compare_snapshot("link 80 last-good copy after the offset command", seen, last_good);
+    offset_command(7'd80, 3, COPY_BOTH, 0);
+    active = with_echo(active, 3);
+    snap_read(7'd80, COPY_ACTIVE, seen);
+    compare_snapshot("link 80 active copy after the offset command below TAPS - 1", seen, active);
+    snap_read(7'd80, COPY_LAST_GOOD, seen);
+    compare_snapshot("link 80 last-good copy after the offset command below TAPS - 1", seen, last_good);
+    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
+
+    // The restore takes taps from last-good and the new O from the active copy.
+    lane_transmit(40);
+    lane_idle(4);
+    restore_known(7'd80, last_good, active, SAFE_LEAD_CYCLES);
+    lane_receive(24, 0);
+    lane_idle(8);
+    model_known = 1'b0;
+
+    // A command while a clear runs is dropped.
+    reg_write(REG_SNAP_COMMAND, COMMAND_CLEAR);
+    reg_write(REG_SNAP_DATA_LO, 32'd300);
+    reg_write(REG_SNAP_SELECT, select_word(7'd127, COPY_ACTIVE, 0));
+    reg_write(REG_SNAP_COMMAND, COMMAND_OFFSET);
+    reg_expect(REG_STATUS, 32'h0000_0008, STATUS_STICKY);
+    snap_wait_idle();
+    reg_write(REG_STATUS, STATUS_STICKY);
+    snap_read(7'd127, COPY_ACTIVE, seen);
+    compare_snapshot("link 127 took an offset command written during the clear", seen, cleared_snapshot());
+
+    // The same trained burst again and again, with the command stepped across it and its save.
+    reg_write(REG_QUALITY, 32'd0);
+    start = echo_snapshot(0, 150, 1'b0);
+    foreach (repeat_tail[n])
+      repeat_tail[n] = random_word();
+    foreach (repeat_samples[n])
+      repeat_samples[n] = random_samples();
+    repeated_burst(start, 1'b0, 7'd0, 0, 0);
+    snap_read(7'd82, COPY_ACTIVE, reference);
+    reg_read(REG_LAST_SAVE, reference_save);
+    decisions = capture_dec;
+    if (count_field(reference) != count_field(start) + 1)
+      fail("link 82 did not save its trained burst");
+    repeated_burst(start, 1'b0, 7'd0, 0, 0);
+    snap_read(7'd82, COPY_ACTIVE, seen);
+    compare_snapshot("link 82 saved differently from the same burst", seen, reference);
+
+    for (int offset = -60; offset <= 30; offset += 3) begin
+      int echo;
+      echo = 200 + offset + 60;
+      repeated_burst(start, 1'b1, 7'd82, echo, offset);
+      expected = with_echo(reference, echo);
+      snap_read(7'd82, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 82 with the offset command sent %0d cycles from the fall of burst_train",
+                                 repeat_sent), seen, expected);
+      snap_read(7'd82, COPY_LAST_GOOD, seen);
+      compare_snapshot($sformatf("link 82 last-good with the offset command sent %0d cycles from the fall",
+                                 repeat_sent), seen, start);
+      reg_expect(REG_LAST_SAVE, reference_save, '1);
+      foreach (decisions[n])
+        if (capture_dec[n] !== decisions[n]) begin
+          fail($sformatf("decisions of link 82 changed with the offset command sent %0d cycles from the fall",
+                         repeat_sent));
+          break;
+        end
+    end
+
+    // Without a tail the replay is zero and O can't change the training, so the command may also land before
+    // and around the restore's grant. Wherever it lands, the save must write the new O.
+    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    reg_write(REG_QUALITY, 32'd0);
+    repeated_burst(start, 1'b0, 7'd0, 0, 0, 1'b0);
+    snap_read(7'd82, COPY_ACTIVE, quiet_reference);
+    for (int offset = -100; offset <= -64; offset++) begin
+      int echo;
+      echo = 300 + offset;
+      repeated_burst(start, 1'b1, 7'd82, echo, offset, 1'b0);
+      snap_read(7'd82, COPY_ACTIVE, seen);
+      compare_snapshot($sformatf("link 82 without a tail, offset command sent %0d cycles from the fall of burst_train",
+                                 repeat_sent), seen, with_echo(quiet_reference, echo));
+    end
+
+    // A command for another link leaves the save's O alone.
+    snap_write(7'd83, COPY_BOTH, echo_snapshot(0, 40, 1'b0));
+    repeated_burst(start, 1'b1, 7'd83, 411, -30);
+    snap_read(7'd82, COPY_ACTIVE, seen);
+    compare_snapshot("link 82 took the O of an offset command for link 83", seen, reference);
+    snap_read_word(7'd83, COPY_ACTIVE, SNAP_ECHO / 64, seen[63:0]);
+    if (seen[SNAP_ECHO % 64 +: ECHO_W] != ECHO_W'(411))
+      fail($sformatf("link 83 holds O %0d after its offset command", seen[SNAP_ECHO % 64 +: ECHO_W]));
+    reg_write(REG_QUALITY, QUALITY_RESET);
+
+    // A lane reset in each third lane cycle of an offset command
+    ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
+    ring_wait(tag);
+    trip = int'(done_cycle[tag] - sent_cycle[tag]);
+    active = echo_snapshot(1, 90, 1'b0);
+    last_good = echo_snapshot(2, 190, 1'b0);
+    snap_write(7'd84, COPY_ACTIVE, active);
+    snap_write(7'd84, COPY_LAST_GOOD, last_good);
+    for (int offset = 0; offset <= trip + 16; offset += 3) begin
+      int echo;
+      echo = 100 + offset;
+      reg_write(REG_SNAP_DATA_LO, 32'(echo));
+      reg_write(REG_SNAP_SELECT, select_word(7'd84, COPY_ACTIVE, 0));
+      ring_issue(KIND_WRITE, REG_SNAP_COMMAND, COMMAND_OFFSET, 1'b0, 32'd0, 32'd0, tag);
+      wait_sent(tag);
+      while (cycle + 1 < sent_cycle[tag] + offset)
+        @(negedge clk_lane);
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      ring_wait(tag);
+      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      reg_expect(REG_SNAP_COMMAND, 32'd0, 32'h0000_0001);
+      snap_read(7'd84, COPY_ACTIVE, seen);
+      if (seen !== active)
+        compare_snapshot($sformatf("link 84 after a lane reset %0d cycles into its offset command", offset), seen,
+                         with_echo(active, echo));
+      active = seen;
+      snap_read(7'd84, COPY_LAST_GOOD, seen);
+      compare_snapshot($sformatf("link 84 last-good after a lane reset %0d cycles into an offset command", offset),
+                       seen, last_good);
+    end
+    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
   endtask
 
   bit restores_running = 1'b0;
@@ -2859,6 +3604,7 @@ module purslane_lane_tb;
 
     test_sticky_bits();
     test_collisions();
+    test_offset_command();
   endtask
 
   // Dispatch
@@ -2867,7 +3613,7 @@ module purslane_lane_tb;
   function automatic real test_watchdog_ns(string name);
     case (name)
       "transfers": return 700_000.0 * period_ns;
-      "registers": return 400_000.0 * period_ns;
+      "registers", "offset_command": return 900_000.0 * period_ns;
       default: return 150_000.0 * period_ns;
     endcase
   endfunction
@@ -2876,17 +3622,30 @@ module purslane_lane_tb;
     case (name)
       "workload": run_vectors("workload", 1'b1);
       "adapt": run_vectors("adapt", 1'b0);
-      "diverge": run_vectors("diverge", 1'b0);
+      "diverge": begin
+        run_vectors("diverge", 1'b0);
+        // The case must end on a real divergence, a saturated tap.
+        reg_expect(REG_LAST_SAVE, 32'h0006_0000, 32'h0006_0000);
+        test_training_divergence();
+      end
       "tail": begin
         run_vectors("tail", 1'b0);
         lane_reset_pulse(LANE_RESET_MIN_CYCLES);
         wait_ring_cycles(RECOVERY_RING_CYCLES);
         run_vectors("stale_dc", 1'b0);
       end
-      "ring_reset": test_ring_reset();
-      "ring_order": test_ring_order();
+      "ring_reset": begin
+        test_ring_reset();
+        test_reset_pointer();
+      end
+      "ring_order": begin
+        test_ring_order();
+        test_blocked_responses();
+        test_resend();
+      end
       "bursts": begin
         test_bursts();
+        test_own_restore();
         // The model starts from a lane reset, so the spacing case gets one of its own.
         lane_reset_pulse(LANE_RESET_MIN_CYCLES);
         wait_ring_cycles(RECOVERY_RING_CYCLES);
@@ -2896,6 +3655,13 @@ module purslane_lane_tb;
       "resets": test_resets();
       "transfers": test_transfers();
       "registers": test_registers();
+      // directed cases alone, for runs by hand
+      "reset_pointer": test_reset_pointer();
+      "own_restore": test_own_restore();
+      "training_divergence": test_training_divergence();
+      "offset_command": test_offset_command();
+      "resend": test_resend();
+      "blocked_responses": test_blocked_responses();
       default: fatal({"unknown test '", name, "'"});
     endcase
   endtask
