@@ -1879,8 +1879,8 @@ module purslane_lane_tb;
       fail($sformatf("only %0d nacks in the resend rounds", nack_count));
   endtask
 
-  // Four responses held up by a ring with no free slot must leave in the first four free slots. Two rounds one
-  // request apart start the response FIFO at both pointer parities.
+  // Four responses held up by a ring with no free slot must leave in the first four free slots. Each round takes
+  // five responses, so two rounds start the response FIFO's read pointer at both parities.
   task automatic test_blocked_responses();
     int tags [4];
     int tag;
@@ -1888,10 +1888,6 @@ module purslane_lane_tb;
     for (int round = 0; round < 2; round++) begin
       ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
       ring_wait(tag);
-      for (int i = 0; i < round; i++) begin
-        ring_issue(KIND_READ, REG_QUALITY, 32'd0, 1'b0, 32'd0, 32'd0, tag);
-        ring_wait(tag);
-      end
       foreach (tags[i])
         ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tags[i]);
       wait_sent(tags[3]);
