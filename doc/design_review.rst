@@ -40,9 +40,10 @@ cover each fix, and says where a case is not run yet.
        read issued after a write can return the old value.
      - High
      - The host keeps at most four requests outstanding and the node counts
-       them in clk_ring. A fifth is nacked and sets the sticky overrun bit,
-       and after any nack the node nacks every later request until all older
-       responses have left.
+       them in clk_ring. A fifth is nacked and sets the sticky overrun bit.
+       After any nack the node nacks every later request until the host's
+       resend arrives with nothing outstanding (R18 replaced the earlier rule,
+       which ended the nacks once the older responses had left).
      - Bench run ring_order: more than four outstanding, order of the results
        after resending.
    * - R3
@@ -158,7 +159,8 @@ cover each fix, and says where a case is not run yet.
      - Low
      - A burst whose rx flag reaches S1 while an earlier burst's save is owed
        is late, like one whose restore is not in place: sticky bit, no
-       adaptation, no save.
+       adaptation, no save. Since R16 such a burst is also late because its
+       restore has not reached the tap copies.
      - Bench run bursts: late flag for leads of 0 to 24 cycles, and case
        spacing of the model, in which one burst rises six cycles after the
        training before it and one in the last cycle before that training's
@@ -179,12 +181,13 @@ cover each fix, and says where a case is not run yet.
        both save train_count + 1 of the one restore, and the second compares
        its err_mean with the value restored before the first burst.
      - Medium
-     - At every save grant the lane takes the saved train_count and err_mean
-       as its own, as if it had restored the snapshot just written.
-     - Bench run bursts, case spacing of the model: after one restore,
-       three trained bursts of link 21 save train_count 1, 2 and 3. The third
-       ends with err_mean 45, above the 37 that the second saved, so it is
-       marked diverged and the next restore takes last-good.
+     - Superseded by R16 and R15. A burst without a restore of its own is
+       late and saves nothing, and divergence is judged within one training,
+       so no save depends on an earlier save's figures.
+     - Bench run bursts, case spacing of the model: a burst without
+       ``burst_load`` after a save is late and saves nothing. A training whose
+       error rises halfway is marked diverged and the next restore takes
+       last-good.
    * - R14
      - The host changes a link's echo offset by reading the active word that
        holds it, changing the field and writing the word back. A save of the
@@ -280,3 +283,24 @@ cover each fix, and says where a case is not run yet.
        leaves the new O after the save, with the reference burst's decisions
        and taps, so the replay did not change. A command for another link
        leaves the save's O alone.
+
+Known weaknesses
+================
+
+These were found while the fixes above were written and tested. None is
+fixed, and each is stated in the specification or the interface document.
+
+- err_mean is an average with a time constant of 16 updates that restarts at
+  the first training update. A training of fewer than about 20 updates whose
+  error falls within its first four ends above err_start and is marked
+  diverged. The bench's four-update training in run diverge shows it. Longer
+  trainings are judged as intended.
+- A lane reset with nothing outstanding and no request arriving during the
+  FIFO handshake sends no nack, so the node never enters the nack state. A
+  host sequence that straddles such a reset runs on registers at their reset
+  values, with no sign on the ring.
+- The nack state belongs to the node, not to a host. The resend rule assumes
+  one host per node.
+- A lane reset also undoes writes that were acknowledged before the nacked
+  request (registers return to their reset values), so after a nack caused
+  by a lane reset the host repeats its whole register sequence.
