@@ -287,8 +287,8 @@ cover each fix, and says where a case is not run yet.
 Known weaknesses
 ================
 
-These were found while the fixes above were written and tested. None is
-fixed, and each is stated in the specification or the interface document.
+These were found while the fixes above were written and tested, by reasoning
+and, for the first, by a bench case. None is fixed.
 
 - err_mean is an average with a time constant of 16 updates that restarts at
   the first training update. A training of fewer than about 20 updates whose
