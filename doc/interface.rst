@@ -68,27 +68,29 @@ The MAC drives the burst ports on clk_lane. A receive burst is a run of cycles
 with ``burst_rx`` high, and the ``adc_data`` words of those cycles are the
 burst. ``burst_train`` is high over the burst's training preamble, which
 starts with the first cycle of ``burst_rx``. A transmit burst is a run of
-``tx_valid``. ``burst_load``, high for one cycle with ``burst_link``, asks for
-the restore of that link's snapshot before the next receive burst. A burst
-without ``burst_load`` carries on with the link and taps of the last one.
+``tx_valid``. ``burst_load``, high for one cycle with ``burst_link`` while
+``burst_rx`` is low, asks for the restore of that link's snapshot before the
+next receive burst. Every receive burst needs a ``burst_load`` of its own,
+given after the burst before it has ended. A burst without one is late
+(STATUS[1]): it decides with the taps in place and neither adapts, tracks DC
+nor saves.
 
 The MAC keeps these rules, counted in clk_lane cycles:
 
-- ``burst_rx`` rises at least 24 cycles after the last ``burst_load``.
-- After ``burst_train`` falls, ``burst_load`` and a rise of ``burst_rx`` wait
-  at least 24 cycles.
+- Every receive burst has its own ``burst_load``, and ``burst_rx`` rises at
+  least 24 cycles after it.
+- After ``burst_train`` falls, ``burst_load`` waits at least 24 cycles.
 - ``burst_train`` is high only while ``burst_rx`` is high, and rises only with
   it.
 - A transmit burst does not overlap a receive burst.
 
 For example, with ``burst_load`` in cycle 100, ``burst_rx`` may rise in cycle
 124. If ``burst_train`` was last high in cycle 99, the next ``burst_load`` may
-come in cycle 124, and so may the next receive burst if it needs no load.
-With these rules kept, every snapshot is restored before its burst, no burst
-is late, and each trained burst saves its link after it ends. The
-specification, section "Burst contract", derives the least lead and spacings
-that the RTL needs, and what happens when the rules are broken is listed under
-`Requests that meet`_.
+come in cycle 124 and the next receive burst in cycle 148. With these rules
+kept, every snapshot is restored before its burst, no burst is late, and each
+trained burst saves its link after it ends. The specification, section "Burst
+contract", derives the least lead and spacings that the RTL needs, and what
+happens when the rules are broken is listed under `Requests that meet`_.
 
 Register ring
 =============
@@ -174,8 +176,9 @@ Addr   Name            Access  Fields                                        Res
 0x03   SNAP_SELECT     rw      [6:0] link, [9:8] copy, [18:16] word          0x00000000
 0x04   SNAP_DATA_LO    rw      Bits 31:0 of the snapshot word                0x00000000
 0x05   SNAP_DATA_HI    rw      Bits 63:32 of the snapshot word               0x00000000
-0x06   SNAP_COMMAND    w, r    Write [1:0] = 1 read word, 2 write word,      0x00000000
-                               3 clear. Read [0] busy, [1] clearing.
+0x06   SNAP_COMMAND    w, r    Write [2:0] = 1 read word, 2 write word,      0x00000000
+                               3 clear, 4 write echo offset. Read [0] busy,
+                               [1] clearing.
 0x07   STATUS          r, w1c  Sticky, cleared by writing 1:                 0x00000000
                                [0] load_during_rx, [1] late, [2] overrun,
                                [3] command_while_busy. Live, read only:
@@ -203,7 +206,11 @@ Some fields have timing of their own:
 - LAST_SAVE is captured at the save grant edge, with the values that the save
   writes.
 - A copy code of 3 is stored as 2 and reads back as 2.
-- The command code is SNAP_COMMAND data[1:0], and code 0 starts nothing.
+- The command code is SNAP_COMMAND data[2:0]. Codes 0, 5, 6 and 7 start
+  nothing, leave busy at 0 and set no status bit, even while busy.
+- LAST_SAVE[18] diverged follows the rule of the specification, section
+  "Snapshots", which judges each training against the mean of its own first
+  four updates.
 
 Snapshot host access
 ====================
@@ -219,6 +226,14 @@ specification, section "Snapshots".
   active copy (code 0), the last-good copy (1) or both (2 and 3).
 - Clear (3) writes the cleared snapshot into both copies of every link, link 0
   first. It takes at least 128 clk_qtr cycles.
+- Write echo offset (4) writes SNAP_DATA_LO[8:0] as the echo offset O of link
+  ``link`` into the active copy. A value below TAPS - 1 is raised to TAPS - 1,
+  and the raised value is stored. Every other bit of the active copy, and the
+  whole last-good copy, keep their contents. The copy and word fields are
+  ignored. If ``link`` is the loaded link, the last one restored since the
+  lane reset (link 0 before any restore), the link's next save writes this O
+  too. A burst that is running keeps replaying at the O that it was restored
+  with.
 
 A command takes the link, copy, word and data as they are when it is written.
 busy is set from then until its macro access is done, or until the last link
@@ -230,13 +245,21 @@ busy is dropped and sets STATUS[3], whatever its word number.
 
 The macros power up undefined, so before the first burst the host either
 writes every word of both copies of every link or runs the clear. A restore
-takes the DC and echo offsets only from the active copy. To change an offset,
-the host reads the active copy's word that holds it, changes the field and
-writes the word back to the active copy (code 0). Writing it to both copies
-would also copy that word's tap and status bits into the last-good copy. For
-example, with TAPS = 16 the echo offset (snapshot bits 240:232) is bits 48:40
-of word 3. To change it for link 5 the host writes SNAP_SELECT = 0x00030005,
-runs a read, replaces SNAP_DATA_HI[16:8] and runs a write.
+takes the DC and echo offsets only from the active copy. To set the echo
+offset of link 5 to 200, for example, the host writes SNAP_SELECT = 5,
+SNAP_DATA_LO = 200 and SNAP_COMMAND = 4, and polls until busy is 0. The
+command runs as one read-modify-write that no save or restore can split, so
+it is safe while the link is training. The echo offset command works on
+words of the active copy that have been written or cleared before. On a word
+that was never defined, the other bits stay undefined.
+
+The DC offset is trained, and every save writes it. It has no command of its
+own, so the host changes it with a read (code 1) and a write (code 2) of the
+active copy's word that holds it, between the link's bursts. A write with
+code 2 is a plain write of the whole word. When it goes to the active copy of
+the loaded link, the link's next save overwrites it, since a save writes every
+word of the active copy. Writing a word to both copies would also copy that
+word's tap and status bits into the last-good copy.
 
 Resets at the ports
 ===================
@@ -302,9 +325,26 @@ Requests that meet
    * - Restore while a save is owed
      - The restore waits for the save's grant.
    * - Host access and a save or restore of the same link
-     - Grant order. A host read-modify-write of a link that the MAC is
-       training can undo a save, so the host changes a link only between its
-       bursts.
+     - Grant order. A host read (code 1) and write (code 2) of a link that the
+       MAC is training can undo a save, so the host changes a word with them
+       only between the link's bursts.
+   * - Echo offset command (4) and a save of the same link
+     - The command's read and write are never split. A save that asks
+       between them is granted first and the command reads again. The active
+       copy ends with the save's taps, DC offset and status and the
+       command's O in either order. The save is not delayed.
+   * - Echo offset command (4) and a restore of the same link
+     - A restore that asks between the command's read and write is granted
+       first and the command reads again. A restore granted before the
+       command's write replays the old O and saves the new one. A restore
+       granted after it replays and saves the new O.
+   * - Echo offset command (4) for the loaded link during a burst
+     - The burst replays at the O it was restored with. Its save writes the
+       command's O, whether the command's write is granted before or after
+       the save.
+   * - Write word (2) to the loaded link's active copy while its save is owed
+     - The save overwrites the word when it is granted after the write. An
+       echo offset change that must survive the save uses command 4.
    * - Host write to the last-good copy and a save of the same link
      - Grant order, word by word. When the save writes last-good, the copy
        can end with some words from each.
@@ -334,7 +374,12 @@ Requests that meet
    * - Request after a nack
      - Nacked until every older response has left.
    * - ``burst_load`` while ``burst_rx`` is high
-     - Ignored, STATUS[0] set.
+     - Ignored, STATUS[0] set. A later burst that has no other
+       ``burst_load`` of its own is late.
+   * - Receive burst without a ``burst_load`` of its own since the burst before
+       ended
+     - Late, STATUS[1] set. It decides with the taps in place, and neither
+       adapts, tracks DC, updates err_mean nor saves.
    * - Second ``burst_load`` before the restore is granted
      - The later link replaces the earlier one, and the lead counts from the
        later ``burst_load``.
@@ -349,16 +394,22 @@ Requests that meet
    * - ``burst_rx`` rising before the lead has passed (late), or within the
        spacing
      - STATUS[1] is set if, when the first word reaches S1, the restore's
-       taps are not yet in place or the previous save is still owed. A late
-       burst neither adapts, tracks DC, updates err_mean nor saves, and its
+       taps are not yet in place, the previous save is still owed, or no
+       restore has reached the tap copies since the burst before ended. A
+       late burst neither adapts, tracks DC, updates err_mean nor saves. Its
        restore completes during the burst, so its decisions are not
-       predicted.
+       predicted, and is spent by it, so the next burst needs a
+       ``burst_load`` of its own.
    * - Lane reset during a burst
      - The burst is lost and not saved. The macros keep their contents.
+   * - Lane reset between ``burst_load`` and the rise of ``burst_rx``
+     - The restore is dropped or, if its taps were in place, forgotten. The
+       burst is late unless a new ``burst_load`` comes after the reset.
    * - Lane reset during a snapshot command
      - The command stops and busy reads 0. An access already granted
        completes, and no other is made. A clear leaves the links that it had
-       not reached as they were. The host runs the command again.
+       not reached as they were, and an echo offset command whose write was
+       not granted leaves O as it was. The host runs the command again.
    * - Lane reset with ring requests outstanding
      - Each gets its response or a nack, in arrival order, as in `Resets at
        the ports`_. New requests are nacked until the FIFO handshake ends.

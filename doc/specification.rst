@@ -249,16 +249,28 @@ errors from the error register and adds them to ``dc_acc`` through a five-row
 compressor and one adder, all within the cycle, so forty error bits cross from
 the band to the west column in 1 ns.
 
-The adapter also keeps the mean error magnitude. At every clk_half update with
-at least one training term (both flags set and the burst not late, whatever
-the enables), with the other terms counting as 0::
+The adapter also keeps the mean error magnitude, and judges each training by
+it on its own. Call an update with at least one training term (both flags set
+and the burst not late, whatever the enables) a training update. Its average
+counts the other terms as 0::
 
     avg      = (sum over the 8 terms of abs(e_t)) >> 3
+
+The first training update after a restore sets err_mean = avg, so the value
+restored from the snapshot is never averaged in. Every later one runs::
+
     err_mean = err_mean + ((avg - err_mean) >>> 4)
 
-A cleared snapshot holds err_mean 4095, the largest value, which stands for
-no measurement yet. Its first saves then come down from there and are never
-marked diverged by their mean, only by a saturated tap.
+The first four training updates after a restore also give the start value
+err_start = (avg1 + avg2 + avg3 + avg4) >> 2, and updates after the fourth
+leave it alone. The restore clears the count of training updates, so every
+burst that trains starts afresh, because every such burst has a restore of its
+own (see `Burst control`_). A cleared snapshot holds err_mean 4095, the
+largest value, which stands for no measurement yet.
+
+For example, averages of 30, 20, 20 and 10 give err_start 20, while err_mean
+runs 30, 29, 28, 26. With no further update the save finds err_mean above
+err_start and marks the training diverged.
 
 Snapshots
 =========
@@ -292,28 +304,36 @@ estimate.
 A restore reads all macros at the link in one clk_qtr grant. Taps and status
 come from the active copy unless its diverged bit is set, in which case they
 come from the last-good copy. The DC and echo offsets always come from the
-active copy. The restore loads dc_acc = {DC offset, 8'h00} and O in clk_lane,
-and acc[j] = {tap j, 10'b0}, err_mean, err_start = err_mean and train_count in
-clk_half. It clears the saturated flag and makes the link the current link.
-The taps reach the tap copies through the normal broadcast. The edges are
-given under `Burst contract`_.
+active copy. The restore loads dc_acc = {DC offset, 8'h00} and the replay
+offset O in clk_lane, and acc[j] = {tap j, 10'b0}, err_mean and train_count in
+clk_half. It clears the saturated flag and the count of training updates, and
+makes the link the current link, which is the loaded link of the echo offset
+command below. One clk_qtr cycle after the macros read, the restored O also
+goes into the save offset register. Both copies of O are raised to TAPS - 1
+when they are smaller. The taps reach the tap copies through the normal
+broadcast. The edges are given under `Burst contract`_.
 
 A save writes the current link in one clk_qtr grant, after a burst that
-trained and was not late, and only if a restore has happened since the lane
-reset. It writes the taps acc[j][23:10], dc_offset, O, err_mean,
-train_count + 1 (saturating), the burst's saturated flag, and:
+trained and was not late. It writes the taps acc[j][23:10], dc_offset, the
+save offset register, err_mean, train_count + 1 (saturating), the burst's
+saturated flag, and:
 
 - good = (err_mean < threshold) and not saturated,
-- diverged = saturated, or err_mean > err_start.
+- diverged = saturated, or at least four training updates took place and
+  err_mean > err_start.
 
 The active copy is always written. When good is 1 the last-good copy is
-written too, with the same data through both write enables. At the grant the
-lane takes the saved train_count and err_mean as its own train_count and
-err_start and clears its saturated flag, as if it had restored the snapshot
-just written, so a following burst without ``burst_load`` starts from it. A
-link that needs several bursts to converge keeps its progress, because its
-active copy moves on after every burst and last-good changes only when a
-burst passes the quality test.
+written too, with the same data through both write enables. A link that needs
+several bursts to converge keeps its progress, because its active copy moves
+on after every burst and last-good changes only when a burst passes the
+quality test. A training of fewer than four updates is never marked diverged
+by its mean, only by a saturated tap.
+
+The replay keeps the O that the burst was restored with, while the save
+writes the save offset register. The echo offset command sets that register
+as well when it writes the loaded link, so an offset that the host changes
+during a burst survives the burst's save and is used from the next restore
+on. The DC offset is trained, and the save always writes the trained value.
 
 The clear command writes links 0 to 127 in order, one clk_qtr grant each,
 into both copies: zero taps, DC offset 0, O = TAPS - 1, err_mean 4095,
@@ -325,12 +345,30 @@ active copy, the last-good copy or both. A single write can't put different
 data into the two copies, which is why the offsets are only ever taken from
 the active copy.
 
+The echo offset command writes O of one link into its active copy and leaves
+every other bit as it is. It reads the active macros that hold O at the link
+and writes back those words with only the O bits replaced. O is bits
+B + 16 : B + 8, so it lies in word 3 at TAPS = 16 to 18 and in word 4 at 19 to
+21, straddles words 4 and 5 at TAPS = 22, and lies in word 5 at 23 to 27 and
+in word 6 at 28. At TAPS = 22 both words are read and written back. The value
+is raised to TAPS - 1 before it is written. The last-good copy is never
+touched, because no restore takes its offsets from there.
+
 The macros are single-port and take one access per clk_qtr cycle. Each
 clk_qtr edge grants one request, in the order save, restore, host access,
 clear. A request that loses waits for the next edge, and the contents follow
 the order of the grants. A restore is not requested while a save is owed. At
 the grant edge the macro input registers take the address, enables and write
 data, and the macros act at the next clk_qtr edge.
+
+The echo offset command is the one host access that takes two grants. Its
+read is granted like any host access, at edge R. The macros read at R + 1,
+and the write is granted at R + 2 with the read word on the macro outputs. No
+request is granted at R + 1. A save or restore that asks at R + 1 or R + 2 is
+granted there instead, and the command starts again from its read at a later
+edge, so no other access ever comes between the read and the write that
+count. A save is therefore never delayed by the command, and the active copy
+ends with the save's taps and status and the command's O in either order.
 
 Burst control
 =============
@@ -344,12 +382,25 @@ registers that hold them until the next clk_qtr edge.
   bit load_during_rx.
 - A restore is pending from the port register of ``burst_load`` until its taps
   are in the tap copies.
+- The flag loaded is set when a restore stops being pending, that is, at the
+  clk_qtr edge that loads the tap copies. It is cleared by the lane reset and
+  at the end of each burst, the cycle in which the rx flag has just fallen at
+  S1. When both happen in one cycle it ends clear.
 - A save is owed from the rise of the train flag at S1 until its grant, for a
-  burst that is not late and follows a restore since the lane reset.
+  burst that is not late.
 - A burst is late when, in the cycle in which its rx flag has just reached S1,
-  a restore is pending or an earlier burst's save is still owed. It sets the
-  sticky bit late and neither adapts, tracks DC, updates err_mean nor saves.
-  Its pending restore still completes, during the burst.
+  a restore is pending, an earlier burst's save is still owed, or loaded is
+  clear. It sets the sticky bit late and neither adapts, tracks DC, updates
+  err_mean nor saves. Its pending restore still completes, during the burst,
+  and is spent by it.
+
+Every burst that adapts and saves therefore needs a ``burst_load`` of its own,
+between the end of the burst before and its own start. A burst without one
+is late, whether its load was ignored during ``burst_rx``, a lane reset came
+between the load and the burst, or no load was given. It still decides with
+the taps in the tap copies. An owed save always finds loaded clear, because
+a restore waits for that save's grant, so the RTL checks only the pending
+restore and loaded.
 
 Burst contract
 --------------
@@ -404,27 +455,28 @@ Macros written                                    clk_qtr    e(F + 19) to e(F + 
 
 A counter started by the fall makes the save due in the twelfth cycle with
 ``burst_train`` low, two edges after the last update. The save stays owed
-until its grant. The next rise of ``burst_rx`` (or of ``burst_train``, which
-rises with it) must come in cycle F + 18 or later, so that the late check of
-its first word comes after the latest grant. A burst whose rx flag reaches S1
-while the save is owed is late (review finding R11). A ``burst_load`` in cycle F + 14 or
-later is registered at or after the grant edge, so the save does not delay
-it and the lead above applies. An earlier one waits for the save, and its
-``burst_rx`` may then rise only in cycle F + 30, 12 cycles after the latest
-grant. The derived figures are these:
+until its grant. A ``burst_load`` in cycle F + 14 or later is registered at
+or after the grant edge, so the save does not delay it and the lead above
+applies. An earlier one waits for the save, and its ``burst_rx`` may then
+rise only in cycle F + 30, 12 cycles after the latest grant. Since the next
+burst needs its own restore, it rises in cycle F + 30 or later in either
+case, and its first word can never meet the owed save. A burst whose rx flag
+reaches S1 while the save is owed is late all the same (review finding R11).
+An echo offset command never delays a save or a restore. The derived figures
+are these:
 
 ==========================================================  ====================  ===============
 Figure, clk_lane cycles                                     Derived, worst phase  Kept by the MAC
 ==========================================================  ====================  ===============
 Lead, ``burst_load`` to the rise of ``burst_rx``            16                    24
 Spacing, fall of ``burst_train`` to ``burst_load``          14                    24
-Spacing, fall of ``burst_train`` to the next rise of        18                    24
-``burst_rx`` or ``burst_train``
+Spacing, fall of ``burst_train`` to the next rise of        30                    48
+``burst_rx``, through the lead and the spacing above
 ==========================================================  ====================  ===============
 
 The figures kept by the MAC are those of the interface document, section
-"Burst ports". They leave 8 cycles on the lead and 10 and 6 on the spacings
-for stages that the RTL may add.
+"Burst ports". They leave 8 cycles on the lead and 10 on the spacing for
+stages that the RTL may add.
 
 Clocks
 ======
@@ -504,10 +556,10 @@ applied at power-up, and after that either can be applied alone.
 Reset            Clears                                                Keeps
 ===============  ====================================================  ==========================================
 ``rst_lane_n``   Pipeline flags, taps (0), dc_acc (0),                 Macro contents (an access already granted
-                 O (TAPS - 1), tail valid bits and pointer,            completes), ring node and overrun bit
-                 ``phase``, burst control, snapshot store state,
-                 registers (reset values), lane halves of the FIFOs
-                 through the handshake below
+                 O and the save offset (TAPS - 1), tail valid bits     completes), ring node and overrun bit
+                 and pointer, ``phase``, burst control and loaded,
+                 snapshot store state, registers (reset values),
+                 lane halves of the FIFOs through the handshake below
 ``rst_ring_n``   Ring node, its outstanding count and overrun bit,     Everything in the lane, registers included
                  ring halves of the FIFOs through the handshake
 ===============  ====================================================  ==========================================
