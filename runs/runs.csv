@@ -12,3 +12,4 @@ grt-taps16,2026-12-24,df2d1cc,global route + repair,-0.116,-2.329,0.015,0,,,9757
 route-taps16,2026-12-24,df2d1cc,routed + sign-off,-0.096,-1.659,-0.066,0,0,12593.2,97574
 place-taps16-stagec,2026-12-24,b05d6ca,detailed place + repair,-0.004,-0.018,0.000,0,,11979.0,89475
 route-taps16-fix,2026-12-24,d6d00bf,routed + sign-off,-0.101,-1.931,-0.063,0,0,,97841
+route-taps16-stagec,2026-12-24,072120a,global route + repair (stopped in detailed route),-0.089,-0.612,0.015,0,,,100551
