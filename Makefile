@@ -46,11 +46,13 @@ place-report: place
 # The later stages follow ORFS's own order: tree with our hooks and the
 # timing repair, global and detailed routing with filler cells, then the
 # final report and GDS. A step of our own after the tree repairs hold in
-# mode scan and writes 4_cts.odb again.
+# mode scan and writes 4_cts.odb again, once for each new tree.
 cts: place
 	$(ORFS) cts
-	cp constraints/scan.sdc $(RESULTS)/4_scan.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold
+	test $(RESULTS)/4_2_scan_hold.done -nt $(RESULTS)/4_1_cts.odb || { \
+	  cp constraints/scan.sdc $(RESULTS)/4_scan.sdc && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold && \
+	  touch $(RESULTS)/4_2_scan_hold.done; }
 
 route: cts
 	$(ORFS) route
@@ -65,12 +67,13 @@ final: route
 
 flow: final
 
-# Hand-off views: GDS, netlist, SPEF, both modes' SDC, the abstract LEF and a
-# Liberty timing view at SS and at FF, each corner in an OpenROAD session of
-# its own.
+# Hand-off views from the final database (make final first): GDS, netlist,
+# SPEF, both modes' SDC, the abstract LEF and a Liberty timing view at SS and
+# at FF, each corner in an OpenROAD session of its own.
 HANDOFF := $(CURDIR)/build/handoff
 
-handoff: final
+handoff:
+	test -f $(RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(RESULTS)/handoff_func.sdc
 	$(ORFS) run CORNERS=slow HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF) \

@@ -13,3 +13,4 @@ route-taps16,2026-12-24,df2d1cc,routed + sign-off,-0.096,-1.659,-0.066,0,0,12593
 place-taps16-stagec,2026-12-24,b05d6ca,detailed place + repair,-0.004,-0.018,0.000,0,,11979.0,89475
 route-taps16-fix,2026-12-24,d6d00bf,routed + sign-off,-0.101,-1.931,-0.063,0,0,,97841
 route-taps16-stagec,2026-12-24,072120a,global route + repair (stopped in detailed route),-0.089,-0.612,0.015,0,,,100551
+route-taps16-review,2026-12-24,6648826,routed + sign-off,-0.061,-0.442,-0.030,0,0,12993.3,100154

@@ -7,15 +7,15 @@ canceller slices, slices the result into PAM4 decisions, and retrains the taps b
 preamble. Per-link snapshots for 128 links sit in ten fakeram7_128x64 macros. Registers are reached over the chip's
 register ring through Gray-pointer asynchronous FIFOs. The block is implemented flat.
 
-<img src="runs/route-taps16-fix.png" width="480" alt="purslane_lane after detailed routing">
+<img src="runs/route-taps16-review.png" width="480" alt="purslane_lane after detailed routing">
 
-The routed lane at TAPS = 16 (run route-taps16-fix): five macro pairs in rows on the north and south edges, the
+The routed lane at TAPS = 16 (run route-taps16-review): five macro pairs in rows on the north and south edges, the
 canceller band between them, and columns at the west and east edges.
 
-**Status: not signed off.** The block is routed to GDS, and its whole sign-off runs have not passed. The figures below
-come from run route-taps16-fix (RTL of commit df2d1cc, clock-tree hook of d6d00bf) unless another run is named. RTL
-freeze is not declared, because the canceller's new third stage, added for setup at SS, has not been through the flow
-yet.
+**Status: not signed off.** The block is routed to GDS, and its whole sign-off run has not passed. The figures below
+come from run route-taps16-review (RTL of commit 6648826) unless another run is named. RTL freeze is not declared:
+setup at SS, scan-mode hold, slew and IR drop are still missed by small margins, and the divergence rule has a known
+weakness (doc/design_review.rst, "Known weaknesses").
 
 ## Targets and results
 
@@ -26,16 +26,16 @@ yet.
 | ADC sample to decision | 10 clk_lane cycles or fewer | 8 | bench `workload` |
 | Transmit-in to DAC | 4 cycles or fewer | 3 | bench `workload` |
 | Error register to canceller tap | 8 cycles or fewer | 6 | bench `workload` |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | -101.1 ps in mode func (69 endpoints, canceller stage B); -4.0 ps placed with stage C | route-taps16-fix, place-taps16-stagec |
-| Hold at FF, 10 ps uncertainty | slack 0 or more | met in mode func; -59.5 ps in mode scan (asynchronous crossings) | route-taps16-fix |
-| Insertion delay | 350 ps clk_lane, 420 ps divided | 343.3 ps; 300.5 and 383.6 ps | route-taps16-fix |
-| Skew within a domain | 80 ps | 67.6, 23.5 ps; clk_qtr 108.8 ps (macro pins) | route-taps16-fix |
-| Skew clk_lane to divided clocks at crossing flops | 80 ps | 52.4 and 60.5 ps | route-taps16-fix |
-| SLVT share | 35% of cells at most | 16.5% | route-taps16-fix |
-| Outline | 2:1, long axis east-west, 54% starting utilization | 241.92 x 120.96 um, 55.0% | route-taps16 |
-| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,824 um on M7), supply pins on M9 | route-taps16 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 13.9%, VSS 8.1% with five feed points per rail | route-taps16-fix |
-| Cells | about 50,000 planned, 100,000 at most | 88,423 at synthesis, 97,841 routed | route-taps16-fix |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | -60.9 ps in mode func, 15 endpoints (tail buffer replay fetch); mode scan met | route-taps16-review |
+| Hold at FF, 10 ps uncertainty | slack 0 or more | met in mode func; -29.5 ps in mode scan, 9 endpoints | route-taps16-review |
+| Insertion delay | 350 ps clk_lane, 420 ps divided | 360.0 ps (fail); 323.8 and 397.0 ps | route-taps16-review |
+| Skew within a domain | 80 ps | 72.7, 22.5 ps; clk_qtr 82.6 ps (macro pins) | route-taps16-review |
+| Skew clk_lane to divided clocks at crossing flops | 80 ps | 44.3 and 66.8 ps | route-taps16-review |
+| SLVT share | 35% of cells at most | 14.1% | route-taps16-review |
+| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 53.9% | route-taps16-review |
+| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,288 um on M7), supply pins on M9 | route-taps16-review |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 3.17%, VSS 3.05% with 9 bumps per rail | route-taps16-review |
+| Cells | about 50,000 planned, 100,000 at most | 89,417 at synthesis, 100,154 routed | route-taps16-review |
 
 The cell count is about twice the plan's estimate even at the smallest legal tap count. runs/first_synthesis.rst gives
 the cause. Every open item stands in signoff/pending with its figure.
@@ -59,6 +59,8 @@ Other targets:
   final database. `make test-checks` shows each of them failing on its bad input.
 - `make test-scan` shifts through all 16 chains of the final netlist, and `make picture` draws the layout.
 - `make power-sources` writes the supply feed points, and `make model` regenerates tests/cases from the model.
+- `make handoff` writes the hand-off views from the final database into build/handoff: GDS, netlist, SPEF, the SDC
+  of both modes, an abstract LEF and Liberty timing views at SS and FF, each corner in a session of its own.
 - `make signoff` builds everything and runs the whole sign-off, which takes about three hours on 8 cores.
 
 ## Tools
@@ -74,33 +76,29 @@ The project needs:
 
 Closed:
 
-- the specification, interface and design review (doc/);
+- the specification, interface and design review (doc/), with the six cases R14 to R19 of the second reading;
 - the bit-exact reference model and its vectors;
-- the full RTL and the bench: 16 bench items pass, mutants are caught at 28 of 30 and 20 of 20, and lines and branches
+- the full RTL and the bench: 16 bench items pass, mutants are caught at 29 of 30 and 20 of 20, and lines and branches
   are 100% covered;
 - constraints for modes func and scan;
 - synthesis with clock gating, the floorplan derived from TAPS and the measured area, and the grid to M9;
 - scan swap and 16 chains, with shift passing on the final netlist;
-- placement, our own clock-tree hooks, routing with 0 router violations, fill and GDS;
-- the CI checks.
+- placement, our own clock-tree hooks, a scan-mode hold step, routing with 0 router violations, fill and GDS;
+- equivalence, gate-level simulation, LVS, DRC, crossings, power (49.74 mW on the workload) in the sign-off run;
+- the hand-off views and the CI checks.
 
-Open:
+Open, each in signoff/pending with its figure:
 
-- Setup at SS missed by 96.1 ps in the canceller's stage B. Stage C now takes the final add from stage B, on one of
-  the plan's spare receive cycles (receive latency 8, with the model and vectors following). After placement with
-  ideal clocks clk_lane is at -4.0 ps, against -47.4 ps before, and the DC accumulator is the worst path (run
-  place-taps16-stagec). The clock tree and routing have not been run on it.
-- Static IR drop is 13.9% on VDD and 8.1% on VSS at a south-row macro, against 3%. The grid needs more feed points
-  or wider straps over the macro rows.
-- Mode scan misses hold on the paths that mode func treats as asynchronous (ring ports, FIFO pointers), because the
-  flow repairs hold in mode func only.
-- 55 pins exceed the 320 ps slew limit at SS (`tail.tx_data_s1`, the divider gates' SE).
-- The FIFO request level into its synchronizer now leaves a state bit of its own (`lane_state[2]`) instead of a
-  decode of three bits. The crossing check judges it again on the next netlist.
-- The macro clock pins trail their input registers by up to 97.5 ps (limit 40), and clk_half and clk_qtr differ by
-  101.7 ps at the save and restore registers (limit 30).
-- One scan chain ends on a request FIFO word that drives `scan_out[6]`, which the crossing check flags in mode func.
-- The hand-off views (LEF, Liberty) are not written yet.
-- One mutant survives: the response FIFO's full flag, which four outstanding requests cannot reach.
+- Setup at SS is missed by 60.9 ps on 15 endpoints of the tail buffer's replay fetch, which was met at global routing.
+- Mode scan misses hold by 29.5 ps at FF on 9 endpoints (`scan_in[11]` and the FIFO Gray pointers into their
+  synchronizers), which the scan-mode step repaired after the tree but routing moved back.
+- 77 pins exceed the 320 ps slew limit at SS, nearly all loads of one net of 127 loads on a single BUFx10.
+- Static IR drop is 3.17% on VDD and 3.05% on VSS at the last-good macros, against 3%.
+- clk_lane insertion is 360.0 ps (limit 350), clk_qtr skew 82.6 ps (limit 80), clk_half to clk_qtr 95.7 ps at the save
+  and restore registers (limit 30), and three macro clock pins trail their registers by up to 61.3 ps (limit 40).
+- The routed cell count, 100,154 with 8,926 hold buffers, is 154 over the specification's ceiling.
+- The divergence rule compares a lagging average with the mean of the first four updates, so a short training whose
+  error falls early is marked diverged (doc/design_review.rst, "Known weaknesses").
+- One mutant survives: bit 0 of the clamp value of one accumulator, a fraction bit that is never saved.
 - The reference model lets a receive window see the transmit word of the same cycle, and the RTL does not. No MAC
   sequence within the contract shows the difference, and it is not tested.
