@@ -77,7 +77,10 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+# Routing took about 6 ps of hold slack at FF in run route-taps16-review,
+# which had 15 ps of margin and 8,926 hold buffers. The closing ECO repairs
+# what routing leaves, so the tree's repair keeps only 8 ps.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # routing

@@ -12,15 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # Rails and the M5 and M6 straps are the platform's. The M7 straps are spaced
 # evenly between the two nets to take few signal tracks, and M8 and M9 carry
-# the chip grid.
+# the chip grid. M8 and M9 carry no signals, so their straps stand every
+# 10.8 um: at 21.6 um the north macros dropped 3.2% of VDD against the bumps,
+# at 10.8 um 1.8%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 # core vias
 # pdngen's default V6 and V8 arrays break the deck's cut spacing, so those
