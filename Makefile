@@ -152,10 +152,13 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: check-clocks check-cells report-sync-paths report-sync-paths-ss report-sync-paths-ff test-checks
 
-# Latency and skew at SS, the hold-side skew at the macros again at FF.
+# Latency and skew at SS, the hold-side skew at the macros again at FF. FF
+# runs even when SS fails, and the target fails if either does.
 check-clocks:
-	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=SS $(OPENROAD) scripts/check_clocks.tcl
-	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=FF $(OPENROAD) scripts/check_clocks.tcl
+	status=0; \
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=SS $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=FF $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	exit $$status
 
 check-cells:
 	CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) $(OPENROAD) scripts/check_cells.tcl
