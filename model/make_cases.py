@@ -383,13 +383,14 @@ def spacing(taps):
     scenario.idle_until(first_grant)
     scenario.receive(link, 18, 4, load=False)
 
-    # The DC offset steps up halfway through the training, so the mean error ends above
-    # the mean of the first four updates and the save is marked diverged.
+    # The DC offset steps up halfway through the training, so the mean error of the last
+    # four updates ends above that of the first four and the save is marked diverged.
     scenario.transmit(34)
     scenario.receive(link, 18, 4, dc_step=(9, 30.0))
 
     # The restore takes the last-good copy. A training of four words gives fewer than four
-    # updates, so its save is not marked diverged whatever its mean.
+    # updates, so its first and last four are the same and only a saturated tap marks it
+    # diverged.
     scenario.transmit(34)
     scenario.receive(link, 4, 12, dc_step=(2, 30.0))
 

@@ -59,7 +59,7 @@ COMMAND_WRITE = 2
 COMMAND_CLEAR = 3
 COMMAND_OFFSET = 4
 
-# divergence compares the final err_mean with the mean of this many first training updates
+# divergence compares the mean of this many last training updates with that of the first
 START_UPDATES = 4
 
 
@@ -383,6 +383,7 @@ class Lane:
         self.err_mean = 0
         self.start_updates = 0
         self.start_sum = 0
+        self.recent = deque(maxlen=START_UPDATES)
         self.train_count = 0
         self.saturated = False
         self.trained = False
@@ -420,6 +421,10 @@ class Lane:
         return self.start_sum >> 2
 
     @property
+    def err_end(self):
+        return sum(self.recent) >> 2
+
+    @property
     def dc_offset(self):
         return self.dc_acc >> 8
 
@@ -438,6 +443,7 @@ class Lane:
         self.err_mean = source.err_mean
         self.start_updates = 0
         self.start_sum = 0
+        self.recent = deque(maxlen=START_UPDATES)
         self.train_count = source.train_count
         self.saturated = False
         self.link = link
@@ -449,8 +455,8 @@ class Lane:
             return
         count = min(self.train_count + 1, (1 << COUNT_W) - 1)
         good = self.err_mean < self.registers.threshold and not self.saturated
-        judged = self.start_updates == START_UPDATES
-        diverged = self.saturated or (judged and self.err_mean > self.err_start)
+        # Up to four updates both sums hold the same averages, so a short training is judged by saturation alone.
+        diverged = self.saturated or self.err_end > self.err_start
         snapshot = Snapshot(
             [value >> ACC_FRAC for value in self.accumulators],
             dc=self.dc_offset,
@@ -543,6 +549,7 @@ class Lane:
                 self.err_mean = average
             else:
                 self.err_mean = self.err_mean + ((average - self.err_mean) >> 4)
+            self.recent.append(average)
             if self.start_updates < START_UPDATES:
                 self.start_sum += average
                 self.start_updates += 1

@@ -155,6 +155,7 @@ def save_marks_poor_training_active_only():
     lane.restore(3)
     lane.start_updates = 4
     lane.start_sum = 400
+    lane.recent.extend([80] * 4)
     lane.err_mean = 80
     lane.accumulators[4] = 5 << 10
     lane.trained = True
@@ -366,7 +367,7 @@ def err_mean_restarts_with_each_training():
 
 
 @test
-def divergence_needs_four_training_updates():
+def divergence_compares_last_and_first_updates():
     def judged(averages, threshold=64):
         lane = model.Lane(taps=16)
         lane.memory.clear()
@@ -379,15 +380,23 @@ def divergence_needs_four_training_updates():
         lane.save()
         return lane.saves[-1][2], lane
 
-    # three updates can't be judged, though the mean stays far above a quarter of their sum
+    # up to four updates the first and last four are the same, though the mean stays far above them
     snapshot, lane = judged([100, 0, 0])
-    assert snapshot.diverged == 0 and snapshot.err_mean > lane.err_start
-    # start value 20 from 10, 20, 20, 30, final mean above it
+    assert snapshot.diverged == 0 and lane.err_end == lane.err_start and snapshot.err_mean > lane.err_start
+    snapshot, lane = judged([100, 0, 0, 0])
+    assert snapshot.diverged == 0 and lane.err_end == lane.err_start == 25 and snapshot.err_mean > 25
+    # start value 20 from 10, 20, 20, 30, end value 67 from 20, 20, 30, 200
     snapshot, lane = judged([10, 20, 20, 30, 200])
-    assert lane.err_start == 20 and snapshot.err_mean > 20 and snapshot.diverged == 1
+    assert (lane.err_start, lane.err_end, snapshot.diverged) == (20, 67, 1)
+    # a preamble whose error falls after two updates: the lagging mean is still above the start value
+    snapshot, lane = judged([100, 100, 10, 10, 10, 10, 10, 10, 10])
+    assert (lane.err_start, lane.err_end, snapshot.diverged) == (55, 10, 0) and snapshot.err_mean > 55
+    # one update above the start value in the last four is enough
+    snapshot, lane = judged([20, 20, 20, 20, 20, 20, 20, 24])
+    assert (lane.err_start, lane.err_end, snapshot.diverged) == (20, 21, 1)
     # the same start with a level end
     snapshot, lane = judged([20, 20, 20, 20, 20, 20])
-    assert lane.err_start == 20 and snapshot.err_mean == 20 and snapshot.diverged == 0
+    assert lane.err_start == lane.err_end == 20 and snapshot.err_mean == 20 and snapshot.diverged == 0
     assert snapshot.good == 1
 
 

@@ -231,47 +231,59 @@ module lms_adapter
 
   // Burst statistics
   // Divergence is judged within one training. The first training update after a
-  // restore starts err_mean afresh from its own average, and the first four
-  // averages give the start value that the final err_mean is compared with.
+  // restore starts err_mean afresh from its own average. The first four averages
+  // give err_start and the last four give err_end, which the save compares.
+  // Both sums restart at the restore, so up to four updates they are equal and
+  // the comparison needs no update count of its own.
   localparam int START_UPDATES = 4;
-  localparam int START_SUM_W = ERR_W + 2;
+  localparam int SUM_W = ERR_W + 2;
 
-  logic [2:0]             start_updates;
-  logic [START_SUM_W-1:0] start_sum;
-  logic [ERR_W-1:0]       err_start;
-  logic [COUNT_W-1:0]     train_count;
+  logic [2:0]            start_updates;
+  logic [SUM_W-1:0]      start_sum;
+  logic [ERR_W-1:0]      err_start;
+  logic [3:0][ERR_W-1:0] recent;
+  logic [SUM_W-1:0]      end_sum;
+  logic [ERR_W-1:0]      err_end;
+  logic [COUNT_W-1:0]    train_count;
 
   always_ff @(posedge clk_half) begin
     if (rst) begin
       err_mean <= '0;
       start_updates <= '0;
       start_sum <= '0;
+      recent <= '0;
+      end_sum <= '0;
       train_count <= '0;
       saturated <= 1'b0;
     end else if (restore_load) begin
       err_mean <= restore_mean;
       start_updates <= '0;
       start_sum <= '0;
+      recent <= '0;
+      end_sum <= '0;
       train_count <= restore_count;
       saturated <= 1'b0;
     end else begin
       if (|pair_training) begin
         err_mean <= (start_updates == '0) ? MEAN_W'(average) : mean_next;
+        recent <= {recent[2:0], average};
+        end_sum <= end_sum + SUM_W'(average) - SUM_W'(recent[3]);
       end
       if (|pair_training && start_updates != 3'(START_UPDATES)) begin
         start_updates <= start_updates + 1'b1;
-        start_sum <= start_sum + START_SUM_W'(average);
+        start_sum <= start_sum + SUM_W'(average);
       end
       saturated <= saturated || (|pair_adapt && |clamp);
     end
   end
 
-  assign err_start = start_sum[START_SUM_W-1:2];
+  assign err_start = start_sum[SUM_W-1:2];
+  assign err_end = end_sum[SUM_W-1:2];
 
   // Save fields
   assign save_count = (train_count == '1) ? train_count : train_count + 1'b1;
   assign save_good = (err_mean < threshold) && !saturated;
-  assign save_diverged = saturated || (start_updates == 3'(START_UPDATES) && err_mean > MEAN_W'(err_start));
+  assign save_diverged = saturated || (err_end > err_start);
 
   // Phase checks
   // clk_half only passes edges that end phase 1 and 3, which the pairing relies on.

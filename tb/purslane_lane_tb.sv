@@ -2116,6 +2116,7 @@ module purslane_lane_tb;
     int updates;
     int mean;
     int start;
+    int last;
     bit diverged;
   } statistics_t;
 
@@ -2150,6 +2151,8 @@ module purslane_lane_tb;
   function automatic statistics_t training_statistics(ref logic [127:0] words [$], ref bit train [$]);
     statistics_t result;
     int start_sum;
+    int recent [$];
+    int last_sum;
     result.updates = 0;
     result.mean = 0;
     result.start = 0;
@@ -2176,10 +2179,17 @@ module purslane_lane_tb;
         result.mean = result.mean + ((average - result.mean) >>> 4);
       if (result.updates < 4)
         start_sum += average;
+      recent.push_back(average);
+      if (recent.size() > 4)
+        void'(recent.pop_front());
       result.updates++;
     end
+    last_sum = 0;
+    foreach (recent[i])
+      last_sum += recent[i];
     result.start = start_sum >> 2;
-    result.diverged = result.updates >= 4 && result.mean > result.start;
+    result.last = last_sum >> 2;
+    result.diverged = result.updates >= 4 && result.last > result.start;
     return result;
   endfunction
 
@@ -2204,10 +2214,10 @@ module purslane_lane_tb;
   // One trained burst of a link with no tail to replay and DC tracking off, so every error is known. Words run
   // from a phase-0 cycle, the first skip of them idle, then noisy words and level words in the order given.
   task automatic known_error_burst(logic [6:0] link, snapshot_t active, snapshot_t last_good, int skip,
-                                   int first_words, bit noisy_first, int second_words, output snapshot_t saved);
+                                   int first_words, bit noisy_first, int second_words, output snapshot_t saved,
+                                   output statistics_t expected);
     logic [127:0] words [$];
     bit train [$];
-    statistics_t expected;
     bit good;
     logic [31:0] threshold;
     snapshot_t seen;
@@ -2235,8 +2245,8 @@ module purslane_lane_tb;
 
     expected = training_statistics(words, train);
     good = expected.mean < int'(threshold[11:0]);
-    note($sformatf("link %0d: %0d updates, err_mean %0d, start %0d, diverged %0b", link, expected.updates,
-                   expected.mean, expected.start, expected.diverged));
+    note($sformatf("link %0d: %0d updates, err_mean %0d, err_start %0d, err_end %0d, diverged %0b", link,
+                   expected.updates, expected.mean, expected.start, expected.last, expected.diverged));
     saved = with_status(active, expected.mean, count_field(active) + 1, good, expected.diverged);
     reg_expect(REG_LAST_SAVE, {1'b1, link, 5'd0, expected.diverged, 1'b0, good, 4'd0, 12'(expected.mean)}, '1);
     snap_read(link, COPY_ACTIVE, seen);
@@ -2255,7 +2265,10 @@ module purslane_lane_tb;
     snapshot_t short_good;
     snapshot_t four_active;
     snapshot_t four_good;
+    snapshot_t preamble_active;
+    snapshot_t preamble_good;
     snapshot_t saved;
+    statistics_t expected;
     snapshot_t falling_saved;
     snapshot_t rising_saved;
     int count;
@@ -2273,30 +2286,41 @@ module purslane_lane_tb;
     // Stored err_mean 0, error falling within the burst: not diverged.
     falling_active = with_status(echo_snapshot(0, 100, 1'b0), 0, 5, 1'b1, 1'b0);
     falling_good = with_status(echo_snapshot(0, 100, 1'b0), 0, 9, 1'b1, 1'b0);
-    known_error_burst(7'd70, falling_active, falling_good, 0, 10, 1'b1, 20, falling_saved);
+    known_error_burst(7'd70, falling_active, falling_good, 0, 10, 1'b1, 20, falling_saved, expected);
     if (falling_saved[SNAP_DIVERGED])
       fail("a training whose error fell was marked diverged");
 
     // Stored err_mean 4095, error rising within the burst: diverged.
     rising_active = with_status(echo_snapshot(0, 180, 1'b0), CLEARED_MEAN, 3, 1'b1, 1'b0);
     rising_good = with_status(echo_snapshot(0, 180, 1'b0), 40, 7, 1'b1, 1'b0);
-    known_error_burst(7'd71, rising_active, rising_good, 0, 10, 1'b0, 30, rising_saved);
+    known_error_burst(7'd71, rising_active, rising_good, 0, 10, 1'b0, 30, rising_saved, expected);
     if (!rising_saved[SNAP_DIVERGED])
       fail("a training whose error rose was not marked diverged");
 
-    // Five training words from a phase-0 cycle give three updates, too few to judge. Eight from a phase-1 cycle
-    // give exactly four. Both fall after a noisy start, which the lagging mean still holds above err_start, so
-    // the second is marked diverged.
+    // Five training words from a phase-0 cycle give three updates and eight from a phase-1 cycle give exactly
+    // four. Both fall after a noisy start, which the lagging err_mean still holds above err_start, but with four
+    // updates or fewer err_end equals err_start and neither is marked diverged.
     short_active = with_status(echo_snapshot(0, 60, 1'b0), 0, 1, 1'b1, 1'b0);
     short_good = with_status(echo_snapshot(0, 60, 1'b0), 0, 2, 1'b1, 1'b0);
-    known_error_burst(7'd72, short_active, short_good, 0, 1, 1'b1, 4, saved);
+    known_error_burst(7'd72, short_active, short_good, 0, 1, 1'b1, 4, saved, expected);
     if (saved[SNAP_DIVERGED])
       fail("a training of three updates was marked diverged by its error");
     four_active = with_status(echo_snapshot(0, 60, 1'b0), 0, 1, 1'b1, 1'b0);
     four_good = with_status(echo_snapshot(0, 60, 1'b0), 0, 2, 1'b1, 1'b0);
-    known_error_burst(7'd73, four_active, four_good, 1, 2, 1'b1, 6, saved);
-    if (!saved[SNAP_DIVERGED])
-      fail("a training of four updates was not judged by its error");
+    known_error_burst(7'd73, four_active, four_good, 1, 2, 1'b1, 6, saved, expected);
+    if (saved[SNAP_DIVERGED])
+      fail("a training of four updates was marked diverged by its error");
+
+    // A preamble of nine updates, one noisy and eight on the levels. err_mean is still above err_start at the
+    // save, while err_end is near zero, so the training is not diverged.
+    preamble_active = with_status(echo_snapshot(0, 60, 1'b0), 0, 1, 1'b1, 1'b0);
+    preamble_good = with_status(echo_snapshot(0, 60, 1'b0), 0, 2, 1'b1, 1'b0);
+    known_error_burst(7'd74, preamble_active, preamble_good, 1, 2, 1'b1, 16, saved, expected);
+    if (expected.updates != 9 || expected.mean <= expected.start)
+      fail($sformatf("the preamble training gave %0d updates and err_mean %0d against err_start %0d",
+                     expected.updates, expected.mean, expected.start));
+    if (saved[SNAP_DIVERGED])
+      fail("a preamble whose error fell after its first update was marked diverged");
 
     // The next bursts start from the active copy, or from last-good where the save marked it diverged.
     reg_write(REG_CONTROL, CONTROL_RESET);
