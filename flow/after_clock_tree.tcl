@@ -1,4 +1,4 @@
-# Macro clock pins on their input registers' leaf, then timing repair
+# Clock tree balance after the builder, then timing repair
 
 set block [ord::get_db_block]
 
@@ -27,6 +27,79 @@ proc clock_tree_driver {net} {
   return ""
 }
 
+# Late clock arrival in ps at every register, macro and clock gate, by
+# instance
+proc clock_tree_arrivals {} {
+  estimate_parasitics -placement
+  set pins [concat [all_registers -clock_pins -edge_triggered] \
+    [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "lib_pin_name==CLK"]]
+  set found [dict create]
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict set found [[sta::sta_to_db_pin $pin] getInst] $arrival
+    }
+  }
+  return $found
+}
+
+# mean arrival at the loads of a net
+proc clock_tree_net_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "after_clock_tree.tcl: no clock arrives on [$net getName]"
+  }
+  return [expr {$total / $count}]
+}
+
+# A net and the nets above it through buffers, nearest first
+proc clock_tree_chain {net} {
+  set chain [list $net]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend chain $net
+  }
+  return $chain
+}
+
+# Instances below a net through buffers
+proc clock_tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
 # divider gates on the root
 # The builder's latency balancing reads no clock path at the divided
 # registers (CTS-0179) and delays both divider gates by about 450 ps at SS.
@@ -45,6 +118,8 @@ if {[llength $delay_buffers] > 0} {
 }
 
 set port_net [[$block findBTerm clk_lane] getNet]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set gate_pins {}
 foreach pattern {*half_gate.gate *qtr_gate.gate} {
   set gate [sta::sta_to_db_inst [get_cells $pattern]]
@@ -54,10 +129,179 @@ foreach pattern {*half_gate.gate *qtr_gate.gate} {
   lappend gate_pins $gate_pin
 }
 
+# functional clock gates
+# The builder gives the clock gates of clk_lane a tree of their own, rooted
+# in the middle of the block with long wires out to the gates, so registers
+# behind a gate came out about 120 ps behind the others. Hanging the gates
+# on the register tree instead loads its upper levels with their wires and
+# slows every register. The gates are therefore grouped by place, and each
+# group gets one BUFx12 of its own on a trunk buffer at the clk_lane pin.
+# A group takes delay buffers until its latest register arrives within
+# 25 ps below the latest ungated one. A group far from the pin is fed from
+# the register tree above its nearest leaf instead, below the tree's root,
+# and moves up that tree while its registers trail.
+set ::clock_tree_built 1
+source $::env(PURSLANE_SDC)
+
+# Arrivals, and the latest register on a leaf of the clk_lane register tree
+proc clock_tree_ungated_latest {} {
+  set arrivals [clock_tree_arrivals]
+  set latest ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clkbuf_leaf_.*_clk_lane_regs$} [$inst getName]]} {
+      continue
+    }
+    foreach sink [clock_tree_sinks [[$inst findITerm Y] getNet]] {
+      if {[dict exists $arrivals $sink] && ![string match ICG* [[$sink getMaster] getName]]} {
+        set arrival [dict get $arrivals $sink]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+  }
+  if {$latest eq ""} {
+    error "after_clock_tree.tcl: no register hangs from a leaf of clk_lane_regs"
+  }
+  return [list $arrivals $latest]
+}
+
+# Latest register behind a group of gates
+proc clock_tree_gated {gates arrivals} {
+  set latest ""
+  foreach gate $gates {
+    foreach sink [clock_tree_sinks [[$gate findITerm GCLK] getNet]] {
+      if {[dict exists $arrivals $sink]} {
+        set arrival [dict get $arrivals $sink]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+lassign [clock_tree_ungated_latest] arrivals target
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_.*_clk_lane_regs$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+
+set reach [expr {25 * $dbu}]
+set groups {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [regexp {(half|qtr)_gate\.gate$} [$inst getName]]} {
+    continue
+  }
+  if {[lindex [clock_tree_chain [[$inst findITerm CLK] getNet]] end] ne $port_net} {
+    continue
+  }
+  if {[clock_tree_gated [list $inst] $arrivals] eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] gates sum_x sum_y
+    set count [llength $gates]
+    if {abs($x - $sum_x / $count) + abs($y - $sum_y / $count) <= $reach} {
+      lset groups $index [list [concat $gates [list $inst]] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list [list $inst] $x $y]
+  }
+}
+
+set trunk [odb::dbInst_create $block $buffer_master clock_gate_trunk]
+set trunk_net [odb::dbNet_create $block clock_gate_trunk_net]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect $port_net
+[$trunk findITerm Y] connect $trunk_net
+set root_gate [sta::sta_to_db_inst [get_cells *half_gate.gate]]
+lassign [$root_gate getLocation] root_x root_y
+$trunk setLocation $root_x $root_y
+$trunk setPlacementStatus PLACED
+
+set feeds {}
+foreach group $groups {
+  lassign $group gates sum_x sum_y
+  set x [expr {$sum_x / [llength $gates]}]
+  set y [expr {$sum_y / [llength $gates]}]
+  set below 0.0
+  foreach gate $gates {
+    set below [expr {max($below, [clock_tree_gated [list $gate] $arrivals] - [dict get $arrivals $gate])}]
+  }
+  if {abs($x - $root_x) + abs($y - $root_y) <= 100 * $dbu} {
+    set chain [list $trunk_net]
+  } else {
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $closest} {
+        set nearest $leaf
+        set closest $distance
+      }
+    }
+    set chain [lrange [clock_tree_chain [[$nearest findITerm A] getNet]] 0 end-2]
+    if {[llength $chain] == 0} {
+      set chain [list $trunk_net]
+    }
+  }
+
+  # A BUFx12 with its gates takes about 40 ps.
+  set level [expr {[llength $chain] - 1}]
+  for {set index 0} {$index < $level} {incr index} {
+    if {[clock_tree_net_arrival [lindex $chain $index]] + 40 + $below <= $target} {
+      set level $index
+      break
+    }
+  }
+
+  set name clock_gate_feed_[llength $feeds]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm A] connect [lindex $chain $level]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    $pin connect $output
+  }
+  lappend feeds [list $gates $chain $level $buffer 0]
+}
+
 set deleted 1
 while {$deleted} {
   set deleted 0
   foreach inst [$block getInsts] {
+    # dummy loads of the builder go once their net has nothing else
+    if {[string match clkload* [$inst getName]]} {
+      set input [[$inst findITerm A] getNet]
+      set loaded 0
+      if {$input ne "NULL"} {
+        foreach pin [$input getITerms] {
+          if {[$pin getIoType] eq "INPUT" && ![string match clkload* [[$pin getInst] getName]]} {
+            set loaded 1
+          }
+        }
+      }
+      if {!$loaded} {
+        odb::dbInst_destroy $inst
+        incr deleted
+      }
+      continue
+    }
     if {![regexp {^BUF} [[$inst getMaster] getName]]} {
       continue
     }
@@ -73,43 +317,51 @@ while {$deleted} {
   }
 }
 
-# tree balance
-# The divided trees start after the gate and its long output wire, so
-# clk_lane is delayed at its root until its mean register latency at the
-# slow corner meets theirs. Buffers go in ahead of every root load but the
-# divider gates.
-set ::clock_tree_built 1
-source $::env(PURSLANE_SDC)
-
-proc clock_tree_mean {clock} {
-  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
-  set total 0.0
-  dict for {pin corners} $pins {
-    set total [expr {$total + [dict get $corners slow]}]
+# feed adjustment
+# The head is the first buffer of a group's feed, the group's own BUFx12 or
+# the delay buffer last put ahead of it.
+for {set round 0} {$round < 8} {incr round} {
+  lassign [clock_tree_ungated_latest] arrivals target
+  set changed 0
+  for {set index 0} {$index < [llength $feeds]} {incr index} {
+    lassign [lindex $feeds $index] gates chain level head delays
+    set latest [clock_tree_gated $gates $arrivals]
+    if {$latest > $target + 5 && $level < [llength $chain] - 1} {
+      incr level
+      set pin [$head findITerm A]
+      $pin disconnect
+      $pin connect [lindex $chain $level]
+      incr changed
+    } elseif {$latest < $target - 25} {
+      # A BUFx12 stage on a short wire adds about 20 ps at the slow corner.
+      set stages [expr {max(1, int(($target - 12 - $latest) / 20))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set name clock_gate_delay_${index}_$delays
+        set delay [odb::dbInst_create $block $buffer_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$delay findITerm A] connect [lindex $chain $level]
+        [$delay findITerm Y] connect $output
+        set pin [$head findITerm A]
+        $pin disconnect
+        $pin connect $output
+        $delay setLocation {*}[$head getLocation]
+        $delay setPlacementStatus PLACED
+        set head $delay
+        incr delays
+      }
+      incr changed
+    }
+    lset feeds $index [list $gates $chain $level $head $delays]
   }
-  return [expr {$total / [dict size $pins] * 1e12}]
-}
-
-set gate_location [[lindex $gate_pins 0] getInst]
-lassign [$gate_location getLocation] gate_x gate_y
-set dbu [$block getDbUnitsPerMicron]
-set location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
-for {set count 0} {$count < 16} {incr count} {
-  estimate_parasitics -placement
-  set lane [clock_tree_mean clk_lane]
-  set divided [expr {([clock_tree_mean clk_half] + [clock_tree_mean clk_qtr]) / 2}]
-  puts [format "clock_tree: mean latency at SS, clk_lane %.1f ps, divided clocks %.1f ps" $lane $divided]
-  if {$divided - $lane < 12} {
+  if {$changed == 0} {
     break
   }
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets [$port_net getName]]] {
-    if {[get_property $pin direction] eq "input" && [sta::sta_to_db_pin $pin] ni $gate_pins} {
-      lappend loads $pin
-    }
-  }
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$port_net getName] -load_pins $loads \
-    -location $location -buffer_name clk_lane_balance_$count -net_name clk_lane_balance_$count
+}
+foreach feed $feeds {
+  lassign $feed gates chain level head delays
+  puts [format "clock_tree: %d clock gates fed from %s with %d delay buffers, their registers by %.1f ps, ungated registers by %.1f ps" \
+    [llength $gates] [[lindex $chain $level] getName] $delays [clock_tree_gated $gates $arrivals] $target]
 }
 
 # Whether a clock net hangs from the named root through buffers alone, with
@@ -135,11 +387,8 @@ proc clock_tree_ungated {net root} {
 
 # macro clock pins
 # The macro must see every clk_qtr edge, so it hangs from the ungated net
-# that its input registers hang from: the net above their leaf, through a
-# BUFx12 beside the leaf buffer, or for registers behind a functional clock
-# gate the gate's input net, through one BUFx12 beside the gate and one at
-# the macro pin. The buffers stand in for the stages that the registers see
-# below that net, so the macro pin arrives with its registers. The most
+# that its input registers hang from: the net above their leaf, or for
+# registers behind a functional clock gate the gate's input net. The most
 # common source among the macro's input registers is taken.
 proc clock_tree_source {net root} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -175,11 +424,27 @@ proc clock_tree_source {net root} {
   return ""
 }
 
-# Every macro is on clk_qtr, whose ungated nets all hang through buffers
-# from the divider gate's output.
-set macro_buffers {}
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Each clock pin is driven by a BUFx12 beside it, which is fed by a second
+# BUFx12 standing at the driver of the feed net. The pin loads its net like
+# about 25 flops and stands up to 60 um from the registers, so a single
+# buffer at the registers' leaf left the pin 60 to 70 ps behind them, and a
+# single buffer at the pin hung a long wire on the feed net. The feed then
+# moves along the tree until the pin arrives about 10 ps ahead of the
+# earliest of the macro's input registers, which also spares hold buffers
+# on the macro inputs.
+set macro_feeds [dict create]
 set quarter_root [[[sta::sta_to_db_inst [get_cells *qtr_gate.gate]] findITerm GCLK] getNet]
+
+# Place of the instance that drives a net
+proc clock_tree_driver_location {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [[$pin getInst] getLocation]
+    }
+  }
+  error "after_clock_tree.tcl: [$net getName] has no driver"
+}
+
 foreach macro_name $::purslane_macro_clocks {
   set macro [$block findInst $macro_name]
   set sources [dict create]
@@ -207,28 +472,208 @@ foreach macro_name $::purslane_macro_clocks {
     error "after_clock_tree.tcl: no input register of $macro_name hangs from [$quarter_root getName]"
   }
   set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
-  lassign [dict get $sources [lindex $ranked 0]] source_name stages anchor
-  set net [$block findNet $source_name]
-  set box [[$macro findITerm clk] getBBox]
-  lassign [$anchor getLocation] anchor_x anchor_y
-  set locations [list [list $anchor_x $anchor_y] [list [$box xMin] [$box yMin]]]
+  set source [$block findNet [lindex $ranked 0]]
 
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set name macro_clock_[llength $macro_buffers]
+  set box [[$macro findITerm clk] getBBox]
+  set net $source
+  set locations [list [clock_tree_driver_location $source] [list [$box xMin] [$box yMin]]]
+  set buffers {}
+  foreach location $locations {
+    set name macro_clock_[expr {2 * [dict size $macro_feeds] + [llength $buffers]}]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    $buffer setLocation {*}[lindex $locations $stage]
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers $name
+    lappend buffers $buffer
     set net $output
   }
   [$macro findITerm clk] connect $net
-  puts "clock_tree: $macro_name on [$net getName], $stages stages from $source_name by [$anchor getName] ([lindex $ranked 1] of [tcl::mathop::+ {*}[dict values $votes]] input registers)"
+  dict set macro_feeds $macro [list [lindex $buffers 0] [clock_tree_chain $source] 0]
 }
 global_connect
+detailed_placement
+
+# Input registers of a macro, the startpoints of its data, address and
+# enable pins
+proc clock_tree_inputs {macro arrivals} {
+  set cell [get_cells -filter "ref_name==[[$macro getMaster] getName]" *]
+  set cell [lmap one $cell {expr {[sta::sta_to_db_inst $one] eq $macro ? $one : [continue]}}]
+  set pins [get_pins -of_objects $cell -filter "direction==input"]
+  set pins [lmap pin $pins {expr {[get_property $pin lib_pin_name] eq "clk" ? [continue] : $pin}}]
+  set found [dict create]
+  foreach pin [get_fanin -to $pins -startpoints_only -flat] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst ne $macro && [dict exists $arrivals $inst]} {
+      dict set found $inst [dict get $arrivals $inst]
+    }
+  }
+  return [dict values $found]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [clock_tree_arrivals]
+  dict for {macro feed} $macro_feeds {
+    lassign $feed buffer chain level
+    set registers [lsort -real [clock_tree_inputs $macro $arrivals]]
+    if {[llength $registers] == 0} {
+      error "after_clock_tree.tcl: [$macro getName] has no input register"
+    }
+    set early [lindex $registers 0]
+    set late [lindex $registers end]
+    set arrival [dict get $arrivals $macro]
+    if {$round == 2} {
+      puts [format "clock_tree: %s fed from %s (%d levels up), clock pin at %.1f ps, input registers %.1f to %.1f ps" \
+        [$macro getName] [[lindex $chain $level] getName] $level $arrival $early $late]
+      continue
+    }
+    set feed_arrival [clock_tree_net_arrival [lindex $chain $level]]
+    set best $level
+    set best_error ""
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      set predicted [expr {$arrival - $feed_arrival + [clock_tree_net_arrival [lindex $chain $index]]}]
+      set miss [expr {abs($predicted - ($early - 10))}]
+      if {$best_error eq "" || $miss < $best_error} {
+        set best $index
+        set best_error $miss
+      }
+    }
+    if {$best != $level} {
+      set pin [$buffer findITerm A]
+      $pin disconnect
+      $pin connect [lindex $chain $best]
+      $buffer setLocation {*}[clock_tree_driver_location [lindex $chain $best]]
+      dict set macro_feeds $macro [list $buffer $chain $best]
+    }
+  }
+}
+
+# divided clocks at the crossing
+# The restore bus runs from the macros to clk_half registers and the save
+# data from clk_half registers to the macro input registers, and hold there
+# needs both clocks within about 30 ps. The earlier divider gate takes
+# BUFx12 stages ahead of its clock pin until the middles of the two sets
+# are within 10 ps.
+set domain_of [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1} {
+    dict set domain_of [[sta::sta_to_db_pin $pin] getInst] [get_name [lindex $clocks 0]]
+  }
+}
+set macro_cells [get_cells -filter "ref_name==fakeram7_128x64" *]
+set half_side [dict create]
+set quarter_side [dict create]
+foreach pin [get_fanout -from [get_pins -of_objects $macro_cells -filter "direction==output"] -endpoints_only -flat] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[dict exists $domain_of $inst] && [dict get $domain_of $inst] eq "clk_half"} {
+    dict set half_side $inst 1
+  }
+}
+dict for {macro feed} $macro_feeds {
+  dict set quarter_side $macro 1
+}
+set inputs {}
+foreach pin [get_fanin -to [get_pins -of_objects $macro_cells -filter "direction==input"] -startpoints_only -flat] {
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[dict exists $domain_of $inst] && [dict get $domain_of $inst] eq "clk_qtr"} {
+    dict set quarter_side $inst 1
+    foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
+      if {[get_property $input lib_pin_name] ni {CLK SI SE}} {
+        lappend inputs $input
+      }
+    }
+  }
+}
+foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[dict exists $domain_of $inst] && [dict get $domain_of $inst] eq "clk_half"} {
+    dict set half_side $inst 1
+  }
+}
+if {[dict size $half_side] == 0} {
+  error "after_clock_tree.tcl: no clk_half register exchanges data with the macros"
+}
+
+# middle of the arrival span of a set of instances
+proc clock_tree_middle {instances arrivals} {
+  set values [lsort -real [lmap inst $instances {dict get $arrivals $inst}]]
+  return [expr {([lindex $values 0] + [lindex $values end]) / 2}]
+}
+
+set stages 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [clock_tree_arrivals]
+  set half [clock_tree_middle [dict keys $half_side] $arrivals]
+  set quarter [clock_tree_middle [dict keys $quarter_side] $arrivals]
+  puts [format "clock_tree: crossing registers centred at %.1f ps on clk_half and %.1f ps on clk_qtr (%d and %d registers)" \
+    $half $quarter [dict size $half_side] [dict size $quarter_side]]
+  if {abs($half - $quarter) <= 10} {
+    break
+  }
+  set pattern [expr {$half < $quarter ? "*half_gate.gate" : "*qtr_gate.gate"}]
+  set gate [sta::sta_to_db_inst [get_cells $pattern]]
+  set pin [$gate findITerm CLK]
+  set above [$pin getNet]
+  set name divided_delay_$stages
+  set delay [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$delay findITerm A] connect $above
+  [$delay findITerm Y] connect $output
+  $pin disconnect
+  $pin connect $output
+  $delay setLocation {*}[$gate getLocation]
+  $delay setPlacementStatus PLACED
+  incr stages
+}
+
+# tree balance
+# The divided trees start after the gate and its long output wire, so
+# clk_lane is delayed at its root until its mean register latency at the
+# slow corner meets theirs. Buffers go in ahead of every root load but the
+# divider gates and their delay buffers.
+proc clock_tree_mean {clock} {
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  set total 0.0
+  dict for {pin corners} $pins {
+    set total [expr {$total + [dict get $corners slow]}]
+  }
+  return [expr {$total / [dict size $pins] * 1e12}]
+}
+
+set gate_location [[lindex $gate_pins 0] getInst]
+lassign [$gate_location getLocation] gate_x gate_y
+set location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
+for {set count 0} {$count < 16} {incr count} {
+  estimate_parasitics -placement
+  set lane [clock_tree_mean clk_lane]
+  set divided [expr {([clock_tree_mean clk_half] + [clock_tree_mean clk_qtr]) / 2}]
+  puts [format "clock_tree: mean latency at SS, clk_lane %.1f ps, divided clocks %.1f ps" $lane $divided]
+  if {$divided - $lane < 12} {
+    break
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$port_net getName]]] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[get_property $pin direction] eq "input" && [sta::sta_to_db_pin $pin] ni $gate_pins && ![string match divided_delay_* [$inst getName]]} {
+      lappend loads $pin
+    }
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$port_net getName] -load_pins $loads \
+    -location $location -buffer_name clk_lane_balance_$count -net_name clk_lane_balance_$count
+}
 detailed_placement
 
 # constraints with the tree

@@ -148,6 +148,12 @@ if {[catch {
     read_spef $spef
   } else {
     source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
+    # CHECK_CLOCK_LAYER estimates the clock wires on one layer, as the flow
+    # does while it builds the tree.
+    set layer [setting CHECK_CLOCK_LAYER none]
+    if {$layer ne "none"} {
+      set_wire_rc -clock -layer $layer
+    }
     estimate_parasitics -placement
   }
 
