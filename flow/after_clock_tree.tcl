@@ -103,9 +103,9 @@ proc clock_tree_sinks {net} {
 # divider gates on the root
 # The builder's latency balancing reads no clock path at the divided
 # registers (CTS-0179) and delays both divider gates by about 450 ps at SS.
-# Its delay buffers are therefore removed, the gates are taken straight onto
-# the clk_lane port net and the buffers left without loads are deleted, so
-# the three trees are balanced below by our own buffers.
+# Its delay buffers are therefore removed and the gates are taken straight
+# onto the clk_lane port net, so the three trees are balanced below by our
+# own buffers.
 set delay_buffers {}
 foreach inst [$block getInsts] {
   if {[string match delaybuf_* [$inst getName]]} {
@@ -184,6 +184,7 @@ proc clock_tree_gated {gates arrivals} {
 
 lassign [clock_tree_ungated_latest] arrivals target
 
+# leaves of the register tree
 set leaves {}
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_leaf_.*_clk_lane_regs$} [$inst getName]]} {
@@ -191,6 +192,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# groups by place
 set reach [expr {25 * $dbu}]
 set groups {}
 foreach inst [$block getInsts] {
@@ -219,6 +221,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# trunk and group feeds
 set trunk [odb::dbInst_create $block $buffer_master clock_gate_trunk]
 set trunk_net [odb::dbNet_create $block clock_gate_trunk_net]
 $trunk_net setSigType CLOCK
@@ -281,11 +284,12 @@ foreach group $groups {
   lappend feeds [list $gates $chain $level $buffer 0]
 }
 
+# the builder's gate tree
+# Its buffers and dummy loads are deleted once nothing else hangs below them.
 set deleted 1
 while {$deleted} {
   set deleted 0
   foreach inst [$block getInsts] {
-    # dummy loads of the builder go once their net has nothing else
     if {[string match clkload* [$inst getName]]} {
       set input [[$inst findITerm A] getNet]
       set loaded 0
