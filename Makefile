@@ -143,7 +143,9 @@ model:
 
 # Clock-tree, cell and synchronous-path targets that the sign-off command
 # does not measure. They read the final database and its parasitics;
-# CHECK_ODB and CHECK_SPEF point them at another stage.
+# CHECK_ODB and CHECK_SPEF point them at another stage. With CHECK_SPEF empty
+# check_clocks estimates the wires from the placement, and CHECK_CLOCK_LAYER
+# (M5) then estimates the clock wires as the tree hooks do.
 CHECK_ODB ?= $(BASE)/6_final.odb
 CHECK_FLOORPLAN_ODB ?= $(BASE)/2_1_floorplan.odb
 CHECK_SPEF ?= $(BASE)/6_final.spef

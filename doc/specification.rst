@@ -522,7 +522,7 @@ Clock tree
 ----------
 
 The tree is built by the flow's own hooks around OpenROAD's tree builder, in
-four steps:
+these steps:
 
 1. Before the tree, both divider gates are placed in the first rows east of
    the ``clk_lane`` pin, and the macro clock pins are taken off their net.
@@ -531,19 +531,36 @@ four steps:
    above.
 3. The builder's latency balancing finds no clock path at the divided
    registers (CTS-0179) and puts a chain of delay buffers, about 450 ps at
-   SS, ahead of the divider gates. We remove its delay buffers, hang both
-   gates straight on the ``clk_lane`` port net, delete buffers left without
-   loads, and add BUFx12 ahead of the other root loads until the mean
-   register latency of clk_lane is within 12 ps of the divided clocks' at SS.
-4. Each macro clock pin is fed from the net above the leaf that clocks its
-   input registers, through a BUFx12 placed beside that leaf's buffer, so
-   the macro sees about its registers' arrival. The address and write data
-   registers load on every clk_qtr edge for this reason: with an enable they
-   got a functional clock gate and a small tree of their own, about 100 ps
-   behind the ungated enable registers of the same macro (run
-   route-taps16-stagec, after the tree). Where input registers do sit behind
-   a clock gate, the hook takes the gate's input net through two BUFx12, one
-   beside the gate and one at the macro pin.
+   SS, ahead of the divider gates. We remove its delay buffers and hang both
+   gates straight on the ``clk_lane`` port net.
+4. The builder also hangs the functional clock gates of clk_lane on an
+   H-tree of their own, rooted in the middle of the block, which left the
+   registers behind a gate up to 120 ps later than the ungated ones. We
+   group the gates by place (within 25 um), give each group a BUFx12 on a
+   trunk buffer at the ``clk_lane`` pin, and add BUFx12 stages ahead of a
+   group until its latest register arrives within 25 ps below the latest
+   ungated register. A group more than 100 um from the pin is fed from the
+   register tree above its nearest leaf instead. The builder's gate tree and
+   its dummy loads are then deleted.
+5. Each macro clock pin gets a BUFx12 beside it, fed by a second BUFx12 at
+   the driver of a net above the leaf that clocks its input registers. The
+   pin loads its net like about 25 flops and stands up to 60 um from those
+   registers. The feed net is the lowest one from which the pin arrives no
+   later than 5 ps after the earliest input register, and BUFx12 stages of
+   about 20 ps go ahead of the feed while the pin is more than 15 ps early.
+   A macro clock at or just ahead of its registers also needs fewer hold
+   buffers on its inputs. The address and write data registers load on
+   every clk_qtr edge, because with an enable they got a functional clock
+   gate and a small tree of their own (run route-taps16-stagec, after the
+   tree).
+6. The clk_half registers that take the restore bus or send the save data,
+   and the macros and their input registers on clk_qtr, must arrive within
+   about 30 ps of each other. The earlier divider gate gets BUFx12 stages
+   ahead of its clock pin until the middles of the two sets are within
+   10 ps.
+7. BUFx12 go ahead of the clk_lane root loads (all but the divider gates and
+   their stages) until the mean register latency of clk_lane is within
+   12 ps of the divided clocks' at SS.
 
 After the tree the SDC is read again, so the port budgets count from the
 built tree, and ``scan_en`` is left free, so the shift paths get hold repair

@@ -433,9 +433,9 @@ proc clock_tree_source {net root} {
 # about 25 flops and stands up to 60 um from the registers, so a single
 # buffer at the registers' leaf left the pin 60 to 70 ps behind them, and a
 # single buffer at the pin hung a long wire on the feed net. The feed then
-# moves along the tree until the pin arrives about 10 ps ahead of the
-# earliest of the macro's input registers, which also spares hold buffers
-# on the macro inputs.
+# moves along the tree until the pin arrives with the earliest of the
+# macro's input registers, which also spares hold buffers on the macro
+# inputs.
 set macro_feeds [dict create]
 set quarter_root [[[sta::sta_to_db_inst [get_cells *qtr_gate.gate]] findITerm GCLK] getNet]
 
@@ -495,7 +495,7 @@ foreach macro_name $::purslane_macro_clocks {
     set net $output
   }
   [$macro findITerm clk] connect $net
-  dict set macro_feeds $macro [list [lindex $buffers 0] [clock_tree_chain $source] 0]
+  dict set macro_feeds $macro [list [lindex $buffers 0] [clock_tree_chain $source] 0 [lindex $buffers 0] 0]
 }
 global_connect
 detailed_placement
@@ -520,10 +520,15 @@ proc clock_tree_inputs {macro arrivals} {
   return [dict values $found]
 }
 
+# feed choice
+# The first round takes the lowest net from which the pin arrives no later
+# than 5 ps after the earliest input register. The second puts BUFx12
+# stages of about 20 ps each ahead of the feed buffer while the pin is more
+# than 15 ps early, or moves the feed up once more if the pin still trails.
 for {set round 0} {$round < 3} {incr round} {
   set arrivals [clock_tree_arrivals]
   dict for {macro feed} $macro_feeds {
-    lassign $feed buffer chain level
+    lassign $feed buffer chain level head delays
     set registers [lsort -real [clock_tree_inputs $macro $arrivals]]
     if {[llength $registers] == 0} {
       error "after_clock_tree.tcl: [$macro getName] has no input register"
@@ -532,28 +537,49 @@ for {set round 0} {$round < 3} {incr round} {
     set late [lindex $registers end]
     set arrival [dict get $arrivals $macro]
     if {$round == 2} {
-      puts [format "clock_tree: %s fed from %s (%d levels up), clock pin at %.1f ps, input registers %.1f to %.1f ps" \
-        [$macro getName] [[lindex $chain $level] getName] $level $arrival $early $late]
+      puts [format "clock_tree: %s fed from %s (%d levels up) with %d delay buffers, clock pin at %.1f ps, input registers %.1f to %.1f ps" \
+        [$macro getName] [[lindex $chain $level] getName] $level $delays $arrival $early $late]
       continue
     }
-    set feed_arrival [clock_tree_net_arrival [lindex $chain $level]]
+
     set best $level
-    set best_error ""
-    for {set index 0} {$index < [llength $chain]} {incr index} {
-      set predicted [expr {$arrival - $feed_arrival + [clock_tree_net_arrival [lindex $chain $index]]}]
-      set miss [expr {abs($predicted - ($early - 10))}]
-      if {$best_error eq "" || $miss < $best_error} {
-        set best $index
-        set best_error $miss
+    if {$round == 0} {
+      set feed_arrival [clock_tree_net_arrival [lindex $chain $level]]
+      set best [expr {[llength $chain] - 1}]
+      for {set index 0} {$index < [llength $chain]} {incr index} {
+        if {$arrival - $feed_arrival + [clock_tree_net_arrival [lindex $chain $index]] <= $early + 5} {
+          set best $index
+          break
+        }
+      }
+    } elseif {$arrival > $early + 10 && $level < [llength $chain] - 1} {
+      set best [expr {$level + 1}]
+    } elseif {$arrival < $early - 15} {
+      set stages [expr {max(1, int(($early - 5 - $arrival) / 20))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set name [$buffer getName]_delay_$delays
+        set delay [odb::dbInst_create $block $buffer_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$delay findITerm A] connect [lindex $chain $level]
+        [$delay findITerm Y] connect $output
+        set pin [$head findITerm A]
+        $pin disconnect
+        $pin connect $output
+        $delay setLocation {*}[$head getLocation]
+        $delay setPlacementStatus PLACED
+        set head $delay
+        incr delays
       }
     }
     if {$best != $level} {
-      set pin [$buffer findITerm A]
+      set level $best
+      set pin [$head findITerm A]
       $pin disconnect
-      $pin connect [lindex $chain $best]
-      $buffer setLocation {*}[clock_tree_driver_location [lindex $chain $best]]
-      dict set macro_feeds $macro [list $buffer $chain $best]
+      $pin connect [lindex $chain $level]
+      $head setLocation {*}[clock_tree_driver_location [lindex $chain $level]]
     }
+    dict set macro_feeds $macro [list $buffer $chain $level $head $delays]
   }
 }
 
