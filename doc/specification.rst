@@ -810,13 +810,16 @@ row). The block is signed off flat as one level, so that limit is not shared
 out.
 
 The drop is judged with the chip's bumps as the supply. We assume flip-chip
-bumps on a 43.2 um square grid (twice the M9 strap pitch), VDD and VSS
-alternating like a checkerboard, each on a 16 um pad. The bump columns lie
-midway between a VDD and a VSS strap on M9, so every pad covers one strap of
-its own net over 16 um. At TAPS = 16 that gives 15 bumps over the die (8 on
-VDD and 7 on VSS), and each feeds its strap at nine points 2 um apart. M9 is
-thin (about 0.4 ohm a square), so a single point under each bump, as in run
-route-taps16-fix, read a drop more than four times the limit. Chip
+bumps on a 43.2 um square grid (four times the M9 strap pitch of 10.8 um),
+VDD and VSS alternating like a checkerboard, each on a 16 um pad. The bump
+columns lie midway between a VDD and a VSS strap on M9, so every pad covers
+one strap of its own net over 16 um. At TAPS = 16 that gives 18 bumps over
+the die (9 on each net), and each feeds its strap at nine points 2 um apart.
+M9 is thin (about 0.4 ohm a square), so a single point under each bump, as in
+run route-taps16-fix, read a drop more than four times the limit. With M8 and
+M9 straps every 21.6 um the macros in the north row still dropped 3.17% of
+VDD (run route-taps16-review), so both layers carry their straps every
+10.8 um. They carry no signals, so the denser straps cost no routing. Chip
 integration must keep the bump map aligned with the block's M9 straps.
 
 Hold at the macros sets the clock placement. At FF an input register and five
