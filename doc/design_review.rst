@@ -216,14 +216,17 @@ cover each fix, and says where a case is not run yet.
      - High
      - Divergence is judged within one training. err_mean restarts from the
        first update with a training term, err_start is the mean of the first
-       four updates, and a save is marked diverged for a saturated tap or,
-       after at least four updates, for err_mean above err_start.
+       four updates and err_end the mean of the last four, and a save is
+       marked diverged for a saturated tap or, after at least four updates,
+       for err_end above err_start. err_end replaced the final err_mean in
+       this comparison, because err_mean lags by about 16 updates and marked
+       a short training whose error fell early as diverged.
      - Bench run diverge: trainings whose errors the bench computes (no tail,
        DC tracking off), falling from a stored err_mean of 0, rising from
-       4095, and of three and four updates, followed by restores that must
-       take the right copy. The diverge case still ends on a saturated tap.
-       Note that err_mean lags its updates, so a short training whose error
-       falls early ends diverged, as the four-update case shows.
+       4095, of three and four updates, and a nine-update preamble whose
+       error falls after its first update, which must not be diverged,
+       followed by restores that must take the right copy. The diverge case
+       still ends on a saturated tap.
    * - R16
      - A burst without a restore of its own, because its ``burst_load`` came
        while ``burst_rx`` was high or a lane reset fell between
@@ -287,14 +290,14 @@ cover each fix, and says where a case is not run yet.
 Known weaknesses
 ================
 
-These were found while the fixes above were written and tested, by reasoning
-and, for the first, by a bench case. None is fixed.
+These were found by reasoning while the fixes above were written and
+tested. None is fixed.
 
-- err_mean is an average with a time constant of 16 updates that restarts at
-  the first training update. A training of fewer than about 20 updates whose
-  error falls within its first four ends above err_start and is marked
-  diverged. The bench's four-update training in run diverge shows it. Longer
-  trainings are judged as intended.
+- The divergence comparison has no margin and sees only four averages at each
+  end. In a training whose error no longer falls, such as a link that has
+  already converged, noise in the last four updates can lift err_end one step
+  above err_start. When that save also fails the quality test, the next
+  restore falls back to last-good and the burst's progress is lost.
 - A lane reset with nothing outstanding and no request arriving during the
   FIFO handshake sends no nack, so the node never enters the nack state. A
   host sequence that straddles such a reset runs on registers at their reset

@@ -237,8 +237,8 @@ Some fields have timing of their own:
 - The command code is SNAP_COMMAND data[2:0]. Codes 0, 5, 6 and 7 start
   nothing, leave busy at 0 and set no status bit, even while busy.
 - LAST_SAVE[18] diverged follows the rule of the specification, section
-  "Snapshots", which judges each training against the mean of its own first
-  four updates.
+  "Snapshots", which compares the mean of each training's last four updates
+  with that of its first four.
 
 Snapshot host access
 ====================

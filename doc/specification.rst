@@ -267,14 +267,20 @@ restored from the snapshot is never averaged in. Every later one runs::
 
 The first four training updates after a restore also give the start value
 err_start = (avg1 + avg2 + avg3 + avg4) >> 2, and updates after the fourth
-leave it alone. The restore clears the count of training updates, so every
-burst that trains starts afresh, because every such burst has a restore of its
-own (see `Burst control`_). A cleared snapshot holds err_mean 4095, the
-largest value, which stands for no measurement yet.
+leave it alone. The last four give the end value err_end in the same way, from
+a sum that adds each new avg and drops the one four updates older. The restore
+clears both sums, the four held averages and the count of training updates, so
+every burst that trains starts afresh, because every such burst has a restore
+of its own (see `Burst control`_). Up to the fourth update the two sums hold
+the same averages, so err_end equals err_start. A cleared snapshot holds
+err_mean 4095, the largest value, which stands for no measurement yet.
 
-For example, averages of 30, 20, 20 and 10 give err_start 20, while err_mean
-runs 30, 29, 28, 26. With no further update the save finds err_mean above
-err_start and marks the training diverged.
+Divergence is judged from err_start and err_end, not from err_mean, because
+err_mean lags its updates by about 16 of them and a preamble gives only about
+nine. For example, averages of 100, 100 and then seven of 10 give err_start 55
+and err_end 10, while err_mean has only come down to 65. The save does not
+mark this training diverged. Averages of 20, 20, 20, 20, 20 and 40 give
+err_end 25 above err_start 20, so that training is marked diverged.
 
 Snapshots
 =========
@@ -324,14 +330,14 @@ saturated flag, and:
 
 - good = (err_mean < threshold) and not saturated,
 - diverged = saturated, or at least four training updates took place and
-  err_mean > err_start.
+  err_end > err_start.
 
 The active copy is always written. When good is 1 the last-good copy is
 written too, with the same data through both write enables. A link that needs
 several bursts to converge keeps its progress, because its active copy moves
 on after every burst and last-good changes only when a burst passes the
-quality test. A training of fewer than four updates is never marked diverged
-by its mean, only by a saturated tap.
+quality test. A training of four updates or fewer is never marked diverged by
+its error, only by a saturated tap.
 
 The replay keeps the O that the burst was restored with, while the save
 writes the save offset register. The echo offset command sets that register

@@ -14,8 +14,7 @@ canceller band between them, and columns at the west and east edges.
 
 **Status: not signed off.** The block is routed to GDS, and its whole sign-off run has not passed. The figures below
 come from run route-taps16-review (RTL of commit 6648826) unless another run is named. RTL freeze is not declared:
-setup at SS, scan-mode hold, slew and IR drop are still missed by small margins, and the divergence rule has a known
-weakness (doc/design_review.rst, "Known weaknesses").
+setup at SS, scan-mode hold, slew and IR drop are still missed by small margins.
 
 ## Targets and results
 
@@ -97,8 +96,9 @@ Open, each in signoff/pending with its figure:
 - clk_lane insertion is 360.0 ps (limit 350), clk_qtr skew 82.6 ps (limit 80), clk_half to clk_qtr 95.7 ps at the save
   and restore registers (limit 30), and three macro clock pins trail their registers by up to 61.3 ps (limit 40).
 - The routed cell count, 100,154 with 8,926 hold buffers, is 154 over the specification's ceiling.
-- The divergence rule compares a lagging average with the mean of the first four updates, so a short training whose
-  error falls early is marked diverged (doc/design_review.rst, "Known weaknesses").
+- The routed run predates the divergence rule that compares the mean of the last four training updates with that of
+  the first four. That change adds a four-deep history and a running sum (52 flip-flops) to the adapter, and has not
+  been through the physical flow yet.
 - One mutant survives: bit 0 of the clamp value of one accumulator, a fraction bit that is never saved.
 - The reference model lets a receive window see the transmit word of the same cycle, and the RTL does not. No MAC
   sequence within the contract shows the difference, and it is not tested.
