@@ -2220,13 +2220,18 @@ module purslane_lane_tb;
     bit train [$];
     bit good;
     logic [31:0] threshold;
+    logic [31:0] last_save;
     snapshot_t seen;
 
     snap_write(link, COPY_ACTIVE, active);
     snap_write(link, COPY_LAST_GOOD, last_good);
     reg_read(REG_QUALITY, threshold);
     wait_lane_quiet();
+    reg_read(REG_LAST_SAVE, last_save);
     restore_known(link, active, active, SAFE_LEAD_CYCLES);
+
+    // The restore clears the adapter's figures, and LAST_SAVE must still show the previous save.
+    reg_expect(REG_LAST_SAVE, last_save, '1);
     model_frozen = 1'b1;
     for (int n = 0; n < skip; n++) begin
       words.push_back(idle_samples());
