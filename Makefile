@@ -67,6 +67,49 @@ final: route
 
 flow: final
 
+# Closing ECO on the final database (make final first), as a variant of its
+# own. A session in mode scan sizes delay chains for the scan-mode hold
+# misses, the ECO session inserts them and repairs slew, setup and hold in
+# mode func, and ORFS then finishes the variant from its 6_1_fill.odb. The
+# files that sign-off and our checks read from the base variant are copied
+# over, so that sign-off can judge the variant with -D variant=eco. The
+# stage runs again only when the content of its inputs changes.
+ECO := $(WORK)/results/asap7/purslane_lane/eco
+ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' PURSLANE_PACKAGE= ECO_BASE=$(BASE) \
+  ECO_SCAN_CHAINS=$(ECO)/eco_scan_chains.tcl
+ECO_COPIES := 1_2_yosys.v 1_2_yosys.sdc 2_1_floorplan.odb scan_chains.json 4_scan.sdc
+ECO_INPUTS = $(addprefix $(BASE)/,6_final.odb 6_final.sdc 6_final.spef $(ECO_COPIES)) \
+  flow/eco.tcl flow/eco_scan.tcl flow/final_names.tcl flow/final_report.tcl flow/config.mk \
+  constraints/scan.sdc
+
+.PHONY: eco
+
+eco: $(ECO)/eco.done
+
+$(ECO)/eco_inputs.sha256: FORCE
+	test -f $(BASE)/6_final.odb
+	mkdir -p $(ECO)
+	sha256sum $(ECO_INPUTS) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO)/eco.done: $(ECO)/eco_inputs.sha256
+	rm -f $@
+	cp $(addprefix $(BASE)/,$(ECO_COPIES)) $(ECO)/
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan.tcl RUN_LOG_NAME_STEM=6_eco_scan
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(BASE)/6_final.sdc $(ECO)/6_1_fill.sdc
+	cp $(BASE)/6_final.sdc $(ECO)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	FINAL_ODB=$(ECO)/6_final.odb FINAL_DEF=$(ECO)/6_final.def \
+	  FINAL_VERILOG=$(ECO)/6_final.v FINAL_SPEF=$(ECO)/6_final.spef \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/final_names.tcl
+	touch $@
+
+.PHONY: FORCE
+FORCE:
+
 # Hand-off views from the final database (make final first): GDS, netlist,
 # SPEF, both modes' SDC, the abstract LEF and a Liberty timing view at SS and
 # at FF, each corner in an OpenROAD session of its own.

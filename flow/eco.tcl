@@ -1,0 +1,230 @@
+# Closing ECO on the routed database
+#
+# We repair the final database of the base variant against its extracted
+# parasitics: slew and capacitance first, then setup and hold in mode func,
+# and in front of them the scan-mode hold chains that eco_scan.tcl sized.
+# Cells that the repair leaves alone are locked while the new and resized
+# ones are legalized, the nets whose pins changed or moved lose their wires
+# and are routed again, and the filler cells go back in. The result is this
+# variant's 6_1_fill.odb, which ORFS's final report and GDS steps finish.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_BASE)/6_final.odb
+log_cmd read_sdc $::env(ECO_BASE)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(ECO_BASE)/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Nets that the repair changes are estimated from their placement, while the
+# others keep their extracted parasitics. Without this, a net that loses
+# loads to a new buffer keeps its whole extracted tree and still shows the
+# old slew at the loads that stay.
+est::set_parasitics_src placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc eco_report {stage} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller] && ![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+      incr cells
+    }
+  }
+  puts [format "eco: %s, setup %s ps (%s ps in all), hold %s ps, %d slew, %d capacitance misses, %d cells" \
+    $stage [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+    [sta::format_time [sta::worst_slack_cmd min] 1] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $cells]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  foreach pin [$net getBTerms] {
+    lappend pins [$pin getName]
+  }
+  return [lsort $pins]
+}
+
+eco_report before
+
+# snapshot
+# Each instance's master and place, and each signal net's pins, so that
+# what the repair changed can be found again afterwards.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+log_cmd remove_fillers
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+
+# scan-mode hold chains
+# The chains are kept out of the repair below, which would otherwise size
+# their delay cells down again for setup in mode func.
+source $::env(ECO_SCAN_CHAINS)
+set index 0
+dict for {pin_name cells} $eco_scan_chains {
+  set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+  lassign [$inst getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name eco_scan_hold_$index -net_name eco_scan_hold_$index
+    set_dont_touch [get_cells eco_scan_hold_$index]
+    incr index
+  }
+}
+puts "eco: $index delay cells on [dict size $eco_scan_chains] scan-mode hold endpoints"
+
+# repair
+# repair_design passes over nets under case analysis, and scan_mode drives
+# the divider gates and the ring clock mux over long wires, so the port is
+# released while it runs.
+unset_case_analysis [get_ports scan_mode]
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_mode]
+eco_report "after repair_design"
+
+# Setup is mended by sizing alone, which adds no cells.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -repair_tns 100 -verbose
+eco_report "after setup repair"
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report "after hold repair"
+
+# placement
+# Only new and resized cells may move, so every other cell is locked for
+# the legalizer and set back to PLACED afterwards.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend changed $name
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
+    lappend changed $name
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [llength $locked] locked"
+if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of changed nets
+# A net keeps its wires only if it has the same pins as before and none of
+# its instances moved or changed master.
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    dict set moved $name 1
+  }
+}
+set cleared {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set rewire [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$rewire} {
+    foreach pin [$net getITerms] {
+      if {[dict exists $moved [[$pin getInst] getName]]} {
+        set rewire 1
+        break
+      }
+    }
+  }
+  if {$rewire} {
+    lappend cleared $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: [dict size $moved] cells moved or changed, wires taken off [llength $cleared] nets"
+
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed routing
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the ECO did not touch. That net's wires are then taken off as well
+# and the routing is run again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {log_cmd detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set nets {}
+  foreach {match net_name} [regexp -all -inline {net (\S+)} $message] {
+    lappend nets [$block findNet $net_name]
+  }
+  foreach {match pin_name} [regexp -all -inline {(\S+/\S+)} $message] {
+    set pin [$block findITerm $pin_name]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend nets [$pin getNet]
+    }
+  }
+  set nets [lsearch -all -inline -not -exact $nets NULL]
+  if {[llength $nets] == 0} {
+    error "eco.tcl: no net found in: $message"
+  }
+  foreach net $nets {
+    puts "eco: DRT-1231 on [$net getName], its wires are taken off"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {![design_is_routed]} {
+  error "eco.tcl: the design has unrouted nets"
+}
+
+# filler and supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+eco_report "after routing"
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
