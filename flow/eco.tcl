@@ -77,19 +77,19 @@ log_cmd global_route -start_incremental
 # The chains are kept out of the repair below, which would otherwise size
 # their delay cells down again for setup in mode func.
 source $::env(ECO_SCAN_CHAINS)
-set index 0
+set chain_cells {}
 dict for {pin_name cells} $eco_scan_chains {
   set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   foreach cell $cells {
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location $location \
-      -buffer_name eco_scan_hold_$index -net_name eco_scan_hold_$index
-    set_dont_touch [get_cells eco_scan_hold_$index]
-    incr index
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name eco_scan_hold_ -net_name eco_scan_hold_]
+    set_dont_touch $buffer
+    lappend chain_cells $buffer
   }
 }
-puts "eco: $index delay cells on [dict size $eco_scan_chains] scan-mode hold endpoints"
+puts "eco: [llength $chain_cells] delay cells on [dict size $eco_scan_chains] scan-mode hold endpoints"
 
 # repair
 # repair_design passes over nets under case analysis, and scan_mode drives
@@ -106,6 +106,9 @@ log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer
 eco_report "after setup repair"
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report "after hold repair"
+if {[llength $chain_cells] > 0} {
+  unset_dont_touch $chain_cells
+}
 
 # placement
 # Only new and resized cells may move, so every other cell is locked for

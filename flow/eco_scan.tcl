@@ -86,10 +86,10 @@ proc missing_ends {margin} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains [dict create]
-set index 0
 for {set round 1} {$round <= 3} {incr round} {
   set ends [missing_ends $margin]
-  puts "eco_scan: round $round, [llength $ends] endpoints under [sta::time_sta_ui $margin] ps of hold in mode scan"
+  puts [format "eco_scan: round %d, %d endpoints under %.1f ps of hold in mode scan" $round [llength $ends] \
+    [sta::time_sta_ui $margin]]
   if {[llength $ends] == 0} {
     break
   }
@@ -101,19 +101,17 @@ for {set round 1} {$round <= 3} {incr round} {
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set stages {}
     while {[worst_hold $pin] < $margin && [llength $stages] < $longest} {
-      set buffer eco_scan_trial_$index
-      insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] -location $location \
-        -buffer_name $buffer -net_name $buffer
+      set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
+        -location $location -buffer_name eco_scan_trial_ -net_name eco_scan_trial_]
       set cell [lindex $delay_cells 0]
       foreach larger [lrange $delay_cells 1 end] {
         if {[worst_hold $pin] >= $margin} {
           break
         }
-        replace_cell [get_cells $buffer] $larger
+        replace_cell $buffer $larger
         set cell $larger
       }
       lappend stages $cell
-      incr index
     }
     set after [worst_hold $pin]
     puts [format "eco_scan: %s %.1f ps, then %.1f ps with %s" $name [sta::time_sta_ui $before] \

@@ -55,6 +55,8 @@ Other targets:
 
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make final` build the flow's stages.
   `make final` ends with the GDS, and `make place-report` times and maps the placement.
+- `make eco` repairs the final database once more against its extracted parasitics, in both modes, and writes the
+  result as the flow variant eco, with its own GDS. `signoff run signoff/purslane_lane.toml -D variant=eco` judges it.
 - `make check-cells`, `make check-clocks` and `make report-sync-paths` run the project's own target checks on the
   final database. `make test-checks` shows each of them failing on its bad input.
 - `make test-scan` shifts through all 16 chains of the final netlist, and `make picture` draws the layout.
