@@ -190,31 +190,38 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
 # The router can stop on a pin without an access point (DRT-1231), on a net
-# that the ECO did not touch. That net's wires are then taken off as well
-# and the routing is run again.
+# that the ECO did not touch. Its error names only the message, so the
+# router's output is kept to find the pin. That pin's net loses its wires
+# as well and the routing is run again.
+proc eco_inaccessible_nets {output} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    set pin [$block findITerm $name]
+    if {$pin eq "NULL"} {
+      set pin [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      error "eco.tcl: DRT-1231 names $name, which is no connected pin"
+    }
+    lappend nets [$pin getNet]
+  }
+  return $nets
+}
+
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {log_cmd detailed_route {*}$route_args} message]} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+  set nets [eco_inaccessible_nets $output]
+  if {$attempt == 4 || [llength $nets] == 0} {
     error $message
   }
-  set nets {}
-  foreach {match net_name} [regexp -all -inline {net (\S+)} $message] {
-    lappend nets [$block findNet $net_name]
-  }
-  foreach {match pin_name} [regexp -all -inline {(\S+/\S+)} $message] {
-    set pin [$block findITerm $pin_name]
-    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-      lappend nets [$pin getNet]
-    }
-  }
-  set nets [lsearch -all -inline -not -exact $nets NULL]
-  if {[llength $nets] == 0} {
-    error "eco.tcl: no net found in: $message"
-  }
   foreach net $nets {
-    puts "eco: DRT-1231 on [$net getName], its wires are taken off"
+    puts "eco: DRT-1231 on [$net getName], whose wires are taken off"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
