@@ -2,6 +2,7 @@
 """Write the testbench vectors in tests/cases from the reference model and a synthetic channel."""
 
 import argparse
+import copy
 import math
 import random
 import sys
@@ -423,7 +424,92 @@ def stale_dc(taps):
     return scenario
 
 
-SCENARIOS = (workload, adapt, diverge, tail, spacing, stale_dc)
+def clamp(taps):
+    # A clamp leaves the low fraction bits of the accumulator set. They reach the tap only if a later
+    # update carries through all ten of them, which needs an odd delta, so the step is 14 (delta = g).
+    scenario = Scenario("clamp", "tap 4 clamps at the top with step 14, and one later term leaves it on a tap "
+                        "boundary", 17, taps)
+    scenario.configure(step=14, threshold=64, dc_track_en=0)
+    scenario.clear()
+    scenario.idle_dc = 3.2
+    link = 44
+    echo = 255
+    top = (1 << (model.ACC_W - 1)) - 1
+    scenario.add_link(link, echo, 0.0)
+    restored = [0] * taps
+    restored[4] = top >> model.ACC_FRAC
+    scenario.write_snapshot(link, model.BOTH, model.Snapshot(restored, echo=echo, err_mean=16, train_count=3, good=1))
+    scenario.idle(8)
+
+    # A tail of +1 and -1 only, so that each error against the full-scale tap 4 stays inside the slicer.
+    scenario.last_burst = []
+    for _ in range(model.TAIL_WORDS + 2):
+        levels = [scenario.random.choice((-1, 1)) for _ in range(model.SLICES)]
+        scenario.last_burst.extend(levels)
+        scenario.cycles.append(model.Cycle(tx_valid=1, tx_data=model.pack_symbols(levels),
+                                           adc=scenario.idle_samples()))
+    scenario.idle(GUARD_AFTER_TX)
+
+    # Word 16 must be the first of its pair in a phase-2 cycle. Its window runs past the tail from
+    # position 3 on, so tap 4 gets exactly one term in the last update, the error of slice 2 times
+    # tail symbol 509.
+    scenario.idle(3 - len(scenario.cycles) % 4)
+    request = scenario.cycles[len(scenario.cycles) - MIN_LOAD_LEAD]
+    request.load = 1
+    request.link = link
+    start = len(scenario.cycles)
+
+    def far_end():
+        return [scenario.quantize(FAR_END_GAIN * scenario.random.choice((-3, -1, 1, 3)) + scenario.noise())
+                for _ in range(model.SLICES)]
+
+    # Words 0 to 5 sit just above a slicer level for every +1 and just below one for every -1 at
+    # tap 4, which adds about +124 per term until the accumulator clamps.
+    for c in range(6):
+        samples = [127 if scenario.tail_symbol(echo + model.SLICES * c + k - 4) > 0 else -127
+                   for k in range(model.SLICES)]
+        scenario.cycles.append(model.Cycle(rx=1, train=1, adc=samples))
+    for c in range(6, 16):
+        scenario.cycles.append(model.Cycle(rx=1, train=1, adc=far_end()))
+    last = far_end()
+    payload = [far_end() for _ in range(8)]
+
+    lane = model.Lane(taps=taps)
+    for address, data in scenario.setup:
+        lane.write_register(address, data)
+    history = []
+    for cycle in scenario.cycles:
+        lane.step(cycle)
+        history.append(lane.accumulators[4])
+    held = history.count(top)
+
+    # Slice 2 of word 16 takes the sample that brings tap 4 down exactly onto a tap boundary.
+    chosen = None
+    for sample in range(-128, 128):
+        trial = copy.deepcopy(lane)
+        last[2] = sample
+        trial.step(model.Cycle(rx=1, train=1, adc=last))
+        trial.step(model.Cycle(rx=1, adc=payload[0]))
+        value = trial.accumulators[4]
+        if value % (1 << model.ACC_FRAC) == 0 and value < top:
+            chosen = sample
+            saved = value >> model.ACC_FRAC
+            break
+    assert held >= 2 and chosen is not None and min(history[start:]) > -top, (held, chosen)
+    last[2] = chosen
+    scenario.cycles.append(model.Cycle(rx=1, train=1, adc=last))
+    for samples in payload:
+        scenario.cycles.append(model.Cycle(rx=1, adc=samples))
+    scenario.idle(GUARD_AFTER_RX)
+    scenario.idle(32)
+    scenario.notes.append(f"link 44 (2C hex) starts with tap 4 at {restored[4]} and echo offset {echo}, DC tracking "
+                          f"is off, the receive burst rises at word {start}")
+    scenario.notes.append(f"the accumulator of tap 4 holds {top:06X} hex for {held} lane cycles, and slice 2 of "
+                          f"burst word 16 is {chosen}, so tap 4 is saved as {saved} with a zero fraction")
+    return scenario
+
+
+SCENARIOS = (workload, adapt, diverge, tail, spacing, stale_dc, clamp)
 
 
 def main():
