@@ -3652,6 +3652,11 @@ module purslane_lane_tb;
         // The case must end on a real divergence, a saturated tap.
         reg_expect(REG_LAST_SAVE, 32'h0006_0000, 32'h0006_0000);
         test_training_divergence();
+
+        // The clamp case starts from a lane reset with an empty tail, as its model does.
+        lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+        wait_ring_cycles(RECOVERY_RING_CYCLES);
+        run_vectors("clamp", 1'b0);
       end
       "tail": begin
         run_vectors("tail", 1'b0);
@@ -3684,6 +3689,7 @@ module purslane_lane_tb;
       "reset_pointer": test_reset_pointer();
       "own_restore": test_own_restore();
       "training_divergence": test_training_divergence();
+      "clamp": run_vectors("clamp", 1'b0);
       "offset_command": test_offset_command();
       "resend": test_resend();
       "blocked_responses": test_blocked_responses();
