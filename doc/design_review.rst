@@ -226,7 +226,10 @@ cover each fix, and says where a case is not run yet.
        4095, of three and four updates, and a nine-update preamble whose
        error falls after its first update, which must not be diverged,
        followed by restores that must take the right copy. The diverge case
-       still ends on a saturated tap.
+       still ends on a saturated tap. The run ends with the clamp case, in
+       which tap 4 clamps at the top with step 14 and one later term brings
+       it down exactly onto a tap boundary, so the saved tap shows every bit
+       of the clamp value.
    * - R16
      - A burst without a restore of its own, because its ``burst_load`` came
        while ``burst_rx`` was high or a lane reset fell between

@@ -77,7 +77,7 @@ Closed:
 
 - the specification, interface and design review (doc/), with the six cases R14 to R19 of the second reading;
 - the bit-exact reference model and its vectors;
-- the full RTL and the bench: 16 bench items pass, mutants are caught at 29 of 30 and 20 of 20, and lines and branches
+- the full RTL and the bench: 16 bench items pass, mutants are caught at 30 of 30 and 20 of 20, and lines and branches
   are 100% covered;
 - constraints for modes func and scan;
 - synthesis with clock gating, the floorplan derived from TAPS and the measured area, and the grid to M9;
@@ -99,6 +99,5 @@ Open, each in signoff/pending with its figure:
 - The routed run predates the divergence rule that compares the mean of the last four training updates with that of
   the first four. That change adds a four-deep history and a running sum (52 flip-flops) to the adapter, and has not
   been through the physical flow yet.
-- One mutant survives: bit 0 of the clamp value of one accumulator, a fraction bit that is never saved.
 - The reference model lets a receive window see the transmit word of the same cycle, and the RTL does not. No MAC
   sequence within the contract shows the difference, and it is not tested.
