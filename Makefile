@@ -110,20 +110,20 @@ $(ECO)/eco.done: $(ECO)/eco_inputs.sha256
 .PHONY: FORCE
 FORCE:
 
-# Hand-off views from the final database (make final first): GDS, netlist,
+# Hand-off views from the signed database (make eco first): GDS, netlist,
 # SPEF, both modes' SDC, the abstract LEF and a Liberty timing view at SS and
 # at FF, each corner in an OpenROAD session of its own.
 HANDOFF := $(CURDIR)/build/handoff
 
 handoff:
-	test -f $(RESULTS)/6_final.odb
+	test -f $(SIGNED)/6_final.odb
 	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(RESULTS)/handoff_func.sdc
-	$(ORFS) run CORNERS=slow HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF) \
+	grep -v '^set_driving_cell' constraints/func.sdc > $(SIGNED)/handoff_func.sdc
+	$(ECO_ORFS) run CORNERS=slow HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF) \
 	  RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow
-	$(ORFS) run CORNERS=fast HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF) \
+	$(ECO_ORFS) run CORNERS=fast HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF) \
 	  RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(SIGNED)/6_final.gds $(SIGNED)/6_final.v $(SIGNED)/6_final.spef $(HANDOFF)/
 	cp constraints/func.sdc constraints/scan.sdc $(HANDOFF)/
 
 # CI stops after global placement, where the hooks have checked the macros,
@@ -149,6 +149,10 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/purslane_lane.toml
 CI_RESULTS := $(WORK)/results/asap7/purslane_lane/ci
 BASE := $(WORK)/results/asap7/purslane_lane/base
+
+# The database that sign-off judges, and that our checks, the picture and
+# the hand-off views read: the ECO variant's final database.
+SIGNED := $(ECO)
 
 .PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-scan model picture power-sources signoff
 
@@ -179,7 +183,7 @@ test-fourstate:
 # Scan shift through every chain of the detail-placed netlist.
 # Scan shift through every chain of the final netlist.
 test-scan:
-	python3 tests/scan/run_shift.py --odb $(BASE)/6_final.odb --chains $(BASE)/scan_chains.json
+	python3 tests/scan/run_shift.py --odb $(SIGNED)/6_final.odb --chains $(SIGNED)/scan_chains.json
 
 model:
 	python3 model/make_cases.py
@@ -189,9 +193,9 @@ model:
 # CHECK_ODB and CHECK_SPEF point them at another stage. With CHECK_SPEF empty
 # check_clocks estimates the wires from the placement, and CHECK_CLOCK_LAYER
 # (M5) then estimates the clock wires as the tree hooks do.
-CHECK_ODB ?= $(BASE)/6_final.odb
-CHECK_FLOORPLAN_ODB ?= $(BASE)/2_1_floorplan.odb
-CHECK_SPEF ?= $(BASE)/6_final.spef
+CHECK_ODB ?= $(SIGNED)/6_final.odb
+CHECK_FLOORPLAN_ODB ?= $(SIGNED)/2_1_floorplan.odb
+CHECK_SPEF ?= $(SIGNED)/6_final.spef
 CHECKS := $(CURDIR)/build/checks
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -233,15 +237,15 @@ test-checks:
 # It needs Debian's xvfb for the GUI's offscreen drawing.
 PICTURE ?= runs/route-taps16.png
 picture:
-	PICTURE_ODB=$(BASE)/6_final.odb PICTURE_PNG=$(PICTURE) PICTURE_SUPPLIES=0 \
+	PICTURE_ODB=$(SIGNED)/6_final.odb PICTURE_PNG=$(PICTURE) PICTURE_SUPPLIES=0 \
 	  xvfb-run -a openroad -gui -no_splash -exit flow/picture.tcl
 
 # Supply feed points under the chip's bumps, read off the M9 straps.
 power-sources:
-	POWER_ODB=$(BASE)/6_final.odb POWER_TOML=signoff/purslane_lane.power.toml \
+	POWER_ODB=$(SIGNED)/6_final.odb POWER_TOML=signoff/purslane_lane.power.toml \
 	  openroad -no_init -no_splash -exit flow/power_sources.tcl
 
-# The whole sign-off, from a clean checkout: the flow to GDS, the project's
-# own checks on the final database, then the command.
-signoff: final test-scan
+# The whole sign-off, from a clean checkout: the flow to GDS and the closing
+# ECO, the scan shift on the ECO's netlist, then the command.
+signoff: eco test-scan
 	signoff run $(SIGNOFF_CONFIG)

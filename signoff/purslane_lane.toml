@@ -4,9 +4,10 @@ design = "design.json"
 # About 100,000 cells flat: every tool gets four times its usual time.
 patience = 4
 
-# The flow variant whose results are judged; make builds base.
+# The flow variant whose results are judged: make eco repairs the base
+# variant's final database into variant eco.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/purslane_lane/$variant/1_2_yosys.v"
