@@ -8,15 +8,15 @@ and so are the scan inputs, which carry no data while ``scan_en`` is low.
 ========  ========  =========  ===========  =============  ==========  ============  ===========================================================
 From      To        Endpoints  Setup slack  Setup failing  Hold slack  Hold failing  Exceptions
 ========  ========  =========  ===========  =============  ==========  ============  ===========================================================
-clk_lane  clk_lane  6084       381.9        0              13.3        0             none
-clk_lane  clk_half  777        428.7        0              72.4        0             none
-clk_lane  clk_qtr   235        365.1        0              81.5        0             none
-clk_half  clk_lane  960        1288.7       0              1036.8      0             multicycle 1 hold on copy_en; multicycle 2 setup on copy_en
-clk_half  clk_half  428        837.8        0              32.9        0             none
-clk_half  clk_qtr   280        1351.9       0              73.9        0             none
-clk_qtr   clk_lane  109        411.3        0              26.9        0             none
-clk_qtr   clk_half  286        1304.2       0              68.6        0             none
-clk_qtr   clk_qtr   1593       3269.3       0              9.0         0             none
+clk_lane  clk_lane  6084       365.9        0              10.1        0             none
+clk_lane  clk_half  829        376.3        0              74.5        0             none
+clk_lane  clk_qtr   235        317.2        0              72.5        0             none
+clk_half  clk_lane  960        1375.6       0              1056.0      0             multicycle 1 hold on copy_en; multicycle 2 setup on copy_en
+clk_half  clk_half  480        843.3        0              26.2        0             none
+clk_half  clk_qtr   280        1411.0       0              65.7        0             none
+clk_qtr   clk_lane  109        498.4        0              34.2        0             none
+clk_qtr   clk_half  286        1236.2       0              80.3        0             none
+clk_qtr   clk_qtr   1593       3276.5       0              7.2         0             none
 ========  ========  =========  ===========  =============  ==========  ============  ===========================================================
 
 Exceptions

@@ -8,15 +8,15 @@ and so are the scan inputs, which carry no data while ``scan_en`` is low.
 ========  ========  =========  ===========  =============  ==========  ============  ===========================================================
 From      To        Endpoints  Setup slack  Setup failing  Hold slack  Hold failing  Exceptions
 ========  ========  =========  ===========  =============  ==========  ============  ===========================================================
-clk_lane  clk_lane  6084       -60.9        15             41.1        0             none
-clk_lane  clk_half  777        63.1         0              130.2       0             none
-clk_lane  clk_qtr   235        19.2         0              175.1       0             none
-clk_half  clk_lane  960        614.6        0              1114.7      0             multicycle 1 hold on copy_en; multicycle 2 setup on copy_en
-clk_half  clk_half  428        19.6         0              71.2        0             none
-clk_half  clk_qtr   280        780.5        0              167.5       0             none
-clk_qtr   clk_lane  109        113.9        0              86.3        0             none
-clk_qtr   clk_half  286        1038.0       0              147.9       0             none
-clk_qtr   clk_qtr   1593       2685.4       0              43.4        0             none
+clk_lane  clk_lane  6084       10.2         0              24.9        0             none
+clk_lane  clk_half  829        55.0         0              154.7       0             none
+clk_lane  clk_qtr   235        52.2         0              149.8       0             none
+clk_half  clk_lane  960        783.0        0              1152.9      0             multicycle 1 hold on copy_en; multicycle 2 setup on copy_en
+clk_half  clk_half  480        42.0         0              63.9        0             none
+clk_half  clk_qtr   280        903.6        0              152.0       0             none
+clk_qtr   clk_lane  109        225.0        0              102.1       0             none
+clk_qtr   clk_half  286        1037.7       0              183.9       0             none
+clk_qtr   clk_qtr   1593       2778.0       0              34.6        0             none
 ========  ========  =========  ===========  =============  ==========  ============  ===========================================================
 
 Exceptions
