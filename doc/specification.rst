@@ -571,7 +571,8 @@ these steps:
 After the tree the SDC is read again, so the port budgets count from the
 built tree, and ``scan_en`` is left free, so the shift paths get hold repair
 along with the functional paths. Timing is then repaired at SS and FF
-together with a hold margin of 15 ps. A last step reads the mode scan
+together with a hold margin of 8 ps, which is enough for the
+extracted wires and keeps the hold buffers near 5,000. A last step reads the mode scan
 constraints in a session of its own and repairs hold once more. In that mode
 the ring clock mux passes ``clk_lane``, so the crossings that mode func
 bounds as asynchronous become paths of one clock between the ring tree and
@@ -580,6 +581,21 @@ the lane trees.
 ``scan_mode`` is constant in both modes, so the flow's electrical repair
 never looks at its net, which runs from the south edge to the divider gates
 and the ring clock mux. The tree hook puts a BUFx4f on it every 40 um.
+
+Closing ECO
+-----------
+
+The routed database of the base flow is repaired once more as a flow variant
+of its own (``make eco``), against its extracted parasitics at SS and FF. A
+first session times mode scan and sizes a chain of HB1 to HB4 delay cells in
+front of every endpoint within 5 ps of a hold miss, because the scan-mode
+step after the tree works from placement estimates. The ECO session inserts
+those chains, repairs slew and capacitance with ``scan_mode`` released, mends
+setup in mode func by sizing alone with 10 ps of margin and then hold. Every
+cell that the repair leaves alone is locked while the new and resized cells
+are legalized, and only the nets whose pins changed or moved lose their
+wires and are routed again. Sign-off, our own checks and the hand-off views
+read this variant.
 
 Resets
 ======
@@ -898,3 +914,12 @@ Throughput                    16 symbols per cycle each way (``rx_symbols_per_cy
 Latency                       As in `Pipelines`_
 Cells                         At most 100,000, twice the 50,000 first estimated
 ============================  ================================================================
+
+RTL freeze
+==========
+
+The RTL is frozen at commit bf589fb, the last change to ``rtl/`` (the
+divergence rule over the last four training updates). The routed run
+route-taps16-closure and its sign-off were made from this RTL. A later change
+to ``rtl/`` needs a reason from a report, a review finding or a failing test,
+and the commit that makes it names that reason.
