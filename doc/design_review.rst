@@ -98,8 +98,9 @@ cover each fix, and says where a case is not run yet.
        it. The cell
        estimate is raised to 7,200 to 9,000 um2 and the outline follows the
        measured area.
-     - Trial placement run, with the local density and congestion per
-       region. Not recorded in runs/ yet.
+     - Trial placement run place-taps16: the band middle at 0.56 density
+       (0.72 in its fullest 5 um square), no overflow in the trial route,
+       M2 at 80% in the band middle.
    * - R7
      - From TAPS = 25 the snapshot needs seven words, so seven pairs, and at
        TAPS = 28 four pairs (173.8 um) don't fit between the planned columns.
@@ -107,8 +108,8 @@ cover each fix, and says where a case is not run yet.
      - The floorplan script derives the pairs per row (four north and three
        south for seven), the die and the columns from TAPS and the measured
        area.
-     - Floorplan stage at TAPS = 16 and TAPS = 28 with legal macro
-       placement. Not recorded in runs/ yet.
+     - Floorplan stage at TAPS = 16, 24 and 28 with legal macro
+       placement (runs floorplan-taps28 and place-taps16).
    * - R8
      - At FF a scan flop and five BUFx2 give 107 ps, so the macro clock may
        trail its input registers by only 47 ps while clk_qtr allows 80 ps of
@@ -118,10 +119,11 @@ cover each fix, and says where a case is not run yet.
      - Both divider gates share a root, and clk_half and clk_qtr are built
        within 30 ps at the save and restore registers. Each macro clock pin
        hangs on the leaf of its input registers, within 40 ps.
-     - First routed run (route-taps16) with the skew script: clk_half to
-       clk_qtr 88.1 ps at those registers and macro pin to input register
-       99.1 ps at SS, both missed; 1,246 hold buffers on the 406 macro
-       input nets, at most 10 on one net. Still open.
+     - Routed run route-taps16-closure with the skew script: clk_half to
+       clk_qtr 28.2 ps at those registers and macro pin to input register
+       23.7 ps at SS (16.8 and 11.3 ps at FF), both met; 519 hold buffers
+       on the 375 macro input nets, at most 4 on one net. The first routed
+       run (route-taps16) had missed both (88.1 and 99.1 ps).
    * - R9
      - A cleared snapshot holds err_mean 0. Its first training burst ends with
        err_mean above that start, so the save marks it diverged and every

@@ -56,7 +56,7 @@ nearly the canceller (-7.8 and -1.8 ps left), and leaves the DC accumulator::
 That path selects four of the sixteen error terms by ``phase``, sums them with
 the accumulator through three carry-save levels and a 17-bit add, and
 saturates, all in one clk_lane cycle (39 cells). The flow cannot take it to
--50 ps. The path and a proposed register split went to the RTL owners.
+-50 ps. A register split on that path was proposed for the RTL.
 
 Density and congestion by region
 --------------------------------
