@@ -14,3 +14,5 @@ place-taps16-stagec,2026-12-24,b05d6ca,detailed place + repair,-0.004,-0.018,0.0
 route-taps16-fix,2026-12-24,d6d00bf,routed + sign-off,-0.101,-1.931,-0.063,0,0,,97841
 route-taps16-stagec,2026-12-24,072120a,global route + repair (stopped in detailed route),-0.089,-0.612,0.015,0,,,100551
 route-taps16-review,2026-12-24,6648826,routed + sign-off,-0.061,-0.442,-0.030,0,0,12993.3,100154
+route-taps16-closure-base,2026-12-24,356f88e,routed (base variant before the ECO),-0.022,-0.131,0.003,0,0,,97619
+route-taps16-closure,2026-12-24,4e61ec8,routed + closing ECO + sign-off,0.010,0.000,0.006,0,0,12878.6,97639

@@ -7,14 +7,15 @@ canceller slices, slices the result into PAM4 decisions, and retrains the taps b
 preamble. Per-link snapshots for 128 links sit in ten fakeram7_128x64 macros. Registers are reached over the chip's
 register ring through Gray-pointer asynchronous FIFOs. The block is implemented flat.
 
-<img src="runs/route-taps16-review.png" width="480" alt="purslane_lane after detailed routing">
+<img src="runs/route-taps16-closure.png" width="480" alt="purslane_lane after detailed routing and the closing ECO">
 
-The routed lane at TAPS = 16 (run route-taps16-review): five macro pairs in rows on the north and south edges, the
+The routed lane at TAPS = 16 (run route-taps16-closure): five macro pairs in rows on the north and south edges, the
 canceller band between them, and columns at the west and east edges.
 
-**Status: not signed off.** The block is routed to GDS, and its whole sign-off run has not passed. The figures below
-come from run route-taps16-review (RTL of commit 6648826) unless another run is named. RTL freeze is not declared:
-setup at SS, scan-mode hold, slew and IR drop are still missed by small margins.
+**Status: not signed off.** The sign-off run on the ECO database passes every check that the `signoff` command makes,
+in modes func and scan at SS and FF. One of the project's own targets is missed: clk_lane insertion delay is 353.0 ps
+against 350 ps. The figures below come from run route-taps16-closure unless another run is named. RTL freeze is
+declared at commit bf589fb (the specification's section "RTL freeze").
 
 ## Targets and results
 
@@ -25,16 +26,18 @@ setup at SS, scan-mode hold, slew and IR drop are still missed by small margins.
 | ADC sample to decision | 10 clk_lane cycles or fewer | 8 | bench `workload` |
 | Transmit-in to DAC | 4 cycles or fewer | 3 | bench `workload` |
 | Error register to canceller tap | 8 cycles or fewer | 6 | bench `workload` |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | -60.9 ps in mode func, 15 endpoints (tail buffer replay fetch); mode scan met | route-taps16-review |
-| Hold at FF, 10 ps uncertainty | slack 0 or more | met in mode func; -29.5 ps in mode scan, 9 endpoints | route-taps16-review |
-| Insertion delay | 350 ps clk_lane, 420 ps divided | 360.0 ps (fail); 323.8 and 397.0 ps | route-taps16-review |
-| Skew within a domain | 80 ps | 72.7, 22.5 ps; clk_qtr 82.6 ps (macro pins) | route-taps16-review |
-| Skew clk_lane to divided clocks at crossing flops | 80 ps | 44.3 and 66.8 ps | route-taps16-review |
-| SLVT share | 35% of cells at most | 14.1% | route-taps16-review |
-| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 53.9% | route-taps16-review |
-| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,288 um on M7), supply pins on M9 | route-taps16-review |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 3.17%, VSS 3.05% with 9 bumps per rail | route-taps16-review |
-| Cells | about 50,000 planned, 100,000 at most | 89,417 at synthesis, 100,154 routed | route-taps16-review |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | +10.2 ps in mode func, +846 ps in mode scan | route-taps16-closure |
+| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +5.5 ps at FF in both modes | route-taps16-closure |
+| Insertion delay | 350 ps clk_lane, 420 ps divided | 353.0 ps (fail); 358.3 and 360.6 ps | route-taps16-closure |
+| Skew within a domain | 80 ps | 40.2, 25.9 and 37.9 ps | route-taps16-closure |
+| Skew clk_lane to divided clocks at crossing flops | 80 ps | 45.5 and 45.2 ps | route-taps16-closure |
+| clk_half to clk_qtr at the save and restore registers | about 30 ps | 28.2 ps | route-taps16-closure |
+| Macro clock pin to its input registers | 40 ps | 23.7 ps | route-taps16-closure |
+| SLVT share | 35% of cells at most | 14.4% | route-taps16-closure |
+| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.5% | route-taps16-closure |
+| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,787 um on M7), supply pins on M9 | route-taps16-closure |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.82%, VSS 1.74% with 9 bumps per rail | route-taps16-closure |
+| Cells | about 50,000 planned, 100,000 at most | 91,072 at synthesis, 97,639 routed | route-taps16-closure |
 
 The cell count is about twice the plan's estimate even at the smallest legal tap count. runs/first_synthesis.rst gives
 the cause. Every open item stands in signoff/pending with its figure.
@@ -55,14 +58,16 @@ Other targets:
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make final` build the flow's stages.
   `make final` ends with the GDS, and `make place-report` times and maps the placement.
 - `make eco` repairs the final database once more against its extracted parasitics, in both modes, and writes the
-  result as the flow variant eco, with its own GDS. `signoff run signoff/purslane_lane.toml -D variant=eco` judges it.
+  result as the flow variant eco, with its own GDS. Sign-off, our own checks, the picture and the hand-off views read
+  this variant.
 - `make check-cells`, `make check-clocks` and `make report-sync-paths` run the project's own target checks on the
   final database. `make test-checks` shows each of them failing on its bad input.
 - `make test-scan` shifts through all 16 chains of the final netlist, and `make picture` draws the layout.
 - `make power-sources` writes the supply feed points, and `make model` regenerates tests/cases from the model.
 - `make handoff` writes the hand-off views from the final database into build/handoff: GDS, netlist, SPEF, the SDC
   of both modes, an abstract LEF and Liberty timing views at SS and FF, each corner in a session of its own.
-- `make signoff` builds everything and runs the whole sign-off, which takes about three hours on 8 cores.
+- `make signoff` builds everything, the closing ECO included, and runs the whole sign-off. On 8 cores the flow took
+  2 h 54 min, the ECO about an hour and the sign-off command 30 minutes in run route-taps16-closure.
 
 ## Tools
 
@@ -85,21 +90,21 @@ Closed:
 - synthesis with clock gating, the floorplan derived from TAPS and the measured area, and the grid to M9;
 - scan swap and 16 chains, with shift passing on the final netlist;
 - placement, our own clock-tree hooks, a scan-mode hold step, routing with 0 router violations, fill and GDS;
-- equivalence, gate-level simulation, LVS, DRC, crossings, power (49.74 mW on the workload) in the sign-off run;
-- the hand-off views and the CI checks.
+- the closing ECO on the routed database (scan-mode hold chains, slew, setup and hold), with incremental routing;
+- every check of the sign-off command on the ECO database: timing in both modes at SS and FF, slew and capacitance,
+  IR drop, equivalence, gate-level simulation, LVS, DRC, crossings and power (49.80 mW on the workload);
+- the clock targets of the project's own check apart from clk_lane insertion, the SLVT share, the outline and the
+  synchronous path report;
+- RTL freeze at commit bf589fb;
+- the hand-off views and the CI checks, coverage included.
 
 Open, each in signoff/pending with its figure:
 
-- Setup at SS is missed by 60.9 ps on 15 endpoints of the tail buffer's replay fetch, which was met at global routing.
-- Mode scan misses hold by 29.5 ps at FF on 9 endpoints (`scan_in[11]` and the FIFO Gray pointers into their
-  synchronizers), which the scan-mode step repaired after the tree but routing moved back.
-- 77 pins exceed the 320 ps slew limit at SS, nearly all loads of one net of 127 loads on a single BUFx10.
-- Static IR drop is 3.17% on VDD and 3.05% on VSS at the last-good macros, against 3%.
-- clk_lane insertion is 360.0 ps (limit 350), clk_qtr skew 82.6 ps (limit 80), clk_half to clk_qtr 95.7 ps at the save
-  and restore registers (limit 30), and three macro clock pins trail their registers by up to 61.3 ps (limit 40).
-- The routed cell count, 100,154 with 8,926 hold buffers, is 154 over the specification's ceiling.
-- The routed run predates the divergence rule that compares the mean of the last four training updates with that of
-  the first four. That change adds a four-deep history and a running sum (52 flip-flops) to the adapter, and has not
-  been through the physical flow yet.
+- clk_lane insertion is 353.0 ps at SS against 350 ps. The latest registers are behind a functional clock gate group
+  whose delay stages were set from placement estimates, and the latest ungated register reads 350.6 ps, so both the
+  gate chain and the ungated tree need a clock step in the ECO. That step has not been written into the flow.
+- The last run of the ECO was finished by hand after its script file was edited during the run, as the run record
+  of route-taps16-closure says. A clean `make eco` has not been run since.
+- The global-route repair of the base flow spends 50 minutes on 12 nets, rerouting after every buffer.
 - The reference model lets a receive window see the transmit word of the same cycle, and the RTL does not. No MAC
   sequence within the contract shows the difference, and it is not tested.
