@@ -59,7 +59,13 @@ Sign-off
 
 The first sign-off run on the ECO variant passed every check and failed
 only ir, slack and electrical, because their pending rows still stood. With
-those rows removed, the run was made again with ``--record``.
+those rows removed, the run was made again with ``--record`` and took 27
+minutes::
+
+    SIGNOFF PASS purslane_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The design is still not signed off, because the project's own clock check
+misses clk_lane insertion (below).
 
 ===========================  ====================================  ==========================
 Check                        route-taps16-review                   route-taps16-closure
@@ -81,7 +87,9 @@ Own checks
 ----------
 
 ``make check-clocks``, ``make check-cells``, ``make report-sync-paths``,
-``make test-scan`` and ``make handoff`` on the ECO database and its SPEF:
+``make test-scan``, ``make handoff`` and ``make test-checks`` on the ECO
+database and its SPEF. Each check of ``make test-checks`` failed on its bad
+input, as it must.
 
 ==========================================  ======  ====================  =====================
 Target                                      Limit   route-taps16-review   route-taps16-closure

@@ -12,8 +12,8 @@ register ring through Gray-pointer asynchronous FIFOs. The block is implemented 
 The routed lane at TAPS = 16 (run route-taps16-closure): five macro pairs in rows on the north and south edges, the
 canceller band between them, and columns at the west and east edges.
 
-**Status: not signed off.** The sign-off run on the ECO database passes every check that the `signoff` command makes,
-in modes func and scan at SS and FF. One of the project's own targets is missed: clk_lane insertion delay is 353.0 ps
+**Status: not signed off.** The sign-off run on the ECO database gives SIGNOFF PASS, with every check that the
+`signoff` command makes met in modes func and scan at SS and FF. One of the project's own targets is missed: clk_lane insertion delay is 353.0 ps
 against 350 ps. The figures below come from run route-taps16-closure unless another run is named. RTL freeze is
 declared at commit bf589fb (the specification's section "RTL freeze").
 
@@ -67,7 +67,7 @@ Other targets:
 - `make handoff` writes the hand-off views from the final database into build/handoff: GDS, netlist, SPEF, the SDC
   of both modes, an abstract LEF and Liberty timing views at SS and FF, each corner in a session of its own.
 - `make signoff` builds everything, the closing ECO included, and runs the whole sign-off. On 8 cores the flow took
-  2 h 54 min, the ECO about an hour and the sign-off command 30 minutes in run route-taps16-closure.
+  2 h 54 min, the ECO about an hour and the sign-off command 27 minutes in run route-taps16-closure.
 
 ## Tools
 
