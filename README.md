@@ -51,7 +51,8 @@ make test
 It runs the reference model's self-checks and `signoff run signoff/purslane_lane.toml --only
 lock,design,bench,mutants,coverage`. It then runs the flow through global placement (`make flow-ci`), `signoff run
 --early` on that placement, the floorplan and scan target check on a legalized copy, and the four-state reset
-simulation in Icarus. CI (`.ci/run`) calls it. A clean clone of commit d84ba9a with an empty HOME took 17 minutes with the flow on 8 threads.
+simulation in Icarus. CI (`.ci/run`) calls it. A clean clone of commit d84ba9a with an empty HOME took 17 minutes
+with the flow on 8 threads.
 
 Other targets:
 
