@@ -13,8 +13,8 @@ The routed lane at TAPS = 16 (run route-taps16-closure): five macro pairs in row
 canceller band between them, and columns at the west and east edges.
 
 **Status: not signed off.** The sign-off run on the ECO database gives SIGNOFF PASS, with every check that the
-`signoff` command makes met in modes func and scan at SS and FF. One of the project's own targets is missed: clk_lane insertion delay is 353.0 ps
-against 350 ps. The figures below come from run route-taps16-closure unless another run is named. RTL freeze is
+`signoff` command makes met in modes func and scan at SS and FF. One of the project's own targets is missed: clk_lane
+insertion delay is 353.0 ps against 350 ps. The figures below come from run route-taps16-closure unless another run is named. RTL freeze is
 declared at commit bf589fb (the specification's section "RTL freeze").
 
 ## Targets and results
