@@ -126,7 +126,9 @@ arrival order, each in the first empty slot, which is a cycle with
 
 A request is outstanding from its taking until its response leaves, and the
 node counts these in clk_ring. Every nack the node sends, for any of the
-reasons below, puts it in the nack state. In that state it nacks every
+reasons below, puts it in the nack state, and so does every lane reset that
+the node sees (step 3 under `Resets at the ports`_), even with nothing
+outstanding. In that state it nacks every
 request addressed to it until one arrives with kind 6 or 7 while nothing is
 outstanding. That request is taken, unless a reason other than the nack state
 holds, and taking it ends the nack state. Outside the nack state kinds 6 and 7
@@ -182,6 +184,20 @@ A resend restores the order of the nacked requests only. After a lane reset
 the registers hold their reset values, including writes that were acknowledged
 before the nacked request, so a host that was nacked in a sequence of snapshot
 accesses repeats the whole sequence, with its first request as kind 6 or 7.
+Because every lane reset leaves the node in the nack state, a host sequence
+that straddles a lane reset always meets a nack, even when nothing was
+outstanding at the reset and no request arrived during it.
+
+The host keeps this contract with the node:
+
+- One host uses a node. The nack state and the count of outstanding requests
+  belong to the node, so a second host's requests would be nacked or resent
+  by rules that it cannot see.
+- At most four requests are outstanding at a time.
+- The first request after power-up, and the first one after any nack, is of
+  kind 6 or 7. After a nack the host resends as described above.
+- A nack after a lane reset means that every register write acknowledged
+  before it is undone, so the host writes its whole register set again.
 
 The overrun bit (STATUS[2]) lives in the ring node. The node samples it when
 it takes a read of STATUS and ORs the sample into that read's data, and it
@@ -336,10 +352,11 @@ gets exactly one response. It goes through these steps:
    handshake already and recovers sooner.
 
 A request nacked in step 4 was taken, and may have been executed before the
-reset. Any nack in steps 3 and 4 leaves the node in the nack state, so the
-first request it takes after the reset must be of kind 6 or 7. The lane reset
-does not end the nack state by itself. If the node sent no nack during the
-reset, plain requests are taken again after step 6.
+reset. Step 3 puts the node in the nack state whether or not it nacks a
+request, so the first request taken after the reset must be of kind 6 or 7
+and arrive with nothing outstanding, and every earlier one is nacked in its
+own slot. A plain read after a lane reset of which the host knew nothing is
+therefore nacked, and the host learns of the reset from it.
 
 Requests that meet
 ==================

@@ -186,7 +186,10 @@ when it starts at symbol 10 or later of a word.
 A transmit burst that overlaps a receive burst is outside the MAC contract,
 and the replay then reads the words as they are. Because the read is made
 with the word in S1, the window of receive word n sees transmit words
-presented up to cycle n - 1.
+presented at the ports up to the cycle before it, and never the transmit word
+presented with it. At the edge of the contract the last transmit word comes
+in the cycle just before the first receive word, and that word is already
+part of the tail that the first window reads.
 
 Adaptation and DC tracking
 ==========================
@@ -279,8 +282,13 @@ Divergence is judged from err_start and err_end, not from err_mean, because
 err_mean lags its updates by about 16 of them and a preamble gives only about
 nine. For example, averages of 100, 100 and then seven of 10 give err_start 55
 and err_end 10, while err_mean has only come down to 65. The save does not
-mark this training diverged. Averages of 20, 20, 20, 20, 20 and 40 give
-err_end 25 above err_start 20, so that training is marked diverged.
+mark this training diverged. The comparison has a margin of one eighth of
+err_start plus 4 (one ADC LSB), so a converged link whose error no longer
+falls is not marked diverged by noise in its last four updates. Averages of
+20, 20, 20, 20, 20 and 60 give err_end 30, above err_start 20 by more than
+the margin of 6, so that training is marked diverged. Averages of 20, 20, 20,
+20, 20 and 40 give err_end 25, which is within the margin, so that one is
+not.
 
 Snapshots
 =========
@@ -330,7 +338,7 @@ saturated flag, and:
 
 - good = (err_mean < threshold) and not saturated,
 - diverged = saturated, or at least four training updates took place and
-  err_end > err_start.
+  err_end > err_start + (err_start >> 3) + 4.
 
 The active copy is always written. When good is 1 the last-good copy is
 written too, with the same data through both write enables. A link that needs

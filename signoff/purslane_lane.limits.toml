@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the planned 50,000 cells
-cells = 100000
+# ceiling, twice the 91,000 cells synthesized at TAPS = 16, the planned size
+# corrected after the first synthesis
+cells = 182000
 
 [limits]
 ir_drop_pct = 3.0
@@ -98,3 +99,10 @@ max = 4.0
 [[goal]]
 figure = "bench_adapt_latency_cycles"
 max = 8.0
+
+# Outline at RTL freeze: the 2:1 die at 54% starting utilization of the
+# frozen netlist (cells at their scan twins' area plus ten macros, about
+# 15,660 um2, over a core 2.16 um inside the die), about 30,510 um2
+[[goal]]
+figure = "die_area_um2"
+max = 30600.0
