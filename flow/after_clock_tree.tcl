@@ -119,7 +119,8 @@ if {[llength $delay_buffers] > 0} {
 
 set port_net [[$block findBTerm clk_lane] getNet]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set delay_master [[ord::get_db] findMaster $::env(PURSLANE_CLOCK_DELAY_CELL)]
 set gate_pins {}
 foreach pattern {*half_gate.gate *qtr_gate.gate} {
   set gate [sta::sta_to_db_inst [get_cells $pattern]]
@@ -322,26 +323,45 @@ while {$deleted} {
 }
 
 # feed adjustment
-# The head is the first buffer of a group's feed, the group's own BUFx12 or
-# the delay buffer last put ahead of it.
-for {set round 0} {$round < 8} {incr round} {
+# The head is the first buffer of a group's feed, the group's own buffer or
+# the delay buffer last put ahead of it. A group whose latest register
+# trails the latest ungated one gives up its head delay buffer, or moves its
+# feed up the tree when it has none. A group more than 15 ps early takes
+# delay buffers of about 12 ps each at the slow corner. The window is wider
+# than one stage, so the rounds settle.
+set window 15
+for {set round 0} {$round < 12} {incr round} {
   lassign [clock_tree_ungated_latest] arrivals target
   set changed 0
   for {set index 0} {$index < [llength $feeds]} {incr index} {
     lassign [lindex $feeds $index] gates chain level head delays
     set latest [clock_tree_gated $gates $arrivals]
-    if {$latest > $target + 5 && $level < [llength $chain] - 1} {
+    if {$latest > $target && $delays > 0} {
+      set output [[$head findITerm Y] getNet]
+      set next ""
+      foreach pin [$output getITerms] {
+        if {[$pin isInputSignal]} {
+          set next $pin
+        }
+      }
+      $next disconnect
+      $next connect [lindex $chain $level]
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $output
+      set head [$next getInst]
+      incr delays -1
+      incr changed
+    } elseif {$latest > $target && $level < [llength $chain] - 1} {
       incr level
       set pin [$head findITerm A]
       $pin disconnect
       $pin connect [lindex $chain $level]
       incr changed
-    } elseif {$latest < $target - 25} {
-      # A BUFx12 stage on a short wire adds about 20 ps at the slow corner.
-      set stages [expr {max(1, int(($target - 12 - $latest) / 20))}]
+    } elseif {$latest < $target - $window} {
+      set stages [expr {max(1, int(($target - $window / 2 - $latest) / 12))}]
       for {set stage 0} {$stage < $stages} {incr stage} {
         set name clock_gate_delay_${index}_$delays
-        set delay [odb::dbInst_create $block $buffer_master $name]
+        set delay [odb::dbInst_create $block $delay_master $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$delay findITerm A] connect [lindex $chain $level]
@@ -670,10 +690,12 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # tree balance
-# The divided trees start after the gate and its long output wire, so
-# clk_lane is delayed at its root until its mean register latency at the
-# slow corner meets theirs. Buffers go in ahead of every root load but the
-# divider gates and their delay buffers.
+# The port drives the divider gates beside it and one buffer at the pin that
+# carries every other root load, so the long wire to the register tree's
+# root never slows the gates. Without that buffer the port net took about
+# 23 fF, and the divided clocks' mean came out 25 ps later at the clock tree
+# stage. clk_lane then takes delay stages at the pin until its mean register
+# latency at the slow corner is within 8 ps of the divided clocks' mean.
 proc clock_tree_mean {clock} {
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
   set total 0.0
@@ -691,7 +713,7 @@ for {set count 0} {$count < 16} {incr count} {
   set lane [clock_tree_mean clk_lane]
   set divided [expr {([clock_tree_mean clk_half] + [clock_tree_mean clk_qtr]) / 2}]
   puts [format "clock_tree: mean latency at SS, clk_lane %.1f ps, divided clocks %.1f ps" $lane $divided]
-  if {$divided - $lane < 12} {
+  if {$count > 0 && $divided - $lane < 8} {
     break
   }
   set loads {}
@@ -701,7 +723,8 @@ for {set count 0} {$count < 16} {incr count} {
       lappend loads $pin
     }
   }
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$port_net getName] -load_pins $loads \
+  set master [expr {$count == 0 ? $buffer_master : $delay_master}]
+  insert_buffer -buffer_cell [$master getName] -net [$port_net getName] -load_pins $loads \
     -location $location -buffer_name clk_lane_balance_$count -net_name clk_lane_balance_$count
 }
 detailed_placement

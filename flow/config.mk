@@ -22,8 +22,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export PURSLANE_TAPS := $(shell sed -n 's/.*localparam int TAPS = \([0-9]*\);.*/\1/p' $(firstword $(filter %purslane_pkg.sv,$(VERILOG_FILES))))
 
 # libraries
-# LVT comes first, so flops and clock buffers are LVT. SLVT serves the
-# slowest paths and must stay under 35% of the cells.
+# LVT comes first, so flops are LVT. SLVT serves the clock tree and the
+# slowest paths, and must stay under 35% of the cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
@@ -67,6 +67,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_constraints.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/before_resize.tcl
 
 # clock tree
 # The tree is built from our own hooks: the divider gates are placed at the
@@ -76,7 +77,14 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_constraints.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clock buffers are SLVT. At 0.63 V an LVT tree from the west pin to the
+# east column took the latest clk_lane register to 353.0 ps in run
+# route-taps16-closure, and the same tree in SLVT took about 55 ps off every
+# clock at the clock tree stage. The gate groups' delay stages are small
+# buffers of about 12 ps, so they can be set within 15 ps of the ungated
+# registers.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export PURSLANE_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL
 # Routing took about 6 ps of hold slack at FF in run route-taps16-review,
 # which had 15 ps of margin and 8,926 hold buffers. The closing ECO repairs
 # what routing leaves, so the tree's repair keeps only 8 ps.
