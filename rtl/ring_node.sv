@@ -4,8 +4,9 @@
 // or write for this node is taken into the request FIFO, and responses from
 // the response FIFO leave in free slots in arrival order. A record of the
 // outstanding requests lets the node refuse a fifth one and answer with nacks
-// what a lane reset has swallowed. After any nack the node refuses everything
-// until the host's resend, marked by kind 6 or 7, finds nothing outstanding.
+// what a lane reset has swallowed. After any nack or lane reset the node
+// refuses everything until the host's resend, marked by kind 6 or 7, finds
+// nothing outstanding.
 module ring_node (
   input  logic        clk,
   input  logic        reset,
@@ -58,6 +59,7 @@ module ring_node (
 
   logic lane_ready;
   logic lane_down;
+  logic lane_reset_seen;
   logic refusing;
   logic overrun;
 
@@ -167,13 +169,19 @@ module ring_node (
     end
   end
 
+  // A lane reset that reaches a running node starts the refusal too, even
+  // with nothing outstanding, so the host's next request is nacked and tells
+  // it that its register writes are gone. One that overlaps a ring reset or
+  // its handshake is not seen, but the node has taken nothing since then.
+  assign lane_reset_seen = ~lane_down & ~response_active;
+
   // Every nack starts the refusal, and only a taken resend ends it. Ending
   // it when the count drains would let requests that the host sent behind a
   // nacked one run without it.
   always_ff @(posedge clk) begin
     if (reset) begin
       refusing <= 1'b0;
-    end else if (nack_own || send_lost) begin
+    end else if (nack_own || send_lost || lane_reset_seen) begin
       refusing <= 1'b1;
     end else if (take) begin
       refusing <= 1'b0;
