@@ -233,10 +233,11 @@ module lms_adapter
   // Divergence is judged within one training. The first training update after a
   // restore starts err_mean afresh from its own average. The first four averages
   // give err_start and the last four give err_end, which the save compares.
-  // Both sums restart at the restore, so up to four updates they are equal and
-  // the comparison needs no update count of its own.
+  // Both sums restart at the restore, so up to four updates they are equal, no
+  // margin is exceeded and the comparison needs no update count of its own.
   localparam int START_UPDATES = 4;
   localparam int SUM_W = ERR_W + 2;
+  localparam int LIMIT_W = ERR_W + 1;
 
   logic [2:0]            start_updates;
   logic [SUM_W-1:0]      start_sum;
@@ -244,6 +245,7 @@ module lms_adapter
   logic [3:0][ERR_W-1:0] recent;
   logic [SUM_W-1:0]      end_sum;
   logic [ERR_W-1:0]      err_end;
+  logic [LIMIT_W-1:0]    divergence_limit;
   logic [COUNT_W-1:0]    train_count;
 
   always_ff @(posedge clk_half) begin
@@ -283,7 +285,10 @@ module lms_adapter
   // Save fields
   assign save_count = (train_count == '1) ? train_count : train_count + 1'b1;
   assign save_good = (err_mean < threshold) && !saturated;
-  assign save_diverged = saturated || (err_end > err_start);
+
+  // divergence margin, err_start / 8 + 4
+  assign divergence_limit = LIMIT_W'(err_start) + LIMIT_W'(err_start >> 3) + LIMIT_W'(4);
+  assign save_diverged = saturated || (LIMIT_W'(err_end) > divergence_limit);
 
   // Phase checks
   // clk_half only passes edges that end phase 1 and 3, which the pairing relies on.
