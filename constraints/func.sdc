@@ -119,11 +119,14 @@ set_false_path -hold -to [get_ports scan_out*]
 # tap broadcast
 # The tap copy registers load only while copy_en is high, in the clk_lane
 # cycle that ends on a clk_half edge, so the taps from the clk_half
-# accumulators have two clk_lane cycles and are held from the same edge.
+# accumulators have two clk_lane cycles. Setup is checked at the second
+# clk_lane edge after launch and hold at the launching edge. Both multipliers
+# count clk_lane cycles (-end), since a hold multiplier counted in clk_half
+# puts the hold check a clk_lane cycle before the launching edge.
 set tap_copies [matching cells {*canceller.tap_copy* *canceller.tap3_copy*}]
-set_multicycle_path 2 -setup -from [get_clocks clk_half] -to $tap_copies
+set_multicycle_path 2 -setup -end -from [get_clocks clk_half] -to $tap_copies
 # Tap broadcast hold, copy_en as above
-set_multicycle_path 1 -hold -from [get_clocks clk_half] -to $tap_copies
+set_multicycle_path 1 -hold -end -from [get_clocks clk_half] -to $tap_copies
 
 # ring and lane FIFOs
 # The Gray pointers enter two-flop synchronizers in the other clock, and only
