@@ -1,7 +1,7 @@
-# Paths among clk_lane, clk_half and clk_qtr at one corner, as a table in reStructuredText
+# Paths among clk_lane, clk_half and clk_qtr at one corner, written as a reStructuredText report
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set failures 0
+set failures {}
 set clocks {clk_lane clk_half clk_qtr}
 
 proc setting {name default} {
@@ -17,7 +17,7 @@ proc setting {name default} {
 proc report {passed item text} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] $item: $text"
   if {!$passed} {
-    incr ::failures
+    lappend ::failures "$item: $text"
   }
 }
 
@@ -186,6 +186,102 @@ proc covered {from to} {
   return $pairs
 }
 
+# Kind of a timed path by its ends: register paths, scan shift into SI,
+# paths from input and to output ports, and paths bounded by set_max_delay.
+proc kind_of {path_end} {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if {[$path_end is_path_delay]} {
+    return [expr {[$start is_top_level_port] || [$end is_top_level_port] ? "pins" : "bounded"}]
+  } elseif {[$start is_top_level_port]} {
+    return input
+  } elseif {[$end is_top_level_port]} {
+    return output
+  } elseif {[get_property $end lib_pin_name] eq "SI"} {
+    return shift
+  }
+  return registers
+}
+
+# Capture edge of a path relative to its launching edge, in ps, as the timer
+# reports it. A set_max_delay path has no capture edge.
+proc edge_of {path_end} {
+  sta::redirect_string_begin
+  sta::report_path_end $path_end
+  set text [sta::redirect_string_end]
+  set found [regexp -all -inline -line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock\s+(\S+)\s+\((?:rise|fall) edge\)} $text]
+  if {[llength $found] == 6} {
+    return [string map {+0 0} [format %+.0f [expr {[lindex $found 4] - [lindex $found 1]}]]]
+  }
+  if {[$path_end is_path_delay] && [llength $found] <= 3} {
+    return bound
+  }
+  error "no launch and capture edge in the path to [get_full_name [get_property $path_end endpoint]]"
+}
+
+# Worst setup and hold of the paths that find_timing_paths finds with the
+# given options, by kind, with endpoint counts, failing counts and the edges
+# of the worst paths. A path end lasts only until the next search, so the
+# worst path is read at once.
+proc timing {options} {
+  set kinds [dict create]
+  foreach {check delay} {setup max hold min} {
+    foreach path_end [find_timing_paths {*}$options -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+      set kind [kind_of $path_end]
+      set slack [get_property $path_end slack]
+      if {![string is double -strict $slack]} {
+        error "unreadable $check slack $slack at [get_full_name [get_property $path_end endpoint]]"
+      }
+      set key "$kind $check"
+      if {![dict exists $kinds $key]} {
+        dict set kinds $key [dict create count 0 failing 0 worst $slack path $path_end endpoints {}]
+      }
+      dict with kinds $key {
+        incr count
+        lappend endpoints [get_full_name [get_property $path_end endpoint]]
+        if {$slack < 0} {
+          incr failing
+        }
+        if {$slack < $worst} {
+          set worst $slack
+          set path $path_end
+        }
+      }
+    }
+    dict for {key figures} $kinds {
+      if {[lindex $key 1] eq $check} {
+        set path_end [dict get $figures path]
+        dict set kinds $key edge [edge_of $path_end]
+        dict set kinds $key start [plain [get_full_name [get_property $path_end startpoint]]]
+        dict unset kinds $key path
+      }
+    }
+  }
+  return $kinds
+}
+
+# table cells of one kind: endpoints, setup, hold and edges
+proc cells {kinds kind} {
+  set row {}
+  foreach check {setup hold} {
+    if {[dict exists $kinds "$kind $check"]} {
+      set figures [dict get $kinds "$kind $check"]
+      lappend row [format "%.1f (%d)" [dict get $figures worst] [dict get $figures failing]]
+      lappend edges [dict get $figures edge]
+      if {$check eq "setup"} {
+        set count [dict get $figures count]
+      }
+    } else {
+      lappend row -
+      lappend edges -
+    }
+  }
+  if {![info exists count]} {
+    set count [llength [dict get $kinds "$kind hold" endpoints]]
+  }
+  return [concat [list $count] $row [list [join $edges " / "]]]
+}
+
 # reStructuredText simple table
 proc table {header rows} {
   set widths [lmap cell $header {string length $cell}]
@@ -201,6 +297,13 @@ proc table {header rows} {
   return [join $lines \n]
 }
 
+proc read_text {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
 # inputs
 if {[catch {
   set database [file normalize [setting CHECK_ODB ""]]
@@ -208,6 +311,7 @@ if {[catch {
   set corner [string toupper [setting CHECK_CORNER SS]]
   set output [file normalize [setting CHECK_REPORT ""]]
   set rtl [file normalize [setting CHECK_RTL [file join $root rtl]]]
+  set testbench [file join $root tb]
   set spef [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" ? [file normalize $::env(CHECK_SPEF)] : ""}]
   foreach path [concat [list $database $sdc] $spef] {
     if {![file isfile $path]} {
@@ -215,8 +319,9 @@ if {[catch {
     }
   }
   set rtl_files [glob -nocomplain -directory $rtl *.sv]
-  if {[llength $rtl_files] == 0} {
-    error "no RTL in $rtl"
+  set testbench_files [glob -nocomplain -directory $testbench *.sv]
+  if {[llength $rtl_files] == 0 || [llength $testbench_files] == 0} {
+    error "no RTL in $rtl or no testbench in $testbench"
   }
   if {![file isdirectory [file dirname $output]]} {
     error "[file dirname $output] is missing"
@@ -265,13 +370,13 @@ if {[catch {
   set_propagated_clock [all_clocks]
   if {$spef ne ""} {
     read_spef $spef
-    set parasitics "parasitics from [file tail $spef]"
+    set parasitics "parasitics from ``$::env(CHECK_SPEF)``"
   } else {
     source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
     estimate_parasitics -placement
     set parasitics "placement parasitics"
   }
-  foreach clock $clocks {
+  foreach clock [concat $clocks clk_ring] {
     if {[llength [get_clocks -quiet $clock]] == 0} {
       error "the SDC defines no clock $clock"
     }
@@ -283,84 +388,234 @@ if {[catch {
 }
 
 # registers by clock
+# Registers and macros with one clock at their clock pin. A second clock at
+# a register of the three would make its paths ambiguous.
 set domain_of [dict create]
 set instance_of [dict create]
 set sinks [dict create]
+set ambiguous {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set registered [lmap clock [get_property $pin clocks] {get_name $clock}]
+  set name [get_full_name [$pin instance]]
   if {[llength $registered] == 1} {
-    set name [get_full_name [$pin instance]]
     dict set domain_of $name [lindex $registered 0]
     dict set instance_of $name [$pin instance]
     dict lappend sinks [lindex $registered 0] $name
+  } elseif {[llength [lmap clock $registered {expr {$clock in $clocks ? $clock : [continue]}}]] > 0} {
+    lappend ambiguous [plain $name]
   }
 }
+report [expr {[llength $ambiguous] == 0}] registers \
+  [expr {[llength $ambiguous] ? "[llength $ambiguous] with more than one clock, for example [lindex $ambiguous 0]" : "each clocked by one clock"}]
 foreach clock $clocks {
   if {![dict exists $sinks $clock]} {
     report 0 registers "no register is clocked by $clock"
   }
 }
 
-# paths by clock pair
-# Paths from and to ports are left out, since the port budgets time them, and
-# so are the scan inputs, as above.
-# Slack is reported here and judged by sign-off.
-set rows {}
-foreach launch $clocks {
-  foreach capture $clocks {
-    set figures [dict create]
-    if {[catch {
-      foreach {kind delay} {setup max hold min} {
-        set worst ""
-        set failing 0
-        set count 0
-        foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-            -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
-          set endpoint [get_property $path_end endpoint]
-          if {[[get_property $path_end startpoint] is_top_level_port] || [$endpoint is_top_level_port]
-              || [get_property $endpoint lib_pin_name] in {SI SE}} {
-            continue
-          }
-          set slack [get_property $path_end slack]
-          if {![string is double -strict $slack]} {
-            error "unreadable $kind slack $slack at [get_full_name [get_property $path_end endpoint]]"
-          }
-          incr count
-          if {$slack < 0} {
-            incr failing
-          }
-          if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-          }
-        }
-        dict set figures $kind [list $count $worst $failing]
+# endpoints by clock
+# Every data pin of the registers, macros and clock gates of a clock must end
+# a timed setup path, and so must every output port. A pin held constant by
+# the case analysis (SE, the gates' test enable) is no endpoint.
+set expected [dict create]
+set constant [dict create]
+set gates [dict create]
+foreach gate [get_cells -quiet -filter "ref_name=~ICG*" *] {
+  set registered [lmap clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name==CLK"] clocks] {get_name $clock}]
+  if {[llength $registered] == 1} {
+    foreach pin [get_pins -of_objects $gate -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} {
+        dict lappend gates [lindex $registered 0] $pin
       }
-      lassign [dict get $figures setup] count setup setup_failing
-      lassign [dict get $figures hold] hold_count hold hold_failing
-      if {$count == 0} {
-        lappend rows [list $launch $capture 0 - 0 - 0]
-        report 0 "paths $launch $capture" "no register path is timed"
-      } else {
-        lappend rows [list $launch $capture $count [format %.1f $setup] $setup_failing [format %.1f $hold] $hold_failing]
-        puts [format "%s to %s: %d endpoints, setup %.1f ps (%d failing), hold %.1f ps (%d failing)" \
-          $launch $capture $count $setup $setup_failing $hold $hold_failing]
-      }
-    } message]} {
-      report 0 "paths $launch $capture" "could not run: $message"
     }
   }
 }
+foreach clock $clocks {
+  set pins [lmap pin [all_registers -data_pins -clock [get_clocks $clock]] {
+    set name [get_full_name [$pin instance]]
+    expr {[dict exists $domain_of $name] && [dict get $domain_of $name] eq $clock ? $pin : [continue]}
+  }]
+  if {[dict exists $gates $clock]} {
+    lappend pins {*}[dict get $gates $clock]
+  }
+  foreach pin $pins {
+    set cell [get_property [$pin instance] ref_name]
+    set kind [expr {[string match fakeram* $cell] ? "macro" : [string match ICG* $cell] ? "gate" : [get_property $pin lib_pin_name] eq "SI" ? "SI" : "D"}]
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      dict incr constant [list $clock [get_property $pin lib_pin_name]]
+    } else {
+      dict set expected $clock [get_full_name $pin] $kind
+    }
+  }
+}
+
+set counts {}
+set outputs_timed 0
+foreach clock $clocks {
+  set timed [dict create]
+  foreach path_end [find_timing_paths -to [get_clocks $clock] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set timed [get_full_name [get_property $path_end endpoint]] [$path_end is_path_delay]
+  }
+  set tally [dict create D 0 SI 0 macro 0 gate 0 port 0 other 0]
+  dict for {name kind} [dict get $expected $clock] {
+    if {[dict exists $timed $name]} {
+      dict incr tally $kind
+    }
+  }
+  dict for {name bounded} $timed {
+    if {![dict exists $expected $clock $name]} {
+      if {[llength [get_ports -quiet $name]] > 0} {
+        dict incr tally port
+        incr outputs_timed
+      } else {
+        dict incr tally other
+      }
+    }
+  }
+  set missing [lmap name [dict keys [dict get $expected $clock]] {expr {[dict exists $timed $name] ? [continue] : [plain $name]}}]
+  lappend counts [list $clock [dict get $tally D] [dict get $tally SI] [dict get $tally macro] [dict get $tally gate] \
+    [dict get $tally port] [join [lmap {key count} $constant {expr {[lindex $key 0] eq $clock ? "[lindex $key 1] $count" : [continue]}}] ", "] \
+    [dict size $timed] [llength $missing]]
+  report [expr {[llength $missing] == 0 && [dict get $tally other] == 0}] "endpoints $clock" [expr {[llength $missing] \
+    ? "[llength $missing] unconstrained, for example [lindex $missing 0]" \
+    : "[dict size $timed] timed, none unconstrained[expr {[dict get $tally other] ? ", but [dict get $tally other] not among its pins" : ""}]"}]
+}
+set ports [llength [all_outputs]]
+set outputs_ring 0
+foreach path_end [find_timing_paths -to [get_clocks clk_ring] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  if {[[get_property $path_end endpoint] is_top_level_port]} {
+    incr outputs_ring
+  }
+}
+report [expr {$outputs_timed + $outputs_ring == $ports}] "output ports" \
+  "$outputs_timed timed in the three clocks and $outputs_ring in clk_ring, of $ports"
+
+# paths by clock pair
+# Slack is reported here and judged by sign-off.
+set pairs [dict create]
+foreach launch $clocks {
+  foreach capture $clocks {
+    if {[catch {
+      dict set pairs "$launch $capture" [timing [list -from [get_clocks $launch] -to [get_clocks $capture]]]
+    } message]} {
+      report 0 "paths $launch $capture" "could not run: $message"
+      dict set pairs "$launch $capture" {}
+    }
+  }
+}
+
+# crossings
+# The register paths between two of the clocks, by the RTL signals that they
+# carry, each named by its launching registers. Every launching register of
+# the pair must belong to a crossing.
+set crossings {
+  {clk_lane clk_half "Lane reset" {clocks.lane_reset_sync.*}}
+  {clk_lane clk_half "Phase counter" {clocks.phase*}}
+  {clk_lane clk_half "Error words, windows and flags from S7, the pair register and the burst gate" {slicer.* adapter.* bursts.*}}
+  {clk_lane clk_qtr "Lane reset" {clocks.lane_reset_sync.*}}
+  {clk_lane clk_qtr "Burst events, save due" {bursts.*}}
+  {clk_lane clk_qtr "Offsets in the save data" {frontend.* tail.*}}
+  {clk_half clk_lane "Tap broadcast (taps and 3h into the tap copies)" {adapter.tap* adapter.g_tap.*}}
+  {clk_half clk_qtr "Save data, err_mean and flags" {adapter.*}}
+  {clk_qtr clk_half "Restore bus into the accumulators" {snapshots.*}}
+  {clk_qtr clk_half "Restore strobe, save grant" {bursts.*}}
+  {clk_qtr clk_half "Register fields (step, adapt_en)" {registers.*}}
+  {clk_qtr clk_lane "Restore bus into dc_acc and O" {snapshots.*}}
+  {clk_qtr clk_lane "Restore strobe, restore and save state" {bursts.*}}
+  {clk_qtr clk_lane "Register fields" {registers.*}}
+}
+set crossing_rows {}
+foreach pair [dict keys $pairs] {
+  lassign $pair launch capture
+  if {$launch eq $capture} {
+    continue
+  }
+  set claimed [dict create]
+  set named 0
+  foreach crossing $crossings {
+    lassign $crossing from to title patterns
+    if {$from ne $launch || $to ne $capture} {
+      continue
+    }
+    incr named
+    set starts {}
+    foreach name [dict get $sinks $launch] {
+      foreach pattern $patterns {
+        if {![dict exists $claimed $name] && [string match $pattern [plain $name]]} {
+          dict set claimed $name 1
+          lappend starts [dict get $instance_of $name]
+        }
+      }
+    }
+    if {[catch {
+      if {[llength $starts] == 0} {
+        error "no $launch register matches [join $patterns { }]"
+      }
+      set kinds [timing [list -from $starts -to [get_clocks $capture]]]
+      if {![dict exists $kinds "registers setup"]} {
+        error "no register path is timed"
+      }
+      lappend crossing_rows [concat [list $launch $capture $title [join [lmap pattern $patterns {expr {"``$pattern``"}}] " "]] \
+        [cells $kinds registers]]
+    } message]} {
+      report 0 "crossing $launch $capture" "$title: $message"
+    }
+  }
+  if {$named == 0 && [dict exists $pairs $pair "registers setup"]} {
+    report 0 "crossing $launch $capture" "register paths are timed, but no crossing is named"
+  }
+
+  # launching registers outside every crossing
+  set rest [lmap name [dict get $sinks $launch] {expr {[dict exists $claimed $name] ? [continue] : [dict get $instance_of $name]}}]
+  if {[llength $rest] > 0} {
+    set kinds [timing [list -from $rest -to [get_clocks $capture]]]
+    if {[dict exists $kinds "registers setup"]} {
+      set example [dict get $kinds "registers setup" start]
+      report 0 "crossing $launch $capture" "[dict get $kinds "registers setup" count] endpoints reached from registers of no crossing, for example $example"
+    }
+  }
+}
+report [expr {[llength $crossing_rows] > 0}] crossings "[llength $crossing_rows] crossings between the three clocks"
 
 # RTL enables
 # An enable is a signal that the RTL tests as a register load condition.
 set enables [dict create]
 foreach file $rtl_files {
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  foreach {match name} [regexp -all -inline {\mif\s*\(\s*!?\s*([A-Za-z_][A-Za-z0-9_]*)\s*\)} $text] {
+  foreach {match name} [regexp -all -inline {\mif\s*\(\s*!?\s*([A-Za-z_][A-Za-z0-9_]*)\s*\)} [read_text $file]] {
     dict lappend enables $name [file tail $file]
   }
+}
+
+# Netlist registers that drive an RTL enable: a register of that name, or
+# the register bit that an assign of the enable selects, in each instance
+# of the module that holds the assign.
+proc drivers_of {enable} {
+  set found {}
+  foreach name [dict keys $::domain_of] {
+    if {[regexp [format {(^|\.)%s(\[[0-9]+\])?(\$|$)} $enable] [plain $name]]} {
+      lappend found $name
+    }
+  }
+  if {[llength $found] > 0} {
+    return [list $found "register $enable"]
+  }
+  foreach file $::rtl_files {
+    set text [read_text $file]
+    if {[regexp [format {\massign\s+%s\s*=\s*([A-Za-z_][A-Za-z0-9_]*)(\[[0-9]+\])?\s*;} $enable] $text assign signal bit]
+        && [regexp {\mmodule\s+([A-Za-z_][A-Za-z0-9_]*)} $text -> module]} {
+      foreach other $::rtl_files {
+        foreach {match instance} [regexp -all -inline [format {\m%s\s+(?:#\([^)]*\)\s*)?([A-Za-z_][A-Za-z0-9_]*)\s*\(} $module] [read_text $other]] {
+          foreach name [dict keys $::domain_of] {
+            if {[string first "$instance.$signal$bit\$" [plain $name]] == 0 || [plain $name] eq "$instance.$signal$bit"} {
+              lappend found $name
+            }
+          }
+        }
+      }
+      return [list $found "``$assign`` in [file tail $file]"]
+    }
+  }
+  return [list {} "no register or assign in the RTL"]
 }
 
 # exceptions among the three clocks
@@ -372,13 +627,13 @@ set notes [dict create]
 set listed {}
 set unlisted {}
 set problems {}
+set multicycles [dict create]
+set port_listed {}
 foreach exception $exceptions {
   lassign $exception command file line arguments
   set outcome [catch {
     if {![dict exists $texts $file]} {
-      set stream [open $file]
-      dict set texts $file [split [read $stream] \n]
-      close $stream
+      dict set texts $file [split [read_text $file] \n]
     }
     set lines [dict get $texts $file]
     if {$line < 1 || $line > [llength $lines]} {
@@ -399,6 +654,7 @@ foreach exception $exceptions {
     set values [dict create from {} to {} through {}]
     set flags {}
     set groups {}
+    set numbers {}
     for {set index 0} {$index < [llength $arguments]} {incr index} {
       set word [lindex $arguments $index]
       if {[regexp {^-(rise_|fall_)?(from|to|through)$} $word -> edge key]} {
@@ -409,8 +665,13 @@ foreach exception $exceptions {
         }]
       } elseif {$word in {-name -comment}} {
         incr index
-      } elseif {[string match -* $word] && ![string is double -strict $word]} {
+      } elseif {[string is double -strict $word]} {
+        lappend numbers $word
+      } elseif {$word in {-setup -hold -start -end -rise -fall -ignore_clock_latency -reset_path -asynchronous -physically_exclusive
+                          -logically_exclusive -allow_paths}} {
         lappend flags $word
+      } else {
+        error "unparsed argument $word"
       }
     }
 
@@ -418,66 +679,246 @@ foreach exception $exceptions {
       set named [lmap group $groups {lmap clock $group {expr {$clock in $clocks ? $clock : [continue]}}}]
       set named [lmap group $named {expr {[llength $group] ? $group : [continue]}}]
       if {[llength $named] > 1} {
-        lappend problems "line $line, $source, separates [join [concat {*}$named] {, }]"
+        lappend problems "line $line of [file tail $file], $source, separates [join [concat {*}$named] {, }]"
         lappend unlisted "line $line of [file tail $file]: ``$source`` separates [join [concat {*}$named] {, }] (not allowed)"
       }
       continue
     }
 
-    set pairs [covered [side [dict get $values from]] [side [dict get $values to]]]
-    if {[dict size $pairs] == 0} {
+    set from_side [side [dict get $values from]]
+    set to_side [side [dict get $values to]]
+    set pairs_covered [covered $from_side $to_side]
+    if {[dict size $pairs_covered] == 0} {
+      if {[dict get $from_side ports] + [dict get $to_side ports] > 0} {
+        if {$command eq "set_false_path" && "-hold" ni $flags} {
+          lappend problems "line $line of [file tail $file], $source, removes the setup check of ports"
+        }
+        lappend port_listed "- line $line of [file tail $file]: ``$source``."
+      }
       continue
     }
     set where "line $line of [file tail $file]"
-    set covers [join [lmap pair [dict keys $pairs] {join $pair " to "}] ", "]
-    lassign [lindex [dict values $pairs] 0] start end
+    set covers [join [lmap pair [dict keys $pairs_covered] {join $pair " to "}] ", "]
+    lassign [lindex [dict values $pairs_covered] 0] start end
     set example [expr {$start eq "" ? "" : $end eq "" ? ", for example from [plain $start]" : ", for example [plain $start] to [plain $end]"}]
     if {$command eq "set_false_path" || ($command eq "set_max_delay" && "-ignore_clock_latency" in $flags)} {
       lappend problems "$where, $source, covers $covers$example"
       set label "$command, not allowed"
     } elseif {$command eq "set_multicycle_path"} {
       set named [lmap name [dict keys $enables] {expr {[regexp "\\m${name}\\M" [join $comment " "]] ? $name : [continue]}}]
+      set multiplier [lindex $numbers 0]
+      set check [expr {"-hold" in $flags ? "hold" : "setup"}]
+      set counted [expr {"-end" in $flags ? "end" : "-start" in $flags || $check eq "hold" ? "start" : "end"}]
       if {[llength $named] == 0} {
         lappend problems "$where, $source, covers $covers$example, but its comment names no RTL enable"
         set label "multicycle, no enable named"
       } else {
-        set multiplier [lindex [lmap word $arguments {expr {[string is integer -strict $word] ? $word : [continue]}}] 0]
-        set label "multicycle $multiplier [join [lmap flag $flags {string trimleft $flag -}] " "] on [join $named {, }]"
+        set label "multicycle $multiplier $check on [join $named {, }]"
       }
+      set cross [lmap pair [dict keys $pairs_covered] {expr {[lindex $pair 0] ne [lindex $pair 1] ? $pair : [continue]}}]
+      if {$counted eq "start" && [llength $cross] > 0} {
+        lappend problems "$where, $source, covers $covers$example, but counts its $check multiplier in the launching clock (-start)"
+        set label "$label, counted in the launching clock"
+      }
+      set key [list [dict get $values from] [dict get $values to] [dict get $values through]]
+      dict lappend multicycles $key [dict create where $where source $source check $check multiplier $multiplier \
+        counted $counted enables $named values $values]
     } else {
       set label $command
     }
-    foreach pair [dict keys $pairs] {
+    foreach pair [dict keys $pairs_covered] {
       dict lappend notes $pair $label
     }
     set quoted [expr {$start eq "" ? "" : $end eq "" ? ", for example from ``[plain $start]``" : ", for example ``[plain $start]`` to ``[plain $end]``"}]
     lappend listed [list $where $source $covers $label $quoted]
   } message]
   if {$outcome == 1} {
-    lappend problems "line $line: could not judge $command: $message"
+    lappend problems "line $line of [file tail $file]: could not judge $command: $message"
     lappend unlisted "line $line of [file tail $file]: $command could not be judged ($message)"
   }
 }
+
+# multicycle groups
+# The setup and hold lines with the same ends form one group. The timer's
+# edges of the group are printed, and a hold edge before the launching edge
+# fails. The enable that the comment names must reach the data input of
+# every endpoint of the group through the netlist, and a testbench assertion
+# must check it.
+set group_texts {}
+dict for {key entries} $multicycles {
+  lassign $key from to through
+  set options [list -from [concat {*}$from] -to [concat {*}$to]]
+  if {[llength $through] > 0} {
+    lappend options -through [concat {*}$through]
+  }
+  set where [join [lmap entry $entries {dict get $entry where}] " and "]
+  set enable_names [lsort -unique [concat {*}[lmap entry $entries {dict get $entry enables}]]]
+  set text [list]
+  if {[catch {
+    set kinds [timing $options]
+    if {![dict exists $kinds "registers setup"] || ![dict exists $kinds "registers hold"]} {
+      error "no register path of the group is timed for both setup and hold"
+    }
+    set setup_edge [dict get $kinds "registers setup" edge]
+    set hold_edge [dict get $kinds "registers hold" edge]
+    set endpoints [lsort -unique [concat [dict get $kinds "registers setup" endpoints] [dict get $kinds "registers hold" endpoints]]]
+    if {$hold_edge < 0} {
+      set source [dict get [lindex $entries end] source]
+      lappend problems "$where, $source, puts the hold edge at $hold_edge ps, before the launching edge"
+    }
+    foreach entry $entries {
+      lappend text "- ``[dict get $entry source]`` ([dict get $entry where])."
+    }
+    lappend text "" "Setup edge $setup_edge ps and hold edge $hold_edge ps from the launching edge, on [llength $endpoints] endpoints."
+    puts "multicycle $where: setup edge $setup_edge ps, hold edge $hold_edge ps, [llength $endpoints] endpoints"
+
+    if {[llength $enable_names] == 0} {
+      error "no enable named"
+    }
+    foreach enable $enable_names {
+      lassign [drivers_of $enable] drivers origin
+      if {[llength $drivers] == 0} {
+        lappend problems "$where: the enable $enable has no driving register in the netlist ($origin)"
+        continue
+      }
+      set pins {}
+      foreach driver $drivers {
+        lappend pins {*}[get_pins -of_objects [dict get $instance_of $driver] -filter "direction==output"]
+      }
+      set reached [dict create]
+      foreach pin [get_fanout -from $pins -endpoints_only -flat] {
+        dict set reached [get_full_name $pin] 1
+      }
+      set unreached [lmap name $endpoints {expr {[dict exists $reached $name] ? [continue] : [plain $name]}}]
+      if {[llength $unreached] > 0} {
+        lappend problems "$where: $enable reaches [expr {[llength $endpoints] - [llength $unreached]}] of [llength $endpoints] endpoints, not for example [lindex $unreached 0]"
+      }
+      set loaded [lsort -unique [lmap file $rtl_files {expr {[regexp [format {\mif\s*\(\s*%s\s*\)} $enable] [read_text $file]] ? [file tail $file] : [continue]}}]]
+      lappend text "" "The enable ``$enable`` comes from $origin and loads the registers in [join $loaded {, }]." \
+        "Its netlist register [join [lmap driver $drivers {expr {"``[plain $driver]``"}}] {, }] reaches the data input of\
+        [expr {[llength $endpoints] - [llength $unreached]}] of the [llength $endpoints] endpoints through the load logic\
+        (traced with ``get_fanout``)."
+
+      # assertions on the enable
+      set checks {}
+      foreach file [concat $testbench_files $rtl_files] {
+        foreach {match label body} [regexp -all -inline {([A-Za-z_][A-Za-z0-9_]*)\s*:\s*assert\s+([^;]*)} [read_text $file]] {
+          regsub {\melse\M.*$} $body "" body
+          if {[string first $enable $body] >= 0} {
+            lappend checks [list [expr {$file in $testbench_files ? "testbench" : "RTL"}] $label [file tail $file]]
+          }
+        }
+      }
+      set bench [lmap check $checks {expr {[lindex $check 0] eq "testbench" ? "``[lindex $check 1]`` in [lindex $check 2]" : [continue]}}]
+      set design [lmap check $checks {expr {[lindex $check 0] eq "RTL" ? "``[lindex $check 1]`` in [lindex $check 2]" : [continue]}}]
+      if {[llength $bench] == 0} {
+        lappend problems "$where: no testbench assertion checks $enable"
+      }
+      set faults [lmap patch [lsort [glob -nocomplain -directory [file join $root tests cases copy_phase] *.patch]] {
+        expr {[string first $enable [read_text $patch]] >= 0 ? "``[file tail $patch]``" : [continue]}
+      }]
+      lappend text "" "Testbench assertions on ``$enable``: [join $bench {, }]. RTL assertions: [expr {[llength $design] ? [join $design {, }] : "none"}].\
+        The faults that must make them fire are [expr {[llength $faults] ? [join $faults {, }] : "none"}] in tests/cases/copy_phase."
+    }
+  } message]} {
+    lappend problems "$where: the multicycle group could not be judged: $message"
+  }
+  lappend group_texts [join $text \n]
+}
 report [expr {[llength $problems] == 0}] exceptions [expr {[llength $problems] \
-  ? "[llength $problems] not allowed among the [llength $exceptions] exception commands" \
-  : "[llength $listed] among the three clocks, no false path, every multicycle path names its enable"}]
+  ? "[llength $problems] problems among the [llength $exceptions] exception commands" \
+  : "[llength $listed] among the three clocks, no false path, every multicycle path tied to its enable"}]
 foreach problem $problems {
   puts "  $problem"
+  lappend failures $problem
+}
+
+# left out
+# clk_ring is asynchronous to the three clocks. Its own paths and the FIFO
+# and handshake crossings, bounded by set_max_delay, are counted only.
+set outside {}
+foreach {launch capture} {clk_ring clk_ring clk_ring clk_qtr clk_qtr clk_ring clk_ring clk_lane clk_lane clk_ring} {
+  if {[catch {set kinds [timing [list -from [get_clocks $launch] -to [get_clocks $capture]]]} message]} {
+    report 0 "paths $launch $capture" "could not run: $message"
+    continue
+  }
+  set count 0
+  foreach {key figures} $kinds {
+    if {[lindex $key 1] eq "setup"} {
+      incr count [dict get $figures count]
+    }
+  }
+  if {$count > 0} {
+    lappend outside [list $launch $capture $count [join [lsort -unique [lmap key [dict keys $kinds] {lindex $key 0}]] ", "]]
+  }
 }
 
 # report
+proc section {title} {
+  return [list $title [string repeat - [string length $title]] ""]
+}
+
 if {[catch {
-  set table_rows [lmap row $rows {
-    set pair [lrange $row 0 1]
-    concat $row [list [expr {[dict exists $notes $pair] ? [join [lsort -unique [dict get $notes $pair]] "; "] : "none"}]]
-  }]
+  set kind_names {registers "Registers and macros" shift "Scan shift (SI)" input "Input ports" output "Output ports"
+    pins "Reset and scan pins, set_max_delay" bounded "Registers, set_max_delay"}
+  set pair_rows {}
+  dict for {pair kinds} $pairs {
+    set present [lsort -unique [lmap key [dict keys $kinds] {lindex $key 0}]]
+    if {[llength $present] == 0} {
+      report 0 "paths [join $pair { }]" "no path is timed"
+    }
+    foreach kind {registers shift input output pins bounded} {
+      if {$kind in $present} {
+        set note [expr {[dict exists $notes $pair] && $kind eq "registers" ? [join [lsort -unique [dict get $notes $pair]] "; "] : ""}]
+        lappend pair_rows [concat $pair [list [dict get $kind_names $kind]] [cells $kinds $kind] [list $note]]
+      }
+    }
+  }
+
   set title "Paths among clk_lane, clk_half and clk_qtr at $corner"
   set text [list $title [string repeat = [string length $title]] ""]
-  lappend text "Database ``[file tail $database]`` with ``[file tail $sdc]``, $parasitics and propagated clocks." \
-    "Slack is in ps, one path for each endpoint. Paths from and to ports are left out, since the port budgets time them," \
-    "and so are the scan inputs, which carry no data while ``scan_en`` is low." ""
-  lappend text [table {From To Endpoints "Setup slack" "Setup failing" "Hold slack" "Hold failing" Exceptions} $table_rows] ""
-  lappend text "Exceptions" "----------" ""
+  lappend text "Generated by ``scripts/report_sync_paths.tcl`` from ``$::env(CHECK_ODB)`` with ``[file tail $sdc]``," \
+    "$parasitics, the $corner libraries and propagated clocks." ""
+  lappend text "Result: [expr {[llength $failures] ? "FAIL" : "PASS"}]." ""
+  foreach failure $failures {
+    lappend text "- FAIL $failure"
+  }
+  if {[llength $failures]} {
+    lappend text ""
+  }
+  lappend text "Slack is in ps, with the number of failing endpoints in parentheses, and is judged by sign-off." \
+    "The edges are the setup and the hold capture edge of the worst path, in ps from its launching edge." \
+    "Every endpoint is counted once, with its worst path from the launching clock." ""
+
+  lappend text {*}[section "Clock pairs"]
+  lappend text "The timer takes the ports' input and output delays against clk_lane, so the port paths are" \
+    "clk_lane paths and have rows of their own. The reset and scan pins are bounded by set_max_delay," \
+    "with no hold check, because they are asynchronous (see Exceptions). The scan shift paths into SI" \
+    "carry no data while scan_en is low, and mode scan times them again." ""
+  lappend text [table {From To Paths Endpoints "Setup slack" "Hold slack" "Edges" Exceptions} $pair_rows] ""
+
+  lappend text {*}[section "Crossings"]
+  lappend text "The register paths between two of the clocks, by the RTL signals that they carry. Each crossing is" \
+    "named by its launching registers, and every register path between the two clocks starts at one of them." \
+    "An endpoint that two crossings reach is counted in both." ""
+  lappend text [table {From To Crossing "Launching registers" Endpoints "Setup slack" "Hold slack" "Edges"} $crossing_rows] ""
+
+  lappend text {*}[section "Endpoints"]
+  lappend text "Every data pin of the registers, macros and clock gates of each clock ends a timed setup path," \
+    "and so does every output port. Pins held constant by the case analysis or a tie cell are not endpoints" \
+    "(Constant, by pin). Hold is not counted here, since the asynchronous pins have no hold check." ""
+  lappend text [table {Clock "D pins" "SI pins" "Macro pins" "Gate enables" "Output ports" "Constant" "Timed" "Unconstrained"} $counts] ""
+  lappend text "Of the $ports output ports, $outputs_timed are timed against the three clocks and $outputs_ring against clk_ring." ""
+
+  lappend text {*}[section "Multicycle paths"]
+  if {[llength $group_texts] == 0} {
+    lappend text "No multicycle path covers a path among these clocks."
+  }
+  foreach group $group_texts {
+    lappend text $group ""
+  }
+
+  lappend text {*}[section "Exceptions"]
   if {[llength $listed] + [llength $unlisted] == 0} {
     lappend text "No exception covers a path among these clocks."
   }
@@ -488,15 +929,27 @@ if {[catch {
   foreach entry $unlisted {
     lappend text "- $entry."
   }
+  lappend text "" "On the asynchronous reset and scan pins, which the timer refers to clk_lane and clk_ring:" "" {*}$port_listed ""
+
+  lappend text {*}[section "Left out"]
+  lappend text "clk_ring is asynchronous to the three clocks, so its own paths, the two FIFOs and the reset" \
+    "handshake are not among them. Their crossings enter two-stage synchronizers and are bounded by" \
+    "set_max_delay, which sign-off judges. They are counted here only." ""
+  lappend text [table {From To Endpoints Kinds} $outside] "" \
+    "Mode scan is not timed here."
+
+  if {[llength $pair_rows] == 0 || [llength $crossing_rows] == 0 || [llength $outside] == 0} {
+    error "an empty section"
+  }
   set stream [open $output w]
   puts $stream [string trimright [join $text \n]]
   close $stream
-  report [expr {[llength $rows] == 9}] report "[llength $rows] clock pairs written to $output"
+  report [expr {[dict size $pairs] == 9}] report "[dict size $pairs] clock pairs written to $output"
 } message]} {
   report 0 report "could not write: $message"
 }
 
-if {$failures > 0} {
+if {[llength $failures] > 0} {
   puts "FAIL"
   exit 1
 }
