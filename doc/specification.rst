@@ -540,9 +540,11 @@ these steps:
 
 1. Before the tree, both divider gates are placed in the first rows east of
    the ``clk_lane`` pin, and the macro clock pins are taken off their net.
-2. The builder makes an H-tree of BUFx12 for every clock net, with M5 wire
-   resistance assumed for the estimate, because clock nets route on M4 and
-   above.
+2. The builder makes an H-tree of SLVT BUFx12 for every clock net, with M5
+   wire resistance assumed for the estimate, because clock nets route on M4
+   and above. With LVT buffers the tree from the west pin to the east column
+   took the latest clk_lane register to 353.0 ps at SS (run
+   route-taps16-closure), and SLVT takes about 50 ps off every clock.
 3. The builder's latency balancing finds no clock path at the divided
    registers (CTS-0179) and puts a chain of delay buffers, about 450 ps at
    SS, ahead of the divider gates. We remove its delay buffers and hang both
@@ -550,11 +552,13 @@ these steps:
 4. The builder also hangs the functional clock gates of clk_lane on an
    H-tree of their own, rooted in the middle of the block, which left the
    registers behind a gate up to 120 ps later than the ungated ones. We
-   group the gates by place (within 25 um), give each group a BUFx12 on a
-   trunk buffer at the ``clk_lane`` pin, and add BUFx12 stages ahead of a
-   group until its latest register arrives within 25 ps below the latest
-   ungated register. A group more than 100 um from the pin is fed from the
-   register tree above its nearest leaf instead. The builder's gate tree and
+   group the gates by place (within 25 um) and give each group a BUFx12 on a
+   trunk buffer at the ``clk_lane`` pin. A group then takes delay stages of
+   about 12 ps (SLVT BUFx2) ahead of its feed until its latest register
+   arrives within 15 ps below the latest ungated register, and gives one up
+   whenever its latest register trails that one. A group more than 100 um
+   from the pin is fed from the register tree above its nearest leaf
+   instead, and moves up that tree while its registers trail. The builder's gate tree and
    its dummy loads are then deleted.
 5. Each macro clock pin gets a BUFx12 beside it, fed by a second BUFx12 at
    the driver of a net above the leaf that clocks its input registers. The
@@ -572,9 +576,13 @@ these steps:
    about 30 ps of each other. The earlier divider gate gets BUFx12 stages
    ahead of its clock pin until the middles of the two sets are within
    10 ps.
-7. BUFx12 go ahead of the clk_lane root loads (all but the divider gates and
-   their stages) until the mean register latency of clk_lane is within
-   12 ps of the divided clocks' at SS.
+7. One BUFx12 at the pin takes every clk_lane root load but the divider
+   gates and their stages, so the port drives only short wires and the long
+   wire to the register tree's root never slows the gates. Without it the
+   port net carried about 23 fF and the divided clocks' mean came out 25 ps
+   later at the tree stage. Delay stages then go ahead of that buffer while
+   the mean register latency of clk_lane is more than 8 ps below the divided
+   clocks' at SS.
 
 After the tree the SDC is read again, so the port budgets count from the
 built tree, and ``scan_en`` is left free, so the shift paths get hold repair
@@ -589,6 +597,12 @@ the lane trees.
 ``scan_mode`` is constant in both modes, so the flow's electrical repair
 never looks at its net, which runs from the south edge to the divider gates
 and the ring clock mux. The tree hook puts a BUFx4f on it every 40 um.
+``scan_en`` is constant in both modes' SDC too, but the flow times it from
+the tree on. Its case analysis is therefore released for the electrical
+repair after global placement, which gives its net of every scan flop a
+placed buffer tree. Left to the repair after global routing, it took 409
+buffers, each with its own reroute, in 50 minutes (run
+route-taps16-closure).
 
 Closing ECO
 -----------
@@ -894,7 +908,9 @@ units make up the difference. A canceller slice maps to about 2,500 cells at
 estimated. The adaptation unit's 8 x TAPS products map to about 22,700 cells
 at 16 taps against the 7,000 estimated. TAPS = 16 is the nearest that the
 legal range comes to the estimated size, so the lane is built with 16 taps,
-five macro pairs and an echo offset range of 15 to 511.
+five macro pairs and an echo offset range of 15 to 511. The planned size is
+corrected to the about 91,000 cells of the first synthesis at TAPS = 16, and
+the 50,000 stays as the first estimate.
 
 Targets
 =======
@@ -920,7 +936,10 @@ Static IR drop                3% per rail, 2.5 mW per macro
 Throughput                    16 symbols per cycle each way (``rx_symbols_per_cycle``,
                               ``tx_symbols_per_cycle``)
 Latency                       As in `Pipelines`_
-Cells                         At most 100,000, twice the 50,000 first estimated
+Cells                         At most 182,000, twice the planned size of about 91,000
+                              cells, which the frozen netlist synthesizes to at TAPS = 16
+Die area                      At most 30,600 um2, the 2:1 outline at 54% starting
+                              utilization of the frozen netlist
 ============================  ================================================================
 
 RTL freeze
