@@ -554,8 +554,8 @@ these steps:
    registers behind a gate up to 120 ps later than the ungated ones. We
    group the gates by place (within 25 um) and give each group a BUFx12 on a
    trunk buffer at the ``clk_lane`` pin. A group then takes delay stages of
-   about 12 ps (SLVT BUFx2) ahead of its feed until its latest register
-   arrives within 15 ps below the latest ungated register, and gives one up
+   about 17 ps (SLVT BUFx2) ahead of its feed until its latest register
+   arrives within 20 ps below the latest ungated register, and gives one up
    whenever its latest register trails that one. A group more than 100 um
    from the pin is fed from the register tree above its nearest leaf
    instead, and moves up that tree while its registers trail. The builder's gate tree and

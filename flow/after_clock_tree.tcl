@@ -326,10 +326,10 @@ while {$deleted} {
 # The head is the first buffer of a group's feed, the group's own buffer or
 # the delay buffer last put ahead of it. A group whose latest register
 # trails the latest ungated one gives up its head delay buffer, or moves its
-# feed up the tree when it has none. A group more than 15 ps early takes
-# delay buffers of about 12 ps each at the slow corner. The window is wider
+# feed up the tree when it has none. A group more than 20 ps early takes
+# delay buffers of about 17 ps each at the slow corner. The window is wider
 # than one stage, so the rounds settle.
-set window 15
+set window 20
 for {set round 0} {$round < 12} {incr round} {
   lassign [clock_tree_ungated_latest] arrivals target
   set changed 0
@@ -358,7 +358,7 @@ for {set round 0} {$round < 12} {incr round} {
       $pin connect [lindex $chain $level]
       incr changed
     } elseif {$latest < $target - $window} {
-      set stages [expr {max(1, int(($target - $window / 2 - $latest) / 12))}]
+      set stages [expr {max(1, int(($target - $window / 2 - $latest) / 17))}]
       for {set stage 0} {$stage < $stages} {incr stage} {
         set name clock_gate_delay_${index}_$delays
         set delay [odb::dbInst_create $block $delay_master $name]

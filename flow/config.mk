@@ -81,7 +81,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # east column took the latest clk_lane register to 353.0 ps in run
 # route-taps16-closure, and the same tree in SLVT took about 55 ps off every
 # clock at the clock tree stage. The gate groups' delay stages are small
-# buffers of about 12 ps, so they can be set within 15 ps of the ungated
+# buffers of about 17 ps, so they can be set within 20 ps of the ungated
 # registers.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PURSLANE_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL
