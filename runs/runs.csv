@@ -16,3 +16,5 @@ route-taps16-stagec,2026-12-24,072120a,global route + repair (stopped in detaile
 route-taps16-review,2026-12-24,6648826,routed + sign-off,-0.061,-0.442,-0.030,0,0,12993.3,100154
 route-taps16-closure-base,2026-12-24,356f88e,routed (base variant before the ECO),-0.022,-0.131,0.003,0,0,,97619
 route-taps16-closure,2026-12-24,4e61ec8,routed + closing ECO + sign-off,0.010,0.000,0.006,0,0,12878.6,97639
+tree-taps16-slvt3,2026-12-24,4eaf81a,clock tree + repair (trial from the closure placement),0.000,0.000,0.008,,,,
+grt-taps16-slvt2,2026-12-24,4eaf81a,global route + repair (trial from the closure placement),0.000,0.000,0.008,0,,,
