@@ -62,6 +62,10 @@ COMMAND_OFFSET = 4
 # divergence compares the mean of this many last training updates with that of the first
 START_UPDATES = 4
 
+# err_end must exceed err_start by err_start >> DIVERGE_SHIFT plus DIVERGE_MARGIN (one ADC LSB)
+DIVERGE_SHIFT = 3
+DIVERGE_MARGIN = 4
+
 
 class ContractError(Exception):
     pass
@@ -425,6 +429,10 @@ class Lane:
         return sum(self.recent) >> 2
 
     @property
+    def diverge_limit(self):
+        return self.err_start + (self.err_start >> DIVERGE_SHIFT) + DIVERGE_MARGIN
+
+    @property
     def dc_offset(self):
         return self.dc_acc >> 8
 
@@ -456,7 +464,7 @@ class Lane:
         count = min(self.train_count + 1, (1 << COUNT_W) - 1)
         good = self.err_mean < self.registers.threshold and not self.saturated
         # Up to four updates both sums hold the same averages, so a short training is judged by saturation alone.
-        diverged = self.saturated or self.err_end > self.err_start
+        diverged = self.saturated or self.err_end > self.diverge_limit
         snapshot = Snapshot(
             [value >> ACC_FRAC for value in self.accumulators],
             dc=self.dc_offset,
@@ -595,13 +603,14 @@ class Lane:
         self.previous_rx = cycle.rx
         self.previous_train = cycle.train
 
-        self.tail.push(cycle.tx_valid, unpack_symbols(cycle.tx_data))
-
         # canceller and slicer
+        # The window is formed before this cycle's transmit word enters the tail, so a receive word never sees
+        # the transmit word presented with it.
         x = [sample - self.dc_offset for sample in cycle.adc]
         window = self.window(cycle.rx)
         if cycle.rx:
             self.rx_count += 1
+        self.tail.push(cycle.tx_valid, unpack_symbols(cycle.tx_data))
         decisions, errors = self.slice(self.cancel(x, window))
 
         training = bool(cycle.rx and cycle.train) and not self.burst_late

@@ -106,6 +106,41 @@ def window_follows_echo_offset():
     assert lane.window(0) == [0] * 35
 
 
+def replay_decisions(transmit_last):
+    """Decisions of a receive burst of link 1 that rises in cycle 80, at echo offset 511 with every tap 1000,
+    after a 40-word transmit burst of -3 whose last word, presented in cycle transmit_last, is all +3."""
+    lane = model.Lane(taps=16)
+    lane.memory.clear()
+    snapshot = model.Snapshot([1000] * 16, echo=511, good=1)
+    lane.memory.write_snapshot(1, (model.ACTIVE, model.LAST_GOOD), snapshot)
+    decisions = []
+    for index in range(120):
+        cycle = model.Cycle(load=int(index == 40), link=1, rx=int(80 <= index < 84))
+        if transmit_last - 39 <= index <= transmit_last:
+            cycle.tx_valid = 1
+            cycle.tx_data = model.pack_symbols([3 if index == transmit_last else -3] * 16)
+        decision, _ = lane.step(cycle)
+        if cycle.rx:
+            decisions.append(model.unpack_symbols(decision))
+    return decisions
+
+
+# At echo offset 511 the first window ends on tail symbol 511, the last one sent, so slice k of word 0 meets the
+# last word's symbols through taps k to 15: -3 where that word is +3, and +1 or +3 where it is -3.
+@test
+def first_window_sees_transmit_word_of_the_cycle_before():
+    decisions = replay_decisions(79)
+    assert all(value < 0 for value in decisions[0]), decisions[0]
+
+
+@test
+def window_never_sees_transmit_word_of_its_own_cycle():
+    decisions = replay_decisions(80)
+    assert all(value > 0 for value in decisions[0]), decisions[0]
+    # the second word's window lies past symbol 511 and replays zero
+    assert decisions[1] == decisions[2] == [1] * 16
+
+
 @test
 def snapshot_packing_round_trip():
     rng = random.Random(2)
@@ -367,7 +402,7 @@ def err_mean_restarts_with_each_training():
 
 
 @test
-def divergence_compares_last_and_first_updates():
+def divergence_compares_last_and_first_updates_with_margin():
     def judged(averages, threshold=64):
         lane = model.Lane(taps=16)
         lane.memory.clear()
@@ -391,9 +426,31 @@ def divergence_compares_last_and_first_updates():
     # a preamble whose error falls after two updates: the lagging mean is still above the start value
     snapshot, lane = judged([100, 100, 10, 10, 10, 10, 10, 10, 10])
     assert (lane.err_start, lane.err_end, snapshot.diverged) == (55, 10, 0) and snapshot.err_mean > 55
-    # one update above the start value in the last four is enough
+    # the specification's examples: the margin above err_start 20 is 6
+    snapshot, lane = judged([20, 20, 20, 20, 20, 60])
+    assert (lane.err_start, lane.err_end, lane.diverge_limit, snapshot.diverged) == (20, 30, 26, 1)
+    snapshot, lane = judged([20, 20, 20, 20, 20, 40])
+    assert (lane.err_start, lane.err_end, snapshot.diverged) == (20, 25, 0)
+    # noise of one or two steps in the last four updates stays inside the margin
     snapshot, lane = judged([20, 20, 20, 20, 20, 20, 20, 24])
-    assert (lane.err_start, lane.err_end, snapshot.diverged) == (20, 21, 1)
+    assert (lane.err_start, lane.err_end, snapshot.diverged) == (20, 21, 0)
+    snapshot, lane = judged([20, 20, 20, 20, 22, 22, 22, 22])
+    assert (lane.err_start, lane.err_end, snapshot.diverged) == (20, 22, 0)
+    # the edge of the margin
+    snapshot, lane = judged([20, 20, 20, 20, 26, 26, 26, 26])
+    assert (lane.err_end, snapshot.diverged) == (26, 0)
+    snapshot, lane = judged([20, 20, 20, 20, 27, 27, 27, 27])
+    assert (lane.err_end, snapshot.diverged) == (27, 1)
+    # the margin grows with err_start: 100 allows up to 116
+    snapshot, lane = judged([100, 100, 100, 100, 116, 116, 116, 116], threshold=4095)
+    assert (lane.err_start, lane.err_end, snapshot.diverged) == (100, 116, 0)
+    snapshot, lane = judged([100, 100, 100, 100, 117, 117, 117, 117], threshold=4095)
+    assert (lane.err_end, snapshot.diverged) == (117, 1)
+    # from err_start 0 the margin is one ADC LSB
+    snapshot, lane = judged([0, 0, 0, 0, 4, 4, 4, 4])
+    assert (lane.err_start, lane.err_end, snapshot.diverged) == (0, 4, 0)
+    snapshot, lane = judged([0, 0, 0, 0, 5, 5, 5, 5])
+    assert (lane.err_end, snapshot.diverged) == (5, 1)
     # the same start with a level end
     snapshot, lane = judged([20, 20, 20, 20, 20, 20])
     assert lane.err_start == lane.err_end == 20 and snapshot.err_mean == 20 and snapshot.diverged == 0
