@@ -302,13 +302,16 @@ tested. None is fixed.
   end. In a training whose error no longer falls, such as a link that has
   already converged, noise in the last four updates can lift err_end one step
   above err_start. When that save also fails the quality test, the next
-  restore falls back to last-good and the burst's progress is lost.
+  restore falls back to last-good and the burst's progress is lost. The
+  divergence margin cases of the bench run ``+test=diverge`` show it.
 - A lane reset with nothing outstanding and no request arriving during the
   FIFO handshake sends no nack, so the node never enters the nack state. A
   host sequence that straddles such a reset runs on registers at their reset
-  values, with no sign on the ring.
+  values, with no sign on the ring. The reset nack cases of the bench run
+  ``+test=ring_reset`` show it.
 - The nack state belongs to the node, not to a host. The resend rule assumes
   one host per node.
 - A lane reset also undoes writes that were acknowledged before the nacked
   request (registers return to their reset values), so after a nack caused
-  by a lane reset the host repeats its whole register sequence.
+  by a lane reset the host repeats its whole register sequence. The reset
+  nack cases of the bench run ``+test=ring_reset`` show it.

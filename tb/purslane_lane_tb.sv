@@ -17,11 +17,14 @@ module purslane_lane_tb;
   localparam int CLEAR_GRANTS = 128;
   localparam int CLEARED_MEAN = 4095;
   localparam int QTR_CYCLES = 4;
+  localparam int DIVERGE_MARGIN = 4;
   localparam real RING_PERIOD_NS = 10.0;
   localparam logic [5:0] RING_ID = 6'h15;
 
   // Bench allowances
   localparam int RECOVERY_RING_CYCLES = 16;
+  localparam int RESET_SEEN_LANE_CYCLES = 6;
+  localparam int RESET_SEEN_RING_CYCLES = 4;
   localparam int RESPONSE_TIMEOUT_RING_CYCLES = 400;
   localparam int HANDSHAKE_SWEEP_CYCLES = 160;
   localparam int POLL_LIMIT = 300;
@@ -400,18 +403,6 @@ module purslane_lane_tb;
       previous_accepted_tx = tx_valid;
       previous_accepted_rx = burst_rx;
 
-      if (tx_valid) begin
-        if (!model_previous_tx) begin
-          for (int w = 0; w < TAIL_WORDS; w++)
-            tail_valid[w] = 1'b0;
-          tail_next = 0;
-        end
-        tail_word[tail_next] = tx_data;
-        tail_valid[tail_next] = 1'b1;
-        tail_next = (tail_next + 1) % TAIL_WORDS;
-      end
-      model_previous_tx = tx_valid;
-
       if (burst_rx)
         model_rx_count = model_previous_rx ? model_rx_count + 1 : 0;
       model_previous_rx = burst_rx;
@@ -428,6 +419,19 @@ module purslane_lane_tb;
       log_expect_known[index] = known;
       if (known)
         log_expect[index] = model_decisions(adc_data, burst_rx, model_rx_count);
+
+      // The transmit word of this cycle enters the tail after the receive word's window is formed.
+      if (tx_valid) begin
+        if (!model_previous_tx) begin
+          for (int w = 0; w < TAIL_WORDS; w++)
+            tail_valid[w] = 1'b0;
+          tail_next = 0;
+        end
+        tail_word[tail_next] = tx_data;
+        tail_valid[tail_next] = 1'b1;
+        tail_next = (tail_next + 1) % TAIL_WORDS;
+      end
+      model_previous_tx = tx_valid;
     end
     previous_reset_edge = reset_edge;
     cycle++;
@@ -614,12 +618,18 @@ module purslane_lane_tb;
     model_load(taps_source, offsets_source);
   endtask
 
+  function automatic void expect_reset_nack();
+    reset_nack_pending = 1'b1;
+    reset_seen_time = $realtime + RESET_SEEN_LANE_CYCLES * period_ns + RESET_SEEN_RING_CYCLES * RING_PERIOD_NS;
+  endfunction
+
   task automatic lane_reset_pulse(int cycles);
     @(negedge clk_lane);
     rst_lane_n = 1'b0;
     lane_reset_low = 1'b1;
     lane_reset_count++;
     track_lane_reset();
+    expect_reset_nack();
     repeat (cycles) @(negedge clk_lane);
     rst_lane_n = 1'b1;
     lane_reset_low = 1'b0;
@@ -679,19 +689,29 @@ module purslane_lane_tb;
   int result_state [int];
   logic [31:0] result_data [int];
   longint sent_cycle [int];
+  logic [2:0] sent_kind [int];
   longint done_cycle [int];
   int next_tag = 0;
   int host_unresolved = 0;
   bit ring_drive_enable = 1'b0;
   bit ring_conforming = 1'b1;
 
-  // After a nack the host waits for every answer and sends its next request as a resend (kind 6 or 7). Without
-  // resend_wait it resends at once, and with back_to_back it sends as if nothing had been nacked.
-  bit resend_due = 1'b0;
+  // After power-up, after a nack and after a lane reset that it knows of, the host waits for every answer and
+  // sends its next request as a resend (kind 6 or 7). Without resend_wait it resends at once, and with
+  // back_to_back it sends as if nothing had been nacked.
+  bit resend_due = 1'b1;
   bit resend_wait = 1'b1;
   bit back_to_back = 1'b0;
+  bit host_knows_resets = 1'b1;
   int background_percent = 0;
+
+  // The node's nack state as the checks expect it. A lane reset starts it once the node has seen the reset,
+  // by reset_seen_time at the latest. Where a ring reset meets a lane reset the state is left open until a
+  // nack or a resend that is taken settles it.
   bit nack_mode = 1'b0;
+  bit nack_open = 1'b0;
+  bit reset_nack_pending = 1'b0;
+  realtime reset_seen_time = 0.0;
   bit expected_overrun = 1'b0;
   bit ring_checks = 1'b0;
   int nack_count = 0;
@@ -770,6 +790,8 @@ module purslane_lane_tb;
     host_unresolved--;
     if (state == NACKED) begin
       resend_due = 1'b1;
+      nack_mode = 1'b1;
+      nack_open = 1'b0;
       nack_count++;
     end
 
@@ -852,8 +874,21 @@ module purslane_lane_tb;
       if (sampled_request)
         resolve(sampled_entry, LOST, 32'd0);
       nack_mode = 1'b0;
+      if (reset_nack_pending || lane_reset_low) begin
+        nack_open = 1'b1;
+        if (host_knows_resets)
+          resend_due = 1'b1;
+      end
       expected_overrun = 1'b0;
       return;
+    end
+
+    // Every lane reset that the node has seen leaves it in the nack state.
+    if (reset_nack_pending && $realtime >= reset_seen_time) begin
+      reset_nack_pending = 1'b0;
+      nack_mode = 1'b1;
+      if (host_knows_resets)
+        resend_due = 1'b1;
     end
 
     {kind, node, addr, data} = ring_out_flit;
@@ -867,14 +902,15 @@ module purslane_lane_tb;
     own_nack = 1'b0;
     if (sampled_request) begin
       required = outstanding.size() >= MAX_OUTSTANDING
-          || (nack_mode && !(sampled_entry.resend && outstanding.size() == 0));
-      allowed = required || lane_window() || ring_window();
+          || (nack_mode && !nack_open && !(sampled_entry.resend && outstanding.size() == 0));
+      allowed = required || lane_window() || ring_window()
+          || (nack_open && !(sampled_entry.resend && outstanding.size() == 0));
       if (ring_out_valid === 1'b1 && kind == KIND_NACK && addr == sampled_entry.addr
           && (required || outstanding.size() == 0 || outstanding[0].addr != sampled_entry.addr))
         own_nack = 1'b1;
       if (required && !own_nack)
         fail($sformatf("request %0d to %02h taken with %0d outstanding%s", sampled_entry.tag, sampled_entry.addr,
-                       outstanding.size(), nack_mode ? " after a nack" : ""));
+                       outstanding.size(), nack_mode ? " in the nack state" : ""));
       if (own_nack) begin
         if (!allowed)
           fail($sformatf("request %0d to %02h nacked with %0d outstanding and no reset", sampled_entry.tag,
@@ -905,8 +941,15 @@ module purslane_lane_tb;
       outstanding.push_back(entry);
       if (entry.kind == KIND_WRITE && entry.addr == REG_STATUS && entry.data[STATUS_OVERRUN])
         expected_overrun = 1'b0;
-      if (entry.resend)
+      // A take ends the nack state or shows that there was none, but one inside a reset window may come before
+      // the node has seen a lane reset.
+      if (entry.resend && outstanding.size() == 1)
         nack_mode = 1'b0;
+      if (!lane_window() && !ring_window()) begin
+        if (nack_open)
+          nack_mode = 1'b0;
+        nack_open = 1'b0;
+      end
     end
   endfunction
 
@@ -959,6 +1002,7 @@ module purslane_lane_tb;
                        slot_entry.data};
           host_unresolved++;
           sent_cycle[slot_entry.tag] = cycle;
+          sent_kind[slot_entry.tag] = slot_flit[47:45];
         end else if (background_percent > 0 && random_range(0, 99) < background_percent) begin
           slot_valid = 1'b1;
           slot_flit = background_flit();
@@ -1009,6 +1053,11 @@ module purslane_lane_tb;
     result_state[tag] = PENDING;
     send_queue.push_back(entry);
   endtask
+
+  // The request just issued goes out as kind 6 or 7.
+  function automatic void mark_resend();
+    send_queue[send_queue.size() - 1].resend = 1'b1;
+  endfunction
 
   task automatic ring_wait(int tag);
     int waited;
@@ -1728,6 +1777,60 @@ module purslane_lane_tb;
       fail("no write was outstanding in the lane at its lane reset");
   endtask
 
+  // A lane reset with nothing outstanding and no request during it, met by a host that did not see it
+
+  task automatic test_reset_nack();
+    int tag;
+    bit nacked;
+    int nacks_before;
+    string what;
+    logic [31:0] written;
+
+    background_percent = 0;
+    nacks_before = nack_count;
+    for (int round = 0; round < 2; round++) begin
+      written = 32'h0000_0A00 + 32'(round);
+      reg_write(REG_QUALITY, written);
+      reg_expect(REG_QUALITY, written, '1);
+      ring_drain();
+
+      host_knows_resets = 1'b0;
+      lane_reset_pulse(round == 0 ? LANE_RESET_MIN_CYCLES : 45);
+      wait_ring_cycles(2 * RECOVERY_RING_CYCLES);
+
+      // A plain request, a read and then a write, is nacked in its own slot and has no effect.
+      if (round == 0)
+        ring_issue(KIND_READ, REG_QUALITY, 32'd0, 1'b0, 32'd0, 32'd0, tag);
+      else
+        ring_issue(KIND_WRITE, REG_QUALITY, 32'h0000_0777, 1'b0, 32'd0, 32'd0, tag);
+      ring_wait(tag);
+      if (sent_kind[tag] != (round == 0 ? KIND_READ : KIND_WRITE))
+        fail("bench: the first request after the lane reset did not leave as a plain request");
+      nacked = result_state[tag] == NACKED;
+      what = round == 0 ? "read" : "write";
+      if (!nacked)
+        fail($sformatf("plain %s of QUALITY after a lane reset with nothing outstanding was answered, expected a nack",
+                       what));
+
+      // The resend is taken, and the write acknowledged before the reset is undone.
+      ring_issue(KIND_READ, REG_QUALITY, 32'd0, 1'b0, 32'd0, 32'd0, tag);
+      ring_wait(tag);
+      if (nacked && sent_kind[tag] != KIND_READ_RESEND)
+        fail("bench: the read after the nack did not leave as kind 6");
+      if (result_state[tag] != ANSWERED)
+        fail($sformatf("read of kind 6 after the nack not answered (outcome %0d)", result_state[tag]));
+      else if (result_data[tag] != QUALITY_RESET)
+        fail($sformatf("QUALITY reads %08h after the lane reset and the nack, expected its reset value %08h (%08h before)",
+                       result_data[tag], QUALITY_RESET, written));
+      host_knows_resets = 1'b1;
+      reg_expect(REG_QUALITY, QUALITY_RESET, '1);
+      reg_expect(REG_LANE_INFO, LANE_INFO_VALUE, '1);
+    end
+    if (nack_count - nacks_before != 2)
+      fail($sformatf("%0d nacks in two lane resets with nothing outstanding, expected one each",
+                     nack_count - nacks_before));
+  endtask
+
   // More than four outstanding, nack until drained, resend in order
 
   task automatic host_window(ref request_t list [$], input int window);
@@ -1818,8 +1921,12 @@ module purslane_lane_tb;
       entry.mask = '1;
       list.push_back(entry);
     end
-    for (int n = 0; n < 8; n++)
+    // The first request after power-up is a resend.
+    for (int n = 0; n < 8; n++) begin
       ring_issue(list[n].kind, list[n].addr, list[n].data, list[n].check, list[n].expected, list[n].mask, tags[n]);
+      if (n == 0)
+        mark_resend();
+    end
     for (int n = 0; n < 8; n++)
       ring_wait(tags[n]);
     for (int n = 0; n < 4; n++)
@@ -1908,9 +2015,9 @@ module purslane_lane_tb;
     end
   endtask
 
-  // Four writes of a snapshot word in consecutive slots, the first in the last cycles that the node nacks after
-  // a lane reset. The sweep steps one clk_ring cycle at a time, from a first write nacked for the handshake to one
-  // that is taken.
+  // Four writes of a snapshot word in consecutive slots, the first (kind 7) in the last cycles that the node nacks
+  // after a lane reset. The sweep steps one clk_ring cycle at a time, from a first write nacked for the handshake
+  // to one that is taken.
 
   task automatic test_resend();
     snapshot_t link_zero;
@@ -1935,12 +2042,18 @@ module purslane_lane_tb;
       values = '{select_word(7'd90, COPY_ACTIVE, 1), pattern[31:0], pattern[63:32], COMMAND_WRITE};
       lane_reset_pulse(LANE_RESET_MIN_CYCLES);
       repeat (delay) @(posedge clk_ring);
+      // The host knows of the reset, so the first write goes as kind 7 and the other three as kind 2.
       back_to_back = 1'b1;
-      foreach (tags[i])
+      foreach (tags[i]) begin
         ring_issue(KIND_WRITE, addresses[i], values[i], 1'b0, 32'd0, 32'd0, tags[i]);
+        if (i == 0)
+          mark_resend();
+      end
       foreach (tags[i])
         ring_wait(tags[i]);
       back_to_back = 1'b0;
+      if (sent_kind[tags[0]] != KIND_WRITE_RESEND || sent_kind[tags[1]] != KIND_WRITE)
+        fail("bench: the four writes did not leave as kind 7 and then kind 2");
       for (int i = 1; i < 4; i++)
         if (sent_cycle[tags[i]] - sent_cycle[tags[i - 1]] > 12)
           fail("bench: the four writes did not leave in consecutive slots");
@@ -2189,7 +2302,7 @@ module purslane_lane_tb;
       last_sum += recent[i];
     result.start = start_sum >> 2;
     result.last = last_sum >> 2;
-    result.diverged = result.updates >= 4 && result.last > result.start;
+    result.diverged = result.updates >= 4 && result.last > result.start + (result.start >> 3) + DIVERGE_MARGIN;
     return result;
   endfunction
 
@@ -2218,6 +2331,21 @@ module purslane_lane_tb;
                                    output statistics_t expected);
     logic [127:0] words [$];
     bit train [$];
+    for (int n = 0; n < skip; n++) begin
+      words.push_back(idle_samples());
+      train.push_back(1'b0);
+    end
+    for (int n = 0; n < first_words + second_words; n++) begin
+      words.push_back((n < first_words) == noisy_first ? random_samples() : level_samples());
+      train.push_back(1'b1);
+    end
+    known_words_burst(link, active, last_good, words, train, saved, expected);
+  endtask
+
+  // Words run from a phase-0 cycle, those with train low idle and the others training words of the burst.
+  task automatic known_words_burst(logic [6:0] link, snapshot_t active, snapshot_t last_good,
+                                   ref logic [127:0] words [$], ref bit train [$], output snapshot_t saved,
+                                   output statistics_t expected);
     bit good;
     logic [31:0] threshold;
     logic [31:0] last_save;
@@ -2233,17 +2361,9 @@ module purslane_lane_tb;
     // The restore clears the adapter's figures, and LAST_SAVE must still show the previous save.
     reg_expect(REG_LAST_SAVE, last_save, '1);
     model_frozen = 1'b1;
-    for (int n = 0; n < skip; n++) begin
-      words.push_back(idle_samples());
-      train.push_back(1'b0);
-    end
-    for (int n = 0; n < first_words + second_words; n++) begin
-      words.push_back((n < first_words) == noisy_first ? random_samples() : level_samples());
-      train.push_back(1'b1);
-    end
     align_phase0();
     foreach (words[n])
-      lane_drive(1'b0, 7'(random_word()), n >= skip, train[n], 1'b0, random_word(), words[n]);
+      lane_drive(1'b0, 7'(random_word()), train[n], train[n], 1'b0, random_word(), words[n]);
     lane_idle(40);
     wait_lane_quiet();
     model_frozen = 1'b0;
@@ -2351,6 +2471,93 @@ module purslane_lane_tb;
     reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
   endtask
 
+  // Divergence margin: updates of chosen averages
+
+  // Slices 0 to 7 of the word give error low and slices 8 to 15 error high (quarter LSB, multiples of 4 below
+  // 128), at DC offset 0 and the reset levels, where a sample s between 32 and 63 has error 4 s - 128. Every word
+  // offers two positions from each half.
+  function automatic logic [127:0] error_word(int low, int high);
+    logic [127:0] samples;
+    for (int k = 0; k < SLICES; k++)
+      samples[8 * k +: 8] = 8'(32 + (k < SLICES / 2 ? low : high) / 4);
+    return samples;
+  endfunction
+
+  // A training from a phase-1 cycle, two words for each update, with the given update averages.
+  task automatic margin_burst(logic [6:0] link, int averages [$], int start, int last, bit diverged);
+    logic [127:0] words [$];
+    bit train [$];
+    int errors [4];
+    snapshot_t active;
+    snapshot_t last_good;
+    snapshot_t saved;
+    statistics_t expected;
+    string list;
+
+    words.push_back(128'd0);
+    train.push_back(1'b0);
+    list = "";
+    foreach (averages[u]) begin
+      for (int i = 0; i < 4; i++)
+        errors[i] = 4 * (averages[u] / 4) + (i < averages[u] % 4 ? 4 : 0);
+      words.push_back(error_word(errors[0], errors[1]));
+      words.push_back(error_word(errors[2], errors[3]));
+      train.push_back(1'b1);
+      train.push_back(1'b1);
+      list = {list, u == 0 ? "" : ", ", $sformatf("%0d", averages[u])};
+    end
+    active = with_status(echo_snapshot(0, 100, 1'b0), 0, 5, 1'b1, 1'b0);
+    last_good = with_status(echo_snapshot(0, 100, 1'b0), 0, 9, 1'b1, 1'b0);
+    known_words_burst(link, active, last_good, words, train, saved, expected);
+    if (expected.updates != averages.size() || expected.start != start || expected.last != last)
+      fail($sformatf("bench: averages %s gave %0d updates, err_start %0d and err_end %0d, expected %0d and %0d", list,
+                     expected.updates, expected.start, expected.last, start, last));
+    if (expected.diverged != diverged)
+      fail($sformatf("bench: averages %s judged diverged %0b, the specification says %0b", list, expected.diverged,
+                     diverged));
+    if (saved[SNAP_DIVERGED] != diverged)
+      fail($sformatf("averages %s: err_start %0d, err_end %0d, margin %0d, saved diverged %0b", list, start, last,
+                     (start >> 3) + DIVERGE_MARGIN, saved[SNAP_DIVERGED]));
+  endtask
+
+  task automatic test_divergence_margin();
+    int averages [$];
+
+    // No tail after the lane reset and DC tracking off, so every error follows from the samples.
+    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    model_track = 1'b1;
+    model_known = 1'b0;
+    reg_write(REG_CONTROL, 32'h0000_00C1);
+    reg_write(REG_QUALITY, 32'd0);
+
+    // the specification's two examples, margin 6 above err_start 20
+    averages = '{20, 20, 20, 20, 20, 60};
+    margin_burst(7'd100, averages, 20, 30, 1'b1);
+    averages = '{20, 20, 20, 20, 20, 40};
+    margin_burst(7'd101, averages, 20, 25, 1'b0);
+
+    // a converged link whose error no longer falls, noise lifting err_end one and two steps
+    averages = '{20, 20, 20, 20, 20, 21, 22, 21};
+    margin_burst(7'd102, averages, 20, 21, 1'b0);
+    averages = '{20, 20, 20, 20, 22, 22, 22, 22};
+    margin_burst(7'd103, averages, 20, 22, 1'b0);
+
+    // both sides of the margin
+    averages = '{20, 20, 20, 20, 26, 26, 26, 26};
+    margin_burst(7'd104, averages, 20, 26, 1'b0);
+    averages = '{20, 20, 20, 20, 27, 27, 27, 27};
+    margin_burst(7'd105, averages, 20, 27, 1'b1);
+    averages = '{0, 0, 0, 0, 4, 4, 4, 4};
+    margin_burst(7'd106, averages, 0, 4, 1'b0);
+    averages = '{0, 0, 0, 0, 5, 5, 5, 5};
+    margin_burst(7'd107, averages, 0, 5, 1'b1);
+
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    reg_write(REG_QUALITY, QUALITY_RESET);
+    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
+  endtask
+
   // Bursts without a restore of their own are late
 
   task automatic test_own_restore();
@@ -2434,6 +2641,75 @@ module purslane_lane_tb;
       reg_write(REG_STATUS, STATUS_STICKY);
     end
     model_known = 1'b0;
+  endtask
+
+  // Replay at the edge of the MAC contract and one cycle past it
+
+  localparam logic [31:0] WORD_M3 = {SLICES{SYMBOL_M3}};
+  localparam logic [31:0] WORD_P3 = {SLICES{SYMBOL_P3}};
+
+  // Every tap 1000 and echo offset 511, so the first window ends on the last symbol sent, and with zero samples
+  // slice k meets the last word through taps k and up: all negative decisions where it is +3, positive where -3.
+  task automatic replay_edge_burst(logic [6:0] link, snapshot_t snapshot, bit same_cycle);
+    int errors_before;
+    longint first;
+    logic [31:0] decisions;
+    logic [31:0] other;
+
+    model_known = 1'b0;
+    lane_idle(4);
+    lane_transmit(8);
+    lane_drive(1'b1, link, 1'b0, 1'b0, 1'b1, WORD_M3, 128'd0);
+    repeat (SAFE_LEAD_CYCLES - (same_cycle ? 1 : 2))
+      lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b1, WORD_M3, 128'd0);
+    model_load(snapshot, snapshot);
+    errors_before = decision_errors;
+
+    // The +3 word comes in the cycle before the first receive word, or with it.
+    if (!same_cycle)
+      lane_drive(1'b0, 7'd0, 1'b0, 1'b0, 1'b1, WORD_P3, 128'd0);
+    first = cycle + 1;
+    lane_drive(1'b0, 7'd0, 1'b1, 1'b0, same_cycle, WORD_P3, 128'd0);
+    decisions = model_decisions(128'd0, 1'b1, 0);
+    for (int k = 0; k < SLICES; k++)
+      if (same_cycle ? symbol_value(decisions[2 * k +: 2]) < 0 : symbol_value(decisions[2 * k +: 2]) > 0)
+        fail($sformatf("bench: the model's first window %s the +3 word", same_cycle ? "holds" : "misses"));
+    repeat (23)
+      lane_drive(1'b0, 7'd0, 1'b1, 1'b0, 1'b0, 32'd0, 128'd0);
+    lane_idle(RX_LATENCY_LIMIT + 8);
+    model_known = 1'b0;
+    if (rx_latency <= 0 || log_rx[int'(first % LOG_DEPTH)] !== 1'b1 || log_rx[int'((first - 1) % LOG_DEPTH)] !== 1'b0
+        || log_expect_known[int'(first % LOG_DEPTH)] !== 1'b1)
+      fail("bench: the first receive word was not checked");
+    if (decision_errors != errors_before)
+      fail(same_cycle ? "the first receive window saw the transmit word presented with it"
+                      : "the first receive window missed the transmit word of the cycle before it");
+  endtask
+
+  task automatic test_replay_edge();
+    int taps [TAPS];
+    snapshot_t top;
+
+    model_track = 1'b1;
+    model_known = 1'b1;
+    quiet_idle = 1'b1;
+    for (int j = 0; j < TAPS; j++)
+      taps[j] = j < SLICES ? 1000 : 0;
+    top = make_snapshot(taps, 0, 511, 0, 0, 1'b1, 1'b0, 1'b0);
+    snap_write(7'd6, COPY_BOTH, top);
+
+    // A first burst, with no restore of its own and so late, measures the receive latency.
+    lane_receive(8, 0);
+    lane_idle(RX_LATENCY_LIMIT + 8);
+    reg_expect(REG_STATUS, 32'h0000_0002, STATUS_STICKY);
+    reg_write(REG_STATUS, STATUS_STICKY);
+
+    replay_edge_burst(7'd6, top, 1'b0);
+    replay_edge_burst(7'd6, top, 1'b1);
+    quiet_idle = 1'b0;
+    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
+    ring_drain();
   endtask
 
   // Replay: offsets, short bursts, the first burst after a lane reset
@@ -3639,6 +3915,7 @@ module purslane_lane_tb;
     case (name)
       "transfers": return 700_000.0 * period_ns;
       "registers", "offset_command": return 900_000.0 * period_ns;
+      "diverge", "divergence_margin": return 300_000.0 * period_ns;
       default: return 150_000.0 * period_ns;
     endcase
   endfunction
@@ -3652,6 +3929,7 @@ module purslane_lane_tb;
         // The case must end on a real divergence, a saturated tap.
         reg_expect(REG_LAST_SAVE, 32'h0006_0000, 32'h0006_0000);
         test_training_divergence();
+        test_divergence_margin();
 
         // The clamp case starts from a lane reset with an empty tail, as its model does.
         lane_reset_pulse(LANE_RESET_MIN_CYCLES);
@@ -3667,6 +3945,7 @@ module purslane_lane_tb;
       "ring_reset": begin
         test_ring_reset();
         test_reset_pointer();
+        test_reset_nack();
       end
       "ring_order": begin
         test_ring_order();
@@ -3681,7 +3960,11 @@ module purslane_lane_tb;
         wait_ring_cycles(RECOVERY_RING_CYCLES);
         run_vectors("spacing", 1'b0);
       end
-      "replay": test_replay();
+      "replay": begin
+        // The edge cases need the empty tail of the power-up.
+        test_replay_edge();
+        test_replay();
+      end
       "resets": test_resets();
       "transfers": test_transfers();
       "registers": test_registers();
@@ -3693,6 +3976,9 @@ module purslane_lane_tb;
       "offset_command": test_offset_command();
       "resend": test_resend();
       "blocked_responses": test_blocked_responses();
+      "reset_nack": test_reset_nack();
+      "divergence_margin": test_divergence_margin();
+      "replay_edge": test_replay_edge();
       default: fatal({"unknown test '", name, "'"});
     endcase
   endtask
@@ -3753,6 +4039,7 @@ module purslane_lane_tb;
     rst_ring_n = 1'b1;
     ring_reset_low = 1'b0;
     ring_release_time = $realtime;
+    expect_reset_nack();
     ring_checks = 1'b1;
     repeat (2) @(posedge clk_ring);
     ring_drive_enable = 1'b1;
