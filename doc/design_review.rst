@@ -7,8 +7,9 @@ design work began, and every fault below was shown with a concrete case. R1
 to R8 are the review's findings. R9 to R13 came up while the specification
 was written, and each changed it. R14 to R19 came from a second reading of the
 plan against the requirements, and each changed the design or, for R17,
-confirmed it. The last column names the testbench runs and flow runs that
-cover each fix, and says where a case is not run yet.
+confirmed it. R20 to R22 were known weaknesses and a difference between the
+model and the RTL, each now fixed. The last column names the testbench runs
+and flow runs that cover each fix, and says where a case is not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -292,26 +293,128 @@ cover each fix, and says where a case is not run yet.
        and taps, so the replay did not change. A command for another link
        leaves the save's O alone.
 
+   * - R20
+     - A lane reset with nothing outstanding and no request during the FIFO
+       handshake sent no nack, so the node stayed out of the nack state. A
+       host sequence that straddled the reset ran on registers at their
+       reset values, with no sign on the ring.
+     - Medium
+     - Every lane reset that the node sees puts it in the nack state, so the
+       host's next plain request is nacked and the host resends its whole
+       sequence. One host per node, the first request after power-up and
+       after a nack of kind 6 or 7, and the loss of acknowledged writes at a
+       lane reset are the host's contract in the interface.
+     - Bench run ring_reset, reset nack cases: a write to QUALITY, a lane
+       reset of 3 and of 45 cycles with nothing outstanding, then a plain
+       read and a plain write that must be nacked and a resend that reads
+       the reset value. Fails on the RTL before the change (15 errors).
+   * - R21
+     - The divergence comparison had no margin. In a training whose error
+       no longer falls, such as a converged link, noise in the last four
+       updates lifted err_end one step above err_start, and with a failed
+       quality test the next restore fell back to last-good.
+     - Medium
+     - A save is marked diverged for err_end above err_start + (err_start
+       >> 3) + 4, one eighth of the start value plus one ADC LSB.
+     - Bench run diverge, margin cases: averages ending in 60 and 40 from
+       20, noise of one and two steps, both sides of the margin from 20 and
+       from 0, with LAST_SAVE and both copies checked. Fails on the RTL
+       before the change (10 errors).
+   * - R22
+     - The reference model let a receive window see the transmit word
+       presented in the same cycle, and the RTL did not. Outside the MAC
+       contract, untested.
+     - Low
+     - The specification says that the window of receive word n sees
+       transmit words up to the cycle before it, and the model forms the
+       window before the cycle's transmit word enters the tail.
+     - Model self-checks (the old model fails them) and bench run replay,
+       replay edge cases: the last transmit word in the cycle before the
+       first receive word is seen, one in the same cycle is not.
+
+Review of the routed lane
+=========================
+
+The routed lane of run route-taps16-closure was read against the
+requirements as for a hand-off, by reading the constraints, the flow, the
+own checks, the run records and the README. Each finding was checked
+against the files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The tap broadcast paired ``set_multicycle_path 2 -setup`` with
+       ``set_multicycle_path 1 -hold`` and no ``-end``, so the hold
+       multiplier counted clk_half periods and the hold check landed a
+       clk_lane cycle before the launching edge (+1,152.9 ps of hold at SS on
+       all 960 endpoints).
+     - High
+     - Both lines carry ``-end``. The synchronous path report prints each
+       multicycle group's setup and hold edges, fails on a hold edge before
+       the launching edge and ties the enable by tracing it in the netlist.
+     - Run sync-paths-hold-edge: hold +152.9 ps at SS and +56.0 ps at FF at
+       the launching edge, and the ``-start`` case
+       (multicycle_hold_start) rejected. The clean run repairs hold against
+       the corrected lines.
+   * - H2
+     - ``make signoff`` did not rebuild the signed result. On a clean
+       checkout the ECO's first step stopped for lack of the base database,
+       no own check ran, and the signed ECO session was finished by hand
+       after its script changed during the run.
+     - High
+     - The ECO depends on the final stage, and ``make signoff`` runs the
+       feed points, the command and every own check, fails if one fails and
+       gathers their figures in runs/own-checks.txt.
+     - Run route-taps16-clean, one ``make signoff`` from an empty build
+       folder on a clean commit.
+   * - H3
+     - clk_lane insertion read 353.0 ps against 350 ps. The latest register
+       sat behind a gate group with six delay stages inside a tolerance of
+       +5 ps, and the LVT tree from the west pin took seven levels of about
+       40 ps.
+     - Medium
+     - SLVT clock buffers, one buffer at the pin that keeps the long root
+       wire off the port net, gate groups within 20 ps below the ungated
+       registers in stages of about 17 ps and pulled back when late.
+     - Run tree-taps16-slvt: 364.4 to 309.7 ps at the tree stage with every
+       clock target met, and the latency budget by segment before and
+       after. Run route-taps16-clean for the routed figures.
+   * - H4
+     - signoff/pending held one row while the README listed four open
+       items. Several README figures named no run record, and figures that
+       rest on the typical-only SRAM view were not marked as estimates.
+     - Medium
+     - pending and the README list the same items with their figures, every
+       README figure names its run, and figures that rest on the SRAM view
+       are marked as estimates.
+     - The README read against runs/ after run route-taps16-clean.
+   * - H5
+     - Both SDC files source a helper of the machine's install, and their
+       port budgets take the mean register arrival only inside the block's
+       own session, so an integrator's timer would count the budgets from
+       the port edge. No hand-off view was read back.
+     - Medium
+     - Each mode's constraints are written from the signed session with the
+       references resolved, and every view is read back with a tool.
+     - Run handoff-readback.
+
 Known weaknesses
 ================
 
 These were found by reasoning while the fixes above were written and
-tested. None is fixed.
+tested, and are not fixed.
 
-- The divergence comparison has no margin and sees only four averages at each
-  end. In a training whose error no longer falls, such as a link that has
-  already converged, noise in the last four updates can lift err_end one step
-  above err_start. When that save also fails the quality test, the next
-  restore falls back to last-good and the burst's progress is lost. The
-  divergence margin cases of the bench run ``+test=diverge`` show it.
-- A lane reset with nothing outstanding and no request arriving during the
-  FIFO handshake sends no nack, so the node never enters the nack state. A
-  host sequence that straddles such a reset runs on registers at their reset
-  values, with no sign on the ring. The reset nack cases of the bench run
-  ``+test=ring_reset`` show it.
-- The nack state belongs to the node, not to a host. The resend rule assumes
-  one host per node.
-- A lane reset also undoes writes that were acknowledged before the nacked
-  request (registers return to their reset values), so after a nack caused
-  by a lane reset the host repeats its whole register sequence. The reset
-  nack cases of the bench run ``+test=ring_reset`` show it.
+- The divergence comparison still sees only four averages at each end. A
+  converged link whose last four updates carry noise of more than one eighth
+  of err_start plus 4 is marked diverged. The margin cases of the bench run
+  ``+test=diverge`` show where that line lies.
+- The synchronous path report traces copy_en to the data input of every tap
+  copy register, but it does not prove that copy_en is the select of the
+  load multiplexer, and it does not cover mode scan.
