@@ -945,8 +945,10 @@ Die area                      At most 30,600 um2, the 2:1 outline at 54% startin
 RTL freeze
 ==========
 
-The RTL is frozen at commit bf589fb, the last change to ``rtl/`` (the
-divergence rule over the last four training updates). The routed run
-route-taps16-closure and its sign-off were made from this RTL. A later change
-to ``rtl/`` needs a reason from a report, a review finding or a failing test,
-and the commit that makes it names that reason.
+The RTL is frozen at commit 31b6518, the last change to ``rtl/``. Two
+changes followed the first freeze at commit bf589fb, each for a known
+weakness of the design review (R20 and R21): every lane reset that the ring
+node sees now puts it in the nack state, and the divergence comparison has a
+margin. The routed run route-taps16-clean and its sign-off were made from
+this RTL. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and the commit that makes it names that reason.
