@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DONT_USE_CELLS='$(DONT_USE)' PURSLANE_PACKAGE=$(PACKAGE)
 RESULTS = $(WORK)/results/asap7/purslane_lane/$(VARIANT)
 
-.PHONY: synth floorplan place place-report cts route final flow handoff flow-ci clean-flow
+.PHONY: synth floorplan place place-report cts route final flow flow-ci clean-flow
 
 synth: $(PACKAGE)
 	$(ORFS) synth
@@ -111,20 +111,71 @@ $(ECO)/eco.done: $(ECO)/eco_inputs.sha256
 FORCE:
 
 # Hand-off views from the signed database (make eco first): GDS, netlist,
-# SPEF, both modes' SDC, the abstract LEF and a Liberty timing view at SS and
-# at FF, each corner in an OpenROAD session of its own.
-HANDOFF := $(CURDIR)/build/handoff
+# SPEF, each mode's SDC at SS and at FF with the port budgets resolved to
+# numbers, the abstract LEF and a Liberty timing view at SS and at FF. Each
+# mode and corner is an OpenROAD session of its own, which also writes that
+# mode's timing report. The IR and crossing reports come from the sign-off
+# run in SIGNOFF_OUT, which must have judged this same database.
+HANDOFF ?= $(CURDIR)/build/handoff
+SIGNOFF_OUT ?= build/signoff/purslane_lane
+HANDOFF_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) PURSLANE_PACKAGE= \
+  HANDOFF_SIGNED=$(SIGNED) HANDOFF_DIR=$(HANDOFF)
+
+.PHONY: handoff handoff-check
 
 handoff:
 	test -f $(SIGNED)/6_final.odb
-	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(SIGNED)/handoff_func.sdc
-	$(ECO_ORFS) run CORNERS=slow HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF) \
-	  RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow
-	$(ECO_ORFS) run CORNERS=fast HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF) \
-	  RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast
+	mkdir -p $(HANDOFF)/reports
+	for mode in func scan; do for corner in slow fast; do \
+	  $(HANDOFF_ORFS) run CORNERS=$$corner HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	    HANDOFF_MODE_SDC=$(CURDIR)/constraints/$$mode.sdc RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
+	    RUN_LOG_NAME_STEM=7_handoff_sdc_$${mode}_$$corner || exit 1; \
+	done; done
+	for corner in slow fast; do tag=$$(echo $$corner | sed 's/slow/ss/; s/fast/ff/'); \
+	  grep -v '^set_driving_cell' $(HANDOFF)/purslane_lane_func_$$tag.sdc > $(HANDOFF)/reports/model_func_$$tag.sdc && \
+	  $(HANDOFF_ORFS) run CORNERS=$$corner HANDOFF_CORNER=$$corner \
+	    HANDOFF_MODEL_SDC=$(HANDOFF)/reports/model_func_$$tag.sdc RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+	    RUN_LOG_NAME_STEM=7_handoff_$$corner || exit 1; \
+	done
 	cp $(SIGNED)/6_final.gds $(SIGNED)/6_final.v $(SIGNED)/6_final.spef $(HANDOFF)/
-	cp constraints/func.sdc constraints/scan.sdc $(HANDOFF)/
+	grep -q $$(sha256sum $(SIGNED)/6_final.odb | cut -c1-64) $(SIGNOFF_OUT)/report.json
+	cp $(SIGNOFF_OUT)/report.json $(HANDOFF)/reports/signoff_report.json
+	cp $(SIGNOFF_OUT)/ir/VDD.log $(SIGNOFF_OUT)/ir/VSS.log $(SIGNOFF_OUT)/crossings/crossings.tsv $(HANDOFF)/reports/
+	tail -n +2 $(SIGNOFF_OUT)/ir/VDD.voltage.csv | sort -t, -k6,6g | head -20 > $(HANDOFF)/reports/VDD_lowest.csv
+	tail -n +2 $(SIGNOFF_OUT)/ir/VSS.voltage.csv | sort -t, -k6,6gr | head -20 > $(HANDOFF)/reports/VSS_highest.csv
+	cp signoff/purslane_lane.power.toml $(HANDOFF)/reports/feed_points.toml
+
+# Read-back of the hand-off views (make handoff first). OpenSTA times each
+# mode's SDC on the hand-off netlist and SPEF and compares every port's slack
+# with the signed session, and the worst slack with runs/signoff.csv where it
+# holds that figure. OpenROAD links the LEF and Liberty of each corner under
+# the wrapper top of tests/cases/handoff and compares the port budgets with
+# the flat block. The mode SDC read as it stands, with its budgets counted
+# from the port edge, must fail. Every read-back runs, and the target fails
+# if any does.
+STA := sta -no_init -no_splash -threads $(NUM_CORES) -exit
+SIGNOFF_PS = $$(awk -F, '$$2 == "$(1)" {print $$3 * 1000}' runs/signoff.csv)
+READBACK = HANDOFF_DIR=$(HANDOFF) READBACK_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+handoff-check:
+	test -f $(HANDOFF)/purslane_lane_func_ss.sdc
+	status=0; \
+	$(READBACK) READBACK_MODE=func READBACK_CORNER=ss READBACK_SIGNOFF_SETUP=$(call SIGNOFF_PS,setup_slack_ns) \
+	  $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_func_ss.log || status=1; \
+	$(READBACK) READBACK_MODE=func READBACK_CORNER=ff READBACK_SIGNOFF_HOLD=$(call SIGNOFF_PS,hold_slack_ns) \
+	  $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_func_ff.log || status=1; \
+	for tag in ss ff; do \
+	  $(READBACK) READBACK_MODE=scan READBACK_CORNER=$$tag \
+	    $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_scan_$$tag.log || status=1; \
+	  $(READBACK) READBACK_CORNER=$$tag \
+	    $(OPENROAD) scripts/handoff_wrapper.tcl > $(HANDOFF)/reports/wrapper_$$tag.log || status=1; \
+	done; \
+	$(READBACK) READBACK_MODE=func READBACK_CORNER=ss READBACK_SDC=constraints/func.sdc \
+	  $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_port_edge.log; \
+	test $$? -eq 1 && grep -q '^FAIL ports' $(HANDOFF)/reports/readback_port_edge.log || status=1; \
+	grep -h -E '^(PASS|FAIL|readback|wrapper)' $(HANDOFF)/reports/readback_*.log $(HANDOFF)/reports/wrapper_*.log; \
+	exit $$status
 
 # CI stops after global placement, where the hooks have checked the macros,
 # the supplies and the constraints. It runs as a variant of its own and
