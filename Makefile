@@ -152,8 +152,8 @@ handoff:
 # holds that figure. OpenROAD links the LEF and Liberty of each corner under
 # the wrapper top of tests/cases/handoff and compares the port budgets with
 # the flat block. The mode SDC read as it stands, with its budgets counted
-# from the port edge, must fail. Every read-back runs, and the target fails
-# if any does.
+# from the port edge, and a wrapper that leaves out a port must fail. Every
+# read-back runs, and the target fails if any does.
 STA := sta -no_init -no_splash -threads $(NUM_CORES) -exit
 SIGNOFF_PS = $$(awk -F, '$$2 == "$(1)" {print $$3 * 1000}' runs/signoff.csv)
 READBACK = HANDOFF_DIR=$(HANDOFF) READBACK_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -174,6 +174,9 @@ handoff-check:
 	$(READBACK) READBACK_MODE=func READBACK_CORNER=ss READBACK_SDC=constraints/func.sdc \
 	  $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_port_edge.log; \
 	test $$? -eq 1 && grep -q '^FAIL ports' $(HANDOFF)/reports/readback_port_edge.log || status=1; \
+	$(READBACK) READBACK_CORNER=ss READBACK_WRAPPER=tests/cases/handoff/missing_port_wrapper.v \
+	  $(OPENROAD) scripts/handoff_wrapper.tcl > $(HANDOFF)/reports/wrapper_missing_port.log; \
+	test $$? -eq 1 && grep -q '^FAIL wrapper' $(HANDOFF)/reports/wrapper_missing_port.log || status=1; \
 	grep -h -E '^(PASS|FAIL|readback|wrapper)' $(HANDOFF)/reports/readback_*.log $(HANDOFF)/reports/wrapper_*.log; \
 	exit $$status
 

@@ -4,9 +4,6 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set directory $::env(HANDOFF_DIR)
 set tag $::env(READBACK_CORNER)
 set library $directory/purslane_lane_$tag.lib
-if {[info exists ::env(READBACK_LIBRARY)] && $::env(READBACK_LIBRARY) ne ""} {
-  set library $::env(READBACK_LIBRARY)
-}
 set tolerance 5.0
 if {[info exists ::env(READBACK_TOLERANCE)] && $::env(READBACK_TOLERANCE) ne ""} {
   set tolerance $::env(READBACK_TOLERANCE)
@@ -29,7 +26,11 @@ foreach file [split [string trim [read $libraries]] \n] {
 }
 close $libraries
 read_liberty $library
-read_verilog $root/tests/cases/handoff/purslane_lane_wrapper.v
+set wrapper $root/tests/cases/handoff/purslane_lane_wrapper.v
+if {[info exists ::env(READBACK_WRAPPER)] && $::env(READBACK_WRAPPER) ne ""} {
+  set wrapper $::env(READBACK_WRAPPER)
+}
+read_verilog $wrapper
 link_design purslane_lane_wrapper
 
 # pins of the three views
@@ -43,12 +44,22 @@ foreach terminal [$master getMTerms] {
     lappend abstract_pins [$terminal getName]
   }
 }
-set timing_pins [lmap port [get_lib_pins purslane_lane_$tag/purslane_lane/*] {get_name $port}]
+set timing_pins {}
+foreach port [get_lib_pins purslane_lane_$tag/purslane_lane/*] {
+  if {![$port is_bus]} {
+    lappend timing_pins [get_name $port]
+  }
+}
 set wrapper_ports [lmap port [get_ports *] {get_full_name $port}]
-report [expr {[lsort $abstract_pins] eq [lsort $timing_pins]}] "pins" \
-  "[llength $abstract_pins] signal pins in the LEF, [llength $timing_pins] in the Liberty, supplies [join [lsort $supply_pins] {, }]"
-report [expr {[lsort $wrapper_ports] eq [lsort $timing_pins]}] "wrapper" \
-  "[llength $wrapper_ports] wrapper ports, linked to instance [get_full_name [get_cells lane]] of [get_name [get_lib_cells -of_objects [get_cells lane]]]"
+
+# write_timing_model lists the supply ports as plain inputs.
+set timing_supplies [lmap name $timing_pins {expr {$name in $supply_pins ? $name : [continue]}}]
+set timing_signals [lmap name $timing_pins {expr {$name in $supply_pins ? [continue] : $name}}]
+report [expr {[lsort $abstract_pins] eq [lsort $timing_signals]}] "pins" \
+  "[llength $abstract_pins] signal pins in the LEF, [llength $timing_signals] in the Liberty"
+puts "note: supplies [join [lsort $supply_pins] {, }] in the LEF; in the Liberty as plain inputs: [join [lsort $timing_supplies] {, }]"
+report [expr {[lsort $wrapper_ports] eq [lsort $abstract_pins]}] "wrapper" \
+  "[llength $wrapper_ports] wrapper ports, instance [get_full_name [get_cells lane]] of [get_name [get_lib_cells -of_objects [get_cells lane]]] linked"
 
 # Clocks, port delays, drivers, loads and the global derates of the hand-off
 # SDC, as a chip-level SDC would set them. Lines that name the block's inner

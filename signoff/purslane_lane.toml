@@ -87,3 +87,16 @@ reason = "asynchronous lane reset, asserted at once and released through its syn
 scheme = "qualified"
 from = ["request_fifo.storage", "response_fifo.storage"]
 reason = "FIFO words, written a full write cycle before the pointer step and read only after that step has passed the read side's synchronizer"
+
+# hand-off views, committed under views/ and written again by make handoff
+[[rebuilt]]
+committed = "views/purslane_lane.lef"
+built = "build/handoff/purslane_lane.lef"
+
+[[rebuilt]]
+committed = "views/purslane_lane_ss.lib"
+built = "build/handoff/purslane_lane_ss.lib"
+
+[[rebuilt]]
+committed = "views/purslane_lane_ff.lib"
+built = "build/handoff/purslane_lane_ff.lib"
