@@ -22,7 +22,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DONT_USE_CELLS='$(DONT_USE)' PURSLANE_PACKAGE=$(PACKAGE)
 RESULTS = $(WORK)/results/asap7/purslane_lane/$(VARIANT)
 
-.PHONY: synth floorplan place place-report cts route final flow flow-ci clean-flow
+.PHONY: synth floorplan place place-report cts route final flow handoff flow-ci clean-flow
 
 synth: $(PACKAGE)
 	$(ORFS) synth
@@ -122,7 +122,7 @@ HANDOFF_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) PURSLANE_PACKAGE= \
   HANDOFF_SIGNED=$(SIGNED) HANDOFF_DIR=$(HANDOFF)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff-check
 
 handoff:
 	test -f $(SIGNED)/6_final.odb

@@ -42,8 +42,8 @@ File                               Contents                                     
 =================================  =====================================================  ==========================
 
 The netlist, SPEF and SDC are the sign-off view. Timed together with the
-listed Liberty files they give exactly the slack that sign-off measured (run
-handoff-readback):
+listed Liberty files they give the slack that sign-off measured in mode func,
+and its setup slack in mode scan (run handoff-readback):
 
 ==============  =========  =========  =============================
 Mode, corner    Setup      Hold       Sign-off

@@ -34,7 +34,9 @@ early arrival for an output's ``-max`` first left every output slack 44.6 ps
 off (the late minus the early arrival at SS), which the port comparison
 showed. The written files hold no reference pin and no ``source``, and each
 exception is carried from the session, so a change to the mode SDC's
-multicycle lines reaches them unchanged. One file is written for each mode and
+multicycle lines reaches them unchanged. In a trial on two registers,
+``write_sdc`` kept ``-end`` on a hold multicycle and ``-start`` on a setup
+one. One file is written for each mode and
 corner:
 
 ==========  ==============  ===========================  ===========================
