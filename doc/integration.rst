@@ -55,8 +55,20 @@ scan FF         922.7 ps   5.8 ps     setup 922.7 ps, hold 5.5 ps
 ==============  =========  =========  =============================
 
 The scan-mode hold figures differ because of the clock gates, as described
-under `Known weaknesses`_. The LEF and Liberty views serve floorplanning and
-early chip timing. They are not exact, also listed below.
+under `Known weaknesses`_. A timer needs nothing else than these files, for
+example in OpenSTA at SS (``scripts/handoff_readback.tcl`` does the same)::
+
+    foreach library [split [read [open purslane_lane_ss.libs]] \n] {
+      if {$library ne ""} { read_liberty $library }
+    }
+    read_verilog 6_final.v
+    link_design purslane_lane
+    read_spef 6_final.spef
+    read_sdc purslane_lane_func_ss.sdc
+    report_checks -path_delay max
+
+The LEF and Liberty views serve floorplanning and early chip timing. Their
+limits are listed under `Known weaknesses`_ too.
 
 Clocks and latency
 ==================
@@ -169,8 +181,8 @@ Scan
 
 Scan shift runs with ``scan_mode`` and ``scan_en`` held high and ``clk_lane``
 at 100 MHz (clk_scan), which then clocks every flop, every divider output and
-the ring domain. The tester drives ``scan_in`` and samples ``scan_out`` 5.0 ns
-after the edge. The macros are not written while ``scan_en`` is high. There
+the ring domain. The tester has 5.0 ns of the 10 ns period at every port, in
+both directions, counted like the func budgets from the mean clock arrival. The macros are not written while ``scan_en`` is high. There
 are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each inside one functional
 domain:
 
@@ -183,8 +195,9 @@ Chains                         Domain        Flops       Output
 15                             clk_ring      287         inverted
 =============================  ============  ==========  =========================
 
-An inverted chain shows the complement of the bit shifted in, because it
-passes an odd number of inverting flop outputs. The order of every chain is in
+Every scan flop shifts its scan input into QN inverted, so a chain of odd
+length shows the complement of the bit shifted in, and flop k of a chain
+holds it inverted when k is odd. The order of every chain is in
 ``scan_chains.json`` of the signed run. ``make test-scan`` shifts all 16 chains
 on the final netlist, and passed in run route-taps16-closure.
 
