@@ -163,7 +163,8 @@ from y = 2.151 um to 120.969 um: 22 VDD and 23 VSS. The IR figure assumes
 flip-chip bumps on a 43.2 um checkerboard, VDD and VSS alternating, each on a
 16 um pad over one strap of its own net. That is 9 bumps a net, and each
 feeds its strap at nine points 2 um apart, 81 feed points a net. The points
-are listed in ``signoff/purslane_lane.power.toml``. At 0.7 V and the
+are listed in ``signoff/purslane_lane.power.toml``. The Liberty views declare
+VDD and VSS as supply pins (``pg_pin``) at the corner's nominal voltage. At 0.7 V and the
 workload's 49.80 mW, of which 33.12 mW are the macros', the static drop is:
 
 ======  ===========  ========  ==========================================================
@@ -229,7 +230,6 @@ These concern the views:
   5.2 ps of the flat figures, but input setup read 18 to 60 ps and every hold
   5 to 20 ps above them (run handoff-readback). Chip timing with the Liberty
   views must keep that margin, or use the netlist and SPEF.
-- The Liberty views list VDD and VSS as plain inputs.
 - The SDC is written for each corner, because the budgets count from a clock
   arrival that differs between SS and FF. No TT file is written.
 - The abstract blocks every layer over the outline, the M9 supply pins

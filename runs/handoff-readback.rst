@@ -93,8 +93,12 @@ LEF and Liberty under the wrapper
 ---------------------------------
 
 Both corners load and link: 379 signal pins in the LEF and the Liberty, 379
-wrapper ports, and the instance links to the Liberty cell. The Liberty also
-lists VDD and VSS as plain inputs. The port budgets were timed with the
+wrapper ports, and the instance links to the Liberty cell. ``write_timing_model``
+wrote VDD and VSS as plain input pins of the cell, so ``flow/handoff.tcl`` now
+declares them as supply pins, and the wrapper check failed on the view written
+before that (``FAIL supplies: VDD, VSS in the LEF, signal pins VSS, VDD in the
+Liberty``). The two views were written again with that change and copied to
+``views/``. The timing arcs are unchanged. The port budgets were timed with the
 wrapper's clocks, port delays, drivers, loads and the SDC's global 5% derates
 from the hand-off SDC, against the flat slack of the same ports:
 
@@ -145,6 +149,7 @@ Seen failing and not checked
 ``make handoff-check`` exits 2, because the wrapper budgets miss their bound.
 Its two bad inputs failed as they must: the mode SDC read as it stands
 (above) and a wrapper without ``scan_en`` (``FAIL wrapper: 378 wrapper
-ports``). Not checked: the LEF in a chip-level router, the GDS beyond the
+ports``). The wrapper check was run again by hand on the new views, with the
+same budgets. Not checked: the LEF in a chip-level router, the GDS beyond the
 copy (the sign-off DRC and LVS judged it), a TT view, and mode scan with
 clock gate arcs enabled in the hand-off timer.

@@ -52,12 +52,12 @@ foreach port [get_lib_pins purslane_lane_$tag/purslane_lane/*] {
 }
 set wrapper_ports [lmap port [get_ports *] {get_full_name $port}]
 
-# write_timing_model lists the supply ports as plain inputs.
 set timing_supplies [lmap name $timing_pins {expr {$name in $supply_pins ? $name : [continue]}}]
 set timing_signals [lmap name $timing_pins {expr {$name in $supply_pins ? [continue] : $name}}]
 report [expr {[lsort $abstract_pins] eq [lsort $timing_signals]}] "pins" \
   "[llength $abstract_pins] signal pins in the LEF, [llength $timing_signals] in the Liberty"
-puts "note: supplies [join [lsort $supply_pins] {, }] in the LEF; in the Liberty as plain inputs: [join [lsort $timing_supplies] {, }]"
+report [expr {[llength $timing_supplies] == 0}] "supplies" \
+  "[join [lsort $supply_pins] {, }] in the LEF, [expr {[llength $timing_supplies] ? "signal pins [join $timing_supplies {, }]" : "none a signal pin"}] in the Liberty"
 report [expr {[lsort $wrapper_ports] eq [lsort $abstract_pins]}] "wrapper" \
   "[llength $wrapper_ports] wrapper ports, instance [get_full_name [get_cells lane]] of [get_name [get_lib_cells -of_objects [get_cells lane]]] linked"
 
