@@ -1,15 +1,14 @@
 Hand-off views written again from the signed database and read back
 ===================================================================
 
-``make handoff`` with ``NUM_CORES=3`` on commit 12be68b, from an empty
-``build/handoff``, then ``make handoff-check`` on commit fc9594b. The signed database is the ECO
-variant of run route-taps16-closure (``6_final.odb`` with SHA-256 5018c07c…),
-and the IR and crossing reports were taken from the sign-off run that gave
-SIGNOFF PASS on that same database, as its ``report.json`` records. The
-read-back used OpenSTA 3.1.0 (``sta``) for the netlist, SPEF and SDC, and
-OpenROAD for the LEF and Liberty under the wrapper of
-``tests/cases/handoff``. ``make handoff`` took 6 minutes and
-``make handoff-check`` 4.
+``make handoff`` and then ``make handoff-check``, both with ``NUM_CORES=3``,
+on commit 2f547a9 from an empty ``build/handoff``. The signed database is the
+ECO variant of run route-taps16-closure (``6_final.odb`` with SHA-256
+5018c07c…), and the IR and crossing reports were taken from the sign-off run
+that gave SIGNOFF PASS on that same database, as its ``report.json`` records.
+The read-back used OpenSTA 3.1.0 (``sta``) for the netlist, SPEF and SDC, and
+OpenROAD for the LEF and Liberty under the wrapper of ``tests/cases/handoff``.
+``make handoff`` took 6.5 minutes and ``make handoff-check`` 4.
 
 Cause and fix
 -------------
@@ -24,6 +23,14 @@ helper gives ``-clock`` alone, and the SDC read that way counts the 350 ps and
     FAIL setup func SS: 22.685 ps, signed session 10.184 ps
     FAIL hold func SS: 27.951 ps, signed session 8.868 ps
     FAIL ports func SS: 379 ports, 718 slacks off by more than 0.1 ps, worst 308.4 ps at clk_lane setup
+
+======================  ======================  =====================
+OpenSTA at SS           ``func.sdc`` as it is   Hand-off func SDC
+======================  ======================  =====================
+Worst setup             22.685 ps               10.184 ps
+Worst hold              27.951 ps               8.868 ps
+Port slacks off         718 of 758              0 of 758
+======================  ======================  =====================
 
 ``flow/handoff_sdc.tcl`` now reads the signed database, its SPEF and the mode
 SDC with the tree flag set, writes the constraints as the session holds them
@@ -67,8 +74,9 @@ scan SS         846.082 ps    26.058 ps     setup 846.082, hold 8.038  0 of 379
 scan FF         922.742 ps    5.771 ps      setup 922.742, hold 5.503  0 of 379
 ==============  ============  ============  =========================  ==============
 
-The sign-off column is from the sign-off run of route-taps16-closure, whose
-``runs/signoff.csv`` holds setup 0.010184 ns and hold 0.005503 ns. Both are
+The sign-off column is from the report of the sign-off run of
+route-taps16-closure, copied beside the views, and ``runs/signoff.csv`` holds
+its setup 0.010184 ns and hold 0.005503 ns. Both are
 reproduced. The scan hold figures are not. With the kit's ICG Liberty,
 ``scan_en`` high disables the CLK to GCLK arc of all 50 clock gates
 (``report_disabled_edges``: ``CLK GCLK constant SE=1``, the divider gates
@@ -94,11 +102,11 @@ LEF and Liberty under the wrapper
 
 Both corners load and link: 379 signal pins in the LEF and the Liberty, 379
 wrapper ports, and the instance links to the Liberty cell. ``write_timing_model``
-wrote VDD and VSS as plain input pins of the cell, so ``flow/handoff.tcl`` now
-declares them as supply pins, and the wrapper check failed on the view written
-before that (``FAIL supplies: VDD, VSS in the LEF, signal pins VSS, VDD in the
-Liberty``). The two views were written again with that change and copied to
-``views/``. The timing arcs are unchanged. The port budgets were timed with the
+writes VDD and VSS as plain input pins of the cell, so ``flow/handoff.tcl``
+declares them again as supply pins. The wrapper check failed on the view of
+commit fc9594b, written before that change (``FAIL supplies: VDD, VSS in the
+LEF, signal pins VSS, VDD in the Liberty``), and passes on the new one.
+The port budgets were timed with the
 wrapper's clocks, port delays, drivers, loads and the SDC's global 5% derates
 from the hand-off SDC, against the flat slack of the same ports:
 
@@ -136,12 +144,12 @@ report::
 Views and sign-off
 ------------------
 
-The LEF and both Liberty files were copied to ``views/``, and
-``signoff run signoff/purslane_lane.toml --only rebuilt`` passed them
-(``0 entries differ``). With ``build/handoff/purslane_lane_ff.lib`` moved
-away it failed with ``there is no file build/handoff/purslane_lane_ff.lib``,
-so a sign-off run needs ``make handoff`` first. A second Liberty session gave
-the same SS view and LEF byte for byte.
+The LEF and both Liberty files in ``views/`` are byte for byte the ones this
+run wrote, and ``signoff run signoff/purslane_lane.toml --only rebuilt``
+passed them (``0 entries differ``). With ``build/handoff/purslane_lane_ff.lib``
+moved away it failed with ``there is no file
+build/handoff/purslane_lane_ff.lib``, so a sign-off run needs ``make handoff``
+first.
 
 Seen failing and not checked
 ----------------------------
@@ -149,7 +157,6 @@ Seen failing and not checked
 ``make handoff-check`` exits 2, because the wrapper budgets miss their bound.
 Its two bad inputs failed as they must: the mode SDC read as it stands
 (above) and a wrapper without ``scan_en`` (``FAIL wrapper: 378 wrapper
-ports``). The wrapper check was run again by hand on the new views, with the
-same budgets. Not checked: the LEF in a chip-level router, the GDS beyond the
+ports``). Not checked: the LEF in a chip-level router, the GDS beyond the
 copy (the sign-off DRC and LVS judged it), a TT view, and mode scan with
 clock gate arcs enabled in the hand-off timer.
