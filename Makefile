@@ -115,17 +115,19 @@ FORCE:
 # SPEF, each mode's SDC at SS and at FF with the port budgets resolved to
 # numbers, the abstract LEF and a Liberty timing view at SS and at FF. Each
 # mode and corner is an OpenROAD session of its own, which also writes that
-# mode's timing report. The IR and crossing reports come from the sign-off
-# run in SIGNOFF_OUT, which must have judged this same database.
+# mode's timing report. Sign-off compares the LEF and Liberty with the
+# committed ones under views/, so make signoff builds them before the
+# command. The IR and crossing reports come after, from the sign-off run in
+# SIGNOFF_OUT, which must have judged this same database (make handoff).
 HANDOFF ?= $(CURDIR)/build/handoff
 SIGNOFF_OUT ?= build/signoff/purslane_lane
 HANDOFF_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) PURSLANE_PACKAGE= \
   HANDOFF_SIGNED=$(SIGNED) HANDOFF_DIR=$(HANDOFF)
 
-.PHONY: handoff-check
+.PHONY: handoff-views handoff-check
 
-handoff:
+handoff-views:
 	test -f $(SIGNED)/6_final.odb
 	mkdir -p $(HANDOFF)/reports
 	for mode in func scan; do for corner in slow fast; do \
@@ -140,6 +142,8 @@ handoff:
 	    RUN_LOG_NAME_STEM=7_handoff_$$corner || exit 1; \
 	done
 	cp $(SIGNED)/6_final.gds $(SIGNED)/6_final.v $(SIGNED)/6_final.spef $(HANDOFF)/
+
+handoff: handoff-views
 	grep -q $$(sha256sum $(SIGNED)/6_final.odb | cut -c1-64) $(SIGNOFF_OUT)/report.json
 	cp $(SIGNOFF_OUT)/report.json $(HANDOFF)/reports/signoff_report.json
 	cp $(SIGNOFF_OUT)/ir/VDD.log $(SIGNOFF_OUT)/ir/VSS.log $(SIGNOFF_OUT)/crossings/crossings.tsv $(HANDOFF)/reports/
@@ -302,8 +306,8 @@ power-sources:
 	  openroad -no_init -no_splash -exit flow/power_sources.tcl
 
 # The whole sign-off from an empty build folder: the flow to GDS, the closing
-# ECO and the feed points, then the command and every own check that stands
-# in for a target. Each of them runs even when an earlier one fails, and the
+# ECO, the hand-off views and the feed points, then the command and every own
+# check that stands in for a target. Each of them runs even when an earlier one fails, and the
 # target fails if any does. Feed points that differ from the committed ones
 # replace them before the command runs, and the file must then be
 # committed. The own checks' PASS and FAIL lines are gathered into
@@ -312,6 +316,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := $(CURDIR)/build/own-checks
 
 signoff: eco
+	$(MAKE) handoff-views
 	mkdir -p $(OWN_CHECKS)
 	$(MAKE) power-sources POWER_TOML=$(OWN_CHECKS)/power.toml
 	cmp -s $(OWN_CHECKS)/power.toml signoff/purslane_lane.power.toml || { \
