@@ -87,3 +87,19 @@ reason = "asynchronous lane reset, asserted at once and released through its syn
 scheme = "qualified"
 from = ["request_fifo.storage", "response_fifo.storage"]
 reason = "FIFO words, written a full write cycle before the pointer step and read only after that step has passed the read side's synchronizer"
+
+# faults special to the lane
+[[fault]]
+patch = "tests/cases/faults/copy_after_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/last_good_without_quality.patch"
+fails = "bench"
+
+# The crossings check needs no layout, so this build synthesises the patched
+# RTL and writes the linked netlist where the final database would be.
+[[fault]]
+patch = "tests/cases/faults/binary_write_pointer.patch"
+build = "make synth NUM_CORES=3 && cp build/flow/results/asap7/purslane_lane/base/1_synth.odb build/flow/results/asap7/purslane_lane/eco/6_final.odb && cp build/flow/results/asap7/purslane_lane/base/1_2_yosys.v build/flow/results/asap7/purslane_lane/eco/1_2_yosys.v"
+fails = "crossings"
