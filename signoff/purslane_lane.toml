@@ -103,3 +103,39 @@ fails = "bench"
 patch = "tests/cases/faults/binary_write_pointer.patch"
 build = "make synth NUM_CORES=3 && cp build/flow/results/asap7/purslane_lane/base/1_synth.odb build/flow/results/asap7/purslane_lane/eco/6_final.odb && cp build/flow/results/asap7/purslane_lane/base/1_2_yosys.v build/flow/results/asap7/purslane_lane/eco/1_2_yosys.v"
 fails = "crossings"
+
+# copy_en and saturation patches kept with their cases
+[[fault]]
+patch = "tests/cases/copy_phase/copy_without_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/copy_phase/copy_en_other_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/saturation/count_wraps.patch"
+fails = "bench"
+
+# The dc_acc patch of tests/cases/saturation predates the tracking stage and
+# no longer applies, so this copy fits the current RTL.
+[[fault]]
+patch = "tests/cases/faults/dc_wraps.patch"
+fails = "bench"
+
+# Tap broadcast multicycle widened to 3. With the hold line left at 1 and
+# both lines counted in clk_lane (-end), the hold check lands a clk_lane
+# cycle after the launching edge and slack fails. With the hold line moved
+# to 2 the timer sees a consistent pair, so only the synchronous path report
+# can catch it, by holding the setup edge to the clk_half period in which
+# copy_en rises once.
+[[fault]]
+name = "widen_tap_setup"
+build = "python3 tests/cases/faults/widen_tap_multicycle.py --setup-only"
+fails = "slack"
+
+[[fault]]
+name = "widen_tap_multicycle"
+build = "python3 tests/cases/faults/widen_tap_multicycle.py"
+command = "CHECK_ODB=build/flow/results/asap7/purslane_lane/eco/6_final.odb CHECK_SPEF=build/flow/results/asap7/purslane_lane/eco/6_final.spef CHECK_CORNER=SS CHECK_REPORT=build/sync-paths-ss.rst openroad -no_init -no_splash -threads 3 -exit scripts/report_sync_paths.tcl"
+says = "FAIL exceptions"
