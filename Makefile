@@ -286,7 +286,7 @@ test-checks:
 	BAD_SOURCE=$(CHECK_ODB) BAD_ODB=$(CHECKS)/slvt_swapped.odb $(OPENROAD) tests/cases/check_cells/swap_to_slvt.tcl
 	CHECK_ODB=$(CHECKS)/slvt_swapped.odb CHECK_FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) $(OPENROAD) scripts/check_cells.tcl \
 	  > $(CHECKS)/slvt_swapped.log; test $$? -eq 1 && grep '^FAIL slvt' $(CHECKS)/slvt_swapped.log
-	for case in false_path_half_to_lane multicycle_without_enable multicycle_hold_start; do \
+	for case in false_path_half_to_lane multicycle_without_enable multicycle_hold_start multicycle_widened; do \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=tests/cases/sync_paths/$$case.sdc CHECK_REPORT=$(CHECKS)/$$case.rst \
 	    $(OPENROAD) scripts/report_sync_paths.tcl > $(CHECKS)/$$case.log; \
 	  test $$? -eq 1 && grep "of $$case.sdc, set_" $(CHECKS)/$$case.log || exit 1; \

@@ -741,7 +741,7 @@ foreach exception $exceptions {
 # multicycle groups
 # The setup and hold lines with the same ends form one group. The timer's
 # edges of the group are printed, and a hold edge before the launching edge
-# fails. The enable that the comment names must reach the data input of
+# or a setup edge after the next launching edge fails. The enable that the comment names must reach the data input of
 # every endpoint of the group through the netlist, and a testbench assertion
 # must check it.
 set group_texts {}
@@ -765,6 +765,22 @@ dict for {key entries} $multicycles {
     if {$hold_edge < 0} {
       set source [dict get [lindex $entries end] source]
       lappend problems "$where, $source, puts the hold edge at $hold_edge ps, before the launching edge"
+    }
+
+    # The launching register changes at its next edge, so a setup edge beyond
+    # one launching period lets the capture take the next word.
+    set launch_period ""
+    foreach object [concat {*}$from] {
+      set clock [get_name $object]
+      if {$clock in {clk_lane clk_half clk_qtr}} {
+        set launch_period [expr {round([get_property [get_clocks $clock] period])}]
+      }
+    }
+    if {$launch_period eq ""} {
+      lappend problems "$where: the launching clock of the group is not one of the three clocks"
+    } elseif {$setup_edge > $launch_period} {
+      set source [lindex [lmap entry $entries {expr {[dict get $entry check] eq "setup" ? [dict get $entry source] : [continue]}}] end]
+      lappend problems "$where, $source, puts the setup edge at $setup_edge ps, beyond the next launching edge at $launch_period ps"
     }
     foreach entry $entries {
       lappend text "- ``[dict get $entry source]`` ([dict get $entry where])."
