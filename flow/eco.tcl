@@ -209,6 +209,7 @@ proc eco_inaccessible_nets {output} {
   return $nets
 }
 
+file delete $::env(REPORTS_DIR)/5_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {log_cmd detailed_route {*}$route_args} message]
@@ -229,6 +230,16 @@ for {set attempt 1} {1} {incr attempt} {
 }
 if {![design_is_routed]} {
   error "eco.tcl: the design has unrouted nets"
+}
+
+# The router ends after its last iteration even with violations left, as
+# it did with 391 in run route-taps16-clean, so the ECO fails on any. The
+# report is written empty when none are left.
+set stream [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $stream]]
+close $stream
+if {$violations > 0} {
+  error "eco.tcl: $violations routing violations left, listed in 5_eco_drc.rpt"
 }
 
 # filler and supplies
