@@ -18,3 +18,6 @@ route-taps16-closure-base,2026-12-24,356f88e,routed (base variant before the ECO
 route-taps16-closure,2026-12-24,4e61ec8,routed + closing ECO + sign-off,0.010,0.000,0.006,0,0,12878.6,97639
 tree-taps16-slvt3,2026-12-24,4eaf81a,clock tree + repair (trial from the closure placement),0.000,0.000,0.008,,,,
 grt-taps16-slvt2,2026-12-24,4eaf81a,global route + repair (trial from the closure placement),0.000,0.000,0.008,0,,,
+route-taps16-clean-oom,2026-12-24,7e81138,detailed route (killed by the kernel at 24.7 GB),,,,0,,,
+route-taps16-clean-base,2026-12-25,7e81138,routed (base variant before the ECO),0.004,0.000,-0.001,0,0,,94925
+route-taps16-clean,2026-12-25,7e81138,routed + closing ECO + sign-off (slack failed),0.010,0.000,-0.004,0,391,12656.4,95193
