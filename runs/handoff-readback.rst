@@ -160,3 +160,23 @@ Its two bad inputs failed as they must: the mode SDC read as it stands
 ports``). Not checked: the LEF in a chip-level router, the GDS beyond the
 copy (the sign-off DRC and LVS judged it), a TT view, and mode scan with
 clock gate arcs enabled in the hand-off timer.
+
+Views of run route-taps16-clean
+-------------------------------
+
+``make handoff`` and ``make handoff-check`` were run again on the ECO
+database of run route-taps16-clean (flow of commit ef6bb06), and views/ now
+holds the LEF and Liberty written from it. The mode SDC on the hand-off
+netlist and SPEF gave the signed session's slack in both modes (func SS
+setup +9.696 ps, func FF hold +4.617 ps, scan FF hold +5.675 ps, every port
+within 0.1 ps). Three items failed:
+
+- func FF hold against runs/signoff.csv: the file's hold figure (-3.712 ps)
+  is the worst of both modes, from mode scan, so the comparison is of
+  different modes. The read-back script must take the figure per mode.
+- Scan FF hold reads +5.675 ps here and -3.712 ps in sign-off, on 49 paths
+  from ``ring_in_flit`` into the request FIFO words. This is the clock gate
+  Liberty difference described above, and it is why the closing ECO's
+  scan-mode session left those paths unrepaired.
+- The wrapper's port budgets are 6 to 27 ps optimistic against the flat
+  block, as before (the Liberty writer leaves out the SDC's derates).
