@@ -100,8 +100,8 @@ Closed:
   an enable, a hold edge before the launching edge and a setup edge beyond the next launching edge;
 - the flow from synthesis to GDS, with the SLVT clock tree and scan_en buffered at placement (run tree-taps16-slvt),
   and `make signoff` from an empty build folder;
-- the hand-off views, their read-back (run handoff-readback, on the database of run route-taps16-closure) and the
-  integration notes (doc/integration.rst);
+- the hand-off views of run route-taps16-clean in views/, their read-back (run handoff-readback) and the integration
+  notes (doc/integration.rst, whose figures are still those of run route-taps16-closure);
 - the project's faults (tests/cases/faults): seven were seen caught in a fault run on the database of run
   route-taps16-closure. The two widened tap multicycle faults were not caught there, before the tap lines carried
   `-end` and before the path report held the setup edge to the launching period, and have not been run as faults
@@ -114,8 +114,7 @@ Open, each in signoff/pending with its figure:
 - 391 violations left by the closing ECO's detailed routing after a second routing pass. The ECO now fails on any
   (commit 4dc580b), so the next `make signoff` stops there until the cause is fixed.
 
-Also open, not in pending: the hand-off views in views/ come from the database of run route-taps16-closure, so a
-sign-off run that builds them on this flow will find them changed; the fault check has not been run on a full build
-of this flow; the Liberty views are 5 to 60 ps optimistic on input setup against the flat block (run
-handoff-readback); and the flow's own scan-mode sessions read the kit's clock gate Liberty, which disables the clock
-arc with scan_en high, so they see fewer paths than the command does.
+Also open, not in pending: the fault check has not been run on a full build of this flow; the Liberty views are 6 to
+27 ps optimistic on port budgets against the flat block (run handoff-readback); and the flow's own scan-mode sessions
+read the kit's clock gate Liberty, which disables the clock arc with scan_en high. Those sessions read +5.7 ps of scan
+hold at FF where the command reads -3.7 ps, which is why the ECO left the 49 paths above unrepaired.
