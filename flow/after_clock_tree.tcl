@@ -542,9 +542,12 @@ proc clock_tree_inputs {macro arrivals} {
 
 # feed choice
 # The first round takes the lowest net from which the pin arrives no later
-# than 5 ps after the earliest input register. The second puts BUFx12
-# stages of about 20 ps each ahead of the feed buffer while the pin is more
-# than 15 ps early, or moves the feed up once more if the pin still trails.
+# than 5 ps after the earliest input register. The second puts delay stages
+# of about 17 ps each ahead of the feed buffer while the pin is more than
+# half a stage early, or moves the feed up once more if the pin still
+# trails. A pin left up to 15 ps early, as with whole BUFx12 stages of about
+# 20 ps, put one macro 31.3 ps before the latest clk_half register at the
+# crossing (run route-taps16-clean).
 for {set round 0} {$round < 3} {incr round} {
   set arrivals [clock_tree_arrivals]
   dict for {macro feed} $macro_feeds {
@@ -574,11 +577,11 @@ for {set round 0} {$round < 3} {incr round} {
       }
     } elseif {$arrival > $early + 10 && $level < [llength $chain] - 1} {
       set best [expr {$level + 1}]
-    } elseif {$arrival < $early - 15} {
-      set stages [expr {max(1, int(($early - 5 - $arrival) / 20))}]
+    } elseif {$arrival < $early - 8} {
+      set stages [expr {max(1, round(($early - $arrival) / 17.0))}]
       for {set stage 0} {$stage < $stages} {incr stage} {
         set name [$buffer getName]_delay_$delays
-        set delay [odb::dbInst_create $block $buffer_master $name]
+        set delay [odb::dbInst_create $block $delay_master $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$delay findITerm A] connect [lindex $chain $level]

@@ -100,13 +100,14 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
 
 # closing ECO
 # Sign-off times mode scan as well, so the ECO times it in a session of its
-# own and mends its hold misses with chains of delay cells, 5 ps beyond zero
-# at both corners. The delay cells go from small to large, and one HB4xp67
+# own and mends its hold misses with chains of delay cells, 10 ps beyond zero
+# at both corners, since chains sized at 5 ps came out of routing 3.7 ps
+# under zero on the request FIFO inputs (run route-taps16-clean). The delay cells go from small to large, and one HB4xp67
 # in RVT gives about 40 ps at FF. The repair in mode func keeps the flow's
 # capacitance margin and half its slew margin, leaves 10 ps of setup for the
 # new wires, and mends hold only where the ECO has brought it within 5 ps.
 export PURSLANE_SCAN_SDC = $(PROJECT_DIR)/constraints/scan.sdc
-export ECO_SCAN_HOLD_MARGIN = 5
+export ECO_SCAN_HOLD_MARGIN = 10
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 10

@@ -4,9 +4,10 @@
 # parasitics: slew and capacitance first, then setup and hold in mode func,
 # and in front of them the scan-mode hold chains that eco_scan.tcl sized.
 # Cells that the repair leaves alone are locked while the new and resized
-# ones are legalized, the nets whose pins changed or moved lose their wires
-# and are routed again, and the filler cells go back in. The result is this
-# variant's 6_1_fill.odb, which ORFS's final report and GDS steps finish.
+# ones are legalized, and the nets whose pins changed or moved lose their
+# wires and are routed again globally. The result is 5_eco_grt.odb, which
+# flow/eco_route.tcl routes in detail, in a session of its own, into this
+# variant's 6_1_fill.odb for ORFS's final report and GDS steps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -178,74 +179,7 @@ puts "eco: [dict size $moved] cells moved or changed, wires taken off [llength $
 
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# detailed routing
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-
-# The router can stop on a pin without an access point (DRT-1231), on a net
-# that the ECO did not touch. Its error names only the message, so the
-# router's output is kept to find the pin. That pin's net loses its wires
-# as well and the routing is run again.
-proc eco_inaccessible_nets {output} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-    set pin [$block findITerm $name]
-    if {$pin eq "NULL"} {
-      set pin [$block findITerm [string map {\\ {}} $name]]
-    }
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      error "eco.tcl: DRT-1231 names $name, which is no connected pin"
-    }
-    lappend nets [$pin getNet]
-  }
-  return $nets
-}
-
-file delete $::env(REPORTS_DIR)/5_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set nets [eco_inaccessible_nets $output]
-  if {$attempt == 4 || [llength $nets] == 0} {
-    error $message
-  }
-  foreach net $nets {
-    puts "eco: DRT-1231 on [$net getName], whose wires are taken off"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-if {![design_is_routed]} {
-  error "eco.tcl: the design has unrouted nets"
-}
-
-# The router ends after its last iteration even with violations left, as
-# it did with 391 in run route-taps16-clean, so the ECO fails on any. The
-# report is written empty when none are left.
-set stream [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-set violations [regexp -all {violation type} [read $stream]]
-close $stream
-if {$violations > 0} {
-  error "eco.tcl: $violations routing violations left, listed in 5_eco_drc.rpt"
-}
-
-# filler and supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-eco_report "after routing"
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The database goes to detailed routing in a session of its own
+# (flow/eco_route.tcl), which can be started again from this file.
+eco_report "after global routing"
+log_cmd write_db $::env(RESULTS_DIR)/5_eco_grt.odb

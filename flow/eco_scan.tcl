@@ -9,30 +9,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 
 # libraries
-# The clock gates' arc to GCLK has a when condition that OpenSTA takes as
-# false once SE is held at 1, which leaves every register behind a gate
-# untimed in mode scan. The session reads copies of the sequential libraries
-# with that condition taken off the timing arcs.
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach file $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *SEQ* [file tail $file]]} {
-      set input [open $file]
-      set text [read $input]
-      close $input
-      set removed [regsub -all {(timing_type : combinational_(?:rise|fall);\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
-        $text {\1} text]
-      if {$removed == 0} {
-        error "eco_scan.tcl: no clock gate arc with a when condition in $file"
-      }
-      set file $::env(OBJECTS_DIR)/eco_[file tail $file]
-      set output [open $file w]
-      puts -nonewline $output $text
-      close $output
-    }
-    log_cmd read_liberty -corner $corner $file
-  }
-}
+# Copies of the sequential libraries whose clock gate arc has no when
+# condition, as in every session that times mode scan.
+source [file join [file dirname [file normalize [info script]]] scan_libraries.tcl]
+read_scan_libraries
 
 log_cmd read_db $::env(ECO_BASE)/6_final.odb
 
@@ -67,7 +47,11 @@ proc missing_ends {margin} {
                     -group_path_count 1000 -endpoint_path_count 1 -slack_max [sta::time_sta_ui $margin]] {
       set pin [$path pin]
       if {[$pin is_top_level_port]} {
-        error "eco_scan.tcl: output [get_full_name $pin] misses hold in mode scan, which a chain cannot mend"
+        # An output within the margin but above zero is left as it is.
+        if {[$path slack] < 0} {
+          error "eco_scan.tcl: output [get_full_name $pin] misses hold in mode scan, which a chain cannot mend"
+        }
+        continue
       }
       if {$pin ni $ends} {
         lappend ends $pin
