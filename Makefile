@@ -162,26 +162,28 @@ handoff: handoff-views
 
 # Read-back of the hand-off views (make handoff first). OpenSTA times each
 # mode's SDC on the hand-off netlist and SPEF and compares every port's slack
-# with the signed session, and the worst slack with runs/signoff.csv where it
-# holds that figure. OpenROAD links the LEF and Liberty of each corner under
+# with the signed session, and its worst setup at SS and hold at FF with the
+# same mode's figure in the sign-off report that make handoff copied (mode
+# scan with the clock gate arcs that sign-off times). OpenROAD links the LEF and Liberty of each corner under
 # the wrapper top of tests/cases/handoff and compares the port budgets with
 # the flat block. The mode SDC read as it stands, with its budgets counted
 # from the port edge, and a wrapper that leaves out a port must fail. Every
 # read-back runs, and the target fails if any does.
 STA := sta -no_init -no_splash -threads $(NUM_CORES) -exit
-SIGNOFF_PS = $$(awk -F, '$$2 == "$(1)" {print $$3 * 1000}' runs/signoff.csv)
+SIGNOFF_PS = $$(python3 scripts/signoff_slack.py $(HANDOFF)/reports/signoff_report.json $(1) $(2) $(3))
 READBACK = HANDOFF_DIR=$(HANDOFF) READBACK_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 handoff-check:
 	test -f $(HANDOFF)/purslane_lane_func_ss.sdc
 	status=0; \
-	$(READBACK) READBACK_MODE=func READBACK_CORNER=ss READBACK_SIGNOFF_SETUP=$(call SIGNOFF_PS,setup_slack_ns) \
-	  $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_func_ss.log || status=1; \
-	$(READBACK) READBACK_MODE=func READBACK_CORNER=ff READBACK_SIGNOFF_HOLD=$(call SIGNOFF_PS,hold_slack_ns) \
-	  $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_func_ff.log || status=1; \
+	for mode in func scan; do \
+	  setup=$(call SIGNOFF_PS,setup,$$mode,SS) && hold=$(call SIGNOFF_PS,hold,$$mode,FF) || status=1; \
+	  $(READBACK) READBACK_MODE=$$mode READBACK_CORNER=ss READBACK_SIGNOFF_SETUP=$$setup \
+	    $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_$${mode}_ss.log || status=1; \
+	  $(READBACK) READBACK_MODE=$$mode READBACK_CORNER=ff READBACK_SIGNOFF_HOLD=$$hold \
+	    $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_$${mode}_ff.log || status=1; \
+	done; \
 	for tag in ss ff; do \
-	  $(READBACK) READBACK_MODE=scan READBACK_CORNER=$$tag \
-	    $(STA) scripts/handoff_readback.tcl > $(HANDOFF)/reports/readback_scan_$$tag.log || status=1; \
 	  $(READBACK) READBACK_CORNER=$$tag \
 	    $(OPENROAD) scripts/handoff_wrapper.tcl > $(HANDOFF)/reports/wrapper_$$tag.log || status=1; \
 	done; \

@@ -405,6 +405,57 @@ against the files.
        references resolved, and every view is read back with a tool.
      - Run handoff-readback.
 
+Findings of the clean run
+=========================
+
+Run route-taps16-clean, the first ``make signoff`` from an empty build
+folder, missed three items. Each was traced to its cause in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Sign-off read hold in mode scan at FF of -3.7 ps on 49 inputs into
+       the request FIFO words. The hold repair after the tree read the
+       kit's clock gate Liberty, whose CLK to GCLK arc is off with SE at 1,
+       so every register behind a gate was untimed there in mode scan, and
+       only the closing ECO's delay chains, sized to 5 ps on estimated
+       wires, met those paths; routing took them below zero.
+     - High
+     - Every session that times mode scan (the hold repair after the tree,
+       the ECO's chains, the hand-off reports and their read-back) reads
+       copies of the sequential libraries with that arc's condition taken
+       off, as sign-off times them. The chains are sized to 10 ps.
+     - Run route-taps16-release. At the tree stage of its first trial the
+       repair found 935 endpoints under the 8 ps margin (-37.0 ps worst)
+       and put in 671 buffers, where the kit's libraries showed none.
+   * - C2
+     - clk_half to clk_qtr at the macros read 31.3 ps against 30 ps. The
+       macro feed choice added a delay stage only when a clock pin was more
+       than 15 ps before its earliest input register, and one macro stayed
+       13.7 ps early at the tree stage.
+     - Medium
+     - Delay stages of about 17 ps go in while a macro pin is more than
+       half a stage (8 ps) early, as many as round the gap.
+     - Run route-taps16-release.
+   * - C3
+     - The ECO's detailed routing left 391 violations. The router had
+       stopped on a pin without an access point (DRT-1231) while converging,
+       and a second ``detailed_route`` in the same session stayed at 391
+       from its seventh iteration to its 64th.
+     - Medium
+     - The ECO writes its database after global routing, and detailed
+       routing runs in a session of its own, started again from that file
+       with the named net's wires off when the router stops on DRT-1231. The
+       ECO fails on any violation left.
+     - Run route-taps16-release.
+
 Known weaknesses
 ================
 

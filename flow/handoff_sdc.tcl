@@ -1,7 +1,6 @@
 # Hand-off SDC and timing reports of one mode at one corner
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set signed $::env(HANDOFF_SIGNED)
 set mode $::env(HANDOFF_MODE)
@@ -12,6 +11,16 @@ set tag [dict get {slow ss fast ff} $corner]
 set stem purslane_lane_${mode}_$tag
 file mkdir $directory/reports
 
+# Mode scan reads the sequential libraries whose clock gate arc holds with
+# scan_en at 1, as sign-off and the flow's scan sessions do; with the kit's
+# files the registers behind the gates are left untimed in that mode.
+if {$mode eq "scan"} {
+  source [file join [file dirname [file normalize [info script]]] scan_libraries.tcl]
+  read_scan_libraries
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
+
 # signed session after the tree
 read_db $signed/6_final.odb
 read_spef $signed/6_final.spef
@@ -20,10 +29,19 @@ read_sdc $mode_sdc
 report_worst_slack -max
 report_worst_slack -min
 
-# Libraries of this corner, for a timer outside the flow
+# Libraries of this corner, for a timer outside the flow, and for mode
+# scan the list with the copies of the sequential libraries.
 set libraries [open $directory/purslane_lane_$tag.libs w]
 puts $libraries [join $::env([string toupper $corner]_LIB_FILES) \n]
 close $libraries
+if {$mode eq "scan"} {
+  set libraries [open $directory/purslane_lane_scan_$tag.libs w]
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    set copy $::env(OBJECTS_DIR)/scan_[file tail $file]
+    puts $libraries [expr {[file exists $copy] ? $copy : $file}]
+  }
+  close $libraries
+}
 
 # The clock arrival at a reference pin, as the timer takes it for a port
 # delay: the late one for a -max delay and the early one for a -min delay,

@@ -18,8 +18,13 @@ proc report {passed item text} {
   }
 }
 
-# hand-off files alone
-set libraries [open $directory/purslane_lane_$tag.libs r]
+# hand-off files alone; mode scan reads the library list with the copies
+# whose clock gate arc holds with scan_en at 1
+set list $directory/purslane_lane_$tag.libs
+if {$mode eq "scan"} {
+  set list $directory/purslane_lane_scan_$tag.libs
+}
+set libraries [open $list r]
 foreach library [split [string trim [read $libraries]] \n] {
   read_liberty $library
 }
