@@ -79,10 +79,10 @@ log_cmd global_route -start_incremental
 # their delay cells down again for setup in mode func.
 source $::env(ECO_SCAN_CHAINS)
 set chain_cells {}
+# Each chain goes in at its endpoint's pin, as eco_scan.tcl tried it.
 dict for {pin_name cells} $eco_scan_chains {
-  set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
-  lassign [$inst getLocation] x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   foreach cell $cells {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location $location \
       -buffer_name eco_scan_hold_ -net_name eco_scan_hold_]

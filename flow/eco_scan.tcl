@@ -61,6 +61,17 @@ proc missing_ends {margin} {
   return $ends
 }
 
+# Each chain goes in at its endpoint's pin. The corner of the pin's
+# instance served for a standard cell but put the chains of macro data
+# inputs by the macro's origin, about 35 um from the pin, where the smallest
+# delay cell drove the wire to the pin at 0.327 ns of slew at SS against
+# 0.32 ns (run route-taps16-release, first ECO).
+proc pin_location {pin} {
+  set box [$pin getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # chains
 # Each stage starts as the smallest delay cell and grows until the endpoint
 # meets the margin, because many of these endpoints are D pins that mode
@@ -80,9 +91,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach pin $ends {
     set name [get_full_name $pin]
     set before [worst_hold $pin]
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    lassign [$inst getLocation] x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set location [pin_location [sta::sta_to_db_pin $pin]]
     set stages {}
     while {[worst_hold $pin] < $margin && [llength $stages] < $longest} {
       set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
