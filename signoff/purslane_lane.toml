@@ -150,5 +150,8 @@ fails = "slack"
 [[fault]]
 name = "widen_tap_multicycle"
 build = "python3 tests/cases/faults/widen_tap_multicycle.py"
+# The project is over 3 GB, so a fault's copy holds the signed database and
+# its parasitics only when they are named here.
+needs = ["build/flow/results/asap7/purslane_lane/eco/6_final.odb", "build/flow/results/asap7/purslane_lane/eco/6_final.spef"]
 command = "CHECK_ODB=build/flow/results/asap7/purslane_lane/eco/6_final.odb CHECK_SPEF=build/flow/results/asap7/purslane_lane/eco/6_final.spef CHECK_CORNER=SS CHECK_REPORT=build/sync-paths-ss.rst openroad -no_init -no_splash -threads 3 -exit scripts/report_sync_paths.tcl"
 says = "FAIL exceptions"
