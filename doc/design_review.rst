@@ -409,7 +409,8 @@ Findings of the clean run
 =========================
 
 Run route-taps16-clean, the first ``make signoff`` from an empty build
-folder, missed three items. Each was traced to its cause in the flow.
+folder, missed three items (C1 to C3), and run route-taps16-scanlib, which
+fixed them, missed two more (C4 and C5). Each was traced to its cause.
 
 .. list-table::
    :header-rows: 1
@@ -432,9 +433,10 @@ folder, missed three items. Each was traced to its cause in the flow.
        the ECO's chains, the hand-off reports and their read-back) reads
        copies of the sequential libraries with that arc's condition taken
        off, as sign-off times them. The chains are sized to 10 ps.
-     - Run route-taps16-release. At the tree stage of its first trial the
-       repair found 935 endpoints under the 8 ps margin (-37.0 ps worst)
-       and put in 671 buffers, where the kit's libraries showed none.
+     - Run route-taps16-scanlib: at the tree stage the repair found 935
+       endpoints under its 8 ps margin (-37.0 ps worst) and put in 671
+       buffers, where the kit's libraries showed none, and sign-off read
+       +1.3 ps of scan hold at FF.
    * - C2
      - clk_half to clk_qtr at the macros read 31.3 ps against 30 ps. The
        macro feed choice added a delay stage only when a clock pin was more
@@ -443,7 +445,7 @@ folder, missed three items. Each was traced to its cause in the flow.
      - Medium
      - Delay stages of about 17 ps go in while a macro pin is more than
        half a stage (8 ps) early, as many as round the gap.
-     - Run route-taps16-release.
+     - Run route-taps16-scanlib: clk_half to clk_qtr 28.6 ps at SS.
    * - C3
      - The ECO's detailed routing left 391 violations. The router had
        stopped on a pin without an access point (DRT-1231) while converging,
@@ -454,6 +456,26 @@ folder, missed three items. Each was traced to its cause in the flow.
        routing runs in a session of its own, started again from that file
        with the named net's wires off when the router stops on DRT-1231. The
        ECO fails on any violation left.
+     - Run route-taps16-scanlib: the first session stopped on DRT-1231 on a
+       net that the ECO had kept, and the second, with that net's wires
+       off, converged to 0 violations.
+   * - C4
+     - Run route-taps16-scanlib missed the slew limit on two delay cells of
+       ECO chains (0.327 ns at SS against 0.32 ns). Each chain went in at
+       the location of its endpoint's instance, which for a macro data input
+       is the macro's origin, about 35 um from the pin, and the ECO's
+       estimate of the new wire read no miss.
+     - Medium
+     - Each chain goes in at its endpoint's pin, in the trial session and
+       in the ECO.
+     - Run route-taps16-release.
+   * - C5
+     - The fault widen_tap_multicycle ran its command on a copy of the
+       project without the signed database and SPEF, which a copy of a
+       project over 3 GB leaves out, so its clean copy failed and the fault
+       was not judged.
+     - Low
+     - The fault names the two files it needs.
      - Run route-taps16-release.
 
 Known weaknesses
