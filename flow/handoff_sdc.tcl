@@ -2,6 +2,17 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
+# Mode scan reads the sequential libraries whose clock gate arc holds with
+# scan_en at 1, as sign-off and the flow's scan sessions do; with the kit's
+# files the registers behind the gates are left untimed in that mode. The
+# libraries are read first, since ORFS's reader unsets the variable corner.
+if {$::env(HANDOFF_MODE) eq "scan"} {
+  source [file join [file dirname [file normalize [info script]]] scan_libraries.tcl]
+  read_scan_libraries
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
+
 set signed $::env(HANDOFF_SIGNED)
 set mode $::env(HANDOFF_MODE)
 set mode_sdc $::env(HANDOFF_MODE_SDC)
@@ -10,16 +21,6 @@ set directory $::env(HANDOFF_DIR)
 set tag [dict get {slow ss fast ff} $corner]
 set stem purslane_lane_${mode}_$tag
 file mkdir $directory/reports
-
-# Mode scan reads the sequential libraries whose clock gate arc holds with
-# scan_en at 1, as sign-off and the flow's scan sessions do; with the kit's
-# files the registers behind the gates are left untimed in that mode.
-if {$mode eq "scan"} {
-  source [file join [file dirname [file normalize [info script]]] scan_libraries.tcl]
-  read_scan_libraries
-} else {
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-}
 
 # signed session after the tree
 read_db $signed/6_final.odb
