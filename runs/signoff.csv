@@ -5,17 +5,17 @@ purslane_lane,bench_rx_latency_cycles,8
 purslane_lane,bench_rx_symbols_per_cycle,16
 purslane_lane,bench_tx_latency_cycles,3
 purslane_lane,bench_tx_symbols_per_cycle,16
-purslane_lane,cell_area_um2,12656.4
+purslane_lane,cell_area_um2,12707.8
 purslane_lane,core_area_um2,28740.1
 purslane_lane,die_area_um2,30317.1
 purslane_lane,excepted_endpoints,2446
 purslane_lane,exceptions,23
-purslane_lane,hold_slack_ns,-0.003712
+purslane_lane,hold_slack_ns,0.00132
 purslane_lane,max_delays_ns,5
 purslane_lane,multicycles,3
 purslane_lane,period_ns,1
-purslane_lane,power_mw,50.9035
-purslane_lane,setup_slack_ns,0.009696
+purslane_lane,power_mw,50.9104
+purslane_lane,setup_slack_ns,0.011084
 purslane_lane,synth_cells,89977
 purslane_lane,timed_endpoints,34904
-purslane_lane,wire_length_um,717849
+purslane_lane,wire_length_um,717126
