@@ -468,7 +468,8 @@ fixed them, missed two more (C4 and C5). Each was traced to its cause.
      - Medium
      - Each chain goes in at its endpoint's pin, in the trial session and
        in the ECO.
-     - Run route-taps16-release.
+     - Run route-taps16-release: no pin over the slew limit, the worst
+       0.296 ns at SS.
    * - C5
      - The fault widen_tap_multicycle ran its command on a copy of the
        project without the signed database and SPEF, which a copy of a
@@ -476,7 +477,8 @@ fixed them, missed two more (C4 and C5). Each was traced to its cause.
        was not judged.
      - Low
      - The fault names the two files it needs.
-     - Run route-taps16-release.
+     - Run route-taps16-release: the fault is caught (``FAIL
+       exceptions`` from the synchronous path report).
 
 Known weaknesses
 ================

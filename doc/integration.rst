@@ -10,9 +10,10 @@ bumps. The chip times it in two modes, func at 1.0 GHz and scan shift at
 document "Purslane-EC lane interface", and the design behind them in the
 document "Purslane-EC lane specification".
 
-Every figure here comes from run route-taps16-closure, the signed ECO
-database, unless another run is named. The views were written from that
-database and read back in run handoff-readback.
+Every figure here comes from run route-taps16-release, the ECO database of
+the release build, unless another run is named. The views were written from
+that database. The read-back of run handoff-readback was made on the views
+of earlier databases, with the same scripts except for mode scan (below).
 
 Views
 =====
@@ -42,20 +43,22 @@ File                               Contents                                     
 =================================  =====================================================  ==========================
 
 The netlist, SPEF and SDC are the sign-off view. Timed together with the
-listed Liberty files they give the slack that sign-off measured in mode func,
-and its setup slack in mode scan (run handoff-readback):
+listed Liberty files, in the hand-off sessions of ``flow/handoff_sdc.tcl`` on
+the database of run route-taps16-release, they give:
 
-==============  =========  =========  =============================
-Mode, corner    Setup      Hold       Sign-off
-==============  =========  =========  =============================
-func SS         10.2 ps    8.9 ps     setup 10.2 ps
-func FF         317.2 ps   5.5 ps     hold 5.5 ps
-scan SS         846.1 ps   26.1 ps    setup 846.1 ps, hold 8.0 ps
-scan FF         922.7 ps   5.8 ps     setup 922.7 ps, hold 5.5 ps
-==============  =========  =========  =============================
+==============  =========  =========  =====================================
+Mode, corner    Setup      Hold       Sign-off (run route-taps16-release)
+==============  =========  =========  =====================================
+func SS         11.1 ps    11.0 ps    setup 11.0 ps, hold 11.0 ps
+func FF         350.4 ps   5.5 ps     hold 5.3 ps
+scan SS         784.0 ps   11.0 ps    setup 784.0 ps, hold 11.0 ps
+scan FF         885.3 ps   1.3 ps     hold 1.3 ps
+==============  =========  =========  =====================================
 
-The scan-mode hold figures differ because of the clock gates, as described
-under `Known weaknesses`_. A timer needs nothing else than these files, for
+Mode scan must be timed with the clock gates' CLK to GCLK arc enabled while
+``scan_en`` is high, as described under `Known weaknesses`_; the files
+``purslane_lane_scan_ss.libs`` and ``purslane_lane_scan_ff.libs`` list the
+library copies that do so. A timer needs nothing else than these files, for
 example in OpenSTA at SS (``scripts/handoff_readback.tcl`` does the same)::
 
     foreach library [split [read [open purslane_lane_ss.libs]] \n] {
@@ -83,29 +86,33 @@ mean (a late arrival for ``-max`` and an early one for ``-min``, derates
 included):
 
 ===========  ============  ==============  ===============  ==============  ==============
-Clock        Pin           Mean at SS      Reference SS     Mean at FF      Reference FF
+Clock        Pin           Middle at SS    Reference SS     Middle at FF    Reference FF
 ===========  ============  ==============  ===============  ==============  ==============
-clk_lane     west, M4      309.2 ps        286.9 / 331.5    187.7 ps        174.8 / 200.6
-clk_ring     north, M5     171.5 ps        159.9 / 189.2    97.6 ps         90.2 / 105.4
-clk_scan     ``clk_lane``  313.4 ps        286.9 / 332.1    188.5 ps        177.0 / 203.0
+clk_lane     west, M4      269.6 ps        251.3 / 287.8    179.6 ps        168.0 / 191.2
+clk_ring     north, M5     154.0 ps        141.1 / 166.8    90.9 ps         83.9 / 97.9
+clk_scan     ``clk_lane``  269.3 ps        250.5 / 288.1    177.4 ps        166.0 / 188.9
 ===========  ============  ==============  ===============  ==============  ==============
 
-The reference columns give the early and late arrival in ps. For example, the
-func SDC at SS sets ``adc_data`` to ``-max 681.5`` (350 + 331.5) and
-``dac_data`` to ``-max 18.5`` (350 - 331.5). The integrator must balance the
-chip tree so that the neighbouring converters, framer and ring see their
-clock edge at the block's mean arrival, 309.2 ps after the ``clk_lane`` pin at
-SS and 187.7 ps at FF, and the ring at 171.5 ps and 97.6 ps after
-``clk_ring``. Then the 350 ps and 450 ps budgets hold as the specification
+The reference columns give the early and late arrival in ps at the reference
+register (``canceller.window_s6[72]`` for clk_lane and clk_scan,
+``node.record_addr[0][3]`` for clk_ring), from the references tables of
+``build/handoff/reports``, and the middle columns the midpoint of the two.
+For example, the func SDC at SS sets ``adc_data`` to ``-max 637.8``
+(350 + 287.8) and ``dac_data`` to ``-max 62.2`` (350 - 287.8). The
+integrator must balance the chip tree so that the neighbouring converters,
+framer and ring see their clock edge at that arrival, about 270 ps after the
+``clk_lane`` pin at SS and 180 ps at FF, and the ring at about 154 ps and
+91 ps after ``clk_ring``. Then the 350 ps and 450 ps budgets hold as the specification
 derives them. A chip tree that delivers the neighbours' edge earlier or later
 shifts every port budget of that clock by the difference.
 
-The block's own tree ends at most 353.0 ps after ``clk_lane`` at SS
-(``tail.fetch[0].bank_data[164]``), against the specification's 350 ps. The
-divided clocks clk_half and clk_qtr are generated inside on the divider gate
-outputs and reach their registers within 358.3 and 360.6 ps. The Liberty views
-carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-245.3 and 297.3 ps (rising, SS) on ``clk_lane``.
+The block's own tree ends at most 309.0 ps after ``clk_lane`` at SS
+(``tail.window_s3[42]``, run route-taps16-scanlib, whose tree this run
+shares), against the specification's 350 ps. The divided clocks clk_half and
+clk_qtr are generated inside on the divider gate outputs and reach their
+registers within 291.7 and 304.4 ps. The Liberty view at SS carries the tree
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of 197.3 and
+281.0 ps on ``clk_lane``.
 
 Pins
 ====
@@ -165,13 +172,13 @@ flip-chip bumps on a 43.2 um checkerboard, VDD and VSS alternating, each on a
 feeds its strap at nine points 2 um apart, 81 feed points a net. The points
 are listed in ``signoff/purslane_lane.power.toml``. The Liberty views declare
 VDD and VSS as supply pins (``pg_pin``) at the corner's nominal voltage. At 0.7 V and the
-workload's 49.80 mW, of which 33.12 mW are the macros', the static drop is:
+workload's 50.91 mW, of which 33.12 mW are the macros', the static drop is:
 
 ======  ===========  ========  ==========================================================
 Net     Worst drop   Share     Worst point
 ======  ===========  ========  ==========================================================
-VDD     12.7 mV      1.82%     macro ``snapshots.g_pair[4].u_active.u_macro`` at (136.6, 13.0)
-VSS     12.2 mV      1.74%     macro ``snapshots.g_pair[0].u_last_good.u_macro`` at (98.1, 109.8)
+VDD     12.8 mV      1.83%     macro ``snapshots.g_pair[4].u_active.u_macro`` at (136.7, 13.0)
+VSS     12.4 mV      1.77%     macro ``snapshots.g_pair[0].u_last_good.u_macro`` at (98.2, 109.8)
 ======  ===========  ========  ==========================================================
 
 A chip that feeds the straps at fewer points, or only at the edges, drops
@@ -200,7 +207,7 @@ Every scan flop shifts its scan input into QN inverted, so a chain of odd
 length shows the complement of the bit shifted in, and flop k of a chain
 holds it inverted when k is odd. The order of every chain is in
 ``scan_chains.json`` of the signed run. ``make test-scan`` shifts all 16 chains
-on the final netlist, and passed in run route-taps16-closure.
+on the final netlist, and passed in run route-taps16-release.
 
 The typical-only SRAM view
 ==========================
@@ -208,7 +215,7 @@ The typical-only SRAM view
 fakeram7_128x64 has only a typical Liberty view. The SS and FF timing reads
 it at both corners with a 10% derate instead of 5%, so the following figures
 are estimates: every path into and out of the ten macros, the macro clock pins
-in the tree balance, the power (33.12 mW of the 49.80 mW are the macros) and
+in the tree balance, the power (33.12 mW of the 50.91 mW are the macros) and
 the IR drop that rests on it. The port budgets do not pass through a macro.
 
 Known weaknesses
@@ -221,9 +228,10 @@ These concern the views:
   the divider gates included, and 4,762 endpoints are unconstrained in mode
   scan. The sign-off command times from its own copies of the sequential
   Liberty files, in which that arc has no condition, and finds scan hold of
-  8.0 ps at SS and 5.5 ps at FF, while the hand-off files with the kit's
-  libraries give 26.1 ps and 5.8 ps. The chip must time mode scan with the
-  clock gate arcs enabled.
+  11.0 ps at SS and 1.3 ps at FF. The hand-off sessions of mode scan, the
+  read-back and the flow's scan-mode repair read copies with that arc's
+  condition removed (``flow/scan_libraries.tcl``), and give the same
+  figures. The chip must time mode scan with the clock gate arcs enabled.
 - The Liberty views read optimistic, because ``write_timing_model`` leaves
   the SDC's derates out. Under the wrapper of ``tests/cases/handoff``, with
   the SDC's 5% derates applied to the instance, output setup came within
@@ -234,7 +242,6 @@ These concern the views:
   arrival that differs between SS and FF. No TT file is written.
 - The abstract blocks every layer over the outline, the M9 supply pins
   included.
-- clk_lane insertion is 353.0 ps at SS, 3.0 ps over the specification.
 
 The host's rules for the register ring are in the document "Purslane-EC lane
 interface", section "Register ring": one host per node, at most four
