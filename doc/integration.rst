@@ -12,8 +12,9 @@ document "Purslane-EC lane specification".
 
 Every figure here comes from run route-taps16-release, the ECO database of
 the release build, unless another run is named. The views were written from
-that database. The read-back of run handoff-readback was made on the views
-of earlier databases, with the same scripts except for mode scan (below).
+that database and read back on it (runs/handoff-readback.rst, section
+"Views of run route-taps16-release"): the netlist, SPEF and SDC reproduce
+sign-off's slack in both modes at SS and FF.
 
 Views
 =====

@@ -180,3 +180,31 @@ within 0.1 ps). Three items failed:
   scan-mode session left those paths unrepaired.
 - The wrapper's port budgets are 6 to 27 ps optimistic against the flat
   block, as before (the Liberty writer leaves out the SDC's derates).
+
+Views of run route-taps16-release
+---------------------------------
+
+``make handoff handoff-check NUM_CORES=4`` on commit d9a926e, on the ECO
+database of run route-taps16-release, with the views written into a folder
+of their own and the IR and crossing reports taken from that database's
+record run. Mode scan is now timed in the hand-off sessions and in the
+read-back with the library copies whose clock gate arc holds with
+``scan_en`` high (``purslane_lane_scan_ss.libs`` and ``_ff.libs``), and each
+mode's worst setup at SS and hold at FF is compared with the same mode's
+item in the sign-off report (``scripts/signoff_slack.py``)::
+
+    PASS setup func SS sign-off: 11.084 ps, sign-off 11.084 ps
+    PASS hold func FF sign-off: 5.482 ps, sign-off 5.482 ps
+    PASS setup scan SS sign-off: 784.036 ps, sign-off 784.040 ps
+    PASS hold scan FF sign-off: 1.320 ps, sign-off 1.320 ps
+    readback purslane_lane_func_ss, _func_ff, _scan_ss, _scan_ff: all passed (379 ports each within 0.1 ps)
+
+Both modes now reproduce sign-off, scan hold included. The two bad inputs
+failed as they must (the mode SDC read as it stands: ``FAIL ports func SS:
+720 slacks off``; the wrapper without a port: ``FAIL wrapper: 378 wrapper
+ports``). ``scripts/signoff_slack.py`` failed on a report without the slack
+check (``holds no slack check``). The LEF and Liberty load and link at both
+corners, and the wrapper's port budgets are still 5 to 47 ps optimistic
+against the flat block (for example ``adc_data`` setup 419.6 against
+395.6 ps at SS, ``burst_*`` hold 16.6 against 5.5 ps at FF), so
+``make handoff-check`` exits 2 on that listed miss alone.
