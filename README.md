@@ -12,7 +12,11 @@ register ring through Gray-pointer asynchronous FIFOs. The block is implemented 
 The routed lane at TAPS = 16 (run route-taps16-release): five macro pairs in rows on the north and south edges, the
 canceller band between them, and columns at the west and east edges.
 
-**Status: RELEASE_STATUS** Every figure below is from run route-taps16-release (runs/route-taps16-release.rst)
+**Status: not yet released.** On the database of run route-taps16-release every item of the `signoff` command's
+slack, electrical, layout, bench, coverage and mutant checks passes, and every own check passes. Its record run failed
+two checks: rebuilt, on Liberty views that were committed just after it (commit be334a9), and faults, where one fault's
+bench compiler was killed for memory at `-j 12`. The release run (`signoff run --release -j 6` on commit d9a926e) is
+recorded in runs/route-taps16-release.rst. signoff/pending is empty. Every figure below is from run route-taps16-release (runs/route-taps16-release.rst)
 unless another run is named. Its base flow was built by `make signoff` from an empty build folder on commit 0b45cfb
 (run route-taps16-scanlib); the closing ECO, the hand-off views, the sign-off record and the own checks were built again
 on commits f18b9a7 and 5d777a7, which change no input of the base flow. RTL freeze is at commit 31b6518 (the
@@ -106,4 +110,12 @@ Closed:
   route-taps16-release. copy_after_enable was caught in the first and copy_without_enable in the second; in the other
   run the bench compiler of each was killed for memory.
 
-RELEASE_OPEN
+Open:
+
+- one `make signoff` of the release commit from an empty build folder: the base flow of the release build was built on
+  0b45cfb and its ECO on f18b9a7 (runs/route-taps16-release.rst, "How it was built");
+- the Liberty views are 5 to 47 ps optimistic on port budgets against the flat block (runs/handoff-readback.rst), since
+  `write_timing_model` leaves out the SDC's derates, so `make handoff-check` fails on the wrapper budgets;
+- the ECO's first detailed routing session stops on DRT-1231 at a net that the ECO kept routed and the second one
+  converges, which costs about 23 minutes in every ECO;
+- the sign-off command's fault check at `-j 12` runs out of memory in bench compiles; use `-j 6` or less.
