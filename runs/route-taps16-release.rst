@@ -1,5 +1,5 @@
-Release build: chains at their pins
-===================================
+Release 1.0: chains at their pins, SIGNOFF PASS
+===============================================
 
 The release build of the lane at TAPS = 16. It reuses the base flow of run
 route-taps16-scanlib and rebuilds the closing ECO and everything after it.
@@ -115,4 +115,22 @@ scan SS hold +11.04 ps, func FF hold +5.48 ps, func SS setup +11.08 ps.
 Release run
 -----------
 
-RELEASE_RESULT
+``signoff run signoff/purslane_lane.toml --release -j 6 --out
+/var/cache/purslane/release_out`` on commit d9a926e, in the build above, from
+08:46 to 09:57 UTC::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  faults       9 of 9 items passed, 2322 s
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS purslane_lane: 31 passed; not applicable: frozen, antenna, levels
+
+Every other check passed as well: lock, placement, size, structure, grid,
+design, crossings, lvs, equiv, macros, parasitics, corners, coverage, power,
+routing, constrained, clocks, sdc, exceptions, ir, gatesim, drc, mutants,
+rtl and goals. At ``-j 6`` every fault's bench compiled, and all nine
+faults were caught, copy_after_enable included. The record check compared
+the run's figures with runs/signoff.csv of the record run above. Commit
+d9a926e is release 1.0.

@@ -22,4 +22,4 @@ route-taps16-clean-oom,2026-12-24,7e81138,detailed route (killed by the kernel a
 route-taps16-clean-base,2026-12-25,7e81138,routed (base variant before the ECO),0.004,0.000,-0.001,0,0,,94925
 route-taps16-clean,2026-12-25,7e81138,routed + closing ECO + sign-off (slack failed),0.010,0.000,-0.004,0,391,12656.4,95193
 route-taps16-scanlib,2026-12-25,0b45cfb,routed + closing ECO + sign-off (electrical and faults failed),0.011,0.000,0.001,0,0,12708,95690
-route-taps16-release,2026-12-25,5d777a7,base of route-taps16-scanlib + closing ECO + sign-off record (rebuilt and one fault failed),0.011,0.000,0.001,0,0,12708,95690
+route-taps16-release,2026-12-25,d9a926e,release run on the build of 5d777a7 (SIGNOFF PASS),0.011,0.000,0.001,0,0,12708,95690

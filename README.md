@@ -12,11 +12,10 @@ register ring through Gray-pointer asynchronous FIFOs. The block is implemented 
 The routed lane at TAPS = 16 (run route-taps16-release): five macro pairs in rows on the north and south edges, the
 canceller band between them, and columns at the west and east edges.
 
-**Status: not yet released.** On the database of run route-taps16-release every item of the `signoff` command's
-slack, electrical, layout, bench, coverage and mutant checks passes, and every own check passes. Its record run failed
-two checks: rebuilt, on Liberty views that were committed just after it (commit be334a9), and faults, where one fault's
-bench compiler was killed for memory at `-j 12`. The release run (`signoff run --release -j 6` on commit d9a926e) is
-recorded in runs/route-taps16-release.rst. signoff/pending is empty. Every figure below is from run route-taps16-release (runs/route-taps16-release.rst)
+**Status: signed off, release 1.0 = commit d9a926e.** `signoff run signoff/purslane_lane.toml --release -j 6` on
+that commit gave SIGNOFF PASS: 31 checks passed, none failed, frozen, antenna and levels not applicable
+(runs/route-taps16-release.rst). Every own check of the specification's targets passes (runs/own-checks.txt).
+signoff/pending is empty. Every figure below is from run route-taps16-release (runs/route-taps16-release.rst)
 unless another run is named. Its base flow was built by `make signoff` from an empty build folder on commit 0b45cfb
 (run route-taps16-scanlib); the closing ECO, the hand-off views, the sign-off record and the own checks were built again
 on commits f18b9a7 and 5d777a7, which change no input of the base flow. RTL freeze is at commit 31b6518 (the
@@ -50,6 +49,22 @@ every corner and are estimates.
 
 The plan first estimated 50,000 cells, and the planned size was corrected to the 91,000 of the first synthesis at
 TAPS = 16. runs/first_synthesis.rst gives the cause.
+
+## Release 1.0
+
+Release 1.0 is commit d9a926e. To rebuild it, check it out with an empty folder behind `build/` and run:
+
+```
+make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 6"
+signoff run signoff/purslane_lane.toml --release -j 6
+```
+
+`--record` and `--release` cannot be given in one run. The release build itself was not made in one such pass: its
+base flow was built from an empty folder on commit 0b45cfb (run route-taps16-scanlib) and its closing ECO and
+everything after it on commits f18b9a7 and 5d777a7, none of which changes an input of the base flow (run
+route-taps16-release, "How it was built"). In these runs the base flow took 1 h 19 min and the ECO 55 min at 12 threads, the record
+run about 1 h at `-j 12` and the release run 1 h 11 min at `-j 6`; keep other jobs off the machine while detailed
+routing runs (about 34 GB).
 
 ## Test command
 
@@ -112,10 +127,10 @@ Closed:
 
 Open:
 
-- one `make signoff` of the release commit from an empty build folder: the base flow of the release build was built on
-  0b45cfb and its ECO on f18b9a7 (runs/route-taps16-release.rst, "How it was built");
+- one `make signoff` of the release commit from an empty build folder in a single pass (see "Release 1.0");
 - the Liberty views are 5 to 47 ps optimistic on port budgets against the flat block (runs/handoff-readback.rst), since
   `write_timing_model` leaves out the SDC's derates, so `make handoff-check` fails on the wrapper budgets;
 - the ECO's first detailed routing session stops on DRT-1231 at a net that the ECO kept routed and the second one
   converges, which costs about 23 minutes in every ECO;
-- the sign-off command's fault check at `-j 12` runs out of memory in bench compiles; use `-j 6` or less.
+- the sign-off command's fault check at `-j 12` ran out of memory in bench compiles in the record runs; the release
+  run used `-j 6`.
