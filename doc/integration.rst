@@ -10,10 +10,12 @@ bumps. The chip times it in two modes, func at 1.0 GHz and scan shift at
 document "Purslane-EC lane interface", and the design behind them in the
 document "Purslane-EC lane specification".
 
-Every figure here comes from run route-taps16-release, the ECO database of
-the release build, unless another run is named. The views were written from
-that database and read back on it (runs/handoff-readback.rst, section
-"Views of run route-taps16-release"): the netlist, SPEF and SDC reproduce
+Every figure here comes from run route-taps16-release unless another run is
+named. Run route-taps16-onepass, the single-pass build of release 1.0 from an
+empty build folder, gave the same views, layout picture and sign-off figures.
+The views were written from the database of route-taps16-release and read
+back on it (runs/handoff-readback.rst, section "Views of run
+route-taps16-release"): the netlist, SPEF and SDC reproduce
 sign-off's slack in both modes at SS and FF.
 
 Views

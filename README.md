@@ -7,64 +7,64 @@ canceller slices, slices the result into PAM4 decisions, and retrains the taps b
 preamble. Per-link snapshots for 128 links sit in ten fakeram7_128x64 macros. Registers are reached over the chip's
 register ring through Gray-pointer asynchronous FIFOs. The block is implemented flat.
 
-<img src="runs/route-taps16-release.png" width="480" alt="purslane_lane after detailed routing and the closing ECO">
+<img src="runs/route-taps16-onepass.png" width="480" alt="purslane_lane after detailed routing and the closing ECO">
 
-The routed lane at TAPS = 16 (run route-taps16-release): five macro pairs in rows on the north and south edges, the
+The routed lane at TAPS = 16 (run route-taps16-onepass): five macro pairs in rows on the north and south edges, the
 canceller band between them, and columns at the west and east edges.
 
-**Status: signed off, release 1.0 = commit d9a926e.** `signoff run signoff/purslane_lane.toml --release -j 6` on
-that commit gave SIGNOFF PASS: 31 checks passed, none failed, frozen, antenna and levels not applicable
-(runs/route-taps16-release.rst). Every own check of the specification's targets passes (runs/own-checks.txt).
-signoff/pending is empty. Every figure below is from run route-taps16-release (runs/route-taps16-release.rst)
-unless another run is named. Its base flow was built by `make signoff` from an empty build folder on commit 0b45cfb
-(run route-taps16-scanlib); the closing ECO, the hand-off views, the sign-off record and the own checks were built again
-on commits f18b9a7 and 5d777a7, which change no input of the base flow. RTL freeze is at commit 31b6518 (the
-specification's section "RTL freeze"). Figures marked * rest on the typical-only Liberty view of fakeram7_128x64 at
-every corner and are estimates.
+**Status: signed off, release 1.0 = commit f19c939.** One `make signoff` of that commit from an empty build folder
+built the flow, the closing ECO, the hand-off views and every own check. `signoff run signoff/purslane_lane.toml
+--release -j 6` on the same commit then gave SIGNOFF PASS, with 31 checks passed, none failed, and frozen, antenna and
+levels not applicable (runs/route-taps16-onepass.rst). Every own check of the specification's targets passes
+(runs/own-checks.txt). signoff/pending is empty. Every figure below is from run route-taps16-onepass unless another run
+is named. RTL freeze is at commit 31b6518 (the specification's section "RTL freeze"). Figures marked * rest on the
+typical-only Liberty view of fakeram7_128x64 at every corner and are estimates.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Receive throughput | 16 symbols per cycle or more | 16 | route-taps16-release, bench `workload` |
-| Transmit throughput | 16 symbols per cycle or more | 16 | route-taps16-release, bench `workload` |
-| ADC sample to decision | 10 clk_lane cycles or fewer | 8 | route-taps16-release, bench `workload` |
-| Transmit-in to DAC | 4 cycles or fewer | 3 | route-taps16-release, bench `workload` |
-| Error register to canceller tap | 8 cycles or fewer | 6 | route-taps16-release, bench `workload` |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | +11.1 ps in mode func, +784 ps in mode scan * | route-taps16-release |
-| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +5.5 ps in mode func (FF), +1.3 ps in mode scan (FF) * | route-taps16-release |
-| Insertion delay | 350 ps clk_lane, 420 ps divided | 309.0 ps; 291.7 and 304.4 ps | route-taps16-release |
-| Skew within a domain | 80 ps | 74.3, 23.4 and 42.2 ps | route-taps16-release |
-| Skew clk_lane to divided clocks at crossing flops | 80 ps | 40.2 and 27.7 ps | route-taps16-release |
-| clk_half to clk_qtr at the save and restore registers | about 30 ps | 28.6 ps (21.1 ps at FF) | route-taps16-release |
-| Macro clock pin to its input registers | 40 ps | 31.0 ps | route-taps16-release |
-| SLVT share | 35% of cells at most | 15.0% | route-taps16-release |
-| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.1% | route-taps16-release |
-| Die area (goal at RTL freeze) | 30,600 um2 at most | 30,317 um2 | route-taps16-release |
-| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,130 um on M7), supply pins on M9 | route-taps16-release |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83%, VSS 1.77% with 9 bumps per rail * | route-taps16-release |
-| Power on the workload | none | 50.91 mW, 33.12 mW of it in the macros * | route-taps16-release |
-| Cells | about 91,000 planned, 182,000 at most | 89,977 at synthesis, 95,690 routed | route-taps16-release |
-| Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 30 of 30 and 20 of 20 caught | route-taps16-release |
+| Receive throughput | 16 symbols per cycle or more | 16 | route-taps16-onepass, bench `workload` |
+| Transmit throughput | 16 symbols per cycle or more | 16 | route-taps16-onepass, bench `workload` |
+| ADC sample to decision | 10 clk_lane cycles or fewer | 8 | route-taps16-onepass, bench `workload` |
+| Transmit-in to DAC | 4 cycles or fewer | 3 | route-taps16-onepass, bench `workload` |
+| Error register to canceller tap | 8 cycles or fewer | 6 | route-taps16-onepass, bench `workload` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | +11.1 ps in mode func, +784 ps in mode scan * | route-taps16-onepass |
+| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +5.5 ps in mode func (FF), +1.3 ps in mode scan (FF) * | route-taps16-onepass |
+| Insertion delay | 350 ps clk_lane, 420 ps divided | 309.0 ps; 291.7 and 304.4 ps | route-taps16-onepass |
+| Skew within a domain | 80 ps | 74.3, 23.4 and 42.2 ps | route-taps16-onepass |
+| Skew clk_lane to divided clocks at crossing flops | 80 ps | 40.2 and 27.7 ps | route-taps16-onepass |
+| clk_half to clk_qtr at the save and restore registers | about 30 ps | 28.6 ps (21.1 ps at FF) | route-taps16-onepass |
+| Macro clock pin to its input registers | 40 ps | 31.0 ps | route-taps16-onepass |
+| SLVT share | 35% of cells at most | 15.0% | route-taps16-onepass |
+| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.1% | route-taps16-onepass |
+| Die area (goal at RTL freeze) | 30,600 um2 at most | 30,317 um2 | route-taps16-onepass |
+| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,130 um on M7), supply pins on M9 | route-taps16-onepass |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83%, VSS 1.77% with 9 bumps per rail * | route-taps16-onepass |
+| Power on the workload | none | 50.91 mW, 33.12 mW of it in the macros * | route-taps16-onepass |
+| Cells | about 91,000 planned, 182,000 at most | 89,977 at synthesis, 95,690 routed | route-taps16-onepass |
+| Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 30 of 30 and 20 of 20 caught | route-taps16-onepass |
 
 The plan first estimated 50,000 cells, and the planned size was corrected to the 91,000 of the first synthesis at
 TAPS = 16. runs/first_synthesis.rst gives the cause.
 
 ## Release 1.0
 
-Release 1.0 is commit d9a926e. To rebuild it, check it out with an empty folder behind `build/` and run:
+Release 1.0 is commit f19c939. To rebuild it, check it out with an empty folder behind `build/` and run:
 
 ```
 make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 6"
 signoff run signoff/purslane_lane.toml --release -j 6
 ```
 
-`--record` and `--release` cannot be given in one run. The release build itself was not made in one such pass: its
-base flow was built from an empty folder on commit 0b45cfb (run route-taps16-scanlib) and its closing ECO and
-everything after it on commits f18b9a7 and 5d777a7, none of which changes an input of the base flow (run
-route-taps16-release, "How it was built"). In these runs the base flow took 1 h 19 min and the ECO 55 min at 12 threads, the record
-run about 1 h at `-j 12` and the release run 1 h 11 min at `-j 6`; keep other jobs off the machine while detailed
-routing runs (about 34 GB).
+`--record` and `--release` cannot be given in one run. In run route-taps16-onepass the first command took 3 h 41 min
+(detailed routing 51 min, the closing ECO 56 min, the record run 1 h 6 min) and the second 1 h 5 min. The record
+run wrote the figures of runs/signoff.csv byte for byte, and the Liberty views it built are those in views/. Keep
+other jobs off the machine while detailed routing runs (34 GB), and give the command `-j 6`, since at `-j 12` its
+fault benches ran out of memory.
+
+Commit d9a926e was released first, from a build whose base flow had been made on an earlier commit (run
+route-taps16-release). Commit f19c939 differs from it only in documents and run records.
 
 ## Test command
 
@@ -117,20 +117,19 @@ Closed:
 - constraints for modes func and scan, with the tap broadcast multicycle counted at the capturing end, and the
   synchronous path report (runs/sync-paths-ss.rst and -ff.rst) that fails on a false path, a multicycle path without
   an enable, a hold edge before the launching edge and a setup edge beyond the next launching edge;
-- the flow from synthesis to GDS and `make signoff` from an empty build folder (run route-taps16-scanlib). Every session
-  that times mode scan reads libraries whose clock gate arc holds with scan_en high, as sign-off times them.
+- the flow from synthesis to GDS, and one `make signoff` of the release commit from an empty build folder (run
+  route-taps16-onepass). Every session that times mode scan reads libraries whose clock gate arc holds with scan_en
+  high, as sign-off times them;
 - every own check of the specification's targets (runs/own-checks.txt);
-- the hand-off views of run route-taps16-release in views/ and the integration notes (doc/integration.rst);
-- the project's faults (tests/cases/faults). Each of the nine was caught in run route-taps16-scanlib or
-  route-taps16-release. copy_after_enable was caught in the first and copy_without_enable in the second; in the other
-  run the bench compiler of each was killed for memory.
+- the hand-off views in views/, written in run route-taps16-release and built again identically in run
+  route-taps16-onepass, and the integration notes (doc/integration.rst);
+- the project's faults (tests/cases/faults). All nine were caught in both sign-off runs of route-taps16-onepass.
 
 Open:
 
-- one `make signoff` of the release commit from an empty build folder in a single pass (see "Release 1.0");
 - the Liberty views are 5 to 47 ps optimistic on port budgets against the flat block (runs/handoff-readback.rst), since
   `write_timing_model` leaves out the SDC's derates, so `make handoff-check` fails on the wrapper budgets;
 - the ECO's first detailed routing session stops on DRT-1231 at a net that the ECO kept routed and the second one
   converges, which costs about 23 minutes in every ECO;
-- the sign-off command's fault check at `-j 12` ran out of memory in bench compiles in the record runs; the release
-  run used `-j 6`.
+- the sign-off command's fault check at `-j 12` ran out of memory in bench compiles (run route-taps16-release), so
+  `make signoff` and the release run use `-j 6`.
