@@ -480,6 +480,91 @@ fixed them, missed two more (C4 and C5). Each was traced to its cause.
      - Run route-taps16-release: the fault is caught (``FAIL
        exceptions`` from the synchronous path report).
 
+Review of release 1.0
+=====================
+
+Release 1.0 (commit f19c939, run route-taps16-onepass) was read as a chip
+team reads a hand-off: constraints, hand-off views and their generators,
+integration notes, ECO scripts and run records. The constraints held; the
+faults lay in what the chip team receives (V1 to V6). Run handoff-bound wrote
+the views again with the fixes on the database of route-taps16-onepass; the
+release run of 1.1 builds them from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``write_timing_model`` leaves the SDC's 5% derates out, writes the
+       inputs' setup and hold as scalars and gives each output one
+       clock-to-output arc, which the chip takes for hold as well. Under
+       the wrapper the views read 5 to 47 ps kinder than the flat block
+       (``burst_*`` hold at FF 16.6 against 5.5 ps), and ``make
+       handoff-check``, which failed on it, was not part of ``make
+       signoff``.
+     - High
+     - ``flow/handoff_bound.py`` moves every port arc of the model until
+       the wrapper reads each port's flat slack less 0.5 ps, in two passes:
+       input constraints by the difference, output arcs by the difference
+       over the chip's derate. Each corner has a late view and an early
+       view (``purslane_lane_ss_early.lib``, read with ``-min``), since a
+       timer takes one of two parallel arcs and one arc cannot bound both
+       setup and hold of an output. The wrapper check fails on any group
+       kinder than the flat block and lists one more than 10 ps
+       pessimistic; ``make signoff`` runs it. The tree arcs are explained
+       in the integration notes.
+     - Run handoff-bound: every group within 0.5 ps below the flat block
+       at SS and FF, setup and hold; the model as written fails the check
+       (``adc_data*`` setup 14.2 ps kinder at FF).
+   * - V2
+     - The scan library lists named the copies of the sequential libraries
+       in the build's objects folder, which the hand-off folder did not
+       hold; with the kit's files 4,762 endpoints are untimed in mode scan.
+     - High
+     - The copies go into the hand-off folder's ``libraries/`` and the
+       lists name them relative to the folder. The read-back runs on a copy
+       of the hand-off folder alone, outside the build tree.
+     - Run handoff-bound: mode scan reproduces sign-off (hold 1.320 ps at
+       FF) from the copy; a copy without ``libraries/`` fails.
+   * - V3
+     - The integration notes quoted the closure database's port budgets,
+       and the README, notes and run records disagreed on four figures.
+     - Medium
+     - Every table of the notes and the README is taken from the reports
+       of one run, named on it.
+     - The release run of 1.1, read against its reports.
+   * - V4
+     - The ECO's delay cells HB1xp67 to HB4xp67 match the kit's don't-use
+       pattern with no written reason, and every ECO routes twice after
+       DRT-1231 at ``tail.fetch[2].bank_data[27]/SI``.
+     - Medium
+     - Read in runs/eco-route-stop.rst: no cell changed within 7.5 um of
+       the pin, and the pin has an access point when the router starts; it
+       is lost in the router's second optimization iteration. The cause is
+       in the router, so the second session stays, with the evidence. The
+       HB cells' reason is written in flow/config.mk.
+     - runs/eco-route-stop.rst; not fixed in the flow.
+   * - V5
+     - runs/own-checks.txt and the synchronous path reports named the
+       absolute path of the database on the build machine.
+     - Low
+     - Reports name files relative to the repository, and the own-check
+       file no longer names the commit, which the run record does.
+     - Run handoff-bound: both reports written again.
+   * - V6
+     - The IR figure's feed points assume bumps over the block's straps,
+       which the notes did not state as a rule of the interface.
+     - Low
+     - The integration notes state the bump and strap alignment as a rule,
+       the corner and voltage of the figure and the share of 3% left above
+       the feed points.
+     - The integration notes of release 1.1.
+
 Known weaknesses
 ================
 

@@ -10,20 +10,21 @@ bumps. The chip times it in two modes, func at 1.0 GHz and scan shift at
 document "Purslane-EC lane interface", and the design behind them in the
 document "Purslane-EC lane specification".
 
-Every figure here comes from run route-taps16-release unless another run is
-named. Run route-taps16-onepass, the single-pass build of release 1.0 from an
-empty build folder, gave the same views, layout picture and sign-off figures.
-The views were written from the database of route-taps16-release and read
-back on it (runs/handoff-readback.rst, section "Views of run
-route-taps16-release"): the netlist, SPEF and SDC reproduce
-sign-off's slack in both modes at SS and FF.
+Every figure and table here comes from the reports of run handoff-bound
+unless another run is named: the hand-off views of release 1.1 written and
+read back on the signed database of run route-taps16-onepass, the build of
+release 1.0, whose layout release 1.1 keeps (runs/handoff-bound.rst). The
+netlist, SPEF and SDC reproduce sign-off's slack in both modes at SS and FF,
+from a copy of the hand-off folder alone.
 
 Views
 =====
 
 ``make handoff`` writes every view from the signed database into
-``build/handoff``. The abstract and the two Liberty views are also kept in
-``views/``, and every sign-off run checks that they equal the ones just built.
+``build/handoff``, and ``make handoff-check`` reads them back from a copy of
+that folder alone; ``make signoff`` runs both. The abstract and the four
+Liberty views are also kept in ``views/``, and every sign-off run checks that
+they equal the ones just built.
 
 =================================  =====================================================  ==========================
 File                               Contents                                               Written by
@@ -37,32 +38,42 @@ File                               Contents                                     
 ``purslane_lane_scan_ff.sdc``
 ``purslane_lane_ss.libs``,         The kit Liberty files each corner was timed with       ``flow/handoff_sdc.tcl``
 ``purslane_lane_ff.libs``
+``purslane_lane_scan_ss.libs``,    The same for mode scan, the sequential libraries       ``flow/handoff_sdc.tcl``
+``purslane_lane_scan_ff.libs``     replaced by the copies in ``libraries/``
+``libraries/scan_*SEQ*.lib``       Kit sequential libraries with the clock gates' scan    ``flow/scan_libraries.tcl``
+                                   condition taken off (see `Known weaknesses`_)
 ``views/purslane_lane.lef``        Abstract: pins, supply straps, blockage                ``flow/handoff.tcl``
-``views/purslane_lane_ss.lib``,    Timing model of mode func at SS and at FF              ``flow/handoff.tcl``
-``views/purslane_lane_ff.lib``
+``views/purslane_lane_ss.lib``,    Timing view of mode func at SS and at FF, late arcs:   ``flow/handoff.tcl``,
+``views/purslane_lane_ff.lib``     read alone or with ``-max``                            ``flow/handoff_bound.py``
+``views/purslane_lane_ss_early``   Early arcs of the same view, read with ``-min``        ``flow/handoff.tcl``,
+``.lib``, ``..._ff_early.lib``                                                            ``flow/handoff_bound.py``
 ``reports/timing_*.rpt``           Slack summary, worst path of each group, port budgets  ``flow/handoff_sdc.tcl``
 ``reports/VDD.log``, ``VSS.log``   Static IR drop of each supply                          sign-off command
 ``reports/crossings.tsv``          Every clock-domain crossing and its scheme             sign-off command
 =================================  =====================================================  ==========================
 
 The netlist, SPEF and SDC are the sign-off view. Timed together with the
-listed Liberty files, in the hand-off sessions of ``flow/handoff_sdc.tcl`` on
-the database of run route-taps16-release, they give:
+listed Liberty files by OpenSTA on a copy of the hand-off folder (the
+read-back logs ``reports/readback_*.log``), they give:
 
-==============  =========  =========  =====================================
-Mode, corner    Setup      Hold       Sign-off (run route-taps16-release)
-==============  =========  =========  =====================================
-func SS         11.1 ps    11.0 ps    setup 11.0 ps, hold 11.0 ps
-func FF         350.4 ps   5.5 ps     hold 5.3 ps
-scan SS         784.0 ps   11.0 ps    setup 784.0 ps, hold 11.0 ps
-scan FF         885.3 ps   1.3 ps     hold 1.3 ps
-==============  =========  =========  =====================================
+==============  ==========  ==========  =====================================
+Mode, corner    Setup       Hold        Sign-off report beside the views
+==============  ==========  ==========  =====================================
+func SS         11.084 ps   11.042 ps   setup 11.084 ps
+func FF         350.424 ps  5.482 ps    hold 5.482 ps
+scan SS         784.036 ps  11.042 ps   setup 784.040 ps
+scan FF         885.323 ps  1.320 ps    hold 1.320 ps
+==============  ==========  ==========  =====================================
 
-Mode scan must be timed with the clock gates' CLK to GCLK arc enabled while
-``scan_en`` is high, as described under `Known weaknesses`_; the files
-``purslane_lane_scan_ss.libs`` and ``purslane_lane_scan_ff.libs`` list the
-library copies that do so. A timer needs nothing else than these files, for
-example in OpenSTA at SS (``scripts/handoff_readback.tcl`` does the same)::
+Every port's setup and hold slack agrees with the signed session to 0.1 ps in
+each of the four. Mode scan must be timed with the clock gates' CLK to GCLK
+arc enabled while ``scan_en`` is high, as described under `Known
+weaknesses`_; the files ``purslane_lane_scan_ss.libs`` and
+``purslane_lane_scan_ff.libs`` name the copies in ``libraries/`` that do so,
+relative to the hand-off folder, and the kit's other files where the kit is
+installed. A copy of the folder without ``libraries/`` fails the read-back.
+A timer needs nothing else than these files, for example in OpenSTA at SS
+from the hand-off folder (``scripts/handoff_readback.tcl`` does the same)::
 
     foreach library [split [read [open purslane_lane_ss.libs]] \n] {
       if {$library ne ""} { read_liberty $library }
@@ -73,8 +84,48 @@ example in OpenSTA at SS (``scripts/handoff_readback.tcl`` does the same)::
     read_sdc purslane_lane_func_ss.sdc
     report_checks -path_delay max
 
-The LEF and Liberty views serve floorplanning and early chip timing. Their
-limits are listed under `Known weaknesses`_ too.
+The LEF and Liberty views serve floorplanning and chip timing with the block
+as one cell. A chip timer reads the late view for setup and the early view
+for hold, in OpenSTA::
+
+    read_liberty -max purslane_lane_ss.lib
+    read_liberty -min purslane_lane_ss_early.lib
+
+The late view read alone gives the right setup and input hold, but reads the
+outputs' hold 4 to 12 ps kinder than the block. Under the wrapper of
+``tests/cases/handoff``, with the clocks, port delays, drivers, loads and 5%
+derates of the hand-off SDC, every port group reads the flat block's slack
+less 0.5 ps (``reports/wrapper_ss.log`` and ``wrapper_ff.log``):
+
+==============  ==================  ==================  ==================  ==================
+Ports           Setup SS            Hold SS             Setup FF            Hold FF
+                (view / flat)       (view / flat)       (view / flat)       (view / flat)
+==============  ==================  ==================  ==================  ==================
+``adc_data``    395.1 / 395.6       47.0 / 47.5         515.1 / 515.6       6.0 / 6.5
+``tx_data``     237.1 / 237.6       67.6 / 68.1         352.9 / 353.4       28.1 / 28.6
+``tx_valid``    220.5 / 221.0       155.1 / 155.6       349.9 / 350.4       81.9 / 82.4
+``burst_*``     254.7 / 255.2       33.5 / 34.0         386.3 / 386.8       5.0 / 5.5
+``ring_id``     3751.5 / 3752.0     195.9 / 196.4       4223.2 / 4223.7     94.1 / 94.6
+``ring_in_*``   3746.0 / 3746.5     119.6 / 120.1       4214.7 / 4215.2     51.2 / 51.7
+``rst_*``       783.5 / 784.0       none                884.8 / 885.3       none
+``dac_*``       422.6 / 423.1       93.7 / 94.2         519.6 / 520.1       47.2 / 47.7
+``dec_*``       207.6 / 208.1       162.7 / 163.2       364.6 / 365.1       80.7 / 81.2
+``ring_out_*``  4578.0 / 4578.5     64.5 / 65.0         4641.3 / 4641.8     27.2 / 27.7
+==============  ==================  ==================  ==================  ==================
+
+``write_timing_model`` builds its model without the SDC's derates (the model
+written from an SDC without them is the same file, runs/handoff-readback.rst),
+writes each input's setup and hold as one scalar at the port's ideal edge and gives each output
+one clock-to-output arc. ``flow/handoff_bound.py`` therefore moves each port
+arc of that model until the wrapper reads the port's flat slack less 0.5 ps,
+in two passes. At SS the inputs' setup constraints rose by 17 to 48 ps and
+their hold constraints by 14 to 27 ps, the outputs' late arcs by 5 to 7 ps,
+and the outputs' early arcs lie 8 to 12 ps below the late ones; at FF the
+inputs moved by 8 to 25 ps, the late arcs by 2 to 4 ps and the early arcs
+lie 4 to 7 ps below (``reports/purslane_lane_ss.bound1.tsv`` and
+``bound2.tsv``). The arcs are exact for the hand-off SDC's BUFx4 drivers and
+loads; a chip driver with another edge rate moves the block's first stage,
+which the scalar input arcs do not follow.
 
 Clocks and latency
 ==================
@@ -97,9 +148,11 @@ clk_scan     ``clk_lane``  269.3 ps        250.5 / 288.1    177.4 ps        166.
 ===========  ============  ==============  ===============  ==============  ==============
 
 The reference columns give the early and late arrival in ps at the reference
-register (``canceller.window_s6[72]`` for clk_lane and clk_scan,
-``node.record_addr[0][3]`` for clk_ring), from the references tables of
-``build/handoff/reports``, and the middle columns the midpoint of the two.
+register, from the references tables of ``build/handoff/reports``, and the
+middle columns the midpoint of the two. The registers are
+``canceller.window_s6[72]`` at SS and ``slicer.decision_s7[27]`` at FF for
+clk_lane, ``adapter.train_count[1]`` at SS and ``slicer.dc_error_s7[37]`` at
+FF for clk_scan, and ``node.record_addr[0][3]`` for clk_ring.
 For example, the func SDC at SS sets ``adc_data`` to ``-max 637.8``
 (350 + 287.8) and ``dac_data`` to ``-max 62.2`` (350 - 287.8). The
 integrator must balance the chip tree so that the neighbouring converters,
@@ -110,12 +163,20 @@ derives them. A chip tree that delivers the neighbours' edge earlier or later
 shifts every port budget of that clock by the difference.
 
 The block's own tree ends at most 309.0 ps after ``clk_lane`` at SS
-(``tail.window_s3[42]``, run route-taps16-scanlib, whose tree this run
-shares), against the specification's 350 ps. The divided clocks clk_half and
-clk_qtr are generated inside on the divider gate outputs and reach their
-registers within 291.7 and 304.4 ps. The Liberty view at SS carries the tree
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of 197.3 and
-281.0 ps on ``clk_lane``.
+(``tail.window_s3[42]``, runs/own-checks.txt), against the specification's
+350 ps. The divided clocks clk_half and clk_qtr are generated inside on the
+divider gate outputs and reach their registers within 291.7 and 304.4 ps.
+The Liberty view at SS carries the clk_lane tree as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of 197.3 and 281.0 ps. These are the
+earliest early and the latest late arrival at the 6,292 clk_lane registers
+without derates and with an ideal edge at the pin, as ``write_timing_model``
+times them. The own check gives the late arrival with the 5% derate and the
+BUFx4 driver of the SDC at the pin, 234.6 to 309.0 ps. In a session of its
+own on the signed database at SS, the late end moved from 281.0 to 295.1 ps
+with the derates and to 309.0 ps with the driver as well, and the earliest
+late arrival is 234.6 ps (runs/handoff-bound.rst). The tree arcs are for the
+chip's clock tree balance; the view's port arcs already hold the tree's
+latency, derated.
 
 Pins
 ====
@@ -144,20 +205,21 @@ Port budgets
 The budgets assume a BUFx4_ASAP7_75t_L driving every input, 4 fF on
 ``dac_data`` and ``dac_valid`` (the converters abut the west edge) and 10 fF
 on every other output. A stronger driver or a larger load changes the edge
-rate at the pin and is not covered. The slack left inside the block, from the
-hand-off timing reports of run handoff-readback:
+rate at the pin and is not covered. The slack left inside the block is the
+worst port slack of each group in the hand-off session of mode func
+(``reports/purslane_lane_func_ss.ports.tsv`` and ``_ff.ports.tsv``):
 
 ==================  ==========  ==========  ==========  ==========  ==========
 Ports               Budget      Setup SS    Hold SS     Setup FF    Hold FF
 ==================  ==========  ==========  ==========  ==========  ==========
-``adc_data``        350 ps      256.1 ps    28.9 ps     448.0 ps    13.3 ps
-``dac_*``           350 ps      357.6 ps    93.4 ps     487.2 ps    45.6 ps
-``tx_data``         450 ps      225.1 ps    33.2 ps     339.1 ps    12.9 ps
-``tx_valid``        450 ps      160.0 ps    177.8 ps    329.5 ps    95.4 ps
-``burst_*``         450 ps      223.4 ps    33.5 ps     371.6 ps    7.6 ps
-``dec_*``           450 ps      172.6 ps    159.0 ps    347.5 ps    82.1 ps
-``ring_in_*``       5.0 ns      3476.7 ps   137.0 ps    4118.4 ps   58.6 ps
-``ring_out_*``      5.0 ns      4549.0 ps   65.5 ps     4623.9 ps   30.3 ps
+``adc_data``        350 ps      395.6 ps    47.5 ps     515.6 ps    6.5 ps
+``dac_*``           350 ps      423.1 ps    94.2 ps     520.1 ps    47.7 ps
+``tx_data``         450 ps      237.6 ps    68.1 ps     353.4 ps    28.6 ps
+``tx_valid``        450 ps      221.0 ps    155.6 ps    350.4 ps    82.4 ps
+``burst_*``         450 ps      255.2 ps    34.0 ps     386.8 ps    5.5 ps
+``dec_*``           450 ps      208.1 ps    163.2 ps    365.1 ps    81.2 ps
+``ring_in_*``       5.0 ns      3746.5 ps   120.1 ps    4215.2 ps   51.7 ps
+``ring_out_*``      5.0 ns      4578.5 ps   65.0 ps     4641.8 ps   27.7 ps
 ==================  ==========  ==========  ==========  ==========  ==========
 
 Every ``-min`` budget is 0, so the hold column is what a neighbour may arrive
@@ -184,8 +246,16 @@ VDD     12.8 mV      1.83%     macro ``snapshots.g_pair[4].u_active.u_macro`` at
 VSS     12.4 mV      1.77%     macro ``snapshots.g_pair[0].u_last_good.u_macro`` at (98.2, 109.8)
 ======  ===========  ========  ==========================================================
 
-A chip that feeds the straps at fewer points, or only at the edges, drops
-more. The worst points are the macro pins of the south and north rows.
+The figure is sign-off's static analysis at TT and 0.7 V, with the power of
+the workload in mode func at TT, and each feed point held at the ideal
+supply. It is therefore a rule of the interface that the chip's bumps sit
+over the block's straps as above, VDD and VSS alternating on the 43.2 um
+checkerboard, and feed each strap directly. The specification allows 3% per
+rail, so the chip's grid, bumps and package above the feed points may drop
+at most 1.17% of VDD (8.2 mV) and 1.23% of VSS (8.6 mV) at the block. A chip
+that feeds the straps at fewer points, or only at the edges, or drops more
+above them, takes the total over 3%. The worst points are the macro pins of
+the south and north rows.
 
 Scan
 ====
@@ -235,12 +305,18 @@ These concern the views:
   read-back and the flow's scan-mode repair read copies with that arc's
   condition removed (``flow/scan_libraries.tcl``), and give the same
   figures. The chip must time mode scan with the clock gate arcs enabled.
-- The Liberty views read optimistic, because ``write_timing_model`` leaves
-  the SDC's derates out. Under the wrapper of ``tests/cases/handoff``, with
-  the SDC's 5% derates applied to the instance, output setup came within
-  5.2 ps of the flat figures, but input setup read 18 to 60 ps and every hold
-  5 to 20 ps above them (run handoff-readback). Chip timing with the Liberty
-  views must keep that margin, or use the netlist and SPEF.
+- The Liberty views are bound to the flat block for the hand-off SDC's
+  drivers, loads and derates only (see Views). The early view must be read
+  for hold.
+- ``write_timing_model`` writes no arc to or from the registers of the
+  generated clocks clk_half and clk_qtr, so the view of mode func has no arc
+  on ``scan_in`` and ``scan_out`` of chains 1, 3, 5 and 7, which the flat
+  block bounds by the 1.0 ns maximum delay. The wrapper check lists them.
+  The view's arcs on ``rst_*`` and the other scan ports carry that maximum
+  delay as a setup constraint of up to 8.9 ns against their clock, and scan
+  shift must be timed with the netlist, SPEF and scan SDC. Every functional
+  port has an arc in the view, and its slack under the wrapper is bound to
+  the flat block's worst path through it, whichever clock that path ends in.
 - The SDC is written for each corner, because the budgets count from a clock
   arrival that differs between SS and FF. No TT file is written.
 - The abstract blocks every layer over the outline, the M9 supply pins

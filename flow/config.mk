@@ -103,7 +103,11 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
 # own and mends its hold misses with chains of delay cells, 10 ps beyond zero
 # at both corners, since chains sized at 5 ps came out of routing 3.7 ps
 # under zero on the request FIFO inputs (run route-taps16-clean). The delay cells go from small to large, and one HB4xp67
-# in RVT gives about 40 ps at FF. The repair in mode func keeps the flow's
+# in RVT gives about 40 ps at FF. The HB cells are the kit's hold buffers; its don't-use pattern *xp*_ASAP7* takes them
+# out of the flow's own repairs with every fractional-drive cell, for their weak drive. A chain cell drives one pin next
+# to it, so weak drive is what it is chosen for. They are placed here past set_dont_use, and their use rests on these
+# runs: none of the 187 of run route-taps16-onepass is over the slew limit, all routed with 0 violations, and none sits
+# within 7.5 um of the pin where the ECO's routing stops (runs/eco-route-stop.rst). The repair in mode func keeps the flow's
 # capacitance margin and half its slew margin, leaves 10 ps of setup for the
 # new wires, and mends hold only where the ECO has brought it within 5 ps.
 export PURSLANE_SCAN_SDC = $(PROJECT_DIR)/constraints/scan.sdc

@@ -30,18 +30,31 @@ read_sdc $mode_sdc
 report_worst_slack -max
 report_worst_slack -min
 
-# Libraries of this corner, for a timer outside the flow, and for mode
-# scan the list with the copies of the sequential libraries.
+# Libraries of this corner, for a timer outside the flow: the kit's files
+# where they are installed, and for mode scan the copies of the sequential
+# libraries, which go into the hand-off folder's libraries/ and are listed
+# relative to the folder.
 set libraries [open $directory/purslane_lane_$tag.libs w]
 puts $libraries [join $::env([string toupper $corner]_LIB_FILES) \n]
 close $libraries
 if {$mode eq "scan"} {
+  file mkdir $directory/libraries
   set libraries [open $directory/purslane_lane_scan_$tag.libs w]
+  set copies 0
   foreach file $::env([string toupper $corner]_LIB_FILES) {
     set copy $::env(OBJECTS_DIR)/scan_[file tail $file]
-    puts $libraries [expr {[file exists $copy] ? $copy : $file}]
+    if {[file exists $copy]} {
+      file copy -force $copy $directory/libraries/[file tail $copy]
+      puts $libraries libraries/[file tail $copy]
+      incr copies
+    } else {
+      puts $libraries $file
+    }
   }
   close $libraries
+  if {$copies == 0} {
+    error "handoff_sdc: no scan copy of a sequential library in $::env(OBJECTS_DIR)"
+  }
 }
 
 # The clock arrival at a reference pin, as the timer takes it for a port

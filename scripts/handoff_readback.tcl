@@ -24,9 +24,10 @@ set list $directory/purslane_lane_$tag.libs
 if {$mode eq "scan"} {
   set list $directory/purslane_lane_scan_$tag.libs
 }
+# Entries of the list are relative to the hand-off folder, or lie in the kit.
 set libraries [open $list r]
 foreach library [split [string trim [read $libraries]] \n] {
-  read_liberty $library
+  read_liberty [file join $directory $library]
 }
 close $libraries
 read_verilog $directory/6_final.v

@@ -4,10 +4,22 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set directory $::env(HANDOFF_DIR)
 set tag $::env(READBACK_CORNER)
 set library $directory/purslane_lane_$tag.lib
-set tolerance 5.0
-if {[info exists ::env(READBACK_TOLERANCE)] && $::env(READBACK_TOLERANCE) ne ""} {
-  set tolerance $::env(READBACK_TOLERANCE)
+set early $directory/purslane_lane_${tag}_early.lib
+if {[info exists ::env(READBACK_LIBRARY)] && $::env(READBACK_LIBRARY) ne ""} {
+  set library $::env(READBACK_LIBRARY)
 }
+# The early view holds the outputs' early arcs and is read for the early
+# analysis; READBACK_EARLY=none reads the late view for both, as a view
+# written by write_timing_model alone is read.
+if {[info exists ::env(READBACK_EARLY)] && $::env(READBACK_EARLY) ne ""} {
+  set early $::env(READBACK_EARLY)
+}
+# The view may read up to this much more pessimistic than the flat block
+# before a group is listed; kinder fails.
+set aim 10.0
+# With READBACK_VIEW_TSV the view's slack of every port is written there,
+# for flow/handoff_bound.py, and no group is judged.
+set measure [expr {[info exists ::env(READBACK_VIEW_TSV)] && $::env(READBACK_VIEW_TSV) ne ""}]
 set failures 0
 
 proc report {passed item text} {
@@ -21,11 +33,17 @@ proc report {passed item text} {
 read_lef $::env(READBACK_TECH_LEF)
 read_lef $directory/purslane_lane.lef
 set libraries [open $directory/purslane_lane_$tag.libs r]
+# Entries of the list are relative to the hand-off folder, or lie in the kit.
 foreach file [split [string trim [read $libraries]] \n] {
-  read_liberty $file
+  read_liberty [file join $directory $file]
 }
 close $libraries
-read_liberty $library
+if {$early eq "none"} {
+  read_liberty $library
+} else {
+  read_liberty -max $library
+  read_liberty -min $early
+}
 set wrapper $root/tests/cases/handoff/purslane_lane_wrapper.v
 if {[info exists ::env(READBACK_WRAPPER)] && $::env(READBACK_WRAPPER) ne ""} {
   set wrapper $::env(READBACK_WRAPPER)
@@ -94,21 +112,65 @@ proc worst {values} {
   return [tcl::mathfunc::min {*}$numbers]
 }
 
-puts [format "%-16s %10s %10s %10s %10s" group "flat setup" "view setup" "flat hold" "view hold"]
-foreach group {adc_data* tx_data* tx_valid burst_* ring_in_* dac_* dec_* ring_out_*} {
-  set ports [lmap port [get_ports $group] {get_full_name $port}]
-  set flat_setup [worst [lmap port $ports {lindex [dict get $flat $port] 0}]]
-  set flat_hold [worst [lmap port $ports {lindex [dict get $flat $port] 1}]]
-  set view_setup [worst [lmap port $ports {get_property [get_ports $port] slack_max}]]
-  set view_hold [worst [lmap port $ports {get_property [get_ports $port] slack_min}]]
-  puts [format "%-16s %10.1f %10.1f %10.1f %10.1f" $group $flat_setup $view_setup $flat_hold $view_hold]
-  foreach side {setup hold} {
-    set first [set flat_$side]
-    set second [set view_$side]
-    if {$first eq "INF" || $second eq "INF" || abs($first - $second) > $tolerance} {
-      report 0 "$group $side" "view [format %.1f $second] ps, flat [format %.1f $first] ps, more than $tolerance ps apart"
+if {$measure} {
+  set output [open $::env(READBACK_VIEW_TSV) w]
+  puts $output "port\tsetup_ps\thold_ps"
+  dict for {port values} $flat {
+    if {$port eq "(worst)"} {
+      continue
+    }
+    set pin [get_ports $port]
+    puts $output [join [list $port [get_property $pin slack_max] [get_property $pin slack_min]] \t]
+  }
+  close $output
+  puts "wrapper purslane_lane_$tag: slack of [expr {[dict size $flat] - 1}] ports written to [file tail $::env(READBACK_VIEW_TSV)]"
+  exit [expr {$failures > 0}]
+}
+
+# Each group's worst slack, view against flat: the view may not be kinder
+# than the flat block, and more than $aim ps of pessimism is listed.
+puts "port budgets of [file tail $library] and [file tail $early] under the wrapper against the flat block, ps (view minus flat)"
+puts [format "%-12s %9s %9s %7s %9s %9s %7s" group "flat set" "view set" diff "flat hld" "view hld" diff]
+foreach group {adc_data* tx_data* tx_valid burst_* ring_id* ring_in_* rst_* scan_en scan_in* dac_* dec_* ring_out_* scan_out*} {
+  set ports [lmap port [get_ports -quiet $group] {get_full_name $port}]
+  if {[llength $ports] == 0} {
+    report 0 "$group" "no such port under the wrapper"
+    continue
+  }
+  set row [list $group]
+  foreach side {setup hold} column {0 1} property {slack_max slack_min} {
+    # write_timing_model writes no arc to or from registers of the generated
+    # clocks clk_half and clk_qtr, so the scan ports of their chains have no
+    # arc in the view of mode func. They are listed and left out of their
+    # group; in any other group such a port fails.
+    set unbound [lmap port $ports {expr {[lindex [dict get $flat $port] $column] ne "INF"
+      && [get_property [get_ports $port] $property] eq "INF" ? $port : [continue]}}]
+    if {[llength $unbound] > 0 && $group in {scan_in* scan_out*}} {
+      puts "LIST $group $side: [join $unbound {, }] timed in the flat block, no arc in the view"
+      set ports [lmap port $ports {expr {$port in $unbound ? [continue] : $port}}]
+    } elseif {[llength $unbound] > 0} {
+      report 0 "$group $side" "[join $unbound {, }] timed in the flat block, no arc in the view"
+    }
+    set flat_worst [worst [lmap port $ports {lindex [dict get $flat $port] $column}]]
+    set view_worst [worst [lmap port $ports {get_property [get_ports $port] $property}]]
+    # A side that the flat block does not time can only be stricter in the
+    # view; one that the view does not time fails.
+    if {$flat_worst eq "INF" || $view_worst eq "INF"} {
+      if {$view_worst eq "INF" && $flat_worst ne "INF"} {
+        report 0 "$group $side" "view untimed, flat [format %.2f $flat_worst] ps"
+      }
+      lappend row {*}[lmap value [list $flat_worst $view_worst] {expr {$value eq "INF" ? $value : [format %.1f $value]}}] -
+      continue
+    }
+    set difference [expr {$view_worst - $flat_worst}]
+    lappend row [format %.1f $flat_worst] [format %.1f $view_worst] [format %+.1f $difference]
+    if {$difference > 0.0} {
+      report 0 "$group $side" "view [format %.2f $view_worst] ps, flat [format %.2f $flat_worst] ps, [format %.2f $difference] ps kinder"
+    } elseif {-$difference > $aim} {
+      puts "LIST $group $side: view [format %.1f $view_worst] ps, flat [format %.1f $flat_worst] ps, [format %.1f [expr {-$difference}]] ps pessimistic (aim $aim)"
     }
   }
+  puts [format "%-12s %9s %9s %7s %9s %9s %7s" {*}$row]
 }
 
 if {$failures > 0} {

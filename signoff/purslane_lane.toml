@@ -101,6 +101,14 @@ built = "build/handoff/purslane_lane_ss.lib"
 committed = "views/purslane_lane_ff.lib"
 built = "build/handoff/purslane_lane_ff.lib"
 
+[[rebuilt]]
+committed = "views/purslane_lane_ss_early.lib"
+built = "build/handoff/purslane_lane_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/purslane_lane_ff_early.lib"
+built = "build/handoff/purslane_lane_ff_early.lib"
+
 # faults special to the lane
 [[fault]]
 patch = "tests/cases/faults/copy_after_enable.patch"

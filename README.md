@@ -34,7 +34,7 @@ typical-only Liberty view of fakeram7_128x64 at every corner and are estimates.
 | Insertion delay | 350 ps clk_lane, 420 ps divided | 309.0 ps; 291.7 and 304.4 ps | route-taps16-onepass |
 | Skew within a domain | 80 ps | 74.3, 23.4 and 42.2 ps | route-taps16-onepass |
 | Skew clk_lane to divided clocks at crossing flops | 80 ps | 40.2 and 27.7 ps | route-taps16-onepass |
-| clk_half to clk_qtr at the save and restore registers | about 30 ps | 28.6 ps (21.1 ps at FF) | route-taps16-onepass |
+| clk_half to clk_qtr at the save and restore registers | about 30 ps | 28.6 ps (19.7 ps at FF) | route-taps16-onepass |
 | Macro clock pin to its input registers | 40 ps | 31.0 ps | route-taps16-onepass |
 | SLVT share | 35% of cells at most | 15.0% | route-taps16-onepass |
 | Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.1% | route-taps16-onepass |
@@ -89,11 +89,15 @@ Other targets:
 - `make test-scan` shifts through all 16 chains of the final netlist, and `make picture` draws the layout.
 - `make power-sources` writes the supply feed points, and `make model` regenerates tests/cases from the model.
 - `make handoff-views` writes the hand-off views into build/handoff: GDS, netlist, SPEF, each mode's SDC at SS and FF
-  with the port budgets resolved, an abstract LEF and Liberty views at SS and FF. `make handoff` adds the timing, IR
-  and crossing reports of the sign-off run, and `make handoff-check` reads every view back (doc/integration.rst).
+  with the port budgets resolved, the library lists with the scan-mode library copies, an abstract LEF, and a late and
+  an early Liberty view at SS and FF whose port arcs `flow/handoff_bound.py` binds to the flat block's slack.
+  `make handoff-reports` adds the timing, IR and crossing reports of the sign-off run, and `make handoff-check` reads
+  every view back from a copy of the hand-off folder alone and fails on a port group that the Liberty views read
+  kinder than the flat block (doc/integration.rst).
 - `make signoff` rebuilds everything from an empty build folder: flow, closing ECO, hand-off views and feed points,
-  then the `signoff` command and every own check (check-clocks at SS and FF, check-cells, report-sync-paths at SS and
-  FF, test-scan). It fails if any of them fails and gathers the own checks' lines in runs/own-checks.txt.
+  then the `signoff` command and every own check (`make own-checks`: check-clocks at SS and FF, check-cells,
+  report-sync-paths at SS and FF, test-scan, handoff-check). It fails if any of them fails and gathers the own checks'
+  lines in runs/own-checks.txt.
 - `signoff run signoff/purslane_lane.toml --only faults` plants each fault of the configuration (tests/cases/faults)
   in a copy of the project and checks that the named check fails.
 
@@ -110,8 +114,8 @@ The project needs:
 
 Closed:
 
-- the specification, interface and design review (doc/), with R20 to R22, the review of the routed lane (H1 to H5) and
-  the findings of the clean runs (C1 to C5);
+- the specification, interface and design review (doc/), with R20 to R22, the review of the routed lane (H1 to H5),
+  the findings of the clean runs (C1 to C5) and the review of release 1.0 (V1 to V6);
 - the bit-exact reference model and its vectors, and the full RTL, frozen at 31b6518;
 - the bench with the cases of every fixed weakness, all runs passing, coverage and mutants (run route-taps16-release);
 - constraints for modes func and scan, with the tap broadcast multicycle counted at the capturing end, and the
@@ -121,15 +125,22 @@ Closed:
   route-taps16-onepass). Every session that times mode scan reads libraries whose clock gate arc holds with scan_en
   high, as sign-off times them;
 - every own check of the specification's targets (runs/own-checks.txt);
-- the hand-off views in views/, written in run route-taps16-release and built again identically in run
-  route-taps16-onepass, and the integration notes (doc/integration.rst);
+- the hand-off views: the LEF of run route-taps16-onepass, and the late and early Liberty views of run handoff-bound
+  (runs/handoff-bound.rst), written on its database by `flow/handoff_bound.py`, whose every port group reads the flat
+  block's slack less 0.5 ps under the wrapper at SS and FF; mode scan timed from a copy of the hand-off folder alone;
+  `make handoff-check` inside `make signoff`; reports that name files relative to the repository; and the integration
+  notes with the supply rule (doc/integration.rst);
 - the project's faults (tests/cases/faults). All nine were caught in both sign-off runs of route-taps16-onepass.
 
 Open:
 
-- the Liberty views are 5 to 47 ps optimistic on port budgets against the flat block (runs/handoff-readback.rst), since
-  `write_timing_model` leaves out the SDC's derates, so `make handoff-check` fails on the wrapper budgets;
+- release 1.1, the release of the hand-off fixes below, waits for its own `make signoff` from an empty build folder
+  and its release run;
 - the ECO's first detailed routing session stops on DRT-1231 at a net that the ECO kept routed and the second one
-  converges, which costs about 23 minutes in every ECO;
+  converges, which costs about 22 minutes in every ECO. runs/eco-route-stop.rst traces it into the router: no cell
+  changed within 7.5 um of the pin, which has an access point when the router starts and loses it in the second
+  optimization iteration. The second session stays;
+- the Liberty views are bound to the flat block only for the hand-off SDC's drivers, loads and derates, and have no
+  arc on the scan ports of the clk_half and clk_qtr chains (doc/integration.rst, "Known weaknesses");
 - the sign-off command's fault check at `-j 12` ran out of memory in bench compiles (run route-taps16-release), so
   `make signoff` and the release run use `-j 6`.
