@@ -17,7 +17,7 @@ What was read
   stopped at the start of the second optimization iteration on the pin
   above. The second session took the wires off ``net14780`` and ended at
   0 violations after 21 min 28 s.
-- The stopping pin's neighbourhood. A script of OpenROAD dumped every
+- The stopping pin's neighbourhood. ``scripts/probes/eco_instances.tcl`` dumped every
   non-filler instance with its master, origin and orientation from the base
   variant's ``6_final.odb`` (before the ECO) and from the ECO's
   ``5_eco_grt.odb`` (after placement and global routing, the database the
@@ -28,11 +28,11 @@ What was read
   ``eco_scan_hold_17271`` (HB1xp67), sits 7.5 um away, 27 rows north. The
   pin's net is two pins, the flop's SI and ``hold14781/Y``, a BUFx2 of the
   flow's own hold repair that the ECO kept.
-- Pin access on the ECO database. A session of its own read
+- Pin access on the ECO database. ``scripts/probes/eco_pin_access.tcl`` read
   ``5_eco_grt.odb`` with every kept wire, ran ``pin_access`` on M2 to M7 at
-  8 threads and counted the pins without a preferred access point: 1,380,
-  every one a fakeram7_128x64 pin, whose access the router makes otherwise.
-  The stopping pin had one.
+  8 threads and counted the pins without a preferred access point by
+  master: 1,380, all of them pins of the fakeram7_128x64 macros. The
+  stopping pin had one.
 
 Cause
 -----

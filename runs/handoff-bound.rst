@@ -124,8 +124,9 @@ The clock tree arcs
 
 The views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 clk_lane at SS are 197.3 and 281.0 ps; the own check gives 234.6 to 309.0 ps.
-A session of its own read the signed database, its SPEF and the model's SDC
-at SS with zero source latency, and took the earliest and latest rising
+A session of its own (``scripts/probes/tree_arcs.tcl``, as an ORFS run step
+at SS) read the signed database, its SPEF and the model's SDC with zero
+source latency, and took the earliest and latest rising
 arrival at the 6,292 clk_lane registers:
 
 ==========================================  ==================  ==================

@@ -100,7 +100,7 @@ Own checks
 All 16 pass (runs/own-checks.txt, written by this ``make signoff``), with the
 figures of run route-taps16-release. At SS, FF in brackets: clk_lane latest
 register 309.0 (209.6) ps, clk_half 291.7, clk_qtr 304.4; skew 74.3, 23.4 and
-42.2 ps; crossings 40.2 and 27.7 ps; clk_half to clk_qtr 28.6 (21.1) ps
+42.2 ps; crossings 40.2 and 27.7 ps; clk_half to clk_qtr 28.6 (19.7) ps
 against 30; macro pin 31.0 (16.1) ps against 40; SLVT 15.0%; utilization
 54.1%; the synchronous path report at SS and FF (runs/sync-paths-ss.rst and
 -ff.rst); scan shift on all 16 chains.
@@ -108,8 +108,8 @@ against 30; macro pin 31.0 (16.1) ps against 40; SLVT 15.0%; utilization
 Release run
 -----------
 
-``signoff run signoff/purslane_lane.toml --release -j 6 --out
-/var/cache/purslane/release_out`` on the same clean tree of f19c939, in the
+``signoff run signoff/purslane_lane.toml --release -j 6``, with its output
+folder outside the clone, on the same clean tree of f19c939, in the
 build above, from 14:21 to 15:26 UTC::
 
     PASS  rebuilt      3 of 3 items passed

@@ -102,7 +102,7 @@ Own checks
 All pass (runs/own-checks.txt, written by this ``make signoff`` on 5d777a7).
 At SS, FF in brackets: clk_lane latest register 309.0 (209.6) ps, clk_half
 291.7, clk_qtr 304.4; skew 74.3, 23.4 and 42.2 ps; crossings 40.2 and 27.7
-ps; clk_half to clk_qtr 28.6 (21.1) ps against 30; macro pin 31.0 (16.1)
+ps; clk_half to clk_qtr 28.6 (19.7) ps against 30; macro pin 31.0 (16.1)
 ps against 40; SLVT 15.0%; utilization 54.1%; the synchronous path report
 at SS and FF; scan shift on all 16 chains. The clock tree is that of run
 route-taps16-scanlib, and the ECO does not touch it.
@@ -115,8 +115,8 @@ scan SS hold +11.04 ps, func FF hold +5.48 ps, func SS setup +11.08 ps.
 Release run
 -----------
 
-``signoff run signoff/purslane_lane.toml --release -j 6 --out
-/var/cache/purslane/release_out`` on commit d9a926e, in the build above, from
+``signoff run signoff/purslane_lane.toml --release -j 6``, with its output
+folder outside the clone, on commit d9a926e, in the build above, from
 08:46 to 09:57 UTC::
 
     PASS  rebuilt      3 of 3 items passed
