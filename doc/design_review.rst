@@ -487,8 +487,9 @@ Release 1.0 (commit f19c939, run route-taps16-onepass) was read as a chip
 team reads a hand-off: constraints, hand-off views and their generators,
 integration notes, ECO scripts and run records. The constraints held; the
 faults lay in what the chip team receives (V1 to V6). Run handoff-bound wrote
-the views again with the fixes on the database of route-taps16-onepass; the
-release run of 1.1 builds them from an empty build folder.
+the views again with the fixes on the database of route-taps16-onepass, and
+run route-taps16-v11, release 1.1, built them from an empty build folder
+byte for byte the same inside one ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +519,9 @@ release run of 1.1 builds them from an empty build folder.
        kinder than the flat block and lists one more than 10 ps
        pessimistic; ``make signoff`` runs it. The tree arcs are explained
        in the integration notes.
-     - Run handoff-bound: every group within 0.5 ps below the flat block
-       at SS and FF, setup and hold; the model as written fails the check
-       (``adc_data*`` setup 14.2 ps kinder at FF).
+     - Runs handoff-bound and route-taps16-v11: every group 0.5 ps below
+       the flat block at SS and FF, setup and hold; the model as written
+       fails the check (``adc_data*`` setup 14.2 ps kinder at FF).
    * - V2
      - The scan library lists named the copies of the sequential libraries
        in the build's objects folder, which the hand-off folder did not
@@ -529,15 +530,17 @@ release run of 1.1 builds them from an empty build folder.
      - The copies go into the hand-off folder's ``libraries/`` and the
        lists name them relative to the folder. The read-back runs on a copy
        of the hand-off folder alone, outside the build tree.
-     - Run handoff-bound: mode scan reproduces sign-off (hold 1.320 ps at
-       FF) from the copy; a copy without ``libraries/`` fails.
+     - Runs handoff-bound and route-taps16-v11: mode scan reproduces
+       sign-off (hold 1.320 ps at FF) from the copy; a copy without
+       ``libraries/`` fails.
    * - V3
      - The integration notes quoted the closure database's port budgets,
        and the README, notes and run records disagreed on four figures.
      - Medium
      - Every table of the notes and the README is taken from the reports
        of one run, named on it.
-     - The release run of 1.1, read against its reports.
+     - Run route-taps16-v11: the notes' and README's tables were taken from
+       its reports.
    * - V4
      - The ECO's delay cells HB1xp67 to HB4xp67 match the kit's don't-use
        pattern with no written reason, and every ECO routes twice after
@@ -548,14 +551,16 @@ release run of 1.1 builds them from an empty build folder.
        is lost in the router's second optimization iteration. The cause is
        in the router, so the second session stays, with the evidence. The
        HB cells' reason is written in flow/config.mk.
-     - runs/eco-route-stop.rst; not fixed in the flow.
+     - runs/eco-route-stop.rst; run route-taps16-v11 stopped at the same
+       pin and converged in the second session. Not fixed in the flow.
    * - V5
      - runs/own-checks.txt and the synchronous path reports named the
        absolute path of the database on the build machine.
      - Low
      - Reports name files relative to the repository, and the own-check
        file no longer names the commit, which the run record does.
-     - Run handoff-bound: both reports written again.
+     - Run route-taps16-v11: both reports written with repository paths,
+       equal to the committed ones.
    * - V6
      - The IR figure's feed points assume bumps over the block's straps,
        which the notes did not state as a rule of the interface.
@@ -563,7 +568,7 @@ release run of 1.1 builds them from an empty build folder.
      - The integration notes state the bump and strap alignment as a rule,
        the corner and voltage of the figure and the share of 3% left above
        the feed points.
-     - The integration notes of release 1.1.
+     - The integration notes of release 1.1 (section "Supply").
 
 Known weaknesses
 ================

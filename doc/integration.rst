@@ -10,12 +10,12 @@ bumps. The chip times it in two modes, func at 1.0 GHz and scan shift at
 document "Purslane-EC lane interface", and the design behind them in the
 document "Purslane-EC lane specification".
 
-Every figure and table here comes from the reports of run handoff-bound
-unless another run is named: the hand-off views of release 1.1 written and
-read back on the signed database of run route-taps16-onepass, the build of
-release 1.0, whose layout release 1.1 keeps (runs/handoff-bound.rst). The
-netlist, SPEF and SDC reproduce sign-off's slack in both modes at SS and FF,
-from a copy of the hand-off folder alone.
+Every figure and table here comes from the reports of run route-taps16-v11,
+the build and release of release 1.1 (commit d30721c) from an empty build
+folder, unless another run is named (runs/route-taps16-v11.rst). Release 1.1
+keeps the layout of release 1.0. The netlist, SPEF and SDC reproduce
+sign-off's slack in both modes at SS and FF, from a copy of the hand-off
+folder alone.
 
 Views
 =====
@@ -174,7 +174,7 @@ times them. The own check gives the late arrival with the 5% derate and the
 BUFx4 driver of the SDC at the pin, 234.6 to 309.0 ps. In a session of its
 own on the signed database at SS, the late end moved from 281.0 to 295.1 ps
 with the derates and to 309.0 ps with the driver as well, and the earliest
-late arrival is 234.6 ps (runs/handoff-bound.rst). The tree arcs are for the
+late arrival is 234.6 ps (run handoff-bound, runs/handoff-bound.rst). The tree arcs are for the
 chip's clock tree balance; the view's port arcs already hold the tree's
 latency, derated.
 
@@ -280,7 +280,7 @@ Every scan flop shifts its scan input into QN inverted, so a chain of odd
 length shows the complement of the bit shifted in, and flop k of a chain
 holds it inverted when k is odd. The order of every chain is in
 ``scan_chains.json`` of the signed run. ``make test-scan`` shifts all 16 chains
-on the final netlist, and passed in run route-taps16-release.
+on the final netlist, and passed in run route-taps16-v11.
 
 The typical-only SRAM view
 ==========================
