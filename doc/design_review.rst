@@ -570,6 +570,114 @@ byte for byte the same inside one ``make signoff``.
        the feed points.
      - The integration notes of release 1.1 (section "Supply").
 
+Review of the fine step ECO plan
+================================
+
+The plan for release 1.2 (the specification, sections "Adaptation and DC
+tracking" and "Fine step ECO (release 1.2)", and the CONTROL register of the
+interface) was read before the RTL patch was written, with the frozen RTL,
+bench, constraints and scan scripts beside it. Cases were worked edge by
+edge: a restore during a training and at the edge where a pair is taken, a
+CONTROL write in the middle of a training and on the fifth pair's edge,
+pairs with one training word, scan shift through the new flops, the new
+paths among the synchronous clocks and the frozen keeps. The selection rule
+held in every case. The faults below were found and fixed in the plan
+before the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The 1.1 bench holds the CONTROL reset value 0x000000C3 and the
+       writable mask 0x000000F3. On the patched RTL the registers,
+       ring_order, transfers and resets runs read 0x00000CC3 or bits 11:8
+       back and fail, so "every existing test passes unchanged" cannot
+       hold beside the new reset value.
+     - High
+     - The bench patch changes exactly those two constants, which restate
+       the register table, and no other line of an existing test. The
+       specification says so (section "Fine step ECO (release 1.2)").
+     - The ECO's bench: every 1.1 run passes on the patched RTL with the
+       two constants changed.
+   * - X2
+     - A 1.1 driver that sets step by read, modify and write reads
+       0x00000CC3 on 1.2 and writes 0x00000C83, so its later updates shift
+       by 12 instead of 8.
+     - Medium
+     - The interface says that such a driver keeps step_fine at 12 and
+       must write whole values or clear bits 11:8 to adapt as on 1.1.
+     - The interface, section "Registers".
+   * - X3
+     - The plan put the new flops at the end of a clk_qtr chain. Their
+       inputs come through the request FIFO from clk_ring, so the chain
+       would end on a synchronizer first stage, and ``scan_chains.json``
+       was not written again.
+     - Medium
+     - The flops are stitched inside the chain, directly after a flop on
+       the same clock net, and the ECO writes the variant's own chain
+       description. Four flops keep every polarity.
+     - ``make test-scan`` on the ECO's database, with its chain table.
+   * - X4
+     - "Cone differs" was not defined. A comparison of the mapped netlists
+       flags most registers, because ABC maps the whole flat netlist anew
+       (6,953 of about 8,300 endpoints differed in structure), and even
+       the generic netlist of the flow's synthesis differed in 183, where
+       resource sharing took other choices.
+     - Medium
+     - Changed registers are found on a generic netlist with no
+       optimization (``flow/stepfine_generic.tcl``), where every step is
+       local, and the ECO stops unless they are exactly the twelve of
+       ``eco/stepfine_registers.txt``.
+     - The ECO's patch step lists those twelve registers and no other.
+   * - X5
+     - No own check or hand-off was planned on the 1.2 database, so scan
+       shift, the clock checks, the synchronous path report and the
+       four-state run would still read 1.1.
+     - Medium
+     - ``make signoff`` runs both configurations and every own check on
+       both databases, the four-state run on the patched copy, and the
+       hand-off of release 1.2 comes from the ECO's database.
+     - The release build of 1.2.
+   * - X6
+     - With no run that has step and step_fine both nonzero and different,
+       a switch at the fourth or the sixth update passes every test.
+     - Medium
+     - A new case with step and step_fine different, with bursts that
+       start on both pair phases, adapt_en clear at first and step_fine 0,
+       and faults that switch at the fourth and at the sixth update.
+     - The ECO's bench and its faults.
+   * - X7
+     - The rule forced step on the pair taken at a restore edge, which
+       never adapts (an on-time restore reaches the tap copies at least
+       two cycles before ``burst_rx`` rises, a late burst has no training
+       update), so a mutant of that term survives. Two sentences of the
+       plan misread.
+     - Low
+     - The term is left out, the specification says why the shift of
+       that pair is free, and both sentences are reworded.
+     - The ECO's mutants run.
+   * - X8
+     - The plan gave no size for the ECO, and an exception list written
+       by the run accepts any removal.
+     - Low
+     - Cones stop at nets that the signed database already carries. The
+       plan gives the expected size and the configuration holds the
+       figures to it with goals.
+     - The ECO's sign-off run, figures of ``[frozen]``.
+   * - X9
+     - The crossings table listed ``step`` alone into clk_half, and reading
+       CONTROL tells 1.2 from 1.1 only right after a lane reset.
+     - Low
+     - step_fine joins the table row, and the interface gives a write and
+       read-back test of bits 11:8 that works at any time.
+     - The specification, section "Crossings", and the interface.
+
 Known weaknesses
 ================
 

@@ -214,7 +214,8 @@ writes to them, or to read-only registers, are acknowledged and ignored.
 =====  ==============  ======  ============================================  ===========
 Addr   Name            Access  Fields                                        Reset
 =====  ==============  ======  ============================================  ===========
-0x00   CONTROL         rw      [0] adapt_en, [1] dc_track_en, [7:4] step     0x000000C3
+0x00   CONTROL         rw      [0] adapt_en, [1] dc_track_en, [7:4] step,    0x00000CC3
+                               [11:8] step_fine
 0x01   SLICER          rw      [7:0] level_inner, [15:8] level_outer         0x00006020
 0x02   QUALITY         rw      [11:0] threshold                              0x00000040
 0x03   SNAP_SELECT     rw      [6:0] link, [9:8] copy, [18:16] word          0x00000000
@@ -239,7 +240,22 @@ The lane reset sets every register to its reset value. The overrun bit
 (STATUS[2]) is the exception and is never cleared by a lane reset, only by the
 ring reset or a write of 1. The level fields are in ADC LSB, the threshold is
 in quarter ADC LSB like err_mean, and step is the right shift of the LMS
-update. LANE_INFO is shown for TAPS = 16.
+update. step_fine is the shift of the fifth and later training updates after
+a restore, and 0 there gives every update step (see the specification,
+section "Adaptation and DC tracking"). LANE_INFO is shown for TAPS = 16.
+
+Release 1.1 has no step_fine. Its CONTROL[11:8] read 0 and ignore writes, so
+CONTROL resets to 0x000000C3 there. A host tells the two apart by reading
+CONTROL after the lane reset: bits 11:8 read 12 on release 1.2 and 0 on
+release 1.1. At any other time it writes 1s into bits 11:8, reads them back
+(release 1.1 reads 0) and writes the old value again, since a ring reset
+alone keeps CONTROL and a step_fine written 0 reads like release 1.1.
+
+A host that writes CONTROL with bits 11:8 clear gets the 1.1 behaviour on
+both. Note that a 1.1 driver that changes CONTROL by read, modify and write
+keeps step_fine at 12 on release 1.2 (it reads 0x00000CC3 and writes, say,
+0x00000C83 to set step to 8), so its later updates shift by 12. Such a
+driver must write whole values or clear bits 11:8 to adapt as on 1.1.
 
 Some fields have timing of their own:
 

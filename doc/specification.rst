@@ -219,6 +219,32 @@ any accumulator sets the burst's saturated flag. The step is registered with
 the pair, so one update never mixes two step values. With the reset step of
 12, delta is 4g, so one unit of g moves a tap by 1/256 of its LSB.
 
+Release 1.2 gives the later updates of a training a finer step. CONTROL holds
+two shifts, ``step`` and ``step_fine``. The training updates after a restore
+are counted as for err_start below, and updates 1 to 4 use ``step``, while
+the fifth and every later one use ``step_fine``. A ``step_fine`` of 0 means
+that there is no fine step, and every update then uses ``step``. Both fields
+reset to 12, so a lane left at its reset values, or one whose host writes 0
+into CONTROL[11:8], adapts exactly as release 1.1 does. The shift for a pair
+is chosen when the pair is taken, from the count of training updates that
+will precede its own update, and is registered with it::
+
+    fine  = step_fine != 0 and (updates before this pair's update) >= 4
+    shift = fine ? step_fine : step
+
+An update that adapts nothing (``adapt_en`` clear) still counts if it is a
+training update, so the switch always falls on the fifth training update
+whatever the enables. A pair that holds one training word and one other
+counts as one training update. A CONTROL write at a clk_qtr edge acts on
+every pair taken at a later clk_half edge. The pair taken at that same edge,
+whose update lands 2 ns later, still has both old values, and the next pair
+has both new ones, so no update mixes two writes. A restore clears the count
+with the other burst statistics, so the first four training updates after
+it use ``step`` again. The pair taken at the restore edge itself never
+adapts, because an on-time restore reaches the tap copies at least two
+cycles before ``burst_rx`` rises and a late burst has no training updates
+(see `Burst control`_), so its shift is left to the count.
+
 The canceller keeps two copies of h and 3h in clk_lane, one per row of eight
 slices. They load only in a clk_lane cycle that ends on a clk_half edge
 (``copy_en``, phase 1 or 3), which makes the broadcast a two-cycle path.
@@ -619,6 +645,73 @@ are legalized, and only the nets whose pins changed or moved lose their
 wires and are routed again. Sign-off, our own checks and the hand-off views
 read this variant.
 
+Fine step ECO (release 1.2)
+---------------------------
+
+Release 1.2 adds ``step_fine`` (see `Adaptation and DC tracking`_) after
+sign-off, so it is made as a functional ECO on the signed database of release
+1.1 and the frozen RTL, bench, model and flow are left as they are. The RTL,
+bench and model changes are patches in ``eco/``, which ``make stepfine``
+applies to a copy under ``build/``. The ECO is flow variant ``stepfine``, a
+name of its own so that it is never taken for the closing ECO (variant
+``eco``). Its stages each save a database, and a rerun starts from the first
+stage whose inputs changed:
+
+1. Synthesis of the patched copy with the flow's synthesis settings.
+2. The patch netlist. The ECO compares the two releases on generic
+   netlists with no optimization (``flow/stepfine_generic.tcl``), because
+   synthesis shares resources and ABC maps the whole flat netlist anew,
+   which moves structure far from any change. A bit's signature is the
+   structure of its fan-in cone down to flop outputs, memories, macro
+   outputs and ports. Every flop whose inputs have other signatures, or
+   that is new, is a changed register, and the ECO stops unless they are
+   exactly those of ``eco/stepfine_registers.txt``: the four ``step_fine``
+   flops, the four ``pair_step`` flops and bits 11:8 of the response word.
+   Their cones are then copied from the mapped netlist of the patched RTL
+   into the signed database. A copy stops at a net that the signed database
+   already carries with the same signal: a named net whose generic
+   signature is unchanged, or a net that ABC happened to map alike in both
+   releases and whose driver the database still holds. Synthesis buffers
+   are left out. The old cones' gates and repair buffers that then drive
+   nothing are removed.
+3. Scan. The new registers are scan flops on the clock leaf of the ``step``
+   registers and are stitched into that clk_qtr chain directly after the
+   reference flop, never at its end, because their inputs come through the
+   request FIFO from clk_ring and a chain must not end on such a flop. Four
+   flops invert four times, so the chain's output and every later flop keep
+   their polarity, and the chain is four flops longer. The ECO writes the
+   variant's own ``scan_chains.json``.
+4. Placement of the new cells only, near their loads and drivers, with every
+   start cell locked.
+5. Repair of the new paths in mode func at SS and FF, sizing and buffering
+   only the new cells and nets, with every start cell marked don't touch.
+6. Incremental global routing and detailed routing of the nets whose pins
+   changed, then fill, GDS, the final netlist and SPEF.
+
+Its expected size comes from the patch step: about 140 copied gates and
+the 4 flops, a few repair buffers, about 30 cells removed, none resized or
+moved, and about 270 nets routed again. The response word bits take most of
+the gates, because their read multiplexer mixes every register field that
+reads back in bits 11:8. The sign-off configuration holds the ECO to twice
+the estimate of added cells and to 400 rerouted nets.
+``make signoff`` runs both configurations and every own check on both
+databases, with the four-state run on the patched copy, and the hand-off
+views of release 1.2 are built from the ECO's database.
+
+The bench patch changes exactly two constants of the existing tests, the
+CONTROL reset value (now 0x00000CC3) and its writable mask (0x00000FF3),
+because they restate the register table. Every other existing test runs as
+it was.
+
+The new paths are ordinary synchronous ones. ``step_fine`` crosses from
+clk_qtr into ``pair_step`` in clk_half with 2 ns by the edge relation, as
+``step`` does, and the count and train flags that choose the shift are
+clk_half registers. No exception is added. The ECO has its own sign-off
+configuration with the same locked limits, a ``[frozen]`` table that keeps
+the ports, pins, pin order, outline, placement and clock tree of the 1.1
+database (with the added flops and the removed gates listed), goals on its
+own size and faults of its own.
+
 Resets
 ======
 
@@ -752,7 +845,7 @@ next edge of the capturing clock.
    * - clk_qtr
      - clk_half
      - Restore bus into the accumulators, restore strobe, save grant,
-       ``step``
+       ``step`` and ``step_fine``
      - 2 ns
    * - clk_half
      - clk_qtr

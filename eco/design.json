@@ -1,0 +1,97 @@
+{
+  "top": "purslane_lane",
+  "files": [
+    "build/stepfine/src/rtl/purslane_pkg.sv",
+    "build/stepfine/src/rtl/sync_2ff.sv",
+    "build/stepfine/src/rtl/reset_sync.sv",
+    "build/stepfine/src/rtl/clock_gate.sv",
+    "build/stepfine/src/rtl/clock_mux.sv",
+    "build/stepfine/src/rtl/lane_clocks.sv",
+    "build/stepfine/src/rtl/rx_frontend.sv",
+    "build/stepfine/src/rtl/tail_buffer.sv",
+    "build/stepfine/src/rtl/canceller_slice.sv",
+    "build/stepfine/src/rtl/echo_canceller.sv",
+    "build/stepfine/src/rtl/pam4_slicer.sv",
+    "build/stepfine/src/rtl/lms_adapter.sv",
+    "build/stepfine/src/rtl/sram_128x64.sv",
+    "build/stepfine/src/rtl/snapshot_store.sv",
+    "build/stepfine/src/rtl/burst_control.sv",
+    "build/stepfine/src/rtl/lane_registers.sv",
+    "build/stepfine/src/rtl/async_fifo.sv",
+    "build/stepfine/src/rtl/ring_node.sv",
+    "build/stepfine/src/rtl/purslane_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_lane",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_lane_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "purslane_lane_tb",
+    "files": [
+      "build/stepfine/src/tb/purslane_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=adapt",
+      "+test=diverge",
+      "+test=tail",
+      "+test=ring_reset",
+      "+test=ring_order",
+      "+test=bursts",
+      "+test=replay",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +ring_phase_ps=6200",
+      "+test=transfers",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/stepfine/src/model/purslane_model.py",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Asynchronous FIFO"
+    ]
+  }
+}
