@@ -316,6 +316,27 @@ the margin of 6, so that training is marked diverged. Averages of 20, 20, 20,
 20, 20 and 40 give err_end 25, which is within the margin, so that one is
 not.
 
+The fine step answers that weakness of the comparison. In the reference
+model's case ``step_fine`` (link 30, echo offset 20, 2 LSB of noise, step 6,
+a first training of 30 words with 16 updates), the last four updates of the
+first training carry less tap noise with a finer step. These are model
+figures from ``model/make_cases.py --step-fine-figures`` on the patched
+copy, in quarter ADC LSB:
+
+==========================  =========  =======  =====  ========
+step_fine                   err_start  err_end  Limit  Diverged
+==========================  =========  =======  =====  ========
+6, equal to step            6          14       10     yes
+8, step + 2                 6          8        10     no
+==========================  =========  =======  =====  ========
+
+The same case's second training is marked diverged with either value
+(err_end 47 against err_start 33 with step_fine 6, and 18 against a limit
+of 13 with step_fine 8), so the finer step lowers the false marks but does
+not remove them. Note also that an update reaches the decisions about ten
+words after its pair, so the fifth update first acts near training word 18
+and a preamble of 16 words or fewer gives the same err_end with either step.
+
 Snapshots
 =========
 

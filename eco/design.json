@@ -53,23 +53,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/stepfine/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=adapt",
-      "+test=diverge",
-      "+test=tail",
-      "+test=ring_reset",
-      "+test=ring_order",
-      "+test=bursts",
-      "+test=replay",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2 +ring_phase_ps=6200",
-      "+test=transfers",
-      "+test=registers"
+      "+test=workload +cases=build/stepfine/src/tests/cases",
+      "+test=adapt +cases=build/stepfine/src/tests/cases",
+      "+test=diverge +cases=build/stepfine/src/tests/cases",
+      "+test=tail +cases=build/stepfine/src/tests/cases",
+      "+test=ring_reset +cases=build/stepfine/src/tests/cases",
+      "+test=ring_order +cases=build/stepfine/src/tests/cases",
+      "+test=bursts +cases=build/stepfine/src/tests/cases",
+      "+test=replay +cases=build/stepfine/src/tests/cases",
+      "+test=resets +seed=1 +cases=build/stepfine/src/tests/cases",
+      "+test=resets +seed=2 +ring_phase_ps=6200 +cases=build/stepfine/src/tests/cases",
+      "+test=transfers +cases=build/stepfine/src/tests/cases",
+      "+test=registers +cases=build/stepfine/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
