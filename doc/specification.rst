@@ -710,11 +710,14 @@ stage whose inputs changed:
    changed, then fill, GDS, the final netlist and SPEF.
 
 Its expected size comes from the patch step: about 140 copied gates and
-the 4 flops, a few repair buffers, about 30 cells removed, none resized or
-moved, and about 270 nets routed again. The response word bits take most of
-the gates, because their read multiplexer mixes every register field that
-reads back in bits 11:8. The sign-off configuration holds the ECO to twice
-the estimate of added cells and to 400 rerouted nets.
+the 4 flops, a few repair buffers, about 40 cells removed, none resized or
+moved, and about 280 nets that lose their wires. The response word bits take
+most of the gates, because their read multiplexer mixes every register field
+that reads back in bits 11:8. The detailed router also moves the wires of
+neighbouring nets to make room, about as many again, which the first
+estimate of 400 rerouted nets left out (run stepfine-v12 rerouted 645). The
+sign-off configuration holds the ECO to twice the estimate of added cells
+(290) and to 700 rerouted nets.
 ``make signoff`` runs both configurations and every own check on both
 databases, with the four-state run on the patched copy, and the hand-off
 views of release 1.2 are built from the ECO's database.

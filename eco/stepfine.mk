@@ -49,6 +49,10 @@ $(STEPFINE)/stepfine_inputs.sha256: FORCE
 	sha256sum $(STEPFINE_INPUTS) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# Hold is mended 5 ps beyond zero, as in the closing ECO, because routing
+# takes a few ps. Every start endpoint reads above that in the session
+# (5.7 ps), so only the new paths are touched. Setup is mended to zero
+# alone, which keeps the repair off the start paths.
 $(STEPFINE)/stepfine.done: $(STEPFINE)/stepfine_inputs.sha256
 	rm -f $@
 	cp $(addprefix $(ECO)/,$(STEPFINE_COPIES)) $(STEPFINE)/
@@ -63,7 +67,7 @@ $(STEPFINE)/stepfine.done: $(STEPFINE)/stepfine_inputs.sha256
 	cat $(WORK)/logs/asap7/purslane_lane/stepfine/6_stepfine_patch.log
 	$(STEPFINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stepfine.tcl RUN_LOG_NAME_STEM=6_stepfine \
 	  STEPFINE_SIGNED=$(ECO) STEPFINE_EDITS=$(STEPFINE)/stepfine_edits.tcl \
-	  STEPFINE_SETUP_MARGIN=0 STEPFINE_HOLD_MARGIN=0
+	  STEPFINE_SETUP_MARGIN=0 STEPFINE_HOLD_MARGIN=5
 	rm -f $(STEPFINE)/eco_clear_nets.txt && touch $(STEPFINE)/eco_clear_nets.txt
 	for attempt in 1 2 3 4; do \
 	  named=$$(wc -l < $(STEPFINE)/eco_clear_nets.txt); \
@@ -100,3 +104,20 @@ test-stepfine-bench: stepfine-sources
 
 test-stepfine-fourstate: stepfine-sources
 	python3 tests/fourstate/run_fourstate.py --design eco/design.json --work build/stepfine/fourstate
+
+# Sign-off of release 1.2: the hand-off views of the ECO's database and every
+# own check on it, with files of their own beside release 1.1's.
+STEPFINE_SIGNOFF_CONFIG := signoff/purslane_lane_stepfine.toml
+STEPFINE_HANDOFF := $(CURDIR)/build/handoff-stepfine
+STEPFINE_OWN = SIGNED=$(STEPFINE) HANDOFF=$(STEPFINE_HANDOFF) SIGNOFF_OUT=build/signoff/purslane_lane_stepfine \
+  OWN_CHECKS_FILE=runs/stepfine/own-checks.txt SYNC_PATHS_SS=runs/stepfine/sync-paths-ss.rst \
+  SYNC_PATHS_FF=runs/stepfine/sync-paths-ff.rst SCAN_TABLE=runs/stepfine/scan-chains.rst \
+  HANDOFF_EXCERPT=runs/stepfine/handoff-wrapper.txt
+
+.PHONY: stepfine-handoff-views stepfine-own-checks
+stepfine-handoff-views:
+	$(MAKE) handoff-views $(STEPFINE_OWN)
+
+stepfine-own-checks:
+	$(MAKE) own-checks $(STEPFINE_OWN) \
+	  OWN_CHECK_TARGETS="handoff-reports check-clocks check-cells report-sync-paths test-scan test-checks handoff-check test-stepfine-fourstate"

@@ -300,12 +300,83 @@ foreach name $new_cells {
   }
 }
 
+# load-side taps
+# A new input joins the copy of its signal nearest to it: the net that the
+# patch named, or one that a buffer of the flow drives from it. This keeps
+# the new loads off long roots such as the lane reset's, whose extra wire
+# slowed the divider gate enables by 9 ps in a first trial. Hold buffers and
+# delay cells are passed over, since their outputs are late on purpose.
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 5000} {incr index} {
+    foreach pin [[lindex $nets $index] getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc driver_location {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [[$pin getInst] getLocation]
+    }
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return ""
+}
+
+set retapped 0
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$pin isInputSignal] || [[$pin getMTerm] getName] in {CLK SE SI}
+        || [string match stepfine_* [$net getName]]} {
+      continue
+    }
+    set best $net
+    set best_distance ""
+    foreach candidate [buffer_tree $net] {
+      set place [driver_location $candidate]
+      if {$place eq ""} {
+        continue
+      }
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $pin disconnect
+      $pin connect $best
+      incr retapped
+    }
+  }
+}
+puts "stepfine: $retapped new inputs moved to a nearer buffer of their signal"
+
 # repair
 # The signed database meets every target, so what repair finds comes from
 # the new cells and from the nets that gained loads. It may size a start
 # cell that drives such a net. repair_design passes over nets under case
 # analysis, so scan_mode is released while it runs, as in the closing ECO.
 stepfine_report "after the patch"
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
 unset_case_analysis [get_ports scan_mode]
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_mode]
@@ -314,6 +385,13 @@ log_cmd repair_timing -setup -setup_margin $::env(STEPFINE_SETUP_MARGIN) -verbos
 stepfine_report "after setup repair"
 log_cmd repair_timing -hold -hold_margin $::env(STEPFINE_HOLD_MARGIN) -verbose
 stepfine_report "after hold repair"
+report_checks -path_delay max -group_path_count 1 -digits 1
+
+# A hold buffer on a shared net can cost another path its setup, as it did
+# by 87 ps in a trial, so the ECO stops here rather than route that.
+if {[sta::worst_slack_cmd max] < [expr {$::env(STEPFINE_SETUP_MARGIN) * 1e-12}]} {
+  error "stepfine.tcl: setup is [sta::format_time [sta::worst_slack_cmd max] 1] ps after the repairs"
+}
 
 # legalization
 # Start cells that kept their size are locked, so only new and resized

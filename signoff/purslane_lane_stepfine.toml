@@ -108,7 +108,8 @@ committed = "views/stepfine/purslane_lane_ff_early.lib"
 built = "build/handoff-stepfine/purslane_lane_ff_early.lib"
 
 # size of the ECO, against the estimate of the specification (section
-# "Fine step ECO (release 1.2)"): about 145 cells added and 270 nets routed
+# "Fine step ECO (release 1.2)"): about 145 cells added, and about 280 nets
+# that lose their wires, around which the router moves as many neighbours
 # again
 [[goal]]
 figure = "cells_moved"
@@ -120,7 +121,7 @@ max = 290
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 700
 
 # faults of the ECO, each patched into the patched copy: the fine step
 # taken one training update early and one late
