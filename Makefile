@@ -128,13 +128,25 @@ FORCE:
 # committed ones under views/, so make signoff builds them before the
 # command. The IR and crossing reports come after, from the sign-off run in
 # SIGNOFF_OUT, which must have judged this same database (make handoff).
+#
+# Every file that these targets and the own checks read or write is a
+# variable, with release 1.1's as the default, so that another database is
+# handled with SIGNED, HANDOFF, SIGNOFF_OUT, SCAN_TABLE, HANDOFF_EXCERPT,
+# OWN_CHECKS_FILE, SYNC_PATHS_SS and SYNC_PATHS_FF of its own. The ORFS
+# sessions run as the flow variant of the signed folder's name, and the
+# scratch folders take that name too.
 HANDOFF ?= $(CURDIR)/build/handoff
 SIGNOFF_OUT ?= build/signoff/purslane_lane
+SCAN_TABLE ?= runs/scan-chains.rst
+HANDOFF_EXCERPT ?= runs/handoff-wrapper.txt
+HANDOFF_VARIANT ?= $(notdir $(SIGNED))
+ASAP7_KIT ?= $(FLOW_HOME)/platforms/asap7
 HANDOFF_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) PURSLANE_PACKAGE= \
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(HANDOFF_VARIANT) NUM_CORES=$(NUM_CORES) PURSLANE_PACKAGE= \
   HANDOFF_SIGNED=$(SIGNED) HANDOFF_DIR=$(HANDOFF)
+repository = $(patsubst $(CURDIR)/%,%,$(abspath $(1)))
 
-.PHONY: handoff-views handoff-check
+.PHONY: handoff-views handoff-check scan-table
 
 handoff-views:
 	test -f $(SIGNED)/6_final.odb
@@ -182,32 +194,49 @@ handoff: handoff-views
 
 .PHONY: handoff-reports
 handoff-reports:
-	grep -q $$(sha256sum $(SIGNED)/6_final.odb | cut -c1-64) $(SIGNOFF_OUT)/report.json
+	test -f $(SIGNOFF_OUT)/report.json || { \
+	  echo "FAIL sign-off reports: $(call repository,$(SIGNOFF_OUT))/report.json is missing"; exit 1; }
+	grep -q $$(sha256sum $(SIGNED)/6_final.odb | cut -c1-64) $(SIGNOFF_OUT)/report.json || { \
+	  echo "FAIL sign-off reports: $(call repository,$(SIGNOFF_OUT))/report.json did not judge $(call repository,$(SIGNED))/6_final.odb"; \
+	  exit 1; }
 	cp $(SIGNOFF_OUT)/report.json $(HANDOFF)/reports/signoff_report.json
 	cp $(SIGNOFF_OUT)/ir/VDD.log $(SIGNOFF_OUT)/ir/VSS.log $(SIGNOFF_OUT)/crossings/crossings.tsv $(HANDOFF)/reports/
 	tail -n +2 $(SIGNOFF_OUT)/ir/VDD.voltage.csv | sort -t, -k6,6g | head -20 > $(HANDOFF)/reports/VDD_lowest.csv
 	tail -n +2 $(SIGNOFF_OUT)/ir/VSS.voltage.csv | sort -t, -k6,6gr | head -20 > $(HANDOFF)/reports/VSS_highest.csv
-	cp signoff/purslane_lane.power.toml $(HANDOFF)/reports/feed_points.toml
+	cp $(POWER_TOML) $(HANDOFF)/reports/feed_points.toml
+	@echo "PASS sign-off reports: those of $(call repository,$(SIGNOFF_OUT)), which judged $(call repository,$(SIGNED))/6_final.odb, copied beside the views"
+
+# Scan chain table of the signed database for the test team and the
+# integration notes, traced by scripts/scan_chain_table.tcl. make test-scan
+# holds the database to it, so it is written again and committed whenever
+# the chains change.
+scan-table:
+	CHECK_ODB=$(SIGNED)/6_final.odb SCAN_TABLE=$(SCAN_TABLE) SCAN_TABLE_WRITE=1 $(OPENROAD) scripts/scan_chain_table.tcl
 
 # Read-back of the hand-off views (make handoff first), on a copy of the
-# hand-off folder alone outside the build tree. OpenSTA times each mode's
-# SDC on the hand-off netlist and SPEF and compares every port's slack with
-# the signed session, and its worst setup at SS and hold at FF with the same
-# mode's figure in the sign-off report that make handoff copied (mode scan
-# with the copies of the sequential libraries in the folder's libraries/).
-# OpenROAD links the LEF and the late and early Liberty views of each corner
-# under the wrapper top of tests/cases/handoff and compares each port
-# group's setup and hold slack with the flat block: kinder fails, more than
-# 10 ps more pessimistic is listed. Each of these must fail on its bad input:
-# the mode SDC read as it stands, with its budgets counted from the port
-# edge; a wrapper that leaves out a port; the model as write_timing_model
-# wrote it; and a copy of the folder without its libraries/. Every read-back
-# runs, and the target fails if any does.
+# hand-off folder alone outside the build tree, with the kit root given as
+# ASAP7_KIT. OpenSTA times each mode's SDC on the hand-off netlist and SPEF
+# and compares every port's slack with the signed session, and its worst
+# setup at SS and hold at FF with the same mode's figure in the sign-off
+# report that make handoff copied (mode scan with the copies of the
+# sequential libraries in the folder's libraries/). OpenROAD links the LEF
+# and the late and early Liberty views of each corner under the wrapper top
+# of tests/cases/handoff and compares each port group's setup and hold slack
+# with the flat block: kinder fails, more than 10 ps more pessimistic is
+# listed, and a scan port without an arc must belong to a chain of clk_half
+# or clk_qtr in the scan chain table. The wrapper runs again with the
+# neighbours' clock edge at the balance target and with SLOW_CLOCK_DRIVER on
+# clk_lane, against the flat block timed the same way in the read-back of
+# mode func. Every read-back runs and prints its verdict, each bad input
+# must fail with its own error, and the target fails if any of them fails.
+# The wrapper tables go into HANDOFF_EXCERPT.
 STA := sta -no_init -no_splash -threads $(NUM_CORES) -exit
-SIGNOFF_PS = $$(python3 scripts/signoff_slack.py $(HANDOFF)/reports/signoff_report.json $(1) $(2) $(3))
-HANDOFF_COPY ?= /tmp/purslane_handoff_check
-READBACK = HANDOFF_DIR=$(HANDOFF) READBACK_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-COPY_READBACK = HANDOFF_DIR=$(HANDOFF_COPY)/handoff READBACK_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+SIGNOFF_PS = python3 scripts/signoff_slack.py $(HANDOFF)/reports/signoff_report.json $(1) $(2) $(3)
+SLOW_CLOCK_DRIVER ?= BUFx2_ASAP7_75t_R
+HANDOFF_COPY ?= /tmp/purslane_handoff_check/$(notdir $(HANDOFF))
+READBACK = HANDOFF_DIR=$(HANDOFF) ASAP7_KIT=$(ASAP7_KIT)
+COPY_READBACK = env HANDOFF_DIR=$(HANDOFF_COPY)/handoff ASAP7_KIT=$(ASAP7_KIT) READBACK_SCAN_TABLE=$(SCAN_TABLE)
+CHECK_RUN = python3 scripts/own_check.py
 LOGS = $(HANDOFF)/reports
 
 handoff-check:
@@ -215,38 +244,62 @@ handoff-check:
 	rm -rf $(HANDOFF_COPY) && mkdir -p $(HANDOFF_COPY) && cp -r $(HANDOFF) $(HANDOFF_COPY)/handoff
 	status=0; \
 	for mode in func scan; do \
-	  setup=$(call SIGNOFF_PS,setup,$$mode,SS) && hold=$(call SIGNOFF_PS,hold,$$mode,FF) || status=1; \
-	  $(COPY_READBACK) READBACK_MODE=$$mode READBACK_CORNER=ss READBACK_SIGNOFF_SETUP=$$setup \
-	    $(STA) scripts/handoff_readback.tcl > $(LOGS)/readback_$${mode}_ss.log 2>&1 || status=1; \
-	  $(COPY_READBACK) READBACK_MODE=$$mode READBACK_CORNER=ff READBACK_SIGNOFF_HOLD=$$hold \
-	    $(STA) scripts/handoff_readback.tcl > $(LOGS)/readback_$${mode}_ff.log 2>&1 || status=1; \
+	  setup=$$($(call SIGNOFF_PS,setup,$$mode,SS)) || { status=1; echo "FAIL sign-off report: no setup of mode $$mode at SS"; }; \
+	  hold=$$($(call SIGNOFF_PS,hold,$$mode,FF)) || { status=1; echo "FAIL sign-off report: no hold of mode $$mode at FF"; }; \
+	  conditions=""; \
+	  for tag in ss ff; do \
+	    test $$mode = func && conditions="READBACK_DRIVER=$(SLOW_CLOCK_DRIVER) \
+	      READBACK_DRIVER_TSV=$(LOGS)/purslane_lane_func_$$tag.driver.ports.tsv \
+	      READBACK_TARGET_TSV=$(LOGS)/purslane_lane_func_$$tag.target.ports.tsv"; \
+	    $(CHECK_RUN) --name "readback $$mode $$tag" --log $(LOGS)/readback_$${mode}_$$tag.log -- \
+	      $(COPY_READBACK) READBACK_MODE=$$mode READBACK_CORNER=$$tag READBACK_SIGNOFF_SETUP=$$(test $$tag = ss && echo $$setup) \
+	      READBACK_SIGNOFF_HOLD=$$(test $$tag = ff && echo $$hold) $$conditions $(STA) scripts/handoff_readback.tcl || status=1; \
+	  done; \
 	done; \
 	for tag in ss ff; do \
-	  $(COPY_READBACK) READBACK_CORNER=$$tag \
-	    $(OPENROAD) scripts/handoff_wrapper.tcl > $(LOGS)/wrapper_$$tag.log 2>&1 || status=1; \
+	  $(CHECK_RUN) --name "wrapper $$tag" --log $(LOGS)/wrapper_$$tag.log -- \
+	    $(COPY_READBACK) READBACK_CORNER=$$tag $(OPENROAD) scripts/handoff_wrapper.tcl || status=1; \
+	  $(CHECK_RUN) --name "wrapper $$tag at the balance target" --log $(LOGS)/wrapper_$${tag}_target.log -- \
+	    $(COPY_READBACK) READBACK_CORNER=$$tag READBACK_CONDITION=target \
+	    READBACK_FLAT=$(LOGS)/purslane_lane_func_$$tag.target.ports.tsv $(OPENROAD) scripts/handoff_wrapper.tcl || status=1; \
+	  $(CHECK_RUN) --name "wrapper $$tag with $(SLOW_CLOCK_DRIVER) on clk_lane" --log $(LOGS)/wrapper_$${tag}_driver.log -- \
+	    $(COPY_READBACK) READBACK_CORNER=$$tag READBACK_CONDITION=driver READBACK_DRIVER=$(SLOW_CLOCK_DRIVER) \
+	    READBACK_FLAT=$(LOGS)/purslane_lane_func_$$tag.driver.ports.tsv $(OPENROAD) scripts/handoff_wrapper.tcl || status=1; \
 	done; \
-	$(COPY_READBACK) READBACK_MODE=func READBACK_CORNER=ss READBACK_SDC=constraints/func.sdc \
-	  $(STA) scripts/handoff_readback.tcl > $(LOGS)/readback_port_edge.log 2>&1; \
-	test $$? -eq 1 && grep -q '^FAIL ports' $(LOGS)/readback_port_edge.log || status=1; \
-	$(COPY_READBACK) READBACK_CORNER=ss READBACK_WRAPPER=tests/cases/handoff/missing_port_wrapper.v \
-	  $(OPENROAD) scripts/handoff_wrapper.tcl > $(LOGS)/wrapper_missing_port.log 2>&1; \
-	test $$? -eq 1 && grep -q '^FAIL wrapper' $(LOGS)/wrapper_missing_port.log || status=1; \
-	$(COPY_READBACK) READBACK_CORNER=ff READBACK_LIBRARY=$(HANDOFF_COPY)/handoff/reports/purslane_lane_ff.model.lib \
-	  READBACK_EARLY=none $(OPENROAD) scripts/handoff_wrapper.tcl > $(LOGS)/wrapper_model_ff.log 2>&1; \
-	test $$? -eq 1 && grep -q '^FAIL .* kinder' $(LOGS)/wrapper_model_ff.log || status=1; \
+	$(CHECK_RUN) --name "bad input readback_port_edge" --fails '^FAIL ports func SS: ' --log $(LOGS)/readback_port_edge.log -- \
+	  $(COPY_READBACK) READBACK_MODE=func READBACK_CORNER=ss READBACK_SDC=constraints/func.sdc \
+	  $(STA) scripts/handoff_readback.tcl || status=1; \
+	$(CHECK_RUN) --name "bad input wrapper_missing_port" --fails '^FAIL wrapper: ' --log $(LOGS)/wrapper_missing_port.log -- \
+	  $(COPY_READBACK) READBACK_CORNER=ss READBACK_WRAPPER=tests/cases/handoff/missing_port_wrapper.v \
+	  $(OPENROAD) scripts/handoff_wrapper.tcl || status=1; \
+	$(CHECK_RUN) --name "bad input wrapper_model_ff" --fails '^FAIL \S+ (setup|hold): view .* kinder$$' \
+	  --log $(LOGS)/wrapper_model_ff.log -- \
+	  $(COPY_READBACK) READBACK_CORNER=ff READBACK_LIBRARY=$(HANDOFF_COPY)/handoff/reports/purslane_lane_ff.model.lib \
+	  READBACK_EARLY=none $(OPENROAD) scripts/handoff_wrapper.tcl || status=1; \
+	$(CHECK_RUN) --step --name "wrong scan chain table" --log $(LOGS)/scan_chains_wrong.log -- \
+	  python3 tests/scan/wrong_table.py $(SCAN_TABLE) $(LOGS)/scan_chains_wrong.rst || status=1; \
+	$(CHECK_RUN) --name "bad input wrapper_wrong_chains" \
+	  --fails '^FAIL scan_(in|out)\* setup: scan_\w+\[[0-9]+\] of a clk_(lane|ring) chain has no arc' \
+	  --log $(LOGS)/wrapper_wrong_chains.log -- \
+	  $(COPY_READBACK) READBACK_CORNER=ss READBACK_SCAN_TABLE=$(LOGS)/scan_chains_wrong.rst \
+	  $(OPENROAD) scripts/handoff_wrapper.tcl || status=1; \
+	$(CHECK_RUN) --name "bad input readback_without_kit" --fails '^FAIL libraries: ASAP7_KIT is not set' \
+	  --log $(LOGS)/readback_without_kit.log -- \
+	  env -u ASAP7_KIT HANDOFF_DIR=$(HANDOFF_COPY)/handoff READBACK_MODE=func READBACK_CORNER=ss \
+	  $(STA) scripts/handoff_readback.tcl || status=1; \
 	rm -rf $(HANDOFF_COPY)/handoff/libraries; \
-	$(COPY_READBACK) READBACK_MODE=scan READBACK_CORNER=ff \
-	  $(STA) scripts/handoff_readback.tcl > $(LOGS)/readback_without_libraries.log 2>&1; \
-	test $$? -ne 0 && grep -q 'libraries/scan_' $(LOGS)/readback_without_libraries.log || status=1; \
+	$(CHECK_RUN) --name "bad input readback_without_libraries" \
+	  --fails '^FAIL libraries: libraries/scan_\S+ of purslane_lane_scan_ff.libs is missing from the hand-off folder' \
+	  --log $(LOGS)/readback_without_libraries.log -- \
+	  $(COPY_READBACK) READBACK_MODE=scan READBACK_CORNER=ff $(STA) scripts/handoff_readback.tcl || status=1; \
 	rm -rf $(HANDOFF_COPY); \
-	grep -h -E '^(PASS|FAIL|LIST|readback)' $(addprefix $(LOGS)/,readback_func_ss.log readback_func_ff.log \
-	  readback_scan_ss.log readback_scan_ff.log); \
-	for tag in ss ff; do \
-	  grep -h -E '^(PASS|FAIL)' $(LOGS)/wrapper_$$tag.log; sed -n '/^port budgets/,/^wrapper /p' $(LOGS)/wrapper_$$tag.log; \
-	done; \
-	for log in readback_port_edge wrapper_missing_port wrapper_model_ff readback_without_libraries; do \
-	  echo "bad input $$log: $$(grep -h -m1 -E '^FAIL|libraries/scan_' $(LOGS)/$$log.log)"; \
-	done; \
+	mkdir -p $(dir $(HANDOFF_EXCERPT)); \
+	{ echo "# Generated by make handoff-check from the wrapper read-backs (scripts/handoff_wrapper.tcl) of the hand-off"; \
+	  echo "# folder $(call repository,$(HANDOFF)), written from $(call repository,$(SIGNED))/6_final.odb; do not edit."; \
+	  for tag in ss ff; do for run in wrapper_$$tag wrapper_$${tag}_target wrapper_$${tag}_driver; do \
+	    echo; awk '/^(port delays counted|[^ ]+ drives clk_lane|port budgets)/ { shown = 1 } shown { print } /^wrapper / { shown = 0 }' \
+	      $(LOGS)/$$run.log; \
+	  done; done; } > $(HANDOFF_EXCERPT); \
 	exit $$status
 
 # CI stops after global placement, where the hooks have checked the macros,
@@ -280,7 +333,7 @@ SIGNED := $(ECO)
 .PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-scan model picture power-sources signoff
 
 # The README's test command. Mutants and coverage run with the bench.
-test: test-model test-bench flow-ci test-early test-floorplan test-fourstate
+test: test-model test-bench flow-ci test-early test-floorplan test-fourstate test-stepfine-bench test-stepfine-fourstate
 
 test-model:
 	python3 model/test_model.py
@@ -303,10 +356,16 @@ test-floorplan: flow-ci
 test-fourstate:
 	python3 tests/fourstate/run_fourstate.py
 
-# Scan shift through every chain of the detail-placed netlist.
-# Scan shift through every chain of the final netlist.
+# Scan chains of the final netlist: each chain's domain, length and output
+# traced in the database against the scan chain table, then a shift through
+# every chain whose scan_out must follow the table.
+SCAN_WORK ?= $(CURDIR)/build/scan/$(notdir $(SIGNED))
 test-scan:
-	python3 tests/scan/run_shift.py --odb $(SIGNED)/6_final.odb --chains $(SIGNED)/scan_chains.json
+	status=0; \
+	CHECK_ODB=$(SIGNED)/6_final.odb SCAN_TABLE=$(SCAN_TABLE) $(OPENROAD) scripts/scan_chain_table.tcl || status=1; \
+	python3 tests/scan/run_shift.py --odb $(SIGNED)/6_final.odb --chains $(SIGNED)/scan_chains.json \
+	  --table $(SCAN_TABLE) --work $(SCAN_WORK) || status=1; \
+	exit $$status
 
 model:
 	python3 model/make_cases.py
@@ -319,7 +378,7 @@ model:
 CHECK_ODB ?= $(SIGNED)/6_final.odb
 CHECK_FLOORPLAN_ODB ?= $(SIGNED)/2_1_floorplan.odb
 CHECK_SPEF ?= $(SIGNED)/6_final.spef
-CHECKS := $(CURDIR)/build/checks
+CHECKS ?= $(CURDIR)/build/checks/$(notdir $(SIGNED))
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: check-clocks check-cells report-sync-paths report-sync-paths-ss report-sync-paths-ff test-checks
@@ -337,24 +396,67 @@ check-cells:
 
 report-sync-paths: report-sync-paths-ss report-sync-paths-ff
 
-report-sync-paths-ss report-sync-paths-ff: report-sync-paths-%:
-	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* \
-	  CHECK_REPORT=$(CURDIR)/runs/sync-paths-$*.rst $(OPENROAD) scripts/report_sync_paths.tcl
+SYNC_PATHS_SS ?= runs/sync-paths-ss.rst
+SYNC_PATHS_FF ?= runs/sync-paths-ff.rst
+sync_report = $(if $(filter ss,$(1)),$(SYNC_PATHS_SS),$(SYNC_PATHS_FF))
 
-# Each script must reject its own bad input, on the same database.
+report-sync-paths-ss report-sync-paths-ff: report-sync-paths-%:
+	mkdir -p $(dir $(call sync_report,$*))
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* \
+	  CHECK_REPORT=$(abspath $(call sync_report,$*)) $(OPENROAD) scripts/report_sync_paths.tcl
+
+# Each script must reject its own bad input, on the same database, and the
+# own-check file must show a check that crashes (check-cells on a truncated
+# copy of the database) and a bad-input test that passes. Every test runs
+# and prints its verdict, and the target fails if any of them fails.
 test-checks:
 	mkdir -p $(CHECKS)
-	BAD_SOURCE=$(CHECK_ODB) BAD_ODB=$(CHECKS)/delayed_macro_clock.odb $(OPENROAD) tests/cases/check_clocks/delay_macro_clock.tcl
-	CHECK_ODB=$(CHECKS)/delayed_macro_clock.odb $(OPENROAD) scripts/check_clocks.tcl > $(CHECKS)/delayed_macro_clock.log; \
-	  test $$? -eq 1 && grep '^FAIL macros' $(CHECKS)/delayed_macro_clock.log
-	BAD_SOURCE=$(CHECK_ODB) BAD_ODB=$(CHECKS)/slvt_swapped.odb $(OPENROAD) tests/cases/check_cells/swap_to_slvt.tcl
-	CHECK_ODB=$(CHECKS)/slvt_swapped.odb CHECK_FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) $(OPENROAD) scripts/check_cells.tcl \
-	  > $(CHECKS)/slvt_swapped.log; test $$? -eq 1 && grep '^FAIL slvt' $(CHECKS)/slvt_swapped.log
+	status=0; \
+	$(CHECK_RUN) --step --name "delayed macro clock" --log $(CHECKS)/delay_macro_clock.log -- \
+	  env BAD_SOURCE=$(CHECK_ODB) BAD_ODB=$(CHECKS)/delayed_macro_clock.odb \
+	  $(OPENROAD) tests/cases/check_clocks/delay_macro_clock.tcl || status=1; \
+	$(CHECK_RUN) --name "bad input delayed_macro_clock" --fails '^FAIL macros' --log $(CHECKS)/delayed_macro_clock.log -- \
+	  env CHECK_ODB=$(CHECKS)/delayed_macro_clock.odb $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	$(CHECK_RUN) --step --name "SLVT swap" --log $(CHECKS)/swap_to_slvt.log -- \
+	  env BAD_SOURCE=$(CHECK_ODB) BAD_ODB=$(CHECKS)/slvt_swapped.odb $(OPENROAD) tests/cases/check_cells/swap_to_slvt.tcl || status=1; \
+	$(CHECK_RUN) --name "bad input slvt_swapped" --fails '^FAIL slvt' --log $(CHECKS)/slvt_swapped.log -- \
+	  env CHECK_ODB=$(CHECKS)/slvt_swapped.odb CHECK_FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) \
+	  $(OPENROAD) scripts/check_cells.tcl || status=1; \
 	for case in false_path_half_to_lane multicycle_without_enable multicycle_hold_start multicycle_widened; do \
-	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=tests/cases/sync_paths/$$case.sdc CHECK_REPORT=$(CHECKS)/$$case.rst \
-	    $(OPENROAD) scripts/report_sync_paths.tcl > $(CHECKS)/$$case.log; \
-	  test $$? -eq 1 && grep "of $$case.sdc, set_" $(CHECKS)/$$case.log || exit 1; \
-	done
+	  $(CHECK_RUN) --name "bad input $$case" --fails "of $$case.sdc, set_" --log $(CHECKS)/$$case.log -- \
+	    env CHECK_ODB=$(CHECK_ODB) CHECK_SDC=tests/cases/sync_paths/$$case.sdc CHECK_REPORT=$(CHECKS)/$$case.rst \
+	    $(OPENROAD) scripts/report_sync_paths.tcl || status=1; \
+	done; \
+	$(CHECK_RUN) --step --name "wrong scan chain table" --log $(CHECKS)/wrong_table.log -- \
+	  python3 tests/scan/wrong_table.py $(SCAN_TABLE) $(CHECKS)/scan_chains_wrong.rst || status=1; \
+	$(CHECK_RUN) --name "bad input scan_chains_wrong, traced" \
+	  --fails '^FAIL chain [0-9]+ domain: ' --fails '^FAIL chain [0-9]+ length: ' --fails '^FAIL chain [0-9]+ output: ' \
+	  --log $(CHECKS)/scan_chains_wrong.log -- \
+	  env CHECK_ODB=$(SIGNED)/6_final.odb SCAN_TABLE=$(CHECKS)/scan_chains_wrong.rst \
+	  $(OPENROAD) scripts/scan_chain_table.tcl || status=1; \
+	$(CHECK_RUN) --name "bad input scan_chains_wrong, shifted" --fails '^FAIL shift chain [0-9]+: ' \
+	  --log $(CHECKS)/scan_shift_wrong.log -- \
+	  python3 tests/scan/run_shift.py --odb $(SIGNED)/6_final.odb --chains $(SIGNED)/scan_chains.json \
+	    --table $(CHECKS)/scan_chains_wrong.rst --work $(CHECKS)/shift || status=1; \
+	head -c 2000000 $(CHECK_ODB) > $(CHECKS)/truncated.odb; \
+	cp $(OWN_CHECKS_FILE) $(CHECKS)/own-checks-copy.txt 2>/dev/null || : > $(CHECKS)/own-checks-copy.txt; \
+	committed=$$(cat $(OWN_CHECKS_FILE) 2>/dev/null | sha256sum); \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_TARGETS=check-cells CHECK_ODB=$(CHECKS)/truncated.odb \
+	  OWN_CHECKS_FILE=$(CHECKS)/own-checks-copy.txt OWN_CHECKS_LOGS=$(CHECKS)/own-checks-crash \
+	  > $(CHECKS)/own_checks_crash.log 2>&1 && crashed=0 || crashed=1; \
+	$(CHECK_RUN) --name "bad input unchanged database" --fails '^FAIL slvt' --file $(CHECKS)/own-checks-copy.txt \
+	  --log $(CHECKS)/unchanged_database.log -- \
+	  env CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) $(OPENROAD) scripts/check_cells.tcl \
+	  > $(CHECKS)/unchanged_database.out && passed=1 || passed=0; \
+	for line in '^FAIL check-cells: ' '^FAIL bad input unchanged database: exit 0 on its bad input'; do \
+	  if test $$crashed = 1 && test $$passed = 0 && grep -q -E "$$line" $(CHECKS)/own-checks-copy.txt \
+	      && test "$$(cat $(OWN_CHECKS_FILE) 2>/dev/null | sha256sum)" = "$$committed"; then \
+	    echo "PASS own-check file: its scratch copy holds $$(grep -m1 -E "$$line" $(CHECKS)/own-checks-copy.txt)"; \
+	  else \
+	    status=1; echo "FAIL own-check file: no line $$line in its scratch copy, or $(OWN_CHECKS_FILE) changed"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Layout picture of the final database for the run records and the README.
 # It needs Debian's xvfb for the GUI's offscreen drawing.
@@ -379,32 +481,48 @@ power-sources:
 SIGNOFF_ARGS ?=
 OWN_CHECKS := $(CURDIR)/build/own-checks
 
-signoff: eco
+signoff: eco stepfine
 	$(MAKE) handoff-views
+	$(MAKE) stepfine-handoff-views
+	$(MAKE) stepfine-frozen
 	mkdir -p $(OWN_CHECKS)
 	$(MAKE) power-sources POWER_TOML=$(OWN_CHECKS)/power.toml
 	cmp -s $(OWN_CHECKS)/power.toml signoff/purslane_lane.power.toml || { \
 	  cp $(OWN_CHECKS)/power.toml signoff/purslane_lane.power.toml; \
 	  echo "signoff/purslane_lane.power.toml changed with the grid: commit it"; }
+	$(MAKE) power-sources SIGNED=$(STEPFINE) POWER_TOML=$(OWN_CHECKS)/power_stepfine.toml
+	cmp -s $(OWN_CHECKS)/power_stepfine.toml signoff/purslane_lane.power.toml || { \
+	  echo "FAIL the fine step ECO's feed points differ from release 1.1's"; exit 1; }
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run $(STEPFINE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) stepfine-own-checks || status=1; \
 	exit $$status
 
 # Every own check on the signed database after a sign-off run of it: the
 # reports of that run beside the views, then each check even when an earlier
-# one fails. Their PASS, FAIL and LIST lines go into runs/own-checks.txt.
+# one fails. scripts/own_check.py appends each check's PASS, FAIL and LIST
+# lines and its verdict to OWN_CHECKS_FILE as the check ends, so a check
+# that crashes, times out or passes its bad input leaves a FAIL line there.
+OWN_CHECKS_FILE ?= runs/own-checks.txt
+OWN_CHECKS_LOGS ?= $(CURDIR)/build/own-checks/$(notdir $(SIGNED))
+OWN_CHECK_TARGETS ?= handoff-reports check-clocks check-cells report-sync-paths test-scan test-checks handoff-check
+
 .PHONY: own-checks
 own-checks:
-	mkdir -p $(OWN_CHECKS)
-	status=0; \
-	$(MAKE) handoff-reports > $(OWN_CHECKS)/handoff-reports.log 2>&1 || { status=1; echo "FAIL handoff-reports"; }; \
-	for check in check-clocks check-cells report-sync-paths test-scan handoff-check; do \
-	  $(MAKE) $$check > $(OWN_CHECKS)/$$check.log 2>&1 || { status=1; echo "FAIL $$check"; }; \
+	mkdir -p $(OWN_CHECKS_LOGS) $(dir $(OWN_CHECKS_FILE))
+	echo "# Own checks of $(call repository,$(SIGNED))/6_final.odb, generated by make own-checks; the run record names the commit" \
+	  > $(OWN_CHECKS_FILE)
+	status=0; passed=0; total=0; \
+	for target in $(OWN_CHECK_TARGETS); do \
+	  total=$$((total + 1)); \
+	  $(CHECK_RUN) --name $$target --log $(OWN_CHECKS_LOGS)/$$target.log --file $(OWN_CHECKS_FILE) -- \
+	    $(MAKE) --no-print-directory $$target > /dev/null && passed=$$((passed + 1)) || status=1; \
 	done; \
-	{ echo "# Own checks of make signoff, generated by the Makefile; the run record names the commit"; \
-	  grep -h -E '^(PASS|FAIL|LIST) |passed, .* failed' $(addprefix $(OWN_CHECKS)/,check-clocks.log check-cells.log \
-	    report-sync-paths.log test-scan.log handoff-check.log); \
-	} > runs/own-checks.txt; \
-	cat runs/own-checks.txt; \
+	echo "$$passed of $$total own checks passed" >> $(OWN_CHECKS_FILE); \
+	cat $(OWN_CHECKS_FILE); \
 	exit $$status
+
+# fine step ECO
+include eco/stepfine.mk

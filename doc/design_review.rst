@@ -570,6 +570,92 @@ byte for byte the same inside one ``make signoff``.
        the feed points.
      - The integration notes of release 1.1 (section "Supply").
 
+Review of release 1.1
+=====================
+
+Release 1.1 (commit d30721c, run route-taps16-v11) was read as a chip team
+and a test team read a hand-off: the views' generator and bound, the
+integration notes, the gathering of the own checks and the record of the
+ECO's routing stop. The bound held under the hand-off SDC. The faults lay in
+what the notes tell the integrator and in what the checks can show (W1 to
+W5). The fixes were run on the 1.1 database rebuilt on 12-26 and on the
+fine step ECO's database (run stepfine-v12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The integration notes gave chains 3 and 6 as clk_qtr and 4 and 8
+       as clk_half, with 6, 8 and 15 inverted, while the views lack arcs
+       on chains 1, 3, 5 and 7. A tester set up from the table expects
+       complemented data on the wrong chains.
+     - Medium
+     - ``scripts/scan_chain_table.tcl`` traces every chain in the signed
+       database and writes its domain, length and output polarity
+       (runs/scan-chains.rst): chains 1 and 5 are clk_half, 3 and 7
+       clk_qtr, and 5, 7 and 15 are inverted. The notes quote it, and the
+       wrapper read-back accepts a scan port without an arc only on a
+       chain that the table gives to clk_half or clk_qtr.
+     - ``make test-scan`` traces and shifts every chain against the table
+       (16 of 16 on both databases; chain 7 has 439 flops after the ECO),
+       and ``make test-checks`` shows it failing on a wrong table.
+   * - W2
+     - The notes gave two balance targets, the port budgets' neighbour
+       edge (about 270 ps at SS) and the views' tree arcs (197.3 to
+       281.0 ps), and named the BUFx4 clock driver only for data inputs.
+     - Medium
+     - One target per clock (clk_lane 269.6 ps at SS and 179.6 ps at FF
+       after the pin, clk_ring 154.0 and 90.9 ps), repeated at the top of
+       each hand-off SDC. The notes say that the tree arcs are not for
+       balancing, and name the clock pins' driver among the views'
+       conditions. With a BUFx2_ASAP7_75t_R on ``clk_lane`` the flat
+       block's ``burst_*`` hold at FF misses by 0.3 ps and the views read
+       input hold 3.5 ps kinder at SS, so the chip must drive the pin as a
+       BUFx4 does or rebalance; the notes say so.
+     - ``make handoff-check``: the wrapper read-back at the target and with
+       the slower driver, tables in runs/handoff-wrapper.txt.
+   * - W3
+     - The library lists named the kit by the build machine's paths, and
+       the read-back ran on the same machine, so it could not show that the
+       lists stand alone.
+     - Medium
+     - Kit files are named below ``$ASAP7_KIT``, which the reader sets, and
+       the folder's own copies relative to it.
+     - ``make handoff-check`` reads with ASAP7_KIT given and fails without
+       it (``FAIL libraries: ASAP7_KIT is not set``).
+   * - W4
+     - The own-check file gathered PASS, FAIL and LIST lines from logs, so
+       a check that crashed left only PASS lines. The ``scan_en`` row
+       compared 0.0 with 0.0, the negative read-back passed on any error
+       that named the libraries, and the per-group tables were not
+       committed.
+     - Medium
+     - ``scripts/own_check.py`` writes each check's verdict into the file
+       as the check ends, a crash or a bad input that passes included.
+       ``scan_en`` is listed as not timed (held at 0 in mode func). Each
+       negative read-back must print its own error, and the per-group
+       tables are committed as runs/handoff-wrapper.txt.
+     - ``make test-checks`` runs check-cells on a truncated database and
+       sees its FAIL line in a scratch copy of the file.
+   * - W5
+     - runs/eco-route-stop.rst said that no ECO cell or wire lay next to
+       the stopping pin, but only instances had been compared, and pin
+       access had been computed outside the router's settings.
+     - Low
+     - The record states what was read and what was not. A probe
+       (``scripts/probes/eco_removed_wires.py``) found that the ECO had
+       taken off the wires of the stopping flop's own QN net, 0.30 um from
+       the pin, to reach a new scan-mode delay cell. The cause is not
+       shown, and the restart stays a listed cost.
+     - runs/eco-route-stop.rst. The fine step ECO's routing converged in
+       one session (run stepfine-v12).
+
 Review of the fine step ECO plan
 ================================
 

@@ -12,7 +12,11 @@ document "Purslane-EC lane specification".
 
 Every figure and table here comes from the reports of run route-taps16-v11,
 the build and release of release 1.1 (commit d30721c) from an empty build
-folder, unless another run is named (runs/route-taps16-v11.rst). Release 1.1
+folder, unless another run is named (runs/route-taps16-v11.rst). The scan
+chain table and the read-backs at the balance target and with another clock
+driver come from the report excerpts runs/scan-chains.rst and
+runs/handoff-wrapper.txt, which ``make scan-table`` and ``make
+handoff-check`` write from the signed database. Release 1.1
 keeps the layout of release 1.0. The netlist, SPEF and SDC reproduce
 sign-off's slack in both modes at SS and FF, from a copy of the hand-off
 folder alone.
@@ -36,8 +40,8 @@ File                               Contents                                     
 ``purslane_lane_func_ff.sdc``      budgets as numbers
 ``purslane_lane_scan_ss.sdc``,     Constraints of mode scan at SS and at FF               ``flow/handoff_sdc.tcl``
 ``purslane_lane_scan_ff.sdc``
-``purslane_lane_ss.libs``,         The kit Liberty files each corner was timed with       ``flow/handoff_sdc.tcl``
-``purslane_lane_ff.libs``
+``purslane_lane_ss.libs``,         The kit Liberty files each corner was timed with,      ``flow/handoff_sdc.tcl``
+``purslane_lane_ff.libs``          below the kit root ``$ASAP7_KIT``
 ``purslane_lane_scan_ss.libs``,    The same for mode scan, the sequential libraries       ``flow/handoff_sdc.tcl``
 ``purslane_lane_scan_ff.libs``     replaced by the copies in ``libraries/``
 ``libraries/scan_*SEQ*.lib``       Kit sequential libraries with the clock gates' scan    ``flow/scan_libraries.tcl``
@@ -68,15 +72,23 @@ scan FF         885.323 ps  1.320 ps    hold 1.320 ps
 Every port's setup and hold slack agrees with the signed session to 0.1 ps in
 each of the four. Mode scan must be timed with the clock gates' CLK to GCLK
 arc enabled while ``scan_en`` is high, as described under `Known
-weaknesses`_; the files ``purslane_lane_scan_ss.libs`` and
-``purslane_lane_scan_ff.libs`` name the copies in ``libraries/`` that do so,
-relative to the hand-off folder, and the kit's other files where the kit is
-installed. A copy of the folder without ``libraries/`` fails the read-back.
-A timer needs nothing else than these files, for example in OpenSTA at SS
-from the hand-off folder (``scripts/handoff_readback.tcl`` does the same)::
+weaknesses`_. The files ``purslane_lane_scan_ss.libs`` and
+``purslane_lane_scan_ff.libs`` therefore name the copies in ``libraries/``
+that do so.
 
-    foreach library [split [read [open purslane_lane_ss.libs]] \n] {
-      if {$library ne ""} { read_liberty $library }
+The library lists name no path of the machine that built them. A kit file
+is named below the kit root as ``$ASAP7_KIT/lib/NLDM/...``, and the reader
+sets the environment variable ASAP7_KIT to the ``flow/platforms/asap7``
+folder of its own OpenROAD-flow-scripts installation. The copies in
+``libraries/`` are named relative to the hand-off folder. ``make
+handoff-check`` reads a copy of the folder with ASAP7_KIT set explicitly,
+and it must fail on the same copy with ASAP7_KIT unset (``FAIL libraries:
+ASAP7_KIT is not set``) and on a copy without ``libraries/``. A timer needs
+nothing else than these files and the kit, for example in OpenSTA at SS from
+the hand-off folder (``scripts/handoff_readback.tcl`` does the same)::
+
+    foreach entry [split [string trim [read [open purslane_lane_ss.libs]]] \n] {
+      read_liberty [string map [list {$ASAP7_KIT} $::env(ASAP7_KIT)] $entry]
     }
     read_verilog 6_final.v
     link_design purslane_lane
@@ -95,7 +107,8 @@ The late view read alone gives the right setup and input hold, but reads the
 outputs' hold 4 to 12 ps kinder than the block. Under the wrapper of
 ``tests/cases/handoff``, with the clocks, port delays, drivers, loads and 5%
 derates of the hand-off SDC, every port group reads the flat block's slack
-less 0.5 ps (``reports/wrapper_ss.log`` and ``wrapper_ff.log``):
+less 0.5 ps (runs/handoff-wrapper.txt, which ``make handoff-check`` writes
+from the logs ``reports/wrapper_*.log``):
 
 ==============  ==================  ==================  ==================  ==================
 Ports           Setup SS            Hold SS             Setup FF            Hold FF
@@ -123,9 +136,11 @@ their hold constraints by 14 to 27 ps, the outputs' late arcs by 5 to 7 ps,
 and the outputs' early arcs lie 8 to 12 ps below the late ones; at FF the
 inputs moved by 8 to 25 ps, the late arcs by 2 to 4 ps and the early arcs
 lie 4 to 7 ps below (``reports/purslane_lane_ss.bound1.tsv`` and
-``bound2.tsv``). The arcs are exact for the hand-off SDC's BUFx4 drivers and
-loads; a chip driver with another edge rate moves the block's first stage,
-which the scalar input arcs do not follow.
+``bound2.tsv``). The arcs are exact only under the conditions of the
+hand-off SDC, which are therefore conditions of the views' use: the
+drivers and loads of `Port budgets`_, the clock pins' drivers among them,
+the SDC's 5% derates, and the neighbours' clock edge at the balance target
+of `Clocks and latency`_.
 
 Clocks and latency
 ==================
@@ -154,29 +169,49 @@ middle columns the midpoint of the two. The registers are
 clk_lane, ``adapter.train_count[1]`` at SS and ``slicer.dc_error_s7[37]`` at
 FF for clk_scan, and ``node.record_addr[0][3]`` for clk_ring.
 For example, the func SDC at SS sets ``adc_data`` to ``-max 637.8``
-(350 + 287.8) and ``dac_data`` to ``-max 62.2`` (350 - 287.8). The
-integrator must balance the chip tree so that the neighbouring converters,
-framer and ring see their clock edge at that arrival, about 270 ps after the
-``clk_lane`` pin at SS and 180 ps at FF, and the ring at about 154 ps and
-91 ps after ``clk_ring``. Then the 350 ps and 450 ps budgets hold as the specification
-derives them. A chip tree that delivers the neighbours' edge earlier or later
-shifts every port budget of that clock by the difference.
+(350 + 287.8) and ``dac_data`` to ``-max 62.2`` (350 - 287.8).
+
+The chip tree is balanced to one target for each clock, the middle column
+above. The neighbouring converters, framer and MAC must see their clock
+edge 269.6 ps after the chip's edge reaches ``clk_lane`` at SS and 179.6 ps
+at FF, and the next ring nodes theirs 154.0 ps and 90.9 ps after it reaches
+``clk_ring``. The first lines of every hand-off SDC repeat the targets of
+its corner. With the neighbours' edge there, the 350 ps and 450 ps budgets
+hold as the specification derives them, and a chip tree that delivers it
+earlier or later shifts every port budget of that clock by the difference.
+The targets count from the edge as it enters the BUFx4_ASAP7_75t_L that the
+SDC puts on each clock pin, so that driver's own delay is inside them (see
+`Port budgets`_).
+
+``make handoff-check`` reads the views back once more with the neighbours'
+edge at the target, derated by the SDC's 5% (256.1 ps early and 283.0 ps
+late at SS, 170.6 ps and 188.6 ps at FF), against the flat block timed the
+same way (runs/handoff-wrapper.txt). Every port group again reads the flat
+block's slack less 0.5 ps. Inputs gain 4.8 ps at SS and 2.6 ps at FF over
+the tables above and outputs lose as much, so the tightest hold is that of
+``burst_*`` at FF, 8.1 ps flat and 7.6 ps in the views.
+
+The Liberty views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+are not for the chip's tree balance. On clk_lane they are 197.3 and 281.0 ps
+at SS and 124.0 and 193.0 ps at FF, the earliest early and the latest late
+arrival at the 6,292 clk_lane registers as ``write_timing_model`` times them,
+without derates and from an ideal edge at the pin. A chip tree balanced to
+their middle would deliver the neighbours' edge 30 ps early at SS and 21 ps
+at FF, more than the hold slack of ``burst_*`` (5.5 ps) and ``adc_data``
+(6.5 ps) at FF. A tool that takes a block's insertion delay from these arcs
+must be given the target above instead. Chip timing does not need them,
+because the views' port arcs already hold the block's own tree latency,
+derated.
 
 The block's own tree ends at most 309.0 ps after ``clk_lane`` at SS
 (``tail.window_s3[42]``, runs/own-checks.txt), against the specification's
 350 ps. The divided clocks clk_half and clk_qtr are generated inside on the
 divider gate outputs and reach their registers within 291.7 and 304.4 ps.
-The Liberty view at SS carries the clk_lane tree as ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs of 197.3 and 281.0 ps. These are the
-earliest early and the latest late arrival at the 6,292 clk_lane registers
-without derates and with an ideal edge at the pin, as ``write_timing_model``
-times them. The own check gives the late arrival with the 5% derate and the
-BUFx4 driver of the SDC at the pin, 234.6 to 309.0 ps. In a session of its
-own on the signed database at SS, the late end moved from 281.0 to 295.1 ps
-with the derates and to 309.0 ps with the driver as well, and the earliest
-late arrival is 234.6 ps (run handoff-bound, runs/handoff-bound.rst). The tree arcs are for the
-chip's clock tree balance; the view's port arcs already hold the tree's
-latency, derated.
+The own check counts the late arrival with the 5% derate and the BUFx4
+driver of the SDC at the pin, 234.6 to 309.0 ps. In a session of its own on
+the signed database at SS, the latest arrival moved from the arcs' 281.0 ps
+to 295.1 ps with the derates and to 309.0 ps with the driver as well (run
+handoff-bound, runs/handoff-bound.rst).
 
 Pins
 ====
@@ -202,11 +237,12 @@ cross the block.
 Port budgets
 ============
 
-The budgets assume a BUFx4_ASAP7_75t_L driving every input, 4 fF on
-``dac_data`` and ``dac_valid`` (the converters abut the west edge) and 10 fF
-on every other output. A stronger driver or a larger load changes the edge
-rate at the pin and is not covered. The slack left inside the block is the
-worst port slack of each group in the hand-off session of mode func
+The budgets assume a BUFx4_ASAP7_75t_L driving every input, the clock
+pins ``clk_lane`` and ``clk_ring`` included, 4 fF on ``dac_data`` and
+``dac_valid`` (the converters abut the west edge) and 10 fF on every other
+output. Another driver or a larger load changes the edge rate at the pin and
+is not covered. The slack left inside the block is the worst port slack of
+each group in the hand-off session of mode func
 (``reports/purslane_lane_func_ss.ports.tsv`` and ``_ff.ports.tsv``):
 
 ==================  ==========  ==========  ==========  ==========  ==========
@@ -226,6 +262,18 @@ Every ``-min`` budget is 0, so the hold column is what a neighbour may arrive
 early (inputs) or take away (outputs) at that corner. ``rst_lane_n``,
 ``rst_ring_n``, ``scan_in`` and ``scan_out`` are bounded by a 1.0 ns maximum
 delay that ignores clock latency, and carry no hold check in mode func.
+``scan_mode`` and ``scan_en`` are held at 0 by case analysis in mode func
+and are not timed there.
+
+The clock pin's driver matters most, because it moves the whole tree. With
+a BUFx2_ASAP7_75t_R on ``clk_lane`` and the port delays unchanged, the flat
+block's input hold falls by 14.1 ps at SS and 5.8 ps at FF, and ``burst_*``
+misses hold at FF by 0.3 ps. The views follow only part of that: they read
+input hold and output setup 3.5 ps kinder than the flat block at SS and
+0.8 ps at FF, and ``rst_*`` setup 8.6 ps kinder at SS
+(runs/handoff-wrapper.txt). The chip must therefore drive ``clk_lane`` as a
+BUFx4_ASAP7_75t_L does, or add the other driver's extra delay to the
+balance target and time the block from its netlist and SPEF.
 
 Supply
 ======
@@ -265,22 +313,38 @@ at 100 MHz (clk_scan), which then clocks every flop, every divider output and
 the ring domain. The tester has 5.0 ns of the 10 ns period at every port, in
 both directions, counted like the func budgets from the mean clock arrival. The macros are not written while ``scan_en`` is high. There
 are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each inside one functional
-domain:
+domain. Their table is written from the signed database by ``make
+scan-table`` (runs/scan-chains.rst), and is quoted here:
 
-=============================  ============  ==========  =========================
-Chains                         Domain        Flops       Output
-=============================  ============  ==========  =========================
-0, 1, 2, 5, 7, 9 to 14         clk_lane      572 each    as shifted in
-3, 6                           clk_qtr       434, 435    chain 6 inverted
-4, 8                           clk_half      416, 417    chain 8 inverted
-15                             clk_ring      287         inverted
-=============================  ============  ==========  =========================
+=====  ========  =====  =============
+Chain  Domain    Flops  Output
+=====  ========  =====  =============
+0      clk_lane  572    as shifted in
+1      clk_half  416    as shifted in
+2      clk_lane  572    as shifted in
+3      clk_qtr   434    as shifted in
+4      clk_lane  572    as shifted in
+5      clk_half  417    inverted
+6      clk_lane  572    as shifted in
+7      clk_qtr   435    inverted
+8      clk_lane  572    as shifted in
+9      clk_lane  572    as shifted in
+10     clk_lane  572    as shifted in
+11     clk_lane  572    as shifted in
+12     clk_lane  572    as shifted in
+13     clk_lane  572    as shifted in
+14     clk_lane  572    as shifted in
+15     clk_ring  287    inverted
+=====  ========  =====  =============
 
 Every scan flop shifts its scan input into QN inverted, so a chain of odd
 length shows the complement of the bit shifted in, and flop k of a chain
 holds it inverted when k is odd. The order of every chain is in
-``scan_chains.json`` of the signed run. ``make test-scan`` shifts all 16 chains
-on the final netlist, and passed in run route-taps16-v11.
+``scan_chains.json`` of the signed run. ``make test-scan`` traces each chain
+in the signed database from its ``scan_in`` pin to its ``scan_out`` pin and
+fails on a domain, length or output that differs from the table, and then
+shifts through all 16 chains of the final netlist, whose ``scan_out`` must
+follow the table.
 
 The typical-only SRAM view
 ==========================
@@ -306,12 +370,16 @@ These concern the views:
   condition removed (``flow/scan_libraries.tcl``), and give the same
   figures. The chip must time mode scan with the clock gate arcs enabled.
 - The Liberty views are bound to the flat block for the hand-off SDC's
-  drivers, loads and derates only (see Views). The early view must be read
-  for hold.
+  drivers, loads and derates and the neighbours' edge at the balance target
+  only (see Views). A slower driver on ``clk_lane`` makes them kinder than
+  the block (see `Port budgets`_). The early view must be read for hold.
 - ``write_timing_model`` writes no arc to or from the registers of the
   generated clocks clk_half and clk_qtr, so the view of mode func has no arc
-  on ``scan_in`` and ``scan_out`` of chains 1, 3, 5 and 7, which the flat
-  block bounds by the 1.0 ns maximum delay. The wrapper check lists them.
+  on ``scan_in`` and ``scan_out`` of chains 1 and 5 (clk_half) and 3 and 7
+  (clk_qtr), the domains that the scan chain table gives them. The flat
+  block bounds these ports by the 1.0 ns maximum delay. The wrapper check
+  lists them against the table, and fails on a scan port without an arc in
+  a chain of clk_lane or clk_ring.
   The view's arcs on ``rst_*`` and the other scan ports carry that maximum
   delay as a setup constraint of up to 8.9 ns against their clock, and scan
   shift must be timed with the netlist, SPEF and scan SDC. Every functional

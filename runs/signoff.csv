@@ -19,3 +19,23 @@ purslane_lane,setup_slack_ns,0.011084
 purslane_lane,synth_cells,89977
 purslane_lane,timed_endpoints,34904
 purslane_lane,wire_length_um,717126
+purslane_lane_stepfine,bench_adapt_latency_cycles,6
+purslane_lane_stepfine,bench_cycles,22303
+purslane_lane_stepfine,bench_rx_latency_cycles,8
+purslane_lane_stepfine,bench_rx_symbols_per_cycle,16
+purslane_lane_stepfine,bench_tx_latency_cycles,3
+purslane_lane_stepfine,bench_tx_symbols_per_cycle,16
+purslane_lane_stepfine,cell_area_um2,12719.8
+purslane_lane_stepfine,core_area_um2,28740.1
+purslane_lane_stepfine,die_area_um2,30317.1
+purslane_lane_stepfine,excepted_endpoints,2454
+purslane_lane_stepfine,exceptions,23
+purslane_lane_stepfine,hold_slack_ns,0.000436
+purslane_lane_stepfine,max_delays_ns,5
+purslane_lane_stepfine,multicycles,3
+purslane_lane_stepfine,period_ns,1
+purslane_lane_stepfine,power_mw,50.9139
+purslane_lane_stepfine,setup_slack_ns,0.011153
+purslane_lane_stepfine,synth_cells,90701
+purslane_lane_stepfine,timed_endpoints,34920
+purslane_lane_stepfine,wire_length_um,720014

@@ -20,16 +20,19 @@ proc report {passed item text} {
 
 # hand-off files alone; mode scan reads the library list with the copies
 # whose clock gate arc holds with scan_en at 1
-set list $directory/purslane_lane_$tag.libs
+source [file join [file dirname [info script]] handoff_libraries.tcl]
+set list purslane_lane_$tag.libs
 if {$mode eq "scan"} {
-  set list $directory/purslane_lane_scan_$tag.libs
+  set list purslane_lane_scan_$tag.libs
 }
-# Entries of the list are relative to the hand-off folder, or lie in the kit.
-set libraries [open $list r]
-foreach library [split [string trim [read $libraries]] \n] {
-  read_liberty [file join $directory $library]
+if {[catch {handoff_libraries $directory $list} files]} {
+  report 0 libraries $files
+  puts "readback $stem: $failures failed"
+  exit 1
 }
-close $libraries
+foreach file $files {
+  read_liberty $file
+}
 read_verilog $directory/6_final.v
 link_design purslane_lane
 read_spef $directory/6_final.spef
@@ -94,6 +97,40 @@ foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_full_nam
 }
 report [expr {$mismatches == 0}] "ports $mode [string toupper $tag]" \
   "[expr {[dict size $signed] - 1}] ports, $mismatches slacks off by more than $tolerance ps[expr {$mismatches ? ", worst [format %.1f [lindex $worst 0]] ps at [lindex $worst 1]" : ""}]"
+
+# Flat port slack under the chip's conditions that the Liberty views are
+# read back with: the neighbours' edge at the balance target, and a slower
+# driver on the clock pin.
+proc write_ports {path} {
+  set output [open $path w]
+  puts $output "port\tsetup_ps\thold_ps"
+  puts $output "(worst)\t[sta::time_sta_ui [sta::worst_slack_cmd max]]\t[sta::time_sta_ui [sta::worst_slack_cmd min]]"
+  foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]] {
+    set pin [get_ports $port]
+    puts $output [join [list $port [get_property $pin slack_max] [get_property $pin slack_min]] \t]
+  }
+  close $output
+}
+
+if {[info exists ::env(READBACK_DRIVER_TSV)] && $::env(READBACK_DRIVER_TSV) ne ""} {
+  set driver $::env(READBACK_DRIVER)
+  set_driving_cell -lib_cell $driver -pin Y [get_ports clk_lane]
+  write_ports $::env(READBACK_DRIVER_TSV)
+  puts "readback $stem: flat port slack with $driver on clk_lane written to [file tail $::env(READBACK_DRIVER_TSV)]"
+  # The SDC's own drivers again
+  set stream [open $sdc r]
+  foreach line [split [read $stream] \n] {
+    if {[string match "set_driving_cell *" $line]} {
+      eval $line
+    }
+  }
+  close $stream
+}
+if {[info exists ::env(READBACK_TARGET_TSV)] && $::env(READBACK_TARGET_TSV) ne ""} {
+  read_sdc $directory/reports/$stem.target.sdc
+  write_ports $::env(READBACK_TARGET_TSV)
+  puts "readback $stem: flat port slack at the balance target written to [file tail $::env(READBACK_TARGET_TSV)]"
+}
 
 if {$failures > 0} {
   puts "readback $stem: $failures failed"

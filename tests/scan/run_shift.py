@@ -22,8 +22,7 @@ TIMEOUT_S = 1800
 
 
 def fail(message):
-    print(f"scan shift: {message}")
-    print("0 passed, 1 failed")
+    print(f"FAIL shift: {message}")
     sys.exit(1)
 
 
@@ -92,9 +91,20 @@ def escaped(name):
     return "\\" + name + " "
 
 
-def write_bench(chains, ports, bench, seed):
+def read_table(path):
+    """Domain, length and inversion of each chain from the scan chain table."""
+    rows = {}
+    for line in path.read_text().splitlines():
+        found = re.match(r"^(\d+)\s+(\S+)\s+(\d+)\s+(as shifted in|inverted)\s*$", line)
+        if found:
+            rows[int(found.group(1))] = {"domain": found.group(2), "length": int(found.group(3)),
+                                         "inverted": found.group(4) == "inverted"}
+    return rows
+
+
+def write_bench(chains, table, ports, bench, seed):
     generator = random.Random(seed)
-    longest = max(chain["length"] for chain in chains)
+    longest = max(max(chain["length"], table[chain["index"]]["length"]) for chain in chains)
     cycles = longest + EXTRA_BITS
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_bench;", ""]
 
@@ -116,7 +126,7 @@ def write_bench(chains, ports, bench, seed):
         lines.append(f"  integer errors_{chain['index']} = 0;")
     lines += ["  integer shift;", "  integer failed;", ""]
 
-    # flop contents once each chain is full
+    # flop contents once each chain is full, in the stitch's order
     for chain in chains:
         index = chain["index"]
         length = chain["length"]
@@ -146,10 +156,11 @@ def write_bench(chains, ports, bench, seed):
     for chain in chains:
         lines.append(f"      scan_in[{chain['index']}] = pattern_{chain['index']}[shift];")
     lines += ["      @(posedge clk_lane);", "      #1;"]
+    # scan_out after as many shifts as the table gives flops, inverted as it says
     for chain in chains:
         index = chain["index"]
-        length = chain["length"]
-        inversion = "1'b1" if chain["inverted"] else "1'b0"
+        length = table[index]["length"]
+        inversion = "1'b1" if table[index]["inverted"] else "1'b0"
         lines += [
             f"      if (shift + 1 < {length}) begin",
             f"        if (scan_out[{index}] !== 1'bx) begin",
@@ -162,16 +173,17 @@ def write_bench(chains, ports, bench, seed):
             f"scan_out[{index}], shift + 1);",
             f"        errors_{index} = errors_{index} + 1;",
             "      end",
-            f"      if (shift + 1 == {length}) check_flops_{index};",
+            f"      if (shift + 1 == {chain['length']}) check_flops_{index};",
         ]
     lines += ["    end", "    failed = 0;"]
     for chain in chains:
         index = chain["index"]
+        row = table[index]
         lines += [
-            f"    if (errors_{index} == 0) $display(\"chain {index}: {chain['length']} flops in "
-            f"{chain['domain']}, {'inverting' if chain['inverted'] else 'not inverting'}, pass\");",
+            f"    if (errors_{index} == 0) $display(\"PASS shift chain {index}: {row['length']} flops in "
+            f"{row['domain']}, output {'inverted' if row['inverted'] else 'as shifted in'}, as in the table\");",
             f"    else begin",
-            f"      $display(\"chain {index}: %0d errors, FAIL\", errors_{index});",
+            f"      $display(\"FAIL shift chain {index}: %0d errors against the table\", errors_{index});",
             "      failed = failed + 1;",
             "    end",
         ]
@@ -191,13 +203,14 @@ def main():
     source.add_argument("--odb", type=Path, help="placed or routed database")
     source.add_argument("--netlist", type=Path, help="netlist written from such a database")
     parser.add_argument("--chains", type=Path, required=True, help="scan_chains.json from the stitch")
+    parser.add_argument("--table", type=Path, required=True, help="the scan chain table")
     parser.add_argument("--work", type=Path, default=ROOT / "build/scan/shift")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
-    for path in [arguments.chains, arguments.odb or arguments.netlist]:
+    for path in [arguments.chains, arguments.table, arguments.odb or arguments.netlist]:
         if not path.is_file():
             fail(f"{path} is missing")
 
@@ -208,6 +221,9 @@ def main():
         if chain["length"] != len(chain["flops"]) or chain["length"] == 0:
             fail(f"chain {chain['index']} has a length of {chain['length']} "
                  f"and {len(chain['flops'])} flops")
+    table = read_table(arguments.table)
+    if sorted(table) != sorted(chain["index"] for chain in chains):
+        fail(f"{arguments.table} lists chains {sorted(table)}, not those of {arguments.chains}")
 
     if arguments.odb:
         netlist = work / "netlist.v"
@@ -219,7 +235,7 @@ def main():
     write_cell_models(netlist_text, models, work)
 
     bench = work / "scan_shift_bench.v"
-    write_bench(chains, top_ports(netlist_text, "purslane_lane"), bench, arguments.seed)
+    write_bench(chains, table, top_ports(netlist_text, "purslane_lane"), bench, arguments.seed)
 
     memory = ROOT / "sim/fakeram7_128x64.sv"
     if not memory.is_file():
@@ -236,6 +252,7 @@ def main():
     if result is None:
         fail("the simulation printed no result")
     if int(result.group(2)) > 0 or int(result.group(1)) != len(chains):
+        print(f"FAIL shift: {result.group(2)} of {len(chains)} chains failed")
         sys.exit(1)
 
 
