@@ -548,9 +548,11 @@ byte for byte the same inside one ``make signoff``.
      - Medium
      - Read in runs/eco-route-stop.rst: no cell changed within 7.5 um of
        the pin, and the pin has an access point when the router starts; it
-       is lost in the router's second optimization iteration. The cause is
-       in the router, so the second session stays, with the evidence. The
-       HB cells' reason is written in flow/config.mk.
+       is lost in the router's second optimization iteration. The second
+       session stays. That the cause lies in the router was taken back in
+       W5: the ECO had taken off the wires of the stopping flop's own QN
+       net, 0.30 um from the pin. The HB cells' reason is written in
+       flow/config.mk.
      - runs/eco-route-stop.rst; run route-taps16-v11 stopped at the same
        pin and converged in the second session. Not fixed in the flow.
    * - V5

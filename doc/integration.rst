@@ -10,6 +10,17 @@ bumps. The chip times it in two modes, func at 1.0 GHz and scan shift at
 document "Purslane-EC lane interface", and the design behind them in the
 document "Purslane-EC lane specification".
 
+Release 1.2 adds the fine step (CONTROL[11:8]) as an ECO on the signed
+database of release 1.1. The outline, pins, pin order, grid, placement of
+every kept cell and the clock tree are those of release 1.1, so every rule
+below holds for both. The chip team receives the views of the ECO's
+database (``make stepfine-handoff-views``, committed in ``views/stepfine/``),
+whose port groups read within 0.6 ps of release 1.1's at SS and FF, but for
+the ring inputs, whose 3.7 ns of setup slack at SS is 6.2 ps smaller, because
+the request word feeds the new register. Scan
+chain 7 has 439 flops there (runs/stepfine/scan-chains.rst), and the
+read-back tables are in runs/stepfine/handoff-wrapper.txt (run stepfine-v12).
+
 Every figure and table here comes from the reports of run route-taps16-v11,
 the build and release of release 1.1 (commit d30721c) from an empty build
 folder, unless another run is named (runs/route-taps16-v11.rst). The scan

@@ -14,10 +14,20 @@ came out byte for byte as committed in ``views/``.
 
 ``signoff run signoff/purslane_lane_stepfine.toml -j 4`` on that database
 passed every check but ``record`` (31 passed; antenna and levels not
-applicable): ``runs/signoff.csv`` had no row for the configuration yet. A
-``--record`` run followed. This is a working-tree run, not the release: the
-single ``make signoff`` of a clean checkout from an empty build folder and
-``--release`` are still to be made.
+applicable), because ``runs/signoff.csv`` had no row for the configuration
+yet. The ``--record -j 4`` run that followed gave::
+
+    SIGNOFF PASS purslane_lane_stepfine: 31 passed; not applicable: antenna, levels, record
+
+and ``signoff run signoff/purslane_lane.toml -j 4`` on the rebuilt 1.1
+database, beside it, gave::
+
+    SIGNOFF PASS purslane_lane: 31 passed; not applicable: frozen, antenna, levels
+
+Both faults of the ECO (the switch one update early and one late) failed the
+bench, as did all nine of the base configuration. These are working-tree
+runs, not the release: the single ``make signoff`` of a clean checkout from
+an empty build folder and ``--release`` are still to be made.
 
 The patch
 ---------
@@ -126,10 +136,40 @@ every changed cell. Neither its cells nor its clock leaf changed, so the
 difference comes from the wires of neighbours that the router moved. It
 stays above zero, and no repair was made for it.
 
+Own checks
+----------
+
+``make stepfine-own-checks`` wrote runs/stepfine/own-checks.txt, ``8 of 8
+own checks passed``, and ``make own-checks`` on the 1.1 database 7 of 7.
+On the ECO's database:
+
+- clk_lane latency 234.8 to 309.0 ps, clk_half 291.1 ps, clk_qtr 303.2 ps
+  with 883 sinks (4 more); skew 74.2, 22.9 and 40.8 ps; crossings 40.3 and
+  28.8 ps; clk_half to clk_qtr 27.9 ps at SS and 20.5 ps at FF; macro pin
+  30.0 ps; SLVT 15.0% of 95,803 cells;
+- the synchronous path report at SS and FF (runs/stepfine/), with 239
+  endpoints from clk_lane into clk_qtr (4 more, the new flops' reset) and
+  still two exceptions, both tied to ``copy_en``;
+- the scan chain table (runs/stepfine/scan-chains.rst): chain 7, clk_qtr,
+  now 439 flops and still inverted, and the shift through all 16 chains;
+- the four-state run of the patched RTL;
+- the hand-off read-back of the views in views/stepfine/. Every port group
+  reads the flat block's slack less 0.5 ps at SS and FF, setup and hold
+  (runs/stepfine/handoff-wrapper.txt). At FF:
+
+  ==========  ========  ========  ========  ========
+  Group       Flat set  View set  Flat hld  View hld
+  ==========  ========  ========  ========  ========
+  adc_data*   515.5     515.0     6.4       5.9
+  tx_data*    353.4     352.9     28.5      28.0
+  burst_*     386.9     386.4     5.7       5.2
+  ring_in_*   4213.4    4212.9    51.7      51.2
+  dac_*       520.2     519.7     47.7      47.2
+  dec_*       365.0     364.5     81.3      80.8
+  ==========  ========  ========  ========  ========
+
 Not run yet
 -----------
 
-The own checks on this database (check-clocks, check-cells, the synchronous
-path report, scan shift through all 16 chains with the new chain table, the
-four-state run of the patched RTL and the hand-off read-back) and the
-release build itself.
+The release build itself: one ``make signoff`` of the release commit from
+an empty build folder and ``--release`` of both configurations.

@@ -14,12 +14,13 @@ The block is implemented flat.
 The routed lane at TAPS = 16 after the fine step ECO (run stepfine-v12): five macro pairs in rows on the north and
 south edges, the canceller band between them, and columns at the west and east edges.
 
-**Status: release 1.2 is built and passes sign-off on the working tree, but is not released yet.** Release 1.2 is
+**Status: release 1.2 is built and gives SIGNOFF PASS on the working tree, but is not released yet.** Release 1.2 is
 made as a functional ECO on the signed database of release 1.1 (the specification, section "Fine step ECO (release
-1.2)"). In run stepfine-v12 `signoff run signoff/purslane_lane_stepfine.toml` on the ECO's database passed every check
-but `record`, which needed the configuration's first `--record` run, and `signoff/purslane_lane.toml` on the rebuilt
-1.1 database gave SIGNOFF PASS (31 passed). The one `make signoff` of a release commit from an empty build folder and
-the `--release` runs of both configurations have not been made. Release 1.1 (commit d30721c) stays signed off.
+1.2)"). In run stepfine-v12 `signoff run signoff/purslane_lane_stepfine.toml --record` on the ECO's database gave
+SIGNOFF PASS (31 passed), `signoff/purslane_lane.toml` on the rebuilt 1.1 database gave SIGNOFF PASS (31 passed), and
+every own check passed on both databases (8 of 8 and 7 of 7). The one `make signoff` of a release commit from an
+empty build folder and the `--release` runs of both configurations have not been made. Release 1.1 (commit d30721c)
+stays signed off.
 signoff/pending is empty. Every figure below is from run stepfine-v12 unless another run is named. Figures marked *
 rest on the typical-only Liberty view of fakeram7_128x64 at every corner and are estimates.
 
@@ -162,7 +163,7 @@ Closed:
   of the fine step ECO's plan (X1 to X9);
 - the bit-exact reference model and its vectors, and the full RTL of release 1.1, frozen at 31b6518;
 - the fine step ECO: its patches, its bench with the new case passing 16 of 16 runs, coverage, mutants and its two
-  faults, and its routed database with every check of its configuration passing but `record` (run stepfine-v12);
+  faults, and its routed database with SIGNOFF PASS of its configuration on the working tree (run stepfine-v12);
 - constraints for modes func and scan, with the tap broadcast multicycle counted at the capturing end, and the
   synchronous path report (runs/sync-paths-ss.rst and -ff.rst, runs/stepfine/ for release 1.2) that fails on a false
   path, a multicycle path without an enable, a hold edge before the launching edge and a setup edge beyond the next
@@ -176,8 +177,7 @@ Closed:
 Open:
 
 - release 1.2 itself: one `make signoff` of the release commit from an empty build folder, then `--release` of both
-  configurations, about 6 hours of machine time. The ECO's configuration needs its first `--record` run committed
-  before a release run can pass `record`;
+  configurations, about 6 hours of machine time;
 - the closing ECO's first detailed routing session stops on DRT-1231 and the second one converges, about 22 minutes
   each time (runs/eco-route-stop.rst says what was read and what was not); the fine step ECO's routing converged in
   one session;
