@@ -1,6 +1,7 @@
 # Purslane-EC lane
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 WORK := $(CURDIR)/build/flow
 
