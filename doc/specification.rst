@@ -695,9 +695,11 @@ stage whose inputs changed:
    releases and whose driver the database still holds. Synthesis buffers
    are left out. The old cones' gates and repair buffers that then drive
    nothing are removed.
-3. Scan. The new registers are scan flops on the clock leaf of the ``step``
-   registers and are stitched into that clk_qtr chain directly after the
-   reference flop, never at its end, because their inputs come through the
+3. Scan. The new registers are scan flops. Each takes the clock leaf of the
+   unchanged flop nearest to its unit's cells among those that the mapped
+   netlist clocks from the same net (``registers.host_link[1]`` in run
+   stepfine-v12), and they are stitched into that flop's clk_qtr chain
+   directly after it, never at its end, because their inputs come through the
    request FIFO from clk_ring and a chain must not end on such a flop. Four
    flops invert four times, so the chain's output and every later flop keep
    their polarity, and the chain is four flops longer. The ECO writes the
