@@ -472,31 +472,60 @@ power-sources:
 	POWER_ODB=$(SIGNED)/6_final.odb POWER_TOML=$(POWER_TOML) \
 	  openroad -no_init -no_splash -exit flow/power_sources.tcl
 
-# The whole sign-off from an empty build folder: the flow to GDS, the closing
-# ECO, the hand-off views and the feed points, then the command and every own
-# check that stands in for a target, the hand-off read-back included. Each of
-# them runs even when an earlier one fails, and the target fails if any does. Feed points that differ from the committed ones
-# replace them before the command runs, and the file must then be
-# committed. The own checks' PASS and FAIL lines are gathered into
-# runs/own-checks.txt beside the command's runs/signoff.csv.
+# The whole sign-off from an empty build folder: the flow to GDS and the
+# closing ECO (release 1.1's database), then two chains side by side, since
+# neither reads what the other writes:
+# - release 1.1: its hand-off views and feed points, the command on
+#   signoff/purslane_lane.toml and every own check (runs/own-checks.txt);
+# - release 1.2: the fine step ECO on that database, its hand-off views, its
+#   [frozen] figures, its feed points (which must equal release 1.1's), the
+#   command on its configuration and every own check (runs/stepfine/).
+# Each step of a chain runs even when an earlier check fails, and the target
+# fails if anything does. Feed points of release 1.1 that differ from the
+# committed ones replace them before the command runs, and the file must then
+# be committed. Each chain's output is prefixed with its release and kept in
+# build/own-checks/signoff-*.log; a chain that ends without writing its exit
+# status counts as failed.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := $(CURDIR)/build/own-checks
 
-signoff: eco stepfine
-	$(MAKE) handoff-views
-	$(MAKE) stepfine-handoff-views
-	$(MAKE) stepfine-frozen
+.PHONY: signoff signoff-base signoff-stepfine
+signoff: eco
 	mkdir -p $(OWN_CHECKS)
+	rm -f $(OWN_CHECKS)/signoff-base.rc $(OWN_CHECKS)/signoff-stepfine.rc
+	{ $(MAKE) --no-print-directory signoff-base; echo $$? > $(OWN_CHECKS)/signoff-base.rc; } 2>&1 \
+	  | tee $(OWN_CHECKS)/signoff-base.log | sed -u 's/^/[1.1] /' & \
+	{ $(MAKE) --no-print-directory signoff-stepfine; echo $$? > $(OWN_CHECKS)/signoff-stepfine.rc; } 2>&1 \
+	  | tee $(OWN_CHECKS)/signoff-stepfine.log | sed -u 's/^/[1.2] /' & \
+	wait; \
+	status=0; \
+	for chain in base stepfine; do \
+	  rc=$$(cat $(OWN_CHECKS)/signoff-$$chain.rc 2>/dev/null || echo missing); \
+	  echo "make signoff-$$chain: exit status $$rc"; \
+	  test "$$rc" = 0 || status=1; \
+	done; \
+	exit $$status
+
+signoff-base:
+	mkdir -p $(OWN_CHECKS)
+	$(MAKE) handoff-views
 	$(MAKE) power-sources POWER_TOML=$(OWN_CHECKS)/power.toml
 	cmp -s $(OWN_CHECKS)/power.toml signoff/purslane_lane.power.toml || { \
 	  cp $(OWN_CHECKS)/power.toml signoff/purslane_lane.power.toml; \
 	  echo "signoff/purslane_lane.power.toml changed with the grid: commit it"; }
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-stepfine: stepfine
+	mkdir -p $(OWN_CHECKS)
+	$(MAKE) stepfine-handoff-views
+	$(MAKE) stepfine-frozen
 	$(MAKE) power-sources SIGNED=$(STEPFINE) POWER_TOML=$(OWN_CHECKS)/power_stepfine.toml
 	cmp -s $(OWN_CHECKS)/power_stepfine.toml signoff/purslane_lane.power.toml || { \
 	  echo "FAIL the fine step ECO's feed points differ from release 1.1's"; exit 1; }
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
 	signoff run $(STEPFINE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) stepfine-own-checks || status=1; \
 	exit $$status

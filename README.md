@@ -78,15 +78,16 @@ doc/interface.rst says how a host tells release 1.2 from 1.1 (CONTROL[11:8] read
 To rebuild release 1.2 from a checkout with an empty folder behind `build/`:
 
 ```
-make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 6"
-signoff run signoff/purslane_lane_stepfine.toml --release -j 6
-signoff run signoff/purslane_lane.toml --release -j 6
+make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 4"
 ```
 
-`make signoff` builds release 1.1's database, the ECO, the hand-off views of both databases, both sign-off runs and
-every own check on both (runs/own-checks.txt and runs/stepfine/own-checks.txt). That whole command has not been run
-yet; its parts were (run stepfine-v12: 1.1's database 2 h 50 min at 12 threads, the ECO 43 min, each sign-off run
-about 1 h 15 min at `-j 4` beside the other).
+`make signoff` builds release 1.1's database, then runs two chains side by side: release 1.1's hand-off views, its
+`signoff run signoff/purslane_lane.toml` and its own checks (runs/own-checks.txt), and the fine step ECO with its
+hand-off views, `[frozen]` figures, `signoff run signoff/purslane_lane_stepfine.toml` and own checks
+(runs/stepfine/own-checks.txt). With `--release` in SIGNOFF_ARGS both sign-off runs are release runs. Each chain's
+output is prefixed with `[1.1]` or `[1.2]` and kept in build/own-checks/signoff-base.log and signoff-stepfine.log.
+That whole command has not been run yet; its parts were (run stepfine-v12: 1.1's database 2 h 50 min at 12 threads,
+the ECO 43 min, each sign-off run about 1 h 15 min at `-j 4` beside the other).
 
 ## Release 1.1
 
