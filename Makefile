@@ -472,47 +472,60 @@ power-sources:
 	POWER_ODB=$(SIGNED)/6_final.odb POWER_TOML=$(POWER_TOML) \
 	  openroad -no_init -no_splash -exit flow/power_sources.tcl
 
-# The whole sign-off from an empty build folder: the flow to GDS and the
-# closing ECO (release 1.1's database), then two chains side by side, since
-# neither reads what the other writes:
-# - release 1.1: its hand-off views and feed points, the command on
-#   signoff/purslane_lane.toml and every own check (runs/own-checks.txt);
-# - release 1.2: the fine step ECO on that database, its hand-off views, its
-#   [frozen] figures, its feed points (which must equal release 1.1's), the
-#   command on its configuration and every own check (runs/stepfine/).
+# The whole sign-off from an empty build folder, in three parts:
+# - the flow to GDS and the closing ECO (release 1.1's database);
+# - side by side, release 1.1's hand-off views and feed points, and the fine
+#   step ECO on that database;
+# - side by side, two chains that read nothing the other writes: release
+#   1.1's command on signoff/purslane_lane.toml and every own check
+#   (runs/own-checks.txt), and release 1.2's hand-off views, [frozen]
+#   figures, feed points (which must equal release 1.1's), command on its
+#   configuration and every own check (runs/stepfine/).
+# No sign-off run overlaps the ECO, whose detailed routing peaks at about
+# 34 GB: beside it a sign-off run at -j 4 lost a process to the kernel's
+# out-of-memory killer (run stepfine-v12-release).
 # Each step of a chain runs even when an earlier check fails, and the target
 # fails if anything does. Feed points of release 1.1 that differ from the
 # committed ones replace them before the command runs, and the file must then
-# be committed. Each chain's output is prefixed with its release and kept in
-# build/own-checks/signoff-*.log; a chain that ends without writing its exit
+# be committed. Each part's output is prefixed with its release and kept in
+# build/own-checks/TARGET.log; a part that ends without writing its exit
 # status counts as failed.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := $(CURDIR)/build/own-checks
+# $(call signoff_part,target,prefix): run make target in the background,
+# its output prefixed and logged, its exit status in a file of its own.
+signoff_part = { $(MAKE) --no-print-directory $(1); echo $$? > $(OWN_CHECKS)/$(1).rc; } 2>&1 \
+  | tee $(OWN_CHECKS)/$(1).log | sed -u 's/^/[$(2)] /' &
+signoff_status = for part in $(1); do \
+  rc=$$(cat $(OWN_CHECKS)/$$part.rc 2>/dev/null || echo missing); \
+  echo "make $$part: exit status $$rc"; test "$$rc" = 0 || status=1; done
 
-.PHONY: signoff signoff-base signoff-stepfine
+.PHONY: signoff signoff-base signoff-base-views signoff-base-run signoff-stepfine
 signoff: eco
 	mkdir -p $(OWN_CHECKS)
-	rm -f $(OWN_CHECKS)/signoff-base.rc $(OWN_CHECKS)/signoff-stepfine.rc
-	{ $(MAKE) --no-print-directory signoff-base; echo $$? > $(OWN_CHECKS)/signoff-base.rc; } 2>&1 \
-	  | tee $(OWN_CHECKS)/signoff-base.log | sed -u 's/^/[1.1] /' & \
-	{ $(MAKE) --no-print-directory signoff-stepfine; echo $$? > $(OWN_CHECKS)/signoff-stepfine.rc; } 2>&1 \
-	  | tee $(OWN_CHECKS)/signoff-stepfine.log | sed -u 's/^/[1.2] /' & \
-	wait; \
+	rm -f $(OWN_CHECKS)/signoff-base-views.rc $(OWN_CHECKS)/stepfine.rc $(OWN_CHECKS)/signoff-base-run.rc $(OWN_CHECKS)/signoff-stepfine.rc
 	status=0; \
-	for chain in base stepfine; do \
-	  rc=$$(cat $(OWN_CHECKS)/signoff-$$chain.rc 2>/dev/null || echo missing); \
-	  echo "make signoff-$$chain: exit status $$rc"; \
-	  test "$$rc" = 0 || status=1; \
-	done; \
+	$(call signoff_part,signoff-base-views,1.1) \
+	$(call signoff_part,stepfine,1.2) \
+	wait; \
+	$(call signoff_part,signoff-base-run,1.1) \
+	$(call signoff_part,signoff-stepfine,1.2) \
+	wait; \
+	$(call signoff_status,signoff-base-views stepfine signoff-base-run signoff-stepfine); \
 	exit $$status
 
-signoff-base:
+signoff-base: signoff-base-views
+	$(MAKE) signoff-base-run
+
+signoff-base-views:
 	mkdir -p $(OWN_CHECKS)
 	$(MAKE) handoff-views
 	$(MAKE) power-sources POWER_TOML=$(OWN_CHECKS)/power.toml
 	cmp -s $(OWN_CHECKS)/power.toml signoff/purslane_lane.power.toml || { \
 	  cp $(OWN_CHECKS)/power.toml signoff/purslane_lane.power.toml; \
 	  echo "signoff/purslane_lane.power.toml changed with the grid: commit it"; }
+
+signoff-base-run:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

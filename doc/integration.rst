@@ -19,7 +19,9 @@ whose port groups read within 0.6 ps of release 1.1's at SS and FF, but for
 the ring inputs, whose 3.7 ns of setup slack at SS is 6.2 ps smaller, because
 the request word feeds the new register. Scan
 chain 7 has 439 flops there (runs/stepfine/scan-chains.rst), and the
-read-back tables are in runs/stepfine/handoff-wrapper.txt (run stepfine-v12).
+read-back tables are in runs/stepfine/handoff-wrapper.txt (run stepfine-v12;
+the release build, run stepfine-v12-release, made the same database and
+wrote the same tables).
 
 Every figure and table here comes from the reports of run route-taps16-v11,
 the build and release of release 1.1 (commit d30721c) from an empty build

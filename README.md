@@ -9,46 +9,50 @@ preamble. Release 1.2 gives the fifth and later LMS updates of each training a f
 fakeram7_128x64 macros. Registers are reached over the chip's register ring through Gray-pointer asynchronous FIFOs.
 The block is implemented flat.
 
-<img src="runs/stepfine-v12.png" width="480" alt="purslane_lane after the fine step ECO">
+<img src="runs/stepfine-v12-release.png" width="480" alt="purslane_lane after the fine step ECO">
 
-The routed lane at TAPS = 16 after the fine step ECO (run stepfine-v12): five macro pairs in rows on the north and
+The routed lane at TAPS = 16 after the fine step ECO (run stepfine-v12-release): five macro pairs in rows on the north and
 south edges, the canceller band between them, and columns at the west and east edges.
 
-**Status: release 1.2 is built and gives SIGNOFF PASS on the working tree, but is not released yet.** Release 1.2 is
-made as a functional ECO on the signed database of release 1.1 (the specification, section "Fine step ECO (release
-1.2)"). In run stepfine-v12 `signoff run signoff/purslane_lane_stepfine.toml --record` on the ECO's database gave
-SIGNOFF PASS (31 passed), `signoff/purslane_lane.toml` on the rebuilt 1.1 database gave SIGNOFF PASS (31 passed), and
-every own check passed on both databases (8 of 8 and 7 of 7). The one `make signoff` of a release commit from an
-empty build folder and the `--release` runs of both configurations have not been made. Release 1.1 (commit d30721c)
-stays signed off.
-signoff/pending is empty. Every figure below is from run stepfine-v12 unless another run is named. Figures marked *
+**Status: release 1.2 is released, with SIGNOFF PASS in its release run.** Release 1.2 is commit 28f5d1b, made as a
+functional ECO on the signed database of release 1.1 (the specification, section "Fine step ECO (release 1.2)"). In
+run stepfine-v12-release, `make signoff` built both databases from a fresh clone with an empty build folder. `signoff
+run signoff/purslane_lane_stepfine.toml --release` then gave SIGNOFF PASS (32 passed, the locked limits compared), and
+`signoff run signoff/purslane_lane.toml --release` on release 1.1's database gave SIGNOFF PASS (31 passed). Every own
+check passed on both databases (8 of 8 and 7 of 7). The `make signoff` command itself exited 2: beside the ECO's
+detailed routing, release 1.1's sign-off run lost one process to the kernel's out-of-memory killer, and the clone had
+no lock folder beside it. Both release runs were made again in the same build, and the target now keeps sign-off runs
+off the ECO (not yet run end to end). The release build made the same databases as run stepfine-v12. Release 1.1
+(commit d30721c) stays signed off.
+
+signoff/pending is empty. Every figure below is from run stepfine-v12-release unless another run is named. Figures marked *
 rest on the typical-only Liberty view of fakeram7_128x64 at every corner and are estimates.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Receive throughput | 16 symbols per cycle or more | 16 | stepfine-v12, bench `workload` |
-| Transmit throughput | 16 symbols per cycle or more | 16 | stepfine-v12, bench `workload` |
-| ADC sample to decision | 10 clk_lane cycles or fewer | 8 | stepfine-v12, bench `workload` |
-| Transmit-in to DAC | 4 cycles or fewer | 3 | stepfine-v12, bench `workload` |
-| Error register to canceller tap | 8 cycles or fewer | 6 | stepfine-v12, bench `workload` |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | +11.2 ps in mode func, +784 ps in mode scan * | stepfine-v12 |
-| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +5.7 ps in mode func (FF), +0.4 ps in mode scan (FF) * | stepfine-v12 |
-| Insertion delay | 350 ps clk_lane, 420 ps divided | 309.0 ps; 291.1 and 303.2 ps | stepfine-v12 |
-| Skew within a domain | 80 ps | 74.2, 22.9 and 40.8 ps | stepfine-v12 |
-| Skew clk_lane to divided clocks at crossing flops | 80 ps | 40.3 and 28.8 ps | stepfine-v12 |
-| clk_half to clk_qtr at the save and restore registers | about 30 ps | 27.9 ps (20.5 ps at FF) | stepfine-v12 |
-| Macro clock pin to its input registers | 40 ps | 30.0 ps | stepfine-v12 |
-| SLVT share | 35% of cells at most | 15.0% | stepfine-v12 |
-| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.1% | stepfine-v12 |
-| Die area (goal at RTL freeze) | 30,600 um2 at most | 30,317 um2 | stepfine-v12 |
-| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,137 um on M7), supply pins on M9 | stepfine-v12 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83% with 9 bumps per rail * | stepfine-v12 |
-| Power on the workload | none | 50.91 mW, 33.12 mW of it in the macros * | stepfine-v12 |
-| Cells | about 91,000 planned, 182,000 at most | 90,701 at synthesis of the patched RTL, 95,803 routed | stepfine-v12 |
-| Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 100% caught | stepfine-v12 |
-| Size of the ECO (the configuration's goals) | 290 cells added, none moved, 700 nets rerouted | 152 added, 39 removed, 0 resized or moved, 645 rerouted | stepfine-v12 |
+| Receive throughput | 16 symbols per cycle or more | 16 | stepfine-v12-release, bench `workload` |
+| Transmit throughput | 16 symbols per cycle or more | 16 | stepfine-v12-release, bench `workload` |
+| ADC sample to decision | 10 clk_lane cycles or fewer | 8 | stepfine-v12-release, bench `workload` |
+| Transmit-in to DAC | 4 cycles or fewer | 3 | stepfine-v12-release, bench `workload` |
+| Error register to canceller tap | 8 cycles or fewer | 6 | stepfine-v12-release, bench `workload` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | +11.2 ps in mode func, +784 ps in mode scan * | stepfine-v12-release |
+| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +5.7 ps in mode func (FF), +0.4 ps in mode scan (FF) * | stepfine-v12-release |
+| Insertion delay | 350 ps clk_lane, 420 ps divided | 309.0 ps; 291.1 and 303.2 ps | stepfine-v12-release |
+| Skew within a domain | 80 ps | 74.2, 22.9 and 40.8 ps | stepfine-v12-release |
+| Skew clk_lane to divided clocks at crossing flops | 80 ps | 40.3 and 28.8 ps | stepfine-v12-release |
+| clk_half to clk_qtr at the save and restore registers | about 30 ps | 27.9 ps (20.5 ps at FF) | stepfine-v12-release |
+| Macro clock pin to its input registers | 40 ps | 30.0 ps | stepfine-v12-release |
+| SLVT share | 35% of cells at most | 15.0% | stepfine-v12-release |
+| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.1% | stepfine-v12-release |
+| Die area (goal at RTL freeze) | 30,600 um2 at most | 30,317 um2 | stepfine-v12-release |
+| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7 (1,137 um on M7), supply pins on M9 | stepfine-v12-release |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83% with 9 bumps per rail * | stepfine-v12-release |
+| Power on the workload | none | 50.91 mW, 33.12 mW of it in the macros * | stepfine-v12-release |
+| Cells | about 91,000 planned, 182,000 at most | 90,701 at synthesis of the patched RTL, 95,803 routed | stepfine-v12-release |
+| Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 100% caught | stepfine-v12-release |
+| Size of the ECO (the configuration's goals) | 290 cells added, none moved, 700 nets rerouted | 152 added, 39 removed, 0 resized or moved, 645 rerouted | stepfine-v12-release |
 
 The plan first estimated 50,000 cells, and the planned size was corrected to the 91,000 of the first synthesis at
 TAPS = 16. runs/first_synthesis.rst gives the cause. Scan hold at FF is 0.9 ps below release 1.1's, on a path far
@@ -75,19 +79,22 @@ tree of the 1.1 database (signoff/purslane_lane_stepfine.frozen.toml, written by
 ECO to its size and plants two faults on the new selection. The hand-off views of release 1.2 are in views/stepfine/.
 doc/interface.rst says how a host tells release 1.2 from 1.1 (CONTROL[11:8] reads 12 after the lane reset).
 
-To rebuild release 1.2 from a checkout with an empty folder behind `build/`:
+To rebuild release 1.2, check out main (or the release commit 28f5d1b) beside the folder that holds the locked
+limits, with an empty folder behind `build/`, and run:
 
 ```
 make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 4"
 ```
 
-`make signoff` builds release 1.1's database, then runs two chains side by side: release 1.1's hand-off views, its
-`signoff run signoff/purslane_lane.toml` and its own checks (runs/own-checks.txt), and the fine step ECO with its
-hand-off views, `[frozen]` figures, `signoff run signoff/purslane_lane_stepfine.toml` and own checks
-(runs/stepfine/own-checks.txt). With `--release` in SIGNOFF_ARGS both sign-off runs are release runs. Each chain's
-output is prefixed with `[1.1]` or `[1.2]` and kept in build/own-checks/signoff-base.log and signoff-stepfine.log.
-That whole command has not been run yet; its parts were (run stepfine-v12: 1.1's database 2 h 50 min at 12 threads,
-the ECO 43 min, each sign-off run about 1 h 15 min at `-j 4` beside the other).
+On main, `make signoff` builds release 1.1's database; then, side by side, release 1.1's hand-off views and feed points
+and the fine step ECO; then, side by side, release 1.1's `signoff run signoff/purslane_lane.toml` and own checks
+(runs/own-checks.txt), and release 1.2's hand-off views, `[frozen]` figures, `signoff run
+signoff/purslane_lane_stepfine.toml` and own checks (runs/stepfine/own-checks.txt). With `--release` in SIGNOFF_ARGS
+both sign-off runs are release runs. Each part's output is prefixed with `[1.1]` or `[1.2]` and kept in
+build/own-checks/TARGET.log. At 28f5d1b the two chains started together after release 1.1's database, and in run
+stepfine-v12-release the command took 4 h 30 min; that run's record says how release 1.1's sign-off run ran out of
+memory beside the ECO's routing. The order on main keeps sign-off runs off the ECO and has not been run end to end.
+Keep other jobs off the machine: detailed routing peaks at 34 GB.
 
 ## Release 1.1
 
@@ -137,12 +144,14 @@ Other targets:
   stepfine-own-checks` every own check on it into runs/stepfine/.
 - `make scan-table` writes the scan chain table of the signed database (runs/scan-chains.rst), which `make test-scan`
   then holds the database to.
-- `make signoff` rebuilds everything from an empty build folder: flow, closing ECO, fine step ECO, hand-off views and
-  feed points of both databases, then the `signoff` command on both configurations and every own check on both
-  (`make own-checks`: the sign-off reports beside the views, check-clocks at SS and FF, check-cells,
-  report-sync-paths at SS and FF, test-scan, test-checks, handoff-check, and for release 1.2 the four-state run of the
-  patched RTL). It fails if any of them fails, and each check writes its verdict into runs/own-checks.txt or
-  runs/stepfine/own-checks.txt as it ends.
+- `make signoff` rebuilds everything from an empty build folder: flow and closing ECO; then, side by side, release
+  1.1's hand-off views and feed points and the fine step ECO; then, side by side, release 1.1's `signoff` run and own
+  checks (`make signoff-base-run`) and release 1.2's views, `[frozen]` figures, feed points, `signoff` run and own
+  checks (`make signoff-stepfine`). The own checks (`make own-checks`) are the sign-off reports beside the views,
+  check-clocks at SS and FF, check-cells, report-sync-paths at SS and FF, test-scan, test-checks, handoff-check, and
+  for release 1.2 the four-state run of the patched RTL. It fails if any of them fails, and each check writes its
+  verdict into runs/own-checks.txt or runs/stepfine/own-checks.txt as it ends. No sign-off run overlaps the ECO's
+  detailed routing, since beside it one ran out of memory (run stepfine-v12-release).
 - `signoff run signoff/purslane_lane.toml --only faults` plants each fault of the configuration (tests/cases/faults)
   in a copy of the project and checks that the named check fails.
 
@@ -164,7 +173,8 @@ Closed:
   of the fine step ECO's plan (X1 to X9);
 - the bit-exact reference model and its vectors, and the full RTL of release 1.1, frozen at 31b6518;
 - the fine step ECO: its patches, its bench with the new case passing 16 of 16 runs, coverage, mutants and its two
-  faults, and its routed database with SIGNOFF PASS of its configuration on the working tree (run stepfine-v12);
+  faults, and its routed database with SIGNOFF PASS of its configuration in the release run (run
+  stepfine-v12-release);
 - constraints for modes func and scan, with the tap broadcast multicycle counted at the capturing end, and the
   synchronous path report (runs/sync-paths-ss.rst and -ff.rst, runs/stepfine/ for release 1.2) that fails on a false
   path, a multicycle path without an enable, a hold edge before the launching edge and a setup edge beyond the next
@@ -177,8 +187,10 @@ Closed:
 
 Open:
 
-- release 1.2 itself: one `make signoff` of the release commit from an empty build folder, then `--release` of both
-  configurations, about 6 hours of machine time;
+- release 1.2's `make signoff` did not pass in one go (run stepfine-v12-release): release 1.1's sign-off run lost a
+  process to the out-of-memory killer beside the ECO's detailed routing, and the clone had no lock folder beside it,
+  so both release runs were made again in the same build; the order on main, with no sign-off run beside the ECO, has
+  not been run end to end;
 - the closing ECO's first detailed routing session stops on DRT-1231 and the second one converges, about 22 minutes
   each time (runs/eco-route-stop.rst says what was read and what was not); the fine step ECO's routing converged in
   one session;
@@ -187,4 +199,4 @@ Open:
   derates, and have no arc on the scan ports of the clk_half and clk_qtr chains (doc/integration.rst);
 - scan hold at FF is +0.4 ps on the ECO's database, 0.9 ps below release 1.1, from wires that the router moved;
 - the sign-off command's fault check at `-j 12` ran out of memory in bench compiles (run route-taps16-release), so
-  `make signoff` and the release runs use `-j 6`.
+  the two sign-off runs of `make signoff` use `-j 4` each, side by side.
