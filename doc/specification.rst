@@ -706,8 +706,11 @@ stage whose inputs changed:
    variant's own ``scan_chains.json``.
 4. Placement of the new cells only, near their loads and drivers, with every
    start cell locked.
-5. Repair of the new paths in mode func at SS and FF, sizing and buffering
-   only the new cells and nets, with every start cell marked don't touch.
+5. Repair of the new paths in mode func at SS and FF. It may size a start
+   cell that drives a net with a new load, since the script marks no start
+   cell don't touch. None was resized in run stepfine-v12, and the
+   configuration's goal of no resized cell holds every later run to that.
+   Mode scan at FF is timed before and after the repair, for the log.
 6. Incremental global routing and detailed routing of the nets whose pins
    changed, then fill, GDS, the final netlist and SPEF.
 
@@ -737,6 +740,195 @@ configuration with the same locked limits, a ``[frozen]`` table that keeps
 the ports, pins, pin order, outline, placement and clock tree of the 1.1
 database (with the added flops and the removed gates listed), goals on its
 own size and faults of its own.
+
+Spare cells (release 1.3)
+-------------------------
+
+Once the chip's base masks are cut, a fault in the lane can only be fixed in
+metal, by wiring up cells that are already placed. Release 1.3 therefore adds
+spare cells to the signed database of release 1.2 as a placement ECO. The
+spares change no function: every input is tied through a tie cell, every
+output is left open, and no spare is on a clock tree or in a scan chain until
+a fix uses it. The release after it is meant to be such a metal-only fix.
+
+What the spares must serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We size the spares for three kinds of fix:
+
+* A small logic fix anywhere in the block: an inverted condition, an extra
+  term in an enable, a gated flag. That takes a few gates, and on a clk_lane
+  path (1 ns, 11.2 ps of setup slack at the worst path in run
+  stepfine-v12-release) it can only afford a short wire, so a complete set of
+  kinds must stand within about 30 um of every cell.
+* A fix the size of the fine step ECO, the one late change we have measured.
+  Its patch copied 144 gates and 4 flops into the ring interface (``registers``
+  and the response word's read multiplexer). By kind they were 19 NAND2,
+  16 AO21, 15 OA211, 13 OR2, 12 INV, 11 OR3, 8 AND2, 8 BUF, 7 OA22, 6 NOR2,
+  6 OAI21, 4 AOI21, 4 OA21, 4 OAI22 and a few complex gates. These are
+  clk_qtr paths with 4 ns, so such a fix can draw on every cluster within
+  about 45 um.
+* A new flop in any clock domain, which must be a scan flop, join a leaf of
+  its domain's tree and enter one of its scan chains.
+
+Mix
+~~~
+
+Every cluster holds the same mix. The gates follow the fine step ECO's kinds,
+folded onto the smallest drive that the flow may use (the kit's ``xp`` and
+``x1p`` cells are on the flow's don't-use list) and RVT, as are most of the
+lane's gates. A fix can build any function from NAND2 and INV, but a complex
+gate does in one cell what takes two or three of them, which matters when a
+cluster is the only one in reach. XOR2 and XNOR2 are there for the
+arithmetic of the canceller and the adaptation unit, and the buffers for a
+hold or fanout repair that the fix itself needs.
+
+==================================  =====  ======  ===========================================
+Kind                                Count  Inputs  Use
+==================================  =====  ======  ===========================================
+``INVx1_ASAP7_75t_R``               3      1       inversion
+``NAND2x1_ASAP7_75t_R``             3      2       general logic
+``NOR2x1_ASAP7_75t_R``              2      2       general logic
+``AND2x2_ASAP7_75t_R``              1      2       enables
+``OR2x2_ASAP7_75t_R``               1      2       enables
+``OR3x1_ASAP7_75t_R``               1      3       decodes
+``AO21x1_ASAP7_75t_R``              2      3       read multiplexers, set terms
+``OA21x2_ASAP7_75t_R``              1      3       gated terms
+``OA211x2_ASAP7_75t_R``             1      4       read multiplexers
+``AO22x1_ASAP7_75t_R``              2      4       two-way multiplexers
+``OAI21x1_ASAP7_75t_R``             1      3       inverted terms
+``AOI21x1_ASAP7_75t_R``             1      3       inverted terms
+``XOR2x2_ASAP7_75t_R``              1      2       arithmetic, parity
+``XNOR2x2_ASAP7_75t_R``             1      2       arithmetic, comparison
+``BUFx2_ASAP7_75t_R``               2      1       hold and fanout
+``BUFx4f_ASAP7_75t_R``              1      1       drive
+``SDFHx1_ASAP7_75t_L``              2      4       new flops, as every flop of the lane
+``TIEHIx1_ASAP7_75t_R``             1      0       a constant 1 for a fix
+``TIELOx1_ASAP7_75t_R``             1      0       a constant 0 for a fix
+==================================  =====  ======  ===========================================
+
+That is 24 gates, 2 flops and 2 spare tie cells, 28 spares with 62 inputs. The
+inputs are tied low by five more ``TIELOx1_ASAP7_75t_R`` cells, about 13
+inputs each, so each tie net stays inside its cluster. A cluster then has 33
+cells and about 3.4 um2 of cell area.
+
+Count and place
+~~~~~~~~~~~~~~~
+
+The core (241.92 x 118.80 um) is divided into a grid of 8 columns and 4 rows,
+30.24 x 29.70 um each, numbered from the south-west corner, and each grid
+tile holds one cluster at its centre. A centre that falls on a macro row,
+its halo or a channel moves north or south into the band, to y = 94.0 um
+below the north row and y = 29.0 um above the south row, so that its cells
+still find free sites. No region of the block is without its spares, and no
+cell is more than about 30 um from a cluster's centre.
+
+That gives 32 clusters, 768 gates, 64 flops and 64 spare tie cells, 896
+spares, and with the 160 input tie cells 1,056 new cells. That is 1.1% of the
+95,803 cells of release 1.2 and about 110 um2, which raises the utilization by
+about 0.4 points. The count comes from the reach: the grid pitch is set by
+the 30 um that a clk_lane fix can afford, and a cluster's size by the fine
+step ECO. Around the ring interface (x from 180 um, y from 80 um) six clusters
+lie within 45 um, with 144 gates and 12 flops, just enough for another fix of
+that size.
+
+The farthest distance, along x plus y, from a cell of each unit to the centre
+of the nearest cluster, for the cells of release 1.2 (a gate belongs to the
+unit of the first register that its output reaches, as in `Floorplan`_):
+
+==================  ======  ================  =====================
+Unit                Cells   Farthest (plan)   Limit for each kind
+==================  ======  ================  =====================
+Canceller           42,742  29.8 um           40 um
+Adaptation          29,597  29.8 um           40 um
+Tail buffer         6,763   29.0 um           40 um
+Slicer              5,685   29.7 um           40 um
+Ring interface      4,350   33.6 um           40 um
+Snapshot store      3,647   29.5 um           40 um
+Receive front end   2,051   29.4 um           40 um
+Clocks and resets   41      28.4 um           40 um
+==================  ======  ================  =====================
+
+The limit adds the spread of a cluster's cells around its centre, a few um
+once they are legalized into free sites, to the planned distance. Each clock
+domain has spare flops within the same distance, since every cluster holds
+two and the flop joins its domain by its clock wire alone: clk_lane reaches
+every region, clk_half the adaptation unit (x 137 to 222 um), clk_qtr the
+snapshot store and ring interface, and clk_ring the ring node and FIFOs in the
+north-east corner.
+
+Flops and ties
+~~~~~~~~~~~~~~
+
+A spare flop has its ``CLK``, ``D``, ``SE`` and ``SI`` tied low, so the
+clock trees keep exactly their sinks and no chain changes. Its ``QN`` is
+open. Every spare, its input tie cells and its tie nets are named
+``spare_C_R_...``, where C and R are the grid column and row, so a fix and
+the checks can find them by that prefix alone.
+
+The ECO
+~~~~~~~
+
+The ECO is flow variant ``spares`` (``make spares``), on the signed database
+of release 1.2. Each stage saves a database:
+
+1. A session reads the signed database and its extracted parasitics, times
+   mode scan at FF, and takes out the filler and decap cells. It creates the
+   spares at their cluster centres, locks every start cell, legalizes, so
+   only the spares move into free sites, and then ties each cluster's inputs
+   to its nearest input tie cell. Every start cell is marked don't touch. No
+   timing repair runs. The tie nets are routed globally and incrementally.
+2. Detailed routing of the tie nets (the closing ECO's routing session), then
+   fill, GDS, the final netlist and SPEF, and the scan-mode timing at FF once
+   more.
+
+The outline, pins, die area and locked limits stay as they are. The expected
+size, written before the ECO first ran: 1,056 cells added, none removed,
+resized or moved, and about 1,700 nets rerouted. The nets are the 160 new tie
+nets and the neighbours that the router moves to reach 2,144 new pins (62
+inputs and 5 tie outputs in each cluster). In run stepfine-v12 the router
+moved 368 neighbours for about 530 new pins, 0.7 a pin, which gives about
+1,500. The sign-off configuration holds the ECO to the exact count of cells
+and to twice the estimate of rerouted nets (3,400), as release 1.2 did for
+its cells.
+
+The configuration of release 1.3 judges the same design as release 1.2 (the
+patched RTL and its synthesis), with the same locked limits and feed points.
+Its ``[frozen]`` table starts from release 1.2's signed database and keeps
+ports, pins, pin order, outline, placement, clock tree and logic, with the
+spares under ``except``. ``make check-spares`` counts the spares by kind and
+grid tile against the table above, and checks that every spare input is tied
+to a spare tie cell, that no spare output is connected, that no spare is on a
+clock net or in a scan chain, and each unit's distance to a spare of each
+kind against its limit.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only fix changes signal wires and vias from V1 to M7, the layers on
+which the flow routes. It moves, adds, removes or resizes no cell, leaves the
+fill, taps, decaps and every shape on M1 and below as they are, and does not
+touch the M8 and M9 grid.
+
+* A gate is used by taking the inputs that it needs off their tie net and
+  wiring them, and its output, to the functional nets. Inputs that it does
+  not need stay tied.
+* A flop is clocked from the leaf net of its domain's tree nearest to it,
+  one whose driver is a leaf buffer of that clock. Its ``SE`` goes to the
+  nearest ``scan_en`` buffer net and its ``SI`` and ``QN`` into a chain of
+  the same domain, directly after the unchanged flop nearest to it and never
+  at the chain's end, as the fine step ECO stitched its flops. The chain then
+  gets one flop longer and, since ``SDFHx1`` has only ``QN``, one inversion
+  more, which the scan chain table records. ``make check-clocks`` then holds
+  the flop to the skew targets.
+
+The fix is a flow variant of its own with its own sign-off configuration. Its
+``[frozen]`` table starts from release 1.3's signed database and keeps
+``base_layers`` (the same cells in the same places, fill too) beside ports,
+pins, pin order, outline and placement, with the used spares under
+``except`` for logic and clock tree. ``make check-spares`` with
+``SPARES_START`` set to release 1.3's database also compares every cell's
+name, kind, place and orientation with it and fails on any difference.
 
 Resets
 ======
