@@ -472,26 +472,33 @@ power-sources:
 	POWER_ODB=$(SIGNED)/6_final.odb POWER_TOML=$(POWER_TOML) \
 	  openroad -no_init -no_splash -exit flow/power_sources.tcl
 
-# The whole sign-off from an empty build folder, in three parts:
-# - the flow to GDS and the closing ECO (release 1.1's database);
-# - side by side, release 1.1's hand-off views and feed points, and the fine
-#   step ECO on that database;
-# - side by side, two chains that read nothing the other writes: release
-#   1.1's command on signoff/purslane_lane.toml and every own check
-#   (runs/own-checks.txt), and release 1.2's hand-off views, [frozen]
-#   figures, feed points (which must equal release 1.1's), command on its
-#   configuration and every own check (runs/stepfine/).
-# No sign-off run overlaps the ECO, whose detailed routing peaks at about
-# 34 GB: beside it a sign-off run at -j 4 lost a process to the kernel's
-# out-of-memory killer (run stepfine-v12-release).
-# Each step of a chain runs even when an earlier check fails, and the target
-# fails if anything does. Feed points of release 1.1 that differ from the
-# committed ones replace them before the command runs, and the file must then
-# be committed. Each part's output is prefixed with its release and kept in
-# build/own-checks/TARGET.log; a part that ends without writing its exit
-# status counts as failed.
+# The whole sign-off of release 1.3 from an empty build folder: the flow to
+# GDS and the closing ECO (release 1.1's database), the fine step ECO
+# (release 1.2's), the spare-cell ECO, then release 1.3's hand-off views, its
+# command and every own check on its database. Each ECO's detailed routing
+# runs alone, since the fine step ECO's peaks at about 34 GB and a sign-off
+# run beside it lost a process to the kernel's out-of-memory killer (run
+# stepfine-v12-release). Every stage saves its database and runs again only
+# when its inputs change, so the target restarts from the saved databases.
+#
+# make signoff-releases runs the sign-off of releases 1.1 and 1.2 on their
+# saved databases, two chains side by side that read nothing the other
+# writes: release 1.1's hand-off views, feed points, command on
+# signoff/purslane_lane.toml and every own check (runs/own-checks.txt), and
+# release 1.2's hand-off views, [frozen] table, feed points, command and
+# every own check (runs/stepfine/). Each part's output is prefixed with its
+# release and kept in build/own-checks/TARGET.log; a part that ends without
+# writing its exit status counts as failed.
+#
+# Sign-off reads tables that these targets also generate (the feed points,
+# release 1.2's [frozen] table). A generated table is compared with the
+# committed one and the target fails on any difference; it never replaces
+# the committed file.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := $(CURDIR)/build/own-checks
+# $(call same_table,generated,committed)
+same_table = cmp -s $(1) $(2) || { echo "FAIL table: $(call repository,$(1)) differs from the committed $(2)"; \
+  diff $(2) $(1) | head -20; exit 1; }
 # $(call signoff_part,target,prefix): run make target in the background,
 # its output prefixed and logged, its exit status in a file of its own.
 signoff_part = { $(MAKE) --no-print-directory $(1); echo $$? > $(OWN_CHECKS)/$(1).rc; } 2>&1 \
@@ -500,18 +507,17 @@ signoff_status = for part in $(1); do \
   rc=$$(cat $(OWN_CHECKS)/$$part.rc 2>/dev/null || echo missing); \
   echo "make $$part: exit status $$rc"; test "$$rc" = 0 || status=1; done
 
-.PHONY: signoff signoff-base signoff-base-views signoff-base-run signoff-stepfine
-signoff: eco
+.PHONY: signoff signoff-releases signoff-base signoff-base-views signoff-base-run signoff-stepfine
+signoff: signoff-spares
+
+signoff-releases: stepfine
 	mkdir -p $(OWN_CHECKS)
-	rm -f $(OWN_CHECKS)/signoff-base-views.rc $(OWN_CHECKS)/stepfine.rc $(OWN_CHECKS)/signoff-base-run.rc $(OWN_CHECKS)/signoff-stepfine.rc
+	rm -f $(OWN_CHECKS)/signoff-base.rc $(OWN_CHECKS)/signoff-stepfine.rc
 	status=0; \
-	$(call signoff_part,signoff-base-views,1.1) \
-	$(call signoff_part,stepfine,1.2) \
-	wait; \
-	$(call signoff_part,signoff-base-run,1.1) \
+	$(call signoff_part,signoff-base,1.1) \
 	$(call signoff_part,signoff-stepfine,1.2) \
 	wait; \
-	$(call signoff_status,signoff-base-views stepfine signoff-base-run signoff-stepfine); \
+	$(call signoff_status,signoff-base signoff-stepfine); \
 	exit $$status
 
 signoff-base: signoff-base-views
@@ -521,9 +527,7 @@ signoff-base-views:
 	mkdir -p $(OWN_CHECKS)
 	$(MAKE) handoff-views
 	$(MAKE) power-sources POWER_TOML=$(OWN_CHECKS)/power.toml
-	cmp -s $(OWN_CHECKS)/power.toml signoff/purslane_lane.power.toml || { \
-	  cp $(OWN_CHECKS)/power.toml signoff/purslane_lane.power.toml; \
-	  echo "signoff/purslane_lane.power.toml changed with the grid: commit it"; }
+	$(call same_table,$(OWN_CHECKS)/power.toml,signoff/purslane_lane.power.toml)
 
 signoff-base-run:
 	status=0; \
@@ -536,8 +540,7 @@ signoff-stepfine: stepfine
 	$(MAKE) stepfine-handoff-views
 	$(MAKE) stepfine-frozen
 	$(MAKE) power-sources SIGNED=$(STEPFINE) POWER_TOML=$(OWN_CHECKS)/power_stepfine.toml
-	cmp -s $(OWN_CHECKS)/power_stepfine.toml signoff/purslane_lane.power.toml || { \
-	  echo "FAIL the fine step ECO's feed points differ from release 1.1's"; exit 1; }
+	$(call same_table,$(OWN_CHECKS)/power_stepfine.toml,signoff/purslane_lane.power.toml)
 	status=0; \
 	signoff run $(STEPFINE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) stepfine-own-checks || status=1; \
@@ -571,5 +574,6 @@ own-checks:
 	cat $(OWN_CHECKS_FILE); \
 	exit $$status
 
-# fine step ECO
+# fine step ECO (release 1.2) and spare cells (release 1.3)
 include eco/stepfine.mk
+include eco/spares.mk

@@ -766,6 +766,98 @@ before the patch.
        read-back test of bits 11:8 that works at any time.
      - The specification, section "Crossings", and the interface.
 
+Review of the spare-cell plan
+=============================
+
+The spare-cell plan of release 1.3 (the specification, section "Spare cells
+(release 1.3)", first version) was read against the requirements by a
+reviewer with no part in it, before the ECO script was written. The cases
+worked through it were a fix in the ring interface the size of the fine step
+ECO, a new flop in each clock domain, and the IR drop, fill and free sites
+around a cluster, recomputed on release 1.2's database, with runs of the
+sign-off command's frozen check on scratch copies of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The fine step ECO's 152 cells, replayed at their places in release
+       1.2 on the first plan's spares (one cluster of 24 gates a tile, no
+       OA22 or OAI22), left 33 cells without a spare of their kind or
+       recipe within 45 um, 17 within 60 um. The plan's "six clusters
+       within 45 um of the ring interface" were five, and its box for the
+       ring interface missed where the ECO's cells lie (x 144 to 243 um,
+       y 69 to 119 um, 22 of them in the adaptation unit).
+     - High
+     - A mix weighted to the fine step's kinds (OA22, OAI22, more OA211,
+       AO21, OR2, OR3, AND2), recipes for the kinds outside it, and two
+       clusters in each tile of columns 4 to 7 and rows 2 to 3.
+     - ``make check-spares`` replays the fine step ECO's added cells on the
+       signed database and fails on any cell left.
+   * - Z2
+     - A ``[frozen]`` table with the spares under ``except`` fails: a run
+       of the frozen check on a copy of release 1.2 with two spare gates
+       added found no change in placement, clock tree or logic, and failed
+       the ``except`` entry that matched nothing.
+     - High
+     - The spare gates and ties are not listed. A run of the frozen check
+       on the ECO's placement then found the spare flops as added
+       registers and sinks, so they alone are under ``except``.
+     - The frozen check of release 1.3's sign-off run.
+   * - Z3
+     - The plan's table for the later metal-only fix kept ``logic``. A
+       one-gate metal-only change on a scratch copy failed it with 562
+       changes, named by the registers downstream, so no functional fix
+       could pass.
+     - Medium
+     - The fix's table keeps ``base_layers``, ports, pins, pin order,
+       outline and placement, and ``clock_tree`` with the used spare flops
+       under ``except``. Equivalence with the fix's RTL judges the function.
+     - The specification, section "Using the spares"; the fix's own
+       sign-off run.
+   * - Z4
+     - The plan marked every start cell don't touch. The flag is stored in
+       the database, and a scratch session could not then reconnect a pin
+       of such a cell (ODB-0370, ODB-0369), which every fix must do.
+     - Medium
+     - No cell is marked don't touch, since no repair runs.
+     - ``make check-spares`` fails on any cell marked don't touch.
+   * - Z5
+     - "The nearest leaf net" picks a gated leaf: 212 of the 807 leaf
+       buffers sit behind a functional clock gate, and for every cluster
+       the nearest clk_ring leaf is one.
+     - Medium
+     - An ungated leaf, or the gate's leaf when the fix's mapped netlist
+       puts the flop behind that gate. Every ungated leaf has a spare flop
+       within 25 um.
+     - The specification, section "Using the spares"; ``make
+       check-clocks`` on the fix's database.
+   * - Z6
+     - ``SDFHx1`` matches the flow's don't-use pattern ``SDF*``, which the
+       plan did not say.
+     - Low
+     - The plan says why (scan flops are put in by script), and the check
+       holds every other spare kind to the list.
+     - ``make check-spares``, kinds against the don't-use list.
+   * - Z7
+     - Figures of the plan were off: the fine step added 140 gates, 4 flops
+       and 8 hold buffers (not 144 gates), 15 OR2 (not 13), and the ring
+       interface's farthest cell lies 33.6 um from a centre, not within
+       30 um.
+     - Low
+     - The figures corrected in the plan.
+     - The specification, section "Spare cells (release 1.3)".
+
+Not checked by the review: scan-mode hold on a new shift step, and the cost
+of a 30 um detour on a clk_lane path. Both belong to the fix that uses a
+spare, and its own sign-off run times them.
+
 Known weaknesses
 ================
 

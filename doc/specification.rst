@@ -721,11 +721,14 @@ most of the gates, because their read multiplexer mixes every register field
 that reads back in bits 11:8. The detailed router also moves the wires of
 neighbouring nets to make room, about as many again, which the first
 estimate of 400 rerouted nets left out (run stepfine-v12 rerouted 645). The
-sign-off configuration holds the ECO to twice the estimate of added cells
-(290) and to 700 rerouted nets.
-``make signoff`` runs both configurations and every own check on both
-databases, with the four-state run on the patched copy, and the hand-off
-views of release 1.2 are built from the ECO's database.
+sign-off configuration holds the ECO to twice the estimates of added cells
+(290) and removed cells (80), to no resized or moved cell, and to 700
+rerouted nets. That last bound is not an estimate: it was set after run
+stepfine-v12 had measured 645.
+``make signoff-releases`` runs the configurations of releases 1.1 and 1.2
+and every own check on both databases, with the four-state run on the
+patched copy, and the hand-off views of release 1.2 are built from the ECO's
+database.
 
 The bench patch changes exactly two constants of the existing tests, the
 CONTROL reset value (now 0x00000CC3) and its writable mask (0x00000FF3),
@@ -762,12 +765,14 @@ We size the spares for three kinds of fix:
   stepfine-v12-release) it can only afford a short wire, so a complete set of
   kinds must stand within about 30 um of every cell.
 * A fix the size of the fine step ECO, the one late change we have measured.
-  Its patch copied 144 gates and 4 flops into the ring interface (``registers``
-  and the response word's read multiplexer). By kind they were 19 NAND2,
-  16 AO21, 15 OA211, 13 OR2, 12 INV, 11 OR3, 8 AND2, 8 BUF, 7 OA22, 6 NOR2,
-  6 OAI21, 4 AOI21, 4 OA21, 4 OAI22 and a few complex gates. These are
-  clk_qtr paths with 4 ns, so such a fix can draw on every cluster within
-  about 45 um.
+  It added 140 gates, 4 clk_qtr flops and 8 hold buffers, spread over
+  x 144 to 243 um and y 69 to 119 um: the response word's read multiplexer
+  and ``registers`` in the ring interface, and ``pair_step`` in the
+  adaptation unit. By kind they were 19 NAND2, 16 AO21, 15 OA211, 15 OR2,
+  12 INV, 11 OR3, 8 AND2, 7 OA22, 6 NOR2, 6 OAI21, 4 OA21, 4 OAI22, 4 AOI21
+  and 13 other complex gates. These paths run at clk_qtr (4 ns) and
+  clk_half (2 ns), so such a fix may use every spare within 45 um of the
+  gate that it replaces.
 * A new flop in any clock domain, which must be a scan flop, join a leaf of
   its domain's tree and enter one of its scan chains.
 
@@ -775,13 +780,12 @@ Mix
 ~~~
 
 Every cluster holds the same mix. The gates follow the fine step ECO's kinds,
-folded onto the smallest drive that the flow may use (the kit's ``xp`` and
-``x1p`` cells are on the flow's don't-use list) and RVT, as are most of the
-lane's gates. A fix can build any function from NAND2 and INV, but a complex
-gate does in one cell what takes two or three of them, which matters when a
-cluster is the only one in reach. XOR2 and XNOR2 are there for the
-arithmetic of the canceller and the adaptation unit, and the buffers for a
-hold or fanout repair that the fix itself needs.
+folded onto the smallest drive that the flow may use and RVT, as are most of
+the lane's gates. A fix can build any function from NAND2 and INV, but a
+complex gate does in one cell what takes two or three of them, which matters
+when few clusters are in reach. XOR2 and XNOR2 are there for the arithmetic
+of the canceller and the adaptation unit, and the buffers for a hold or
+fanout repair that the fix itself needs.
 
 ==================================  =====  ======  ===========================================
 Kind                                Count  Inputs  Use
@@ -789,14 +793,16 @@ Kind                                Count  Inputs  Use
 ``INVx1_ASAP7_75t_R``               3      1       inversion
 ``NAND2x1_ASAP7_75t_R``             3      2       general logic
 ``NOR2x1_ASAP7_75t_R``              2      2       general logic
-``AND2x2_ASAP7_75t_R``              1      2       enables
-``OR2x2_ASAP7_75t_R``               1      2       enables
-``OR3x1_ASAP7_75t_R``               1      3       decodes
-``AO21x1_ASAP7_75t_R``              2      3       read multiplexers, set terms
+``AND2x2_ASAP7_75t_R``              2      2       enables
+``OR2x2_ASAP7_75t_R``               2      2       enables
+``OR3x1_ASAP7_75t_R``               2      3       decodes
+``AO21x1_ASAP7_75t_R``              3      3       read multiplexers, set terms
 ``OA21x2_ASAP7_75t_R``              1      3       gated terms
-``OA211x2_ASAP7_75t_R``             1      4       read multiplexers
+``OA211x2_ASAP7_75t_R``             3      4       read multiplexers
 ``AO22x1_ASAP7_75t_R``              2      4       two-way multiplexers
-``OAI21x1_ASAP7_75t_R``             1      3       inverted terms
+``OA22x2_ASAP7_75t_R``              1      4       gated pairs
+``OAI21x1_ASAP7_75t_R``             2      3       inverted terms
+``OAI22x1_ASAP7_75t_R``             1      4       inverted pairs
 ``AOI21x1_ASAP7_75t_R``             1      3       inverted terms
 ``XOR2x2_ASAP7_75t_R``              1      2       arithmetic, parity
 ``XNOR2x2_ASAP7_75t_R``             1      2       arithmetic, comparison
@@ -807,30 +813,60 @@ Kind                                Count  Inputs  Use
 ``TIELOx1_ASAP7_75t_R``             1      0       a constant 0 for a fix
 ==================================  =====  ======  ===========================================
 
-That is 24 gates, 2 flops and 2 spare tie cells, 28 spares with 62 inputs. The
-inputs are tied low by five more ``TIELOx1_ASAP7_75t_R`` cells, about 13
-inputs each, so each tie net stays inside its cluster. A cluster then has 33
-cells and about 3.4 um2 of cell area.
+That is 33 gates, 2 flops and 2 spare tie cells, 37 spares with 91 inputs.
+The inputs are tied low by seven more ``TIELOx1_ASAP7_75t_R`` cells, 13
+inputs each, so each tie net stays inside its cluster. A cluster then has 44
+cells and about 4.6 um2 of cell area. ``SDFHx1`` is on the flow's don't-use
+list (``SDF*``), like every scan flop, because the flow puts scan flops in
+by its own script and never lets the resizer choose one. The spares are
+created the same way, and every other spare kind is one that the flow may
+use.
+
+A gate of a kind outside the mix is built from two or more spares:
+
+=========  ========================================
+Kind       Built from
+=========  ========================================
+AND3       ``OA211`` with both OR inputs joined
+AND5       ``OA211``, ``OA211``
+OR5        ``OR3``, ``OR3``
+NOR3       ``OR3``, ``INV``
+MAJ        ``OA21``, ``AO21``
+AO221      ``AO22``, ``OR2``
+AOI221     ``AO22``, ``NOR2``
+OA222      ``OA22``, ``OA21``
+AO32       ``AND2``, ``AO22``
+AO222      ``AO22``, ``AO21``
+OA31       ``OR3``, ``AND2``
+=========  ========================================
 
 Count and place
 ~~~~~~~~~~~~~~~
 
 The core (241.92 x 118.80 um) is divided into a grid of 8 columns and 4 rows,
 30.24 x 29.70 um each, numbered from the south-west corner, and each grid
-tile holds one cluster at its centre. A centre that falls on a macro row,
-its halo or a channel moves north or south into the band, to y = 94.0 um
-below the north row and y = 29.0 um above the south row, so that its cells
-still find free sites. No region of the block is without its spares, and no
-cell is more than about 30 um from a cluster's centre.
+tile holds one cluster at its centre. The tiles of columns 4 to 7 and rows 2
+to 3, which cover the ring interface, the registers and the adaptation
+unit's ``pair_step`` (x from 123 um, y from 62 um), hold two clusters each, a
+quarter of the pitch west and east of the centre. A centre that falls on a
+macro row, its halo or a channel moves north or south into the band,
+5.36 um beyond the row's edge (the 2.16 um halo and half a cluster's
+height), to y = 94.0 um below the north row and y = 29.1 um above the south
+row, so that its cells still find free sites.
 
-That gives 32 clusters, 768 gates, 64 flops and 64 spare tie cells, 896
-spares, and with the 160 input tie cells 1,056 new cells. That is 1.1% of the
-95,803 cells of release 1.2 and about 110 um2, which raises the utilization by
-about 0.4 points. The count comes from the reach: the grid pitch is set by
-the 30 um that a clk_lane fix can afford, and a cluster's size by the fine
-step ECO. Around the ring interface (x from 180 um, y from 80 um) six clusters
-lie within 45 um, with 144 gates and 12 flops, just enough for another fix of
-that size.
+That gives 40 clusters, 1,320 gates, 80 flops and 80 spare tie cells, 1,480
+spares, and with the 280 input tie cells 1,760 new cells. That is 1.8% of the
+95,803 cells of release 1.2 and about 185 um2, which raises the utilization
+by about 0.6 points. The grid pitch is set by the 30 um that a clk_lane fix
+can afford. The mix and the second clusters are set by the fine step ECO
+replayed on the spares: each of its 152 added cells, at its place in release
+1.2, takes the nearest free spare of its kind (or the spares of its recipe
+above) within 45 um, most constrained first. With one cluster of the first,
+smaller mix in each tile, 33 of them found none (the review of the
+spare-cell plan, finding Z1). Two clusters in the ring tiles still left one
+OAI21 and two OA211 (the ECO's placement session of this plan), so the mix
+has three OA211, two OAI21 and one NAND2 fewer. ``make check-spares`` makes
+this replay on the signed database and fails if a cell is left.
 
 The farthest distance, along x plus y, from a cell of each unit to the centre
 of the nearest cluster, for the cells of release 1.2 (a gate belongs to the
@@ -842,20 +878,19 @@ Unit                Cells   Farthest (plan)   Limit for each kind
 Canceller           42,742  29.8 um           40 um
 Adaptation          29,597  29.8 um           40 um
 Tail buffer         6,763   29.0 um           40 um
-Slicer              5,685   29.7 um           40 um
-Ring interface      4,350   33.6 um           40 um
-Snapshot store      3,647   29.5 um           40 um
+Slicer              5,685   28.5 um           40 um
+Ring interface      4,350   33.7 um           40 um
+Snapshot store      3,647   28.1 um           40 um
 Receive front end   2,051   29.4 um           40 um
 Clocks and resets   41      28.4 um           40 um
 ==================  ======  ================  =====================
 
-The limit adds the spread of a cluster's cells around its centre, a few um
-once they are legalized into free sites, to the planned distance. Each clock
-domain has spare flops within the same distance, since every cluster holds
-two and the flop joins its domain by its clock wire alone: clk_lane reaches
-every region, clk_half the adaptation unit (x 137 to 222 um), clk_qtr the
-snapshot store and ring interface, and clk_ring the ring node and FIFOs in the
-north-east corner.
+The limit adds the spread of a cluster's cells around its centre, about
+4 um once they are legalized into free sites, to the planned distance. The
+ring interface's farthest cell (x 177.5 um, y 4.5 um) lies beside the south
+macro row, 33.7 um from the nearest centre. After legalization the
+farthest distance to a spare of each kind was 30.8 to 35.9 um in the ECO's
+placement session.
 
 Flops and ties
 ~~~~~~~~~~~~~~
@@ -863,8 +898,9 @@ Flops and ties
 A spare flop has its ``CLK``, ``D``, ``SE`` and ``SI`` tied low, so the
 clock trees keep exactly their sinks and no chain changes. Its ``QN`` is
 open. Every spare, its input tie cells and its tie nets are named
-``spare_C_R_...``, where C and R are the grid column and row, so a fix and
-the checks can find them by that prefix alone.
+``spare_C_R_K_...``, where C and R are the grid column and row and K the
+cluster of the tile (0 or 1), so a fix and the checks can find them by that
+prefix alone.
 
 The ECO
 ~~~~~~~
@@ -872,61 +908,81 @@ The ECO
 The ECO is flow variant ``spares`` (``make spares``), on the signed database
 of release 1.2. Each stage saves a database:
 
-1. A session reads the signed database and its extracted parasitics, times
-   mode scan at FF, and takes out the filler and decap cells. It creates the
-   spares at their cluster centres, locks every start cell, legalizes, so
-   only the spares move into free sites, and then ties each cluster's inputs
-   to its nearest input tie cell. Every start cell is marked don't touch. No
-   timing repair runs. The tie nets are routed globally and incrementally.
+1. A session reads the signed database and its extracted parasitics, and
+   takes out the filler and decap cells. It creates the spares at their
+   cluster centres, locks every start cell, legalizes, so only the spares
+   move into free sites, and then ties each cluster's inputs to its nearest
+   input tie cell. No timing repair runs, so no cell is marked don't touch:
+   the flag would stay in the database and stop a later fix from rewiring
+   a start cell's pins (ODB-0370). The tie nets are routed globally and
+   incrementally.
 2. Detailed routing of the tie nets (the closing ECO's routing session), then
-   fill, GDS, the final netlist and SPEF, and the scan-mode timing at FF once
-   more.
+   fill, GDS, the final netlist and SPEF.
 
-The outline, pins, die area and locked limits stay as they are. The expected
-size, written before the ECO first ran: 1,056 cells added, none removed,
-resized or moved, and about 1,700 nets rerouted. The nets are the 160 new tie
-nets and the neighbours that the router moves to reach 2,144 new pins (62
-inputs and 5 tie outputs in each cluster). In run stepfine-v12 the router
-moved 368 neighbours for about 530 new pins, 0.7 a pin, which gives about
-1,500. The sign-off configuration holds the ECO to the exact count of cells
-and to twice the estimate of rerouted nets (3,400), as release 1.2 did for
-its cells.
+Mode scan is timed at FF before the first stage and after the last, for the
+log. The outline, pins, die area and locked limits stay as they are.
+
+The expected size, written before the ECO's detailed routing first ran:
+1,760 cells added, none removed, resized or moved, and about 3,000 nets
+rerouted. The nets are the 280 new tie nets and the neighbours that the
+router moves to reach 3,920 new pins (91 inputs and 7 tie outputs in each
+cluster). In run stepfine-v12 the router moved 368 neighbours for about 530
+new pins, 0.7 a pin, which gives about 2,700 more. The sign-off
+configuration holds the ECO to the exact count of cells and to twice the
+estimate of rerouted nets (6,000), as release 1.2 did for its cells.
 
 The configuration of release 1.3 judges the same design as release 1.2 (the
 patched RTL and its synthesis), with the same locked limits and feed points.
 Its ``[frozen]`` table starts from release 1.2's signed database and keeps
-ports, pins, pin order, outline, placement, clock tree and logic, with the
-spares under ``except``. ``make check-spares`` counts the spares by kind and
-grid tile against the table above, and checks that every spare input is tied
-to a spare tie cell, that no spare output is connected, that no spare is on a
-clock net or in a scan chain, and each unit's distance to a spare of each
-kind against its limit.
+ports, pins, pin order, outline, placement, clock tree and logic. Sign-off
+reads each spare flop as an added register and clock-tree sink, though its
+clock is tied, so the spare flops are listed under ``except``. The spare
+gates and tie cells are not: sign-off reads a new cell with tied inputs and
+open outputs as no change, and fails an ``except`` entry that matches no
+change (the review of the spare-cell plan, finding Z2, and a sign-off run of
+the frozen check on the ECO's placement). The goal on ``cells_added`` and
+``make check-spares`` hold them instead.
+``make check-spares`` counts them by kind and tile against the tables above,
+checks every spare kind against the flow's don't-use list (``SDFHx1`` by
+name), that every spare input is tied to a spare tie cell, that no spare
+output is connected, that no spare is on a clock net or in a scan chain, that
+no cell is marked don't touch, each unit's distance to a spare of each kind
+against its limit, and the replay of the fine step ECO.
 
 Using the spares
 ~~~~~~~~~~~~~~~~
 
 A metal-only fix changes signal wires and vias from V1 to M7, the layers on
-which the flow routes. It moves, adds, removes or resizes no cell, leaves the
-fill, taps, decaps and every shape on M1 and below as they are, and does not
-touch the M8 and M9 grid.
+which the flow routes (pins of the cells are on M1, reached through V1, and
+the port pins on M4 and M5). It moves, adds, removes or resizes no cell,
+leaves the fill, taps, decaps and every shape on M1 and below as they are,
+and does not touch the M8 and M9 grid.
 
 * A gate is used by taking the inputs that it needs off their tie net and
   wiring them, and its output, to the functional nets. Inputs that it does
   not need stay tied.
-* A flop is clocked from the leaf net of its domain's tree nearest to it,
-  one whose driver is a leaf buffer of that clock. Its ``SE`` goes to the
-  nearest ``scan_en`` buffer net and its ``SI`` and ``QN`` into a chain of
-  the same domain, directly after the unchanged flop nearest to it and never
-  at the chain's end, as the fine step ECO stitched its flops. The chain then
-  gets one flop longer and, since ``SDFHx1`` has only ``QN``, one inversion
-  more, which the scan chain table records. ``make check-clocks`` then holds
-  the flop to the skew targets.
+* A flop is clocked from a leaf net of its domain, one whose driver is a leaf
+  buffer of that clock. The leaf must be ungated, unless the fix's mapped
+  netlist puts the flop behind a functional clock gate, and then it is that
+  gate's leaf, as the fine step ECO chose its flops' leaf. About a quarter
+  of the leaves are gated (212 of 807 in release 1.2, and 24 of the 32 of
+  clk_ring), and for every cluster the nearest clk_ring leaf is a gated one,
+  so the nearest leaf is not simply taken. Every ungated leaf has a spare
+  flop within 25 um. The flop's ``SE`` goes to the nearest ``scan_en``
+  buffer net and its ``SI`` and ``QN`` into a chain of the same domain,
+  directly after the unchanged flop nearest to it and never at the chain's
+  end. The chain then gets one flop longer and, since ``SDFHx1`` has only
+  ``QN``, one inversion more, which the scan chain table records.
+  ``make check-clocks`` then holds the flop to the skew targets.
 
 The fix is a flow variant of its own with its own sign-off configuration. Its
 ``[frozen]`` table starts from release 1.3's signed database and keeps
 ``base_layers`` (the same cells in the same places, fill too) beside ports,
-pins, pin order, outline and placement, with the used spares under
-``except`` for logic and clock tree. ``make check-spares`` with
+pins, pin order, outline and placement. It does not keep ``logic``, because a
+functional fix changes the logic by definition (sign-off names every
+register downstream of the change), and equivalence with the fix's RTL
+judges the function. It keeps ``clock_tree`` with every used spare flop
+under ``except``, since each is a new sink. ``make check-spares`` with
 ``SPARES_START`` set to release 1.3's database also compares every cell's
 name, kind, place and orientation with it and fails on any difference.
 

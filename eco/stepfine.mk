@@ -83,18 +83,27 @@ $(STEPFINE)/stepfine.done: $(STEPFINE)/stepfine_inputs.sha256
 	touch $@
 
 # The [frozen] table lists the cells that the ECO removed and the flops it
-# added by name, so it is written from the ECO's own list. A table that
-# differs from the committed one replaces it, and must then be committed.
-STEPFINE_FROZEN := signoff/purslane_lane_stepfine.frozen.toml
+# added by name, so it is written from the ECO's own list and must equal the
+# committed one, which sign-off reads. STEPFINE_FROZEN names another
+# committed copy for the bad-input test.
+STEPFINE_FROZEN ?= signoff/purslane_lane_stepfine.frozen.toml
 
-.PHONY: stepfine-frozen
+.PHONY: stepfine-frozen test-tables
 stepfine-frozen:
 	mkdir -p build/stepfine
 	python3 flow/stepfine_frozen.py $(STEPFINE)/stepfine_changes.txt \
 	  --start build/flow/results/asap7/purslane_lane/eco/6_final.odb > build/stepfine/frozen.toml
-	cmp -s build/stepfine/frozen.toml $(STEPFINE_FROZEN) || { \
-	  cp build/stepfine/frozen.toml $(STEPFINE_FROZEN); \
-	  echo "$(STEPFINE_FROZEN) changed with the ECO: commit it"; }
+	$(call same_table,build/stepfine/frozen.toml,$(STEPFINE_FROZEN))
+
+# The comparison must fail on a committed table that differs from the
+# generated one: here a copy without one of its removed cells.
+test-tables:
+	mkdir -p build/checks/tables
+	grep -v "$$(grep -m1 '^  "_' $(STEPFINE_FROZEN_COMMITTED))" $(STEPFINE_FROZEN_COMMITTED) > build/checks/tables/frozen_differs.toml
+	$(CHECK_RUN) --name "bad input frozen_differs" --fails '^FAIL table: build/stepfine/frozen.toml differs from the committed ' \
+	  --log build/checks/tables/frozen_differs.log -- \
+	  $(MAKE) --no-print-directory stepfine-frozen STEPFINE_FROZEN=build/checks/tables/frozen_differs.toml
+STEPFINE_FROZEN_COMMITTED := signoff/purslane_lane_stepfine.frozen.toml
 
 # Tests of the patched copy, for make test: the ECO's bench and the
 # four-state run of its RTL.
@@ -121,4 +130,4 @@ stepfine-handoff-views:
 
 stepfine-own-checks:
 	$(MAKE) own-checks $(STEPFINE_OWN) \
-	  OWN_CHECK_TARGETS="handoff-reports check-clocks check-cells report-sync-paths test-scan test-checks handoff-check test-stepfine-fourstate"
+	  OWN_CHECK_TARGETS="handoff-reports check-clocks check-cells report-sync-paths test-scan test-checks handoff-check test-stepfine-fourstate test-tables"

@@ -108,16 +108,26 @@ committed = "views/stepfine/purslane_lane_ff_early.lib"
 built = "build/handoff-stepfine/purslane_lane_ff_early.lib"
 
 # size of the ECO, against the estimate of the specification (section
-# "Fine step ECO (release 1.2)"): about 145 cells added, and about 280 nets
-# that lose their wires, around which the router moves as many neighbours
-# again
+# "Fine step ECO (release 1.2)"): about 145 cells added and about 40
+# removed, held to twice each, none resized or moved. The nets_rerouted
+# bound is not an estimate: the first estimate (400) left out the
+# neighbours that the router moves, and 700 was set after run stepfine-v12
+# measured 645.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "cells_added"
 max = 290
+
+[[goal]]
+figure = "cells_removed"
+max = 80
 
 [[goal]]
 figure = "nets_rerouted"

@@ -1,0 +1,162 @@
+include = ["signoff/purslane_lane.limits.toml", "signoff/purslane_lane.power.toml"]
+design = "eco/design.json"
+
+# About 100,000 cells flat: every tool gets four times its usual time.
+patience = 4
+
+# Release 1.3: spare cells (make spares) on the signed database of release
+# 1.2. The design is release 1.2's, so its synthesis is the netlist that the
+# layout must match.
+[files]
+synth = "build/flow/results/asap7/purslane_lane/stepfine/1_2_yosys.v"
+odb = "build/flow/results/asap7/purslane_lane/spares/6_final.odb"
+gds = "build/flow/results/asap7/purslane_lane/spares/6_final.gds"
+
+# Sign-off reads each spare flop as an added register and clock-tree sink,
+# though its clock is tied, so the spare flops are under except. The spare
+# gates and tie cells are not: a new cell with tied inputs and open outputs
+# is no change to placement, clock tree or logic, and an except entry that
+# matches no change fails. The cells_added goal and make check-spares hold
+# them.
+[frozen]
+start = "build/flow/results/asap7/purslane_lane/stepfine/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*_sdfhx1_*"]
+reason = "spare scan flops for later metal-only fixes, with CLK, D, SE and SI tied low through spare tie cells and QN open"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/scan.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low and leaves scan_in unread; the flow swaps in scan flops and stitches the chains after the floorplan"
+
+# drivers and loads, as the SDC sets them
+[[timing.port]]
+name = ["dac_*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Tap copy enable phase. The checker binds into echo_canceller, which only the
+# RTL has, so the netlist runs leave it out.
+[[extra_bench]]
+top = "purslane_lane_tb"
+files = ["build/stepfine/src/tb/purslane_lane_tb.sv", "build/stepfine/src/tb/tap_copy_checker.sv"]
+plusargs = ["+test=adapt +cases=build/stepfine/src/tests/cases", "+test=resets +seed=3 +cases=build/stepfine/src/tests/cases"]
+timescale = "1ns/1ps"
+
+# FIFO pointers return to zero only while the other half is out of traffic.
+# The checker binds into async_fifo, which only the RTL has.
+[[extra_bench]]
+top = "purslane_lane_tb"
+files = ["build/stepfine/src/tb/purslane_lane_tb.sv", "build/stepfine/src/tb/fifo_pointer_checker.sv"]
+plusargs = ["+test=ring_reset +cases=build/stepfine/src/tests/cases", "+test=resets +seed=4 +cases=build/stepfine/src/tests/cases"]
+timescale = "1ns/1ps"
+
+[[coverage.exclude]]
+module = "async_fifo"
+text = ["default: begin"]
+reason = "lane_state has no reset and every next state of its six codes is one of them; the default arm only returns codes 3 and 7, which a power-up value alone can hold, to FREEZE, and no bench can set a power-up value"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_fifo.lane_state[2]", "request_fifo.read_binary[2]", "request_fifo.read_gray", "request_fifo.ring_acknowledge", "request_fifo.ring_busy", "request_fifo.write_binary[2]", "request_fifo.write_gray", "response_fifo.lane_state[2]", "response_fifo.read_binary[2]", "response_fifo.read_gray", "response_fifo.ring_acknowledge", "response_fifo.ring_busy", "response_fifo.write_binary[2]", "response_fifo.write_gray"]
+reason = "Gray pointers and the handshake levels of both halves, each from one register into a two-flop synchronizer; synthesis merges the top bit of each binary pointer with its Gray twin"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["clocks.ring_reset_sync.stages.first_stage"]
+reason = "asynchronous ring reset, asserted at once and released through its synchronizer in clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_lane_n"]
+to = ["clocks.lane_reset_sync.stages.first_stage"]
+reason = "asynchronous lane reset, asserted at once and released through its synchronizer in clk_lane"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_fifo.storage", "response_fifo.storage"]
+reason = "FIFO words, written a full write cycle before the pointer step and read only after that step has passed the read side's synchronizer"
+
+# hand-off views of release 1.3, committed under views/spares/
+[[rebuilt]]
+committed = "views/spares/purslane_lane.lef"
+built = "build/handoff-spares/purslane_lane.lef"
+
+[[rebuilt]]
+committed = "views/spares/purslane_lane_ss.lib"
+built = "build/handoff-spares/purslane_lane_ss.lib"
+
+[[rebuilt]]
+committed = "views/spares/purslane_lane_ff.lib"
+built = "build/handoff-spares/purslane_lane_ff.lib"
+
+[[rebuilt]]
+committed = "views/spares/purslane_lane_ss_early.lib"
+built = "build/handoff-spares/purslane_lane_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/spares/purslane_lane_ff_early.lib"
+built = "build/handoff-spares/purslane_lane_ff_early.lib"
+
+# size of the ECO, from the estimate of the specification (section "Spare
+# cells (release 1.3)") written before the ECO's detailed routing first ran:
+# exactly 1,760 cells added, none moved, resized or removed, and about 3,000
+# nets rerouted, held to twice that
+[[goal]]
+figure = "cells_added"
+min = 1760
+max = 1760
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
+
+# faults of the ECO, each caught by make check-spares on a damaged copy of
+# the database: a spare input left open, and a spare flop clocked from a
+# leaf of the clk_qtr tree
+[[fault]]
+name = "spare_open_input"
+build = "env BAD_SOURCE=build/flow/results/asap7/purslane_lane/spares/6_final.odb BAD_ODB=build/flow/results/asap7/purslane_lane/spares/6_final.odb openroad -no_init -no_splash -exit tests/cases/spares/open_input.tcl"
+command = "make check-spares"
+says = "FAIL spare inputs"
+needs = ["build/flow/results/asap7/purslane_lane/spares/6_final.odb"]
+
+[[fault]]
+name = "spare_flop_clocked"
+build = "env BAD_SOURCE=build/flow/results/asap7/purslane_lane/spares/6_final.odb BAD_ODB=build/flow/results/asap7/purslane_lane/spares/6_final.odb openroad -no_init -no_splash -exit tests/cases/spares/flop_clocked.tcl"
+command = "make check-spares"
+says = "FAIL spare clocks"
+needs = ["build/flow/results/asap7/purslane_lane/spares/6_final.odb"]
