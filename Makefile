@@ -462,8 +462,9 @@ test-checks:
 # Layout picture of the final database for the run records and the README.
 # It needs Debian's xvfb for the GUI's offscreen drawing.
 PICTURE ?= runs/route-taps16.png
+PICTURE_MARK ?=
 picture:
-	PICTURE_ODB=$(SIGNED)/6_final.odb PICTURE_PNG=$(PICTURE) PICTURE_SUPPLIES=0 \
+	PICTURE_ODB=$(SIGNED)/6_final.odb PICTURE_PNG=$(PICTURE) PICTURE_SUPPLIES=0 PICTURE_MARK='$(PICTURE_MARK)' \
 	  xvfb-run -a openroad -gui -no_splash -exit flow/picture.tcl
 
 # Supply feed points under the chip's bumps, read off the M9 straps.
