@@ -766,6 +766,86 @@ before the patch.
        read-back test of bits 11:8 that works at any time.
      - The specification, section "Crossings", and the interface.
 
+Review of release 1.2
+=====================
+
+Release 1.2 (commit 28f5d1b, run stepfine-v12-release) was read as a block
+owner reads a late change before it goes to the chip: the RTL, bench, vector
+and fault patches, the ECO scripts and make targets, both sign-off
+configurations, the run records, and the specification and interface
+sections on the fine step. The faults lay in the release claim, in what the
+tests and goals could show, in one interface rule and in one record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - On a clean clone of 28f5d1b, ``make signoff`` exited 2: release
+       1.1's sign-off run lost a routing-check process to the out-of-memory
+       killer beside the fine step ECO's detailed routing, and no lock
+       folder lay beside the clone. Both release runs were then started by
+       hand in the same build, while README and runs.csv read as if the
+       command had passed.
+     - High
+     - README and runs.csv say what passed and what was run again by hand,
+       and name 28f5d1b as a release whose one command failed. ``make
+       signoff`` runs no memory-heavy step beside an ECO's detailed routing,
+       and builds release 1.3 with its release run inside it. ``make
+       signoff-releases`` signs releases 1.1 and 1.2 on their saved
+       databases.
+     - The release run of 1.3, one ``make signoff`` from an empty build
+       folder beside the lock folder (not yet run, see the README).
+   * - Y2
+     - ``make stepfine-frozen`` copied a regenerated ``[frozen]`` table over
+       the committed one, and the base chain did the same with the feed
+       points, so sign-off could read an uncommitted table. The
+       ``nets_rerouted`` goal went from 400 to 700 in the commit that
+       measured 645, and ``cells_removed`` had no goal.
+     - Medium
+     - Generated tables are compared with the committed copy and the target
+       fails on a difference. Release 1.2 gets a ``cells_removed`` goal
+       (twice the estimate of 40) and a ``cells_resized`` goal of 0, and its
+       configuration and the specification say plainly that 700 was set
+       after the measurement. Release 1.3's goals were committed before its
+       detailed routing first ran.
+     - ``make test-tables`` among release 1.2's own checks, failing on a
+       committed table without one removed cell.
+   * - Y3
+     - Both new cases wrote CONTROL once before the stimulus with
+       ``adapt_en`` set, so an RTL that counts only adapting updates passed,
+       and a ``pair_step`` that took ``step_fine`` one clk_half edge late
+       also passed.
+     - Medium
+     - A training with CONTROL written in the middle at every edge that the
+       write can land on, checked against the model on the RTL and the
+       netlist, and two faults for those two errors.
+     - The ECO's bench and its four faults.
+   * - Y4
+     - The interface's release probe writes CONTROL[11:8], so a burst that
+       trains between the probe and its write-back adapts with another
+       step and saves other taps.
+     - Low
+     - The probe is allowed only while no burst trains, with a bench run
+       that checks the taps saved around it.
+     - The interface, section "Registers", and the bench run of the probe.
+   * - Y5
+     - The records gave a cause of the scan hold figure at FF (+0.4 ps,
+       against +1.3 ps in release 1.1) that no report showed, the ECO timed
+       mode func only, and the specification said start cells were don't
+       touch while the script set no flag.
+     - Low
+     - The record gives the path in both databases and states the cause
+       only from them. The ECO recipes time mode scan at FF before and
+       after (``flow/eco_scan_timing.tcl``). The specification now says
+       what the repair may do, and a ``cells_resized`` goal of 0 holds it.
+     - The ECO's log lines and the corrected record.
+
 Review of the spare-cell plan
 =============================
 
