@@ -6,10 +6,11 @@ each input's setup and hold as one scalar, and gives each output a single
 clock-to-output arc, which a timer takes for hold as well as for setup.
 Under a wrapper the view then reads kinder than the flat block.
 
-This step reads the late view, the early view (on the first pass, a copy of
-the late one), the flat block's slack of each port (the hand-off session's
-ports table, with the derates, driving cells and loads of the hand-off SDC)
-and the views' slack of each port under the wrapper with the same SDC lines
+This step works on the views of one mode at one corner. It reads the late
+view, the early view (on the first pass, a copy of the late one), the flat
+block's slack of each port in that mode (the hand-off session's ports table,
+with the derates, driving cells and loads of the mode's hand-off SDC) and
+the views' slack of each port under the wrapper with the same SDC lines
 (scripts/handoff_wrapper.tcl, the late view read with -max and the early one
 with -min), and moves every port arc so that the views read the flat slack
 less a margin:
@@ -53,16 +54,21 @@ def number_or_inf(text, path, number):
         sys.exit(f"handoff_bound: {path} line {number}: {text!r} is no slack")
 
 
-def read_derates(path):
+def read_sdc(path):
+    """The global derates of the hand-off SDC, and the ports it holds constant."""
     derates = {}
+    constants = set()
     with open(path) as stream:
         for line in stream:
             found = re.match(r"set_timing_derate -(early|late) ([0-9.]+)\s*$", line)
             if found:
                 derates[found.group(1)] = float(found.group(2))
+            found = re.match(r"set_case_analysis [01] \[get_ports \{?([^\]}]+)\}?\]\s*$", line)
+            if found:
+                constants.update(found.group(1).split())
     if set(derates) != {"early", "late"}:
         sys.exit(f"handoff_bound: {path} has no global early and late derate")
-    return derates
+    return derates, constants
 
 
 def parse_groups(lines):
@@ -131,9 +137,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--library", required=True, help="the late view")
     parser.add_argument("--early", help="the early view; without it a copy of the late one")
-    parser.add_argument("--flat", required=True, help="the hand-off session's ports table")
+    parser.add_argument("--flat", required=True, help="the hand-off session's ports table of the mode")
     parser.add_argument("--view", required=True, help="the view's port slacks under the wrapper")
-    parser.add_argument("--sdc", required=True, help="the hand-off SDC, for the chip's derates")
+    parser.add_argument("--sdc", required=True,
+                        help="the mode's hand-off SDC, for the chip's derates and the ports it holds constant")
     parser.add_argument("--margin", type=float, default=0.5, help="ps below the flat slack")
     parser.add_argument("--header", required=True, help="first line of the views, {view} naming the early one")
     parser.add_argument("--output", required=True, help="the late view written")
@@ -143,7 +150,7 @@ def main():
 
     flat = read_slacks(arguments.flat)
     view = read_slacks(arguments.view)
-    derates = read_derates(arguments.sdc)
+    derates, constants = read_sdc(arguments.sdc)
     late = read_library(arguments.library)
     if arguments.early:
         early = read_library(arguments.early)
@@ -159,8 +166,10 @@ def main():
         sys.exit("handoff_bound: the late and the early view have different pins")
     moved = []
     for (name, start, end, timings), (_, early_start, early_end, early_timings) in zip(late_pins, early_pins):
-        # Clock pins keep their tree arcs; ports without a flat slack have no budget.
-        if attribute(late, start, end, "clock") == "true" or name not in flat or name not in view:
+        # Clock pins keep their tree arcs; ports without a flat slack, and
+        # those that the mode holds constant, have no budget.
+        if attribute(late, start, end, "clock") == "true" or name not in flat or name not in view \
+                or name in constants:
             continue
         if len(timings) != len(early_timings):
             sys.exit(f"handoff_bound: {name} has different arcs in the late and the early view")
@@ -220,8 +229,8 @@ def read_library(path):
 def difference(name, side, view, flat, margin):
     """How far the view reads kinder than the flat block, plus the margin.
 
-    A side that the flat block does not time (scan and reset hold in mode
-    func) keeps the view's arc, which can only be stricter. A side that the
+    A side that the flat block does not time (reset hold, and scan hold in
+    mode func) keeps the view's arc, which can only be stricter. A side that the
     view does not time has no arc to move; it is counted and listed."""
     if math.isinf(flat):
         return 0.0

@@ -1,11 +1,21 @@
-# Read-back of the abstract and the Liberty view of one corner under a wrapper top
+# Read-back of the abstract and the Liberty views of one mode and corner under a wrapper top
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root scripts handoff_libraries.tcl]
 set directory $::env(HANDOFF_DIR)
 set tag $::env(READBACK_CORNER)
-set library $directory/purslane_lane_$tag.lib
-set early $directory/purslane_lane_${tag}_early.lib
+set mode func
+if {[info exists ::env(READBACK_MODE)] && $::env(READBACK_MODE) ne ""} {
+  set mode $::env(READBACK_MODE)
+}
+if {$mode ni {func scan}} {
+  error "READBACK_MODE is $mode, not func or scan"
+}
+# The views of mode func are named without the mode.
+set view [string map {_func_ _} purslane_lane_${mode}_$tag]
+set stem purslane_lane_${mode}_$tag
+set library $directory/$view.lib
+set early $directory/${view}_early.lib
 if {[info exists ::env(READBACK_LIBRARY)] && $::env(READBACK_LIBRARY) ne ""} {
   set library $::env(READBACK_LIBRARY)
 }
@@ -30,7 +40,7 @@ if {[info exists ::env(READBACK_CONDITION)]} {
 if {$condition ni {"" target driver}} {
   error "READBACK_CONDITION is $condition, not target or driver"
 }
-set flat_table $directory/reports/purslane_lane_func_$tag.ports.tsv
+set flat_table $directory/reports/$stem.ports.tsv
 if {$condition ne ""} {
   set flat_table $::env(READBACK_FLAT)
 }
@@ -46,15 +56,16 @@ proc report {passed item text} {
   }
 }
 
-# views and the wrapper
+# views and the wrapper; mode scan reads the list with the scan copies of
+# the sequential libraries, as a chip session of that mode must
 if {[catch {
-  set files [handoff_libraries $directory purslane_lane_$tag.libs]
+  set files [handoff_libraries $directory $view.libs]
   if {![info exists ::env(ASAP7_KIT)] || $::env(ASAP7_KIT) eq ""} {
     error "ASAP7_KIT is not set, and the technology LEF is read from the kit"
   }
 } message]} {
   report 0 libraries $message
-  puts "wrapper purslane_lane_$tag: $failures failed"
+  puts "wrapper $view: $failures failed"
   exit 1
 }
 read_lef [file join $::env(ASAP7_KIT) lef asap7_tech_1x_201209.lef]
@@ -87,7 +98,7 @@ foreach terminal [$master getMTerms] {
   }
 }
 set timing_pins {}
-foreach port [get_lib_pins purslane_lane_$tag/purslane_lane/*] {
+foreach port [get_lib_pins $view/purslane_lane/*] {
   if {![$port is_bus]} {
     lappend timing_pins [get_name $port]
   }
@@ -103,10 +114,10 @@ report [expr {[llength $timing_supplies] == 0}] "supplies" \
 report [expr {[lsort $wrapper_ports] eq [lsort $abstract_pins]}] "wrapper" \
   "[llength $wrapper_ports] wrapper ports, instance [get_full_name [get_cells lane]] of [get_name [get_lib_cells -of_objects [get_cells lane]]] linked"
 
-# Clocks, port delays, drivers, loads and the global derates of the hand-off
-# SDC, as a chip-level SDC would set them. Lines that name the block's inner
-# pins, cells or clocks do not apply to its view.
-set sdc [open $directory/purslane_lane_func_$tag.sdc r]
+# Clocks, port delays, drivers, loads and the global derates of the mode's
+# hand-off SDC, as a chip-level SDC would set them. Lines that name the
+# block's inner pins, cells or clocks do not apply to its view.
+set sdc [open $directory/$stem.sdc r]
 set applied 0
 set constants [dict create]
 set targets {}
@@ -125,12 +136,12 @@ while {[gets $sdc line] >= 0} {
   }
 }
 close $sdc
-puts "applied $applied lines of purslane_lane_func_$tag.sdc"
+puts "applied $applied lines of $stem.sdc"
 
 # the chip's condition
 if {$condition eq "target"} {
-  read_sdc $directory/reports/purslane_lane_func_$tag.target.sdc
-  puts "port delays counted from the balance target of purslane_lane_func_$tag.sdc, derated:"
+  read_sdc $directory/reports/$stem.target.sdc
+  puts "port delays counted from the balance target of $stem.sdc, derated:"
   foreach line $targets {
     puts "  $line"
   }
@@ -180,13 +191,13 @@ if {$measure} {
     puts $output [join [list $port [get_property $pin slack_max] [get_property $pin slack_min]] \t]
   }
   close $output
-  puts "wrapper purslane_lane_$tag: slack of [expr {[dict size $flat] - 1}] ports written to [file tail $::env(READBACK_VIEW_TSV)]"
+  puts "wrapper $view: slack of [expr {[dict size $flat] - 1}] ports written to [file tail $::env(READBACK_VIEW_TSV)]"
   exit [expr {$failures > 0}]
 }
 
 # Each group's worst slack, view against flat: the view may not be kinder
 # than the flat block, and more than $aim ps of pessimism is listed.
-set heading [dict get {"" "hand-off SDC" target "neighbours' edge at the balance target" driver "clk_lane driven by"} $condition]
+set heading [dict get [list "" "hand-off SDC of mode $mode" target "neighbours' edge at the balance target" driver "clk_lane driven by"] $condition]
 if {$condition eq "driver"} {
   append heading " $::env(READBACK_DRIVER)"
 }
@@ -203,7 +214,7 @@ foreach group {adc_data* tx_data* tx_valid burst_* ring_id* ring_in_* rst_* scan
   # flat block, so it has no row to compare.
   set held [lmap port $ports {expr {[dict exists $constants $port] ? $port : [continue]}}]
   if {[llength $held] == [llength $ports]} {
-    puts "LIST $group: not timed, held at [join [lsort -unique [lmap port $held {dict get $constants $port}]] {, }] by set_case_analysis in mode func"
+    puts "LIST $group: not timed, held at [join [lsort -unique [lmap port $held {dict get $constants $port}]] {, }] by set_case_analysis in mode $mode"
     puts [format "%-12s %s" $group "constant, not timed"]
     continue
   }
@@ -213,8 +224,9 @@ foreach group {adc_data* tx_data* tx_valid burst_* ring_id* ring_in_* rst_* scan
     # write_timing_model writes no arc to or from registers of the generated
     # clocks clk_half and clk_qtr, so the scan ports of their chains have no
     # arc in the view of mode func. The scan chain table gives each chain's
-    # domain: such ports are listed and left out of their group, and any
-    # other port without an arc fails.
+    # domain: in mode func such ports are listed and left out of their
+    # group, and any other port without an arc fails. In mode scan every
+    # chain is clocked from clk_lane, and every port without an arc fails.
     set unbound [lmap port $ports {expr {[lindex [dict get $flat $port] $column] ne "INF"
       && [get_property [get_ports $port] $property] eq "INF" ? $port : [continue]}}]
     set divided {}
@@ -223,10 +235,10 @@ foreach group {adc_data* tx_data* tx_valid burst_* ring_id* ring_in_* rst_* scan
       if {[regexp {^scan_(?:in|out)\[(\d+)\]$} $port -> index] && [dict exists $chain_domain $index]} {
         set domain [dict get $chain_domain $index]
       }
-      if {$domain in {clk_half clk_qtr}} {
+      if {$mode eq "func" && $domain in {clk_half clk_qtr}} {
         lappend divided "$port ($domain)"
       } elseif {$domain ne ""} {
-        report 0 "$group $side" "$port of a $domain chain has no arc in the view"
+        report 0 "$group $side" "$port of a $domain chain has no arc in the view of mode $mode"
       } elseif {[string match scan_* $port]} {
         report 0 "$group $side" "$port has no arc in the view, and no scan chain table gives its domain"
       } else {
@@ -262,7 +274,7 @@ foreach group {adc_data* tx_data* tx_valid burst_* ring_id* ring_in_* rst_* scan
 }
 
 if {$failures > 0} {
-  puts "wrapper purslane_lane_$tag: $failures failed"
+  puts "wrapper $view: $failures failed"
   exit 1
 }
-puts "wrapper purslane_lane_$tag: all passed"
+puts "wrapper $view: all passed"
