@@ -39,9 +39,9 @@ Views
 
 ``make handoff`` writes every view from the signed database into
 ``build/handoff``, and ``make handoff-check`` reads them back from a copy of
-that folder alone; ``make signoff`` runs both. The abstract and the four
-Liberty views are also kept in ``views/``, and every sign-off run checks that
-they equal the ones just built.
+that folder alone; ``make signoff`` runs both. The abstract and the Liberty
+views are also kept under ``views/``, and every sign-off run checks that the
+ones its configuration names equal the ones just built.
 
 =================================  =====================================================  ==========================
 File                               Contents                                               Written by
@@ -64,6 +64,10 @@ File                               Contents                                     
 ``views/purslane_lane_ff.lib``     read alone or with ``-max``                            ``flow/handoff_bound.py``
 ``views/purslane_lane_ss_early``   Early arcs of the same view, read with ``-min``        ``flow/handoff.tcl``,
 ``.lib``, ``..._ff_early.lib``                                                            ``flow/handoff_bound.py``
+``purslane_lane_scan_ss.lib``,     Timing view of mode scan at SS and at FF, late arcs    ``flow/handoff.tcl``,
+``purslane_lane_scan_ff.lib``                                                             ``flow/handoff_bound.py``
+``..._scan_ss_early.lib``,         Early arcs of the view of mode scan                    ``flow/handoff.tcl``,
+``..._scan_ff_early.lib``                                                                 ``flow/handoff_bound.py``
 ``reports/timing_*.rpt``           Slack summary, worst path of each group, port budgets  ``flow/handoff_sdc.tcl``
 ``reports/VDD.log``, ``VSS.log``   Static IR drop of each supply                          sign-off command
 ``reports/crossings.tsv``          Every clock-domain crossing and its scheme             sign-off command
@@ -110,8 +114,24 @@ the hand-off folder (``scripts/handoff_readback.tcl`` does the same)::
     report_checks -path_delay max
 
 The LEF and Liberty views serve floorplanning and chip timing with the block
-as one cell. A chip timer reads the late view for setup and the early view
-for hold, in OpenSTA::
+as one cell. Each mode has its own views at each corner, and a chip session
+times one mode at one corner with that mode's views, SDC and library list:
+
+=====  ======  ===============================  =====================================  ============================================================
+Mode   Corner  Late view (setup)                Early view (hold)                      Block SDC and library list
+=====  ======  ===============================  =====================================  ============================================================
+func   SS      ``purslane_lane_ss.lib``         ``purslane_lane_ss_early.lib``         ``purslane_lane_func_ss.sdc``, ``purslane_lane_ss.libs``
+func   FF      ``purslane_lane_ff.lib``         ``purslane_lane_ff_early.lib``         ``purslane_lane_func_ff.sdc``, ``purslane_lane_ff.libs``
+scan   SS      ``purslane_lane_scan_ss.lib``    ``purslane_lane_scan_ss_early.lib``    ``purslane_lane_scan_ss.sdc``, ``purslane_lane_scan_ss.libs``
+scan   FF      ``purslane_lane_scan_ff.lib``    ``purslane_lane_scan_ff_early.lib``    ``purslane_lane_scan_ff.sdc``, ``purslane_lane_scan_ff.libs``
+=====  ======  ===============================  =====================================  ============================================================
+
+Every view holds one cell named ``purslane_lane``, in a library named after
+the file (``purslane_lane_scan_ss`` for ``purslane_lane_scan_ss.lib``), so a
+session reads the views of one mode and corner only. The block SDC and the
+library list name what the block's own ports and clocks were timed with. A
+chip timer reads the late view for setup and the early view for hold, in
+OpenSTA at SS in mode func::
 
     read_liberty -max purslane_lane_ss.lib
     read_liberty -min purslane_lane_ss_early.lib
@@ -154,6 +174,41 @@ hand-off SDC, which are therefore conditions of the views' use: the
 drivers and loads of `Port budgets`_, the clock pins' drivers among them,
 the SDC's 5% derates, and the neighbours' clock edge at the balance target
 of `Clocks and latency`_.
+
+The views of mode scan
+----------------------
+
+The views of mode scan time scan shift at the chip: ``clk_lane`` carries the
+tester's 100 MHz clock (clk_scan), ``scan_mode`` and ``scan_en`` are held
+high, and every data port has the tester's 5.0 ns budget of `Scan`_. They
+are written the same way as those of mode func, from the scan hand-off SDC
+of the corner without its driving cells, in a session of their own for each
+corner. That session reads the copies of the sequential libraries in
+``libraries/``. With the kit's files no clock edge passes a clock gate
+while ``scan_en`` is high, and the model would have no arc on the scan ports
+of the chains behind the divider gates and the ring clock (the clk_half,
+clk_qtr and clk_ring chains of the scan chain table). With the copies, every
+chain's ``scan_in`` and ``scan_out`` has its arc against ``clk_lane``, all
+16 chains included, and only ``clk_ring``, ``scan_mode`` and ``scan_en``
+have none.
+
+``flow/handoff_bound.py`` binds them to the flat block's port slack in mode
+scan (``reports/purslane_lane_scan_ss.ports.tsv`` and ``_ff.ports.tsv``)
+under the wrapper with the scan hand-off SDC, as it binds the views of mode
+func, so no port group reads kinder than the flat block in mode scan. The
+reset pins keep the 1.0 ns maximum delay of the flat block as a setup
+constraint against ``clk_lane``, and have no hold arc. A port whose flat
+slack is below the 0.5 ps margin reads a small miss in the views that the
+block does not have. On release 1.2's database that is the hold of
+``scan_in[8]`` at FF, the worst scan hold, which is 0.4 ps in the flat
+block and -0.1 ps in the views (``reports/wrapper_scan_ff.log``). ``make
+handoff-check`` reads the views of mode scan back under the wrapper at SS
+and FF (``reports/wrapper_scan_ss.log`` and ``wrapper_scan_ff.log``, whose
+tables go into the report excerpt with those of mode func). It fails on a
+group kinder than the flat block and on any scan port without an arc, and
+it must fail on ``write_timing_model``'s model of mode scan at SS read
+unbound, and on a copy of the view at FF without the arcs of the
+``scan_in`` of the first clk_half or clk_qtr chain in the scan chain table.
 
 Clocks and latency
 ==================
@@ -394,8 +449,9 @@ These concern the views:
   lists them against the table, and fails on a scan port without an arc in
   a chain of clk_lane or clk_ring.
   The view's arcs on ``rst_*`` and the other scan ports carry that maximum
-  delay as a setup constraint of up to 8.9 ns against their clock, and scan
-  shift must be timed with the netlist, SPEF and scan SDC. Every functional
+  delay as a setup constraint of up to 8.9 ns against their clock, so the
+  view of mode func does not time scan shift. The views of mode scan do,
+  with an arc on every chain (see `The views of mode scan`_). Every functional
   port has an arc in the view, and its slack under the wrapper is bound to
   the flat block's worst path through it, whichever clock that path ends in.
 - The SDC is written for each corner, because the budgets count from a clock
