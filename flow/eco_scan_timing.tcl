@@ -4,9 +4,9 @@
 # FF on one of an ECO's databases (ECO_TIMING_ODB), as sign-off does. Nets
 # whose pins and wires are those of the start database (ECO_TIMING_START_ODB)
 # keep its extraction (ECO_TIMING_START_SPEF), and the others are estimated
-# from the placement. Every line it prints begins "eco scan timing:" and the
-# run's ECO_TIMING_LABEL, and a file it cannot read or a missing hold path
-# ends it with a FAIL line.
+# from the placement, and they are listed in the reports folder. Every line
+# it prints begins "eco scan timing:" and the run's ECO_TIMING_LABEL, and a
+# file it cannot read or a missing hold path ends it with a FAIL line.
 set label eco
 if {[info exists ::env(ECO_TIMING_LABEL)]} {
   set label $::env(ECO_TIMING_LABEL)
@@ -30,7 +30,7 @@ proc eco_timing_read {what script} {
 }
 
 # inputs
-foreach name {SCRIPTS_DIR PLATFORM_DIR OBJECTS_DIR FAST_LIB_FILES} {
+foreach name {SCRIPTS_DIR PLATFORM_DIR OBJECTS_DIR REPORTS_DIR FAST_LIB_FILES} {
   if {![info exists ::env($name)]} {
     eco_timing_fail "$name is not set, as ORFS sets it"
   }
@@ -83,6 +83,7 @@ proc net_wire {net} {
 
 set matched 0
 set changed {}
+set listed {}
 if {[file normalize $::env(ECO_TIMING_ODB)] eq [file normalize $::env(ECO_TIMING_START_ODB)]} {
   foreach net [$block getNets] {
     incr matched [expr {![$net isSpecial]}]
@@ -96,14 +97,29 @@ if {[file normalize $::env(ECO_TIMING_ODB)] eq [file normalize $::env(ECO_TIMING
       continue
     }
     set start_net [$start_block findNet [$net getName]]
-    if {$start_net ne "NULL" && [net_pins $net] eq [net_pins $start_net] && [net_wire $net] eq [net_wire $start_net]} {
-      incr matched
+    if {$start_net eq "NULL"} {
+      set how new
+    } elseif {[net_pins $net] ne [net_pins $start_net]} {
+      set how pins
+    } elseif {[net_wire $net] ne [net_wire $start_net]} {
+      set how wires
     } else {
-      lappend changed [$net getName]
+      incr matched
+      continue
     }
+    lappend changed [$net getName]
+    lappend listed "[$net getName] $how [string tolower [$net getSigType]]"
   }
   odb::dbDatabase_destroy $start_db
 }
+set nets_file $::env(REPORTS_DIR)/eco_scan_timing_$label.txt
+file mkdir $::env(REPORTS_DIR)
+set stream [open $nets_file w]
+puts $stream "# Nets of $::env(ECO_TIMING_ODB) not as in $::env(ECO_TIMING_START_ODB), written by flow/eco_scan_timing.tcl"
+foreach line $listed {
+  puts $stream $line
+}
+close $stream
 
 # parasitics
 # The start's extraction is read for every net, and each net that does not
@@ -133,7 +149,7 @@ foreach name $changed {
   incr clock_nets [expr {[[$block findNet $name] getSigType] eq "CLOCK"}]
 }
 puts "eco scan timing: $label, $matched nets from [file tail $::env(ECO_TIMING_START_SPEF)],\
-  [llength $changed] estimated from placement ($clock_nets of them clock nets)"
+  [llength $changed] estimated from placement ($clock_nets of them clock nets, listed in [file tail $nets_file])"
 
 # constraints
 # The SDC measures the clock arrivals as it is read, so the parasitics go in
