@@ -135,8 +135,17 @@ Timed endpoints                        34,904          34,920
 290 at most), cells_removed 39, cells_resized 0, cells_moved 0 (goal 0),
 nets_rerouted 645 (goal 700 at most).
 
-Scan hold at FF is 0.9 ps below release 1.1's, on a path far from every
-changed cell (run stepfine-v12 gives it). It is listed in the README.
+Scan hold at FF is 0.9 ps below release 1.1's, on the same path in both
+databases (``scan_in[8]`` into
+``canceller.slice[3].output_slice.carry_row[12]$_DFF_P_/SI``), whose data
+path, cells and data nets did not change. The scan SDC refers the tester
+ports to the register nearest the mean clock arrival, and in release 1.2
+that is another register, whose early clock arrives 0.78 ps sooner. The
+capture clock is 0.10 ps later. Both follow from the ECO's detailed routing,
+which rewired clock nets at the roots of the trees, while the ECO's database
+before it still reads +1.32 ps. Why the router rewired them is not shown.
+Run stepfine-v12, section "Scan hold at FF", gives the path, the reports and
+the lines of flow/eco_scan_timing.tcl on these databases.
 
 Own checks
 ----------

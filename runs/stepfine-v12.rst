@@ -130,11 +130,175 @@ Wire                                   717,126 um      720,014 um
 Bench runs, coverage                   16 of 16, 100%  16 of 16, 100%
 =====================================  ==============  ==============
 
-Scan hold at FF is 0.9 ps worse. Its worst path, ``scan_in[8]`` into
-``canceller.slice[3].output_slice.carry_row[12]$_DFF_P_/SI``, lies far from
-every changed cell. Neither its cells nor its clock leaf changed, so the
-difference comes from the wires of neighbours that the router moved. It
-stays above zero, and no repair was made for it.
+Scan hold at FF is 0.9 ps worse. The next section gives its path in both
+databases and what the reports show of the cause. It stays above zero, and
+no repair was made for it.
+
+Scan hold at FF
+---------------
+
+The worst scan hold path at FF is the same in both databases: ``scan_in[8]``
+through ``hold16410`` and ``input242`` into
+``canceller.slice[3].output_slice.carry_row[12]$_DFF_P_/SI``. The figures
+below are from the sign-off reports of run stepfine-v12-release
+(``build/signoff/purslane_lane`` and ``purslane_lane_stepfine``,
+``timing/scan/FF``), whose databases are this run's. Our own OpenROAD
+session on each database, with constraints/scan.sdc, the database's
+extracted SPEF, the FF libraries and propagated clocks, gave the same slacks
+(+1.3196 and +0.4361 ps).
+
+=========================================  ========  ========  ========
+Part of the path (ps)                      1.1       1.2       Change
+=========================================  ========  ========  ========
+Launch clock, at the tester reference      165.99    165.21    -0.78
+Port to SI (driver, two buffers, wires)    58.41     58.41     0.00
+Data arrival                               224.40    223.62    -0.78
+Capture clock, at carry_row[12]/CLK        207.70    207.80    +0.10
+Uncertainty and library hold time          15.38     15.38     0.00
+Slack                                      +1.32     +0.44     -0.88
+=========================================  ========  ========  ========
+
+The data path did not change. None of its cells is in stepfine_changes.txt,
+its three nets (``scan_in[8]``, ``net16409``, ``net241``) keep their wires,
+and each of its delays reads the same in both reports.
+
+The launch side lost 0.78 ps through the constraints. The scan SDC refers
+every tester port to one register, the one whose clock arrival (midway
+between early and late) lies nearest the mean of all clk_scan registers,
+and a port's hold path launches at that register's early arrival. The
+sign-off reports list every register's arrival (the ``sink`` rows of
+``sta.tsv``), and the ECO moved the choice to another register:
+
+=========================================  ==================  ==================
+Clock arrival at FF (ps)                   1.1                 1.2
+=========================================  ==================  ==================
+Mean of the clk_scan registers             177.44              177.51
+``slicer.dc_error_s7[37]``, midway         177.43 (reference)  177.59
+``adapter.hold_error3[44]``, midway        177.35              177.50 (reference)
+Early arrival at the reference             165.99              165.21
+=========================================  ==================  ==================
+
+The mean moved by 0.07 ps because nearly every register's clock did.
+8,247 of the 8,281 registers of release 1.1 arrive more than 0.01 ps later
+or earlier in release 1.2 (0.095 ps later at the median), and the four new
+``step_fine`` flops, at about 169 ps, lower the mean by 0.004 ps.
+``adapter.hold_error3[44]`` sits behind a clock gate, and its early arrival
+lies 12.29 ps below its midway arrival, against 11.44 ps for
+``slicer.dc_error_s7[37]`` in release 1.1. The new reference is 0.07 ps later
+midway and 0.85 ps wider, so the launch of every port path moved 0.78 ps
+earlier.
+
+The capture clock is 0.10 ps later. Our session puts the difference at the
+root of the tree, where the arrival at ``clkbuf_regs_0_clk_lane/Y`` is
+0.13 ps later in release 1.2, and the sign-off report gives the load of
+``clk_lane_balance_013152`` as 23.37 fF in 1.1 and 23.40 fF in 1.2.
+
+The clock nets on both paths were rewired by the ECO's detailed routing,
+though the ECO connected nothing new to them. The list of nets that
+differ from release 1.1 (the after-routing run below, which compares each
+net's pins and wire data) holds ``clk_lane_balance_013151`` (the root net
+that ``clk_lane_balance_013152`` drives), ``clk_lane_regs``,
+``clknet_0_clk_lane_regs`` and ``clknet_1_0_0_clk_lane_regs`` on the capture
+path, and ``_085661_`` and ``clknet_0__085661_`` on the way to the release
+1.2 reference. Of its 620 nets, 129 are clock nets, and only one of those
+(``clknet_leaf_33_bursts.clk_qtr_regs``, the leaf of the new flops) gained
+pins. The ECO's database before detailed routing (``5_eco_grt.odb``) still
+reads +1.32 ps with the release 1.1 reference, so the loss came with
+detailed routing.
+
+As far as the reports show, then, the slack fell because the tester ports
+are referred to another register, with an early clock 0.78 ps sooner, and
+because the capture clock is 0.10 ps later, both after detailed routing
+rewired the clock nets at the roots of the trees. The data path's delays
+did not change, so no wire of a neighbour near the path shows any effect.
+Why the router rewired clock nets that the ECO did not touch is not shown.
+
+Scan timing of the ECO's databases
+----------------------------------
+
+flow/eco_scan_timing.tcl times mode scan at FF, as sign-off does, on one of
+an ECO's databases, so that an ECO's recipe can log it before and after its
+repair. It keeps the extraction of the start database on every net whose
+pins and wires are still those of the start, estimates the others from the
+placement, and lists them in the reports folder. Under ORFS it runs as the
+ECO sessions do::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
+      FLOW_VARIANT=stepfine NUM_CORES=4 PURSLANE_PACKAGE= run \
+      RUN_SCRIPT=$PWD/flow/eco_scan_timing.tcl RUN_LOG_NAME_STEM=6_stepfine_scan_before \
+      ECO_TIMING_LABEL=before ECO_TIMING_ODB=$ECO/6_final.odb \
+      ECO_TIMING_START_ODB=$ECO/6_final.odb ECO_TIMING_START_SPEF=$ECO/6_final.spef
+
+where ``$ECO`` is release 1.1's results folder (variant eco). Standalone, it
+takes ORFS's variables from the ``vars`` target and runs in ``$FLOW_HOME``::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
+      FLOW_VARIANT=stepfine PURSLANE_PACKAGE= vars
+    cd $FLOW_HOME && . $OLDPWD/build/flow/objects/asap7/purslane_lane/stepfine/vars.sh && \
+      ECO_TIMING_LABEL=before ECO_TIMING_ODB=... ECO_TIMING_START_ODB=... ECO_TIMING_START_SPEF=... \
+      openroad -no_init -threads 4 -exit $OLDPWD/flow/eco_scan_timing.tcl
+
+On the databases of run stepfine-v12-release it gave these lines under ORFS
+(variant stepfine, 4 threads). A run took 77 to 95 s where the database is
+its own start and 129 to 134 s where it is compared with another, at 1.8 and
+2.3 GB at most. The standalone run of the after-repair case gave the same
+lines in 130 s::
+
+    eco scan timing: before, 95898 nets from 6_final.spef, 0 estimated from placement (0 of them clock nets, listed in eco_scan_timing_before.txt)
+    eco scan timing: before, tester ports referred to slicer.dc_error_s7[37]$_DFF_P_/CLK, mean clk_scan arrival 177.44 ps
+    eco scan timing: before, hold 1.32 ps at FF, endpoint canceller.slice[3].output_slice.carry_row[12]$_DFF_P_/SI
+    eco scan timing: before, startpoint scan_in[8], data arrival 224.40 ps, launch clock 165.99 ps at slicer.dc_error_s7[37]$_DFF_P_/CLK, capture clock 207.70 ps
+    eco scan timing: before, path nets not as in the start: none
+
+    eco scan timing: after_repair, 95731 nets from 6_final.spef, 280 estimated from placement (1 of them clock nets, listed in eco_scan_timing_after_repair.txt)
+    eco scan timing: after_repair, tester ports referred to slicer.dc_error_s7[37]$_DFF_P_/CLK, mean clk_scan arrival 177.43 ps
+    eco scan timing: after_repair, hold 1.32 ps at FF, endpoint canceller.slice[3].output_slice.carry_row[12]$_DFF_P_/SI
+    eco scan timing: after_repair, startpoint scan_in[8], data arrival 224.40 ps, launch clock 165.99 ps at slicer.dc_error_s7[37]$_DFF_P_/CLK, capture clock 207.70 ps
+    eco scan timing: after_repair, path nets not as in the start: none
+
+    eco scan timing: after_routing, 95391 nets from 6_final.spef, 620 estimated from placement (129 of them clock nets, listed in eco_scan_timing_after_routing.txt)
+    eco scan timing: after_routing, tester ports referred to registers.threshold[5]$_SDFFE_PP0P_/CLK, mean clk_scan arrival 215.37 ps
+    eco scan timing: after_routing, hold -21.24 ps at FF, endpoint bursts.link_s1[1]$_DFF_P_/D
+    eco scan timing: after_routing, startpoint burst_link[1], data arrival 237.05 ps, launch clock 195.99 ps at registers.threshold[5]$_SDFFE_PP0P_/CLK, capture clock 246.49 ps
+    eco scan timing: after_routing, path nets not as in the start: bursts.clk_qtr, bursts.clk_qtr_regs, clk_lane_balance_013151, clk_lane_regs, clknet_0_bursts.clk_qtr_regs, clknet_0_clk_lane_regs, clknet_1_1_0_clk_lane_regs, net13149, net13150
+
+    eco scan timing: after_routing_own, 96011 nets from 6_final.spef, 0 estimated from placement (0 of them clock nets, listed in eco_scan_timing_after_routing_own.txt)
+    eco scan timing: after_routing_own, tester ports referred to adapter.hold_error3[44]$_DFFE_PN_/CLK, mean clk_scan arrival 177.51 ps
+    eco scan timing: after_routing_own, hold 0.44 ps at FF, endpoint canceller.slice[3].output_slice.carry_row[12]$_DFF_P_/SI
+    eco scan timing: after_routing_own, startpoint scan_in[8], data arrival 223.62 ps, launch clock 165.21 ps at adapter.hold_error3[44]$_DFFE_PN_/CLK, capture clock 207.80 ps
+    eco scan timing: after_routing_own, path nets not as in the start: none
+
+==================================  =================  ==========  ==========
+Database                            Extraction         Script      Sign-off
+==================================  =================  ==========  ==========
+1.1, ``6_final.odb``                its own            +1.32 ps    +1.3 ps
+1.2, ``5_eco_grt.odb``              1.1's, 280 est.    +1.32 ps
+1.2, ``6_final.odb``                1.1's, 620 est.    -21.24 ps   +0.4 ps
+1.2, ``6_final.odb``                its own            +0.44 ps    +0.4 ps
+==================================  =================  ==========  ==========
+
+The third row does not stand for the database. Its estimated nets include
+129 clock nets, the roots of the clk_lane, ring, clk_half and clk_qtr trees
+among them, whose placement estimates put
+the mean clock arrival at 215.37 ps and the tester reference on
+``registers.threshold[5]``, far from sign-off's. After detailed routing the
+script must therefore be given the routed database's own extraction, as in
+the last row. Before the routing, the ECO's new and rewired nets are 280,
+one of them a clock net (the leaf of the new flops).
+
+A missing file ends the run with a FAIL line and a non-zero exit, as does a
+scan SDC without the tester clock (tests/cases/eco_scan_timing/no_clock.sdc)::
+
+    eco scan timing: missing_spef, FAIL: cannot read ECO_TIMING_START_SPEF (build/flow/results/asap7/purslane_lane/eco/6_final.spef.missing)
+    make: *** [Makefile:839: run] Error 1
+
+    eco scan timing: no_clock, 95898 nets from 6_final.spef, 0 estimated from placement (0 of them clock nets, listed in eco_scan_timing_no_clock.txt)
+    eco scan timing: no_clock, FAIL: no hold path in mode scan
+    make: *** [Makefile:839: run] Error 1
+
+The script is not yet called from ``make stepfine``, so the ECO's own log
+does not show these lines, and the ECO session itself still times mode func
+only.
 
 Own checks
 ----------
