@@ -11,7 +11,7 @@ SPARES_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DONT_USE_CELLS='$(DONT_USE)' PURSLANE_PACKAGE= VERILOG_FILES='$(STEPFINE_FILES)'
 SPARES_COPIES := 2_1_floorplan.odb 4_scan.sdc scan_chains.json
 SPARES_INPUTS = $(addprefix $(STEPFINE)/,6_final.odb 6_final.sdc 6_final.spef $(SPARES_COPIES)) \
-  $(SPARES)/spares_plan.tcl flow/spares.tcl flow/eco_scan_timing.tcl \
+  $(SPARES)/spares_plan.tcl flow/spares.tcl \
   flow/eco_route.tcl flow/final_names.tcl flow/final_report.tcl flow/config.mk
 
 .PHONY: spares spares-plan
@@ -30,14 +30,17 @@ $(SPARES)/spares_inputs.sha256: FORCE
 	sha256sum $(SPARES_INPUTS) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# The start database is timed in mode scan at FF before the ECO and the
-# result after it, for the log. The routing session of the closing ECO and
-# ORFS's last steps follow the spares' own session.
+# The start database is timed in mode scan at FF before the ECO, and the
+# result after it on its own extraction, for the log. These sessions only
+# report, so flow/eco_scan_timing.tcl is no input of the database. The
+# routing session of the closing ECO and ORFS's last steps follow the
+# spares' own session.
 $(SPARES)/spares.done: $(SPARES)/spares_inputs.sha256
 	rm -f $@
 	cp $(addprefix $(STEPFINE)/,$(SPARES_COPIES)) $(SPARES)/
 	$(SPARES_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_timing.tcl RUN_LOG_NAME_STEM=6_spares_scan_before \
-	  ECO_TIMING_ODB=$(STEPFINE)/6_final.odb ECO_TIMING_SPEF=$(STEPFINE)/6_final.spef ECO_TIMING_LABEL=before
+	  ECO_TIMING_ODB=$(STEPFINE)/6_final.odb ECO_TIMING_START_ODB=$(STEPFINE)/6_final.odb \
+	  ECO_TIMING_START_SPEF=$(STEPFINE)/6_final.spef ECO_TIMING_LABEL=before
 	$(SPARES_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=6_spares \
 	  SPARES_SIGNED=$(STEPFINE) SPARES_PLAN=$(SPARES)/spares_plan.tcl
 	rm -f $(SPARES)/eco_clear_nets.txt && touch $(SPARES)/eco_clear_nets.txt
@@ -53,14 +56,16 @@ $(SPARES)/spares.done: $(SPARES)/spares_inputs.sha256
 	  FINAL_VERILOG=$(SPARES)/6_final.v FINAL_SPEF=$(SPARES)/6_final.spef \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/final_names.tcl
 	$(SPARES_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_timing.tcl RUN_LOG_NAME_STEM=6_spares_scan_after \
-	  ECO_TIMING_ODB=$(SPARES)/6_final.odb ECO_TIMING_SPEF=$(SPARES)/6_final.spef ECO_TIMING_LABEL=after
+	  ECO_TIMING_ODB=$(SPARES)/6_final.odb ECO_TIMING_START_ODB=$(SPARES)/6_final.odb \
+	  ECO_TIMING_START_SPEF=$(SPARES)/6_final.spef ECO_TIMING_LABEL=after
 	touch $@
 
-# Spares of the signed database against the plan. A copy of the database
-# with one spare input opened and one with a spare flop on a clock leaf must
-# each fail it.
+# Spares of the signed database against the plan, with the fine step ECO's
+# added cells as the fix to replay. A copy of the database with one spare
+# input opened and one with a spare flop on a clock leaf must each fail it.
 SPARES_CHECK = CHECK_ODB=$(SPARES_ODB) SPARES_PLAN=$(SPARES_CHECKS)/spares_plan.tcl \
-  CHECK_CHAINS=$(SPARES)/scan_chains.json $(OPENROAD) scripts/check_spares.tcl
+  CHECK_CHAINS=$(SPARES)/scan_chains.json CHECK_DONT_USE='$(DONT_USE)' \
+  SPARES_REPLAY=$(STEPFINE)/stepfine_changes.txt $(OPENROAD) scripts/check_spares.tcl
 SPARES_ODB ?= $(SPARES)/6_final.odb
 SPARES_CHECKS := $(CURDIR)/build/checks/spares
 

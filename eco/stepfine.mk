@@ -49,6 +49,11 @@ $(STEPFINE)/stepfine_inputs.sha256: FORCE
 	sha256sum $(STEPFINE_INPUTS) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# Mode scan is timed at FF before the ECO, after its repair (on the start's
+# extraction, the changed nets estimated) and on the routed database's own
+# extraction, for the log. These sessions only report, so
+# flow/eco_scan_timing.tcl is no input of the database.
+#
 # Hold is mended 5 ps beyond zero, as in the closing ECO, because routing
 # takes a few ps. Every start endpoint reads above that in the session
 # (5.7 ps), so only the new paths are touched. Setup is mended to zero
@@ -65,9 +70,15 @@ $(STEPFINE)/stepfine.done: $(STEPFINE)/stepfine_inputs.sha256
 	  > $(WORK)/logs/asap7/purslane_lane/stepfine/6_stepfine_patch.log 2>&1 || \
 	  { cat $(WORK)/logs/asap7/purslane_lane/stepfine/6_stepfine_patch.log; exit 1; }
 	cat $(WORK)/logs/asap7/purslane_lane/stepfine/6_stepfine_patch.log
+	$(STEPFINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_timing.tcl RUN_LOG_NAME_STEM=6_stepfine_scan_before \
+	  ECO_TIMING_ODB=$(ECO)/6_final.odb ECO_TIMING_START_ODB=$(ECO)/6_final.odb \
+	  ECO_TIMING_START_SPEF=$(ECO)/6_final.spef ECO_TIMING_LABEL=before
 	$(STEPFINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stepfine.tcl RUN_LOG_NAME_STEM=6_stepfine \
 	  STEPFINE_SIGNED=$(ECO) STEPFINE_EDITS=$(STEPFINE)/stepfine_edits.tcl \
 	  STEPFINE_SETUP_MARGIN=0 STEPFINE_HOLD_MARGIN=5
+	$(STEPFINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_timing.tcl RUN_LOG_NAME_STEM=6_stepfine_scan_repaired \
+	  ECO_TIMING_ODB=$(STEPFINE)/5_eco_grt.odb ECO_TIMING_START_ODB=$(ECO)/6_final.odb \
+	  ECO_TIMING_START_SPEF=$(ECO)/6_final.spef ECO_TIMING_LABEL=repaired
 	rm -f $(STEPFINE)/eco_clear_nets.txt && touch $(STEPFINE)/eco_clear_nets.txt
 	for attempt in 1 2 3 4; do \
 	  named=$$(wc -l < $(STEPFINE)/eco_clear_nets.txt); \
@@ -80,6 +91,9 @@ $(STEPFINE)/stepfine.done: $(STEPFINE)/stepfine_inputs.sha256
 	FINAL_ODB=$(STEPFINE)/6_final.odb FINAL_DEF=$(STEPFINE)/6_final.def \
 	  FINAL_VERILOG=$(STEPFINE)/6_final.v FINAL_SPEF=$(STEPFINE)/6_final.spef \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/final_names.tcl
+	$(STEPFINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_timing.tcl RUN_LOG_NAME_STEM=6_stepfine_scan_after \
+	  ECO_TIMING_ODB=$(STEPFINE)/6_final.odb ECO_TIMING_START_ODB=$(STEPFINE)/6_final.odb \
+	  ECO_TIMING_START_SPEF=$(STEPFINE)/6_final.spef ECO_TIMING_LABEL=after
 	touch $@
 
 # The [frozen] table lists the cells that the ECO removed and the flops it

@@ -98,7 +98,7 @@ scheme = "qualified"
 from = ["request_fifo.storage", "response_fifo.storage"]
 reason = "FIFO words, written a full write cycle before the pointer step and read only after that step has passed the read side's synchronizer"
 
-# hand-off views of release 1.3, committed under views/spares/
+# hand-off views of release 1.3, both modes, committed under views/spares/
 [[rebuilt]]
 committed = "views/spares/purslane_lane.lef"
 built = "build/handoff-spares/purslane_lane.lef"
@@ -118,6 +118,22 @@ built = "build/handoff-spares/purslane_lane_ss_early.lib"
 [[rebuilt]]
 committed = "views/spares/purslane_lane_ff_early.lib"
 built = "build/handoff-spares/purslane_lane_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/spares/purslane_lane_scan_ss.lib"
+built = "build/handoff-spares/purslane_lane_scan_ss.lib"
+
+[[rebuilt]]
+committed = "views/spares/purslane_lane_scan_ss_early.lib"
+built = "build/handoff-spares/purslane_lane_scan_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/spares/purslane_lane_scan_ff.lib"
+built = "build/handoff-spares/purslane_lane_scan_ff.lib"
+
+[[rebuilt]]
+committed = "views/spares/purslane_lane_scan_ff_early.lib"
+built = "build/handoff-spares/purslane_lane_scan_ff_early.lib"
 
 # size of the ECO, from the estimate of the specification (section "Spare
 # cells (release 1.3)") written before the ECO's detailed routing first ran:
