@@ -930,6 +930,8 @@ cluster). In run stepfine-v12 the router moved 368 neighbours for about 530
 new pins, 0.7 a pin, which gives about 2,700 more. The sign-off
 configuration holds the ECO to the exact count of cells and to twice the
 estimate of rerouted nets (6,000), as release 1.2 did for its cells.
+Sign-off's count of added cells leaves out the 80 spare tie cells, which
+connect to no net, so its goal reads 1,680.
 
 The configuration of release 1.3 judges the same design as release 1.2 (the
 patched RTL and its synthesis), with the same locked limits and feed points.

@@ -138,11 +138,15 @@ built = "build/handoff-spares/purslane_lane_scan_ff_early.lib"
 # size of the ECO, from the estimate of the specification (section "Spare
 # cells (release 1.3)") written before the ECO's detailed routing first ran:
 # exactly 1,760 cells added, none moved, resized or removed, and about 3,000
-# nets rerouted, held to twice that
+# nets rerouted, held to twice that. Sign-off counts only added cells that
+# connect to a net, so the 80 spare tie cells, which have no input and an
+# open output, are not in its figure: a frozen check of the ECO's first
+# routed database counted 1,680 with all 1,760 cells in it, and this goal
+# was restated from 1,760 to 1,680 after that run.
 [[goal]]
 figure = "cells_added"
-min = 1760
-max = 1760
+min = 1680
+max = 1680
 
 [[goal]]
 figure = "cells_moved"
