@@ -216,7 +216,30 @@ diff -ruN a/model/purslane_model.py b/model/purslane_model.py
          self.train_count = 0
          self.saturated = False
          self.trained = False
-@@ -452,6 +459,7 @@
+@@ -406,6 +413,7 @@
+         self.saves = []
+         self.restores = []
+         self.updates = []
++        self.control_writes = deque()
+ 
+     def write_register(self, address, data):
+         if address == SNAP_COMMAND and data & 7 == COMMAND_OFFSET:
+@@ -413,6 +421,14 @@
+         else:
+             self.registers.write(address, data, self.memory)
+ 
++    def write_control_at(self, edge, data):
++        """A CONTROL write that lands at the clk_qtr edge ending stimulus cycle edge."""
++        if edge % QTR_CYCLES != QTR_CYCLES - 1:
++            raise ContractError(f"CONTROL written at the end of cycle {edge}, which ends on no clk_qtr edge")
++        if self.control_writes and edge < self.control_writes[-1][0]:
++            raise ContractError(f"CONTROL write at cycle {edge} lands before the one written ahead of it")
++        self.control_writes.append((edge, data))
++
+     def write_echo_offset(self, link, offset):
+         offset = max(offset, self.taps - 1)
+         self.memory.write_offset(link, offset)
+@@ -452,6 +468,7 @@
          self.start_updates = 0
          self.start_sum = 0
          self.recent = deque(maxlen=START_UPDATES)
@@ -224,7 +247,7 @@ diff -ruN a/model/purslane_model.py b/model/purslane_model.py
          self.train_count = source.train_count
          self.saturated = False
          self.link = link
-@@ -530,8 +538,12 @@
+@@ -530,8 +547,12 @@
                  position = phase + 4 * i
                  terms.append((word["errors"][position], word["window"], position, word["lms"], word["stat"]))
  
@@ -238,7 +261,7 @@ diff -ruN a/model/purslane_model.py b/model/purslane_model.py
              high = (1 << (ACC_W - 1)) - 1
              low = -(1 << (ACC_W - 1))
              for j in range(self.taps):
-@@ -539,7 +551,7 @@
+@@ -539,7 +560,7 @@
                  for error, window, position, lms, _ in terms:
                      if lms:
                          gradient += error * window[self.taps - 1 + position - j]
@@ -247,7 +270,7 @@ diff -ruN a/model/purslane_model.py b/model/purslane_model.py
                  if total > high or total < low:
                      self.saturated = True
                      total = min(max(total, low), high)
-@@ -548,7 +560,7 @@
+@@ -548,7 +569,7 @@
              # The copies take the update at the end of cycle n + ERROR_STAGE - 1 + latency, and
              # the canceller reads them with the word in S3.
              self.tap_landings.append((index + ERROR_STAGE - 3 + self.latency, taps))
@@ -256,7 +279,7 @@ diff -ruN a/model/purslane_model.py b/model/purslane_model.py
  
          if any(term[4] for term in terms):
              average = sum(abs(term[0]) for term in terms if term[4]) >> 3
-@@ -558,6 +570,7 @@
+@@ -558,6 +579,7 @@
              else:
                  self.err_mean = self.err_mean + ((average - self.err_mean) >> 4)
              self.recent.append(average)
@@ -264,10 +287,41 @@ diff -ruN a/model/purslane_model.py b/model/purslane_model.py
              if self.start_updates < START_UPDATES:
                  self.start_sum += average
                  self.start_updates += 1
+@@ -566,6 +588,11 @@
+         index = self.cycle
+         registers = self.registers
+ 
++        # A CONTROL write acts on the words in the error register after its edge, and so on the pairs taken
++        # after it. This word reaches the error register in cycle index + ERROR_STAGE.
++        while self.control_writes and self.control_writes[0][0] < index + ERROR_STAGE:
++            registers.write(CONTROL, self.control_writes.popleft()[1], self.memory)
++
+         # landed updates
+         while self.dc_landings and self.dc_landings[0][0] <= index:
+             self.dc_acc = saturate(self.dc_acc + self.dc_landings.popleft()[1], DC_ACC_W)
+@@ -664,11 +691,16 @@
+     return unchecked
+ 
+ 
+-def run(cycles, setup, taps=24, latency=DESIGN_LATENCY):
+-    """Apply the setup writes after a lane reset, then the stimulus; return the lane and its words."""
++def run(cycles, setup, taps=24, latency=DESIGN_LATENCY, control=()):
++    """Apply the setup writes after a lane reset, then the stimulus; return the lane and its words.
++
++    control lists CONTROL writes made during the stimulus, as (edge, data) in the order they land.
++    """
+     lane = Lane(taps=taps, latency=latency)
+     for address, data in setup:
+         lane.write_register(address, data)
++    for edge, data in control:
++        lane.write_control_at(edge, data)
+     decisions = []
+     errors = []
+     for cycle in cycles:
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -521,6 +521,82 @@
+@@ -521,6 +521,123 @@
      assert lane.memory.read_snapshot(5, model.ACTIVE) == model.Snapshot.cleared(lane.layout)
  
  
@@ -345,6 +399,47 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +def reset_values_adapt_as_without_fine_step():
 +    assert fine_step_burst(12) == fine_step_burst(0)
 +    assert fine_step_burst(14)[1] != fine_step_burst(0)[1]
++
++
++def written_burst(control, writes):
++    """Shifts of the updates of one training of 24 words, rising in cycle 40, with CONTROL written on the way."""
++    lane = restored_lane(taps=16)
++    lane.write_register(model.CONTROL, control)
++    for edge, data in writes:
++        lane.write_control_at(edge, data)
++    rng = random.Random(4)
++    for index in range(1, 100):
++        cycle = model.Cycle(rx=int(40 <= index < 72), train=int(40 <= index < 64),
++                            adc=[rng.randint(-100, 100) for _ in range(model.SLICES)])
++        if index <= 32:
++            cycle.tx_valid = 1
++            cycle.tx_data = model.pack_symbols([rng.choice((-3, -1, 1, 3)) for _ in range(model.SLICES)])
++        lane.step(cycle)
++    return lane.training_updates, shifts(lane)
++
++
++@test
++def control_write_acts_on_later_pairs():
++    # Word 40 reaches the error register in cycle 47, so the 13 training pairs are taken at the ends of
++    # cycles 47, 49, ... 71, and those of cycles 51, 55, ... 71 fall on clk_qtr edges.
++    assert written_burst(0x00000B93, []) == (13, [9] * 4 + [11] * 9)
++
++    # The fifth pair is taken at the edge where step_fine changes, so it keeps the old value.
++    assert written_burst(0x00000B93, [(55, 0x00000D93)]) == (13, [9] * 4 + [11] + [13] * 8)
++    assert written_burst(0x00000B93, [(51, 0x00000D93)]) == (13, [9] * 4 + [13] * 9)
++
++    # adapt_en set at the third pair's edge: three training updates adapt nothing and still count.
++    assert written_burst(0x00000B92, [(51, 0x00000B93)]) == (13, [9] + [11] * 9)
++
++    # two writes in one training, and a write that ends on no clk_qtr edge
++    assert written_burst(0x00000B92, [(51, 0x00000B93), (59, 0x00000C93)]) == (13, [9] + [11] * 3 + [12] * 6)
++    lane = model.Lane(taps=16)
++    try:
++        lane.write_control_at(53, 0x00000B93)
++    except model.ContractError:
++        pass
++    else:
++        raise AssertionError("a CONTROL write landed between clk_qtr edges")
 +
 +
  def main():
