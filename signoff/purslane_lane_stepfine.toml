@@ -124,7 +124,8 @@ figure = "nets_rerouted"
 max = 700
 
 # faults of the ECO, each patched into the patched copy: the fine step
-# taken one training update early and one late
+# taken one training update early and one late, counted over adapting
+# updates only, and with step and step_fine one clk_half edge late
 [[fault]]
 name = "fine_at_fourth_update"
 build = "make stepfine-sources && patch -p1 -s -d build/stepfine/src < eco/faults/fine_at_fourth_update.patch"
@@ -133,4 +134,14 @@ fails = "bench"
 [[fault]]
 name = "fine_at_sixth_update"
 build = "make stepfine-sources && patch -p1 -s -d build/stepfine/src < eco/faults/fine_at_sixth_update.patch"
+fails = "bench"
+
+[[fault]]
+name = "count_adapting_updates"
+build = "make stepfine-sources && patch -p1 -s -d build/stepfine/src < eco/faults/count_adapting_updates.patch"
+fails = "bench"
+
+[[fault]]
+name = "step_one_edge_late"
+build = "make stepfine-sources && patch -p1 -s -d build/stepfine/src < eco/faults/step_one_edge_late.patch"
 fails = "bench"
