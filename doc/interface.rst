@@ -246,10 +246,18 @@ section "Adaptation and DC tracking"). LANE_INFO is shown for TAPS = 16.
 
 Release 1.1 has no step_fine. Its CONTROL[11:8] read 0 and ignore writes, so
 CONTROL resets to 0x000000C3 there. A host tells the two apart by reading
-CONTROL after the lane reset: bits 11:8 read 12 on release 1.2 and 0 on
-release 1.1. At any other time it writes 1s into bits 11:8, reads them back
-(release 1.1 reads 0) and writes the old value again, since a ring reset
-alone keeps CONTROL and a step_fine written 0 reads like release 1.1.
+CONTROL, which disturbs nothing. On release 1.2 bits 11:8 read 12 after the
+lane reset and later the last value written there, and on release 1.1 they
+always read 0. A read of 0 leaves the release open only where step_fine was
+written 0, and such a lane adapts as release 1.1 does. A host that must still
+tell them apart (one that takes over a lane after a ring reset, which keeps
+CONTROL, for example) writes the value it read with bits 11:8 equal to step
+(bits 7:4), reads CONTROL back and writes the old value again. Release 1.1
+reads bits 11:8 back as 0. A step_fine equal to step shifts every update as a
+step_fine of 0 does, so this probe changes no training, even one that runs
+between its writes. With step 0 the probe would write 0 and show nothing. On
+such a lane the host probes with another value only while adapt_en is clear,
+when no update adapts.
 
 A host that writes CONTROL with bits 11:8 clear gets the 1.1 behaviour on
 both. Note that a 1.1 driver that changes CONTROL by read, modify and write
@@ -433,7 +441,9 @@ Requests that meet
        update. The order is free.
    * - Host write of CONTROL, SLICER or QUALITY during a burst
      - Takes effect from a word that the host can't choose, so the order is
-       free. QUALITY is read at the save grant.
+       free. QUALITY is read at the save grant. Each LMS update uses the
+       adapt_en, step and step_fine of one write, and the fine step still
+       counts the training updates made before adapt_en was set.
    * - Read of STATUS while the overrun bit is set or cleared
      - Bit 2 is as it was when the read was taken.
    * - Request after a nack

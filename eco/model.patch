@@ -163,7 +163,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return streams, unchecked, lane, errors
  
  
-@@ -509,16 +574,419 @@
+@@ -509,16 +574,485 @@
      return scenario
  
  
@@ -559,7 +559,73 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    return scenario
 +
 +
-+SCENARIOS = (workload, adapt, diverge, tail, spacing, stale_dc, clamp, step_fine, step_fine_off, step_fine_writes)
++# The release probe of the interface: CONTROL read, bits 11:8 written equal to step,
++# read back and written back. The bench holds the write back until the next burst
++# has trained, so that a whole training runs with the probe's value.
++PROBE_IDLE = 120
++PROBE_FIRST_LINK = 96
++
++
++def release_probe(taps):
++    scenario = Scenario("release_probe", "the release probe across a training on a lane with step_fine 0", 20, taps)
++    scenario.noise_sigma = 2.0
++    value = control_word(1, SWEEP_STEP, 0)
++    probe = control_word(1, SWEEP_STEP, SWEEP_STEP)
++    scenario.configure(step=SWEEP_STEP, threshold=16, step_fine=0)
++    scenario.clear()
++    scenario.idle_dc = 3.2
++    scenario.idle(8)
++
++    firsts = []
++    for number in range(3):
++        link = PROBE_FIRST_LINK + number
++        scenario.add_link(link, taps - 1, 2.0)
++        scenario.idle(PROBE_IDLE if number else 0)
++        scenario.transmit(SWEEP_TRANSMIT + number)
++        firsts.append(len(scenario.cycles))
++        scenario.receive(link, 30, 4)
++    scenario.idle(32)
++
++    last_pairs = [pair_edges(first, 30)[-1] for first in firsts]
++    probe_line = firsts[0] + 30 + WRITE_BACK_DELAY
++    back_line = firsts[1] + 30 + WRITE_BACK_DELAY
++    scenario.host_read(probe_line, model.CONTROL, value, 0xFFFFFFFF)
++    scenario.host_write(probe_line, model.CONTROL, probe, probe_line | 3, earliest=last_pairs[0],
++                        latest=firsts[1] + model.ERROR_STAGE - 1)
++    scenario.host_read(probe_line, model.CONTROL, probe, 0xFFFFFFFF)
++    scenario.host_write(back_line, model.CONTROL, value, back_line | 3, earliest=last_pairs[1],
++                        latest=firsts[2] + model.ERROR_STAGE - 1)
++    scenario.host_read(back_line, model.CONTROL, value, 0xFFFFFFFF)
++
++    # The probe's value adapts as step_fine 0 does, whether its writes land first thing
++    # or on the last clk_qtr edge before a training word reaches the error register,
++    # and a probe of 1s in bits 11:8 would not.
++    def with_probe(data, early):
++        if early:
++            landings = [(probe_line | 3, data), (back_line | 3, value)]
++        else:
++            landings = [((first + model.ERROR_STAGE - 4) | 3, written)
++                        for first, written in zip(firsts[1:], (data, value))]
++        lane = model.Lane(taps=taps)
++        for edge, written in landings:
++            lane.write_control_at(edge, written)
++        return model_run(scenario, lane)
++
++    reference = model_run(scenario, model.Lane(taps=taps))
++    for early in (True, False):
++        assert differences(scenario, reference, with_probe(probe, early)) == (0, 0)
++    words, snapshot_words = differences(scenario, reference, with_probe(control_word(1, SWEEP_STEP, 15), True))
++    assert snapshot_words
++    scenario.notes.append(f"links {PROBE_FIRST_LINK:02X} to {PROBE_FIRST_LINK + 2:02X} hex start cleared, step "
++                          f"{SWEEP_STEP} and step_fine 0, and the burst on link {PROBE_FIRST_LINK + 1:02X} trains "
++                          f"while CONTROL holds the probe's value {probe:08X}")
++    scenario.notes.append(f"1s in bits 11:8 instead would change {plural(words, 'checked decision word')} and "
++                          f"{plural(snapshot_words, 'snapshot word')}")
++    return scenario
++
++
++SCENARIOS = (workload, adapt, diverge, tail, spacing, stale_dc, clamp, step_fine, step_fine_off, step_fine_writes,
++             release_probe)
  
  
  def main():
@@ -584,7 +650,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      for build in SCENARIOS:
          scenario = build(taps)
          streams, unchecked, lane, errors = write_case(scenario, arguments.out / scenario.name)
-@@ -526,7 +994,7 @@
+@@ -526,7 +1060,7 @@
          print(f"{scenario.name}: {len(scenario.cycles)} cycles, {len(scenario.setup)} setup writes, "
                f"{checked} checked words")
          reference = streams[model.DESIGN_LATENCY]

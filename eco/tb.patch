@@ -361,7 +361,7 @@ diff -ruN a/tb/purslane_lane_tb.sv b/tb/purslane_lane_tb.sv
      // sticky status and last save
      read_lines({directory, "/registers.txt"}, found, lines);
      if (!found)
-@@ -3908,6 +4205,39 @@
+@@ -3908,6 +4205,44 @@
      test_offset_command();
    endtask
  
@@ -396,12 +396,17 @@ diff -ruN a/tb/purslane_lane_tb.sv b/tb/purslane_lane_tb.sv
 +    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
 +    wait_ring_cycles(RECOVERY_RING_CYCLES);
 +    run_vectors("step_fine_writes", 1'b0);
++
++    // The release probe of the interface runs while a burst trains and leaves its snapshot as the model's.
++    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
++    wait_ring_cycles(RECOVERY_RING_CYCLES);
++    run_vectors("release_probe", 1'b0);
 +  endtask
 +
    // Dispatch
  
    // About three times each run's simulated time at 1 ns.
-@@ -3923,7 +4253,10 @@
+@@ -3923,7 +4258,10 @@
    task automatic run_test(string name);
      case (name)
        "workload": run_vectors("workload", 1'b1);
@@ -413,7 +418,7 @@ diff -ruN a/tb/purslane_lane_tb.sv b/tb/purslane_lane_tb.sv
        "diverge": begin
          run_vectors("diverge", 1'b0);
          // The case must end on a real divergence, a saturated tap.
-@@ -3979,6 +4312,7 @@
+@@ -3979,6 +4317,7 @@
        "reset_nack": test_reset_nack();
        "divergence_margin": test_divergence_margin();
        "replay_edge": test_replay_edge();
