@@ -736,10 +736,20 @@ before the patch.
      - With no run that has step and step_fine both nonzero and different,
        a switch at the fourth or the sixth update passes every test.
      - Medium
-     - A new case with step and step_fine different, with bursts that
-       start on both pair phases, adapt_en clear at first and step_fine 0,
-       and faults that switch at the fourth and at the sixth update.
-     - The ECO's bench and its faults.
+     - The case step_fine trains one link twice with step 6 and step_fine
+       8, its trainings starting on both pair phases, and step_fine_off
+       repeats it with step_fine 0. Both write CONTROL once before the
+       stimulus with adapt_en set. The case step_fine_writes writes
+       CONTROL during 20 trainings that start in all four phases. In ten
+       adapt_en is set after the first updates, and in ten step_fine
+       changes near the fifth update. Each write is checked against the
+       model's outcome at every clk_qtr edge it can land on, and the
+       trainings must show the second, third and fourth update as the
+       first that adapts and the fifth, sixth and seventh as the first
+       with the new step_fine. Faults switch at the fourth and at the
+       sixth update, count only the updates that adapt, and register
+       step and step_fine one clk_half edge late.
+     - The ECO's bench on the RTL and both netlists, and its four faults.
    * - X7
      - The rule forced step on the pair taken at a restore edge, which
        never adapts (an on-time restore reaches the tap copies at least
