@@ -735,6 +735,19 @@ CONTROL reset value (now 0x00000CC3) and its writable mask (0x00000FF3),
 because they restate the register table. Every other existing test runs as
 it was.
 
+The new cases are ``step_fine`` and ``step_fine_off`` (CONTROL written once
+before the stimulus), ``step_fine_writes`` and ``release_probe``. In
+``step_fine_writes`` the bench writes CONTROL while 20 trainings run: in ten
+of them ``adapt_en`` is set after the first updates, and in the other ten
+``step_fine`` changes near the fifth update. For each write the bench checks
+the decisions and the saved snapshot against the model's outcome for every
+clk_qtr edge on which the write can land, within the write's ring round
+trip. ``release_probe`` runs the interface's release probe across a whole
+training and checks the snapshots saved before, during and after it. Four
+faults must fail the bench: the fine step taken one update early or late,
+only adapting updates counted, and ``step_fine`` taken one clk_half edge
+late.
+
 The new paths are ordinary synchronous ones. ``step_fine`` crosses from
 clk_qtr into ``pair_step`` in clk_half with 2 ns by the edge relation, as
 ``step`` does, and the count and train flags that choose the shift are
