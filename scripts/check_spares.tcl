@@ -133,6 +133,29 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $untouchable] == 0}] "don't touch" \
   "[llength $untouchable] cells marked don't touch [lrange $untouchable 0 4]"
 
+# utilization
+# Cells, spares included, and macros over the core, for the record. Fill,
+# decap and tap cells are left out, as in the floorplan's figure.
+set cell_area 0.0
+set spare_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller] && ![regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+puts [format "LIST utilization: %.1f%% of the core, %.0f um2 of cells (%.0f um2 of them spares) and %.0f um2 of macros in %.0f um2" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $spare_area $macro_area $core_area]
+
 # tiles by place
 set outside {}
 foreach inst [concat {*}[dict values $spares] {*}[dict values $ties]] {
