@@ -177,6 +177,23 @@ if {[catch {
   exit 1
 }
 
+proc tied_spare_clock {instance pin} {
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+      return [string match spare_*_tie_* [[$other getInst] getName]]
+    }
+  }
+  return 0
+}
+
 # sinks
 # Register and macro clock pins by the one clock that reaches each, with the
 # late rising arrival in ps behind the clock's port, its driving cell and the
@@ -188,10 +205,17 @@ if {[catch {
   set instance_of [dict create]
   set sinks [dict create]
   set strays {}
+  set spare_flops 0
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name [$pin instance]]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     set arrival [get_property $pin arrival_max_rise]
+    # A spare flop's clock is tied low through a spare tie cell until a fix
+    # uses it, so it is no sink.
+    if {[llength $clocks] == 0 && [string match spare_* $name] && [tied_spare_clock $name [get_name $pin]]} {
+      incr spare_flops
+      continue
+    }
     if {[llength $clocks] != 1 || ![dict exists $root_port [lindex $clocks 0]] || ![string is double -strict $arrival]} {
       lappend strays "[plain $name] ([expr {[llength $clocks] ? [join $clocks {, }] : "no clock"}])"
       continue
@@ -202,8 +226,9 @@ if {[catch {
     dict set instance_of $name [$pin instance]
     dict lappend sinks $clock $name
   }
-  report [expr {[llength $strays] == 0}] sinks [format "%s%s" \
+  report [expr {[llength $strays] == 0}] sinks [format "%s%s%s" \
     [join [lmap clock [dict keys $root_port] {format "%s %d" $clock [expr {[dict exists $sinks $clock] ? [llength [dict get $sinks $clock]] : 0}]}] ", "] \
+    [expr {$spare_flops ? ", $spare_flops spare flops with their clock tied" : ""}] \
     [expr {[llength $strays] ? ", [llength $strays] with no single clock, for example [lindex $strays 0]" : ""}]]
 } message]} {
   report 0 sinks "could not run: $message"
