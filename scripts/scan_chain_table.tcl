@@ -145,14 +145,38 @@ if {[catch {
 # domain of every scan flop
 # The clock that the functional constraints bring to its clock pin, with
 # scan_mode and scan_en held low.
+# A spare flop (release 1.3) has its clock, scan input and scan enable tied
+# low through a spare tie cell and joins no chain until a fix uses it, so it
+# is counted apart, and only when its clock really is tied so.
+proc tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+      return [string match spare_*_tie_* [[$other getInst] getName]]
+    }
+  }
+  return 0
+}
+
 set domain_of [dict create]
 set strays {}
+set spares {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
+  if {[llength $clocks] == 0 && [tied_spare $inst]} {
+    lappend spares $inst
+    continue
+  }
   if {[llength $clocks] != 1} {
     lappend strays "[plain [$inst getName]] ([expr {[llength $clocks] ? [join $clocks {, }] : "no clock"}])"
     continue
@@ -160,7 +184,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   dict set domain_of $inst [lindex $clocks 0]
 }
 report [expr {[llength $strays] == 0}] "clocks" \
-  "[dict size $domain_of] scan flops each in one clock[expr {[llength $strays] ? ", not [join [lrange $strays 0 4] {; }]" : ""}]"
+  "[dict size $domain_of] scan flops each in one clock[expr {[llength $spares] ? ", [llength $spares] spare flops with their clock tied" : ""}][expr {[llength $strays] ? ", not [join [lrange $strays 0 4] {; }]" : ""}]"
 
 # chains from scan_in to scan_out
 set chains [dict create]
@@ -206,8 +230,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     report 0 "chain $index" $message
   }
 }
-set total [llength [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
-report [expr {[dict size $on_chain] == $total}] "flops" "[dict size $on_chain] of $total scan flops on the $chain_count chains"
+set total [llength [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $spares ? $inst : [continue]}}]]
+report [expr {[dict size $on_chain] == $total}] "flops" "[dict size $on_chain] of $total scan flops on the $chain_count chains[expr {[llength $spares] ? ", [llength $spares] spare flops on none" : ""}]"
 
 # table
 if {$write} {
