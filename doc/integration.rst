@@ -23,6 +23,16 @@ read-back tables are in runs/stepfine/handoff-wrapper.txt (run stepfine-v12;
 the release build, run stepfine-v12-release, made the same database and
 wrote the same tables).
 
+Release 1.3 adds 1,760 spare cells for metal-only fixes as a placement ECO
+on the signed database of release 1.2 (see `Spare cells`_). No kept cell
+moved, and the pins, outline, grid, clock trees and scan chains are those of
+release 1.2, so every rule below holds for it too. The chip team receives
+the views of its database (``make spares-handoff-views``, committed in
+``views/spares/``), which add late and early views of mode scan to those of
+mode func. Its scan chains are release 1.2's (runs/stepfine/scan-chains.rst),
+and its read-back tables are in runs/spares/handoff-wrapper.txt (run
+spares-v13).
+
 Every figure and table here comes from the reports of run route-taps16-v11,
 the build and release of release 1.1 (commit d30721c) from an empty build
 folder, unless another run is named (runs/route-taps16-v11.rst). The scan
@@ -413,6 +423,25 @@ in the signed database from its ``scan_in`` pin to its ``scan_out`` pin and
 fails on a domain, length or output that differs from the table, and then
 shifts through all 16 chains of the final netlist, whose ``scan_out`` must
 follow the table.
+
+Spare cells
+===========
+
+Release 1.3 holds 40 clusters of spare cells, each of 33 gates, 2 scan
+flops and 2 tie cells (one of each value), with 7 more tie cells that hold
+the cluster's inputs low. One cluster sits in each tile of an 8 by 4 grid
+over the core, and two in each tile over the ring interface, the registers
+and the adaptation unit, so that a spare of every kind stands within 36 um
+of any cell (the specification, section "Spare cells (release 1.3)"). Every
+spare, its tie cells and tie nets are named ``spare_C_R_K_...`` by grid
+column, row and cluster.
+
+To the chip they are ordinary placed cells of the block. Their inputs are
+tied, their outputs are open, and no spare is on a clock tree or in a scan
+chain, so the views and the scan chain table already describe the block
+with them. A later fix that uses them changes only the block's wires and
+vias from V1 to M7. The block's base layers and its LEF then stay as they
+are, while its GDS, netlist, SPEF and timing views come anew with the fix.
 
 The typical-only SRAM view
 ==========================
