@@ -62,7 +62,9 @@ $(SPARES)/spares.done: $(SPARES)/spares_inputs.sha256
 
 # Spares of the signed database against the plan, with the fine step ECO's
 # added cells as the fix to replay. A copy of the database with one spare
-# input opened and one with a spare flop on a clock leaf must each fail it.
+# input opened and one with a spare flop on a clock leaf must each fail it,
+# and one with a spare flop's clock left open must fail the scan chain
+# trace, which counts a spare flop apart only when its clock is tied.
 SPARES_CHECK = CHECK_ODB=$(SPARES_ODB) SPARES_PLAN=$(SPARES_CHECKS)/spares_plan.tcl \
   CHECK_CHAINS=$(SPARES)/scan_chains.json CHECK_DONT_USE='$(DONT_USE)' \
   SPARES_REPLAY=$(STEPFINE)/stepfine_changes.txt $(OPENROAD) scripts/check_spares.tcl
@@ -78,7 +80,7 @@ check-spares:
 test-spares-check:
 	mkdir -p $(SPARES_CHECKS)
 	status=0; \
-	for case in open_input flop_clocked; do \
+	for case in open_input flop_clocked open_clock; do \
 	  $(CHECK_RUN) --step --name "spare case $$case" --log $(SPARES_CHECKS)/make_$$case.log -- \
 	    env BAD_SOURCE=$(SPARES)/6_final.odb BAD_ODB=$(SPARES_CHECKS)/$$case.odb \
 	    $(OPENROAD) tests/cases/spares/$$case.tcl || status=1; \
@@ -87,6 +89,8 @@ test-spares-check:
 	  $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_CHECKS)/open_input.odb || status=1; \
 	$(CHECK_RUN) --name "bad input spare flop_clocked" --fails '^FAIL spare clocks: ' --log $(SPARES_CHECKS)/flop_clocked.log -- \
 	  $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_CHECKS)/flop_clocked.odb || status=1; \
+	$(CHECK_RUN) --name "bad input spare open_clock" --fails '^FAIL clocks: ' --log $(SPARES_CHECKS)/open_clock.log -- \
+	  env CHECK_ODB=$(SPARES_CHECKS)/open_clock.odb SCAN_TABLE=$(SCAN_TABLE) $(OPENROAD) scripts/scan_chain_table.tcl || status=1; \
 	exit $$status
 
 # Sign-off of release 1.3: its hand-off views, feed points equal to release

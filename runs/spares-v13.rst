@@ -321,9 +321,15 @@ What was not run or failed
   flops as registers with no clock and off every chain. Both scripts now
   count a spare flop apart when its clock is tied through a spare tie cell
   (commits fcdc3fe and f86b2d9), and the own checks were made again: 10 of
-  10. The new branch of those two scripts has no bad input of its own: a
-  spare flop with an open clock still fails them as a register with no
-  clock, which was not run.
+  10. A bad input for that branch came after them: ``make
+  test-spares-check`` now also opens one spare flop's clock, which the scan
+  chain trace must fail, and gave, run by itself::
+
+      PASS bad input spare open_clock: failed as it must: FAIL clocks: 8285 scan flops each in one clock, 79 spare flops with their clock tied, not spare_2_1_0_sdfhx1_1 (no clock)
+
+  runs/spares/own-checks.txt comes from the run before it. check-clocks
+  shares the rule (scripts/spare_tie.tcl), and its own branch was not run
+  on a bad input.
 - Release 1.1's configuration was run again on main beside these runs
   (``make signoff-base SIGNOFF_ARGS="--release -j 4"``), and had not ended
 when this record was written.

@@ -177,22 +177,7 @@ if {[catch {
   exit 1
 }
 
-proc tied_spare_clock {instance pin} {
-  set inst [[ord::get_db_block] findInst $instance]
-  if {$inst eq "NULL"} {
-    return 0
-  }
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach other [$net getITerms] {
-    if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
-      return [string match spare_*_tie_* [[$other getInst] getName]]
-    }
-  }
-  return 0
-}
+source [file join [file dirname [info script]] spare_tie.tcl]
 
 # sinks
 # Register and macro clock pins by the one clock that reaches each, with the
@@ -210,9 +195,7 @@ if {[catch {
     set name [get_full_name [$pin instance]]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     set arrival [get_property $pin arrival_max_rise]
-    # A spare flop's clock is tied low through a spare tie cell until a fix
-    # uses it, so it is no sink.
-    if {[llength $clocks] == 0 && [string match spare_* $name] && [tied_spare_clock $name [get_name $pin]]} {
+    if {[llength $clocks] == 0 && [spare_clock_tied [[ord::get_db_block] findInst $name]]} {
       incr spare_flops
       continue
     }

@@ -145,24 +145,7 @@ if {[catch {
 # domain of every scan flop
 # The clock that the functional constraints bring to its clock pin, with
 # scan_mode and scan_en held low.
-# A spare flop (release 1.3) has its clock, scan input and scan enable tied
-# low through a spare tie cell and joins no chain until a fix uses it, so it
-# is counted apart, and only when its clock really is tied so.
-proc tied_spare {inst} {
-  if {![string match spare_* [$inst getName]]} {
-    return 0
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach other [$net getITerms] {
-    if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
-      return [string match spare_*_tie_* [[$other getInst] getName]]
-    }
-  }
-  return 0
-}
+source [file join [file dirname [info script]] spare_tie.tcl]
 
 set domain_of [dict create]
 set strays {}
@@ -173,7 +156,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     continue
   }
   set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
-  if {[llength $clocks] == 0 && [tied_spare $inst]} {
+  if {[llength $clocks] == 0 && [spare_clock_tied $inst]} {
     lappend spares $inst
     continue
   }
