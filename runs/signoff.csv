@@ -19,6 +19,26 @@ purslane_lane,setup_slack_ns,0.011084
 purslane_lane,synth_cells,89977
 purslane_lane,timed_endpoints,34904
 purslane_lane,wire_length_um,717126
+purslane_lane_spares,bench_adapt_latency_cycles,6
+purslane_lane_spares,bench_cycles,22303
+purslane_lane_spares,bench_rx_latency_cycles,8
+purslane_lane_spares,bench_rx_symbols_per_cycle,16
+purslane_lane_spares,bench_tx_latency_cycles,3
+purslane_lane_spares,bench_tx_symbols_per_cycle,16
+purslane_lane_spares,cell_area_um2,12896.5
+purslane_lane_spares,core_area_um2,28740.1
+purslane_lane_spares,die_area_um2,30317.1
+purslane_lane_spares,excepted_endpoints,2454
+purslane_lane_spares,exceptions,23
+purslane_lane_spares,hold_slack_ns,0.001252
+purslane_lane_spares,max_delays_ns,5
+purslane_lane_spares,multicycles,3
+purslane_lane_spares,period_ns,1
+purslane_lane_spares,power_mw,50.9153
+purslane_lane_spares,setup_slack_ns,0.010065
+purslane_lane_spares,synth_cells,90701
+purslane_lane_spares,timed_endpoints,34920
+purslane_lane_spares,wire_length_um,721293
 purslane_lane_stepfine,bench_adapt_latency_cycles,6
 purslane_lane_stepfine,bench_cycles,22303
 purslane_lane_stepfine,bench_rx_latency_cycles,8
