@@ -82,8 +82,16 @@ check-spares``), ``rebuilt`` 9 of 9 (both modes' views), ``equiv``, ``rtl``,
 ``gatesim`` 24 of 24, ``drc`` and ``lvs``. The record cannot be written in a
 release run, so a run of its own wrote it:
 
-``signoff run signoff/purslane_lane_spares.toml --record -j 4`` was running
-when this record was written, followed by a second release run.
+``signoff run signoff/purslane_lane_spares.toml --record -j 4`` (22:01 to
+23:26 UTC, beside release 1.1's release run)::
+
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 190 s
+    SIGNOFF PASS purslane_lane_spares: 31 passed; not applicable: antenna, levels, record
+
+It wrote 20 rows of release 1.3's figures into runs/signoff.csv. A second
+``signoff run signoff/purslane_lane_spares.toml --release -j 4`` on them was
+started at 23:27 UTC and had not ended when this record was written.
 
 Release 1.2's configuration, changed by its new bench, four faults and two
 goals, gave in its release run on the same build::

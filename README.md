@@ -16,7 +16,7 @@ clusters of spare cells.
 
 **Status: release 1.3 is a candidate, not yet released.** In run spares-v13 its configuration,
 signoff/purslane_lane_spares.toml, passed every check of a `--release` run but `record` (31 passed, the locked limits
-compared), because runs/signoff.csv had no row for it and a release run may not write one. A `--record` run and a second `--release` run were started after it (see the run record). Every own
+compared), because runs/signoff.csv had no row for it and a release run may not write one. A `--record` run then gave SIGNOFF PASS (31 passed, record not applicable), and a second `--release` run was started on its figures. Every own
 check passed on its database (10 of 10, runs/spares/own-checks.txt). That run judged databases of releases 1.1 and 1.2
 built earlier from an empty build folder (run stepfine-v12-release), not one `make signoff` from an empty build
 folder, which the release still needs. Release 1.2's configuration, changed by a new bench, four faults and two goals,
