@@ -89,9 +89,14 @@ release run, so a run of its own wrote it:
     PASS  faults       2 of 2 items passed, 190 s
     SIGNOFF PASS purslane_lane_spares: 31 passed; not applicable: antenna, levels, record
 
-It wrote 20 rows of release 1.3's figures into runs/signoff.csv. A second
-``signoff run signoff/purslane_lane_spares.toml --release -j 4`` on them was
-started at 23:27 UTC and had not ended when this record was written.
+It wrote 20 rows of release 1.3's figures into runs/signoff.csv. The second
+``signoff run signoff/purslane_lane_spares.toml --release -j 4`` (23:27 to
+00:44 UTC, beside release 1.1's release run) compared them::
+
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 179 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS purslane_lane_spares: 32 passed; not applicable: antenna, levels
 
 Release 1.2's configuration, changed by its new bench, four faults and two
 goals, gave in its release run on the same build::
@@ -338,9 +343,14 @@ What was not run or failed
   runs/spares/own-checks.txt comes from the run before it. check-clocks
   shares the rule (scripts/spare_tie.tcl), and its own branch was not run
   on a bad input.
-- Release 1.1's configuration was run again on main beside these runs
-  (``make signoff-base SIGNOFF_ARGS="--release -j 4"``), and had not ended
-when this record was written.
+- Release 1.1's unchanged configuration was run again on main beside these
+  runs (``make signoff-base SIGNOFF_ARGS="--release -j 4"``)::
+
+      PASS  faults       9 of 9 items passed, 2875 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS purslane_lane: 31 passed; not applicable: frozen, antenna, levels
+
+  Its own checks were still running when this record was written.
 - The spare-cell ECO rerouted the nets of four buffers of the lane reset
   tree and took 1.1 ps of setup from the worst path (above). No repair runs
   in the ECO, by plan.

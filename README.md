@@ -14,13 +14,15 @@ The routed lane at TAPS = 16 in release 1.3 (run spares-v13): five macro pairs i
 the canceller band between them, and columns at the west and east edges. runs/spares-v13-spares.png marks the 40
 clusters of spare cells.
 
-**Status: release 1.3 is a candidate, not yet released.** In run spares-v13 its configuration,
-signoff/purslane_lane_spares.toml, passed every check of a `--release` run but `record` (31 passed, the locked limits
-compared), because runs/signoff.csv had no row for it and a release run may not write one. A `--record` run then gave SIGNOFF PASS (31 passed, record not applicable), and a second `--release` run was started on its figures. Every own
-check passed on its database (10 of 10, runs/spares/own-checks.txt). That run judged databases of releases 1.1 and 1.2
+**Status: release 1.3 passes sign-off, and its one-command release build is still to be made.** In run spares-v13
+its configuration, signoff/purslane_lane_spares.toml, gave SIGNOFF PASS in a `--release` run (32 passed, the locked
+limits compared), after a `--record` run had written its figures. The first release run had failed only `record`,
+since runs/signoff.csv had no row for the new configuration and a release run may not write one. Every own check
+passed on its database (10 of 10, runs/spares/own-checks.txt). These runs judged databases of releases 1.1 and 1.2
 built earlier from an empty build folder (run stepfine-v12-release), not one `make signoff` from an empty build
-folder, which the release still needs. Release 1.2's configuration, changed by a new bench, four faults and two goals,
-gave SIGNOFF PASS in a `--release` run on the same build (32 passed), with its own checks 9 of 9. Release 1.1's unchanged configuration was started again on main beside them.
+folder, which the release still needs. On the same build and on main, release 1.2's configuration, changed by a new
+bench, four faults and two goals, gave SIGNOFF PASS in a `--release` run (32 passed, own checks 9 of 9), and release
+1.1's unchanged configuration gave SIGNOFF PASS in a `--release` run (31 passed).
 
 signoff/pending is empty. Every figure below is from run spares-v13 unless another run is named. Figures marked * rest
 on the typical-only Liberty view of fakeram7_128x64 at every corner and are estimates.
@@ -168,7 +170,6 @@ Open:
 
 - release 1.3 needs one `make signoff` from an empty build folder beside the lock folder, with its release run inside;
   run spares-v13 made the release run on databases built earlier;
-- release 1.1's configuration was not run again on main this time (its last run: stepfine-v12-release);
 - the closing ECO's first detailed routing session stops on DRT-1231 and the second one converges, about 22 minutes
   each time (runs/eco-route-stop.rst); the fine step ECO's and the spare-cell ECO's routing converged in one session;
 - the views bind every port 0.5 ps below the flat block, so where the block's slack is under 0.5 ps the view reads a
