@@ -350,7 +350,8 @@ What was not run or failed
       PASS  record       22 of 22 items passed, 0 s
       SIGNOFF PASS purslane_lane: 31 passed; not applicable: frozen, antenna, levels
 
-  Its own checks were still running when this record was written.
+  Its own checks then passed 7 of 7 (runs/own-checks.txt), and its wrapper
+  tables gained mode scan (runs/handoff-wrapper.txt).
 - The spare-cell ECO rerouted the nets of four buffers of the lane reset
   tree and took 1.1 ps of setup from the worst path (above). No repair runs
   in the ECO, by plan.

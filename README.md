@@ -22,7 +22,7 @@ passed on its database (10 of 10, runs/spares/own-checks.txt). These runs judged
 built earlier from an empty build folder (run stepfine-v12-release), not one `make signoff` from an empty build
 folder, which the release still needs. On the same build and on main, release 1.2's configuration, changed by a new
 bench, four faults and two goals, gave SIGNOFF PASS in a `--release` run (32 passed, own checks 9 of 9), and release
-1.1's unchanged configuration gave SIGNOFF PASS in a `--release` run (31 passed).
+1.1's unchanged configuration gave SIGNOFF PASS in a `--release` run (31 passed, own checks 7 of 7).
 
 signoff/pending is empty. Every figure below is from run spares-v13 unless another run is named. Figures marked * rest
 on the typical-only Liberty view of fakeram7_128x64 at every corner and are estimates.
