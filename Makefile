@@ -44,12 +44,15 @@ place-report: place
 	$(ORFS) place_repair_timing
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
-# The later stages follow ORFS's own order: tree with our hooks and the
-# timing repair, global and detailed routing with filler cells, then the
-# final report and GDS. A step of our own after the tree repairs hold in
+# The later stages follow ORFS's own order: tree with our hooks, the timing
+# repair and the spare cells of the specification's plan, global and
+# detailed routing with filler cells, then the final report and GDS. A step of our own after the tree repairs hold in
 # mode scan and writes 4_cts.odb again, once for each new tree.
 cts: place
-	$(ORFS) cts
+	python3 flow/spares_plan.py doc/specification.rst > $(RESULTS)/spares_plan.tcl.new
+	cmp -s $(RESULTS)/spares_plan.tcl.new $(RESULTS)/spares_plan.tcl && rm $(RESULTS)/spares_plan.tcl.new || \
+	  mv $(RESULTS)/spares_plan.tcl.new $(RESULTS)/spares_plan.tcl
+	$(ORFS) cts SPARES_PLAN=$(RESULTS)/spares_plan.tcl
 	test $(RESULTS)/4_2_scan_hold.done -nt $(RESULTS)/4_1_cts.odb || { \
 	  cp constraints/scan.sdc $(RESULTS)/4_scan.sdc && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold && \
@@ -132,7 +135,7 @@ FORCE:
 # SIGNOFF_OUT, which must have judged this same database (make handoff).
 #
 # Every file that these targets and the own checks read or write is a
-# variable, with release 1.1's as the default, so that another database is
+# variable, with the signed database's as the default, so that another database is
 # handled with SIGNED, HANDOFF, SIGNOFF_OUT, SCAN_TABLE, HANDOFF_EXCERPT,
 # OWN_CHECKS_FILE, SYNC_PATHS_SS and SYNC_PATHS_FF of its own. The ORFS
 # sessions run as the flow variant of the signed folder's name, and the
@@ -352,10 +355,10 @@ BASE := $(WORK)/results/asap7/purslane_lane/base
 # the hand-off views read: the ECO variant's final database.
 SIGNED := $(ECO)
 
-.PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-scan model picture power-sources signoff
+.PHONY: test test-model test-bench test-early test-floorplan test-fourstate test-powerup test-scan model picture power-sources signoff
 
 # The README's test command. Mutants and coverage run with the bench.
-test: test-model test-bench flow-ci test-early test-floorplan test-fourstate test-stepfine-bench test-stepfine-fourstate
+test: test-model test-bench flow-ci test-early test-floorplan test-fourstate test-powerup
 
 test-model:
 	python3 model/test_model.py
@@ -377,6 +380,10 @@ test-floorplan: flow-ci
 
 test-fourstate:
 	python3 tests/fourstate/run_fourstate.py
+
+# Power-up and an early lane reset from random start states
+test-powerup:
+	python3 tests/powerup/run_powerup.py
 
 # Scan chains of the final netlist: each chain's domain, length and output
 # traced in the database against the scan chain table, then a shift through
@@ -494,78 +501,36 @@ power-sources:
 	POWER_ODB=$(SIGNED)/6_final.odb POWER_TOML=$(POWER_TOML) \
 	  openroad -no_init -no_splash -exit flow/power_sources.tcl
 
-# The whole sign-off of release 1.3 from an empty build folder: the flow to
-# GDS and the closing ECO (release 1.1's database), the fine step ECO
-# (release 1.2's), the spare-cell ECO, then release 1.3's hand-off views, its
-# command and every own check on its database. Each ECO's detailed routing
-# runs alone, since the fine step ECO's peaks at about 34 GB and a sign-off
-# run beside it lost a process to the kernel's out-of-memory killer (run
-# stepfine-v12-release). Every stage saves its database and runs again only
-# when its inputs change, so the target restarts from the saved databases.
+# The whole sign-off from an empty build folder: the flow to GDS with the
+# spare cells, the closing ECO, the hand-off views, the feed points, the
+# command, and every own check on the signed database. Every stage saves its
+# database and runs again only when its inputs change, so the target
+# restarts from the saved databases.
 #
-# make signoff-releases runs the sign-off of releases 1.1 and 1.2 on their
-# saved databases, two chains side by side that read nothing the other
-# writes: release 1.1's hand-off views, feed points, command on
-# signoff/purslane_lane.toml and every own check (runs/own-checks.txt), and
-# release 1.2's hand-off views, [frozen] table, feed points, command and
-# every own check (runs/stepfine/). Each part's output is prefixed with its
-# release and kept in build/own-checks/TARGET.log; a part that ends without
-# writing its exit status counts as failed.
-#
-# Sign-off reads tables that these targets also generate (the feed points,
-# release 1.2's [frozen] table). A generated table is compared with the
-# committed one and the target fails on any difference; it never replaces
-# the committed file.
+# Sign-off reads the feed points, which power-sources also writes. The
+# generated table is compared with the committed one and the target fails
+# on any difference; it never replaces the committed file.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := $(CURDIR)/build/own-checks
 # $(call same_table,generated,committed)
 same_table = cmp -s $(1) $(2) || { echo "FAIL table: $(call repository,$(1)) differs from the committed $(2)"; \
   diff $(2) $(1) | head -20; exit 1; }
-# $(call signoff_part,target,prefix): run make target in the background,
-# its output prefixed and logged, its exit status in a file of its own.
-signoff_part = { $(MAKE) --no-print-directory $(1); echo $$? > $(OWN_CHECKS)/$(1).rc; } 2>&1 \
-  | tee $(OWN_CHECKS)/$(1).log | sed -u 's/^/[$(2)] /' &
-signoff_status = for part in $(1); do \
-  rc=$$(cat $(OWN_CHECKS)/$$part.rc 2>/dev/null || echo missing); \
-  echo "make $$part: exit status $$rc"; test "$$rc" = 0 || status=1; done
 
-.PHONY: signoff signoff-releases signoff-base signoff-base-views signoff-base-run signoff-stepfine
-signoff: signoff-spares
+.PHONY: signoff signoff-views signoff-run
+signoff: eco
+	$(MAKE) signoff-views
+	$(MAKE) signoff-run
 
-signoff-releases: stepfine
-	mkdir -p $(OWN_CHECKS)
-	rm -f $(OWN_CHECKS)/signoff-base.rc $(OWN_CHECKS)/signoff-stepfine.rc
-	status=0; \
-	$(call signoff_part,signoff-base,1.1) \
-	$(call signoff_part,signoff-stepfine,1.2) \
-	wait; \
-	$(call signoff_status,signoff-base signoff-stepfine); \
-	exit $$status
-
-signoff-base: signoff-base-views
-	$(MAKE) signoff-base-run
-
-signoff-base-views:
+signoff-views:
 	mkdir -p $(OWN_CHECKS)
 	$(MAKE) handoff-views
 	$(MAKE) power-sources POWER_TOML=$(OWN_CHECKS)/power.toml
 	$(call same_table,$(OWN_CHECKS)/power.toml,signoff/purslane_lane.power.toml)
 
-signoff-base-run:
+signoff-run:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	exit $$status
-
-signoff-stepfine: stepfine
-	mkdir -p $(OWN_CHECKS)
-	$(MAKE) stepfine-handoff-views
-	$(MAKE) stepfine-frozen
-	$(MAKE) power-sources SIGNED=$(STEPFINE) POWER_TOML=$(OWN_CHECKS)/power_stepfine.toml
-	$(call same_table,$(OWN_CHECKS)/power_stepfine.toml,signoff/purslane_lane.power.toml)
-	status=0; \
-	signoff run $(STEPFINE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) stepfine-own-checks || status=1; \
 	exit $$status
 
 # Every own check on the signed database after a sign-off run of it: the
@@ -575,7 +540,8 @@ signoff-stepfine: stepfine
 # that crashes, times out or passes its bad input leaves a FAIL line there.
 OWN_CHECKS_FILE ?= runs/own-checks.txt
 OWN_CHECKS_LOGS ?= $(CURDIR)/build/own-checks/$(notdir $(SIGNED))
-OWN_CHECK_TARGETS ?= handoff-reports check-clocks check-cells report-sync-paths test-scan test-checks handoff-check
+OWN_CHECK_TARGETS ?= handoff-reports check-clocks check-cells report-sync-paths test-scan test-checks handoff-check \
+  check-spares test-spares-check
 
 # Two runs on one database would write into the same file and scratch
 # folders, so a second run stops at the lock before it writes anything.
@@ -596,6 +562,37 @@ own-checks:
 	cat $(OWN_CHECKS_FILE); \
 	exit $$status
 
-# fine step ECO (release 1.2) and spare cells (release 1.3)
-include eco/stepfine.mk
-include eco/spares.mk
+# Spares of the signed database against the specification's plan. A copy
+# of the database with one spare input opened and one with a spare flop on a
+# clock leaf must each fail it, and one with a spare flop's clock left open
+# must fail the scan chain trace, which counts a spare flop apart only when
+# its clock is tied.
+SPARES_ODB ?= $(SIGNED)/6_final.odb
+SPARES_CHECKS := $(CURDIR)/build/checks/spares
+SPARES_CHECK = CHECK_ODB=$(SPARES_ODB) SPARES_PLAN=$(SPARES_CHECKS)/spares_plan.tcl \
+  CHECK_CHAINS=$(SIGNED)/scan_chains.json CHECK_DONT_USE='$(DONT_USE)' \
+  SPARES_REPLAY=$(SPARES_CHECKS)/replay.txt $(OPENROAD) scripts/check_spares.tcl
+
+.PHONY: check-spares test-spares-check
+check-spares:
+	mkdir -p $(SPARES_CHECKS)
+	python3 flow/spares_plan.py doc/specification.rst > $(SPARES_CHECKS)/spares_plan.tcl
+	CHECK_ODB=$(SIGNED)/6_final.odb REPLAY_REGISTERS=tests/cases/spares/replay_registers.txt \
+	  REPLAY_LIST=$(SPARES_CHECKS)/replay.txt $(OPENROAD) scripts/spare_replay_list.tcl
+	$(SPARES_CHECK)
+
+test-spares-check:
+	mkdir -p $(SPARES_CHECKS)
+	status=0; \
+	for case in open_input flop_clocked open_clock; do \
+	  $(CHECK_RUN) --step --name "spare case $$case" --log $(SPARES_CHECKS)/make_$$case.log -- \
+	    env BAD_SOURCE=$(SIGNED)/6_final.odb BAD_ODB=$(SPARES_CHECKS)/$$case.odb \
+	    $(OPENROAD) tests/cases/spares/$$case.tcl || status=1; \
+	done; \
+	$(CHECK_RUN) --name "bad input spare open_input" --fails '^FAIL spare inputs: ' --log $(SPARES_CHECKS)/open_input.log -- \
+	  $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_CHECKS)/open_input.odb || status=1; \
+	$(CHECK_RUN) --name "bad input spare flop_clocked" --fails '^FAIL spare clocks: ' --log $(SPARES_CHECKS)/flop_clocked.log -- \
+	  $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_CHECKS)/flop_clocked.odb || status=1; \
+	$(CHECK_RUN) --name "bad input spare open_clock" --fails '^FAIL clocks: ' --log $(SPARES_CHECKS)/open_clock.log -- \
+	  env CHECK_ODB=$(SPARES_CHECKS)/open_clock.odb SCAN_TABLE=$(SCAN_TABLE) $(OPENROAD) scripts/scan_chain_table.tcl || status=1; \
+	exit $$status

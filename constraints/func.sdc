@@ -141,16 +141,19 @@ set_false_path -hold -from [get_clocks {clk_ring clk_qtr}] -to $gray_stages
 
 # The reset handshake levels (request, acknowledge, busy) each change once
 # per phase and are held until the other side answers through its
-# synchronizer. The bound keeps their arrival within one clk_qtr period.
-set handshake_stages [matching pins {*request_sync.first_stage*/D *acknowledge_sync.first_stage*/D *busy_sync.first_stage*/D}]
+# synchronizer. The lane recovery level into the ring node is held from the
+# lane reset until both handshakes have ended. The bound keeps their arrival
+# within one clk_qtr period.
+set handshake_stages [matching pins {*request_sync.first_stage*/D *acknowledge_sync.first_stage*/D *busy_sync.first_stage*/D *lane_recovering_sync.first_stage*/D}]
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks {clk_ring clk_qtr}] -to $handshake_stages
 # Reset handshake, see above
 set_false_path -hold -from [get_clocks {clk_ring clk_qtr}] -to $handshake_stages
 
-# A FIFO word is written a full write cycle before its pointer step leaves
-# for the synchronizer, and is read only after the step has passed both
-# stages. The bound keeps the word's path within the pointer's own. Each
-# FIFO's words are bounded only into the reading clock, so the scan path
+# A FIFO word is written at the write-clock edge that steps its Gray
+# pointer. The reader registers it two read-clock cycles or more after the
+# first synchronizer stage can first sample that step, which is at least
+# 8 ns in clk_qtr, so a word path within the same 4,000 ps bound has settled.
+# Each FIFO's words are bounded only into the reading clock, so the scan path
 # between words stays timed in the writing clock.
 set request_words [matching cells *request_fifo.storage*]
 set_max_delay 4000 -ignore_clock_latency -from $request_words -to [get_clocks clk_qtr]

@@ -942,11 +942,94 @@ sign-off command's frozen check on scratch copies of it.
        30 um.
      - Low
      - The figures corrected in the plan.
-     - The specification, section "Spare cells (release 1.3)".
+     - The specification, section "Spare cells".
 
 Not checked by the review: scan-mode hold on a new shift step, and the cost
 of a 30 um detour on a clk_lane path. Both belong to the fix that uses a
 spare, and its own sign-off run times them.
+
+Review of the port mend
+=======================
+
+The mend of four faults at the ports (lane resets that the ring node did not
+report, stale requests at power-up, split FIFO handshakes and a late burst
+that did not spend its restore) changes the reset handshake, adds the lane
+recovery level as a crossing and changes burst control, so it was reviewed
+before the layout run, twice: first the mended RTL and documents, then the
+amendment that the first review's findings caused. The reviewers worked the
+cases on the RTL in Verilator from random start states, with benches of
+their own: resets in every order and overlap, a ring reset in each lane-half
+state, synchronizers one edge apart, power-up from arbitrary flop values,
+requests in every cycle around the moment the node sees a lane reset, and
+late bursts with one and two restores pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-P1
+     - A 3-cycle ring reset whose pin falls 108 to 140 ns after
+       ``rst_lane_n`` rises, while the lane halves are in RELEASE at the end
+       of the lane reset's handshake. The lane halves see the acknowledge fall
+       before the busy flag, pass through RUN, and the recovery level falls
+       inside the ring reset, which cleared the refusal. The host's next
+       plain read was answered with the reset value of a register it had
+       written. Every run with the pin falling from 108 to 117 ns on failed.
+     - Medium
+     - The lane reset's refusal is a flag of its own in the ring node
+       (``lane_reset_untold``), which the ring reset does not clear. The
+       sweep of the review (1,620 runs) then passed.
+     - Bench run ``ring_reset``, ring resets 90 ns to 1 us after a lane
+       reset.
+   * - R-P2
+     - A late burst with two restores pending, the second landing after the
+       burst. The documents said the second restore serves the next burst,
+       which would train that burst's link on another link's taps and save
+       them there.
+     - Medium
+     - The documents follow the RTL: a late burst spends every restore
+       pending when it begins.
+     - Bench run ``bursts``, two restores at a late burst.
+   * - R-P3
+     - Power-up with ``rst_lane_n`` released after 3 ns and ``rst_ring_n``
+       applied only 300 ns later. The ring reset ended the nack state, and
+       the host's first request, a plain read, was answered.
+     - Low
+     - The fix of R-P1.
+     - The review's bench only; the host's first request after power-up is
+       of kind 6 or 7 by contract.
+   * - R-P4
+     - A ring reset in a stream of writes: the node still takes requests in
+       the two clk_ring cycles after the pin falls, and the lane side
+       executes up to four unanswered requests, while the interface said only
+       one already taken may take effect. This predates the mend.
+     - Low
+     - The interface, section "Resets at the ports", says so.
+     - Not tested.
+   * - R-Q1
+     - A nack, then a lane reset before the host's resend. The resend, of
+       kind 6 with nothing outstanding, is taken and ends the lane reset's
+       nack state, so no nack follows the lane reset, and the resent read
+       returns the reset value.
+     - Medium
+     - The contract: a nack does not say why it was sent, so after every
+       nack the host writes its whole register set again. The alternative, a
+       flag that makes the node nack once more after a lane reset, costs a
+       nack of the first request after power-up and another layout run, and
+       was not taken.
+     - Not tested by the project's bench; the review's bench showed it.
+   * - R-Q2
+     - A host that sends kind 7 without having been nacked, after a lane
+       reset, ends the lane reset's nack state unnoticed.
+     - Low
+     - The contract: kinds 6 and 7 only for the first request after
+       power-up and for resends.
+     - Not tested.
 
 Known weaknesses
 ================

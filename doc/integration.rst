@@ -432,7 +432,7 @@ flops and 2 tie cells (one of each value), with 7 more tie cells that hold
 the cluster's inputs low. One cluster sits in each tile of an 8 by 4 grid
 over the core, and two in each tile over the ring interface, the registers
 and the adaptation unit, so that a spare of every kind stands within 36 um
-of any cell (the specification, section "Spare cells (release 1.3)"). Every
+of any cell (the specification, section "Spare cells"). Every
 spare, its tie cells and tie nets are named ``spare_C_R_K_...`` by grid
 column, row and cluster.
 

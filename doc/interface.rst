@@ -73,7 +73,10 @@ starts with the first cycle of ``burst_rx``. A transmit burst is a run of
 next receive burst. Every receive burst needs a ``burst_load`` of its own,
 given after the burst before it has ended. A burst without one is late
 (STATUS[1]): it decides with the taps in place and neither adapts, tracks DC
-nor saves.
+nor saves. A burst that begins while a restore is pending is late too. It
+spends every restore pending at its start, even one that lands after the
+burst has ended, so only a ``burst_load`` given after the late burst serves
+the next one.
 
 The MAC keeps these rules, counted in clk_lane cycles:
 
@@ -128,11 +131,12 @@ A request is outstanding from its taking until its response leaves, and the
 node counts these in clk_ring. Every nack the node sends, for any of the
 reasons below, puts it in the nack state, and so does every lane reset that
 the node sees (step 3 under `Resets at the ports`_), even with nothing
-outstanding. In that state it nacks every
-request addressed to it until one arrives with kind 6 or 7 while nothing is
-outstanding. That request is taken, unless a reason other than the nack state
-holds, and taking it ends the nack state. Outside the nack state kinds 6 and 7
-are taken like kinds 1 and 2. Nacks go out as follows:
+outstanding. In that state it nacks every request addressed to it until one
+arrives with kind 6 or 7 while nothing is outstanding. That request is taken,
+unless a reason other than the nack state holds, and taking it ends the nack
+state. A ring reset ends a nack state that nacks started, but not one that a
+lane reset started. Outside the nack state kinds 6 and 7 are taken like kinds
+1 and 2. Nacks go out as follows:
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +151,8 @@ are taken like kinds 1 and 2. Nacks go out as follows:
        outstanding
      - In its own slot
      - Unchanged
-   * - FIFO handshake in progress after a reset
+   * - Node down, from a ring reset or from seeing a lane reset until it
+       takes requests again (step 6 under `Resets at the ports`_)
      - In its own slot
      - Unchanged
    * - Taken, and still outstanding when the node sees a lane reset
@@ -173,10 +178,10 @@ The resend kinds are needed because a nack can come from a condition that has
 ended by the time the next request arrives. For example, a host writes a
 snapshot word with four writes in consecutive slots: SNAP_SELECT (the link
 register), SNAP_DATA_LO, SNAP_DATA_HI and SNAP_COMMAND = 2. The SNAP_SELECT
-write arrives in the last cycle in which the node nacks for a lane reset's
-FIFO handshake, and the handshake ends at that edge. Without the nack state
-the other three writes would be taken, and the command would write the data
-into the link left in SNAP_SELECT, which is link 0 after the lane reset. The
+write arrives in the last cycle in which the node is down after a lane reset,
+and it comes up at that edge. Without the nack state the other three writes
+would be taken, and the command would write the data into the link left in
+SNAP_SELECT, which is link 0 after the lane reset. The
 node instead nacks all four. The host resends the SNAP_SELECT write as kind 7
 and the other three as kind 2, and all four are taken.
 
@@ -195,9 +200,13 @@ The host keeps this contract with the node:
   by rules that it cannot see.
 - At most four requests are outstanding at a time.
 - The first request after power-up, and the first one after any nack, is of
-  kind 6 or 7. After a nack the host resends as described above.
-- A nack after a lane reset means that every register write acknowledged
-  before it is undone, so the host writes its whole register set again.
+  kind 6 or 7, and no other request is. After a nack the host resends as
+  described above.
+- A nack does not say why it was sent, and a lane reset can also come between
+  a nack and the resend that ends the nack state, in which case the resend is
+  taken without a further nack. So after every nack the host writes its whole
+  register set again, and until it has done so it does not rely on a value
+  that it wrote or read before the nack.
 
 The overrun bit (STATUS[2]) lives in the ring node. The node samples it when
 it takes a read of STATUS and ORs the sample into that read's data, and it
@@ -244,24 +253,25 @@ update. step_fine is the shift of the fifth and later training updates after
 a restore, and 0 there gives every update step (see the specification,
 section "Adaptation and DC tracking"). LANE_INFO is shown for TAPS = 16.
 
-Release 1.1 has no step_fine. Its CONTROL[11:8] read 0 and ignore writes, so
-CONTROL resets to 0x000000C3 there. A host tells the two apart by reading
-CONTROL, which disturbs nothing. On release 1.2 bits 11:8 read 12 after the
-lane reset and later the last value written there, and on release 1.1 they
-always read 0. A read of 0 leaves the release open only where step_fine was
-written 0, and such a lane adapts as release 1.1 does. A host that must still
-tell them apart (one that takes over a lane after a ring reset, which keeps
-CONTROL, for example) writes the value it read with bits 11:8 equal to step
-(bits 7:4), reads CONTROL back and writes the old value again. Release 1.1
-reads bits 11:8 back as 0. A step_fine equal to step shifts every update as a
-step_fine of 0 does, so this probe changes no training, even one that runs
-between its writes. With step 0 the probe would write 0 and show nothing. On
-such a lane the host probes with another value only while adapt_en is clear,
-when no update adapts.
+Release 1.1 is the one release of this block without step_fine. Its
+CONTROL[11:8] read 0 and ignore writes, so CONTROL resets to 0x000000C3
+there. A host tells such a lane from this one by reading CONTROL, which
+disturbs nothing. Here bits 11:8 read 12 after the lane reset and later the
+last value written there, and on release 1.1 they always read 0. A read of 0
+leaves the question open only where step_fine was written 0, and such a lane
+adapts as release 1.1 does. A host that must still tell them apart (one that
+takes over a lane after a ring reset, which keeps CONTROL, for example)
+writes the value it read with bits 11:8 equal to step (bits 7:4), reads
+CONTROL back and writes the old value again. Release 1.1 reads bits 11:8 back
+as 0. A step_fine equal to step shifts every update as a step_fine of 0 does,
+so this release probe changes no training, even one that runs between its
+writes. With step 0 the probe would write 0 and show nothing. On such a lane
+the host probes with another value only while adapt_en is clear, when no
+update adapts.
 
 A host that writes CONTROL with bits 11:8 clear gets the 1.1 behaviour on
 both. Note that a 1.1 driver that changes CONTROL by read, modify and write
-keeps step_fine at 12 on release 1.2 (it reads 0x00000CC3 and writes, say,
+keeps step_fine at 12 on this lane (it reads 0x00000CC3 and writes, say,
 0x00000C83 to set step to 8), so its later updates shift by 12. Such a
 driver must write whole values or clear bits 11:8 to adapt as on 1.1.
 
@@ -269,6 +279,9 @@ Some fields have timing of their own:
 
 - The SLICER fields act one clk_lane cycle after the register changes, on the
   words then moving into the error register.
+- STATUS[0] and STATUS[1] are set at the second clk_qtr edge that ends or
+  follows the cycle of their event, which is the port register of the ignored
+  ``burst_load`` or the late burst's first word in S1.
 - STATUS[9] is a clk_qtr copy of the save-owed state and may lag the rise of
   the train flag by up to 3 clk_lane cycles.
 - LAST_SAVE is captured at the save grant edge, with the values that the save
@@ -298,10 +311,10 @@ specification, section "Snapshots".
   ``link`` into the active copy. A value below TAPS - 1 is raised to TAPS - 1,
   and the raised value is stored. Every other bit of the active copy, and the
   whole last-good copy, keep their contents. The copy and word fields are
-  ignored. If ``link`` is the loaded link, the last one restored since the
-  lane reset (link 0 before any restore), the link's next save writes this O
-  too. A burst that is running keeps replaying at the O that it was restored
-  with.
+  ignored. SNAP_DATA keeps its value. If ``link`` is the loaded link, the
+  last one restored since the lane reset (link 0 before any restore), the
+  link's next save writes this O too. A burst that is running keeps replaying
+  at the O that it was restored with.
 
 A command takes the link, copy, word and data as they are when it is written.
 busy is set from then until its macro access is done, or until the last link
@@ -347,33 +360,48 @@ Reset            At the ports
                  answers as listed below.
 ``rst_ring_n``   From the third or fourth clk_ring edge after ``rst_ring_n`` falls until the
                  second edge after it rises, ``ring_out_valid`` is 0 and every arriving flit
-                 is dropped, passing flits included. The ring reset ends the nack state. The
+                 is dropped, passing flits included. Flits that arrive up to and including
+                 the cycle that starts at the first clk_ring edge after the rise are dropped,
+                 and a flit that arrives in the cycle that starts at the second edge is the
+                 first one that is passed on or answered. In the two clk_ring cycles after
+                 the pin falls (three if its synchronizer resolves late) the node still
+                 takes requests. Every request still outstanding when the reset reaches the
+                 node, up to four, gets no response, and each of them may still take effect
+                 on the lane side. The ring reset ends a nack state that nacks started. The
                  node then nacks its requests until the FIFO handshake ends, and such a nack
-                 starts the nack state again. Requests in flight get no response, and one
-                 that the lane side has already taken may still take effect. The lane runs on.
+                 starts the nack state again. If a lane reset has come since the node last
+                 took a request, the node stays in the nack state through the ring reset
+                 (see below). The lane runs on.
 ===============  ==============================================================================
 
 During a lane reset the ring node keeps its rule that every request taken
-gets exactly one response. It goes through these steps:
+gets exactly one response. The node learns of the reset from a level that the
+lane raises at the first clk_qtr edge of the reset and holds until the lane
+halves of both FIFOs are back in traffic. The node samples the level through a
+two-flop synchronizer in clk_ring and goes through these steps:
 
 1. About 3 clk_lane cycles after ``rst_lane_n`` falls, the lane side is in
-   reset. The registers stop taking requests, and the lane halves of both
-   FIFOs freeze their pointers without clearing them.
-2. For at most 3 clk_ring cycles after that the node has not yet seen the
-   reset. It still takes requests, up to four outstanding, which wait in the
-   request FIFO, and it sends the responses already in the response FIFO.
-3. Then the ring halves of the FIFOs go into reset. From here on every new
-   request is nacked in its own slot, and the responses left in the response
-   FIFO are dropped.
+   reset and raises the level. The registers stop taking requests, and the
+   lane halves of both FIFOs leave traffic and hold their pointers without
+   clearing them.
+2. For at most about 3 clk_ring cycles after that the node has not yet seen
+   the level (two synchronizer edges and the edge that acts on it). It still
+   takes requests, up to four outstanding, which wait in the request FIFO, and
+   it sends the responses already in the response FIFO.
+3. Then the node sees the reset and enters the nack state. From here on every
+   new request is nacked in its own slot, and the responses left in the
+   response FIFO are dropped.
 4. The node nacks every request still outstanding, oldest first, in free
    slots.
-5. The ring halves clear their pointers and acknowledge. The lane halves then
-   clear theirs and wait for ``rst_lane_n`` to rise.
-6. Once the pin has risen, the handshake ends, and the node takes requests
-   again when both FIFOs are out of reset and nothing is outstanding. After a
-   reset of the minimum length this is about 80 to 120 ns after the pin
-   rises, if the nacks find free slots. A longer reset has done part of the
-   handshake already and recovers sooner.
+5. Once the pin has risen, the lane halves wait 12 clk_qtr cycles and then run
+   the FIFO handshake with the ring halves, which clears the pointers of both.
+6. When both lane halves are back in traffic, the level falls. The node takes
+   requests again once it sees the level low, both ring halves are in traffic
+   and nothing is outstanding. This is about 165 to 195 ns after the pin
+   rises, whatever the length of the reset, if the nacks find free slots. The
+   specification, section "Resets", counts the steps. The node treats either
+   ring half out of traffic as down, so the two FIFOs' handshakes need not end
+   in step.
 
 A request nacked in step 4 was taken, and may have been executed before the
 reset. Step 3 puts the node in the nack state whether or not it nacks a
@@ -381,6 +409,25 @@ request, so the first request taken after the reset must be of kind 6 or 7
 and arrive with nothing outstanding, and every earlier one is nacked in its
 own slot. A plain read after a lane reset of which the host knew nothing is
 therefore nacked, and the host learns of the reset from it.
+
+The lane reset and the ring reset can overlap in any way, and one rule covers
+every case. A request that is outstanding when the node sees the lane reset,
+including one taken between the fall of ``rst_lane_n`` and that moment, is
+nacked in a free slot as in step 4, unless a ring reset comes before its nack
+has left and drops it without a response. The node takes nothing during a
+ring reset and its handshake, so a lane reset that falls then leaves such
+requests only from the few cycles between the end of the handshake and the
+moment the node sees the lane reset.
+
+The nack state that a lane reset starts is not ended by any ring reset, only
+by taking the host's resend. The node therefore ends in the nack state after
+every lane reset, whether a ring reset meets the lane reset, falls while the
+lane reset's handshake is ending, or comes after the lane has recovered but
+before the host's next request. The lane reset at power-up leaves the node
+in the nack state in the same way, and the host's first request of kind 6 or
+7 ends it. A ring reset alone, with no lane reset since the node last took a
+request, leaves the node out of the nack state, apart from the nacks that it
+sends during the ring reset's handshake.
 
 Requests that meet
 ==================
@@ -458,7 +505,10 @@ Requests that meet
        adapts, tracks DC, updates err_mean nor saves.
    * - Second ``burst_load`` before the restore is granted
      - The later link replaces the earlier one, and the lead counts from the
-       later ``burst_load``.
+       later ``burst_load``. A load counts as before the grant when burst
+       control registers it (at the first clk_qtr edge after its port
+       register) at an earlier edge than the grant. One registered at the
+       grant edge or later starts a second restore.
    * - ``burst_load`` after the grant of an earlier one
      - A second restore follows the first.
    * - ``burst_load`` sooner after the fall of ``burst_train`` than the
@@ -471,11 +521,14 @@ Requests that meet
        spacing
      - STATUS[1] is set if, when the first word reaches S1, the restore's
        taps are not yet in place, the previous save is still owed, or no
-       restore has reached the tap copies since the burst before ended. A
-       late burst neither adapts, tracks DC, updates err_mean nor saves. Its
-       restore completes during the burst, so its decisions are not
-       predicted, and is spent by it, so the next burst needs a
-       ``burst_load`` of its own.
+       restore has reached the tap copies since the burst before ended,
+       other than one that the burst before spent. A late burst neither
+       adapts, tracks DC, updates err_mean nor saves. Its restore completes
+       during the burst or after it, so its decisions are not predicted. The
+       burst spends every restore pending at its rise, even one that lands
+       after the burst has ended. Two are pending when a second
+       ``burst_load`` followed the grant of the first. The next burst needs a
+       ``burst_load`` given after the late burst.
    * - Lane reset during a burst
      - The burst is lost and not saved. The macros keep their contents.
    * - Lane reset between ``burst_load`` and the rise of ``burst_rx``
@@ -488,7 +541,14 @@ Requests that meet
        not granted leaves O as it was. The host runs the command again.
    * - Lane reset with ring requests outstanding
      - Each gets its response or a nack, in arrival order, as in `Resets at
-       the ports`_. New requests are nacked until the FIFO handshake ends.
+       the ports`_. New requests are nacked until the node takes requests
+       again, and the node is then in the nack state.
+   * - Ring reset that meets a lane reset, or follows one before the node
+       takes a request
+     - The node ends in the nack state, which lasts until the host's resend
+       is taken. A request still outstanding when the ring reset comes gets
+       no response, and one taken later gets its response or a nack, as in
+       `Resets at the ports`_.
    * - Ring reset with requests outstanding
-     - No response. A request already taken by the lane side may still take
-       effect.
+     - No response, and each of them (up to four) may still take effect on
+       the lane side, as in `Resets at the ports`_.

@@ -219,15 +219,16 @@ any accumulator sets the burst's saturated flag. The step is registered with
 the pair, so one update never mixes two step values. With the reset step of
 12, delta is 4g, so one unit of g moves a tap by 1/256 of its LSB.
 
-Release 1.2 gives the later updates of a training a finer step. CONTROL holds
-two shifts, ``step`` and ``step_fine``. The training updates after a restore
-are counted as for err_start below, and updates 1 to 4 use ``step``, while
-the fifth and every later one use ``step_fine``. A ``step_fine`` of 0 means
-that there is no fine step, and every update then uses ``step``. Both fields
-reset to 12, so a lane left at its reset values, or one whose host writes 0
-into CONTROL[11:8], adapts exactly as release 1.1 does. The shift for a pair
-is chosen when the pair is taken, from the count of training updates that
-will precede its own update, and is registered with it::
+The later updates of a training take a finer step. CONTROL holds two
+shifts, ``step`` and ``step_fine``. The training updates after a restore are
+counted as for err_start below, and updates 1 to 4 use ``step``, while the
+fifth and every later one use ``step_fine``. A ``step_fine`` of 0 means that
+there is no fine step, and every update then uses ``step``. Both fields reset
+to 12, so a lane left at its reset values, or one whose host writes 0 into
+CONTROL[11:8], shifts every update by ``step``, as release 1.1 did. The
+shift for a pair is chosen when the pair is taken, from the count of
+training updates that will precede its own update, and is registered with
+it::
 
     fine  = step_fine != 0 and (updates before this pair's update) >= 4
     shift = fine ? step_fine : step
@@ -320,8 +321,8 @@ The fine step answers that weakness of the comparison. In the reference
 model's case ``step_fine`` (link 30, echo offset 20, 2 LSB of noise, step 6,
 a first training of 30 words with 16 updates), the last four updates of the
 first training carry less tap noise with a finer step. These are model
-figures from ``model/make_cases.py --step-fine-figures`` on the patched
-copy, in quarter ADC LSB:
+figures from ``model/make_cases.py --step-fine-figures``, in quarter ADC
+LSB:
 
 ==========================  =========  =======  =====  ========
 step_fine                   err_start  err_end  Limit  Diverged
@@ -336,6 +337,40 @@ of 13 with step_fine 8), so the finer step lowers the false marks but does
 not remove them. Note also that an update reaches the decisions about ten
 words after its pair, so the fifth update first acts near training word 18
 and a preamble of 16 words or fewer gives the same err_end with either step.
+
+Fine step
+---------
+
+The fine step is part of the RTL, the testbench and the reference model, and
+the layout is built with it. Its function is given above, and its field is
+CONTROL[11:8] in the interface document, section "Registers". The bench
+takes its expected reset and read-back values of CONTROL from two constants
+that restate that table, the reset value 0x00000CC3 and the writable mask
+0x00000FF3.
+
+Four bench cases cover the fine step. Before them the bench writes every
+value of ``step_fine``, reads each back, and checks that a lane reset
+restores 12. In ``step_fine`` the host writes CONTROL once before the
+stimulus (``step`` 6, ``step_fine`` 8), and ``step_fine_off`` runs the same
+stimulus with CONTROL[11:8] at 0. In ``step_fine_writes`` the bench writes
+CONTROL while 20 trainings run. In ten of them ``adapt_en`` is set after the
+first updates, and in the other ten ``step_fine`` changes near the fifth
+update. For each write the bench checks the decisions and the saved snapshot
+against the model's outcome for every clk_qtr edge on which the write can
+land, within the write's ring round trip. ``release_probe`` runs the
+interface's release probe across a whole training and checks the snapshots
+saved before, during and after it.
+
+Four faults must fail the bench: the fine step taken from the fourth
+training update or from the sixth, a count of adapting updates only, and
+``step`` and ``step_fine`` reaching the pair one clk_half edge late.
+
+The fine step's paths are ordinary synchronous ones, and no exception is
+added for them. ``step_fine`` crosses from clk_qtr into ``pair_step`` in
+clk_half with 2 ns by the edge relation, as ``step`` does, and the count and
+train flags that choose the shift are clk_half registers. The twelve
+registers that the fine step added or changed also make the fix that
+``make check-spares`` replays on the spares.
 
 Snapshots
 =========
@@ -448,24 +483,31 @@ registers that hold them until the next clk_qtr edge.
 - A restore is pending from the port register of ``burst_load`` until its taps
   are in the tap copies.
 - The flag loaded is set when a restore stops being pending, that is, at the
-  clk_qtr edge that loads the tap copies. It is cleared by the lane reset and
-  at the end of each burst, the cycle in which the rx flag has just fallen at
-  S1. When both happen in one cycle it ends clear.
+  clk_qtr edge that loads the tap copies, unless a late burst has spent it.
+  A burst that begins while a restore is pending is late (below) and spends
+  every restore pending then, even one that lands after the burst has ended.
+  Two can be pending when a second ``burst_load`` follows the first one's
+  grant. Only the lane reset or a ``burst_load`` accepted after the late
+  burst (one given outside a burst) lets a landing restore set loaded again,
+  so only such a ``burst_load`` gives the next burst a restore of its own.
+- loaded is cleared by the lane reset and at the end of every receive burst,
+  the cycle in which the rx flag has just fallen at S1. When the burst ends
+  in the cycle in which the restore lands, loaded ends clear.
 - A save is owed from the rise of the train flag at S1 until its grant, for a
   burst that is not late.
 - A burst is late when, in the cycle in which its rx flag has just reached S1,
   a restore is pending, an earlier burst's save is still owed, or loaded is
   clear. It sets the sticky bit late and neither adapts, tracks DC, updates
-  err_mean nor saves. Its pending restore still completes, during the burst,
-  and is spent by it.
+  err_mean nor saves. Its pending restores still complete, during the burst
+  or after it, and are spent by it.
 
 Every burst that adapts and saves therefore needs a ``burst_load`` of its own,
-between the end of the burst before and its own start. A burst without one
-is late, whether its load was ignored during ``burst_rx``, a lane reset came
-between the load and the burst, or no load was given. It still decides with
-the taps in the tap copies. An owed save always finds loaded clear, because
-a restore waits for that save's grant, so the RTL checks only the pending
-restore and loaded.
+between the end of the burst before and its own start. A burst without one is
+late, whether its load was ignored during ``burst_rx``, a lane reset came
+between the load and the burst, a late burst spent its restore, or no load was
+given. A late burst still decides with the taps in the tap copies. An owed
+save always finds loaded clear, because a restore waits for that save's
+grant, so the RTL checks only the pending restore and loaded.
 
 Burst contract
 --------------
@@ -657,115 +699,28 @@ Closing ECO
 The routed database of the base flow is repaired once more as a flow variant
 of its own (``make eco``), against its extracted parasitics at SS and FF. A
 first session times mode scan and sizes a chain of HB1 to HB4 delay cells in
-front of every endpoint within 5 ps of a hold miss, because the scan-mode
-step after the tree works from placement estimates. The ECO session inserts
-those chains, repairs slew and capacitance with ``scan_mode`` released, mends
-setup in mode func by sizing alone with 10 ps of margin and then hold. Every
-cell that the repair leaves alone is locked while the new and resized cells
-are legalized, and only the nets whose pins changed or moved lose their
-wires and are routed again. Sign-off, our own checks and the hand-off views
-read this variant.
+front of every endpoint with less than 10 ps of hold slack, because the
+scan-mode step after the tree works from placement estimates. The ECO
+session inserts those chains, repairs slew and capacitance with
+``scan_mode`` released, mends setup in mode func by sizing alone with 10 ps
+of margin and then hold with 5 ps. Every cell that the repair leaves alone
+is locked while the new and resized cells are legalized, and only the nets
+whose pins changed or moved lose their wires and are routed again. Sign-off,
+our own checks and the hand-off views read this variant.
 
-Fine step ECO (release 1.2)
----------------------------
-
-Release 1.2 adds ``step_fine`` (see `Adaptation and DC tracking`_) after
-sign-off, so it is made as a functional ECO on the signed database of release
-1.1 and the frozen RTL, bench, model and flow are left as they are. The RTL,
-bench and model changes are patches in ``eco/``, which ``make stepfine``
-applies to a copy under ``build/``. The ECO is flow variant ``stepfine``, a
-name of its own so that it is never taken for the closing ECO (variant
-``eco``). Its stages each save a database, and a rerun starts from the first
-stage whose inputs changed:
-
-1. Synthesis of the patched copy with the flow's synthesis settings.
-2. The patch netlist. The ECO compares the two releases on generic
-   netlists with no optimization (``flow/stepfine_generic.tcl``), because
-   synthesis shares resources and ABC maps the whole flat netlist anew,
-   which moves structure far from any change. A bit's signature is the
-   structure of its fan-in cone down to flop outputs, memories, macro
-   outputs and ports. Every flop whose inputs have other signatures, or
-   that is new, is a changed register, and the ECO stops unless they are
-   exactly those of ``eco/stepfine_registers.txt``: the four ``step_fine``
-   flops, the four ``pair_step`` flops and bits 11:8 of the response word.
-   Their cones are then copied from the mapped netlist of the patched RTL
-   into the signed database. A copy stops at a net that the signed database
-   already carries with the same signal: a named net whose generic
-   signature is unchanged, or a net that ABC happened to map alike in both
-   releases and whose driver the database still holds. Synthesis buffers
-   are left out. The old cones' gates and repair buffers that then drive
-   nothing are removed.
-3. Scan. The new registers are scan flops. Each takes the clock leaf of the
-   unchanged flop nearest to its unit's cells among those that the mapped
-   netlist clocks from the same net (``registers.host_link[1]`` in run
-   stepfine-v12), and they are stitched into that flop's clk_qtr chain
-   directly after it, never at its end, because their inputs come through the
-   request FIFO from clk_ring and a chain must not end on such a flop. Four
-   flops invert four times, so the chain's output and every later flop keep
-   their polarity, and the chain is four flops longer. The ECO writes the
-   variant's own ``scan_chains.json``.
-4. Placement of the new cells only, near their loads and drivers, with every
-   start cell locked.
-5. Repair of the new paths in mode func at SS and FF. It may size a start
-   cell that drives a net with a new load, since the script marks no start
-   cell don't touch. None was resized in run stepfine-v12, and the
-   configuration's goal of no resized cell holds every later run to that.
-   Mode scan at FF is timed before and after the repair, for the log.
-6. Incremental global routing and detailed routing of the nets whose pins
-   changed, then fill, GDS, the final netlist and SPEF.
-
-Its expected size comes from the patch step: about 140 copied gates and
-the 4 flops, a few repair buffers, about 40 cells removed, none resized or
-moved, and about 280 nets that lose their wires. The response word bits take
-most of the gates, because their read multiplexer mixes every register field
-that reads back in bits 11:8. The detailed router also moves the wires of
-neighbouring nets to make room, about as many again, which the first
-estimate of 400 rerouted nets left out (run stepfine-v12 rerouted 645). The
-sign-off configuration holds the ECO to twice the estimates of added cells
-(290) and removed cells (80), to no resized or moved cell, and to 700
-rerouted nets. That last bound is not an estimate: it was set after run
-stepfine-v12 had measured 645.
-``make signoff-releases`` runs the configurations of releases 1.1 and 1.2
-and every own check on both databases, with the four-state run on the
-patched copy, and the hand-off views of release 1.2 are built from the ECO's
-database.
-
-The bench patch changes exactly two constants of the existing tests, the
-CONTROL reset value (now 0x00000CC3) and its writable mask (0x00000FF3),
-because they restate the register table. Every other existing test runs as
-it was.
-
-The new cases are ``step_fine`` and ``step_fine_off`` (CONTROL written once
-before the stimulus), ``step_fine_writes`` and ``release_probe``. In
-``step_fine_writes`` the bench writes CONTROL while 20 trainings run: in ten
-of them ``adapt_en`` is set after the first updates, and in the other ten
-``step_fine`` changes near the fifth update. For each write the bench checks
-the decisions and the saved snapshot against the model's outcome for every
-clk_qtr edge on which the write can land, within the write's ring round
-trip. ``release_probe`` runs the interface's release probe across a whole
-training and checks the snapshots saved before, during and after it. Four
-faults must fail the bench: the fine step taken one update early or late,
-only adapting updates counted, and ``step_fine`` taken one clk_half edge
-late.
-
-The new paths are ordinary synchronous ones. ``step_fine`` crosses from
-clk_qtr into ``pair_step`` in clk_half with 2 ns by the edge relation, as
-``step`` does, and the count and train flags that choose the shift are
-clk_half registers. No exception is added. The ECO has its own sign-off
-configuration with the same locked limits, a ``[frozen]`` table that keeps
-the ports, pins, pin order, outline, placement and clock tree of the 1.1
-database (with the added flops and the removed gates listed), goals on its
-own size and faults of its own.
-
-Spare cells (release 1.3)
--------------------------
+Spare cells
+-----------
 
 Once the chip's base masks are cut, a fault in the lane can only be fixed in
-metal, by wiring up cells that are already placed. Release 1.3 therefore adds
-spare cells to the signed database of release 1.2 as a placement ECO. The
-spares change no function: every input is tied through a tie cell, every
+metal, by wiring up cells that are already placed. The layout therefore
+holds spare cells, which the flow places at the end of the clock tree stage.
+The spares change no function: every input is tied through a tie cell, every
 output is left open, and no spare is on a clock tree or in a scan chain until
-a fix uses it. The release after it is meant to be such a metal-only fix.
+a fix uses it. They came in with release 1.3, as a placement ECO on the
+earlier layout (release 1.1's, with the fine step added to it as an ECO in
+release 1.2). The figures below that name run stepfine-v12 or run spares-v13
+were measured on that earlier layout, and ``make check-spares`` measures
+those of this layout on its signed database.
 
 What the spares must serve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,28 +732,28 @@ We size the spares for three kinds of fix:
   path (1 ns, 11.2 ps of setup slack at the worst path in run
   stepfine-v12-release) it can only afford a short wire, so a complete set of
   kinds must stand within about 30 um of every cell.
-* A fix the size of the fine step ECO, the one late change we have measured.
-  It added 140 gates, 4 clk_qtr flops and 8 hold buffers, spread over
-  x 144 to 243 um and y 69 to 119 um: the response word's read multiplexer
-  and ``registers`` in the ring interface, and ``pair_step`` in the
-  adaptation unit. By kind they were 19 NAND2, 16 AO21, 15 OA211, 15 OR2,
-  12 INV, 11 OR3, 8 AND2, 7 OA22, 6 NOR2, 6 OAI21, 4 OA21, 4 OAI22, 4 AOI21
-  and 13 other complex gates. These paths run at clk_qtr (4 ns) and
-  clk_half (2 ns), so such a fix may use every spare within 45 um of the
-  gate that it replaces.
+* A fix the size of the fine step, the one late change we have measured. As
+  an ECO on the earlier layout (run stepfine-v12) it added 140 gates, 4
+  clk_qtr flops and 8 hold buffers, spread over x 144 to 243 um and y 69 to
+  119 um: the response word's read multiplexer and ``registers`` in the ring
+  interface, and ``pair_step`` in the adaptation unit. By kind they were
+  19 NAND2, 16 AO21, 15 OA211, 15 OR2, 12 INV, 11 OR3, 8 AND2, 7 OA22,
+  6 NOR2, 6 OAI21, 4 OA21, 4 OAI22, 4 AOI21 and 13 other complex gates. These
+  paths run at clk_qtr (4 ns) and clk_half (2 ns), so such a fix may use
+  every spare within 45 um of the gate that it replaces.
 * A new flop in any clock domain, which must be a scan flop, join a leaf of
   its domain's tree and enter one of its scan chains.
 
 Mix
 ~~~
 
-Every cluster holds the same mix. The gates follow the fine step ECO's kinds,
-folded onto the smallest drive that the flow may use and RVT, as are most of
-the lane's gates. A fix can build any function from NAND2 and INV, but a
-complex gate does in one cell what takes two or three of them, which matters
-when few clusters are in reach. XOR2 and XNOR2 are there for the arithmetic
-of the canceller and the adaptation unit, and the buffers for a hold or
-fanout repair that the fix itself needs.
+Every cluster holds the same mix. The gates follow the kinds that the fine
+step ECO added, folded onto the smallest drive that the flow may use and RVT,
+as are most of the lane's gates. A fix can build any function from NAND2 and
+INV, but a complex gate does in one cell what takes two or three of them,
+which matters when few clusters are in reach. XOR2 and XNOR2 are there for
+the arithmetic of the canceller and the adaptation unit, and the buffers for
+a hold or fanout repair that the fix itself needs.
 
 ==================================  =====  ======  ===========================================
 Kind                                Count  Inputs  Use
@@ -856,34 +811,40 @@ OA31       ``OR3``, ``AND2``
 Count and place
 ~~~~~~~~~~~~~~~
 
-The core (241.92 x 118.80 um) is divided into a grid of 8 columns and 4 rows,
-30.24 x 29.70 um each, numbered from the south-west corner, and each grid
-tile holds one cluster at its centre. The tiles of columns 4 to 7 and rows 2
-to 3, which cover the ring interface, the registers and the adaptation
-unit's ``pair_step`` (x from 123 um, y from 62 um), hold two clusters each, a
+The core is divided into a grid of 8 columns and 4 rows, numbered from the
+south-west corner, and each grid tile holds one cluster at its centre. The
+tiles of columns 4 to 7 and rows 2 to 3, which cover the ring interface, the
+registers and the adaptation unit's ``pair_step``, hold two clusters each, a
 quarter of the pitch west and east of the centre. A centre that falls on a
 macro row, its halo or a channel moves north or south into the band,
 5.36 um beyond the row's edge (the 2.16 um halo and half a cluster's
-height), to y = 94.0 um below the north row and y = 29.1 um above the south
-row, so that its cells still find free sites.
+height), so that its cells still find free sites. The tiles follow the core
+of the layout. On the core of the earlier layout (241.92 x 118.80 um) a tile
+was 30.24 x 29.70 um, the ring tiles began at x 123 um and y 62 um, and the
+moved centres stood at y = 94.0 um below the north row and y = 29.1 um above
+the south row.
 
 That gives 40 clusters, 1,320 gates, 80 flops and 80 spare tie cells, 1,480
-spares, and with the 280 input tie cells 1,760 new cells. That is 1.8% of the
-95,803 cells of release 1.2 and about 185 um2, which raises the utilization
-by about 0.6 points. The grid pitch is set by the 30 um that a clk_lane fix
-can afford. The mix and the second clusters are set by the fine step ECO
-replayed on the spares: each of its 152 added cells, at its place in release
-1.2, takes the nearest free spare of its kind (or the spares of its recipe
-above) within 45 um, most constrained first. With one cluster of the first,
-smaller mix in each tile, 33 of them found none (the review of the
+spares, and with the 280 input tie cells 1,760 new cells and about 185 um2.
+On the earlier layout that was 1.8% of the 95,803 cells of run stepfine-v12,
+and the spares raised the utilization by 0.6 points, to 57.4% (run
+spares-v13). The grid pitch is set by the 30 um that a clk_lane fix can
+afford. The mix and the second clusters were set by the fine step ECO
+replayed on the spares: each of its 152 added cells, at its place in run
+stepfine-v12, took the nearest free spare of its kind (or the spares of its
+recipe above) within 45 um, most constrained first. With one cluster of the
+first, smaller mix in each tile, 33 of them found none (the review of the
 spare-cell plan, finding Z1). Two clusters in the ring tiles still left one
-OAI21 and two OA211 (the ECO's placement session of this plan), so the mix
-has three OA211, two OAI21 and one NAND2 fewer. ``make check-spares`` makes
-this replay on the signed database and fails if a cell is left.
+OAI21 and two OA211 without a spare in the first placement session of the
+plan, and the mix was changed once for that. On the signed database of run
+spares-v13 all 152 cells found a spare. ``make check-spares`` replays a
+smaller fix on the fine step's registers in every signed database (see
+`Checking the spares`_).
 
 The farthest distance, along x plus y, from a cell of each unit to the centre
-of the nearest cluster, for the cells of release 1.2 (a gate belongs to the
-unit of the first register that its output reaches, as in `Floorplan`_):
+of the nearest cluster, for the cells of run stepfine-v12 on the earlier
+layout (a gate belongs to the unit of the first register that its output
+reaches, as in `Floorplan`_):
 
 ==================  ======  ================  =====================
 Unit                Cells   Farthest (plan)   Limit for each kind
@@ -900,10 +861,12 @@ Clocks and resets   41      28.4 um           40 um
 
 The limit adds the spread of a cluster's cells around its centre, about
 4 um once they are legalized into free sites, to the planned distance. The
-ring interface's farthest cell (x 177.5 um, y 4.5 um) lies beside the south
-macro row, 33.7 um from the nearest centre. After legalization the
-farthest distance to a spare of each kind was 30.8 to 35.9 um in the ECO's
-placement session.
+ring interface's farthest cell (x 177.5 um, y 4.5 um) lay beside the south
+macro row, 33.7 um from the nearest centre. After legalization the farthest
+distance to a spare of each kind was 30.8 to 35.9 um on the signed database
+of run spares-v13. This layout is held to the limits, not to the planned
+figures, and ``make check-spares`` measures each unit's distance on its
+signed database.
 
 Flops and ties
 ~~~~~~~~~~~~~~
@@ -915,54 +878,78 @@ open. Every spare, its input tie cells and its tie nets are named
 cluster of the tile (0 or 1), so a fix and the checks can find them by that
 prefix alone.
 
-The ECO
-~~~~~~~
+Placement in the flow
+~~~~~~~~~~~~~~~~~~~~~
 
-The ECO is flow variant ``spares`` (``make spares``), on the signed database
-of release 1.2. Each stage saves a database:
+The flow places the spares itself (``flow/spare_cells.tcl``) at the end of
+the clock tree stage, after the tree's timing repair at SS and FF and before
+the hold repair of mode scan and global routing. Before the stage,
+``flow/spares_plan.py`` reads the plan from this section, so the mix, the
+recipes, the grid, the clearance, the reach and the unit limits above are the
+flow's input and keep their wording and table format. The script works in
+three steps:
 
-1. A session reads the signed database and its extracted parasitics, and
-   takes out the filler and decap cells. It creates the spares at their
-   cluster centres, locks every start cell, legalizes, so only the spares
-   move into free sites, and then ties each cluster's inputs to its nearest
-   input tie cell. No timing repair runs, so no cell is marked don't touch:
-   the flag would stay in the database and stop a later fix from rewiring
-   a start cell's pins (ODB-0370). The tie nets are routed globally and
-   incrementally.
-2. Detailed routing of the tie nets (the closing ECO's routing session), then
-   fill, GDS, the final netlist and SPEF.
+1. Each cluster's spares and input tie cells are created at its centre,
+   named as above.
+2. Every other cell is locked and the design is legalized, so only the
+   spares move, into the sites that the tree and its repair left free. In
+   run spares-v13 the farthest spare came to rest 4.16 um from its centre.
+3. Each cluster's input pins, in order along x, are shared out in runs among
+   its seven input tie cells, also in order along x, so every tie net stays
+   short.
 
-Mode scan is timed at FF before the first stage and after the last, for the
-log. The outline, pins, die area and locked limits stay as they are.
+No cell is marked don't touch, because the flag would stay in the database
+and stop a later fix from rewiring a cell's pins (ODB-0370). From there on the
+spares are placed cells like any other, and the tie nets are routed with the
+rest. A later legalization can shift a spare by a few sites. The scan chains
+are stitched before global placement and the clock tree is built before the
+spares exist, so no spare joins a chain or a tree. The closing ECO locks the
+spares with every other cell that its repair leaves alone.
 
-The expected size, written before the ECO's detailed routing first ran:
-1,760 cells added, none removed, resized or moved, and about 3,000 nets
-rerouted. The nets are the 280 new tie nets and the neighbours that the
-router moves to reach 3,920 new pins (91 inputs and 7 tie outputs in each
-cluster). In run stepfine-v12 the router moved 368 neighbours for about 530
-new pins, 0.7 a pin, which gives about 2,700 more. The sign-off
-configuration holds the ECO to the exact count of cells and to twice the
-estimate of rerouted nets (6,000), as release 1.2 did for its cells.
-Sign-off's count of added cells leaves out the 80 spare tie cells, which
-connect to no net, so its goal reads 1,680.
+The sign-off configuration of the lane judges the layout with its spares. It
+has no ``[frozen]`` table and no size goal for them, since they are part of
+the flow. Two of its faults, a spare input left open and a spare flop clocked
+from a clk_qtr leaf, must each fail ``make check-spares``, which runs with the
+other own checks after sign-off.
 
-The configuration of release 1.3 judges the same design as release 1.2 (the
-patched RTL and its synthesis), with the same locked limits and feed points.
-Its ``[frozen]`` table starts from release 1.2's signed database and keeps
-ports, pins, pin order, outline, placement, clock tree and logic. Sign-off
-reads each spare flop as an added register and clock-tree sink, though its
-clock is tied, so the spare flops are listed under ``except``. The spare
-gates and tie cells are not: sign-off reads a new cell with tied inputs and
-open outputs as no change, and fails an ``except`` entry that matches no
-change (the review of the spare-cell plan, finding Z2, and a sign-off run of
-the frozen check on the ECO's placement). The goal on ``cells_added`` and
-``make check-spares`` hold them instead.
-``make check-spares`` counts them by kind and tile against the tables above,
-checks every spare kind against the flow's don't-use list (``SDFHx1`` by
-name), that every spare input is tied to a spare tie cell, that no spare
-output is connected, that no spare is on a clock net or in a scan chain, that
-no cell is marked don't touch, each unit's distance to a spare of each kind
-against its limit, and the replay of the fine step ECO.
+Checking the spares
+~~~~~~~~~~~~~~~~~~~
+
+``make check-spares`` reads the signed database and the plan, and fails
+unless all of these hold:
+
+* Every spare carries a name of the grid and stands in its own tile. Every
+  cluster holds exactly the mix and its seven input tie cells, and no cluster
+  lies outside the plan.
+* Every spare kind but ``SDFHx1`` is one that the flow may use.
+* Every spare input is on a net that a spare tie cell drives and that feeds
+  spares alone, and no spare output is connected.
+* Every spare flop is clocked from its tie net and is in no scan chain.
+* No cell of the database is marked don't touch.
+* In each unit, every cell has a spare of each kind within the unit's limit.
+* The replay below leaves no cell without a spare.
+
+It also lists the utilization of the core and the area of the spares, for the
+run record.
+
+The replay builds a fix on the registers that the fine step changed. The
+fine step is synthesized with the rest of the lane, so no list of the cells
+that it added exists. ``scripts/spare_replay_list.tcl`` takes instead the
+fanout-free input cones of the twelve registers listed in
+``tests/cases/spares/replay_registers.txt``: the four
+``registers.step_fine[3:0]`` flops, the four ``adapter.pair_step[3:0]`` flops
+and ``registers.response_word[11:8]``. A cone runs back to the next register,
+latch, macro, clock gate or port. A cell joins it only when every load of its
+output is one of the twelve registers or a cell already in the cones, so
+logic that also feeds other registers stays out, as a fix would reuse it.
+Each cell of the cones then takes, at its own place, the nearest free spare
+of its kind, or the spares of its recipe, within 45 um, the cells with the
+fewest candidates first, and the check fails if a cell is left. On the
+synthesized netlist the cones hold 54 cells. Placement and routing add
+buffers and resize cells, so the count on the signed database is the one
+that the check prints. The replay is smaller than the fine step ECO was
+(152 cells with its flops and hold buffers, run stepfine-v12), which is the
+fix that the mix was sized for.
 
 Using the spares
 ~~~~~~~~~~~~~~~~
@@ -980,50 +967,58 @@ and does not touch the M8 and M9 grid.
   buffer of that clock. The leaf must be ungated, unless the fix's mapped
   netlist puts the flop behind a functional clock gate, and then it is that
   gate's leaf, as the fine step ECO chose its flops' leaf. About a quarter
-  of the leaves are gated (212 of 807 in release 1.2, and 24 of the 32 of
-  clk_ring), and for every cluster the nearest clk_ring leaf is a gated one,
-  so the nearest leaf is not simply taken. Every ungated leaf has a spare
-  flop within 25 um. The flop's ``SE`` goes to the nearest ``scan_en``
-  buffer net and its ``SI`` and ``QN`` into a chain of the same domain,
-  directly after the unchanged flop nearest to it and never at the chain's
-  end. The chain then gets one flop longer and, since ``SDFHx1`` has only
-  ``QN``, one inversion more, which the scan chain table records.
-  ``make check-clocks`` then holds the flop to the skew targets.
+  of the leaves were gated on the earlier layout (212 of 807 in run
+  stepfine-v12, and 24 of the 32 of clk_ring), and for every cluster the
+  nearest clk_ring leaf was a gated one, so the nearest leaf is not simply
+  taken. There every ungated leaf had a spare flop within 25 um. The flop's
+  ``SE`` goes to the nearest ``scan_en`` buffer net and its ``SI`` and
+  ``QN`` into a chain of the same domain, directly after the unchanged flop
+  nearest to it and never at the chain's end. The chain then gets one flop
+  longer and, since ``SDFHx1`` has only ``QN``, one inversion more, which the
+  scan chain table records. ``make check-clocks`` then holds the flop to the
+  skew targets.
 
 The fix is a flow variant of its own with its own sign-off configuration. Its
-``[frozen]`` table starts from release 1.3's signed database and keeps
-``base_layers`` (the same cells in the same places, fill too) beside ports,
-pins, pin order, outline and placement. It does not keep ``logic``, because a
-functional fix changes the logic by definition (sign-off names every
-register downstream of the change), and equivalence with the fix's RTL
-judges the function. It keeps ``clock_tree`` with every used spare flop
-under ``except``, since each is a new sink. ``make check-spares`` with
-``SPARES_START`` set to release 1.3's database also compares every cell's
-name, kind, place and orientation with it and fails on any difference.
+``[frozen]`` table starts from the signed database of this layout (the
+closing ECO's, variant ``eco``) and keeps ``base_layers`` (the same cells in
+the same places, fill too) beside ports, pins, pin order, outline and
+placement. It does not keep ``logic``, because a functional fix changes the
+logic by definition (sign-off names every register downstream of the
+change), and equivalence with the fix's RTL judges the function. It keeps
+``clock_tree`` with every used spare flop under ``except``, since each is a
+new sink. ``make check-spares`` with ``SPARES_START`` set to that database
+also compares every cell's name, kind, place and orientation with it and
+fails on any difference.
 
 Resets
 ======
 
-Both resets are asynchronous active-low inputs, each taken through a
-two-stage synchronizer in its own clock. Every flop has a synchronous reset
-or none, because no ASAP7 scan flop has an asynchronous one. Every control
-register (flags, valid bits, counters, state) has a reset, except the FIFO
-handshake states and the synchronizers, which settle from their inputs while
-a reset is held. Registers without a reset hold data only (samples, windows,
-canceller rows, errors, decisions, transmit words, and the macro address and
-data registers), and are written before they are read. Both resets are
-applied at power-up, and after that either can be applied alone.
+Both resets are asynchronous active-low inputs, each taken through a two-stage
+synchronizer in its own clock. Every flop has a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous one. Every control register
+(flags, valid bits, counters, state) has a reset, except the handshake flops
+of the FIFOs' ring halves and the synchronizers, which settle from their
+inputs within a few cycles of their clock, and the ring node's
+``lane_reset_untold``. After a lane reset the lane halves wait for the
+synchronizers and handshake flops (below). ``lane_reset_untold`` records a
+lane reset until the host's resend is taken, and the ring reset must leave it
+alone, because a ring reset that meets or follows a lane reset tells the host
+nothing about the lane. It powers up at an arbitrary value, and the lane
+reset at power-up sets it. Registers without a reset hold data only (samples,
+windows, canceller rows, errors, decisions, transmit words, and the macro
+address and data registers), and are written before they are read. Both resets
+are applied at power-up, and after that either can be applied alone.
 
 ===============  ====================================================  ==========================================
 Reset            Clears                                                Keeps
 ===============  ====================================================  ==========================================
 ``rst_lane_n``   Pipeline flags, taps (0), dc_acc (0),                 Macro contents (an access already granted
-                 O and the save offset (TAPS - 1), tail valid bits     completes), ring node and overrun bit
-                 and pointer, ``phase``, burst control and loaded,
+                 O and the save offset (TAPS - 1), tail valid bits     completes), overrun bit, ring node, which
+                 and pointer, ``phase``, burst control and loaded,     the reset puts in the nack state
                  snapshot store state, registers (reset values),
                  lane halves of the FIFOs through the handshake below
-``rst_ring_n``   Ring node, its outstanding count and overrun bit,     Everything in the lane, registers included
-                 ring halves of the FIFOs through the handshake
+``rst_ring_n``   Ring node, its outstanding count and overrun bit,     Everything in the lane, registers included,
+                 ring halves of the FIFOs through the handshake        and the ring node's ``lane_reset_untold``
 ===============  ====================================================  ==========================================
 
 The lane reset drives clk_lane, clk_half and clk_qtr logic. While it is
@@ -1037,22 +1032,54 @@ section "Resets at the ports".
 A lane reset cuts the registers off from the ring node, and a ring reset does
 the same from the other side. The two halves of both FIFOs are therefore
 reset together by a four-phase handshake through the synchronizers, led by
-the lane half:
+the lane half. The lane half is a state machine of six states in a 3-bit
+code, and bit 2 is the request, so the request leaves a flop:
+
+=========  =======  ==============================================  ============================================
+State      Request  Lane half                                       Next
+=========  =======  ==============================================  ============================================
+RUN        0        In traffic                                      FREEZE when busy is seen
+FREEZE     1        Out of traffic, pointers held until the         ZERO when the acknowledge is seen
+                    acknowledge is seen
+ZERO       1        Pointers zeroed                                 SETTLE
+SETTLE     1        Pointers zeroed                                 RELEASE when busy is low
+RELEASE    0        Out of traffic, pointers held at zero           RUN when the acknowledge is low, RESTART
+                                                                    when busy is seen
+RESTART    0        Out of traffic, pointers held                   FREEZE when the acknowledge is low and the
+                                                                    flush wait is over
+=========  =======  ==============================================  ============================================
+
+Every clk_qtr edge at which the lane reset is asserted puts the lane half in
+RESTART, whatever its state, and clears its flush count. The two unused codes
+move on as RESTART does. The handshake runs as follows:
 
 1. A ring reset makes the ring half hold its pointers and set a sticky flag
-   (ring reset seen), which it sends to the lane half as busy. A lane reset,
-   or that busy signal, makes the lane half freeze. It stops pushing and
-   popping, holds its pointers (it does not clear them) and raises its
-   request.
-2. The ring half sees the request, zeroes its pointers, clears its sticky
-   flag, stays out of traffic and answers a cycle later.
-3. The lane half sees the answer and zeroes its pointers. Once neither reset
-   is asserted it withdraws the request.
-4. The ring half sees the request withdrawn, returns to traffic a cycle later
+   (ring reset seen), which it sends to the lane half as busy. A lane half in
+   RUN that sees busy freezes. It stops pushing and popping, holds its
+   pointers (it does not clear them) and raises its request. A lane reset
+   puts the lane half in RESTART instead, with the request low.
+2. After a lane reset the lane half waits in RESTART for 12 clk_qtr cycles
+   from the first clk_qtr edge after the reset, and in every case until the
+   acknowledge is low. It then raises its request (FREEZE).
+3. The ring half sees the request, zeroes its pointers, clears its sticky
+   flag once its own reset has ended, stays out of traffic and answers a
+   cycle later.
+4. The lane half sees the answer and zeroes its pointers. Once busy is low it
+   withdraws the request (RELEASE).
+5. The ring half sees the request withdrawn, returns to traffic a cycle later
    and withdraws its answer.
-5. The lane half sees the answer withdrawn and returns to traffic last. A new
-   reset at this point waits for the old answer to fall before it asks again,
-   so an old answer is never taken for a new one.
+6. The lane half sees the answer withdrawn and returns to traffic last. A
+   ring reset that it sees in RELEASE sends it to RESTART without the 12-cycle
+   wait, so it waits for the old answer to fall before it asks again and never
+   takes an old answer for a new one.
+
+The 12 cycles (48 ns) cover four clk_ring cycles and the acknowledge
+synchronizer. The request has been low since the first edge of the lane
+reset, so by the end of the wait the request synchronizer, the ring half's
+handshake flops and the acknowledge synchronizer hold values of their inputs.
+This holds at power-up too, when every flop starts at an arbitrary value, and
+we need it because a stale acknowledge would otherwise be taken for the
+answer to the new request.
 
 A half zeroes its pointers only while the other is frozen, so neither
 synchronizer ever sees a Gray pointer move backwards, which would read as up
@@ -1060,16 +1087,40 @@ to four entries that were never written. A half that is out of traffic
 accepts writes and drops them, so the registers never stall on a response.
 The ring node takes no request while its halves are out of traffic.
 
+The ring halves leave traffic only when the lane halves ask, 12 cycles after
+the lane reset, so the ring node learns of a lane reset from a level of its
+own. The lane sets it (lane recovering, in clk_qtr) at the first clk_qtr edge
+of a lane reset and clears it once the lane halves of both FIFOs are in RUN,
+and the node samples it through a two-flop synchronizer in clk_ring. While the
+node sees the level, it is down. It nacks new requests in their own slots and
+the outstanding ones in free slots, oldest first, and it drops the responses
+left in the response FIFO. The node also counts either FIFO's ring half out of
+traffic as down, so the two handshakes need not end in step.
+
+The node keeps its nack state in two flags, and refuses a request while
+either is set unless the request is of kind 6 or 7 and nothing is
+outstanding. ``refusing`` is set by every nack that the node sends and is
+cleared by the ring reset or by a request taken. ``lane_reset_untold`` is set
+at every clk_ring edge at which the node sees the level high and is cleared
+only by a request taken. A ring reset therefore ends a nack state that nacks
+started, while a lane reset's nack state lasts until the host's resend is
+taken. This holds whatever ring reset meets or follows the lane reset, even
+one that falls while the lane reset's handshake is ending, when the level can
+fall during the ring reset's handshake, or one that comes after the lane has
+recovered but before the host's next request. The outcome at the ports for
+every overlap is given in the interface document, section "Resets at the
+ports".
+
 The minimum lengths come from the synchronizers. ``rst_lane_n`` passes two
 clk_lane flops. A low pulse longer than one clk_lane period plus the first
 flop's setup and hold time is sampled low at least once, which rounds up to 2
 cycles. One cycle of the internal reset is enough for all three synchronous
 domains, because both divider gates pass the edge that ends it. At that edge
-the lane halves of the FIFOs freeze their pointers and raise their requests,
-and the handshake then completes on its own. ``rst_ring_n`` gives 2 clk_ring
-cycles by the same argument, and the sticky flag in each FIFO's ring half
-keeps the handshake going after the pin has risen. We specify one cycle of
-margin on each:
+the lane halves of the FIFOs enter RESTART and clear their flush counts, and
+the recovery level is set. The handshake then runs on its own after the
+reset. ``rst_ring_n`` gives 2 clk_ring cycles by the same argument, and the
+sticky flag in each FIFO's ring half keeps the handshake going after the pin
+has risen. We specify one cycle of margin on each:
 
 ===============  ======================
 Reset            Minimum low time
@@ -1077,6 +1128,44 @@ Reset            Minimum low time
 ``rst_lane_n``   3 clk_lane cycles
 ``rst_ring_n``   3 clk_ring cycles
 ===============  ======================
+
+At these lengths, alone or together, both resets clear every handshake from
+any start state. After power-up no request has been executed, every register
+holds its reset value and the ring node is in the nack state, so the first
+request that it takes is the host's first request of kind 6 or 7.
+
+The time at which the ring node takes requests again after ``rst_lane_n``
+rises does not depend on the reset's length, because the handshake starts only
+after the reset. With E2 the clk_lane edge at which the internal reset falls
+(see `Clocks`_), the steps are these. Each step's edges are counted from the
+event that ends the step before, and its time from the rise of the pin:
+
+=====================================================  ========  ===========  ===============
+Step                                                   Clock     Edges        After the rise
+=====================================================  ========  ===========  ===============
+Internal lane reset falls                              clk_lane  E2           1 to 2 ns
+Flush wait over, lane halves ask (FREEZE)              clk_qtr   13th         53 to 54 ns
+Ring halves see the request, zero their pointers       clk_ring  2, 3, 4      83 to 94 ns
+and acknowledge
+Lane halves see the acknowledge, pass ZERO and         clk_qtr   2, 3, 4, 5   101 to 114 ns
+SETTLE and withdraw the request (RELEASE)
+Ring halves see it withdrawn, then return to traffic   clk_ring  2, 3         123 to 144 ns
+and drop the acknowledge
+Lane halves see the acknowledge fall, enter RUN, and   clk_qtr   2, 3, 4      137 to 158 ns
+the recovery level falls
+Node sees the level low and comes up                   clk_ring  2, 3         163 to 184 ns
+=====================================================  ========  ===========  ===============
+
+A request that arrives in the cycle that starts at the edge at which the node
+comes up is the first one that it can take, and a request may wait up to one
+more clk_ring cycle for that edge, so the node takes requests again about 165
+to 195 ns after the pin rises. The first edge of each step may come
+anywhere within a period of its clock, which gives the spread. The times take
+every synchronizer at the first edge after its input changes. Each of the five
+crossings (request up and down, acknowledge up and down, level down) that
+resolves one edge late adds a period of its clock, up to 38 ns in all. The
+node also comes up only once every request that was outstanding at the reset
+has been nacked, one free slot each.
 
 Scan
 ====
@@ -1152,7 +1241,8 @@ next edge of the capturing clock.
      - 1 ns
    * - clk_ring
      - clk_qtr and back
-     - FIFO words, Gray pointers, handshake requests, answers and busy
+     - FIFO words, Gray pointers, handshake requests, answers and busy, the
+       lane recovery level
      - Two-stage synchronizers, each path bounded by ``set_max_delay`` 4.0 ns
        with ``set_false_path -hold``
    * - Pins
@@ -1327,10 +1417,16 @@ Die area                      At most 30,600 um2, the 2:1 outline at 54% startin
 RTL freeze
 ==========
 
-The RTL is frozen at commit 31b6518, the last change to ``rtl/``. Two
-changes followed the first freeze at commit bf589fb, each for a known
-weakness of the design review (R20 and R21): every lane reset that the ring
-node sees now puts it in the nack state, and the divergence comparison has a
-margin. The routed run route-taps16-clean and its sign-off were made from
-this RTL. A later change to ``rtl/`` needs a reason from a report, a review
-finding or a failing test, and the commit that makes it names that reason.
+The RTL, the testbench, the test cases and the reference model are frozen
+again at the commit of this release. The release changes them for two
+reasons. It merges the fine step, which earlier releases applied as patches
+to a copy, and it fixes four faults at the ports: lane resets that the ring
+node never reported, stale requests at power-up, split FIFO handshakes, and
+a late burst that did not spend its restore. The layout is built from this
+RTL by ``make flow``, closed by ``make eco`` and signed by ``make signoff``.
+
+A later change to ``rtl/`` needs a reason from a report, a review finding or
+a failing test, and the commit that makes it names that reason. A change
+asked for as an ECO leaves these files as they are. It is a script on the
+signed database, with any RTL or test change as a patch that ``make`` applies
+to a copy, and a fix after the masks are cut uses the spares.

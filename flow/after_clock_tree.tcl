@@ -745,3 +745,8 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# spare cells
+# The clusters go in after the tree and its repair, into the sites left
+# free, so that they displace no cell that the timing repair placed.
+source [file join [file dirname [info script]] spare_cells.tcl]

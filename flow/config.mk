@@ -53,6 +53,10 @@ export PURSLANE_CHANNEL = 10.044
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 5.022
 export MACRO_ROWS_HALO_Y = 2.16
+# ORFS clears the MACRO_* settings in later stages, so the spare cells of the
+# tree stage read the halo under names of their own.
+export PURSLANE_HALO_X = $(MACRO_ROWS_HALO_X)
+export PURSLANE_HALO_Y = $(MACRO_ROWS_HALO_Y)
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/check_floorplan.tcl
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Print the spare-cell plan of the specification as Tcl for the ECO and its check."""
+"""Print the spare-cell plan of the specification as Tcl for the flow and its check."""
 import re
 import sys
 
-SECTION = "Spare cells (release 1.3)"
+SECTION = "Spare cells"
 WORDS = {"two": 2, "three": 3, "four": 4, "five": 5, "six": 6, "seven": 7, "eight": 8, "nine": 9}
 
 

@@ -66,6 +66,9 @@ START_UPDATES = 4
 DIVERGE_SHIFT = 3
 DIVERGE_MARGIN = 4
 
+# training updates after a restore that use step before step_fine takes over
+COARSE_UPDATES = 4
+
 
 class ContractError(Exception):
     pass
@@ -267,6 +270,7 @@ class Registers:
         self.adapt_en = 1
         self.dc_track_en = 1
         self.step = 12
+        self.step_fine = 12
         self.level_inner = 32
         self.level_outer = 96
         self.threshold = 64
@@ -280,6 +284,7 @@ class Registers:
             self.adapt_en = data & 1
             self.dc_track_en = (data >> 1) & 1
             self.step = (data >> 4) & 0xF
+            self.step_fine = (data >> 8) & 0xF
         elif address == SLICER:
             self.level_inner = data & 0xFF
             self.level_outer = (data >> 8) & 0xFF
@@ -369,6 +374,7 @@ class Lane:
         self.window_size = SLICES + taps - 1
         self.latency = latency
         self.memory = memory if memory is not None else SnapshotMemory(self.layout)
+        self.coarse_updates = COARSE_UPDATES
         self.registers = Registers()
         self.tail = TailBuffer()
         self.reset()
@@ -388,6 +394,7 @@ class Lane:
         self.start_updates = 0
         self.start_sum = 0
         self.recent = deque(maxlen=START_UPDATES)
+        self.training_updates = 0
         self.train_count = 0
         self.saturated = False
         self.trained = False
@@ -406,12 +413,21 @@ class Lane:
         self.saves = []
         self.restores = []
         self.updates = []
+        self.control_writes = deque()
 
     def write_register(self, address, data):
         if address == SNAP_COMMAND and data & 7 == COMMAND_OFFSET:
             self.write_echo_offset(self.registers.snap_link, self.registers.snap_data & ((1 << ECHO_W) - 1))
         else:
             self.registers.write(address, data, self.memory)
+
+    def write_control_at(self, edge, data):
+        """A CONTROL write that lands at the clk_qtr edge ending stimulus cycle edge."""
+        if edge % QTR_CYCLES != QTR_CYCLES - 1:
+            raise ContractError(f"CONTROL written at the end of cycle {edge}, which ends on no clk_qtr edge")
+        if self.control_writes and edge < self.control_writes[-1][0]:
+            raise ContractError(f"CONTROL write at cycle {edge} lands before the one written ahead of it")
+        self.control_writes.append((edge, data))
 
     def write_echo_offset(self, link, offset):
         offset = max(offset, self.taps - 1)
@@ -452,6 +468,7 @@ class Lane:
         self.start_updates = 0
         self.start_sum = 0
         self.recent = deque(maxlen=START_UPDATES)
+        self.training_updates = 0
         self.train_count = source.train_count
         self.saturated = False
         self.link = link
@@ -530,8 +547,12 @@ class Lane:
                 position = phase + 4 * i
                 terms.append((word["errors"][position], word["window"], position, word["lms"], word["stat"]))
 
+        # The shift counts the training updates before this one, whether or not they adapted.
+        registers = self.registers
+        fine = registers.step_fine != 0 and self.training_updates >= self.coarse_updates
+        shift = registers.step_fine if fine else registers.step
+
         if any(term[3] for term in terms):
-            step = self.registers.step
             high = (1 << (ACC_W - 1)) - 1
             low = -(1 << (ACC_W - 1))
             for j in range(self.taps):
@@ -539,7 +560,7 @@ class Lane:
                 for error, window, position, lms, _ in terms:
                     if lms:
                         gradient += error * window[self.taps - 1 + position - j]
-                total = self.accumulators[j] + ((gradient << 14) >> step)
+                total = self.accumulators[j] + ((gradient << 14) >> shift)
                 if total > high or total < low:
                     self.saturated = True
                     total = min(max(total, low), high)
@@ -548,7 +569,7 @@ class Lane:
             # The copies take the update at the end of cycle n + ERROR_STAGE - 1 + latency, and
             # the canceller reads them with the word in S3.
             self.tap_landings.append((index + ERROR_STAGE - 3 + self.latency, taps))
-            self.updates.append((index, taps))
+            self.updates.append((index, taps, shift))
 
         if any(term[4] for term in terms):
             average = sum(abs(term[0]) for term in terms if term[4]) >> 3
@@ -558,6 +579,7 @@ class Lane:
             else:
                 self.err_mean = self.err_mean + ((average - self.err_mean) >> 4)
             self.recent.append(average)
+            self.training_updates += 1
             if self.start_updates < START_UPDATES:
                 self.start_sum += average
                 self.start_updates += 1
@@ -565,6 +587,11 @@ class Lane:
     def step(self, cycle):
         index = self.cycle
         registers = self.registers
+
+        # A CONTROL write acts on the words in the error register after its edge, and so on the pairs taken
+        # after it. This word reaches the error register in cycle index + ERROR_STAGE.
+        while self.control_writes and self.control_writes[0][0] < index + ERROR_STAGE:
+            registers.write(CONTROL, self.control_writes.popleft()[1], self.memory)
 
         # landed updates
         while self.dc_landings and self.dc_landings[0][0] <= index:
@@ -664,11 +691,16 @@ def unchecked_words(cycles):
     return unchecked
 
 
-def run(cycles, setup, taps=24, latency=DESIGN_LATENCY):
-    """Apply the setup writes after a lane reset, then the stimulus; return the lane and its words."""
+def run(cycles, setup, taps=24, latency=DESIGN_LATENCY, control=()):
+    """Apply the setup writes after a lane reset, then the stimulus; return the lane and its words.
+
+    control lists CONTROL writes made during the stimulus, as (edge, data) in the order they land.
+    """
     lane = Lane(taps=taps, latency=latency)
     for address, data in setup:
         lane.write_register(address, data)
+    for edge, data in control:
+        lane.write_control_at(edge, data)
     decisions = []
     errors = []
     for cycle in cycles:

@@ -521,6 +521,123 @@ def undefined_command_codes_start_nothing():
     assert lane.memory.read_snapshot(5, model.ACTIVE) == model.Snapshot.cleared(lane.layout)
 
 
+def adapt_pairs(lane, flags):
+    """One adapter update for each (lms, stat) pair, every term with error 8 against symbol +1."""
+    word = {"errors": [8] * model.SLICES, "window": [1] * lane.window_size}
+    for n, (lms, stat) in enumerate(flags):
+        first = dict(word, index=2 * n, lms=lms, stat=stat)
+        lane.adapt(first, dict(first, index=2 * n + 1))
+
+
+def shifts(lane):
+    return [shift for _, _, shift in lane.updates]
+
+
+def restore_again(lane, link):
+    # The updates never reach the tap copies here, and a restore would wait for them.
+    lane.tap_landings.clear()
+    lane.restore(link)
+
+
+@test
+def fine_step_from_fifth_training_update():
+    lane = model.Lane(taps=16)
+    assert (lane.registers.step, lane.registers.step_fine) == (12, 12)
+    lane.memory.clear()
+    lane.write_register(model.CONTROL, 0x00000B93)
+    assert (lane.registers.step, lane.registers.step_fine) == (9, 11)
+
+    # with g at 64 on every tap a coarse update adds 2048 and a fine one 512
+    lane.restore(1)
+    adapt_pairs(lane, [(True, True)] * 6)
+    assert shifts(lane) == [9, 9, 9, 9, 11, 11]
+    assert [taps[0] for _, taps, _ in lane.updates] == [2, 4, 6, 8, 8, 9]
+    assert lane.accumulators == [4 * 2048 + 2 * 512] * 16
+
+    # the restore starts the count again
+    restore_again(lane, 1)
+    adapt_pairs(lane, [(True, True)] * 5)
+    assert shifts(lane)[6:] == [9, 9, 9, 9, 11]
+
+    # training updates that adapt nothing count, updates without a training term do not
+    restore_again(lane, 1)
+    lane.updates.clear()
+    adapt_pairs(lane, [(False, True), (False, False), (False, True), (True, True), (True, True), (True, True)])
+    assert shifts(lane) == [9, 9, 11]
+
+    # step_fine 0 keeps step throughout
+    lane.write_register(model.CONTROL, 0x00000093)
+    assert lane.registers.step_fine == 0
+    restore_again(lane, 1)
+    lane.updates.clear()
+    adapt_pairs(lane, [(True, True)] * 8)
+    assert shifts(lane) == [9] * 8
+
+
+def fine_step_burst(step_fine):
+    """Decisions and saves of one training of 24 words with step 12 and the given step_fine."""
+    lane = restored_lane(taps=16)
+    lane.registers.step_fine = step_fine
+    rng = random.Random(4)
+    decisions = []
+    for index in range(1, 140):
+        cycle = model.Cycle(rx=int(40 <= index < 72), train=int(40 <= index < 64),
+                            adc=[rng.randint(-100, 100) for _ in range(model.SLICES)])
+        if index <= 32:
+            cycle.tx_valid = 1
+            cycle.tx_data = model.pack_symbols([rng.choice((-3, -1, 1, 3)) for _ in range(model.SLICES)])
+        decisions.append(lane.step(cycle)[0])
+    lane.finish()
+    return decisions, lane.saves
+
+
+@test
+def reset_values_adapt_as_without_fine_step():
+    assert fine_step_burst(12) == fine_step_burst(0)
+    assert fine_step_burst(14)[1] != fine_step_burst(0)[1]
+
+
+def written_burst(control, writes):
+    """Shifts of the updates of one training of 24 words, rising in cycle 40, with CONTROL written on the way."""
+    lane = restored_lane(taps=16)
+    lane.write_register(model.CONTROL, control)
+    for edge, data in writes:
+        lane.write_control_at(edge, data)
+    rng = random.Random(4)
+    for index in range(1, 100):
+        cycle = model.Cycle(rx=int(40 <= index < 72), train=int(40 <= index < 64),
+                            adc=[rng.randint(-100, 100) for _ in range(model.SLICES)])
+        if index <= 32:
+            cycle.tx_valid = 1
+            cycle.tx_data = model.pack_symbols([rng.choice((-3, -1, 1, 3)) for _ in range(model.SLICES)])
+        lane.step(cycle)
+    return lane.training_updates, shifts(lane)
+
+
+@test
+def control_write_acts_on_later_pairs():
+    # Word 40 reaches the error register in cycle 47, so the 13 training pairs are taken at the ends of
+    # cycles 47, 49, ... 71, and those of cycles 51, 55, ... 71 fall on clk_qtr edges.
+    assert written_burst(0x00000B93, []) == (13, [9] * 4 + [11] * 9)
+
+    # The fifth pair is taken at the edge where step_fine changes, so it keeps the old value.
+    assert written_burst(0x00000B93, [(55, 0x00000D93)]) == (13, [9] * 4 + [11] + [13] * 8)
+    assert written_burst(0x00000B93, [(51, 0x00000D93)]) == (13, [9] * 4 + [13] * 9)
+
+    # adapt_en set at the third pair's edge: three training updates adapt nothing and still count.
+    assert written_burst(0x00000B92, [(51, 0x00000B93)]) == (13, [9] + [11] * 9)
+
+    # two writes in one training, and a write that ends on no clk_qtr edge
+    assert written_burst(0x00000B92, [(51, 0x00000B93), (59, 0x00000C93)]) == (13, [9] + [11] * 3 + [12] * 6)
+    lane = model.Lane(taps=16)
+    try:
+        lane.write_control_at(53, 0x00000B93)
+    except model.ContractError:
+        pass
+    else:
+        raise AssertionError("a CONTROL write landed between clk_qtr edges")
+
+
 def main():
     passed = 0
     failed = 0

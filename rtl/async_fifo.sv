@@ -6,7 +6,8 @@
 // detection", with two-flop synchronizers between the sides. Both halves are
 // held in reset while either side is, and the lane half leads a four-phase
 // handshake so that it clears its pointers after the ring half and leaves
-// reset last.
+// reset last. Every lane reset starts a new handshake, whatever state the
+// lane half was in.
 module async_fifo #(
   parameter int WIDTH = 40,
   parameter bit LANE_WRITES = 1'b0
@@ -28,6 +29,12 @@ module async_fifo #(
 
   localparam int DEPTH = 4;
   localparam int ADDR_W = 2;
+
+  // Lane clock cycles after a lane reset before the lane half may ask. At
+  // 250 MHz this covers four clk_ring cycles and the acknowledge
+  // synchronizer, after which the ring half's handshake flops hold values of
+  // their inputs even when the lane reset came at power-up.
+  localparam int FLUSH_CYCLES = 12;
 
   // Bit 2 is set exactly in the three states that ask the ring half, so the
   // request leaves a flop and can't glitch into its synchronizer.
@@ -54,6 +61,8 @@ module async_fifo #(
   logic lane_active;
   logic acknowledge_seen;
   logic busy_seen;
+  logic [3:0] flush_count;
+  logic flushed;
 
   logic request_seen;
   logic ring_cleared;
@@ -113,14 +122,17 @@ module async_fifo #(
     .q(busy_seen)
   );
 
-  // A reset in RELEASE goes through RESTART, which waits for the old
-  // acknowledge to fall before asking again. Asking early could take the old
-  // acknowledge for a new one.
+  // A lane reset puts the lane half in RESTART, and so does a ring reset
+  // that meets it in RELEASE. RESTART waits for the old acknowledge to fall
+  // before asking again, since asking early could take the old acknowledge
+  // for a new one. After a lane reset it also waits out FLUSH_CYCLES, because
+  // at power-up the ring half may hold a stale acknowledge until its clock
+  // has run.
   always_comb begin
     lane_state_next = lane_state;
     case (lane_state)
       RUN: begin
-        if (lane_reset | busy_seen) begin
+        if (busy_seen) begin
           lane_state_next = FREEZE;
         end
       end
@@ -133,31 +145,43 @@ module async_fifo #(
         lane_state_next = SETTLE;
       end
       SETTLE: begin
-        if (!lane_reset && !busy_seen) begin
+        if (!busy_seen) begin
           lane_state_next = RELEASE;
         end
       end
       RELEASE: begin
-        if (lane_reset | busy_seen) begin
+        if (busy_seen) begin
           lane_state_next = RESTART;
         end else if (!acknowledge_seen) begin
           lane_state_next = RUN;
         end
       end
-      RESTART: begin
-        if (!acknowledge_seen) begin
+      default: begin
+        if (!acknowledge_seen && flushed) begin
           lane_state_next = FREEZE;
         end
-      end
-      default: begin
-        lane_state_next = FREEZE;
       end
     endcase
   end
 
   always_ff @(posedge lane_clk) begin
-    lane_state <= lane_state_next;
+    if (lane_reset) begin
+      lane_state <= RESTART;
+    end else begin
+      lane_state <= lane_state_next;
+    end
   end
+
+  // flush wait
+  always_ff @(posedge lane_clk) begin
+    if (lane_reset) begin
+      flush_count <= '0;
+    end else if (!flushed) begin
+      flush_count <= flush_count + 1'b1;
+    end
+  end
+
+  assign flushed = flush_count == 4'(FLUSH_CYCLES);
 
   assign lane_request = lane_state[2];
   assign lane_active = (lane_state == RUN) & ~lane_reset;

@@ -93,14 +93,25 @@ module burst_control
 
   // Restore in place
   // Set as the restored taps reach the tap copies and spent by the burst that
-  // follows. A restore that lands during a burst is spent by that burst too.
+  // follows. A burst that begins while a restore is pending spends every
+  // restore pending then, even one that lands after the burst has ended, and
+  // only a burst_load after it gives the next burst a restore of its own.
   logic loaded;
+  logic claimed;
 
   always_ff @(posedge clk_lane) begin
     if (rst || rx_fall) begin
       loaded <= 1'b0;
     end else if (restore_ready && phase == 2'd3) begin
-      loaded <= 1'b1;
+      loaded <= !claimed;
+    end
+  end
+
+  always_ff @(posedge clk_lane) begin
+    if (rst || load_accept) begin
+      claimed <= 1'b0;
+    end else if (rx_rise && restore_pending) begin
+      claimed <= 1'b1;
     end
   end
 

@@ -21,6 +21,7 @@ module lane_registers
   output logic               adapt_en,
   output logic               dc_track_en,
   output logic [3:0]         step,
+  output logic [3:0]         step_fine,
   output logic [7:0]         level_inner,
   output logic [7:0]         level_outer,
   output logic [MEAN_W-1:0]  threshold,
@@ -104,6 +105,7 @@ module lane_registers
       adapt_en <= 1'b1;
       dc_track_en <= 1'b1;
       step <= 4'd12;
+      step_fine <= 4'd12;
       level_inner <= 8'd32;
       level_outer <= 8'd96;
       threshold <= 12'd64;
@@ -116,6 +118,7 @@ module lane_registers
           adapt_en <= data[0];
           dc_track_en <= data[1];
           step <= data[7:4];
+          step_fine <= data[11:8];
         end
         ADDR_SLICER: begin
           level_inner <= data[7:0];
@@ -206,6 +209,7 @@ module lane_registers
         read_data[0] = adapt_en;
         read_data[1] = dc_track_en;
         read_data[7:4] = step;
+        read_data[11:8] = step_fine;
       end
       ADDR_SLICER: begin
         read_data[7:0] = level_inner;

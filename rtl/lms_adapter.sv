@@ -21,6 +21,7 @@ module lms_adapter
 
   input  logic                         adapt_en,
   input  logic [3:0]                   step,
+  input  logic [3:0]                   step_fine,
   input  logic [MEAN_W-1:0]            threshold,
 
   input  logic                         restore_load,
@@ -130,7 +131,7 @@ module lms_adapter
 
   // Input register
   // Terms 0 to 3 come from the held word, terms 4 to 7 from the error register.
-  // The step is taken with the pair, so one update never mixes two step values.
+  // The shift is taken with the pair, so one update never mixes two values.
   logic [TERMS-1:0][ERR_W-1:0] term_error;
   logic [TERMS-1:0][E3_W-1:0]  term_error3;
   logic [1:0][SPAN-1:0][1:0]   pair_symbol;
@@ -143,7 +144,6 @@ module lms_adapter
     term_error <= {odd_error, hold_error};
     term_error3 <= {odd_error3, hold_error3};
     pair_symbol <= {odd_symbol, hold_symbol};
-    pair_step <= step;
   end
 
   always_ff @(posedge clk_half) begin
@@ -277,6 +277,21 @@ module lms_adapter
       end
       saturated <= saturated || (|pair_adapt && |clamp);
     end
+  end
+
+  // Shift of the pair taken now
+  // Training updates 1 to 4 after a restore shift by step, the later ones by
+  // step_fine. The pair now in the input register is counted before its update
+  // lands, so the count here is start_updates plus that pair. A step_fine of 0
+  // keeps every update on step. The pair taken at a
+  // restore edge never adapts, so its shift is left to the count.
+  logic fine_shift;
+
+  assign fine_shift = (step_fine != '0)
+    && ((start_updates == 3'(START_UPDATES)) || ((start_updates == 3'(START_UPDATES - 1)) && |pair_training));
+
+  always_ff @(posedge clk_half) begin
+    pair_step <= fine_shift ? step_fine : step;
   end
 
   assign err_start = start_sum[SUM_W-1:2];

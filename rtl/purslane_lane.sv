@@ -98,6 +98,7 @@ module purslane_lane
   logic adapt_en;
   logic dc_track_en;
   logic [3:0] step;
+  logic [3:0] step_fine;
   logic [7:0] level_inner;
   logic [7:0] level_outer;
   logic [MEAN_W-1:0] threshold;
@@ -129,6 +130,10 @@ module purslane_lane
   logic lane_response_valid;
   logic lane_response_ready;
   logic [39:0] lane_response_word;
+  logic lane_request_active;
+  logic lane_response_active;
+  logic lane_recovering;
+  logic ring_lane_recovering;
 
   // The flow stitches the scan chains, so the RTL only holds the ports.
   assign scan_out = '0;
@@ -233,6 +238,7 @@ module purslane_lane
     .gate_s7(gate_s7),
     .adapt_en(adapt_en),
     .step(step),
+    .step_fine(step_fine),
     .threshold(threshold),
     .restore_load(restore_half_load),
     .restore_taps(restore_taps),
@@ -324,6 +330,7 @@ module purslane_lane
     .adapt_en(adapt_en),
     .dc_track_en(dc_track_en),
     .step(step),
+    .step_fine(step_fine),
     .level_inner(level_inner),
     .level_outer(level_outer),
     .threshold(threshold),
@@ -367,7 +374,24 @@ module purslane_lane
     .response_valid(ring_response_valid),
     .response_ready(ring_response_ready),
     .response_word(ring_response_word),
-    .response_active(ring_response_active)
+    .response_active(ring_response_active),
+    .lane_recovering(ring_lane_recovering)
+  );
+
+  // The ring node learns of every lane reset from this level, which holds
+  // from the reset until both FIFOs' lane halves are back in traffic.
+  always_ff @(posedge clk_qtr) begin
+    if (lane_reset) begin
+      lane_recovering <= 1'b1;
+    end else if (lane_request_active && lane_response_active) begin
+      lane_recovering <= 1'b0;
+    end
+  end
+
+  sync_2ff #(.WIDTH(1)) lane_recovering_sync (
+    .clk(clk_ring_muxed),
+    .d(lane_recovering),
+    .q(ring_lane_recovering)
   );
 
   async_fifo #(
@@ -385,7 +409,7 @@ module purslane_lane
     .read_valid(lane_request_valid),
     .read_ready(lane_request_ready),
     .read_data(lane_request_word),
-    .read_active()
+    .read_active(lane_request_active)
   );
 
   async_fifo #(
@@ -397,7 +421,7 @@ module purslane_lane
     .write_valid(lane_response_valid),
     .write_ready(lane_response_ready),
     .write_data(lane_response_word),
-    .write_active(),
+    .write_active(lane_response_active),
     .read_clk(clk_ring_muxed),
     .read_reset(ring_reset),
     .read_valid(ring_response_valid),

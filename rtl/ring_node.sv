@@ -25,7 +25,9 @@ module ring_node (
   input  logic        response_valid,
   output logic        response_ready,
   input  logic [39:0] response_word,
-  input  logic        response_active
+  input  logic        response_active,
+
+  input  logic        lane_recovering
 );
 
   import purslane_pkg::*;
@@ -59,8 +61,8 @@ module ring_node (
 
   logic lane_ready;
   logic lane_down;
-  logic lane_reset_seen;
   logic refusing;
+  logic lane_reset_untold;
   logic overrun;
 
   logic resend_ready;
@@ -86,7 +88,7 @@ module ring_node (
   // take or refuse
   assign lane_ready = request_active & response_active;
   assign resend_ready = in_resend & (count == 3'd0);
-  assign refuse = (count == 3'(OUTSTANDING)) | (refusing & ~resend_ready) | lane_down | ~lane_ready | ~request_ready;
+  assign refuse = (count == 3'(OUTSTANDING)) | ((refusing | lane_reset_untold) & ~resend_ready) | lane_down | ~lane_ready | ~request_ready;
   assign take = is_request & ~refuse;
   assign nack_own = is_request & refuse;
   assign slot_free = ~ring_in_valid | take;
@@ -169,34 +171,43 @@ module ring_node (
     end
   end
 
-  // A lane reset that reaches a running node starts the refusal too, even
-  // with nothing outstanding, so the host's next request is nacked and tells
-  // it that its register writes are gone. One that overlaps a ring reset or
-  // its handshake is not seen, but the node has taken nothing since then.
-  assign lane_reset_seen = ~lane_down & ~response_active;
-
   // Every nack starts the refusal, and only a taken resend ends it. Ending
   // it when the count drains would let requests that the host sent behind a
   // nacked one run without it.
   always_ff @(posedge clk) begin
     if (reset) begin
       refusing <= 1'b0;
-    end else if (nack_own || send_lost || lane_reset_seen) begin
+    end else if (nack_own || send_lost) begin
       refusing <= 1'b1;
     end else if (take) begin
       refusing <= 1'b0;
     end
   end
 
-  // Responses still in the FIFO are sent until its ring half enters reset,
-  // which empties it. From then on the node nacks the rest in order and
-  // takes nothing new until both FIFOs are out of reset.
+  // A lane reset refuses too, even with nothing outstanding, so the host's
+  // next request is nacked and tells it that its register writes are gone.
+  // The ring reset leaves this flag alone, because a ring reset that meets
+  // the lane reset or follows it tells the host nothing about the lane. It
+  // has no reset, since the lane reset at power-up sets it before the host
+  // may send.
+  always_ff @(posedge clk) begin
+    if (lane_recovering) begin
+      lane_reset_untold <= 1'b1;
+    end else if (take) begin
+      lane_reset_untold <= 1'b0;
+    end
+  end
+
+  // Responses still in the FIFO are sent until the node sees the lane reset
+  // or either ring half leaves traffic. From then on the node nacks the rest
+  // in order and takes nothing new until the lane has recovered and both
+  // FIFOs are out of reset. The two handshakes need not end in step.
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_down <= 1'b1;
-    end else if (!response_active) begin
+    end else if (!lane_ready || lane_recovering) begin
       lane_down <= 1'b1;
-    end else if (lane_ready && count == 3'd0) begin
+    end else if (count == 3'd0) begin
       lane_down <= 1'b0;
     end
   end

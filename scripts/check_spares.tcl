@@ -3,7 +3,7 @@
 # CHECK_ODB is the database, SPARES_PLAN the plan that flow/spares_plan.py
 # wrote from the specification, CHECK_DONT_USE the flow's don't-use
 # patterns, CHECK_CHAINS the variant's scan chains and SPARES_REPLAY a list
-# of added cells (the fine step ECO's) to build again from the spares. With
+# of cells (scripts/spare_replay_list.tcl) to build again from the spares. With
 # SPARES_START set, every instance of CHECK_ODB must also equal that
 # database's (name, cell, place, orientation), which is the metal-only fix's
 # own check of its base layers.

@@ -1,4 +1,4 @@
-# Spare flops of release 1.3 for the own checks
+# Spare flops for the own checks
 #
 # A spare flop has its clock tied low through a spare tie cell until a fix
 # uses it, so it is no clock sink and on no chain. It is told apart by its

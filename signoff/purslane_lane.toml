@@ -60,33 +60,28 @@ files = ["tb/purslane_lane_tb.sv", "tb/fifo_pointer_checker.sv"]
 plusargs = ["+test=ring_reset", "+test=resets +seed=4"]
 timescale = "1ns/1ps"
 
-[[coverage.exclude]]
-module = "async_fifo"
-text = ["default: begin"]
-reason = "lane_state has no reset and every next state of its six codes is one of them; the default arm only returns codes 3 and 7, which a power-up value alone can hold, to FREEZE, and no bench can set a power-up value"
-
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_fifo.lane_state[2]", "request_fifo.read_binary[2]", "request_fifo.read_gray", "request_fifo.ring_acknowledge", "request_fifo.ring_busy", "request_fifo.write_binary[2]", "request_fifo.write_gray", "response_fifo.lane_state[2]", "response_fifo.read_binary[2]", "response_fifo.read_gray", "response_fifo.ring_acknowledge", "response_fifo.ring_busy", "response_fifo.write_binary[2]", "response_fifo.write_gray"]
-reason = "Gray pointers and the handshake levels of both halves, each from one register into a two-flop synchronizer; synthesis merges the top bit of each binary pointer with its Gray twin"
+from = ["lane_recovering", "request_fifo.lane_state[2]", "request_fifo.read_binary[2]", "request_fifo.read_gray", "request_fifo.ring_acknowledge", "request_fifo.ring_busy", "request_fifo.write_binary[2]", "request_fifo.write_gray", "response_fifo.lane_state[2]", "response_fifo.read_binary[2]", "response_fifo.read_gray", "response_fifo.ring_acknowledge", "response_fifo.ring_busy", "response_fifo.write_binary[2]", "response_fifo.write_gray"]
+reason = "Gray pointers, the handshake levels of both halves and the lane recovery level, each from one register into a two-flop synchronizer; synthesis merges the top bit of each binary pointer with its Gray twin"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["clocks.ring_reset_sync.stages.first_stage"]
-reason = "asynchronous ring reset, asserted at once and released through its synchronizer in clk_ring"
+reason = "asynchronous ring reset pin, taken through both flops of its synchronizer in clk_ring, so the reset asserts and ends two to three clk_ring edges after the pin changes, while the clock runs"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_lane_n"]
 to = ["clocks.lane_reset_sync.stages.first_stage"]
-reason = "asynchronous lane reset, asserted at once and released through its synchronizer in clk_lane"
+reason = "asynchronous lane reset pin, taken through both flops of its synchronizer in clk_lane, so the reset asserts and ends two to three clk_lane edges after the pin changes, while the clock runs"
 
 [[crossing]]
 scheme = "qualified"
 from = ["request_fifo.storage", "response_fifo.storage"]
-reason = "FIFO words, written a full write cycle before the pointer step and read only after that step has passed the read side's synchronizer"
+reason = "FIFO words, written at the write-clock edge that steps the Gray pointer and registered by the reader two read-clock cycles or more after the first synchronizer stage can sample that step, within the same 4,000 ps bound as the pointer"
 
 # hand-off views, committed under views/ and written again by make handoff
 [[rebuilt]]
@@ -109,6 +104,22 @@ built = "build/handoff/purslane_lane_ss_early.lib"
 committed = "views/purslane_lane_ff_early.lib"
 built = "build/handoff/purslane_lane_ff_early.lib"
 
+[[rebuilt]]
+committed = "views/purslane_lane_scan_ss.lib"
+built = "build/handoff/purslane_lane_scan_ss.lib"
+
+[[rebuilt]]
+committed = "views/purslane_lane_scan_ss_early.lib"
+built = "build/handoff/purslane_lane_scan_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/purslane_lane_scan_ff.lib"
+built = "build/handoff/purslane_lane_scan_ff.lib"
+
+[[rebuilt]]
+committed = "views/purslane_lane_scan_ff_early.lib"
+built = "build/handoff/purslane_lane_scan_ff_early.lib"
+
 # faults special to the lane
 [[fault]]
 patch = "tests/cases/faults/copy_after_enable.patch"
@@ -124,6 +135,25 @@ fails = "bench"
 patch = "tests/cases/faults/binary_write_pointer.patch"
 build = "make synth NUM_CORES=3 && cp build/flow/results/asap7/purslane_lane/base/1_synth.odb build/flow/results/asap7/purslane_lane/eco/6_final.odb && cp build/flow/results/asap7/purslane_lane/base/1_2_yosys.v build/flow/results/asap7/purslane_lane/eco/1_2_yosys.v"
 fails = "crossings"
+
+# The fine step taken one training update early and one late, counted over
+# every update rather than adapting ones only, and with step and step_fine
+# one clk_half edge late.
+[[fault]]
+patch = "tests/cases/faults/fine_at_fourth_update.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/fine_at_sixth_update.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/count_adapting_updates.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/step_one_edge_late.patch"
+fails = "bench"
 
 # copy_en and saturation patches kept with their cases
 [[fault]]
@@ -163,3 +193,20 @@ build = "python3 tests/cases/faults/widen_tap_multicycle.py"
 needs = ["build/flow/results/asap7/purslane_lane/eco/6_final.odb", "build/flow/results/asap7/purslane_lane/eco/6_final.spef"]
 command = "CHECK_ODB=build/flow/results/asap7/purslane_lane/eco/6_final.odb CHECK_SPEF=build/flow/results/asap7/purslane_lane/eco/6_final.spef CHECK_CORNER=SS CHECK_REPORT=build/sync-paths-ss.rst openroad -no_init -no_splash -threads 3 -exit scripts/report_sync_paths.tcl"
 says = "FAIL exceptions"
+
+# Spares, each fault caught by make check-spares on a damaged copy of the
+# signed database: a spare input left open, and a spare flop clocked from a
+# leaf of the clk_qtr tree.
+[[fault]]
+name = "spare_open_input"
+build = "env BAD_SOURCE=build/flow/results/asap7/purslane_lane/eco/6_final.odb BAD_ODB=build/flow/results/asap7/purslane_lane/eco/6_final.odb openroad -no_init -no_splash -exit tests/cases/spares/open_input.tcl"
+command = "make check-spares"
+says = "FAIL spare inputs"
+needs = ["build/flow/results/asap7/purslane_lane/eco/6_final.odb", "build/flow/results/asap7/purslane_lane/eco/scan_chains.json"]
+
+[[fault]]
+name = "spare_flop_clocked"
+build = "env BAD_SOURCE=build/flow/results/asap7/purslane_lane/eco/6_final.odb BAD_ODB=build/flow/results/asap7/purslane_lane/eco/6_final.odb openroad -no_init -no_splash -exit tests/cases/spares/flop_clocked.tcl"
+command = "make check-spares"
+says = "FAIL spare clocks"
+needs = ["build/flow/results/asap7/purslane_lane/eco/6_final.odb", "build/flow/results/asap7/purslane_lane/eco/scan_chains.json"]

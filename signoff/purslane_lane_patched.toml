@@ -66,15 +66,15 @@ reason = "Gray pointers and the handshake levels of both halves, each from one r
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["clocks.ring_reset_sync.stages.first_stage"]
-reason = "asynchronous ring reset, asserted at once and released through its synchronizer in clk_ring"
+reason = "asynchronous ring reset pin, taken through both flops of its synchronizer in clk_ring, so the reset asserts and ends two to three clk_ring edges after the pin changes, while the clock runs"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_lane_n"]
 to = ["clocks.lane_reset_sync.stages.first_stage"]
-reason = "asynchronous lane reset, asserted at once and released through its synchronizer in clk_lane"
+reason = "asynchronous lane reset pin, taken through both flops of its synchronizer in clk_lane, so the reset asserts and ends two to three clk_lane edges after the pin changes, while the clock runs"
 
 [[crossing]]
 scheme = "qualified"
 from = ["request_fifo.storage", "response_fifo.storage"]
-reason = "FIFO words, written a full write cycle before the pointer step and read only after that step has passed the read side's synchronizer"
+reason = "FIFO words, written at the write-clock edge that steps the Gray pointer and registered by the reader two read-clock cycles or more after the first synchronizer stage can sample that step, within the same 4,000 ps bound as the pointer"

@@ -22,7 +22,10 @@ module purslane_lane_tb;
   localparam logic [5:0] RING_ID = 6'h15;
 
   // Bench allowances
-  localparam int RECOVERY_RING_CYCLES = 16;
+  // 200 ns of lane reset recovery, and five clk_ring cycles more for nacks that find no free slot at once
+  localparam int LANE_RECOVERY_RING_CYCLES = 25;
+  // ring reset recovery
+  localparam int RING_RECOVERY_RING_CYCLES = 16;
   localparam int RESET_SEEN_LANE_CYCLES = 6;
   localparam int RESET_SEEN_RING_CYCLES = 4;
   localparam int RESPONSE_TIMEOUT_RING_CYCLES = 400;
@@ -48,12 +51,12 @@ module purslane_lane_tb;
   localparam logic [6:0] REG_LANE_INFO = 7'h09;
   localparam int REGISTER_COUNT = 10;
 
-  localparam logic [31:0] CONTROL_RESET = 32'h0000_00C3;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0CC3;
   localparam logic [31:0] SLICER_RESET = 32'h0000_6020;
   localparam logic [31:0] QUALITY_RESET = 32'h0000_0040;
   localparam logic [31:0] LANE_INFO_VALUE = {16'h5045, 8'(SNAP_WORDS), 8'(TAPS)};
 
-  localparam logic [31:0] CONTROL_MASK = 32'h0000_00F3;
+  localparam logic [31:0] CONTROL_MASK = 32'h0000_0FF3;
   localparam logic [31:0] SLICER_MASK = 32'h0000_FFFF;
   localparam logic [31:0] QUALITY_MASK = 32'h0000_0FFF;
   localparam logic [31:0] SNAP_SELECT_MASK = 32'h0007_037F;
@@ -213,11 +216,11 @@ module purslane_lane_tb;
   realtime ring_release_time = 0.0;
 
   function automatic bit lane_window();
-    return lane_reset_low || ($realtime - lane_release_time <= RECOVERY_RING_CYCLES * RING_PERIOD_NS);
+    return lane_reset_low || ($realtime - lane_release_time <= LANE_RECOVERY_RING_CYCLES * RING_PERIOD_NS);
   endfunction
 
   function automatic bit ring_window();
-    return ring_reset_low || ($realtime - ring_release_time <= RECOVERY_RING_CYCLES * RING_PERIOD_NS);
+    return ring_reset_low || ($realtime - ring_release_time <= RING_RECOVERY_RING_CYCLES * RING_PERIOD_NS);
   endfunction
 
   // Lane model for the bench's own checks
@@ -620,6 +623,7 @@ module purslane_lane_tb;
 
   function automatic void expect_reset_nack();
     reset_nack_pending = 1'b1;
+    reset_since_take = 1'b1;
     reset_seen_time = $realtime + RESET_SEEN_LANE_CYCLES * period_ns + RESET_SEEN_RING_CYCLES * RING_PERIOD_NS;
   endfunction
 
@@ -638,18 +642,26 @@ module purslane_lane_tb;
     lane_phase0_cycle = cycle + 2;
   endtask
 
-  task automatic ring_reset_pulse(int cycles);
-    @(posedge clk_ring);
-    #(RING_PERIOD_NS * 0.35);
+  function automatic void ring_pin_fall();
     rst_ring_n = 1'b0;
     ring_reset_low = 1'b1;
     ring_drive_enable = 1'b0;
     withdraw_queue();
-    repeat (cycles) @(posedge clk_ring);
-    #(RING_PERIOD_NS * 0.35);
+  endfunction
+
+  function automatic void ring_pin_rise();
     rst_ring_n = 1'b1;
     ring_reset_low = 1'b0;
     ring_release_time = $realtime;
+  endfunction
+
+  task automatic ring_reset_pulse(int cycles);
+    @(posedge clk_ring);
+    #(RING_PERIOD_NS * 0.35);
+    ring_pin_fall();
+    repeat (cycles) @(posedge clk_ring);
+    #(RING_PERIOD_NS * 0.35);
+    ring_pin_rise();
   endtask
 
   // Let the host drive again in the first clk_ring cycle after the ring reset ends.
@@ -706,10 +718,10 @@ module purslane_lane_tb;
   int background_percent = 0;
 
   // The node's nack state as the checks expect it. A lane reset starts it once the node has seen the reset,
-  // by reset_seen_time at the latest. Where a ring reset meets a lane reset the state is left open until a
-  // nack or a resend that is taken settles it.
+  // by reset_seen_time at the latest. A ring reset ends it, unless a lane reset has come since the node last
+  // took a request, and then it starts again once the ring reset ends.
   bit nack_mode = 1'b0;
-  bit nack_open = 1'b0;
+  bit reset_since_take = 1'b0;
   bit reset_nack_pending = 1'b0;
   realtime reset_seen_time = 0.0;
   bit expected_overrun = 1'b0;
@@ -791,7 +803,6 @@ module purslane_lane_tb;
     if (state == NACKED) begin
       resend_due = 1'b1;
       nack_mode = 1'b1;
-      nack_open = 1'b0;
       nack_count++;
     end
 
@@ -874,8 +885,8 @@ module purslane_lane_tb;
       if (sampled_request)
         resolve(sampled_entry, LOST, 32'd0);
       nack_mode = 1'b0;
-      if (reset_nack_pending || lane_reset_low) begin
-        nack_open = 1'b1;
+      if (reset_since_take) begin
+        reset_nack_pending = 1'b1;
         if (host_knows_resets)
           resend_due = 1'b1;
       end
@@ -902,9 +913,8 @@ module purslane_lane_tb;
     own_nack = 1'b0;
     if (sampled_request) begin
       required = outstanding.size() >= MAX_OUTSTANDING
-          || (nack_mode && !nack_open && !(sampled_entry.resend && outstanding.size() == 0));
-      allowed = required || lane_window() || ring_window()
-          || (nack_open && !(sampled_entry.resend && outstanding.size() == 0));
+          || (nack_mode && !(sampled_entry.resend && outstanding.size() == 0));
+      allowed = required || lane_window() || ring_window();
       if (ring_out_valid === 1'b1 && kind == KIND_NACK && addr == sampled_entry.addr
           && (required || outstanding.size() == 0 || outstanding[0].addr != sampled_entry.addr))
         own_nack = 1'b1;
@@ -941,15 +951,11 @@ module purslane_lane_tb;
       outstanding.push_back(entry);
       if (entry.kind == KIND_WRITE && entry.addr == REG_STATUS && entry.data[STATUS_OVERRUN])
         expected_overrun = 1'b0;
-      // A take ends the nack state or shows that there was none, but one inside a reset window may come before
-      // the node has seen a lane reset.
-      if (entry.resend && outstanding.size() == 1)
-        nack_mode = 1'b0;
-      if (!lane_window() && !ring_window()) begin
-        if (nack_open)
-          nack_mode = 1'b0;
-        nack_open = 1'b0;
-      end
+      // A take ends the nack state, and one in it has failed above. A take before the node has seen a lane reset
+      // does not end the nack state that the reset brings.
+      nack_mode = 1'b0;
+      if (!reset_nack_pending)
+        reset_since_take = 1'b0;
     end
   endfunction
 
@@ -1304,6 +1310,62 @@ module purslane_lane_tb;
     logic [127:0] samples;
   } stimulus_t;
 
+  // Register accesses that a case makes while its stimulus runs, and for each write whose landing edge matters the
+  // model's outcome at every clk_qtr edge that it can land on.
+  typedef struct {
+    bit write;
+    int line;
+    logic [6:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    int earliest;
+    int latest;
+    bit swept;
+    int tag;
+  } access_t;
+
+  typedef struct {
+    int write;
+    string kind;
+    logic [6:0] link;
+  } landing_t;
+
+  typedef struct {
+    int write;
+    int number;
+    int low;
+    int high;
+    int first;
+    int last;
+  } outcome_t;
+
+  typedef struct {
+    int write;
+    int number;
+    int line;
+    logic [31:0] data;
+  } outcome_decision_t;
+
+  typedef struct {
+    int write;
+    int number;
+    int copy;
+    int word;
+    logic [63:0] data;
+  } outcome_word_t;
+
+  typedef struct {
+    string kind;
+    int update;
+  } needed_t;
+
+  access_t accesses [$];
+  landing_t landings [$];
+  outcome_t outcomes [$];
+  outcome_decision_t outcome_decisions [$];
+  outcome_word_t outcome_words [$];
+  needed_t needed [$];
+
   task automatic read_lines(string path, output bit found, ref string lines [$]);
     int file;
     int status;
@@ -1328,6 +1390,221 @@ module purslane_lane_tb;
     $fclose(file);
   endtask
 
+  // The accesses and landings files are optional, and a case without them makes no access while it runs.
+  task automatic read_accesses(string directory);
+    string lines [$];
+    bit found;
+    accesses.delete();
+    read_lines({directory, "/writes.txt"}, found, lines);
+    foreach (lines[i]) begin
+      access_t entry;
+      string operation;
+      logic [31:0] addr;
+      int fields;
+      entry.tag = -1;
+      entry.earliest = -1;
+      entry.latest = -1;
+      entry.swept = 1'b0;
+      entry.mask = '1;
+      fields = $sscanf(lines[i], "%s", operation);
+      entry.write = operation == "W";
+      if (entry.write)
+        fields = $sscanf(lines[i], "%s %d %h %h %d %d %d", operation, entry.line, addr, entry.data, entry.earliest,
+                         entry.latest, entry.swept);
+      else if (operation == "R")
+        fields = $sscanf(lines[i], "%s %d %h %h %h", operation, entry.line, addr, entry.data, entry.mask);
+      if (fields != (entry.write ? 7 : 5) || (accesses.size() > 0 && entry.line < accesses[$].line))
+        fatal($sformatf("writes line %0d unreadable or out of order: %s", i, lines[i]));
+      entry.addr = addr[6:0];
+      accesses.push_back(entry);
+    end
+  endtask
+
+  task automatic read_landings(string directory);
+    string lines [$];
+    bit found;
+    landings.delete();
+    outcomes.delete();
+    outcome_decisions.delete();
+    outcome_words.delete();
+    needed.delete();
+    read_lines({directory, "/landings.txt"}, found, lines);
+    foreach (lines[i]) begin
+      string operation;
+      logic [31:0] value;
+      landing_t landing;
+      outcome_t outcome;
+      outcome_decision_t decision;
+      outcome_word_t word;
+      needed_t update;
+      int fields;
+      fields = $sscanf(lines[i], "%s", operation);
+      case (operation)
+        "A": begin
+          fields = $sscanf(lines[i], "%s %d %s %h", operation, landing.write, landing.kind, value) == 4;
+          landing.link = value[6:0];
+          landings.push_back(landing);
+        end
+        "C": begin
+          fields = $sscanf(lines[i], "%s %d %d %d %d %d %d", operation, outcome.write, outcome.number, outcome.low,
+                           outcome.high, outcome.first, outcome.last) == 7;
+          outcomes.push_back(outcome);
+        end
+        "D": begin
+          fields = $sscanf(lines[i], "%s %d %d %d %h", operation, decision.write, decision.number, decision.line,
+                           decision.data) == 5;
+          outcome_decisions.push_back(decision);
+        end
+        "S": begin
+          fields = $sscanf(lines[i], "%s %d %d %d %d %h", operation, word.write, word.number, word.copy, word.word,
+                           word.data) == 6;
+          outcome_words.push_back(word);
+        end
+        "N": begin
+          fields = $sscanf(lines[i], "%s %s %d", operation, update.kind, update.update) == 3;
+          needed.push_back(update);
+        end
+        default: fields = 0;
+      endcase
+      if (fields != 1)
+        fatal($sformatf("landings line %0d unreadable: %s", i, lines[i]));
+    end
+  endtask
+
+  // A swept write is one whose outcomes landings.txt gives, edge by edge.
+  function automatic void check_swept(string name);
+    int write;
+    bit listed;
+    write = 0;
+    foreach (accesses[i]) begin
+      if (!accesses[i].write)
+        continue;
+      listed = 1'b0;
+      foreach (landings[l])
+        if (landings[l].write == write)
+          listed = 1'b1;
+      if (accesses[i].swept != listed)
+        fatal($sformatf("%s: write %0d at line %0d is swept %0d, but listed %0d in landings.txt", name, write,
+                        accesses[i].line, accesses[i].swept, listed));
+      write++;
+    end
+  endfunction
+
+  // A bound on a write's send or acknowledge holds its landing edge where the case needs it.
+  function automatic void check_accesses(string name, longint start);
+    foreach (accesses[i]) begin
+      int tag;
+      longint sent;
+      longint done;
+      tag = accesses[i].tag;
+      if (result_state[tag] != ANSWERED) begin
+        fail($sformatf("%s: access to %02h at line %0d not answered (outcome %0d)", name, accesses[i].addr,
+                       accesses[i].line, result_state[tag]));
+        continue;
+      end
+      sent = sent_cycle[tag] - start;
+      done = done_cycle[tag] - start;
+      if (accesses[i].write && accesses[i].earliest >= 0 && sent < accesses[i].earliest)
+        fail($sformatf("%s: write of %08h to %02h sent at line %0d, before line %0d", name, accesses[i].data,
+                       accesses[i].addr, sent, accesses[i].earliest));
+      if (accesses[i].write && accesses[i].latest >= 0 && done > accesses[i].latest)
+        fail($sformatf("%s: write of %08h to %02h acknowledged at line %0d, after line %0d", name, accesses[i].data,
+                       accesses[i].addr, done, accesses[i].latest));
+    end
+  endfunction
+
+  // Each write whose landing edge matters must give exactly one of the model's outcomes, at an edge between its send
+  // and its acknowledge, and the writes together must give every first update that the case lists as needed.
+  task automatic check_landings(string name, longint start);
+    int tags [$];
+    string hit_kind [$];
+    int hit_low [$];
+    int hit_high [$];
+
+    foreach (accesses[i])
+      if (accesses[i].write)
+        tags.push_back(accesses[i].tag);
+    foreach (landings[i]) begin
+      int write;
+      int tag;
+      longint sent;
+      longint done;
+      int mismatches [int];
+      logic [63:0] seen [int];
+      int given;
+      int matched;
+      int nearest;
+      outcome_t landed;
+
+      write = landings[i].write;
+      if (write >= tags.size())
+        fatal($sformatf("%s: landing of write %0d, which the case does not make", name, write));
+      tag = tags[write];
+      sent = sent_cycle[tag] - start;
+      done = done_cycle[tag] - start;
+      mismatches.delete();
+      seen.delete();
+      foreach (outcomes[o])
+        if (outcomes[o].write == write)
+          mismatches[outcomes[o].number] = 0;
+      foreach (outcome_decisions[d])
+        if (outcome_decisions[d].write == write
+            && capture_dec[outcome_decisions[d].line + rx_latency] !== outcome_decisions[d].data)
+          mismatches[outcome_decisions[d].number]++;
+      foreach (outcome_words[w])
+        if (outcome_words[w].write == write) begin
+          int key;
+          logic [63:0] data;
+          key = outcome_words[w].copy * 8 + outcome_words[w].word;
+          if (!seen.exists(key)) begin
+            snap_read_word(landings[i].link, outcome_words[w].copy, outcome_words[w].word, data);
+            seen[key] = data;
+          end
+          if (seen[key] !== outcome_words[w].data)
+            mismatches[outcome_words[w].number]++;
+        end
+
+      given = 0;
+      matched = -1;
+      nearest = -1;
+      foreach (mismatches[number]) begin
+        if (mismatches[number] == 0) begin
+          given++;
+          matched = number;
+        end
+        if (nearest < 0 || mismatches[number] < mismatches[nearest])
+          nearest = number;
+      end
+      if (given != 1) begin
+        fail($sformatf("%s: %s write %0d, sent at line %0d, gives %0d landing outcomes, the nearest %0d words off",
+                       name, landings[i].kind, write, sent, given, nearest < 0 ? -1 : mismatches[nearest]));
+        continue;
+      end
+      foreach (outcomes[o])
+        if (outcomes[o].write == write && outcomes[o].number == matched)
+          landed = outcomes[o];
+      if (landed.first > done || landed.last < sent)
+        fail($sformatf("%s: %s write %0d landed on lines %0d to %0d, but was sent at line %0d and answered at %0d",
+                       name, landings[i].kind, write, landed.first, landed.last, sent, done));
+      note($sformatf("%s: %s write %0d landed on lines %0d to %0d, first update with the new value %0d to %0d",
+                     name, landings[i].kind, write, landed.first, landed.last, landed.low, landed.high));
+      hit_kind.push_back(landings[i].kind);
+      hit_low.push_back(landed.low);
+      hit_high.push_back(landed.high);
+    end
+
+    foreach (needed[n]) begin
+      bit seen_update;
+      seen_update = 1'b0;
+      foreach (hit_kind[h])
+        if (hit_kind[h] == needed[n].kind && hit_low[h] <= needed[n].update && needed[n].update <= hit_high[h])
+          seen_update = 1'b1;
+      if (!seen_update)
+        fail($sformatf("%s: no %s write landed so that update %0d was the first with the new value", name,
+                       needed[n].kind, needed[n].update));
+    end
+  endtask
+
   task automatic run_vectors(string name, bit workload);
     string directory;
     string lines [$];
@@ -1338,6 +1615,8 @@ module purslane_lane_tb;
     int matching [$];
     longint start;
     int length;
+    int next_access;
+    int tag;
 
     directory = {case_root, "/", name};
     quiet_idle = 1'b1;
@@ -1367,6 +1646,10 @@ module purslane_lane_tb;
     end
     length = stimulus.size();
 
+    read_accesses(directory);
+    read_landings(directory);
+    check_swept(name);
+
     // setup through the ring
     read_lines({directory, "/setup.txt"}, found, lines);
     if (!found)
@@ -1390,11 +1673,28 @@ module purslane_lane_tb;
     capture_dac_valid = new[capture_length];
     capture_start = start;
 
-    foreach (stimulus[n])
+    next_access = 0;
+    foreach (stimulus[n]) begin
       lane_drive(stimulus[n].load, stimulus[n].link, stimulus[n].receive, stimulus[n].train, stimulus[n].transmit,
                  stimulus[n].symbols, stimulus[n].samples);
+      while (next_access < accesses.size() && accesses[next_access].line <= n) begin
+        if (accesses[next_access].write)
+          ring_issue(KIND_WRITE, accesses[next_access].addr, accesses[next_access].data, 1'b0, 32'd0, 32'd0, tag);
+        else
+          ring_issue(KIND_READ, accesses[next_access].addr, 32'd0, 1'b1, accesses[next_access].data,
+                     accesses[next_access].mask, tag);
+        accesses[next_access].tag = tag;
+        next_access++;
+      end
+    end
+    if (next_access < accesses.size())
+      fatal($sformatf("%s: an access is made after the last stimulus line", name));
     lane_idle(capture_length - length + 4);
     capture_start = -1;
+    if (accesses.size() > 0) begin
+      ring_drain();
+      check_accesses(name, start);
+    end
 
     // decisions for each assumed adaptation latency
     if (rx_latency <= 0)
@@ -1453,6 +1753,9 @@ module purslane_lane_tb;
         fail($sformatf("%s: snapshot link %0d copy %0d word %0d reads %016h, expected %016h", name, link, copy, word,
                        seen, expected));
     end
+
+    if (landings.size() > 0)
+      check_landings(name, start);
 
     // sticky status and last save
     read_lines({directory, "/registers.txt"}, found, lines);
@@ -1712,7 +2015,7 @@ module purslane_lane_tb;
           fail($sformatf("request %0d lost across a lane reset", tags[i]));
       end
       ring_drain();
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       reg_expect(REG_LANE_INFO, LANE_INFO_VALUE, '1);
       reg_expect(REG_QUALITY, QUALITY_RESET, '1);
     end
@@ -1742,7 +2045,7 @@ module purslane_lane_tb;
 
       // Pointers start from zero after a lane reset, and each answered read moves both FIFOs on by one.
       lane_reset_pulse(LANE_RESET_MIN_CYCLES);
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       ring_drain();
       taken = 0;
       while (taken < ahead) begin
@@ -1766,7 +2069,7 @@ module purslane_lane_tb;
       else
         fail($sformatf("write outstanding at a lane reset with %0d responses sent before it has outcome %0d",
                        ahead, result_state[tag]));
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       ring_drain();
       reg_expect(REG_LANE_INFO, LANE_INFO_VALUE, '1);
       check_tracked_one(REG_QUALITY);
@@ -1796,7 +2099,7 @@ module purslane_lane_tb;
 
       host_knows_resets = 1'b0;
       lane_reset_pulse(round == 0 ? LANE_RESET_MIN_CYCLES : 45);
-      wait_ring_cycles(2 * RECOVERY_RING_CYCLES);
+      wait_ring_cycles(2 * LANE_RECOVERY_RING_CYCLES);
 
       // A plain request, a read and then a write, is nacked in its own slot and has no effect.
       if (round == 0)
@@ -1829,6 +2132,162 @@ module purslane_lane_tb;
     if (nack_count - nacks_before != 2)
       fail($sformatf("%0d nacks in two lane resets with nothing outstanding, expected one each",
                      nack_count - nacks_before));
+  endtask
+
+  // A lane reset that overlaps a ring reset or its FIFO handshake, met by a host that did not see either. Both
+  // times count from the fall of rst_ring_n.
+
+  task automatic overlap_round(int ring_cycles, real lane_fall, real lane_rise, ref int taken);
+    realtime ring_fall;
+    real fell;
+    real rose;
+    int lane_cycles;
+    string what;
+
+    reg_write(REG_QUALITY, 32'h0000_0100);
+    ring_drain();
+    host_knows_resets = 1'b0;
+
+    // ring_reset_pulse drives the pin 0.35 of a period after the clk_ring edge that it waits for.
+    @(posedge clk_ring);
+    ring_fall = $realtime + 2.35 * RING_PERIOD_NS;
+    lane_cycles = int'($ceil((lane_rise - lane_fall) / period_ns));
+    fork
+      begin
+        @(posedge clk_ring);
+        ring_reset_pulse(ring_cycles);
+        ring_resume_first_cycle();
+      end
+      begin
+        #(ring_fall + lane_fall - $realtime);
+        lane_reset_pulse(lane_cycles);
+      end
+    join
+    rose = lane_release_time - ring_fall;
+    fell = rose - lane_cycles * period_ns;
+    what = $sformatf("rst_lane_n low from %0.1f to %0.1f ns against rst_ring_n low from 0 to %0.1f ns", fell, rose,
+                     ring_release_time - ring_fall);
+
+    #(lane_release_time + 1500.0 - $realtime);
+    quality_probe(what, 1'b1, taken);
+    host_knows_resets = 1'b1;
+  endtask
+
+  // A plain read of QUALITY from a host that saw no reset. After a lane reset it is nacked in its own slot, and
+  // its resend reads the reset value. Without one it reads 0x100, the value written before.
+  task automatic quality_probe(string what, bit lane_reset, ref int taken);
+    int tag;
+    bit nacked;
+
+    ring_issue(KIND_READ, REG_QUALITY, 32'd0, 1'b0, 32'd0, 32'd0, tag);
+    ring_wait(tag);
+    if (sent_kind[tag] != KIND_READ)
+      fail("bench: the first request after the resets did not leave as a plain request");
+    nacked = result_state[tag] == NACKED;
+    if (!lane_reset) begin
+      if (nacked)
+        fail($sformatf("plain read of QUALITY 1.5 us after %s was nacked, expected 00000100", what));
+      else if (result_state[tag] != ANSWERED || result_data[tag] != 32'h0000_0100)
+        fail($sformatf("plain read of QUALITY 1.5 us after %s gave %08h (outcome %0d), expected 00000100", what,
+                       result_data[tag], result_state[tag]));
+      return;
+    end
+    if (!nacked) begin
+      taken++;
+      fail($sformatf("plain read of QUALITY 1.5 us after %s was answered with %08h, expected a nack", what,
+                     result_data[tag]));
+    end else if (done_cycle[tag] - sent_cycle[tag] > 2 * longint'(RING_PERIOD_NS / period_ns)) begin
+      fail($sformatf("plain read of QUALITY after %s nacked %0d lane cycles after it left, not in its own slot", what,
+                     done_cycle[tag] - sent_cycle[tag]));
+    end
+    ring_issue(KIND_READ, REG_QUALITY, 32'd0, 1'b0, 32'd0, 32'd0, tag);
+    ring_wait(tag);
+    if (nacked && sent_kind[tag] != KIND_READ_RESEND)
+      fail("bench: the read after the nack did not leave as kind 6");
+    if (result_state[tag] != ANSWERED)
+      fail($sformatf("resent read of QUALITY after %s not answered (outcome %0d)", what, result_state[tag]));
+    else if (result_data[tag] != QUALITY_RESET)
+      fail($sformatf("QUALITY reads %08h after %s, expected its reset value %08h", result_data[tag], what,
+                     QUALITY_RESET));
+  endtask
+
+  task automatic test_reset_overlap();
+    int taken;
+    int rounds;
+    int ring_cycles;
+    real lane_fall;
+    real lane_rise;
+    real leads [6];
+    real rises [6];
+
+    background_percent = 0;
+    taken = 0;
+    rounds = 0;
+
+    // Lane reset of the minimum length falling inside the ring reset, at its end and inside the handshake
+    for (int long_ring = 0; long_ring < 2; long_ring++) begin
+      ring_cycles = long_ring ? 12 : RING_RESET_MIN_CYCLES;
+      for (int offset = 0; offset <= (long_ring ? 152 : 64); offset += 8) begin
+        lane_fall = real'(offset);
+        overlap_round(ring_cycles, lane_fall, lane_fall + LANE_RESET_MIN_CYCLES * period_ns, taken);
+        rounds++;
+      end
+    end
+    lane_fall = RING_RESET_MIN_CYCLES * RING_PERIOD_NS + 25.0;
+    overlap_round(RING_RESET_MIN_CYCLES, lane_fall, lane_fall + LANE_RESET_MIN_CYCLES * period_ns, taken);
+    rounds++;
+
+    // Lane reset falling first and rising after the ring reset
+    leads = '{0.0, 4.0, 9.0, 13.0, 17.0, 20.0};
+    rises = '{1.0, 120.0, 25.0, 60.0, 2.0, 90.0};
+    foreach (leads[i]) begin
+      lane_fall = -leads[i];
+      lane_rise = RING_RESET_MIN_CYCLES * RING_PERIOD_NS + rises[i];
+      overlap_round(RING_RESET_MIN_CYCLES, lane_fall, lane_rise, taken);
+      rounds++;
+    end
+    note($sformatf("%0d of %0d plain reads taken after a lane reset that overlapped a ring reset", taken, rounds));
+  endtask
+
+  // A ring reset that meets the end of a lane reset's recovery or comes after it, before the host's next request,
+  // and a ring reset alone. The ring pin falls a set time after rst_lane_n rises, off the clk_ring edges.
+
+  task automatic after_recovery_round(bit lane_reset, real ring_delay, ref int taken);
+    string what;
+
+    reg_write(REG_QUALITY, 32'h0000_0100);
+    ring_drain();
+    host_knows_resets = 1'b0;
+    what = "a ring reset alone";
+    if (lane_reset) begin
+      lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+      #(lane_release_time + ring_delay - $realtime);
+      what = $sformatf("a ring reset falling %0.0f ns after the rise of rst_lane_n", ring_delay);
+    end else begin
+      wait_ring_cycles(4);
+      #(RING_PERIOD_NS * 0.35);
+    end
+    ring_pin_fall();
+    #(RING_RESET_MIN_CYCLES * RING_PERIOD_NS);
+    ring_pin_rise();
+    ring_resume_first_cycle();
+    #(ring_release_time + 1500.0 - $realtime);
+    quality_probe(what, lane_reset, taken);
+    host_knows_resets = 1'b1;
+  endtask
+
+  task automatic test_reset_after_recovery();
+    real delays [9];
+    int taken;
+
+    background_percent = 0;
+    taken = 0;
+    after_recovery_round(1'b0, 0.0, taken);
+    delays = '{90.0, 100.0, 108.0, 112.0, 120.0, 130.0, 140.0, 200.0, 1000.0};
+    foreach (delays[i])
+      after_recovery_round(1'b1, delays[i], taken);
+    after_recovery_round(1'b0, 0.0, taken);
+    note($sformatf("%0d of %0d plain reads taken after a lane reset that a ring reset followed", taken, $size(delays)));
   endtask
 
   // More than four outstanding, nack until drained, resend in order
@@ -2400,7 +2859,7 @@ module purslane_lane_tb;
 
     // No tail after the lane reset, so the taps stay as restored and errors follow the samples alone.
     lane_reset_pulse(LANE_RESET_MIN_CYCLES);
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
     model_track = 1'b1;
     model_known = 1'b0;
     reg_write(REG_CONTROL, 32'h0000_00C1);
@@ -2525,7 +2984,7 @@ module purslane_lane_tb;
 
     // No tail after the lane reset and DC tracking off, so every error follows from the samples.
     lane_reset_pulse(LANE_RESET_MIN_CYCLES);
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
     model_track = 1'b1;
     model_known = 1'b0;
     reg_write(REG_CONTROL, 32'h0000_00C1);
@@ -2627,7 +3086,7 @@ module purslane_lane_tb;
       lane_idle(SAFE_LEAD_CYCLES - positions[i]);
       lane_receive(24, 16);
       lane_idle(40);
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       wait_lane_quiet();
       model_frozen = 1'b0;
       reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0003);
@@ -2641,6 +3100,229 @@ module purslane_lane_tb;
       reg_write(REG_STATUS, STATUS_STICKY);
     end
     model_known = 1'b0;
+  endtask
+
+  // A late burst that begins while its restore is pending spends it, even when the burst ends before the restore
+  // lands, so the next burst without a burst_load of its own is late as well.
+
+  task automatic test_spent_restore();
+    logic [31:0] status;
+    logic [31:0] last_save;
+    logic [31:0] seen;
+    logic [127:0] training_word;
+    logic [6:0] link;
+    int errors_before;
+    int on_time;
+    int rounds;
+
+    model_track = 1'b1;
+    model_known = 1'b0;
+    snap_clear();
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    reg_write(REG_QUALITY, QUALITY_RESET);
+    wait_lane_quiet();
+    reg_write(REG_STATUS, STATUS_STICKY);
+    reg_read(REG_LAST_SAVE, last_save);
+
+    // With zero taps, a tail of +3 symbols and samples of 63 ADC LSB every training term has an error of +124, so
+    // two training words move the DC offset by 3 LSB and every tap by 5 or more, which changes decisions.
+    for (int n = 0; n < 40; n++)
+      lane_drive(1'b0, 7'(random_word()), 1'b0, 1'b0, 1'b1, {SLICES{SYMBOL_P3}}, random_samples());
+    training_word = {SLICES{8'd63}};
+
+    on_time = 0;
+    rounds = 0;
+    for (int lead = 8; lead <= 12; lead++)
+      for (int length = 1; length <= 6; length++)
+        for (int phase = 0; phase < QTR_CYCLES; phase++) begin
+          link = 7'(4 + rounds);
+
+          // the late burst, with burst_train low
+          model_known = 1'b0;
+          align_phase0();
+          lane_idle(phase);
+          lane_load(link);
+          lane_idle(lead - 1);
+          lane_receive(length, 0);
+          lane_idle(30);
+          reg_read(REG_STATUS, status);
+          if (!status[STATUS_LATE])
+            fail($sformatf("burst of %0d cycles %0d cycles after burst_load in a phase-%0d cycle not late", length,
+                           lead, phase));
+          reg_write(REG_STATUS, STATUS_STICKY);
+
+          // The next burst has no burst_load, so its training words move nothing and it saves nothing. A late
+          // burst without training then shows the taps that it left.
+          model_load(cleared_snapshot(), cleared_snapshot());
+          model_frozen = 1'b1;
+          errors_before = decision_errors;
+          for (int n = 0; n < 4; n++)
+            lane_drive(1'b0, 7'(random_word()), 1'b1, n < 2, 1'b0, random_word(),
+                       n < 2 ? training_word : random_samples());
+          lane_idle(40);
+          reg_read(REG_STATUS, status);
+          reg_read(REG_LAST_SAVE, seen);
+          lane_receive(24, 0);
+          lane_idle(12);
+          model_frozen = 1'b0;
+          reg_write(REG_STATUS, STATUS_STICKY);
+
+          if (!status[STATUS_LATE]) begin
+            on_time++;
+            fail($sformatf("burst with no burst_load after a late burst (%0d cycles, lead %0d, phase %0d) not late",
+                           length, lead, phase));
+          end
+          if (seen != last_save)
+            fail($sformatf("LAST_SAVE %08h after a burst with no burst_load of its own, %08h before (link %0d)", seen,
+                           last_save, link));
+          if (decision_errors > errors_before)
+            fail($sformatf("decisions moved after a burst with no burst_load of its own (%0d cycles, lead %0d, phase %0d)",
+                           length, lead, phase));
+          last_save = seen;
+          rounds++;
+        end
+    model_known = 1'b0;
+    note($sformatf("%0d of %0d bursts after a late burst on time", on_time, rounds));
+  endtask
+
+  // A late burst that begins with two restores pending, the second from a burst_load at or after the first one's
+  // grant, spends both, although the second lands after the burst has ended. The next burst is late unless a
+  // burst_load comes after the late burst.
+
+  localparam logic [6:0] FIRST_LINK = 7'd100;
+  localparam logic [6:0] SECOND_LINK = 7'd101;
+  localparam logic [6:0] RELOAD_LINK = 7'd102;
+
+  task automatic test_two_restores_spent();
+    snapshot_t first;
+    snapshot_t second;
+    logic [31:0] status;
+    logic [31:0] last_save;
+    logic [31:0] seen;
+    logic [127:0] training_word;
+    int gaps [2];
+    int leads [2];
+    int errors_before;
+    int count;
+    int reloads;
+    int on_time;
+    string timing;
+
+    model_track = 1'b1;
+    model_known = 1'b0;
+    snap_clear();
+
+    // Zero taps and two DC offsets, so that the decisions tell which restore landed last.
+    first = cleared_snapshot();
+    first[SNAP_DC +: 8] = 8'(-5);
+    second = cleared_snapshot();
+    second[SNAP_DC +: 8] = 8'(6);
+    snap_write(FIRST_LINK, COPY_BOTH, first);
+    snap_write(SECOND_LINK, COPY_BOTH, second);
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    reg_write(REG_QUALITY, QUALITY_RESET);
+    wait_lane_quiet();
+    reg_write(REG_STATUS, STATUS_STICKY);
+    reg_read(REG_LAST_SAVE, last_save);
+
+    // a tail of +3 symbols, so that two training words of 63 ADC LSB move taps and DC offset
+    for (int n = 0; n < 40; n++)
+      lane_drive(1'b0, 7'(random_word()), 1'b0, 1'b0, 1'b1, {SLICES{SYMBOL_P3}}, random_samples());
+    training_word = {SLICES{8'd63}};
+
+    // The second burst_load follows the first by 4 or 7 cycles, so burst control registers it at the grant edge
+    // or later. burst_rx rises 1 or 4 cycles after it and at most 11 after the first, so both are pending, and
+    // falls at least 5 cycles before the second can land.
+    gaps = '{4, 7};
+    leads = '{1, 4};
+    reloads = 0;
+    on_time = 0;
+    foreach (gaps[g])
+      foreach (leads[l])
+        for (int length = 1; length <= 3; length += 2)
+          for (int phase = 0; phase < QTR_CYCLES; phase++)
+            for (int reload = 0; reload < 2; reload++) begin
+              timing = $sformatf("loads %0d cycles apart, burst_rx %0d cycles after the second for %0d, phase %0d",
+                                 gaps[g], leads[l], length, phase);
+              if (reload)
+                timing = $sformatf("%s, burst_load %0d cycles after it", timing, phase % 2 == 0 ? 2 : 31);
+
+              // the late burst, which trains when it has three words
+              model_known = 1'b0;
+              align_phase0();
+              lane_idle(phase);
+              lane_load(FIRST_LINK);
+              lane_idle(gaps[g] - 1);
+              lane_load(SECOND_LINK);
+              lane_idle(leads[l] - 1);
+              lane_receive(length, length == 3 ? 3 : 0);
+              if (reload) begin
+                lane_idle(phase % 2 == 0 ? 1 : 30);
+                lane_load(RELOAD_LINK);
+                lane_idle(SAFE_LEAD_CYCLES - 1);
+              end else begin
+                lane_idle(30);
+              end
+              reg_read(REG_STATUS, status);
+              if (!status[STATUS_LATE])
+                fail($sformatf("burst with two restores pending not late (%s)", timing));
+              reg_write(REG_STATUS, STATUS_STICKY);
+
+              // two training words, then a late burst without training that shows the taps
+              if (!reload) begin
+                model_load(second, second);
+                model_frozen = 1'b1;
+              end
+              errors_before = decision_errors;
+              for (int n = 0; n < 4; n++)
+                lane_drive(1'b0, 7'(random_word()), 1'b1, n < 2, 1'b0, random_word(),
+                           n < 2 ? training_word : random_samples());
+              lane_idle(40);
+              reg_read(REG_STATUS, status);
+              reg_read(REG_LAST_SAVE, seen);
+              if (reload) begin
+                wait_lane_quiet();
+              end else begin
+                lane_receive(24, 0);
+                lane_idle(12);
+                model_frozen = 1'b0;
+              end
+              reg_write(REG_STATUS, STATUS_STICKY);
+
+              if (reload) begin
+                reloads++;
+                if (status[STATUS_LATE])
+                  fail($sformatf("burst with a burst_load after the late burst was late (%s)", timing));
+                if (seen[31:24] != {1'b1, RELOAD_LINK})
+                  fail($sformatf("LAST_SAVE %08h after a burst with a burst_load of link %0d (%s)", seen, RELOAD_LINK,
+                                 timing));
+              end else begin
+                if (!status[STATUS_LATE]) begin
+                  on_time++;
+                  fail($sformatf("burst with no burst_load after a late burst with two restores pending not late (%s)",
+                                 timing));
+                end
+                if (seen != last_save)
+                  fail($sformatf("LAST_SAVE %08h after a burst with no burst_load of its own, %08h before (%s)", seen,
+                                 last_save, timing));
+                if (decision_errors > errors_before)
+                  fail($sformatf("decisions moved after a burst with no burst_load of its own (%s)", timing));
+              end
+              last_save = seen;
+            end
+    model_known = 1'b0;
+    note($sformatf("%0d bursts after a late burst with two restores pending on time", on_time));
+
+    // only the bursts with a burst_load after the late burst saved
+    snap_read_count(FIRST_LINK, count);
+    if (count != 0)
+      fail($sformatf("link %0d, the first of two pending restores, trained %0d times", FIRST_LINK, count));
+    snap_read_count(SECOND_LINK, count);
+    if (count != 0)
+      fail($sformatf("link %0d, the second of two pending restores, trained %0d times", SECOND_LINK, count));
+    snap_read_count(RELOAD_LINK, count);
+    if (count != reloads)
+      fail($sformatf("link %0d trained %0d times, expected %0d", RELOAD_LINK, count, reloads));
   endtask
 
   // Replay at the edge of the MAC contract and one cycle past it
@@ -2707,7 +3389,7 @@ module purslane_lane_tb;
     replay_edge_burst(7'd6, top, 1'b0);
     replay_edge_burst(7'd6, top, 1'b1);
     quiet_idle = 1'b0;
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
     reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
     ring_drain();
   endtask
@@ -2789,7 +3471,7 @@ module purslane_lane_tb;
     lane_receive(40, 0);
     lane_idle(6);
 
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
     reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
     ring_drain();
   endtask
@@ -2831,7 +3513,7 @@ module purslane_lane_tb;
       end
     join
     ring_drain();
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
     check_tracked();
     reg_expect(REG_STATUS, 32'h0000_0002, STATUS_STICKY);
     reg_write(REG_STATUS, STATUS_STICKY);
@@ -2860,7 +3542,7 @@ module purslane_lane_tb;
       end
     join
     ring_drain();
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(RING_RECOVERY_RING_CYCLES);
     check_tracked();
 
     // first cycle after the lane reset: a load, and a ring request
@@ -2887,7 +3569,7 @@ module purslane_lane_tb;
     lane_receive(24, 0);
     lane_idle(6);
     ring_wait(tag);
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
     reg_expect(REG_STATUS, 32'd0, STATUS_STICKY);
 
     // first cycle after the lane reset: transmit words, then receive words
@@ -2907,12 +3589,12 @@ module purslane_lane_tb;
     // first cycle after the ring reset: a ring request
 
     note("first cycle after the ring reset: a ring request");
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
     ring_reset_pulse(RING_RESET_MIN_CYCLES);
     ring_resume_first_cycle();
     ring_issue(KIND_READ, REG_LANE_INFO, 32'd0, 1'b1, LANE_INFO_VALUE, '1, tag);
     ring_wait(tag);
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(RING_RECOVERY_RING_CYCLES);
     check_tracked();
 
     // minimum-length resets from a random start
@@ -2966,7 +3648,7 @@ module purslane_lane_tb;
         end
       join
       ring_drain();
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       check_tracked();
       wait_lane_quiet();
       model_track = 1'b1;
@@ -3041,7 +3723,7 @@ module purslane_lane_tb;
         @(negedge clk_lane);
       lane_reset_pulse(LANE_RESET_MIN_CYCLES);
       ring_wait(tag);
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       check_tracked_one(REG_QUALITY);
     end
 
@@ -3050,7 +3732,7 @@ module purslane_lane_tb;
       lane_reset_pulse(LANE_RESET_MIN_CYCLES);
       repeat (offset) @(negedge clk_lane);
       lane_reset_pulse(LANE_RESET_MIN_CYCLES);
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       reg_expect(REG_LANE_INFO, LANE_INFO_VALUE, '1);
       reg_write(REG_QUALITY, 32'h0000_0400 + 32'(offset));
       reg_expect(REG_QUALITY, 32'h0000_0400 + 32'(offset), '1);
@@ -3064,7 +3746,7 @@ module purslane_lane_tb;
       ring_reset_pulse(RING_RESET_MIN_CYCLES);
       ring_resume_first_cycle();
       ring_wait(tag);
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(RING_RECOVERY_RING_CYCLES);
       check_tracked_one(REG_QUALITY);
     end
 
@@ -3082,7 +3764,7 @@ module purslane_lane_tb;
         @(negedge clk_lane);
       lane_reset_pulse(LANE_RESET_MIN_CYCLES);
       ring_wait(tag);
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       reg_expect(REG_SNAP_COMMAND, 32'd0, 32'h0000_0003);
       check_both_copies(7'd5, 1, previous, pattern, previous, took);
       took_count += took;
@@ -3103,7 +3785,7 @@ module purslane_lane_tb;
       ring_reset_pulse(RING_RESET_MIN_CYCLES);
       ring_resume_first_cycle();
       ring_wait(tag);
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(RING_RECOVERY_RING_CYCLES);
       snap_wait_idle();
       check_both_copies(7'd5, 1, previous, pattern, previous, took);
     end
@@ -3127,7 +3809,7 @@ module purslane_lane_tb;
         lane_idle(4);
       end
     end
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
 
     // ring reset during a restore
     for (int offset = 0; offset < 4; offset++) begin
@@ -3144,7 +3826,7 @@ module purslane_lane_tb;
       lane_receive(24, 0);
       lane_idle(4);
     end
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
     check_tracked();
 
     // Lane reset in each lane cycle of a save. A random training can end diverged, and the next restore then
@@ -3168,7 +3850,7 @@ module purslane_lane_tb;
       lane_idle(offset);
       lane_reset_pulse(LANE_RESET_MIN_CYCLES);
       lane_idle(4);
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       snap_read(7'd6, COPY_ACTIVE, updated);
       if (updated === stored) begin
         if (offset >= SAVE_DELAY_CYCLES + 6)
@@ -3605,7 +4287,7 @@ module purslane_lane_tb;
     // Without a tail the replay is zero and O can't change the training, so the command may also land before
     // and around the restore's grant. Wherever it lands, the save must write the new O.
     lane_reset_pulse(LANE_RESET_MIN_CYCLES);
-    wait_ring_cycles(RECOVERY_RING_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
     reg_write(REG_QUALITY, 32'd0);
     repeated_burst(start, 1'b0, 7'd0, 0, 0, 1'b0);
     snap_read(7'd82, COPY_ACTIVE, quiet_reference);
@@ -3647,7 +4329,7 @@ module purslane_lane_tb;
         @(negedge clk_lane);
       lane_reset_pulse(LANE_RESET_MIN_CYCLES);
       ring_wait(tag);
-      wait_ring_cycles(RECOVERY_RING_CYCLES);
+      wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
       reg_expect(REG_SNAP_COMMAND, 32'd0, 32'h0000_0001);
       snap_read(7'd84, COPY_ACTIVE, seen);
       if (seen !== active)
@@ -3908,6 +4590,44 @@ module purslane_lane_tb;
     test_offset_command();
   endtask
 
+  // Fine step of the later training updates
+
+  task automatic test_step_fine();
+    logic [31:0] value;
+
+    // every step_fine value reads back, and the lane reset restores 12
+    for (int fine = 0; fine < 16; fine++) begin
+      value = random_word();
+      value[11:8] = 4'(fine);
+      reg_write(REG_CONTROL, value);
+      reg_expect(REG_CONTROL, read_value(REG_CONTROL, value), '1);
+    end
+    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
+    reg_expect(REG_CONTROL, CONTROL_RESET, '1);
+
+    // Step 6 for the first four updates of each training and step_fine 8 from the fifth on. The case's
+    // decisions or snapshots differ for a switch at the fourth or the sixth update, and for a count that
+    // the restore does not clear.
+    run_vectors("step_fine", 1'b0);
+
+    // The same stimulus with CONTROL[11:8] at 0 adapts with step alone.
+    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
+    run_vectors("step_fine_off", 1'b0);
+
+    // CONTROL written while links train, so that adapt_en is set after the first updates and step_fine changes
+    // near the fifth, each write landing on one of the clk_qtr edges around them
+    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
+    run_vectors("step_fine_writes", 1'b0);
+
+    // The release probe of the interface runs while a burst trains and leaves its snapshot as the model's.
+    lane_reset_pulse(LANE_RESET_MIN_CYCLES);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
+    run_vectors("release_probe", 1'b0);
+  endtask
+
   // Dispatch
 
   // About three times each run's simulated time at 1 ns.
@@ -3916,6 +4636,7 @@ module purslane_lane_tb;
       "transfers": return 700_000.0 * period_ns;
       "registers", "offset_command": return 900_000.0 * period_ns;
       "diverge", "divergence_margin": return 300_000.0 * period_ns;
+      "bursts", "ring_reset": return 450_000.0 * period_ns;
       default: return 150_000.0 * period_ns;
     endcase
   endfunction
@@ -3923,7 +4644,10 @@ module purslane_lane_tb;
   task automatic run_test(string name);
     case (name)
       "workload": run_vectors("workload", 1'b1);
-      "adapt": run_vectors("adapt", 1'b0);
+      "adapt": begin
+        run_vectors("adapt", 1'b0);
+        test_step_fine();
+      end
       "diverge": begin
         run_vectors("diverge", 1'b0);
         // The case must end on a real divergence, a saturated tap.
@@ -3933,19 +4657,21 @@ module purslane_lane_tb;
 
         // The clamp case starts from a lane reset with an empty tail, as its model does.
         lane_reset_pulse(LANE_RESET_MIN_CYCLES);
-        wait_ring_cycles(RECOVERY_RING_CYCLES);
+        wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
         run_vectors("clamp", 1'b0);
       end
       "tail": begin
         run_vectors("tail", 1'b0);
         lane_reset_pulse(LANE_RESET_MIN_CYCLES);
-        wait_ring_cycles(RECOVERY_RING_CYCLES);
+        wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
         run_vectors("stale_dc", 1'b0);
       end
       "ring_reset": begin
         test_ring_reset();
         test_reset_pointer();
         test_reset_nack();
+        test_reset_overlap();
+        test_reset_after_recovery();
       end
       "ring_order": begin
         test_ring_order();
@@ -3955,9 +4681,11 @@ module purslane_lane_tb;
       "bursts": begin
         test_bursts();
         test_own_restore();
+        test_spent_restore();
+        test_two_restores_spent();
         // The model starts from a lane reset, so the spacing case gets one of its own.
         lane_reset_pulse(LANE_RESET_MIN_CYCLES);
-        wait_ring_cycles(RECOVERY_RING_CYCLES);
+        wait_ring_cycles(LANE_RECOVERY_RING_CYCLES);
         run_vectors("spacing", 1'b0);
       end
       "replay": begin
@@ -3971,14 +4699,19 @@ module purslane_lane_tb;
       // directed cases alone, for runs by hand
       "reset_pointer": test_reset_pointer();
       "own_restore": test_own_restore();
+      "spent_restore": test_spent_restore();
+      "two_restores_spent": test_two_restores_spent();
       "training_divergence": test_training_divergence();
       "clamp": run_vectors("clamp", 1'b0);
       "offset_command": test_offset_command();
       "resend": test_resend();
       "blocked_responses": test_blocked_responses();
       "reset_nack": test_reset_nack();
+      "reset_overlap": test_reset_overlap();
+      "reset_after_recovery": test_reset_after_recovery();
       "divergence_margin": test_divergence_margin();
       "replay_edge": test_replay_edge();
+      "step_fine": test_step_fine();
       default: fatal({"unknown test '", name, "'"});
     endcase
   endtask
@@ -4051,7 +4784,7 @@ module purslane_lane_tb;
     lane_release_cycle = cycle;
     lane_phase0_cycle = cycle + 2;
     checks_from_cycle = cycle;
-    wait_ring_cycles(RECOVERY_RING_CYCLES + 2);
+    wait_ring_cycles(LANE_RECOVERY_RING_CYCLES + 2);
 
     run_test(test_name);
 
