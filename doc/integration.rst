@@ -10,28 +10,12 @@ bumps. The chip times it in two modes, func at 1.0 GHz and scan shift at
 document "Purslane-EC lane interface", and the design behind them in the
 document "Purslane-EC lane specification".
 
-Release 1.2 adds the fine step (CONTROL[11:8]) as an ECO on the signed
-database of release 1.1. The outline, pins, pin order, grid, placement of
-every kept cell and the clock tree are those of release 1.1, so every rule
-below holds for both. The chip team receives the views of the ECO's
-database (``make stepfine-handoff-views``, committed in ``views/stepfine/``),
-whose port groups read within 0.6 ps of release 1.1's at SS and FF, but for
-the ring inputs, whose 3.7 ns of setup slack at SS is 6.2 ps smaller, because
-the request word feeds the new register. Scan
-chain 7 has 439 flops there (runs/stepfine/scan-chains.rst), and the
-read-back tables are in runs/stepfine/handoff-wrapper.txt (run stepfine-v12;
-the release build, run stepfine-v12-release, made the same database and
-wrote the same tables).
-
-Release 1.3 adds 1,760 spare cells for metal-only fixes as a placement ECO
-on the signed database of release 1.2 (see `Spare cells`_). No kept cell
-moved, and the pins, outline, grid, clock trees and scan chains are those of
-release 1.2, so every rule below holds for it too. The chip team receives
-the views of its database (``make spares-handoff-views``, committed in
-``views/spares/``), which add late and early views of mode scan to those of
-mode func. Its scan chains are release 1.2's (runs/stepfine/scan-chains.rst),
-and its read-back tables are in runs/spares/handoff-wrapper.txt (run
-spares-v13).
+Release 2.0 is a new layout of the lane from its RTL, which now holds the fine
+step (CONTROL[11:8], added in release 1.2) and the mended reset handshake of
+the register ring, with the 1,760 spare cells of release 1.3 placed by the
+flow. The outline, pin order, grid and floorplan are those of the earlier
+releases, but every cell, clock tree and scan chain is placed anew, so the
+views, the scan chain table and every figure below come from the new run.
 
 Every figure and table here comes from the reports of run route-taps16-v11,
 the build and release of release 1.1 (commit d30721c) from an empty build
@@ -427,7 +411,7 @@ follow the table.
 Spare cells
 ===========
 
-Release 1.3 holds 40 clusters of spare cells, each of 33 gates, 2 scan
+The block holds 40 clusters of spare cells, each of 33 gates, 2 scan
 flops and 2 tie cells (one of each value), with 7 more tie cells that hold
 the cluster's inputs low. One cluster sits in each tile of an 8 by 4 grid
 over the core, and two in each tile over the ring interface, the registers

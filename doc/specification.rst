@@ -806,6 +806,7 @@ OA222      ``OA22``, ``OA21``
 AO32       ``AND2``, ``AO22``
 AO222      ``AO22``, ``AO21``
 OA31       ``OR3``, ``AND2``
+OA33       ``OR3``, ``OR3``, ``AND2``
 =========  ========================================
 
 Count and place

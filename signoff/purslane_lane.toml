@@ -63,8 +63,8 @@ timescale = "1ns/1ps"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_recovering", "request_fifo.lane_state[2]", "request_fifo.read_binary[2]", "request_fifo.read_gray", "request_fifo.ring_acknowledge", "request_fifo.ring_busy", "request_fifo.write_binary[2]", "request_fifo.write_gray", "response_fifo.lane_state[2]", "response_fifo.read_binary[2]", "response_fifo.read_gray", "response_fifo.ring_acknowledge", "response_fifo.ring_busy", "response_fifo.write_binary[2]", "response_fifo.write_gray"]
-reason = "Gray pointers, the handshake levels of both halves and the lane recovery level, each from one register into a two-flop synchronizer; synthesis merges the top bit of each binary pointer with its Gray twin"
+from = ["lane_recovering", "request_fifo.lane_state[2]", "request_fifo.read_gray", "request_fifo.ring_acknowledge", "request_fifo.ring_busy", "request_fifo.write_binary[2]", "request_fifo.write_gray", "response_fifo.lane_state[2]", "response_fifo.read_gray", "response_fifo.ring_acknowledge", "response_fifo.ring_busy", "response_fifo.write_binary[2]", "response_fifo.write_gray"]
+reason = "Gray pointers, the handshake levels of both halves and the lane recovery level, each from one register into a two-flop synchronizer; synthesis merges the top bit of each binary write pointer with its Gray twin"
 
 [[crossing]]
 scheme = "reset"
