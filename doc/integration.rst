@@ -11,11 +11,15 @@ document "Purslane-EC lane interface", and the design behind them in the
 document "Purslane-EC lane specification".
 
 Release 2.0 is a new layout of the lane from its RTL, which now holds the fine
-step (CONTROL[11:8], added in release 1.2) and the mended reset handshake of
-the register ring, with the 1,760 spare cells of release 1.3 placed by the
-flow. The outline, pin order, grid and floorplan are those of the earlier
-releases, but every cell, clock tree and scan chain is placed anew, so the
-views, the scan chain table and every figure below come from the new run.
+step (CONTROL[11:8], added in release 1.2) and the register ring's reset
+handshake as the interface states it, with the 1,760 spare cells of release
+1.3 placed by the flow. The outline, pin order, grid and floorplan are those
+of the earlier releases, but every cell, clock tree and scan chain is placed
+anew. The views in ``views/`` and the scan chain table (runs/scan-chains.rst)
+are those of run layout-v20, the clock figures of release 2.0 are in
+runs/layout-v20.rst, and the figures and tables below are still those of the
+earlier layout's runs, named with each, until release 2.0's views have been
+read back under the wrapper.
 
 Every figure and table here comes from the reports of run route-taps16-v11,
 the build and release of release 1.1 (commit d30721c) from an empty build
