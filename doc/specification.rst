@@ -1080,7 +1080,9 @@ reset, so by the end of the wait the request synchronizer, the ring half's
 handshake flops and the acknowledge synchronizer hold values of their inputs.
 This holds at power-up too, when every flop starts at an arbitrary value, and
 we need it because a stale acknowledge would otherwise be taken for the
-answer to the new request.
+answer to the new request. The lane half could then run while the ring half
+still zeroes its pointers, and the node would come up before the handshake
+had ended.
 
 A half zeroes its pointers only while the other is frozen, so neither
 synchronizer ever sees a Gray pointer move backwards, which would read as up

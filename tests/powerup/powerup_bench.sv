@@ -11,16 +11,23 @@ module powerup_bench;
   localparam logic [2:0] KIND_RESEND_WRITE = 3'd7;
 
   localparam logic [6:0] ADDR_CONTROL = 7'h00;
+  localparam logic [6:0] ADDR_SLICER = 7'h01;
   localparam logic [6:0] ADDR_QUALITY = 7'h02;
   localparam logic [6:0] ADDR_SNAP_COMMAND = 7'h06;
   localparam logic [6:0] ADDR_STATUS = 7'h07;
+  localparam logic [6:0] ADDR_LANE_INFO = 7'h09;
   localparam int REGISTERS = 10;
   localparam int BURST_WORDS = 64;
+  localparam int BACKLOG_FILL = 20;
 
   localparam realtime RESPONSE_TIMEOUT = 2000.0;
   localparam realtime TAKE_TIMEOUT = 1000.0;
   localparam realtime CLEAR_TIMEOUT = 3000.0;
   localparam realtime IDLE_WATCH = 300.0;
+
+  // The node comes up no sooner than this after rst_lane_n rises, with
+  // every synchronizer taking its input at the first edge.
+  localparam realtime NODE_UP = 163.0;
 
   logic         clk_lane = 1'b0;
   logic         clk_ring = 1'b0;
@@ -151,6 +158,82 @@ module powerup_bench;
       dut.request_fifo.ring_acknowledge <= 1'b1;
       dut.request_fifo.acknowledge_sync.first_stage <= 1'b1;
       dut.request_fifo.acknowledge_sync.q <= 1'b1;
+    end
+  endtask
+
+  // Stale acknowledge starts. One FIFO's ring half starts with a request
+  // synchronizer that raises the acknowledge at the second clk_ring edge
+  // (ack_second) or the third (ack_third) with no request from the lane
+  // half. At the runner's clock phase and a 3-cycle lane reset the lane half
+  // sees it just after a 4-cycle flush wait would end, and long before the
+  // 12-cycle one does. Both FIFOs hold three stale entries.
+  task automatic construct_stale_start();
+    string fifo = "request";
+    void'($value$plusargs("fifo=%s", fifo));
+    if (fifo != "request" && fifo != "response") begin
+      error($sformatf("unknown FIFO %s", fifo));
+      stop();
+    end
+    dut.clocks.lane_reset_sync.stages.first_stage <= 1'b1;
+    dut.clocks.lane_reset_sync.stages.q <= 1'b1;
+    dut.clocks.ring_reset_sync.stages.first_stage <= 1'b0;
+    dut.clocks.ring_reset_sync.stages.q <= 1'b0;
+
+    // ack_third needs the request up at the first clk_ring edge, which
+    // comes before the lane reset has acted.
+    dut.request_fifo.lane_state <= start == "ack_third" ? 3'b100 : 3'b010;
+    dut.response_fifo.lane_state <= start == "ack_third" ? 3'b100 : 3'b010;
+
+    // stale requests, ring write pointer three ahead
+    dut.request_fifo.write_binary <= 3'd3;
+    dut.request_fifo.write_gray <= 3'b010;
+    dut.request_fifo.read_binary <= 3'd0;
+    dut.request_fifo.read_gray <= 3'b000;
+    dut.request_fifo.write_pointer_sync.first_stage <= 3'b010;
+    dut.request_fifo.write_pointer_sync.q <= 3'b010;
+    dut.request_fifo.storage[0] <= {1'b1, ADDR_SNAP_COMMAND, 32'd3};
+    dut.request_fifo.storage[1] <= {1'b1, ADDR_CONTROL, 32'd0};
+    dut.request_fifo.storage[2] <= {1'b1, ADDR_QUALITY, 32'h123};
+    dut.request_fifo.storage[3] <= {1'b1, ADDR_STATUS, 32'h0};
+
+    // stale responses, lane write pointer three ahead
+    dut.response_fifo.write_binary <= 3'd3;
+    dut.response_fifo.write_gray <= 3'b010;
+    dut.response_fifo.read_binary <= 3'd0;
+    dut.response_fifo.read_gray <= 3'b000;
+    dut.response_fifo.write_pointer_sync.first_stage <= 3'b010;
+    dut.response_fifo.write_pointer_sync.q <= 3'b010;
+    for (int index = 0; index < 4; index++) begin
+      dut.response_fifo.storage[index] <= {1'b0, 7'(index), 32'hBAD00000 + 32'(index)};
+    end
+
+    // both ring halves idle, lane halves seeing nothing
+    dut.request_fifo.request_sync.first_stage <= 1'b0;
+    dut.request_fifo.request_sync.q <= 1'b0;
+    dut.request_fifo.ring_cleared <= 1'b0;
+    dut.request_fifo.ring_acknowledge <= 1'b0;
+    dut.request_fifo.ring_busy <= 1'b0;
+    dut.request_fifo.acknowledge_sync.first_stage <= 1'b0;
+    dut.request_fifo.acknowledge_sync.q <= 1'b0;
+    dut.request_fifo.busy_sync.first_stage <= 1'b0;
+    dut.request_fifo.busy_sync.q <= 1'b0;
+    dut.response_fifo.request_sync.first_stage <= 1'b0;
+    dut.response_fifo.request_sync.q <= 1'b0;
+    dut.response_fifo.ring_cleared <= 1'b0;
+    dut.response_fifo.ring_acknowledge <= 1'b0;
+    dut.response_fifo.ring_busy <= 1'b0;
+    dut.response_fifo.acknowledge_sync.first_stage <= 1'b0;
+    dut.response_fifo.acknowledge_sync.q <= 1'b0;
+    dut.response_fifo.busy_sync.first_stage <= 1'b0;
+    dut.response_fifo.busy_sync.q <= 1'b0;
+
+    // then the chosen one's stale request synchronizer
+    if (fifo == "request") begin
+      dut.request_fifo.request_sync.first_stage <= 1'b1;
+      dut.request_fifo.request_sync.q <= start == "ack_second";
+    end else begin
+      dut.response_fifo.request_sync.first_stage <= 1'b1;
+      dut.response_fifo.request_sync.q <= start == "ack_second";
     end
   endtask
 
@@ -315,6 +398,70 @@ module powerup_bench;
     end
   endtask
 
+  // Four reads in consecutive slots, then passing flits in every slot until
+  // all four responses wait in the response FIFO, which is then full.
+  task automatic backlog();
+    logic [6:0] addresses [4] = '{ADDR_CONTROL, ADDR_SLICER, ADDR_QUALITY, ADDR_LANE_INFO};
+    logic [47:0] flit;
+    logic [47:0] passing;
+    int answered = 0;
+    realtime limit;
+
+    for (int slot = 0; slot <= 4 + BACKLOG_FILL; slot++) begin
+      passing = flit;
+      if (slot < 4) begin
+        flit = {KIND_READ, ring_id, addresses[slot], 32'd0};
+      end else begin
+        flit = {3'd0, ring_id, 7'(slot), 32'(slot) * 32'h01010101};
+      end
+      ring_in_valid = slot < 4 + BACKLOG_FILL;
+      ring_in_flit = ring_in_valid ? flit : '0;
+      if (slot == 0) begin
+        @(negedge clk_ring);
+        looked = $realtime;
+        continue;
+      end
+
+      // the slot driven before this one
+      if (slot > 4 && (ring_out_valid !== 1'b1 || ring_out_flit !== passing)) begin
+        error($sformatf("passing flit %h came out as %h, valid %b", passing, ring_out_flit, ring_out_valid));
+      end else if (slot <= 4 && ring_out_valid !== 1'b0) begin
+        backlog_response(addresses, answered);
+      end
+      @(negedge clk_ring);
+      looked = $realtime;
+    end
+
+    // the responses, in free slots
+    ring_in_valid = 1'b0;
+    ring_in_flit = '0;
+    limit = $realtime + RESPONSE_TIMEOUT;
+    while (answered < 4) begin
+      if (ring_out_valid !== 1'b0) begin
+        backlog_response(addresses, answered);
+      end
+      if ($realtime > limit) begin
+        error($sformatf("%0d of 4 backlog reads answered", answered));
+        return;
+      end
+      @(negedge clk_ring);
+      looked = $realtime;
+    end
+  endtask
+
+  task automatic backlog_response(input logic [6:0] addresses [4], inout int answered);
+    logic [6:0] address;
+    if (answered >= 4) begin
+      error($sformatf("flit %h after the backlog's responses, valid %b", ring_out_flit, ring_out_valid));
+      return;
+    end
+    address = addresses[answered];
+    answered++;
+    if (ring_out_valid !== 1'b1 || ring_out_flit !== {KIND_READ_DATA, ring_id, address, reset_value(int'(address))}) begin
+      error($sformatf("flit %h, valid %b, for the backlog read of %02h", ring_out_flit, ring_out_valid, address));
+    end
+  endtask
+
   // Late bursts, with no burst_load, decide with the taps in place and
   // neither adapt nor track DC. One after power-up and one after a lane
   // reset must therefore decide alike.
@@ -436,6 +583,8 @@ module powerup_bench;
              lane_fall, lane_rise, taken, own_nacks, lost_nacks);
     if (taken <= lane_rise) begin
       error("clear taken before the lane reset ended");
+    end else if (taken < lane_rise + NODE_UP) begin
+      error($sformatf("clear taken %0.3f ns after the lane reset ended, before the node can be up", taken - lane_rise));
     end
 
     // The clear must be running alone, and nothing else may answer.
@@ -463,6 +612,50 @@ module powerup_bench;
     end
   endtask
 
+  // FIFO watches, from the first lane reset on
+  logic watching = 1'b0;
+
+  initial begin
+    #(lane_acted);
+    watching = 1'b1;
+  end
+
+  fifo_watch #(.NAME("request FIFO")) request_watch (
+    .watching(watching),
+    .lane_clk(dut.clk_qtr),
+    .ring_clk(dut.clk_ring_muxed),
+    .write_clk(dut.clk_ring_muxed),
+    .lane_reset(dut.lane_reset),
+    .lane_state(dut.request_fifo.lane_state),
+    .lane_state_next(dut.request_fifo.lane_state_next),
+    .acknowledge_seen(dut.request_fifo.acknowledge_seen),
+    .lane_zero(dut.request_fifo.lane_zero),
+    .lane_active(dut.request_fifo.lane_active),
+    .ring_zero(dut.request_fifo.ring_zero),
+    .ring_active(dut.request_fifo.ring_active),
+    .full(dut.request_fifo.full),
+    .write_gray(dut.request_fifo.write_gray),
+    .read_gray_seen(dut.request_fifo.read_gray_seen)
+  );
+
+  fifo_watch #(.NAME("response FIFO")) response_watch (
+    .watching(watching),
+    .lane_clk(dut.clk_qtr),
+    .ring_clk(dut.clk_ring_muxed),
+    .write_clk(dut.clk_qtr),
+    .lane_reset(dut.lane_reset),
+    .lane_state(dut.response_fifo.lane_state),
+    .lane_state_next(dut.response_fifo.lane_state_next),
+    .acknowledge_seen(dut.response_fifo.acknowledge_seen),
+    .lane_zero(dut.response_fifo.lane_zero),
+    .lane_active(dut.response_fifo.lane_active),
+    .ring_zero(dut.response_fifo.ring_zero),
+    .ring_active(dut.response_fifo.ring_active),
+    .full(dut.response_fifo.full),
+    .write_gray(dut.response_fifo.write_gray),
+    .read_gray_seen(dut.response_fifo.read_gray_seen)
+  );
+
   // stimulus
   realtime ring_release;
 
@@ -487,7 +680,9 @@ module powerup_bench;
          dut.response_fifo.storage[1]} == '0) begin
       error("the start state is all zeros, not random");
     end
-    if (start != "random") begin
+    if (start == "ack_second" || start == "ack_third") begin
+      construct_stale_start();
+    end else if (start != "random") begin
       construct_start();
     end
 
@@ -510,6 +705,7 @@ module powerup_bench;
 
     if (test == "power_up") begin
       power_up();
+      backlog();
       compare_bursts();
     end else if (test == "lane_reset") begin
       early_lane_reset();
@@ -521,6 +717,7 @@ module powerup_bench;
     // stray responses
     #(IDLE_WATCH);
     $display("powerup: %s, start %s, %0d register requests, %0d clears", test, start, accepts, clears);
+    errors += request_watch.failures + response_watch.failures;
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin
@@ -533,6 +730,95 @@ module powerup_bench;
     #20000;
     error("simulation deadline");
     stop();
+  end
+
+endmodule
+
+// Handshake and full flag of one FIFO, watched from inside
+module fifo_watch #(
+  parameter string NAME = ""
+) (
+  input logic       watching,
+  input logic       lane_clk,
+  input logic       ring_clk,
+  input logic       write_clk,
+  input logic       lane_reset,
+  input logic [2:0] lane_state,
+  input logic [2:0] lane_state_next,
+  input logic       acknowledge_seen,
+  input logic       lane_zero,
+  input logic       lane_active,
+  input logic       ring_zero,
+  input logic       ring_active,
+  input logic       full,
+  input logic [2:0] write_gray,
+  input logic [2:0] read_gray_seen
+);
+
+  localparam logic [2:0] FREEZE = 3'b100;
+
+  int failures = 0;
+
+  // clk_ring edges since the ring half's synchronizer first took the
+  // current request, counted up to 3
+  int seen_edges = 0;
+
+  logic [2:0] write_binary;
+  logic [2:0] read_binary_seen;
+  logic [2:0] entries;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 5) begin
+      $display("powerup: ERROR at %0.3f ns: %s, %s", $realtime, NAME, message);
+    end
+  endfunction
+
+  // A half zeroes its pointers only while the other is out of traffic. The
+  // ring half zeroes its own at the second clk_ring edge after its request
+  // synchronizer takes the request, and an acknowledge that the lane half
+  // sees in FREEZE before that edge is a stale one.
+  always @(posedge lane_clk) begin
+    if (watching && !lane_reset) begin
+      if (lane_state == FREEZE && acknowledge_seen && seen_edges < 3) begin
+        fail($sformatf("lane half takes an acknowledge before the ring half has zeroed its pointers (request seen at %0d clk_ring edges)",
+                       seen_edges));
+      end
+      if (lane_zero && ring_active) begin
+        fail("lane half zeroes its pointers while the ring half is in traffic");
+      end
+    end
+    if (!lane_reset && lane_state != FREEZE && lane_state_next == FREEZE) begin
+      seen_edges = 0;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (watching && ring_zero && lane_active) begin
+      fail("ring half zeroes its pointers while the lane half is in traffic");
+    end
+    if (!lane_state[2]) begin
+      seen_edges = 0;
+    end else if (seen_edges < 3) begin
+      seen_edges++;
+    end
+  end
+
+  // full at exactly four entries from the synchronized read pointer
+  always_comb begin
+    write_binary[2] = write_gray[2];
+    write_binary[1] = write_binary[2] ^ write_gray[1];
+    write_binary[0] = write_binary[1] ^ write_gray[0];
+    read_binary_seen[2] = read_gray_seen[2];
+    read_binary_seen[1] = read_binary_seen[2] ^ read_gray_seen[1];
+    read_binary_seen[0] = read_binary_seen[1] ^ read_gray_seen[0];
+    entries = write_binary - read_binary_seen;
+  end
+
+  always @(posedge write_clk) begin
+    if (watching && full != (entries == 3'd4)) begin
+      fail($sformatf("full %b with %0d entries", full, entries));
+    end
   end
 
 endmodule

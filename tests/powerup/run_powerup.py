@@ -21,6 +21,11 @@ SHOWN = 10
 # Constructed starts, each run with every ring reset length from 3 to 6.
 CONSTRUCTED = ["settle", "zero", "freeze", "run"]
 
+# Stale acknowledge starts and the clock phase that puts the acknowledge
+# just after the end of a 4-cycle flush wait, for each FIFO.
+STALE = {"ack_second": 8000, "ack_third": 300}
+FIFOS = ["request", "response"]
+
 
 def fail(message):
     print(f"powerup: {message}")
@@ -79,6 +84,12 @@ def starts(power_up, lane_reset, swept, base):
             runs.append(("power-up constructed", base + 4 * index + cycles - 3, [
                 "+test=power_up", f"+start={start}", "+ring_phase_ps=8000",
                 f"+ring_reset_cycles={cycles}", "+ring_id=5"]))
+    for index, (start, phase) in enumerate(STALE.items()):
+        for fifo_index, fifo in enumerate(FIFOS):
+            for cycles in range(3, 7):
+                runs.append(("power-up stale acknowledge", base + 8 * index + 4 * fifo_index + cycles - 3, [
+                    "+test=power_up", f"+start={start}", f"+fifo={fifo}", f"+ring_phase_ps={phase}",
+                    "+lane_reset_cycles=3", f"+ring_reset_cycles={cycles}", "+ring_id=5"]))
     for index in range(lane_reset):
         seed = base + 100000 + index
         draw = random.Random(seed)
