@@ -40,6 +40,7 @@ Fill, report, GDS                                     7 min
 Closing ECO (``make eco``), routing in one session    49 min
 ``make signoff-views`` (both modes), feed points      10 min
 ``signoff run --record -j 8``, killed in faults       42 min
+``signoff run --record -j 4``                          1 h 49 min
 ====================================================  ==========
 
 The spare cells at the end of the tree stage::
@@ -102,7 +103,35 @@ record::
     Out of memory: Killed process 24399 (cc1plus) total-vm:8200052kB, anon-rss:7728356kB
 
 The fault check had run at ``-j 4`` in every earlier sign-off, and the README
-lists ``-j 4`` to 6 as its limit. The run at ``-j 4`` followed.
+lists ``-j 4`` to 6 as its limit. The run at ``-j 4`` (13:52 to 15:41 UTC)
+then passed the same 29 checks and failed only the two spare faults::
+
+    ERROR faults       13 of 15 items passed, 2338 s
+            error spare_open_input: the command fails without the fault: make: *** [Makefile:581: check-spares] Error 1
+            error spare_flop_clocked: the command fails without the fault: make: *** [Makefile:581: check-spares] Error 1
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL purslane_lane (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+A fault must turn a passing command into a failing one, and ``make
+check-spares`` fails on the clean database for the two misplaced spares
+below. Both items went into signoff/pending after the run, with that reason;
+the run was not made again with them. Its figures:
+
+==============================  ===========
+Figure                          layout-v20
+==============================  ===========
+Setup, func SS                  +2.8 ps
+Setup, scan SS                  +855.3 ps *
+Hold, func FF                   +8.1 ps
+Hold, func SS                   +15.4 ps
+Hold, scan FF                   +3.7 ps *
+IR drop, VDD / VSS (TT, 0.7 V)  1.83% / 1.77% *
+Power on the workload           50.91 mW *
+Wire length                     732,360 um
+Cells at synthesis (sign-off)   90,846
+==============================  ===========
+
+Figures marked * rest on the typical-only view of fakeram7_128x64.
 
 The mutant check passed its bars (96.7% of all drawn and 90.0% in control
 logic caught by the design's own bench) with three survivors in the reset
@@ -114,8 +143,15 @@ handshake::
 
 Survivor 95 shortens the flush wait after a lane reset to 4 clk_qtr cycles,
 which matters only from a stale power-up state, and the bench starts from
-reset. The power-up test passed that variant too (5,616 of 5,616 starts), so
-it needs constructed starts of its own.
+reset. The power-up test passed that variant too (5,616 of 5,616 starts). It
+then gained two constructed starts per FIFO whose stale ring-side flops make
+the acknowledge rise at the second or third clk_ring edge, and a watch on
+each FIFO. On the three variants it now fails 1,327, 5,632 and 4,613 of 5,632
+starts, and on the RTL none. Only survivor 95 changes the lane's pins, by
+letting the node come up up to 100 ns early, so the test catches 91 and 21
+from inside the FIFOs: 91 lets the lane half run while the ring half still
+zeroes, and 21 sets full at three entries, where no more than four responses
+can wait.
 
 Own checks
 ----------

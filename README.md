@@ -14,17 +14,16 @@ The routed lane at TAPS = 16 in release 2.0 (run layout-v20): five macro pairs i
 the canceller band between them, and columns at the west and east edges. runs/layout-v20-spares.png marks the 40
 clusters of spare cells.
 
-**Status: release 2.0 is laid out and its sign-off run is not complete; two of the project's own checks miss their
-targets.** Release 2.0 is a new layout from the RTL, which now holds the fine step and a reset handshake of the
+**Status: release 2.0 is laid out and signed off but for the faults check, and two of the project's own checks miss
+their targets.** Release 2.0 is a new layout from the RTL, which now holds the fine step and a reset handshake of the
 register ring that reports every lane reset to the host and executes no stale request at power-up (doc/interface.rst,
-sections "Register ring" and "Resets at the ports"). In run layout-v20 the first `signoff run
-signoff/purslane_lane.toml --record -j 8` passed 29 checks, bench, gatesim, mutants, coverage, equivalence, slack in
-both modes at SS and FF, IR, DRC and LVS among them, and then lost a bench compile of its fault check to the kernel's
-out-of-memory killer, so it wrote no verdict and no record. The run at `-j 4` follows. The project's own checks that
-ran on the database pass but two: clk_half and clk_qtr at the save and restore registers are 33.7 ps apart at SS
-against the plan's 30 ps, and 2 of the 1,760 spares lie 0.7 um outside their own tile (signoff/pending). Both need a
-new layout or an ECO. The release then needs one `make signoff` from an empty build folder with a `--release` run
-inside it.
+sections "Register ring" and "Resets at the ports"). In run layout-v20, `signoff run signoff/purslane_lane.toml --record
+-j 4` gave SIGNOFF FAIL with 29 checks passed and only `faults` failed, 13 of 15: the two spare faults could not be told
+apart, because their command, `make check-spares`, already fails on the clean database. It fails there because 2 of
+the 1,760 spares lie 0.7 um outside their own tile. The other own-check miss is clk_half to clk_qtr at the save and
+restore registers, 33.7 ps apart at SS against the plan's 30 ps. Both misses and the two fault items stand in
+signoff/pending, which was written after the run, and the run was not made again with it. Both misses need a new layout
+or an ECO. The release then needs one `make signoff` from an empty build folder with a `--release` run inside it.
 
 Every figure below is from run layout-v20 unless another run is named. Figures marked * rest on the typical-only
 Liberty view of fakeram7_128x64 at every corner and are estimates.
@@ -38,8 +37,8 @@ Liberty view of fakeram7_128x64 at every corner and are estimates.
 | ADC sample to decision | 10 clk_lane cycles or fewer | 8 | layout-v20, bench `workload` |
 | Transmit-in to DAC | 4 cycles or fewer | 3 | layout-v20, bench `workload` |
 | Error register to canceller tap | 8 cycles or fewer | 6 | layout-v20, bench `workload` |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | +2.8 ps in mode func, +537 ps on the scan shift paths (runs/sync-paths-ss.rst) | layout-v20 |
-| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | sign-off's slack check passed at SS and FF in both modes; the figures follow with its record | layout-v20 |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | +2.8 ps in mode func, +855 ps in mode scan * | layout-v20 |
+| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +8.1 ps in mode func (FF), +3.7 ps in mode scan (FF) * | layout-v20 |
 | Insertion delay | 350 ps clk_lane, 420 ps divided | 324.7 ps; 293.4 and 297.7 ps | layout-v20 |
 | Skew within a domain | 80 ps | 76.3, 19.0 and 38.5 ps | layout-v20 |
 | Skew clk_lane to divided clocks at crossing flops | 80 ps | 31.7 and 37.8 ps | layout-v20 |
@@ -49,8 +48,8 @@ Liberty view of fakeram7_128x64 at every corner and are estimates.
 | Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.5% at the floorplan, 57.9% with every cell and spare | layout-v20 |
 | Die area (goal at RTL freeze) | 30,600 um2 at most | 30,317 um2 | layout-v20 |
 | Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7, supply pins on M9 | layout-v20 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | sign-off's IR check passed; the figures follow with its record * | layout-v20 |
-| Power on the workload | none | the figure follows with the sign-off record * | layout-v20 |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83%, VSS 1.77%, with 9 bumps per rail * | layout-v20 |
+| Power on the workload | none | 50.91 mW * | layout-v20 |
 | Cells | about 91,000 planned, 182,000 at most | 90,856 at synthesis, 98,981 routed, of them 1,760 spares | layout-v20 |
 | Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 96.7% of all drawn and 90.0% in control logic caught | layout-v20 |
 
@@ -156,11 +155,12 @@ Open:
 
 - clk_half to clk_qtr at the save and restore registers, 33.7 ps at SS against 30 ps (signoff/pending);
 - 2 of 1,760 spares 0.7 um outside their own tile, below the north macro row (signoff/pending);
-- a complete sign-off run of release 2.0: the first `--record` run lost its fault check to the out-of-memory killer
-  at `-j 8` (runs/layout-v20.rst);
+- a sign-off run that passes: run layout-v20's `--record` run failed only the two spare faults, and an earlier one at
+  `-j 8` lost its fault check to the out-of-memory killer (runs/layout-v20.rst);
 - one `make signoff` from an empty build folder beside the lock folder with a `--release` run inside, which run
   layout-v20 did not make: its stages were started one after another in one build folder;
-- three mutants of the reset handshake survive the bench (runs/layout-v20.rst), within the command's bars;
+- three mutants of the reset handshake survive the command's mutant runs, which start from reset, within its bars;
+  the power-up test now catches all three, from inside the FIFOs (runs/layout-v20.rst);
 - a lane reset between a nack and the host's resend is not nacked again, so the host must write its registers again
   after every nack (the interface's host contract, the design review's R-Q1);
 - the views bind every port 0.5 ps below the flat block, so where the block's slack is under 0.5 ps the view reads a
