@@ -176,6 +176,12 @@ Check                       Result  Figures
 ``make test-spares-check``  PASS    open input, clocked flop, open clock
 ==========================  ======  ==============================================
 
+``make own-checks`` after the sign-off run then passed 7 of 9
+(runs/own-checks.txt): the sign-off reports beside the views, check-cells,
+report-sync-paths, test-scan, test-checks, handoff-check (the views read back
+under the wrapper, runs/handoff-wrapper.txt) and test-spares-check passed, and
+check-clocks and check-spares failed as above.
+
 Two targets of the project's own are missed and stand in signoff/pending:
 
 * ``make check-clocks`` at SS: clk_half and clk_qtr at the save and restore

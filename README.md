@@ -21,7 +21,7 @@ sections "Register ring" and "Resets at the ports"). In run layout-v20, `signoff
 -j 4` gave SIGNOFF FAIL with 29 checks passed and only `faults` failed, 13 of 15: the two spare faults could not be told
 apart, because their command, `make check-spares`, already fails on the clean database. It fails there because 2 of
 the 1,760 spares lie 0.7 um outside their own tile. The other own-check miss is clk_half to clk_qtr at the save and
-restore registers, 33.7 ps apart at SS against the plan's 30 ps. Both misses and the two fault items stand in
+restore registers, 33.7 ps apart at SS against the plan's 30 ps. `make own-checks` passed 7 of 9 (runs/own-checks.txt). Both misses and the two fault items stand in
 signoff/pending, which was written after the run, and the run was not made again with it. Both misses need a new layout
 or an ECO. The release then needs one `make signoff` from an empty build folder with a `--release` run inside it.
 
