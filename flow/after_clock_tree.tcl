@@ -542,14 +542,19 @@ proc clock_tree_inputs {macro arrivals} {
 
 # feed choice
 # The first round takes the lowest net from which the pin arrives no later
-# than 5 ps after the earliest input register. The second puts delay stages
-# of about 17 ps each ahead of the feed buffer while the pin is more than
-# half a stage early, or moves the feed up once more if the pin still
-# trails. A pin left up to 15 ps early, as with whole BUFx12 stages of about
-# 20 ps, put one macro 31.3 ps before the latest clk_half register at the
-# crossing (run route-taps16-clean).
-for {set round 0} {$round < 3} {incr round} {
+# than 5 ps after the earliest input register. The later rounds put delay
+# stages of about 17 ps each ahead of the feed buffer while the pin is more
+# than half a stage early, or move the feed up once more while the pin
+# trails, until no macro changes. A pin left up to 15 ps early, as with
+# whole BUFx12 stages of about 20 ps, put one macro 31.3 ps before the latest
+# clk_half register at the crossing (run route-taps16-clean). With a single
+# round after the move up, a feed that moved up in that round stayed 22 ps
+# early and left the pair 0 last-good pin 33.7 ps before the latest
+# clk_half register at SS (run layout-v20).
+set settled 0
+for {set round 0} {$round < 8} {incr round} {
   set arrivals [clock_tree_arrivals]
+  set changed 0
   dict for {macro feed} $macro_feeds {
     lassign $feed buffer chain level head delays
     set registers [lsort -real [clock_tree_inputs $macro $arrivals]]
@@ -559,7 +564,7 @@ for {set round 0} {$round < 3} {incr round} {
     set early [lindex $registers 0]
     set late [lindex $registers end]
     set arrival [dict get $arrivals $macro]
-    if {$round == 2} {
+    if {$settled} {
       puts [format "clock_tree: %s fed from %s (%d levels up) with %d delay buffers, clock pin at %.1f ps, input registers %.1f to %.1f ps" \
         [$macro getName] [[lindex $chain $level] getName] $level $delays $arrival $early $late]
       continue
@@ -578,6 +583,7 @@ for {set round 0} {$round < 3} {incr round} {
     } elseif {$arrival > $early + 10 && $level < [llength $chain] - 1} {
       set best [expr {$level + 1}]
     } elseif {$arrival < $early - 8} {
+      incr changed
       set stages [expr {max(1, round(($early - $arrival) / 17.0))}]
       for {set stage 0} {$stage < $stages} {incr stage} {
         set name [$buffer getName]_delay_$delays
@@ -596,6 +602,7 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {$best != $level} {
+      incr changed
       set level $best
       set pin [$head findITerm A]
       $pin disconnect
@@ -604,77 +611,59 @@ for {set round 0} {$round < 3} {incr round} {
     }
     dict set macro_feeds $macro [list $buffer $chain $level $head $delays]
   }
+  if {$settled} {
+    break
+  }
+  if {($round > 0 && $changed == 0) || $round == 6} {
+    set settled 1
+  }
 }
 
 # divided clocks at the crossing
 # The restore bus runs from the macros to clk_half registers and the save
 # data from clk_half registers to the macro input registers, and hold there
 # needs both clocks within about 30 ps. The earlier divider gate takes
-# BUFx12 stages ahead of its clock pin until the middles of the two sets
-# are within 10 ps.
-set domain_of [dict create]
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 1} {
-    dict set domain_of [[sta::sta_to_db_pin $pin] getInst] [get_name [lindex $clocks 0]]
-  }
-}
-set macro_cells [get_cells -filter "ref_name==fakeram7_128x64" *]
-set half_side [dict create]
-set quarter_side [dict create]
-foreach pin [get_fanout -from [get_pins -of_objects $macro_cells -filter "direction==output"] -endpoints_only -flat] {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[dict exists $domain_of $inst] && [dict get $domain_of $inst] eq "clk_half"} {
-    dict set half_side $inst 1
-  }
-}
-dict for {macro feed} $macro_feeds {
-  dict set quarter_side $macro 1
-}
-set inputs {}
-foreach pin [get_fanin -to [get_pins -of_objects $macro_cells -filter "direction==input"] -startpoints_only -flat] {
-  if {![get_property $pin is_register_clock]} {
-    continue
-  }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[dict exists $domain_of $inst] && [dict get $domain_of $inst] eq "clk_qtr"} {
-    dict set quarter_side $inst 1
-    foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
-      if {[get_property $input lib_pin_name] ni {CLK SI SE}} {
-        lappend inputs $input
-      }
-    }
-  }
-}
-foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-  if {![get_property $pin is_register_clock]} {
-    continue
-  }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[dict exists $domain_of $inst] && [dict get $domain_of $inst] eq "clk_half"} {
-    dict set half_side $inst 1
-  }
-}
-if {[dict size $half_side] == 0} {
-  error "after_clock_tree.tcl: no clk_half register exchanges data with the macros"
-}
+# BUFx12 stages ahead of its clock pin while the widest difference between
+# the two sets shrinks, and a stage that widens it is taken out again.
+# The last stage then takes the buffer of the list below that leaves the
+# sets closest, since whole stages of 17 to 20 ps are too coarse. Balancing
+# the middles within 10 ps instead left the sets' ends 26.1 ps apart at this
+# stage and 33.7 ps after routing (run layout-v20).
+source [file join [file dirname [info script]] divided_crossing.tcl]
+lassign [divided_crossing_sets] half_side quarter_side
 
-# middle of the arrival span of a set of instances
-proc clock_tree_middle {instances arrivals} {
+# arrival span of a set of instances, earliest and latest
+proc clock_tree_span {instances arrivals} {
   set values [lsort -real [lmap inst $instances {dict get $arrivals $inst}]]
-  return [expr {([lindex $values 0] + [lindex $values end]) / 2}]
+  return [list [lindex $values 0] [lindex $values end]]
 }
 
 set stages 0
-for {set round 0} {$round < 4} {incr round} {
+set best ""
+for {set round 0} {$round < 6} {incr round} {
   set arrivals [clock_tree_arrivals]
-  set half [clock_tree_middle [dict keys $half_side] $arrivals]
-  set quarter [clock_tree_middle [dict keys $quarter_side] $arrivals]
-  puts [format "clock_tree: crossing registers centred at %.1f ps on clk_half and %.1f ps on clk_qtr (%d and %d registers)" \
-    $half $quarter [dict size $half_side] [dict size $quarter_side]]
-  if {abs($half - $quarter) <= 10} {
+  lassign [clock_tree_span [dict keys $half_side] $arrivals] half_early half_late
+  lassign [clock_tree_span [dict keys $quarter_side] $arrivals] quarter_early quarter_late
+  set widest [expr {max($half_late - $quarter_early, $quarter_late - $half_early)}]
+  puts [format "clock_tree: crossing registers at %.1f to %.1f ps on clk_half and %.1f to %.1f ps on clk_qtr, widest %.1f ps (%d and %d registers)" \
+    $half_early $half_late $quarter_early $quarter_late $widest [dict size $half_side] [dict size $quarter_side]]
+  if {$best ne "" && $widest >= $best} {
+    lassign $last delay pin above
+    set output [[$delay findITerm Y] getNet]
+    $pin disconnect
+    $pin connect $above
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    incr stages -1
+    puts "clock_tree: the last stage ahead of a divider gate is taken out again"
     break
   }
+  set best $widest
+  if {$widest <= 10} {
+    break
+  }
+  set half [expr {($half_early + $half_late) / 2}]
+  set quarter [expr {($quarter_early + $quarter_late) / 2}]
   set pattern [expr {$half < $quarter ? "*half_gate.gate" : "*qtr_gate.gate"}]
   set gate [sta::sta_to_db_inst [get_cells $pattern]]
   set pin [$gate findITerm CLK]
@@ -689,7 +678,36 @@ for {set round 0} {$round < 4} {incr round} {
   $pin connect $output
   $delay setLocation {*}[$gate getLocation]
   $delay setPlacementStatus PLACED
+  set last [list $delay $pin $above]
   incr stages
+}
+
+proc clock_tree_widest {half_side quarter_side} {
+  set arrivals [clock_tree_arrivals]
+  lassign [clock_tree_span [dict keys $half_side] $arrivals] half_early half_late
+  lassign [clock_tree_span [dict keys $quarter_side] $arrivals] quarter_early quarter_late
+  return [expr {max($half_late - $quarter_early, $quarter_late - $half_early)}]
+}
+
+if {$stages > 0} {
+  set delay [$block findInst divided_delay_[expr {$stages - 1}]]
+  set chosen [[$delay getMaster] getName]
+  set best [clock_tree_widest $half_side $quarter_side]
+  foreach name {BUFx16f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+      BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "after_clock_tree.tcl: no cell $name"
+    }
+    $delay swapMaster $master
+    set widest [clock_tree_widest $half_side $quarter_side]
+    if {$widest < $best} {
+      set best $widest
+      set chosen $name
+    }
+  }
+  $delay swapMaster [[ord::get_db] findMaster $chosen]
+  puts [format "clock_tree: %d stages ahead of the divider gates, the last a %s, widest %.1f ps" $stages $chosen $best]
 }
 
 # tree balance

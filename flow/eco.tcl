@@ -92,6 +92,63 @@ dict for {pin_name cells} $eco_scan_chains {
 }
 puts "eco: [llength $chain_cells] delay cells on [dict size $eco_scan_chains] scan-mode hold endpoints"
 
+# macro clock pins
+# After routing the macro pins come out about 8 ps earlier against the
+# registers than the clock tree stage estimates them (run layout-v20: 21 ps
+# earlier, the registers 13 ps), and they are the early end of the clk_qtr
+# side of the crossing with clk_half. A pin more than 24 ps before the latest
+# clk_half register of the crossing, which leaves 6 ps of the plan's 30 ps
+# for the nets that this ECO routes again, has the buffer beside it sized
+# down one step at a time. The hold repair below then mends the macro's
+# inputs.
+source [file join [file dirname [info script]] divided_crossing.tcl]
+lassign [divided_crossing_sets] half_side quarter_side
+
+proc eco_clock_arrivals {} {
+  set found [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict set found [[sta::sta_to_db_pin $pin] getInst] $arrival
+    }
+  }
+  return $found
+}
+
+set arrivals [eco_clock_arrivals]
+set half_late [tcl::mathfunc::max {*}[lmap inst [dict keys $half_side] {dict get $arrivals $inst}]]
+set target [expr {$half_late - 24}]
+set sizes {BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+  BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+foreach macro [dict keys $quarter_side] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set before [dict get $arrivals $macro]
+  if {$before >= $target} {
+    continue
+  }
+  set driver ""
+  foreach pin [[[$macro findITerm clk] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || [lsearch $sizes [[$driver getMaster] getName]] < 0} {
+    error "eco.tcl: the clock pin of [$macro getName] has no buffer of the list beside it"
+  }
+  set arrival $before
+  foreach size [lrange $sizes [expr {[lsearch $sizes [[$driver getMaster] getName]] + 1}] end] {
+    $driver swapMaster [[ord::get_db] findMaster $size]
+    set arrival [dict get [eco_clock_arrivals] $macro]
+    if {$arrival >= $target} {
+      break
+    }
+  }
+  puts [format "eco: %s clock pin from %.1f to %.1f ps with a %s, latest clk_half register of the crossing %.1f ps" \
+    [$macro getName] $before $arrival [[$driver getMaster] getName] $half_late]
+}
+
 # repair
 # repair_design passes over nets under case analysis, and scan_mode drives
 # the divider gates and the ring clock mux over long wires, so the port is
