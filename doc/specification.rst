@@ -653,8 +653,11 @@ these steps:
    the driver of a net above the leaf that clocks its input registers. The
    pin loads its net like about 25 flops and stands up to 60 um from those
    registers. The feed net is the lowest one from which the pin arrives no
-   later than 5 ps after the earliest input register, and BUFx12 stages of
-   about 20 ps go ahead of the feed while the pin is more than 15 ps early.
+   later than 5 ps after the earliest input register. Then, in up to six
+   rounds, delay stages of about 17 ps go ahead of the feed while the pin is
+   more than 8 ps early, and the feed moves one net up while the pin is more
+   than 10 ps late. With one round only, a feed that moved up in it stayed
+   22 ps early (run layout-v20).
    A macro clock at or just ahead of its registers also needs fewer hold
    buffers on its inputs. The address and write data registers load on
    every clk_qtr edge, because with an enable they got a functional clock
@@ -662,9 +665,14 @@ these steps:
    tree).
 6. The clk_half registers that take the restore bus or send the save data,
    and the macros and their input registers on clk_qtr, must arrive within
-   about 30 ps of each other. The earlier divider gate gets BUFx12 stages
-   ahead of its clock pin until the middles of the two sets are within
-   10 ps.
+   about 30 ps of each other. The gate of the set whose middle is earlier
+   gets BUFx12 stages ahead of its clock pin while the widest difference
+   between the two sets shrinks, and a stage that widens it is taken out
+   again. Whole stages of 17 to 20 ps are too coarse, so the last stage then
+   takes the buffer (SLVT BUFx6f to BUFx16f, LVT or RVT BUFx8 or BUFx12) that
+   leaves the sets closest. Balancing the middles within 10 ps left the ends
+   26.1 ps apart at the tree stage and 33.7 ps after routing (run
+   layout-v20).
 7. One BUFx12 at the pin takes every clk_lane root load but the divider
    gates and their stages, so the port drives only short wires and the long
    wire to the register tree's root never slows the gates. Without it the
@@ -701,9 +709,16 @@ of its own (``make eco``), against its extracted parasitics at SS and FF. A
 first session times mode scan and sizes a chain of HB1 to HB4 delay cells in
 front of every endpoint with less than 10 ps of hold slack, because the
 scan-mode step after the tree works from placement estimates. The ECO
-session inserts those chains, repairs slew and capacitance with
-``scan_mode`` released, mends setup in mode func by sizing alone with 10 ps
-of margin and then hold with 5 ps. Every cell that the repair leaves alone
+session inserts those chains and trims the macro clock pins. After routing
+the macro pins arrive about 8 ps earlier against the registers than the tree
+stage estimates them (in run layout-v20 the pins came 21 ps earlier and the
+registers 13 ps), and the pins are the early end of the clk_qtr side of the
+crossing with clk_half. A pin more than 24 ps before the latest clk_half
+register of the crossing has the BUFx12 beside it sized down one step at a
+time, which leaves 6 ps of the 30 ps for the nets that the ECO routes again.
+The session then repairs slew and capacitance with ``scan_mode`` released,
+mends setup in mode func by sizing alone with 10 ps of margin and then hold
+with 5 ps, which also mends the inputs of a trimmed macro. Every cell that the repair leaves alone
 is locked while the new and resized cells are legalized, and only the nets
 whose pins changed or moved lose their wires and are routed again. Sign-off,
 our own checks and the hand-off views read this variant.
@@ -895,6 +910,12 @@ three steps:
 2. Every other cell is locked and the design is legalized, so only the
    spares move, into the sites that the tree and its repair left free. In
    run spares-v13 the farthest spare came to rest 4.16 um from its centre.
+   A moved centre below the north row stands only 2.7 um inside its tile,
+   and in run layout-v20 two spares of a ring tile came to rest 0.7 um south
+   of it. A spare outside its own tile is therefore moved back two rows
+   inside the tile and legalized again with every other cell locked, then
+   four, eight and sixteen rows in while any spare stays outside, and the
+   stage fails if one still does.
 3. Each cluster's input pins, in order along x, are shared out in runs among
    its seven input tie cells, also in order along x, so every tie net stays
    short.
