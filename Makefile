@@ -87,8 +87,8 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DONT_USE_CELLS='$(DONT_USE)' PURSLANE_PACKAGE= ECO_BASE=$(BASE) \
   ECO_SCAN_CHAINS=$(ECO)/eco_scan_chains.tcl
 ECO_COPIES := 1_2_yosys.v 1_2_yosys.sdc 2_1_floorplan.odb scan_chains.json 4_scan.sdc
-ECO_INPUTS = $(addprefix $(BASE)/,6_final.odb 6_final.sdc 6_final.spef $(ECO_COPIES)) \
-  flow/eco.tcl flow/divided_crossing.tcl flow/eco_scan.tcl flow/eco_route.tcl flow/scan_libraries.tcl flow/final_names.tcl flow/final_report.tcl flow/config.mk \
+ECO_INPUTS = $(addprefix $(BASE)/,6_final.odb 6_final.sdc 6_final.spef spares_plan.tcl $(ECO_COPIES)) \
+  flow/eco.tcl flow/divided_crossing.tcl flow/spare_tiles.tcl flow/eco_scan.tcl flow/eco_route.tcl flow/scan_libraries.tcl flow/final_names.tcl flow/final_report.tcl flow/config.mk \
   constraints/scan.sdc
 
 .PHONY: eco

@@ -718,9 +718,11 @@ register of the crossing has the BUFx12 beside it sized down one step at a
 time, which leaves 6 ps of the 30 ps for the nets that the ECO routes again.
 The session then repairs slew and capacitance with ``scan_mode`` released,
 mends setup in mode func by sizing alone with 10 ps of margin and then hold
-with 5 ps, which also mends the inputs of a trimmed macro. Every cell that the repair leaves alone
-is locked while the new and resized cells are legalized, and only the nets
-whose pins changed or moved lose their wires and are routed again. Sign-off,
+with 5 ps, which also mends the inputs of a trimmed macro. Every cell that
+the repair leaves alone is locked while the new and resized cells are
+legalized, any spare outside its own tile is moved back in (see `Spare
+cells`_), and only the nets whose pins changed or moved lose their wires and
+are routed again. Sign-off,
 our own checks and the hand-off views read this variant.
 
 Spare cells
@@ -923,7 +925,11 @@ three steps:
 No cell is marked don't touch, because the flag would stay in the database
 and stop a later fix from rewiring a cell's pins (ODB-0370). From there on the
 spares are placed cells like any other, and the tie nets are routed with the
-rest. A later legalization can shift a spare by a few sites. The scan chains
+rest. A later legalization can shift a spare by a few sites. The
+scan-mode hold step after the tree legalizes the design once more, and in
+run layout-v21 it moved one input tie cell of a ring tile a row south, out
+of its tile, so the closing ECO moves every spare outside its tile back in
+the same way. The scan chains
 are stitched before global placement and the clock tree is built before the
 spares exist, so no spare joins a chain or a tree. The closing ECO locks the
 spares with every other cell that its repair leaves alone.

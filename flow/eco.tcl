@@ -194,6 +194,18 @@ if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 log_cmd detailed_placement
+
+# spares outside their tile
+# The scan-mode hold step after the tree legalizes the design once more, and
+# it moved an input tie cell of a ring tile one row south, out of its tile
+# (run layout-v21). The spares go back into their tiles here, with every
+# other cell still locked.
+source [file join [file dirname [info script]] spare_tiles.tcl]
+source $::env(ECO_BASE)/spares_plan.tcl
+lassign $spares_grid columns rows
+set spare_cells [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
+spares_into_tiles $spare_cells $columns $rows
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -126,52 +126,10 @@ log_cmd detailed_placement
 # spares outside their tile
 # A centre moved below the north macro row stands 2.7 um inside its tile,
 # and the legalizer put two spares of a ring tile 0.7 um beyond its edge
-# (run layout-v20). Such a spare is moved back inside its tile, two rows
-# in at first and further in each later round, and legalized again with
-# every other cell locked.
-proc spare_tile_box {inst core columns rows} {
-  regexp {^spare_(\d+)_(\d+)_\d+_} [$inst getName] -> column row
-  set x_min [expr {[$core xMin] + double($column) * [$core dx] / $columns}]
-  set y_min [expr {[$core yMin] + double($row) * [$core dy] / $rows}]
-  return [list $x_min $y_min [expr {$x_min + double([$core dx]) / $columns}] [expr {$y_min + double([$core dy]) / $rows}]]
-}
+# (run layout-v20).
+source [file join [file dirname [info script]] spare_tiles.tcl]
+spares_into_tiles [concat {*}[dict values $spares] {*}[dict values $ties]] $columns $rows
 
-proc spare_outside {inst core columns rows} {
-  lassign [spare_tile_box $inst $core $columns $rows] x_min y_min x_max y_max
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  return [expr {$x < $x_min || $x >= $x_max || $y < $y_min || $y >= $y_max}]
-}
-
-set all_spares [concat {*}[dict values $spares] {*}[dict values $ties]]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inset {2 4 8 16 none} {
-  set outside [lmap inst $all_spares {expr {[spare_outside $inst $core $columns $rows] ? $inst : [continue]}}]
-  puts "spares: [llength $outside] spares outside their tile"
-  if {[llength $outside] == 0} {
-    break
-  }
-  if {$inset eq "none"} {
-    error "spare_cells.tcl: [llength $outside] spares stay outside their tile, [[lindex $outside 0] getName] first"
-  }
-  set margin [expr {$inset * $row_height}]
-  foreach inst $all_spares {
-    $inst setPlacementStatus LOCKED
-  }
-  foreach inst $outside {
-    lassign [spare_tile_box $inst $core $columns $rows] x_min y_min x_max y_max
-    set box [$inst getBBox]
-    set x [expr {min(max([$box xMin], $x_min + $margin), $x_max - $margin - [$box getDX])}]
-    set y [expr {min(max([$box yMin], $y_min + $margin), $y_max - $margin - [$box getDY])}]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  }
-  log_cmd detailed_placement
-  foreach inst $all_spares {
-    $inst setPlacementStatus PLACED
-  }
-}
 foreach inst $start_cells {
   $inst setPlacementStatus PLACED
 }
