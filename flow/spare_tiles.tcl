@@ -35,16 +35,18 @@ proc spares_into_tiles {spares columns rows} {
     foreach inst $spares {
       $inst setPlacementStatus LOCKED
     }
+    set dbu [$block getDbUnitsPerMicron]
     foreach inst $outside {
       lassign [spare_tile_box $inst $core $columns $rows] x_min y_min x_max y_max
       set box [$inst getBBox]
-      set x [expr {min(max([$box xMin], $x_min + $margin), $x_max - $margin - [$box getDX])}]
-      set y [expr {min(max([$box yMin], $y_min + $margin), $y_max - $margin - [$box getDY])}]
+      set old_x [$box xMin]
+      set old_y [$box yMin]
+      set x [expr {round(min(max($old_x, $x_min + $margin), $x_max - $margin - [$box getDX]))}]
+      set y [expr {round(min(max($old_y, $y_min + $margin), $y_max - $margin - [$box getDY]))}]
       $inst setPlacementStatus PLACED
-      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      $inst setLocation $x $y
       puts [format "spares: %s moved from %.3f %.3f to %.3f %.3f um" [$inst getName] \
-        [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}] \
-        [expr {round($x) / double([$block getDbUnitsPerMicron])}] [expr {round($y) / double([$block getDbUnitsPerMicron])}]]
+        [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     log_cmd detailed_placement
     foreach inst $spares {
