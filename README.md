@@ -8,53 +8,55 @@ preamble. The fifth and later LMS updates of each training take a finer step of 
 Per-link snapshots for 128 links sit in ten fakeram7_128x64 macros. Registers are reached over the chip's register ring
 through Gray-pointer asynchronous FIFOs. The block is implemented flat, and holds 1,760 spare cells for metal-only fixes.
 
-<img src="runs/layout-v20.png" width="480" alt="purslane_lane of release 2.0">
+<img src="runs/layout-v21.png" width="480" alt="purslane_lane of release 2.0">
 
-The routed lane at TAPS = 16 in release 2.0 (run layout-v20): five macro pairs in rows on the north and south edges,
-the canceller band between them, and columns at the west and east edges. runs/layout-v20-spares.png marks the 40
+The routed lane at TAPS = 16 in release 2.0 (run layout-v21): five macro pairs in rows on the north and south edges,
+the canceller band between them, and columns at the west and east edges. runs/layout-v21-spares.png marks the 40
 clusters of spare cells.
 
-**Status: release 2.0 is laid out and signed off but for the faults check, and two of the project's own checks miss
-their targets.** Release 2.0 is a new layout from the RTL, which now holds the fine step and a reset handshake of the
-register ring that reports every lane reset to the host and executes no stale request at power-up (doc/interface.rst,
-sections "Register ring" and "Resets at the ports"). In run layout-v20, `signoff run signoff/purslane_lane.toml --record
--j 4` gave SIGNOFF FAIL with 29 checks passed and only `faults` failed, 13 of 15: the two spare faults could not be told
-apart, because their command, `make check-spares`, already fails on the clean database. It fails there because 2 of
-the 1,760 spares lie 0.7 um outside their own tile. The other own-check miss is clk_half to clk_qtr at the save and
-restore registers, 33.7 ps apart at SS against the plan's 30 ps. `make own-checks` passed 7 of 9 (runs/own-checks.txt). Both misses and the two fault items stand in
-signoff/pending, which was written after the run, and the run was not made again with it. Both misses need a new layout
-or an ECO. The release then needs one `make signoff` from an empty build folder with a `--release` run inside it.
+**Status: release 2.0 is not signed off. Its sign-off run fails setup by 27.1 ps at SS in mode func on nine endpoints
+of the tail buffer, and every other check passes.** Release 2.0 is a new layout from the RTL, which now holds the fine
+step and a reset handshake of the register ring that reports every lane reset to the host and executes no stale
+request at power-up (doc/interface.rst, sections "Register ring" and "Resets at the ports"). In run layout-v21,
+`signoff run signoff/purslane_lane.toml --record -j 4` gave SIGNOFF FAIL with 29 checks passed, the faults 15 of 15
+among them, and only `slack` failed: the closing ECO's slew repair put a buffer on an 86-load select net of the tail
+buffer that its placement estimate timed at +10.1 ps, and the routed net reaches its farthest pin with a 263 ps slew.
+The miss stands in signoff/pending, which was written after the run. `make own-checks` passed 9 of 9
+(runs/own-checks.txt), clk_half to clk_qtr at 22.0 ps and every spare in its tile among them. The release then needs the
+closing ECO to repair its own routed result once more, and one `make signoff` from an empty build folder with a
+`--release` run inside it.
 
-Every figure below is from run layout-v20 unless another run is named. Figures marked * rest on the typical-only
+Every figure below is from run layout-v21 unless another run is named. Figures marked * rest on the typical-only
 Liberty view of fakeram7_128x64 at every corner and are estimates.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Receive throughput | 16 symbols per cycle or more | 16 | layout-v20, bench `workload` |
-| Transmit throughput | 16 symbols per cycle or more | 16 | layout-v20, bench `workload` |
-| ADC sample to decision | 10 clk_lane cycles or fewer | 8 | layout-v20, bench `workload` |
-| Transmit-in to DAC | 4 cycles or fewer | 3 | layout-v20, bench `workload` |
-| Error register to canceller tap | 8 cycles or fewer | 6 | layout-v20, bench `workload` |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | +2.8 ps in mode func, +855 ps in mode scan * | layout-v20 |
-| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +8.1 ps in mode func (FF), +3.7 ps in mode scan (FF) * | layout-v20 |
-| Insertion delay | 350 ps clk_lane, 420 ps divided | 324.7 ps; 293.4 and 297.7 ps | layout-v20 |
-| Skew within a domain | 80 ps | 76.3, 19.0 and 38.5 ps | layout-v20 |
-| Skew clk_lane to divided clocks at crossing flops | 80 ps | 31.7 and 37.8 ps | layout-v20 |
-| clk_half to clk_qtr at the save and restore registers | about 30 ps | **33.7 ps** (19.2 ps at FF), missed | layout-v20 |
-| Macro clock pin to its input registers | 40 ps | 38.5 ps | layout-v20 |
-| SLVT share | 35% of cells at most | 14.3% | layout-v20 |
-| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.5% at the floorplan, 57.9% with every cell and spare | layout-v20 |
-| Die area (goal at RTL freeze) | 30,600 um2 at most | 30,317 um2 | layout-v20 |
-| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7, supply pins on M9 | layout-v20 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83%, VSS 1.77%, with 9 bumps per rail * | layout-v20 |
-| Power on the workload | none | 50.91 mW * | layout-v20 |
-| Cells | about 91,000 planned, 182,000 at most | 90,856 at synthesis, 98,981 routed, of them 1,760 spares | layout-v20 |
-| Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 96.7% of all drawn and 90.0% in control logic caught | layout-v20 |
+| Receive throughput | 16 symbols per cycle or more | 16 | layout-v21, bench `workload` |
+| Transmit throughput | 16 symbols per cycle or more | 16 | layout-v21, bench `workload` |
+| ADC sample to decision | 10 clk_lane cycles or fewer | 8 | layout-v21, bench `workload` |
+| Transmit-in to DAC | 4 cycles or fewer | 3 | layout-v21, bench `workload` |
+| Error register to canceller tap | 8 cycles or fewer | 6 | layout-v21, bench `workload` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | **-27.1 ps** in mode func, missed on 9 endpoints; +858 ps in mode scan * | layout-v21 |
+| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +7.8 ps in mode func (FF), +5.8 ps in mode scan (FF) * | layout-v21 |
+| Insertion delay | 350 ps clk_lane, 420 ps divided | 323.3 ps; 304.8 and 302.4 ps | layout-v21 |
+| Skew within a domain | 80 ps | 75.3, 20.9 and 38.3 ps at SS (79.1 ps for clk_lane at FF) | layout-v21 |
+| Skew clk_lane to divided clocks at crossing flops | 80 ps | 27.7 and 32.4 ps | layout-v21 |
+| clk_half to clk_qtr at the save and restore registers | about 30 ps | 22.0 ps (19.6 ps at FF) | layout-v21 |
+| Macro clock pin to its input registers | 40 ps | 19.3 ps | layout-v21 |
+| SLVT share | 35% of cells at most | 14.2% | layout-v21 |
+| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.5% at the floorplan, 58.3% with every cell and spare | layout-v21 |
+| Die area (goal at RTL freeze) | 30,600 um2 at most | 30,317 um2 | layout-v21 |
+| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7, supply pins on M9 | layout-v21 |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83%, VSS 1.77%, with 9 bumps per rail * | layout-v21 |
+| Power on the workload | none | 50.92 mW * | layout-v21 |
+| Cells | about 91,000 planned, 182,000 at most | 90,856 at synthesis, 99,191 routed, of them 1,760 spares | layout-v21 |
+| Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 96.7% of all drawn and 90.0% in control logic caught | layout-v21 |
 
 The plan first estimated 50,000 cells, and the planned size was corrected to the 91,000 of the first synthesis at
-TAPS = 16. runs/first_synthesis.rst gives the cause. runs/layout-v20.rst compares the new layout with release 1.3's.
+TAPS = 16. runs/first_synthesis.rst gives the cause. runs/layout-v20.rst compares the new layout with release 1.3's, and runs/layout-v21.rst the
+second build of it with the first.
 
 ## Releases
 
@@ -80,10 +82,10 @@ behind `build/`, and run:
 make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 4"
 ```
 
-It builds the flow to GDS with the spare cells (about 1 h 40 min in run layout-v20), the closing ECO (49 min), the
-hand-off views and feed points (10 min), then the sign-off run and every own check. The flow's stages run again when an
-input is newer than their database, and the closing ECO when the content of its inputs changes, so an interrupted run
-restarts from the saved databases.
+It builds the flow to GDS with the spare cells (about 1 h 15 min in run layout-v21), the closing ECO (54 min), the
+hand-off views and feed points (6 min), then the sign-off run (1 h 46 min at `-j 4`) and every own check. The flow's
+stages run again when an input is newer than their database, and the closing ECO when the content of its inputs
+changes, so an interrupted run restarts from the saved databases.
 
 ## Test command
 
@@ -153,12 +155,12 @@ Closed:
 
 Open:
 
-- clk_half to clk_qtr at the save and restore registers, 33.7 ps at SS against 30 ps (signoff/pending);
-- 2 of 1,760 spares 0.7 um outside their own tile, below the north macro row (signoff/pending);
-- a sign-off run that passes: run layout-v20's `--record` run failed only the two spare faults, and an earlier one at
-  `-j 8` lost its fault check to the out-of-memory killer (runs/layout-v20.rst);
+- setup at SS in mode func, -27.1 ps on nine endpoints of the tail buffer behind a slew buffer that the closing ECO
+  placed (signoff/pending, runs/layout-v21.rst); the ECO needs a repair round on its own extracted result;
 - one `make signoff` from an empty build folder beside the lock folder with a `--release` run inside, which run
-  layout-v20 did not make: its stages were started one after another in one build folder;
+  layout-v21 did not make: its stages were started one after another in one build folder, from synthesis;
+- the scan-mode hold step after the tree legalizes with the spares free and moved one spare out of its tile in run
+  layout-v21; the closing ECO moves it back;
 - three mutants of the reset handshake survive the command's mutant runs, which start from reset, within its bars;
   the power-up test now catches all three, from inside the FIFOs (runs/layout-v20.rst);
 - a lane reset between a nack and the host's resend is not nacked again, so the host must write its registers again
