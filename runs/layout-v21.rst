@@ -1,5 +1,5 @@
 Release 2.0: the clock and spare misses of run layout-v20 mended
-===============================================================
+================================================================
 
 .. image:: layout-v21.png
 
