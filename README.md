@@ -167,6 +167,7 @@ Open:
   after every nack (the interface's host contract, the design review's R-Q1);
 - the views bind every port 0.5 ps below the flat block, so where the block's slack is under 0.5 ps the view reads a
   miss that the block does not have;
-- with a slower driver on `clk_lane` than the SDC's BUFx4, `burst_*` misses hold at FF in the flat block; the views are
-  bound only for the hand-off SDC's drivers, loads and derates (doc/integration.rst);
+- the views are bound only for the hand-off SDC's drivers, loads and derates: with a BUFx2 on `clk_lane` in place of the
+  SDC's BUFx4 they read 0.9 to 8.8 ps kinder than the flat block, which then holds `adc_data` by only 1.9 ps at FF
+  (runs/handoff-wrapper.txt);
 - the fault check of the sign-off command runs at `-j 4` to 6, since at `-j 12` its bench compiles ran out of memory.
