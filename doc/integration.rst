@@ -13,29 +13,40 @@ document "Purslane-EC lane specification".
 Release 2.0 is a new layout of the lane from its RTL, which now holds the fine
 step (CONTROL[11:8], added in release 1.2) and the register ring's reset
 handshake as the interface states it, with the 1,760 spare cells of release
-1.3 placed by the flow. The outline, pin order, grid and floorplan are those
-of the earlier releases, but every cell, clock tree and scan chain is placed
-anew. The views in ``views/`` and the scan chain table (runs/scan-chains.rst)
-are those of run layout-v20, the clock figures of release 2.0 are in
-runs/layout-v20.rst, and the figures and tables below are still those of the
-earlier layout's runs, named with each, until release 2.0's views have been
-read back under the wrapper.
+1.3 placed by the flow. The outline, supply straps and floorplan are those of
+the earlier releases, and every pin keeps its edge, its layer and the bit
+order of its bus, but the pin placer has placed the port groups anew along
+each edge. 232 of the 379 signal pins therefore lie elsewhere than in the LEF
+of releases 1.0 to 1.3 (``dac_data`` moved from y = 74.5 um to 4.0 um on the
+west edge, for example), and a chip floorplan made from that LEF does not
+fit. Every cell, clock tree and scan chain is placed anew.
 
-Every figure and table here comes from the reports of run route-taps16-v11,
-the build and release of release 1.1 (commit d30721c) from an empty build
-folder, unless another run is named (runs/route-taps16-v11.rst). The scan
-chain table and the read-backs at the balance target and with another clock
-driver come from the report excerpts runs/scan-chains.rst and
-runs/handoff-wrapper.txt, which ``make scan-table`` and ``make
-handoff-check`` write from the signed database. Release 1.1
-keeps the layout of release 1.0. The netlist, SPEF and SDC reproduce
-sign-off's slack in both modes at SS and FF, from a copy of the hand-off
-folder alone.
+The figures and tables below are those of run layout-v21 (runs/layout-v21.rst),
+the second layout of release 2.0, unless another run is named. It repeats the
+flow of run layout-v20 from synthesis with a changed clock tree stage and
+closing ECO, and its database is the closing ECO's ``6_final.odb`` with
+``6_final.spef``. ``make signoff-views`` wrote the hand-off folder
+``build/handoff`` from that database, and ``views/`` holds copies of its LEF
+and Liberty views. The constraint, clock arc and port slack figures are read
+from the hand-off SDC, Liberty and report files, the read-backs from
+``reports/readback_*.log`` and runs/handoff-wrapper.txt (``make
+handoff-check``), the tree and spare figures from runs/own-checks.txt (``make
+own-checks``), the scan chains from runs/scan-chains.rst (``make
+scan-table``), and the power and IR figures from the report of the run's
+sign-off (``signoff run --record``), which ``make handoff-reports`` copies
+beside the views. Three figures come from OpenSTA and OpenROAD sessions of
+our own on a copy of the hand-off folder, and are named where they are used.
+The netlist, SPEF and SDC reproduce sign-off's slack in both modes at SS and
+FF, from a copy of the hand-off folder alone.
+
+The sign-off run gave SIGNOFF FAIL. 29 of its checks passed, and the slack
+check failed on setup in mode func at SS (see `Views`_), so release 2.0 is
+not signed off at this run. ``make own-checks`` passed 9 of 9 after it.
 
 Views
 =====
 
-``make handoff`` writes every view from the signed database into
+``make handoff`` writes every view from the final database into
 ``build/handoff``, and ``make handoff-check`` reads them back from a copy of
 that folder alone; ``make signoff`` runs both. The abstract and the Liberty
 views are also kept under ``views/``, and every sign-off run checks that the
@@ -78,16 +89,24 @@ read-back logs ``reports/readback_*.log``), they give:
 ==============  ==========  ==========  =====================================
 Mode, corner    Setup       Hold        Sign-off report beside the views
 ==============  ==========  ==========  =====================================
-func SS         11.084 ps   11.042 ps   setup 11.084 ps
-func FF         350.424 ps  5.482 ps    hold 5.482 ps
-scan SS         784.036 ps  11.042 ps   setup 784.040 ps
-scan FF         885.323 ps  1.320 ps    hold 1.320 ps
+func SS         -27.149 ps  17.486 ps   setup -27.149 ps
+func FF         329.632 ps  7.756 ps    hold 7.756 ps
+scan SS         857.803 ps  17.486 ps   setup 857.800 ps
+scan FF         929.263 ps  5.825 ps    hold 5.825 ps
 ==============  ==========  ==========  =====================================
 
-Every port's setup and hold slack agrees with the signed session to 0.1 ps in
-each of the four. Mode scan must be timed with the clock gates' CLK to GCLK
-arc enabled while ``scan_en`` is high, as described under `Known
-weaknesses`_. The files ``purslane_lane_scan_ss.libs`` and
+Setup in mode func at SS misses inside the block. Sign-off finds 9 of its
+17,360 endpoints short, by 133 ps in all, and the worst path runs from
+``tail.replay_base[4]`` to ``tail.fetched_data[3]`` in the tail buffer
+(``reports/timing_func_ss.rpt`` gives the same path). These are register to
+register paths on clk_lane, so no port slack and no arc of the views holds
+them, and a chip session timed with the views does not show the miss. Its
+cause is given in runs/layout-v21.rst.
+
+Every port's setup and hold slack agrees with the flow's session on the
+database to 0.1 ps in each of the four. Mode scan must be timed with the
+clock gates' CLK to GCLK arc enabled while ``scan_en`` is high, as described
+under `Known weaknesses`_. The files ``purslane_lane_scan_ss.libs`` and
 ``purslane_lane_scan_ff.libs`` therefore name the copies in ``libraries/``
 that do so.
 
@@ -135,26 +154,27 @@ OpenSTA at SS in mode func::
     read_liberty -min purslane_lane_ss_early.lib
 
 The late view read alone gives the right setup and input hold, but reads the
-outputs' hold 4 to 12 ps kinder than the block. Under the wrapper of
-``tests/cases/handoff``, with the clocks, port delays, drivers, loads and 5%
-derates of the hand-off SDC, every port group reads the flat block's slack
-less 0.5 ps (runs/handoff-wrapper.txt, which ``make handoff-check`` writes
-from the logs ``reports/wrapper_*.log``):
+outputs' hold 7 to 18 ps kinder than the block (a session of our own of
+``scripts/handoff_wrapper.tcl`` with ``READBACK_EARLY=none``). Under the
+wrapper of ``tests/cases/handoff``, with the clocks, port delays, drivers,
+loads and 5% derates of the hand-off SDC, every port group reads the flat
+block's slack less 0.5 ps (runs/handoff-wrapper.txt, which ``make
+handoff-check`` writes from the logs ``reports/wrapper_*.log``):
 
 ==============  ==================  ==================  ==================  ==================
 Ports           Setup SS            Hold SS             Setup FF            Hold FF
                 (view / flat)       (view / flat)       (view / flat)       (view / flat)
 ==============  ==================  ==================  ==================  ==================
-``adc_data``    395.1 / 395.6       47.0 / 47.5         515.1 / 515.6       6.0 / 6.5
-``tx_data``     237.1 / 237.6       67.6 / 68.1         352.9 / 353.4       28.1 / 28.6
-``tx_valid``    220.5 / 221.0       155.1 / 155.6       349.9 / 350.4       81.9 / 82.4
-``burst_*``     254.7 / 255.2       33.5 / 34.0         386.3 / 386.8       5.0 / 5.5
-``ring_id``     3751.5 / 3752.0     195.9 / 196.4       4223.2 / 4223.7     94.1 / 94.6
-``ring_in_*``   3746.0 / 3746.5     119.6 / 120.1       4214.7 / 4215.2     51.2 / 51.7
-``rst_*``       783.5 / 784.0       none                884.8 / 885.3       none
-``dac_*``       422.6 / 423.1       93.7 / 94.2         519.6 / 520.1       47.2 / 47.7
-``dec_*``       207.6 / 208.1       162.7 / 163.2       364.6 / 365.1       80.7 / 81.2
-``ring_out_*``  4578.0 / 4578.5     64.5 / 65.0         4641.3 / 4641.8     27.2 / 27.7
+``adc_data``    353.1 / 353.6       65.2 / 65.7         500.7 / 501.2       7.3 / 7.8
+``tx_data``     236.3 / 236.8       37.5 / 38.0         332.7 / 333.2       13.4 / 13.9
+``tx_valid``    204.1 / 204.6       159.0 / 159.5       344.0 / 344.5       85.4 / 85.9
+``burst_*``     240.8 / 241.3       49.9 / 50.4         379.1 / 379.6       14.1 / 14.6
+``ring_id``     3647.2 / 3647.7     255.6 / 256.1       4166.2 / 4166.7     122.8 / 123.3
+``ring_in_*``   3487.5 / 3488.0     160.4 / 160.9       4101.3 / 4101.8     77.5 / 78.0
+``rst_*``       857.3 / 857.8       none                928.8 / 929.3       none
+``dac_*``       407.4 / 407.9       100.9 / 101.4       503.0 / 503.5       53.5 / 54.0
+``dec_*``       180.9 / 181.4       178.1 / 178.6       346.4 / 346.9       92.2 / 92.7
+``ring_out_*``  4580.6 / 4581.1     64.4 / 64.9         4642.8 / 4643.3     27.3 / 27.8
 ==============  ==================  ==================  ==================  ==================
 
 ``write_timing_model`` builds its model without the SDC's derates (the model
@@ -162,16 +182,18 @@ written from an SDC without them is the same file, runs/handoff-readback.rst),
 writes each input's setup and hold as one scalar at the port's ideal edge and gives each output
 one clock-to-output arc. ``flow/handoff_bound.py`` therefore moves each port
 arc of that model until the wrapper reads the port's flat slack less 0.5 ps,
-in two passes. At SS the inputs' setup constraints rose by 17 to 48 ps and
-their hold constraints by 14 to 27 ps, the outputs' late arcs by 5 to 7 ps,
-and the outputs' early arcs lie 8 to 12 ps below the late ones; at FF the
-inputs moved by 8 to 25 ps, the late arcs by 2 to 4 ps and the early arcs
-lie 4 to 7 ps below (``reports/purslane_lane_ss.bound1.tsv`` and
-``bound2.tsv``). The arcs are exact only under the conditions of the
-hand-off SDC, which are therefore conditions of the views' use: the
-drivers and loads of `Port budgets`_, the clock pins' drivers among them,
-the SDC's 5% derates, and the neighbours' clock edge at the balance target
-of `Clocks and latency`_.
+in two passes. At SS the inputs' setup constraints rose by 19.7 to 58.4 ps
+and their hold constraints by 15.6 to 27.6 ps, the outputs' late arcs by 5.6
+to 8.5 ps, and the outputs' early arcs were moved 7.3 to 15.1 ps below the
+model's arc. At FF the inputs moved by 9.0 to 30.3 ps, the late arcs by 2.5
+to 5.4 ps, and the early arcs 3.7 to 9.0 ps below the model's arc. These are
+the shifts of ``reports/purslane_lane_ss.bound1.tsv`` and ``bound2.tsv`` (and
+of the same files at FF) summed for each functional port, and the second
+pass moved no arc by more than 0.001 ps. The arcs are exact only under the
+conditions of the hand-off SDC, which are therefore conditions of the views'
+use: the drivers and loads of `Port budgets`_, the clock pins' drivers among
+them, the SDC's 5% derates, and the neighbours' clock edge at the balance
+target of `Clocks and latency`_.
 
 The views of mode scan
 ----------------------
@@ -197,9 +219,9 @@ func, so no port group reads kinder than the flat block in mode scan. The
 reset pins keep the 1.0 ns maximum delay of the flat block as a setup
 constraint against ``clk_lane``, and have no hold arc. A port whose flat
 slack is below the 0.5 ps margin reads a small miss in the views that the
-block does not have. On release 1.2's database that is the hold of
-``scan_in[8]`` at FF, the worst scan hold, which is 0.4 ps in the flat
-block and -0.1 ps in the views (``reports/wrapper_scan_ff.log``). ``make
+block does not have. No port comes that close in run layout-v21. The worst
+scan hold, that of ``scan_in[8]`` at FF, is 5.8 ps in the flat block and
+5.3 ps in the views (``reports/wrapper_scan_ff.log``). ``make
 handoff-check`` reads the views of mode scan back under the wrapper at SS
 and FF (``reports/wrapper_scan_ss.log`` and ``wrapper_scan_ff.log``, whose
 tables go into the report excerpt with those of mode func). It fails on a
@@ -211,36 +233,37 @@ unbound, and on a copy of the view at FF without the arcs of the
 Clocks and latency
 ==================
 
-The SDC files are written from the signed session with the tree in place.
-Every clock is propagated from its pin with zero source latency, so the chip
-timer must propagate the block's clocks through the netlist and SPEF. The
-port budgets of the specification count from the mean clock arrival at the
-block's registers. The hand-off SDC therefore counts each port delay from the
-clock edge at the clock pin and adds the arrival at one register nearest that
-mean (a late arrival for ``-max`` and an early one for ``-min``, derates
+The SDC files are written from the flow's session on the final database,
+with the tree in place. Every clock is propagated from its pin with zero
+source latency, so the chip timer must propagate the block's clocks through
+the netlist and SPEF. The port budgets of the specification count from the
+mean clock arrival at the block's registers. The hand-off SDC therefore
+counts each port delay from the clock edge at the clock pin and adds the
+arrival at one register nearest that mean (a late arrival for ``-max`` and an early one for ``-min``, derates
 included):
 
 ===========  ============  ==============  ===============  ==============  ==============
 Clock        Pin           Middle at SS    Reference SS     Middle at FF    Reference FF
 ===========  ============  ==============  ===============  ==============  ==============
-clk_lane     west, M4      269.6 ps        251.3 / 287.8    179.6 ps        168.0 / 191.2
-clk_ring     north, M5     154.0 ps        141.1 / 166.8    90.9 ps         83.9 / 97.9
-clk_scan     ``clk_lane``  269.3 ps        250.5 / 288.1    177.4 ps        166.0 / 188.9
+clk_lane     west, M4      267.6 ps        248.6 / 286.6    178.6 ps        166.7 / 190.5
+clk_ring     north, M5     162.7 ps        149.4 / 176.0    95.0 ps         87.7 / 102.2
+clk_scan     ``clk_lane``  270.3 ps        251.3 / 289.4    178.1 ps        166.3 / 189.8
 ===========  ============  ==============  ===============  ==============  ==============
 
 The reference columns give the early and late arrival in ps at the reference
 register, from the references tables of ``build/handoff/reports``, and the
 middle columns the midpoint of the two. The registers are
-``canceller.window_s6[72]`` at SS and ``slicer.decision_s7[27]`` at FF for
-clk_lane, ``adapter.train_count[1]`` at SS and ``slicer.dc_error_s7[37]`` at
-FF for clk_scan, and ``node.record_addr[0][3]`` for clk_ring.
-For example, the func SDC at SS sets ``adc_data`` to ``-max 637.8``
-(350 + 287.8) and ``dac_data`` to ``-max 62.2`` (350 - 287.8).
+``canceller.tap_copy[2]`` for clk_lane at both corners,
+``adapter.pair_step[2]`` at SS and
+``canceller.slice[5].output_slice.y_full[20]`` at FF for clk_scan, and
+``node.record_addr[1][0]`` for clk_ring at both corners. For example, the
+func SDC at SS sets ``adc_data`` to ``-max 636.6`` (350 + 286.6) and
+``dac_data`` to ``-max 63.4`` (350 - 286.6).
 
 The chip tree is balanced to one target for each clock, the middle column
 above. The neighbouring converters, framer and MAC must see their clock
-edge 269.6 ps after the chip's edge reaches ``clk_lane`` at SS and 179.6 ps
-at FF, and the next ring nodes theirs 154.0 ps and 90.9 ps after it reaches
+edge 267.6 ps after the chip's edge reaches ``clk_lane`` at SS and 178.6 ps
+at FF, and the next ring nodes theirs 162.7 ps and 95.0 ps after it reaches
 ``clk_ring``. The first lines of every hand-off SDC repeat the targets of
 its corner. With the neighbours' edge there, the 350 ps and 450 ps budgets
 hold as the specification derives them, and a chip tree that delivers it
@@ -250,34 +273,35 @@ SDC puts on each clock pin, so that driver's own delay is inside them (see
 `Port budgets`_).
 
 ``make handoff-check`` reads the views back once more with the neighbours'
-edge at the target, derated by the SDC's 5% (256.1 ps early and 283.0 ps
-late at SS, 170.6 ps and 188.6 ps at FF), against the flat block timed the
-same way (runs/handoff-wrapper.txt). Every port group again reads the flat
-block's slack less 0.5 ps. Inputs gain 4.8 ps at SS and 2.6 ps at FF over
-the tables above and outputs lose as much, so the tightest hold is that of
-``burst_*`` at FF, 8.1 ps flat and 7.6 ps in the views.
+edge at the target, derated by the SDC's 5% (254.2 ps early and 281.0 ps
+late on clk_lane at SS, 169.6 ps and 187.5 ps at FF), against the flat block
+timed the same way (runs/handoff-wrapper.txt). Every port group again reads
+the flat block's slack less 0.5 ps. The inputs of clk_lane gain 5.6 ps at SS
+and 3.0 ps at FF over the tables above, those of clk_ring 5.2 ps and 2.5 ps,
+and the outputs of each clock lose as much. The tightest hold is then that
+of ``adc_data`` at FF, 10.7 ps flat and 10.2 ps in the views.
 
 The Liberty views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-are not for the chip's tree balance. On clk_lane they are 197.3 and 281.0 ps
-at SS and 124.0 and 193.0 ps at FF, the earliest early and the latest late
-arrival at the 6,292 clk_lane registers as ``write_timing_model`` times them,
+are not for the chip's tree balance. On clk_lane they are 209.7 and 294.5 ps
+at SS and 129.9 and 211.3 ps at FF, the earliest early and the latest late
+arrival at the 6,293 clk_lane registers as ``write_timing_model`` times them,
 without derates and from an ideal edge at the pin. A chip tree balanced to
-their middle would deliver the neighbours' edge 30 ps early at SS and 21 ps
-at FF, more than the hold slack of ``burst_*`` (5.5 ps) and ``adc_data``
-(6.5 ps) at FF. A tool that takes a block's insertion delay from these arcs
-must be given the target above instead. Chip timing does not need them,
-because the views' port arcs already hold the block's own tree latency,
-derated.
+their middle would deliver the neighbours' edge 15.5 ps early at SS and
+8.0 ps at FF, more than the hold slack of ``adc_data`` at FF (7.8 ps). A
+tool that takes a block's insertion delay from these arcs must be given the
+target above instead. Chip timing does not need them, because the views'
+port arcs already hold the block's own tree latency, derated.
 
-The block's own tree ends at most 309.0 ps after ``clk_lane`` at SS
-(``tail.window_s3[42]``, runs/own-checks.txt), against the specification's
-350 ps. The divided clocks clk_half and clk_qtr are generated inside on the
-divider gate outputs and reach their registers within 291.7 and 304.4 ps.
-The own check counts the late arrival with the 5% derate and the BUFx4
-driver of the SDC at the pin, 234.6 to 309.0 ps. In a session of its own on
-the signed database at SS, the latest arrival moved from the arcs' 281.0 ps
-to 295.1 ps with the derates and to 309.0 ps with the driver as well (run
-handoff-bound, runs/handoff-bound.rst).
+The block's own tree ends at most 323.3 ps after ``clk_lane`` at SS
+(``canceller.slice[3].output_slice.partial[3][12]``, runs/own-checks.txt),
+against the specification's 350 ps. The divided clocks clk_half and clk_qtr
+are generated inside on the divider gate outputs and reach their registers
+within 304.8 and 302.4 ps. The own check counts the late arrival with the 5%
+derate and the BUFx4 driver of the SDC at the pin, 248.0 to 323.3 ps. In an
+OpenSTA session of our own on the hand-off netlist and SPEF at SS, which
+times the registers as ``scripts/probes/tree_arcs.tcl`` does on the
+database, the latest arrival moved from the arcs' 294.5 ps to 309.2 ps with
+the derates and to 323.3 ps with the driver as well.
 
 Pins
 ====
@@ -314,14 +338,14 @@ each group in the hand-off session of mode func
 ==================  ==========  ==========  ==========  ==========  ==========
 Ports               Budget      Setup SS    Hold SS     Setup FF    Hold FF
 ==================  ==========  ==========  ==========  ==========  ==========
-``adc_data``        350 ps      395.6 ps    47.5 ps     515.6 ps    6.5 ps
-``dac_*``           350 ps      423.1 ps    94.2 ps     520.1 ps    47.7 ps
-``tx_data``         450 ps      237.6 ps    68.1 ps     353.4 ps    28.6 ps
-``tx_valid``        450 ps      221.0 ps    155.6 ps    350.4 ps    82.4 ps
-``burst_*``         450 ps      255.2 ps    34.0 ps     386.8 ps    5.5 ps
-``dec_*``           450 ps      208.1 ps    163.2 ps    365.1 ps    81.2 ps
-``ring_in_*``       5.0 ns      3746.5 ps   120.1 ps    4215.2 ps   51.7 ps
-``ring_out_*``      5.0 ns      4578.5 ps   65.0 ps     4641.8 ps   27.7 ps
+``adc_data``        350 ps      353.6 ps    65.7 ps     501.2 ps    7.8 ps
+``dac_*``           350 ps      407.9 ps    101.4 ps    503.5 ps    54.0 ps
+``tx_data``         450 ps      236.8 ps    38.0 ps     333.2 ps    13.9 ps
+``tx_valid``        450 ps      204.6 ps    159.5 ps    344.5 ps    85.9 ps
+``burst_*``         450 ps      241.3 ps    50.4 ps     379.6 ps    14.6 ps
+``dec_*``           450 ps      181.4 ps    178.6 ps    346.9 ps    92.7 ps
+``ring_in_*``       5.0 ns      3488.0 ps   160.9 ps    4101.8 ps   78.0 ps
+``ring_out_*``      5.0 ns      4581.1 ps   64.9 ps     4643.3 ps   27.8 ps
 ==================  ==========  ==========  ==========  ==========  ==========
 
 Every ``-min`` budget is 0, so the hold column is what a neighbour may arrive
@@ -333,10 +357,10 @@ and are not timed there.
 
 The clock pin's driver matters most, because it moves the whole tree. With
 a BUFx2_ASAP7_75t_R on ``clk_lane`` and the port delays unchanged, the flat
-block's input hold falls by 14.1 ps at SS and 5.8 ps at FF, and ``burst_*``
-misses hold at FF by 0.3 ps. The views follow only part of that: they read
-input hold and output setup 3.5 ps kinder than the flat block at SS and
-0.8 ps at FF, and ``rst_*`` setup 8.6 ps kinder at SS
+block's input hold falls by 14.4 ps at SS and 5.9 ps at FF, which leaves
+``adc_data`` 1.9 ps of hold at FF. The views follow only part of that. They
+read input hold and output setup 3.6 ps kinder than the flat block at SS and
+0.9 ps at FF, and the setup of ``rst_*`` and ``scan_in`` 8.8 ps kinder at SS
 (runs/handoff-wrapper.txt). The chip must therefore drive ``clk_lane`` as a
 BUFx4_ASAP7_75t_L does, or add the other driver's extra delay to the
 balance target and time the block from its netlist and SPEF.
@@ -350,14 +374,15 @@ flip-chip bumps on a 43.2 um checkerboard, VDD and VSS alternating, each on a
 16 um pad over one strap of its own net. That is 9 bumps a net, and each
 feeds its strap at nine points 2 um apart, 81 feed points a net. The points
 are listed in ``signoff/purslane_lane.power.toml``. The Liberty views declare
-VDD and VSS as supply pins (``pg_pin``) at the corner's nominal voltage. At 0.7 V and the
-workload's 50.91 mW, of which 33.12 mW are the macros', the static drop is:
+VDD and VSS as supply pins (``pg_pin``) at the corner's nominal voltage. At
+0.7 V and the workload's 50.92 mW, of which 33.12 mW are the macros', the
+static drop is:
 
 ======  ===========  ========  ==========================================================
 Net     Worst drop   Share     Worst point
 ======  ===========  ========  ==========================================================
-VDD     12.8 mV      1.83%     macro ``snapshots.g_pair[4].u_active.u_macro`` at (136.7, 13.0)
-VSS     12.4 mV      1.77%     macro ``snapshots.g_pair[0].u_last_good.u_macro`` at (98.2, 109.8)
+VDD     12.8 mV      1.83%     macro ``snapshots.g_pair[4].u_active.u_macro`` at (136.5, 13.0)
+VSS     12.4 mV      1.77%     macro ``snapshots.g_pair[0].u_last_good.u_macro`` at (98.0, 109.8)
 ======  ===========  ========  ==========================================================
 
 The figure is sign-off's static analysis at TT and 0.7 V, with the power of
@@ -377,37 +402,38 @@ Scan
 Scan shift runs with ``scan_mode`` and ``scan_en`` held high and ``clk_lane``
 at 100 MHz (clk_scan), which then clocks every flop, every divider output and
 the ring domain. The tester has 5.0 ns of the 10 ns period at every port, in
-both directions, counted like the func budgets from the mean clock arrival. The macros are not written while ``scan_en`` is high. There
-are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each inside one functional
-domain. Their table is written from the signed database by ``make
-scan-table`` (runs/scan-chains.rst), and is quoted here:
+both directions, counted like the func budgets from the mean clock arrival.
+The macros are not written while ``scan_en`` is high. There are 16 chains,
+``scan_in[i]`` to ``scan_out[i]``, each inside one functional domain. Their
+table is written from the final database by ``make scan-table``
+(runs/scan-chains.rst), and is quoted here:
 
 =====  ========  =====  =============
 Chain  Domain    Flops  Output
 =====  ========  =====  =============
 0      clk_lane  572    as shifted in
-1      clk_half  416    as shifted in
+1      clk_qtr   441    inverted
 2      clk_lane  572    as shifted in
-3      clk_qtr   434    as shifted in
-4      clk_lane  572    as shifted in
-5      clk_half  417    inverted
+3      clk_lane  572    as shifted in
+4      clk_qtr   441    inverted
+5      clk_lane  572    as shifted in
 6      clk_lane  572    as shifted in
-7      clk_qtr   435    inverted
+7      clk_lane  572    as shifted in
 8      clk_lane  572    as shifted in
-9      clk_lane  572    as shifted in
-10     clk_lane  572    as shifted in
+9      clk_lane  573    inverted
+10     clk_half  416    as shifted in
 11     clk_lane  572    as shifted in
 12     clk_lane  572    as shifted in
-13     clk_lane  572    as shifted in
+13     clk_half  417    inverted
 14     clk_lane  572    as shifted in
-15     clk_ring  287    inverted
+15     clk_ring  290    as shifted in
 =====  ========  =====  =============
 
 Every scan flop shifts its scan input into QN inverted, so a chain of odd
 length shows the complement of the bit shifted in, and flop k of a chain
 holds it inverted when k is odd. The order of every chain is in
-``scan_chains.json`` of the signed run. ``make test-scan`` traces each chain
-in the signed database from its ``scan_in`` pin to its ``scan_out`` pin and
+``scan_chains.json`` of the run. ``make test-scan`` traces each chain
+in the final database from its ``scan_in`` pin to its ``scan_out`` pin and
 fails on a domain, length or output that differs from the table, and then
 shifts through all 16 chains of the final netlist, whose ``scan_out`` must
 follow the table.
@@ -419,8 +445,10 @@ The block holds 40 clusters of spare cells, each of 33 gates, 2 scan
 flops and 2 tie cells (one of each value), with 7 more tie cells that hold
 the cluster's inputs low. One cluster sits in each tile of an 8 by 4 grid
 over the core, and two in each tile over the ring interface, the registers
-and the adaptation unit, so that a spare of every kind stands within 36 um
-of any cell (the specification, section "Spare cells"). Every
+and the adaptation unit, so that a spare of every kind stands within the
+specification's 40 um of any cell (section "Spare cells"). In run layout-v21
+the farthest is 37.3 um, from a cell of the tail buffer to its nearest XOR2
+spare, and every spare lies inside its own tile (runs/own-checks.txt). Every
 spare, its tie cells and tie nets are named ``spare_C_R_K_...`` by grid
 column, row and cluster.
 
@@ -437,7 +465,7 @@ The typical-only SRAM view
 fakeram7_128x64 has only a typical Liberty view. The SS and FF timing reads
 it at both corners with a 10% derate instead of 5%, so the following figures
 are estimates: every path into and out of the ten macros, the macro clock pins
-in the tree balance, the power (33.12 mW of the 50.91 mW are the macros) and
+in the tree balance, the power (33.12 mW of the 50.92 mW are the macros) and
 the IR drop that rests on it. The port budgets do not pass through a macro.
 
 Known weaknesses
@@ -447,20 +475,21 @@ These concern the views:
 
 - The scan SDC sets ``scan_en`` high. With the kit's ICG Liberty as it
   stands, that condition disables the CLK to GCLK arc of all 50 clock gates,
-  the divider gates included, and 4,762 endpoints are unconstrained in mode
-  scan. The sign-off command times from its own copies of the sequential
-  Liberty files, in which that arc has no condition, and finds scan hold of
-  11.0 ps at SS and 1.3 ps at FF. The hand-off sessions of mode scan, the
-  read-back and the flow's scan-mode repair read copies with that arc's
-  condition removed (``flow/scan_libraries.tcl``), and give the same
-  figures. The chip must time mode scan with the clock gate arcs enabled.
+  the divider gates included, and 4,776 endpoints are unconstrained in mode
+  scan (an OpenSTA session of our own on the hand-off folder with the kit's
+  libraries). The sign-off command times from its own copies of the
+  sequential Liberty files, in which that arc has no condition, and finds scan hold of
+  17.5 ps at SS and 5.8 ps at FF. The hand-off sessions of mode scan and
+  the read-back read copies with that arc's condition removed
+  (``flow/scan_libraries.tcl``) and give the same figures, and the flow's
+  scan-mode repair reads the same copies. The chip must time mode scan with the clock gate arcs enabled.
 - The Liberty views are bound to the flat block for the hand-off SDC's
   drivers, loads and derates and the neighbours' edge at the balance target
   only (see Views). A slower driver on ``clk_lane`` makes them kinder than
   the block (see `Port budgets`_). The early view must be read for hold.
 - ``write_timing_model`` writes no arc to or from the registers of the
   generated clocks clk_half and clk_qtr, so the view of mode func has no arc
-  on ``scan_in`` and ``scan_out`` of chains 1 and 5 (clk_half) and 3 and 7
+  on ``scan_in`` and ``scan_out`` of chains 10 and 13 (clk_half) and 1 and 4
   (clk_qtr), the domains that the scan chain table gives them. The flat
   block bounds these ports by the 1.0 ns maximum delay. The wrapper check
   lists them against the table, and fails on a scan port without an arc in
