@@ -74,7 +74,8 @@ flow: final
 # Closing ECO on the final database (make final first), as a variant of its
 # own. A session in mode scan sizes delay chains for the scan-mode hold
 # misses, the ECO session inserts them, repairs slew, setup and hold in
-# mode func and routes globally, and a session of its own routes in detail,
+# mode func and routes globally, a second session repairs setup and hold
+# again on the global routes, and a session of its own routes in detail,
 # started again with the net's wires off when the router stops on a pin
 # without an access point. ORFS then finishes the variant from its
 # 6_1_fill.odb. The
@@ -88,7 +89,7 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   ECO_SCAN_CHAINS=$(ECO)/eco_scan_chains.tcl
 ECO_COPIES := 1_2_yosys.v 1_2_yosys.sdc 2_1_floorplan.odb scan_chains.json 4_scan.sdc
 ECO_INPUTS = $(addprefix $(BASE)/,6_final.odb 6_final.sdc 6_final.spef spares_plan.tcl $(ECO_COPIES)) \
-  flow/eco.tcl flow/divided_crossing.tcl flow/spare_tiles.tcl flow/eco_scan.tcl flow/eco_route.tcl flow/scan_libraries.tcl flow/final_names.tcl flow/final_report.tcl flow/config.mk \
+  flow/eco.tcl flow/eco_edit.tcl flow/eco_repair.tcl flow/divided_crossing.tcl flow/spare_tiles.tcl flow/eco_scan.tcl flow/eco_route.tcl flow/scan_libraries.tcl flow/final_names.tcl flow/final_report.tcl flow/config.mk \
   constraints/scan.sdc
 
 .PHONY: eco
@@ -107,6 +108,7 @@ $(ECO)/eco.done: $(ECO)/eco_inputs.sha256
 	cp $(addprefix $(BASE)/,$(ECO_COPIES)) $(ECO)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan.tcl RUN_LOG_NAME_STEM=6_eco_scan
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
 	rm -f $(ECO)/eco_clear_nets.txt && touch $(ECO)/eco_clear_nets.txt
 	for attempt in 1 2 3 4; do \
 	  named=$$(wc -l < $(ECO)/eco_clear_nets.txt); \

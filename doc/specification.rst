@@ -722,8 +722,22 @@ with 5 ps, which also mends the inputs of a trimmed macro. Every cell that
 the repair leaves alone is locked while the new and resized cells are
 legalized, any spare outside its own tile is moved back in (see `Spare
 cells`_), and only the nets whose pins changed or moved lose their wires and
-are routed again. Sign-off,
-our own checks and the hand-off views read this variant.
+are routed again globally.
+
+The nets that this first round changes are timed on estimates from their
+placement, which can lie far from their routes. In run layout-v21 the slew
+repair gave an 86-load select net of the tail buffer a BUFx16f of its own,
+placed at one corner of its loads. The estimate left the path 10.1 ps of
+setup slack, while the routed net reached its farthest pin with a 263 ps
+slew and sign-off read -27.1 ps. Timed on the global routes of every net,
+the path read -33.5 ps. A second session therefore times the first round's
+result on global routes alone, mends setup with 10 ps of margin (buffers
+allowed, none removed) and hold with 5 ps, and legalizes and routes the
+changed nets globally in the same way, before detailed routing. It runs
+apart from the first round, since with the extracted parasitics still loaded
+the estimates from global routes read far from both (+58.6 ps of setup and
+-21.9 ps of hold). Sign-off, our own checks and the hand-off views read this
+variant.
 
 Spare cells
 -----------

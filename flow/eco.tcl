@@ -5,9 +5,10 @@
 # and in front of them the scan-mode hold chains that eco_scan.tcl sized.
 # Cells that the repair leaves alone are locked while the new and resized
 # ones are legalized, and the nets whose pins changed or moved lose their
-# wires and are routed again globally. The result is 5_eco_grt.odb, which
-# flow/eco_route.tcl routes in detail, in a session of its own, into this
-# variant's 6_1_fill.odb for ORFS's final report and GDS steps.
+# wires and are routed again globally. flow/eco_repair.tcl then times and
+# repairs the result on its global routes, and flow/eco_route.tcl routes it
+# in detail, each in a session of its own, into this variant's 6_1_fill.odb
+# for ORFS's final report and GDS steps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -29,46 +30,12 @@ est::set_parasitics_src placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc eco_report {stage} {
-  set cells 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isFiller] && ![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
-      incr cells
-    }
-  }
-  puts [format "eco: %s, setup %s ps (%s ps in all), hold %s ps, %d slew, %d capacitance misses, %d cells" \
-    $stage [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
-    [sta::format_time [sta::worst_slack_cmd min] 1] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $cells]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
-  }
-  foreach pin [$net getBTerms] {
-    lappend pins [$pin getName]
-  }
-  return [lsort $pins]
-}
+source [file join [file dirname [info script]] eco_edit.tcl]
 
 eco_report before
 
 # snapshot
-# Each instance's master and place, and each signal net's pins, so that
-# what the repair changed can be found again afterwards.
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
-}
+lassign [eco_snapshot] cells_before nets_before
 
 log_cmd remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -169,26 +136,9 @@ if {[llength $chain_cells] > 0} {
 }
 
 # placement
-# Only new and resized cells may move, so every other cell is locked for
-# the legalizer and set back to PLACED afterwards.
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    lappend changed $name
-    continue
-  }
-  if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
-    lappend changed $name
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: [llength $changed] new or resized cells, [llength $locked] locked"
+# Only new and resized cells may move. The others are set back to PLACED
+# afterwards.
+set locked [eco_lock_unchanged $cells_before]
 if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -211,44 +161,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of changed nets
-# A net keeps its wires only if it has the same pins as before and none of
-# its instances moved or changed master.
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-    dict set moved $name 1
-  }
-}
-set cleared {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set rewire [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$rewire} {
-    foreach pin [$net getITerms] {
-      if {[dict exists $moved [[$pin getInst] getName]]} {
-        set rewire 1
-        break
-      }
-    }
-  }
-  if {$rewire} {
-    lappend cleared $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "eco: [dict size $moved] cells moved or changed, wires taken off [llength $cleared] nets"
+eco_clear_wires $cells_before $nets_before
 
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The database goes to detailed routing in a session of its own
-# (flow/eco_route.tcl), which can be started again from this file.
+# The second repair round works on global routes, in a session of its own
+# (flow/eco_repair.tcl).
 eco_report "after global routing"
-log_cmd write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+log_cmd write_db $::env(RESULTS_DIR)/5_eco_grt_first.odb
