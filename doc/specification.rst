@@ -733,11 +733,14 @@ slew and sign-off read -27.1 ps. Timed on the global routes of every net,
 the path read -33.5 ps. A second session therefore times the first round's
 result on global routes alone, mends setup with 10 ps of margin (buffers
 allowed, none removed) and hold with 5 ps, and legalizes and routes the
-changed nets globally in the same way, before detailed routing. It runs
-apart from the first round, since with the extracted parasitics still loaded
-the estimates from global routes read far from both (+58.6 ps of setup and
--21.9 ps of hold). Sign-off, our own checks and the hand-off views read this
-variant.
+changed nets globally in the same way, before detailed routing. In run
+layout-v22 it put 18 buffers in and resized 142 cells, and sign-off read the
+path at +11.7 ps. The round runs apart from the first, since with the
+extracted parasitics still loaded the estimates from global routes read far
+from both (+58.6 ps of setup and -21.9 ps of hold). It does not repair slew
+or capacitance, because ``repair_design`` walks every net and stops on nets
+whose global routes from the base flow no longer reach all their pins.
+Sign-off, our own checks and the hand-off views read this variant.
 
 Spare cells
 -----------

@@ -5,17 +5,17 @@ purslane_lane,bench_rx_latency_cycles,8
 purslane_lane,bench_rx_symbols_per_cycle,16
 purslane_lane,bench_tx_latency_cycles,3
 purslane_lane,bench_tx_symbols_per_cycle,16
-purslane_lane,cell_area_um2,13050.2
+purslane_lane,cell_area_um2,13051.9
 purslane_lane,core_area_um2,28740.1
 purslane_lane,die_area_um2,30317.1
 purslane_lane,excepted_endpoints,2456
 purslane_lane,exceptions,23
-purslane_lane,hold_slack_ns,0.005825
+purslane_lane,hold_slack_ns,0.005813
 purslane_lane,max_delays_ns,5
 purslane_lane,multicycles,3
 purslane_lane,period_ns,1
-purslane_lane,power_mw,50.92
-purslane_lane,setup_slack_ns,-0.027149
+purslane_lane,power_mw,50.9248
+purslane_lane,setup_slack_ns,0.01166
 purslane_lane,synth_cells,90846
 purslane_lane,timed_endpoints,34972
 purslane_lane,wire_length_um,732287

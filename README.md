@@ -8,55 +8,52 @@ preamble. The fifth and later LMS updates of each training take a finer step of 
 Per-link snapshots for 128 links sit in ten fakeram7_128x64 macros. Registers are reached over the chip's register ring
 through Gray-pointer asynchronous FIFOs. The block is implemented flat, and holds 1,760 spare cells for metal-only fixes.
 
-<img src="runs/layout-v21.png" width="480" alt="purslane_lane of release 2.0">
+<img src="runs/layout-v22.png" width="480" alt="purslane_lane of release 2.0">
 
-The routed lane at TAPS = 16 in release 2.0 (run layout-v21): five macro pairs in rows on the north and south edges,
+The routed lane at TAPS = 16 in release 2.0 (run layout-v22): five macro pairs in rows on the north and south edges,
 the canceller band between them, and columns at the west and east edges. runs/layout-v21-spares.png marks the 40
-clusters of spare cells.
+clusters of spare cells, which run layout-v22 left where they were.
 
-**Status: release 2.0 is not signed off. Its sign-off run fails setup by 27.1 ps at SS in mode func on nine endpoints
-of the tail buffer, and every other check passes.** Release 2.0 is a new layout from the RTL, which now holds the fine
-step and a reset handshake of the register ring that reports every lane reset to the host and executes no stale
-request at power-up (doc/interface.rst, sections "Register ring" and "Resets at the ports"). In run layout-v21,
-`signoff run signoff/purslane_lane.toml --record -j 4` gave SIGNOFF FAIL with 29 checks passed, the faults 15 of 15
-among them, and only `slack` failed: the closing ECO's slew repair put a buffer on an 86-load select net of the tail
-buffer that its placement estimate timed at +10.1 ps, and the routed net reaches its farthest pin with a 263 ps slew.
-The miss stands in signoff/pending, which was written after the run. `make own-checks` passed 9 of 9
-(runs/own-checks.txt), clk_half to clk_qtr at 22.0 ps and every spare in its tile among them. The release then needs the
-closing ECO to repair its own routed result once more, and one `make signoff` from an empty build folder with a
-`--release` run inside it.
+**Status: release 2.0 signs off in run layout-v22 (SIGNOFF PASS, every own check passed), on a build folder whose
+stages were started one after another. The release run, one `make signoff` from an empty build folder, is not made
+yet.** Release 2.0 is a new layout from the RTL, which now holds the fine step and a reset handshake of the register
+ring that reports every lane reset to the host and executes no stale request at power-up (doc/interface.rst, sections
+"Register ring" and "Resets at the ports"). Run layout-v22 kept run layout-v21's base variant and repaired the closing
+ECO's result once more on its global routes, which took setup at SS in mode func from -27.1 ps to +11.7 ps.
+`signoff run signoff/purslane_lane.toml --record -j 4` then gave SIGNOFF PASS with 30 checks passed, the faults 15 of
+15 among them, and `make own-checks` passed 9 of 9 (runs/own-checks.txt).
 
-Every figure below is from run layout-v21 unless another run is named. Figures marked * rest on the typical-only
+Every figure below is from run layout-v22 unless another run is named. Figures marked * rest on the typical-only
 Liberty view of fakeram7_128x64 at every corner and are estimates.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Receive throughput | 16 symbols per cycle or more | 16 | layout-v21, bench `workload` |
-| Transmit throughput | 16 symbols per cycle or more | 16 | layout-v21, bench `workload` |
-| ADC sample to decision | 10 clk_lane cycles or fewer | 8 | layout-v21, bench `workload` |
-| Transmit-in to DAC | 4 cycles or fewer | 3 | layout-v21, bench `workload` |
-| Error register to canceller tap | 8 cycles or fewer | 6 | layout-v21, bench `workload` |
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | **-27.1 ps** in mode func, missed on 9 endpoints; +858 ps in mode scan * | layout-v21 |
-| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +7.8 ps in mode func (FF), +5.8 ps in mode scan (FF) * | layout-v21 |
-| Insertion delay | 350 ps clk_lane, 420 ps divided | 323.3 ps; 304.8 and 302.4 ps | layout-v21 |
-| Skew within a domain | 80 ps | 75.3, 20.9 and 38.3 ps at SS (79.1 ps for clk_lane at FF) | layout-v21 |
-| Skew clk_lane to divided clocks at crossing flops | 80 ps | 27.7 and 32.4 ps | layout-v21 |
-| clk_half to clk_qtr at the save and restore registers | about 30 ps | 22.0 ps (19.6 ps at FF) | layout-v21 |
-| Macro clock pin to its input registers | 40 ps | 19.3 ps | layout-v21 |
-| SLVT share | 35% of cells at most | 14.2% | layout-v21 |
-| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.5% at the floorplan, 58.3% with every cell and spare | layout-v21 |
-| Die area (goal at RTL freeze) | 30,600 um2 at most | 30,317 um2 | layout-v21 |
-| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7, supply pins on M9 | layout-v21 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83%, VSS 1.77%, with 9 bumps per rail * | layout-v21 |
-| Power on the workload | none | 50.92 mW * | layout-v21 |
-| Cells | about 91,000 planned, 182,000 at most | 90,856 at synthesis, 99,191 routed, of them 1,760 spares | layout-v21 |
-| Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 96.7% of all drawn and 90.0% in control logic caught | layout-v21 |
+| Receive throughput | 16 symbols per cycle or more | 16 | layout-v22, bench `workload` |
+| Transmit throughput | 16 symbols per cycle or more | 16 | layout-v22, bench `workload` |
+| ADC sample to decision | 10 clk_lane cycles or fewer | 8 | layout-v22, bench `workload` |
+| Transmit-in to DAC | 4 cycles or fewer | 3 | layout-v22, bench `workload` |
+| Error register to canceller tap | 8 cycles or fewer | 6 | layout-v22, bench `workload` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack 0 or more | +11.7 ps in mode func, +858 ps in mode scan * | layout-v22 |
+| Hold at SS and FF, 10 ps uncertainty | slack 0 or more | +7.7 ps in mode func (FF), +5.8 ps in mode scan (FF) * | layout-v22 |
+| Insertion delay | 350 ps clk_lane, 420 ps divided | 323.3 ps; 304.8 and 302.3 ps | layout-v22 |
+| Skew within a domain | 80 ps | 75.3, 20.9 and 38.4 ps at SS (79.1 ps for clk_lane at FF) | layout-v22 |
+| Skew clk_lane to divided clocks at crossing flops | 80 ps | 27.6 and 32.4 ps (27.4 and 32.6 ps at FF) | layout-v22 |
+| clk_half to clk_qtr at the save and restore registers | about 30 ps | 21.8 ps (19.6 ps at FF) | layout-v22 |
+| Macro clock pin to its input registers | 40 ps | 19.4 ps | layout-v22 |
+| SLVT share | 35% of cells at most | 14.4% | layout-v22 |
+| Outline | 2:1, long axis east-west, 54% starting utilization | 246.24 x 123.12 um, 54.5% at the floorplan, 58.3% with every cell and spare | layout-v22 |
+| Die area (goal at RTL freeze) | 30,600 um2 at most | 30,317 um2 | layout-v22 |
+| Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7, supply pins on M9 | layout-v22 |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83%, VSS 1.77%, with 9 bumps per rail * | layout-v22 |
+| Power on the workload | none | 50.92 mW * | layout-v22 |
+| Cells | about 91,000 planned, 182,000 at most | 90,856 at synthesis, 99,209 routed, of them 1,760 spares | layout-v22 |
+| Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 96.7% of all drawn and 90.0% in control logic caught | layout-v22 |
 
 The plan first estimated 50,000 cells, and the planned size was corrected to the 91,000 of the first synthesis at
 TAPS = 16. runs/first_synthesis.rst gives the cause. runs/layout-v20.rst compares the new layout with release 1.3's, and runs/layout-v21.rst the
-second build of it with the first.
+second build of it with the first, and runs/layout-v22.rst the closing ECO's second repair round.
 
 ## Releases
 
@@ -82,8 +79,9 @@ behind `build/`, and run:
 make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 4"
 ```
 
-It builds the flow to GDS with the spare cells (about 1 h 15 min in run layout-v21), the closing ECO (54 min), the
-hand-off views and feed points (6 min), then the sign-off run (1 h 46 min at `-j 4`) and every own check. The flow's
+It builds the flow to GDS with the spare cells (about 1 h 15 min in run layout-v21), the closing ECO (55 min in run
+layout-v22), the hand-off views and feed points (6 min), then the sign-off run (1 h 45 min at `-j 4`) and every own
+check (about 25 min). The flow's
 stages run again when an input is newer than their database, and the closing ECO when the content of its inputs
 changes, so an interrupted run restarts from the saved databases.
 
@@ -97,7 +95,7 @@ It runs the reference model's self-checks and `signoff run signoff/purslane_lane
 lock,design,bench,mutants,coverage`. It then runs the flow through global placement (`make flow-ci`), `signoff run
 --early` on that placement, the floorplan and scan target check on a legalized copy, the four-state reset simulation
 in Icarus, and the power-up test (`make test-powerup`): the whole lane from random start states in Verilator, at the
-minimum reset lengths, with and without an early lane reset, 5,616 starts (tests/powerup). CI (`.ci/run`) calls it.
+minimum reset lengths, with and without an early lane reset, 5,632 starts (tests/powerup). CI (`.ci/run`) calls it.
 
 Other targets:
 
@@ -105,7 +103,7 @@ Other targets:
   `make final` ends with the GDS, and `make place-report` times and maps the placement. `make cts` also places the
   spare cells of the specification's plan.
 - `make eco` builds the final database if needed and repairs it once more against its extracted parasitics, in both
-  modes, as the flow variant eco with its own GDS. Sign-off, our own checks, the picture and the hand-off views read
+  modes, and then again on its global routes, as the flow variant eco with its own GDS. Sign-off, our own checks, the picture and the hand-off views read
   this variant.
 - `make check-cells`, `make check-clocks` and `make report-sync-paths` run the project's own target checks on the
   signed database. `make test-checks` shows each of them failing on its bad input.
@@ -152,13 +150,15 @@ Closed:
 - constraints for modes func and scan, and the synchronous path report (runs/sync-paths-ss.rst and -ff.rst);
 - the hand-off views in views/, late and early Liberty views of both modes at SS and FF, read back under the wrapper
   (runs/handoff-wrapper.txt), and the integration notes (doc/integration.rst).
+- the layout of release 2.0 signed off in run layout-v22, with every own check passed on its database.
 
 Open:
 
-- setup at SS in mode func, -27.1 ps on nine endpoints of the tail buffer behind a slew buffer that the closing ECO
-  placed (signoff/pending, runs/layout-v21.rst); the ECO needs a repair round on its own extracted result;
-- one `make signoff` from an empty build folder beside the lock folder with a `--release` run inside, which run
-  layout-v21 did not make: its stages were started one after another in one build folder, from synthesis;
+- one `make signoff` from an empty build folder beside the lock folder with a `--release` run inside, which runs
+  layout-v21 and layout-v22 did not make: their stages were started one after another in one build folder, from
+  synthesis in run layout-v21 and from the closing ECO in run layout-v22;
+- the closing ECO's second round, on global routes, mends setup and hold but not slew or capacitance, because
+  `repair_design` stops there (RSZ-0074) on nets whose global routes from the base flow no longer reach every pin;
 - the scan-mode hold step after the tree legalizes with the spares free and moved one spare out of its tile in run
   layout-v21; the closing ECO moves it back;
 - three mutants of the reset handshake survive the command's mutant runs, which start from reset, within its bars;
@@ -168,6 +168,6 @@ Open:
 - the views bind every port 0.5 ps below the flat block, so where the block's slack is under 0.5 ps the view reads a
   miss that the block does not have;
 - the views are bound only for the hand-off SDC's drivers, loads and derates: with a BUFx2 on `clk_lane` in place of the
-  SDC's BUFx4 they read 0.9 to 8.8 ps kinder than the flat block, which then holds `adc_data` by only 1.9 ps at FF
+  SDC's BUFx4 they read 0.9 to 8.8 ps kinder than the flat block, which then holds `adc_data` by only 1.8 ps at FF
   (runs/handoff-wrapper.txt);
 - the fault check of the sign-off command runs at `-j 4` to 6, since at `-j 12` its bench compiles ran out of memory.
