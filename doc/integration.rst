@@ -21,14 +21,14 @@ of releases 1.0 to 1.3 (``dac_data`` moved from y = 74.5 um to 4.0 um on the
 west edge, for example), and a chip floorplan made from that LEF does not
 fit. Every cell, clock tree and scan chain is placed anew.
 
-The figures and tables below are those of run layout-v21 (runs/layout-v21.rst),
-the second layout of release 2.0, unless another run is named. It repeats the
-flow of run layout-v20 from synthesis with a changed clock tree stage and
-closing ECO, and its database is the closing ECO's ``6_final.odb`` with
-``6_final.spef``. ``make signoff-views`` wrote the hand-off folder
-``build/handoff`` from that database, and ``views/`` holds copies of its LEF
-and Liberty views. The constraint, clock arc and port slack figures are read
-from the hand-off SDC, Liberty and report files, the read-backs from
+The figures and tables below are those of run layout-v22 (runs/layout-v22.rst),
+the latest run of release 2.0, unless another run is named. It keeps the
+base variant of run layout-v21 and changes only the closing ECO, which adds
+a second repair round on global routes, and its database is the closing
+ECO's ``6_final.odb`` with ``6_final.spef``. ``make signoff-views`` wrote the
+hand-off folder ``build/handoff`` from that database, and ``views/`` holds
+copies of its LEF and Liberty views. The constraint, clock arc and port slack
+figures are read from the hand-off SDC, Liberty and report files, the read-backs from
 ``reports/readback_*.log`` and runs/handoff-wrapper.txt (``make
 handoff-check``), the tree and spare figures from runs/own-checks.txt (``make
 own-checks``), the scan chains from runs/scan-chains.rst (``make
@@ -39,9 +39,9 @@ our own on a copy of the hand-off folder, and are named where they are used.
 The netlist, SPEF and SDC reproduce sign-off's slack in both modes at SS and
 FF, from a copy of the hand-off folder alone.
 
-The sign-off run gave SIGNOFF FAIL. 29 of its checks passed, and the slack
-check failed on setup in mode func at SS (see `Views`_), so release 2.0 is
-not signed off at this run. ``make own-checks`` passed 9 of 9 after it.
+The sign-off run gave SIGNOFF PASS. 30 of its checks passed, and frozen,
+antenna, levels and record did not apply. ``make own-checks`` passed 9 of 9
+after it.
 
 Views
 =====
@@ -89,19 +89,17 @@ read-back logs ``reports/readback_*.log``), they give:
 ==============  ==========  ==========  =====================================
 Mode, corner    Setup       Hold        Sign-off report beside the views
 ==============  ==========  ==========  =====================================
-func SS         -27.149 ps  17.486 ps   setup -27.149 ps
-func FF         329.632 ps  7.756 ps    hold 7.756 ps
-scan SS         857.803 ps  17.486 ps   setup 857.800 ps
-scan FF         929.263 ps  5.825 ps    hold 5.825 ps
+func SS         11.660 ps   17.478 ps   setup 11.660 ps
+func FF         329.674 ps  7.682 ps    hold 7.682 ps
+scan SS         857.799 ps  17.478 ps   setup 857.800 ps
+scan FF         929.261 ps  5.813 ps    hold 5.813 ps
 ==============  ==========  ==========  =====================================
 
-Setup in mode func at SS misses inside the block. Sign-off finds 9 of its
-17,360 endpoints short, by 133 ps in all, and the worst path runs from
-``tail.replay_base[4]`` to ``tail.fetched_data[3]`` in the tail buffer
-(``reports/timing_func_ss.rpt`` gives the same path). These are register to
-register paths on clk_lane, so no port slack and no arc of the views holds
-them, and a chip session timed with the views does not show the miss. Its
-cause is given in runs/layout-v21.rst.
+Setup in mode func at SS is met by 11.7 ps on a register to register path
+of clk_lane in the tail buffer, from ``tail.replay_base[4]`` to
+``tail.fetched_data[2]`` (``reports/timing_func_ss.rpt``). No port slack and
+no arc of the views holds that path, so a chip session timed with the views
+does not show it.
 
 Every port's setup and hold slack agrees with the flow's session on the
 database to 0.1 ps in each of the four. Mode scan must be timed with the
@@ -165,15 +163,15 @@ handoff-check`` writes from the logs ``reports/wrapper_*.log``):
 Ports           Setup SS            Hold SS             Setup FF            Hold FF
                 (view / flat)       (view / flat)       (view / flat)       (view / flat)
 ==============  ==================  ==================  ==================  ==================
-``adc_data``    353.1 / 353.6       65.2 / 65.7         500.7 / 501.2       7.3 / 7.8
-``tx_data``     236.3 / 236.8       37.5 / 38.0         332.7 / 333.2       13.4 / 13.9
-``tx_valid``    204.1 / 204.6       159.0 / 159.5       344.0 / 344.5       85.4 / 85.9
-``burst_*``     240.8 / 241.3       49.9 / 50.4         379.1 / 379.6       14.1 / 14.6
+``adc_data``    350.4 / 350.9       62.5 / 63.0         500.6 / 501.1       7.2 / 7.7
+``tx_data``     234.0 / 234.5       34.8 / 35.3         333.0 / 333.5       13.3 / 13.8
+``tx_valid``    201.1 / 201.6       156.5 / 157.0       343.8 / 344.3       85.5 / 86.0
+``burst_*``     238.1 / 238.6       47.0 / 47.5         379.1 / 379.6       13.9 / 14.4
 ``ring_id``     3647.2 / 3647.7     255.6 / 256.1       4166.2 / 4166.7     122.8 / 123.3
 ``ring_in_*``   3487.5 / 3488.0     160.4 / 160.9       4101.3 / 4101.8     77.5 / 78.0
 ``rst_*``       857.3 / 857.8       none                928.8 / 929.3       none
-``dac_*``       407.4 / 407.9       100.9 / 101.4       503.0 / 503.5       53.5 / 54.0
-``dec_*``       180.9 / 181.4       178.1 / 178.6       346.4 / 346.9       92.2 / 92.7
+``dac_*``       409.4 / 409.9       103.6 / 104.1       502.8 / 503.3       53.6 / 54.1
+``dec_*``       183.7 / 184.2       180.9 / 181.4       346.6 / 347.1       92.3 / 92.8
 ``ring_out_*``  4580.6 / 4581.1     64.4 / 64.9         4642.8 / 4643.3     27.3 / 27.8
 ==============  ==================  ==================  ==================  ==================
 
@@ -219,7 +217,7 @@ func, so no port group reads kinder than the flat block in mode scan. The
 reset pins keep the 1.0 ns maximum delay of the flat block as a setup
 constraint against ``clk_lane``, and have no hold arc. A port whose flat
 slack is below the 0.5 ps margin reads a small miss in the views that the
-block does not have. No port comes that close in run layout-v21. The worst
+block does not have. No port comes that close in run layout-v22. The worst
 scan hold, that of ``scan_in[8]`` at FF, is 5.8 ps in the flat block and
 5.3 ps in the views (``reports/wrapper_scan_ff.log``). ``make
 handoff-check`` reads the views of mode scan back under the wrapper at SS
@@ -245,7 +243,7 @@ included):
 ===========  ============  ==============  ===============  ==============  ==============
 Clock        Pin           Middle at SS    Reference SS     Middle at FF    Reference FF
 ===========  ============  ==============  ===============  ==============  ==============
-clk_lane     west, M4      267.6 ps        248.6 / 286.6    178.6 ps        166.7 / 190.5
+clk_lane     west, M4      267.6 ps        245.9 / 289.3    178.6 ps        166.6 / 190.6
 clk_ring     north, M5     162.7 ps        149.4 / 176.0    95.0 ps         87.7 / 102.2
 clk_scan     ``clk_lane``  270.3 ps        251.3 / 289.4    178.1 ps        166.3 / 189.8
 ===========  ============  ==============  ===============  ==============  ==============
@@ -253,12 +251,13 @@ clk_scan     ``clk_lane``  270.3 ps        251.3 / 289.4    178.1 ps        166.
 The reference columns give the early and late arrival in ps at the reference
 register, from the references tables of ``build/handoff/reports``, and the
 middle columns the midpoint of the two. The registers are
-``canceller.tap_copy[2]`` for clk_lane at both corners,
-``adapter.pair_step[2]`` at SS and
-``canceller.slice[5].output_slice.y_full[20]`` at FF for clk_scan, and
+``tail.fetch[2].bank_data[47]`` at SS and
+``canceller.slice[9].output_slice.partial[2][0]`` at FF for clk_lane,
+``canceller.slice[15].output_slice.partial[3][0]`` at SS and
+``canceller.slice[6].output_slice.y_full[13]`` at FF for clk_scan, and
 ``node.record_addr[1][0]`` for clk_ring at both corners. For example, the
-func SDC at SS sets ``adc_data`` to ``-max 636.6`` (350 + 286.6) and
-``dac_data`` to ``-max 63.4`` (350 - 286.6).
+func SDC at SS sets ``adc_data`` to ``-max 639.3`` (350 + 289.3) and
+``dac_data`` to ``-max 60.7`` (350 - 289.3).
 
 The chip tree is balanced to one target for each clock, the middle column
 above. The neighbouring converters, framer and MAC must see their clock
@@ -273,10 +272,10 @@ SDC puts on each clock pin, so that driver's own delay is inside them (see
 `Port budgets`_).
 
 ``make handoff-check`` reads the views back once more with the neighbours'
-edge at the target, derated by the SDC's 5% (254.2 ps early and 281.0 ps
-late on clk_lane at SS, 169.6 ps and 187.5 ps at FF), against the flat block
+edge at the target, derated by the SDC's 5% (254.3 ps early and 281.0 ps
+late on clk_lane at SS, 169.7 ps and 187.5 ps at FF), against the flat block
 timed the same way (runs/handoff-wrapper.txt). Every port group again reads
-the flat block's slack less 0.5 ps. The inputs of clk_lane gain 5.6 ps at SS
+the flat block's slack less 0.5 ps. The inputs of clk_lane gain 8.3 ps at SS
 and 3.0 ps at FF over the tables above, those of clk_ring 5.2 ps and 2.5 ps,
 and the outputs of each clock lose as much. The tightest hold is then that
 of ``adc_data`` at FF, 10.7 ps flat and 10.2 ps in the views.
@@ -287,7 +286,7 @@ at SS and 129.9 and 211.3 ps at FF, the earliest early and the latest late
 arrival at the 6,293 clk_lane registers as ``write_timing_model`` times them,
 without derates and from an ideal edge at the pin. A chip tree balanced to
 their middle would deliver the neighbours' edge 15.5 ps early at SS and
-8.0 ps at FF, more than the hold slack of ``adc_data`` at FF (7.8 ps). A
+8.0 ps at FF, more than the hold slack of ``adc_data`` at FF (7.7 ps). A
 tool that takes a block's insertion delay from these arcs must be given the
 target above instead. Chip timing does not need them, because the views'
 port arcs already hold the block's own tree latency, derated.
@@ -296,7 +295,7 @@ The block's own tree ends at most 323.3 ps after ``clk_lane`` at SS
 (``canceller.slice[3].output_slice.partial[3][12]``, runs/own-checks.txt),
 against the specification's 350 ps. The divided clocks clk_half and clk_qtr
 are generated inside on the divider gate outputs and reach their registers
-within 304.8 and 302.4 ps. The own check counts the late arrival with the 5%
+within 304.8 and 302.3 ps. The own check counts the late arrival with the 5%
 derate and the BUFx4 driver of the SDC at the pin, 248.0 to 323.3 ps. In an
 OpenSTA session of our own on the hand-off netlist and SPEF at SS, which
 times the registers as ``scripts/probes/tree_arcs.tcl`` does on the
@@ -338,12 +337,12 @@ each group in the hand-off session of mode func
 ==================  ==========  ==========  ==========  ==========  ==========
 Ports               Budget      Setup SS    Hold SS     Setup FF    Hold FF
 ==================  ==========  ==========  ==========  ==========  ==========
-``adc_data``        350 ps      353.6 ps    65.7 ps     501.2 ps    7.8 ps
-``dac_*``           350 ps      407.9 ps    101.4 ps    503.5 ps    54.0 ps
-``tx_data``         450 ps      236.8 ps    38.0 ps     333.2 ps    13.9 ps
-``tx_valid``        450 ps      204.6 ps    159.5 ps    344.5 ps    85.9 ps
-``burst_*``         450 ps      241.3 ps    50.4 ps     379.6 ps    14.6 ps
-``dec_*``           450 ps      181.4 ps    178.6 ps    346.9 ps    92.7 ps
+``adc_data``        350 ps      350.9 ps    63.0 ps     501.1 ps    7.7 ps
+``dac_*``           350 ps      409.9 ps    104.1 ps    503.3 ps    54.1 ps
+``tx_data``         450 ps      234.5 ps    35.3 ps     333.5 ps    13.8 ps
+``tx_valid``        450 ps      201.6 ps    157.0 ps    344.3 ps    86.0 ps
+``burst_*``         450 ps      238.6 ps    47.5 ps     379.6 ps    14.4 ps
+``dec_*``           450 ps      184.2 ps    181.4 ps    347.1 ps    92.8 ps
 ``ring_in_*``       5.0 ns      3488.0 ps   160.9 ps    4101.8 ps   78.0 ps
 ``ring_out_*``      5.0 ns      4581.1 ps   64.9 ps     4643.3 ps   27.8 ps
 ==================  ==========  ==========  ==========  ==========  ==========
@@ -358,7 +357,7 @@ and are not timed there.
 The clock pin's driver matters most, because it moves the whole tree. With
 a BUFx2_ASAP7_75t_R on ``clk_lane`` and the port delays unchanged, the flat
 block's input hold falls by 14.4 ps at SS and 5.9 ps at FF, which leaves
-``adc_data`` 1.9 ps of hold at FF. The views follow only part of that. They
+``adc_data`` 1.8 ps of hold at FF. The views follow only part of that. They
 read input hold and output setup 3.6 ps kinder than the flat block at SS and
 0.9 ps at FF, and the setup of ``rst_*`` and ``scan_in`` 8.8 ps kinder at SS
 (runs/handoff-wrapper.txt). The chip must therefore drive ``clk_lane`` as a
@@ -446,7 +445,7 @@ flops and 2 tie cells (one of each value), with 7 more tie cells that hold
 the cluster's inputs low. One cluster sits in each tile of an 8 by 4 grid
 over the core, and two in each tile over the ring interface, the registers
 and the adaptation unit, so that a spare of every kind stands within the
-specification's 40 um of any cell (section "Spare cells"). In run layout-v21
+specification's 40 um of any cell (section "Spare cells"). In run layout-v22
 the farthest is 37.3 um, from a cell of the tail buffer to its nearest XOR2
 spare, and every spare lies inside its own tile (runs/own-checks.txt). Every
 spare, its tie cells and tie nets are named ``spare_C_R_K_...`` by grid
