@@ -170,4 +170,8 @@ Open:
 - the views are bound only for the hand-off SDC's drivers, loads and derates: with a BUFx2 on `clk_lane` in place of the
   SDC's BUFx4 they read 0.9 to 8.8 ps kinder than the flat block, which then holds `adc_data` by only 1.8 ps at FF
   (runs/handoff-wrapper.txt);
+- the port budgets count from the clk_lane register that the SDC's `at_mean_arrival` picks at the mean arrival; run
+  layout-v22 picked another one than run layout-v21, whose early and late arrivals lie 43.4 ps apart against 38.0 ps,
+  so every clk_lane port's slack at SS moved by 2.7 ps while the balance target stayed at 267.6 ps
+  (doc/integration.rst);
 - the fault check of the sign-off command runs at `-j 4` to 6, since at `-j 12` its bench compiles ran out of memory.
