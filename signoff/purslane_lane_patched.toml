@@ -54,7 +54,7 @@ timescale = "1ns/1ps"
 [[coverage.exclude]]
 module = "async_fifo"
 text = ["default: begin"]
-reason = "lane_state has no reset and every next state of its six codes is one of them; the default arm only returns codes 3 and 7, which a power-up value alone can hold, to FREEZE, and no bench can set a power-up value"
+reason = "lane_state has no reset and every next state of its six codes is one of them; the default arm only returns codes 3 and 7, which a power-up value alone can hold, to FREEZE, which the benches that this configuration runs never start it from"
 
 # clock-domain crossings
 [[crossing]]
