@@ -809,8 +809,10 @@ tests and goals could show, in one interface rule and in one record.
        and builds release 1.3 with its release run inside it. ``make
        signoff-releases`` signs releases 1.1 and 1.2 on their saved
        databases.
-     - The release run of 1.3, one ``make signoff`` from an empty build
-       folder beside the lock folder (not yet run, see the README).
+     - Release 1.3's one-command run was not made. Release 2.0's was: one
+       ``make signoff`` of commit 813ae5c from an empty build folder beside
+       the lock folder exited 0, with SIGNOFF PASS in its ``--release`` run
+       and every own check passed (run layout-v22-release).
    * - Y2
      - ``make stepfine-frozen`` copied a regenerated ``[frozen]`` table over
        the committed one, and the base chain did the same with the feed

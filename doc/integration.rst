@@ -25,7 +25,10 @@ The figures and tables below are those of run layout-v22 (runs/layout-v22.rst),
 the latest run of release 2.0, unless another run is named. It keeps the
 base variant of run layout-v21 and changes only the closing ECO, which adds
 a second repair round on global routes, and its database is the closing
-ECO's ``6_final.odb`` with ``6_final.spef``. ``make signoff-views`` wrote the
+ECO's ``6_final.odb`` with ``6_final.spef``. The release run, one ``make
+signoff`` of commit 813ae5c from an empty build folder (run
+layout-v22-release), built the same database and the same LEF and Liberty
+views byte for byte, and signed them off. ``make signoff-views`` wrote the
 hand-off folder ``build/handoff`` from that database, and ``views/`` holds
 copies of its LEF and Liberty views. The constraint, clock arc and port slack
 figures are read from the hand-off SDC, Liberty and report files, the read-backs from

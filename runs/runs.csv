@@ -31,3 +31,4 @@ spares-v13,2026-12-26,2fd8b85,spare-cell ECO on the databases of stepfine-v12-re
 layout-v20,2026-12-27,0ecb1cf,new layout from the mended RTL: flow with spares + closing ECO + views; --record run at -j 8 killed by the OOM killer in faults; --record run at -j 4 SIGNOFF FAIL on faults only (2 spare faults blocked by the spare places miss); check-clocks and check-spares miss (signoff/pending),0.003,0.000,0.008,0,0,13035,98981
 layout-v21,2026-12-27,32be597,new layout from synthesis with the tree and ECO clock fixes and spares back in their tiles + closing ECO (run twice for the spare move-back) + views + --record run at -j 4 SIGNOFF FAIL on slack only (func SS -27.1 ps behind an ECO slew buffer) + own checks 9 of 9,-0.027,-0.133,0.006,0,0,13050,99191
 layout-v22,2026-12-28,5949c7a,closing ECO again on layout-v21's base with a second repair round on global routes + views + --record run at -j 4 SIGNOFF PASS (30 passed) + own checks 9 of 9,0.012,0.000,0.006,0,0,13052,99209
+layout-v22-release,2026-12-28,813ae5c,make signoff from an empty build folder beside the lock folder exited 0: flow + closing ECO + views + --release run SIGNOFF PASS (31 passed; lock 2 of 2; record 22 of 22) + own checks 9 of 9; databases equal to layout-v22,0.012,0.000,0.006,0,0,13052,99209

@@ -14,14 +14,15 @@ The routed lane at TAPS = 16 in release 2.0 (run layout-v22): five macro pairs i
 the canceller band between them, and columns at the west and east edges. runs/layout-v21-spares.png marks the 40
 clusters of spare cells, which run layout-v22 left where they were.
 
-**Status: release 2.0 signs off in run layout-v22 (SIGNOFF PASS, every own check passed), on a build folder whose
-stages were started one after another. The release run, one `make signoff` from an empty build folder, is not made
-yet.** Release 2.0 is a new layout from the RTL, which now holds the fine step and a reset handshake of the register
-ring that reports every lane reset to the host and executes no stale request at power-up (doc/interface.rst, sections
-"Register ring" and "Resets at the ports"). Run layout-v22 kept run layout-v21's base variant and repaired the closing
-ECO's result once more on its global routes, which took setup at SS in mode func from -27.1 ps to +11.7 ps.
-`signoff run signoff/purslane_lane.toml --record -j 4` then gave SIGNOFF PASS with 30 checks passed, the faults 15 of
-15 among them, and `make own-checks` passed 9 of 9 (runs/own-checks.txt).
+**Status: release 2.0 (commit 813ae5c) is signed off. One `make signoff` of that commit from an empty build folder
+(run layout-v22-release) exited 0, with SIGNOFF PASS in its `--release` run (31 passed, the lock and every recorded
+figure among them) and every own check passed.** Release 2.0 is a new layout from the RTL, which now holds the fine
+step and a reset handshake of the register ring that reports every lane reset to the host and executes no stale
+request at power-up (doc/interface.rst, sections "Register ring" and "Resets at the ports"). Run layout-v22 kept run
+layout-v21's base variant and repaired the closing ECO's result once more on its global routes, which took setup at SS
+in mode func from -27.1 ps to +11.7 ps. `signoff run signoff/purslane_lane.toml --record -j 4` then gave SIGNOFF PASS
+with 30 checks passed, the faults 15 of 15 among them, and `make own-checks` passed 9 of 9 (runs/own-checks.txt). The
+release run rebuilt the same databases byte for byte (runs/layout-v22-release.rst).
 
 Every figure below is from run layout-v22 unless another run is named. Figures marked * rest on the typical-only
 Liberty view of fakeram7_128x64 at every corner and are estimates.
@@ -48,12 +49,13 @@ Liberty view of fakeram7_128x64 at every corner and are estimates.
 | Routing layers | signals on M1 to M7, M8 and M9 for the grid | signals to M7, supply pins on M9 | layout-v22 |
 | Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.83%, VSS 1.77%, with 9 bumps per rail * | layout-v22 |
 | Power on the workload | none | 50.92 mW * | layout-v22 |
-| Cells | about 91,000 planned, 182,000 at most | 90,856 at synthesis, 99,209 routed, of them 1,760 spares | layout-v22 |
+| Cells | about 91,000 planned, 182,000 at most | 90,846 at synthesis, 99,209 routed, of them 1,760 spares | layout-v22 |
 | Bench, coverage, mutants | every run passes, 100% lines and branches, the command's bars | 16 of 16, 100% and 100%, 96.7% of all drawn and 90.0% in control logic caught | layout-v22 |
 
 The plan first estimated 50,000 cells, and the planned size was corrected to the 91,000 of the first synthesis at
 TAPS = 16. runs/first_synthesis.rst gives the cause. runs/layout-v20.rst compares the new layout with release 1.3's, and runs/layout-v21.rst the
-second build of it with the first, and runs/layout-v22.rst the closing ECO's second repair round.
+second build of it with the first, runs/layout-v22.rst the closing ECO's second repair round, and
+runs/layout-v22-release.rst the release run.
 
 ## Releases
 
@@ -61,7 +63,7 @@ second build of it with the first, and runs/layout-v22.rst the closing ECO's sec
 - Release 1.2 (commit 28f5d1b): the fine step, a functional ECO on release 1.1's database.
 - Release 1.3 (commit acfbadd): 1,760 spare cells in 40 clusters, a placement ECO on release 1.2's database, with views
   of mode scan.
-- Release 2.0 (this main): a new layout from the RTL, with the fine step merged into the RTL, bench, cases and model,
+- Release 2.0 (commit 813ae5c): a new layout from the RTL, with the fine step merged into the RTL, bench, cases and model,
   the register ring's reset handshake changed so that every lane reset is reported and no stale request runs at
   power-up, a late burst that spends every restore pending when it begins, and the spare cells placed by the flow at
   the end of the clock tree stage (the specification, section "Spare cells").
@@ -79,9 +81,9 @@ behind `build/`, and run:
 make signoff NUM_CORES=12 SIGNOFF_ARGS="--release -j 4"
 ```
 
-It builds the flow to GDS with the spare cells (about 1 h 15 min in run layout-v21), the closing ECO (55 min in run
-layout-v22), the hand-off views and feed points (6 min), then the sign-off run (1 h 45 min at `-j 4`) and every own
-check (about 25 min). The flow's
+It builds the flow to GDS with the spare cells, the closing ECO, the hand-off views and feed points, then the
+sign-off run at `-j 4` and every own check. In run layout-v22-release these took 1 h 17 min, 55 min, 7 min, 1 h 30 min
+and 19 min, 4 h 09 min in all, with a peak of 35.4 GB in detailed routing. The flow's
 stages run again when an input is newer than their database, and the closing ECO when the content of its inputs
 changes, so an interrupted run restarts from the saved databases.
 
@@ -150,13 +152,11 @@ Closed:
 - constraints for modes func and scan, and the synchronous path report (runs/sync-paths-ss.rst and -ff.rst);
 - the hand-off views in views/, late and early Liberty views of both modes at SS and FF, read back under the wrapper
   (runs/handoff-wrapper.txt), and the integration notes (doc/integration.rst).
-- the layout of release 2.0 signed off in run layout-v22, with every own check passed on its database.
+- the layout of release 2.0 signed off in run layout-v22, with every own check passed on its database, and
+  rebuilt from an empty build folder by one `make signoff` in run layout-v22-release, which passed in one go.
 
 Open:
 
-- one `make signoff` from an empty build folder beside the lock folder with a `--release` run inside, which runs
-  layout-v21 and layout-v22 did not make: their stages were started one after another in one build folder, from
-  synthesis in run layout-v21 and from the closing ECO in run layout-v22;
 - the closing ECO's second round, on global routes, mends setup and hold but not slew or capacitance, because
   `repair_design` stops there (RSZ-0074) on nets whose global routes from the base flow no longer reach every pin;
 - the scan-mode hold step after the tree legalizes with the spares free and moved one spare out of its tile in run
