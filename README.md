@@ -174,4 +174,7 @@ Open:
   layout-v22 picked another one than run layout-v21, whose early and late arrivals lie 43.4 ps apart against 38.0 ps,
   so every clk_lane port's slack at SS moved by 2.7 ps while the balance target stayed at 267.6 ps
   (doc/integration.rst);
+- two builds of the same flow inputs at 12 threads, runs layout-v21 and layout-v22-release, placed one cell
+  (`_109077_`) mirrored in one and not in the other at detailed placement; the clock tree stage's databases were equal
+  again, and the cause was not looked into (runs/layout-v22-release.rst);
 - the fault check of the sign-off command runs at `-j 4` to 6, since at `-j 12` its bench compiles ran out of memory.
